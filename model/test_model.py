@@ -1,0 +1,414 @@
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ces_model as m
+import gen_cases as g
+
+
+def bench(paths=16, phase=1237):
+    test_bench = g.Bench(paths, "unit", seed=1, ref_phase=phase)
+    test_bench.power_up()
+    return test_bench
+
+
+# SIZES AND ADDRESSING
+
+@pytest.mark.parametrize("paths, depth, half, stride", [(12, 341, 21, 21), (16, 256, 16, 16), (24, 170, 10, 10)])
+def test_sizes(paths, depth, half, stride):
+    sizes = m.Sizes(paths)
+    assert (sizes.depth_words, sizes.half_words, sizes.stride) == (depth, half, stride)
+
+
+@pytest.mark.parametrize("length, size", [(1, 8), (4, 8), (5, 12), (124, 128), (256, 260)])
+def test_slot_size(length, size):
+    assert m.slot_size(length) == size
+
+
+def test_slot_words_and_banks():
+    model = m.CesModel(16)
+    model.cfg[3].rx_len = 124
+    assert model._slot_word(3, 0, 0) == (768, 0)
+    assert model._slot_word(3, 15, 127) == (3 * 256 + 255, 7)
+    model.cfg[3].rx_len = 32
+    assert model._slot_word(3, 1, 0) == (768 + 4, 4)
+    assert model._slot_word(3, 1, 4) == (768 + 5, 0)
+
+
+def test_gray_round_trip():
+    assert m.gray(5) == 7
+    assert m.gray_to_binary(7) == 5
+    for value in (0, 1, 2, 0x7FFFFFFF, 0xFFFFFFFF, 0x12345678):
+        assert m.gray_to_binary(m.gray(value)) == value
+
+
+# RESETS AND TIMESTAMP UNIT
+
+def test_tready_second_cycle_after_release():
+    model = m.CesModel(16)
+    outputs = []
+    for cycle in range(10):
+        outputs.append(model.tready)
+        model.step(m.Stim(core_rst_n=int(cycle >= 4), ref_rst_n=0))
+    assert outputs == [0, 0, 0, 0, 0, 0, 1, 1, 1, 1]
+
+
+def test_timebase_valid_after_four_good_steps():
+    model = m.CesModel(16)
+    valid = []
+    for cycle in range(30):
+        model.step(m.Stim(core_rst_n=int(cycle >= 4), ref_rst_n=int(cycle >= 13)))
+        valid.append(model.tb_valid)
+    # ref_alive is set at edge 15, then steps at edges 16..19 are good
+    assert valid.index(1) + 1 == 19
+
+
+def test_time_follows_counter_through_synchronizer():
+    test_bench = bench()
+    model = test_bench.model
+    history = []
+    for _ in range(200):
+        history.append((model.counter, model.T))
+        test_bench.tick()
+    # S1 samples the counter at one edge, and T shows it two edges later
+    for index in range(2, len(history)):
+        assert history[index][1] == history[index - 2][0]
+
+
+def test_time_change_prediction_matches_model():
+    test_bench = bench()
+    test_bench.run(100)
+    model = test_bench.model
+    start = test_bench.cycle
+    predicted = g.time_change_edges(test_bench, start, start + 300)
+    seen = set()
+    for _ in range(300):
+        before = model.T
+        test_bench.tick()
+        if model.T != before:
+            seen.add(model.edge)
+    assert seen == {edge for edge in predicted if start < edge <= start + 300}
+
+
+def test_ref_reset_drops_timebase_and_restarts_counter():
+    test_bench = bench()
+    model = test_bench.model
+    test_bench.run(100)
+    assert model.tb_valid and model.T > 0
+    test_bench.ref_rst_n = 0
+    test_bench.tick()
+    assert model.alive2 == 0 and model.gray_reg == 0
+    assert model.tb_valid == 0
+    test_bench.run(12)
+    test_bench.ref_rst_n = 1
+    test_bench.run(60)
+    assert model.tb_valid == 1 and model.T < 10
+
+
+# NCO AND PI ARITHMETIC
+
+def test_nco_carry_is_registered():
+    model = m.CesModel(16)
+    model.core_sync1 = model.core_sync2 = 1
+    model.core_rst_n = model.ref_rst_n = 1
+    model.F[0] = 1 << 31
+    enables = []
+    for _ in range(6):
+        model._core_edge(m.Stim())
+        enables.append(model.rclk & 1)
+    assert enables == [0, 1, 0, 1, 0, 1]
+
+
+def run_pi(model, path, errors, kp, ki, fnom=1000):
+    model.kp, model.ki = kp, ki
+    model.emax = 0
+    model.tb_valid = 1
+    model.cfg[path].fnom = fnom
+    model.offset[path] = 0
+    model.offset_valid[path] = True
+    results = []
+    for error in errors + [None, None, None]:
+        if error is not None:
+            event = m.Event(path, 0, None, 0, False, 0)
+            model.p1 = (event, error & m.MASK32)
+        else:
+            model.p1 = None
+        model.p0 = None
+        model._pi(1)
+        results.append((model.I[path], model.F[path]))
+    return results
+
+
+def test_pi_shift_floor_and_clamp():
+    model = m.CesModel(16)
+    results = run_pi(model, 2, [40, -41], kp=1, ki=2)
+    # 40: eI 10, eP 20; -41: eI -11, eP -21 (arithmetic shifts round down)
+    assert results[1][0] == 10
+    assert results[2] == (-1, 1000 + 10 + 20)
+    assert results[3][1] == 1000 - 1 - 21
+
+
+def test_pi_integrator_saturates_and_frequency_clamps():
+    model = m.CesModel(16)
+    step = 0x7FFFFFFF
+    results = run_pi(model, 0, [step, step, step], kp=0, ki=0, fnom=5)
+    assert [integ for integ, _ in results[1:4]] == [0x7FFFFFFF] * 3
+    assert results[4][1] == m.MASK32
+    model = m.CesModel(16)
+    results = run_pi(model, 0, [-(1 << 31)] * 3, kp=0, ki=0, fnom=5)
+    assert [integ for integ, _ in results[1:4]] == [-(1 << 31), -(1 << 31), -(1 << 31)]
+    assert results[4][1] == 0
+
+
+def test_pi_back_to_back_reads_new_integrator():
+    model = m.CesModel(16)
+    results = run_pi(model, 1, [8, 8, 8], kp=31, ki=0, fnom=0)
+    assert [integ for integ, _ in results[1:4]] == [8, 16, 24]
+
+
+def test_pi_restart_on_large_error():
+    model = m.CesModel(16)
+    model.emax = 100
+    model.tb_valid = 1
+    model.offset_valid[0] = True
+    model.offset[0] = 50
+    event = m.Event(0, 0, None, 0, False, 0)
+    model.p1 = (event, 50 + 101)
+    model._pi(1)
+    assert event.outcome == "restart" and model.offset[0] == 151
+    event = m.Event(0, 0, None, 0, False, 0)
+    model.p1 = (event, 151 - 100)
+    model._pi(2)
+    assert event.outcome == "update"
+
+
+# PLAYOUT, DONE TIMING AND EVENTS
+
+def one_path(test_bench, length=8, slots=4, fill=2, seq=10):
+    far = g.FarEnd(0, 0x123, length, seed=3, seq=seq, step=10)
+    test_bench.configure(test_bench.setup_path(0, label=0x123, length=length, slots=slots, fill=fill,
+                                               fnom=1 << 30, ctrl=1))
+    return far
+
+
+def test_answer_six_cycles_after_request():
+    test_bench = bench()
+    far = one_path(test_bench)
+    test_bench.send(far.frame())
+    test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    request = test_bench.cycle
+    test_bench.play(0, 8)
+    test_bench.run(8)
+    answers = [(valid, data) for _, _, valid, data, _ in test_bench.expects[request:request + 16]]
+    assert [valid for valid, _ in answers] == [0] * 6 + [1] * 8 + [0] * 2
+    assert [data for _, data in answers[6:14]] == far.expected(10)
+
+
+def test_done_ten_edges_after_last_beat():
+    test_bench = bench()
+    far = one_path(test_bench)
+    test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    frame = test_bench.model.pending[-1]
+    last = test_bench.last_accept
+    test_bench.run(12)
+    assert frame.done_edge == last + 10
+    assert test_bench.record(0).state == m.FILL
+
+
+def test_late_done_against_slot_start():
+    outcomes = {}
+    for offset in (2, 1, 0, -1):
+        test_bench = bench()
+        far = one_path(test_bench)
+        test_bench.send(far.frame())
+        test_bench.send(far.frame())
+        test_bench.drain_ingress()
+        test_bench.run(20)
+        test_bench.play(0, 16)
+        test_bench.run(4)
+        test_bench.send(far.frame())
+        test_bench.drain_ingress()
+        done = test_bench.last_accept + 10
+        test_bench.run_until(lambda: test_bench.cycle == done - offset - 1)
+        test_bench.play(0, 8)
+        test_bench.run(10)
+        counters = test_bench.model.counters[0]
+        outcomes[offset] = (counters["good"], counters["late"], counters["gap"])
+    assert outcomes == {2: (2, 1, 1), 1: (2, 1, 1), 0: (3, 0, 0), -1: (3, 0, 0)}
+
+
+def test_header_check_drops():
+    test_bench = bench()
+    far = one_path(test_bench, slots=4, fill=3, seq=100)
+    for seq in (100, 101, 101, 104, 99):
+        test_bench.send(far.frame(seq))
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    counters = test_bench.model.counters[0]
+    assert (counters["good"], counters["dup"], counters["window"], counters["late"]) == (2, 1, 1, 1)
+
+
+def test_event_enters_pipeline_and_loads_frequency():
+    test_bench = bench()
+    far = one_path(test_bench, length=1, slots=4, fill=1)
+    test_bench.configure([g.write(0xFF, 0x00, 0)])
+    test_bench.send(far.frame(remote=1000))
+    test_bench.send(far.frame(remote=500))
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    model = test_bench.model
+    request = test_bench.cycle
+    test_bench.play(0, 2)
+    frequency = []
+    for _ in range(12):
+        frequency.append(model.F[0])
+        test_bench.tick()
+    first, second = model.events[-2:]
+    assert first.outcome == "restart" and second.outcome == "update"
+    assert second.edge == request + 2
+    error = (second.local - 500) - (first.local - 1000)
+    # KP = KI = 0: F = FNOM + 2e, loaded at the accept edge + 8 (index 0 is after edge request + 2)
+    assert frequency[7] == 1 << 30
+    assert frequency[8] == (1 << 30) + 2 * error
+
+
+# CONFIGURATION AND EGRESS
+
+def test_command_applies_eight_edges_after_its_last_byte():
+    test_bench = bench()
+    frame = g.config_frame([g.write(0xFF, 0x01, 77)])
+    test_bench.send(frame)
+    test_bench.drain_ingress()
+    last = test_bench.last_accept
+    model = test_bench.model
+    while model.edge < last + 7:
+        test_bench.tick()
+    assert model.emax == 0x10000
+    test_bench.tick()
+    assert model.emax == 77
+
+
+def test_status_codes():
+    model = m.CesModel(16)
+    assert model._execute(6, 0, 0, 5, 100)[:2] == (1, 5)
+    assert model._execute(2, 16, 0, 0, 100)[0] == 2
+    assert model._execute(2, 0, 0x07, 0, 100)[0] == 3
+    assert model._execute(1, 0, 0x10, 1, 100)[0] == 3
+    assert model._execute(1, 0, 0x03, 0, 100)[0] == 4
+    assert model._execute(3, 0, 16, 9, 100)[0] == 3
+    assert model._execute(3, 0xFF, 0, 9, 100)[0] == 2
+    assert model._execute(2, 0xFF, 0x02, 0, 100)[:2] == (0, 0xCE011010)
+    model.cfg[0].rx_enable = 1
+    assert model._execute(1, 0, 0x01, 5, 100)[0] == 4
+
+
+def test_data_packet_layout():
+    template = list(range(100, 134))
+    packet = m.DataPacket(0, 0x1234, 0xA1B2C3D4, template, [1, 2, 3], 0)
+    wire = packet.wire()
+    assert len(wire) == 34 + 8 + 3
+    assert wire[:26] == template[:26]
+    assert wire[26:42] == [126, 127, 0x12, 0x34, 128, 129, 0x12, 0x34, 0xA1, 0xB2, 0xC3, 0xD4, 130, 131, 132, 133]
+    assert wire[42:] == [1, 2, 3]
+
+
+def test_overrun_when_both_halves_wait():
+    test_bench = bench()
+    template = g.template_bytes(0, 34, 0x55)
+    test_bench.configure_all(test_bench.setup_path(0, payload=4, template=template, ctrl=2))
+    test_bench.tready_source = lambda _: 0
+    for index in range(16):
+        test_bench.framer.append((0, index))
+    test_bench.run(30)
+    assert test_bench.model.counters[0]["overrun"] == 2
+    test_bench.tready_source = None
+    test_bench.wait_egress()
+    payloads = [packet.payload for packet in test_bench.model.egress if packet.stream == 0]
+    assert payloads == [[0, 1, 2, 3], [4, 5, 6, 7]]
+
+
+def test_done_waits_for_a_write_queued_behind_reads():
+    test_bench = bench()
+    model = test_bench.model
+    far = one_path(test_bench, length=8, slots=4, fill=1)
+    test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    frame = model.pending[-1]
+    last = test_bench.last_accept
+    bank = frame.words[-1][0] % 8
+    # hold the bank with reads at the edges where the last word would commit
+    while model.edge < last + 3:
+        test_bench.tick()
+    for edge in range(last + 4, last + 12):
+        model.reads.setdefault(edge, []).append(m.Snap(8 * 100 + bank))
+    test_bench.run(20)
+    assert frame.last_commit == last + 12
+    assert frame.done_edge == last + 13
+
+
+def test_gap_plays_length_of_ones_without_event():
+    test_bench = bench()
+    far = one_path(test_bench, length=8, slots=4, fill=2)
+    test_bench.send(far.frame())
+    far.seq += 1
+    test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    events = len(test_bench.model.events)
+    start = test_bench.cycle
+    test_bench.play(0, 24)
+    test_bench.run(8)
+    answers = [data for _, _, valid, data, _ in test_bench.expects[start + 6:start + 30]]
+    assert answers[:8] == far.expected(10)
+    assert answers[8:16] == [0xFF] * 8
+    assert answers[16:] == far.expected(12)
+    assert len(test_bench.model.events) == events + 2
+    assert test_bench.model.counters[0]["gap"] == 1
+
+
+def test_loss_of_packets_declared_and_cleared():
+    test_bench = bench()
+    model = test_bench.model
+    far = one_path(test_bench, length=4, slots=8, fill=2)
+    test_bench.configure([g.write(0, 0x03, 2 | 2 << 4)])
+    test_bench.send(far.frame())
+    test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    test_bench.play(0, 8)
+    test_bench.play(0, 4)
+    assert model.records[0].state == m.PLAY and model.records[0].lops is False
+    test_bench.play(0, 1)
+    test_bench.run(2)
+    assert model.records[0].state == m.ACQUIRE and model.records[0].lops is True
+    for _ in range(3):
+        test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    test_bench.play(0, 4)
+    test_bench.run(2)
+    assert model.records[0].lops is True
+    test_bench.play(0, 4)
+    test_bench.run(2)
+    assert model.records[0].lops is False
+
+
+def test_read_after_write_and_configuration_drop():
+    test_bench = bench()
+    test_bench.configure([g.write(0xFF, 0x01, 99), g.read(0xFF, 0x01)])
+    response = test_bench.model.last_response
+    assert [word1 for _, word1 in response.words] == [99, 99]
+    test_bench.tready_source = lambda _: 0
+    test_bench.configure([g.read(0xFF, 0x02)], wait=False)
+    test_bench.configure([g.write(0xFF, 0x01, 5)], wait=False)
+    test_bench.run(20)
+    test_bench.tready_source = None
+    test_bench.wait_egress()
+    assert test_bench.model.cnt_cfgdrop == 1
+    assert test_bench.model.emax == 99
