@@ -340,6 +340,7 @@ class CesModel:
         sizes = self.sizes
         self.core_sync1 = 0
         self.core_sync2 = 0
+        self.ready_reg = 0
         self.cfg = [PathConfig(sizes) for _ in range(self.paths)]
         self.kp = 8
         self.ki = 16
@@ -382,7 +383,7 @@ class CesModel:
 
     @property
     def tready(self):
-        return int(bool(self.core_rst_n and self.core_sync2))
+        return int(bool(self.core_rst_n and self.ready_reg))
 
     def outputs(self):
         return self.tready, self.tx_valid, self.tx_data, self.rclk
@@ -420,6 +421,7 @@ class CesModel:
         if self.core_rst_n:
             if self.core_sync2:
                 self._functional(stim, self.edge)
+                self.ready_reg = 1
             self.core_sync2 = self.core_sync1
             self.core_sync1 = 1
         if self.ref_rst_n:

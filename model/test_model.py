@@ -47,13 +47,14 @@ def test_gray_round_trip():
 
 # RESETS AND TIMESTAMP UNIT
 
-def test_tready_second_cycle_after_release():
+def test_tready_rises_one_edge_after_release():
     model = m.CesModel(16)
     outputs = []
     for cycle in range(10):
         outputs.append(model.tready)
         model.step(m.Stim(core_rst_n=int(cycle >= 4), ref_rst_n=0))
-    assert outputs == [0, 0, 0, 0, 0, 0, 1, 1, 1, 1]
+    # the synchronizer releases at edge 6 and the ready flop loads at edge 7
+    assert outputs == [0, 0, 0, 0, 0, 0, 0, 1, 1, 1]
 
 
 def test_timebase_valid_after_four_good_steps():
