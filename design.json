@@ -21,24 +21,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.5, "target_ns": 8.5},
-    {"port": "ref_clk", "period_ns": 51.44, "target_ns": 51.44}
+    {
+      "port": "core_clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 51.44,
+      "target_ns": 51.44
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ref_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ces_tb",
-    "files": ["tb/ces_tb.sv"],
+    "files": [
+      "tb/ces_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=burst",
+      "+test=order",
+      "+test=depth",
+      "+test=txrate",
+      "+test=timebase",
+      "+test=config",
+      "+test=murphi"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ces_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/ces_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ces_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

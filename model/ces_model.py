@@ -109,7 +109,8 @@ class PathConfig:
         self.tx_enable = 0
         self.rx_label = 0
         self.rx_len = 128
-        self.rx_slots = 15
+        # the reset slot count is cut to what fits at 128-byte payloads
+        self.rx_slots = min(15, 8 * sizes.depth_words // 132)
         self.rx_fill = 4
         self.lops_set = 3
         self.lops_clear = 3
@@ -496,7 +497,7 @@ class CesModel:
         self._framer_byte(stim, edge, t_before)
 
         # INGRESS
-        if stim.s_tvalid:
+        if stim.s_tvalid and self.ready_reg:
             self.accepted = True
             self._ingress_beat(stim, edge)
 

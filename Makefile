@@ -1,0 +1,35 @@
+# Daloa-CES block build. Tools: yosys, openroad, verilator, iverilog, klayout, signoff.
+
+SHELL := /bin/bash
+SIGNOFF_JOBS ?= 8
+
+include tb/Makefile.inc
+include flow/flow.mk
+include mk/model.mk
+
+.PHONY: test model-test ci ci-signoff ci-early signoff clean
+
+# TESTS
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+cases-check:
+	rm -rf build/cases
+	for paths in 12 16 24; do \
+	  python3 model/gen_cases.py --paths $$paths --out build/cases/p$$paths > /dev/null || exit 1; \
+	  diff -r -q build/cases/p$$paths tests/cases/p$$paths || exit 1; \
+	done
+
+test: model-test cases-check tb-run tb-smoke tb-p12 tb-p24 xcheck xcheck-fault
+
+# CONTINUOUS INTEGRATION
+ci-signoff:
+	signoff run signoff/ces.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+ci-early: place
+	signoff run signoff/ces.toml --early build/flow/place/ces.odb -j $(SIGNOFF_JOBS)
+
+ci: test ci-signoff place place-check ci-early
+
+clean:
+	rm -rf build/*
