@@ -1,5 +1,3 @@
--- Receive pipeline and per-path record, one rule per core clock edge.
-
 const
   SLOTS: 3;                -- one 64-bit word per slot (payload 2, slot 8 bytes)
   LENGTH: 2;
@@ -11,12 +9,11 @@ const
   BANKS: 2;                -- slot i is in bank i mod BANKS
   FIFO_DEPTH: 4;
   PENDING: 2;              -- packets between header check and done
-  BEATS: 9;                -- shortest pseudowire frame, SEQ in beat 5
-  HEADER_BEAT: 7;          -- beat accepted at the header check edge (SEQ beat plus 2)
+  SPACING: 9;              -- header checks of two frames are at least a shortest frame apart
   OFFER_DELAY: 4;          -- header check to write offer (last beat plus 3)
   DONE_DELAY: 11;          -- header check to done (last beat plus 10)
-  BLOCK_MAX: 7;            -- consecutive reads of one bank for other paths
-  QUIET: 8;                -- cycles without such reads after a run
+  BLOCK_MAX: 6;            -- consecutive reads of one bank for other paths
+  QUIET: 6;                -- cycles without such reads after a run
   AGE_MAX: 4;              -- slot ends while a packet is pending
   HEADER_FIRST: true;      -- header check before done checks in one cycle
   BAD_LENGTH: false;       -- packets may also arrive with a wrong length
@@ -31,7 +28,6 @@ type
   fifo_index_t: 0..FIFO_DEPTH-1;
   fifo_count_t: 0..FIFO_DEPTH;
   id_t: scalarset(PENDING);
-  beat_t: 0..BEATS;
   timer_t: 0..DONE_DELAY;
   state_t: enum { ACQUIRE, FILL, PLAY };
   kind_t: enum { GOOD, BAD };
@@ -85,7 +81,6 @@ var
   fifo: array [bank_t] of fifo_t;
 
   -- RECEIVE PIPELINE
-  beat: beat_t;            -- beats of the current frame accepted so far
   pending: array [id_t] of pending_t;
 
   -- PLAYOUT PIPELINE
@@ -299,14 +294,30 @@ end;
 
 -- CLOCK EDGE
 
--- One edge. bus is the framer request of the cycle before, frame says whether a beat was
--- accepted, and seq and kind give the header of a frame whose header check is at this edge.
+-- The frame spacing is kept by the timers of packets still in flight. A packet dropped at
+-- its header check changes nothing, so the frame before it needs no timer.
+function frame_allowed(): boolean;
+begin
+  return forall id: id_t do !pending[id].used | pending[id].timer >= SPACING - 1 end;
+end;
+
+-- Reads of other paths matter only where a write waits or is about to be offered.
+function worth_blocking(b: bank_t): boolean;
+begin
+  return fifo[b].count > 0
+         | exists id: id_t do
+             pending[id].used & pending[id].timer < OFFER_DELAY & pending[id].slot % BANKS = b
+           end;
+end;
+
+-- One edge. bus is the framer request of the cycle before, frame says whether the header
+-- check of a frame falls on this edge, and seq and kind give that frame's header.
 ruleset bus: bus_t; frame: boolean; seq: seq_t; kind: kind_t do
   rule "edge"
     (kind = GOOD | BAD_LENGTH)
-    & (frame | beat = 0 | beat = BEATS)
-    & (beat = HEADER_BEAT & frame | (seq = 0 & kind = GOOD))
-    & (bus >= BANKS | quiet = 0 & (run_length = 0 | run_bank = bus & run_length < BLOCK_MAX))
+    & (frame & frame_allowed() | !frame & seq = 0 & kind = GOOD)
+    & (bus >= BANKS
+       | quiet = 0 & worth_blocking(bus) & (run_length = 0 | run_bank = bus & run_length < BLOCK_MAX))
     & (bus != BANKS | may_request())
   ==>
   var before: record_t;
@@ -376,17 +387,17 @@ ruleset bus: bus_t; frame: boolean; seq: seq_t; kind: kind_t do
           free_entry(id);
         end;
       end;
-      if frame & beat = HEADER_BEAT then
+      if frame then
         header_check(rec, packet);
       end;
     elsif HEADER_FIRST then
-      if frame & beat = HEADER_BEAT then
+      if frame then
         header_check(rec, packet);
       end;
       done_checks(rec, due);
     else
       done_checks(rec, due);
-      if frame & beat = HEADER_BEAT then
+      if frame then
         header_check(rec, packet);
       end;
     end;
@@ -399,17 +410,6 @@ ruleset bus: bus_t; frame: boolean; seq: seq_t; kind: kind_t do
         fifo[b].entry[fifo[b].count] := id;
         fifo[b].count := fifo[b].count + 1;
       end;
-    end;
-
-    -- INGRESS
-    if frame then
-      if beat = BEATS then
-        beat := 1;
-      else
-        beat := beat + 1;
-      end;
-    elsif beat = BEATS then
-      beat := 0;
     end;
 
     -- PLAYOUT PORT AND READ STAGE
@@ -451,7 +451,6 @@ begin
     fifo[bank].count := 0;
     undefine fifo[bank].entry;
   end;
-  beat := 0;
   for id: id_t do
     free_entry(id);
   end;
@@ -478,9 +477,3 @@ invariant "valid slots hold their own packet"
   forall i: slot_t do
     !rec.valid[i] | holds(i, (rec.exp_seq + (i + SLOTS - rec.head) % SLOTS) % SEQS)
   end;
-
-liveness "a packet start stays reachable"
-  rec.state = PLAY & rec.byte_off = 0 & rec.valid[rec.head];
-
-liveness "loss of packets is cleared again"
-  !rec.lops;

@@ -1,5 +1,3 @@
--- Per-path record of the jitter buffer, with packets, writes, done checks and playout as messages.
-
 const
   SLOTS: 3;
   SEQS: 8;                 -- sequence space, a distance of HALF or more is late

@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the
+plan. Each fault below was shown with a failing case, checked against the kit's data, and
+fixed in the plan unless the row says otherwise. A second review covered the architecture
+changes that followed, and the protocol models and the sizing work added later findings.
+Bench runs are named as in the testbench (``workload``, ``resets``, ``burst``, ``order``,
+``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``). Layout runs are recorded in
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One-byte packets requested on one path in every cycle. A single prefetched word per
+       path comes back every 2 to 3 cycles over the SRAM round trip, so most requests get
+       all ones although the data is stored.
+     - high
+     - Reads on demand within a fixed answer latency of 6 cycles. The timestamp is in the
+       slot's first 4 bytes and consecutive words are in different macros, so a packet
+       start reads at most two macros.
+     - ``burst`` (every answer and frequency word checked, ``event_pct`` and
+       ``framer_tx_pct`` at 100)
+   * - R2
+     - A delayed packet arrives after playout has played its slot as a gap. It is stored,
+       played one ring later, and its stale event winds the integrator up.
+     - high
+     - One record per path beside playout. A gap moves the expected sequence on, and a
+       packet whose slot playout has reached is dropped at the header check and again at
+       the done.
+     - ``order`` (late packet one cycle before, at and after playout reaches its slot),
+       Murphi message model
+   * - R3
+     - The last word of a packet waits in the write queue, the slot is marked valid at
+       ``tlast``, and playout reads the previous lap.
+     - medium
+     - The done waits for the packet's last write, and playout reads only valid slots.
+     - Murphi pipeline model, ``murphi`` (playout waiting on the slot being written)
+   * - R4
+     - A header word per slot costs depth, and at short payloads the buffer holds far less
+       than its size suggests.
+     - medium
+     - A 4-byte timestamp per slot, the length from the path's configuration, and slots
+       packed at 4 bytes. The specification gives the depth for each payload length.
+     - ``depth`` (buffer filled to its stated depth without loss, then one packet more)
+   * - R5
+     - Sixteen paths of 8-byte payloads at one framer byte per cycle need 137% of the
+       egress, halves are overwritten, and a count of stored bytes still reads 100%.
+     - medium
+     - The specification states the minimum payload for the full framer rate. Overruns are
+       counted, and ``framer_rx_pct`` counts bytes sent on egress.
+     - ``txrate`` (at the bound, and below it with overruns counted and other paths intact)
+   * - R6
+     - ``ref_rst_n`` alone in mid-traffic clears the Gray register in one step, the core can
+       sample a mixed value, and the local timestamp jumps on every path.
+     - high
+     - A step other than 0 or 1, or the synchronized reference reset, is a timebase restart.
+       Events are dropped while the timebase is invalid and every path takes a new offset.
+     - ``timebase`` and ``resets`` (reference reset at its minimum length, frequency words
+       checked across it)
+   * - R7
+     - A lost packet leaves the previous lap's length and timestamp in its slot, so playout
+       either replays stale bytes with an old event or skips the slot and shifts the stream.
+     - high
+     - Every accepted packet has the configured length, other lengths are dropped and
+       counted, and a gap is played as that many all-ones bytes with no event.
+     - ``order`` (single and burst losses, byte and event checked)
+   * - R8
+     - LOPS declared at receive holds the events of packets buffered before the loss and
+       releases before the first packets after it are played. At the east end it also needs
+       long nets to the PI engine.
+     - medium
+     - LOPS lives in the record and is derived from playout's own gaps. The PI engine sits
+       beside the records, and the ECO selects the event's flag at the integrator stage.
+     - ``order`` (loss, LOPS and recovery), and the ECO revision's run with and without the
+       enable bit
+   * - R9
+     - At 24 paths an 11-word template per path needs 264 words, so paths 16 to 23 overwrite
+       paths 0 to 7.
+     - medium
+     - The template holds only unstamped bytes (34 with VLAN and two labels), the stride is
+       ``floor(256 / PATHS)`` words, and writes past it are rejected.
+     - own builds of RTL and bench at ``PATHS`` = 12 and 24, ``config`` (write past the
+       stride)
+   * - R10
+     - The strips reach the east edge, so ingress writes to the northern buffers and
+       configuration writes to the template SRAM detour 4.8 mm through the west zone.
+     - medium
+     - An east column of about 100 um without macros carries the north-south routes, and
+       the core grows to about 2,880 x 1,440 um.
+     - placement and global-route run record (congestion and the worst paths of these nets)
+   * - R11
+     - With the SRAM clock 0.6 ns early, DIN hold at the slow corner is about -0.07 ns with
+       derates on all 576 DIN bits, and the offset halves at the fast corner.
+     - medium
+     - A planned offset of about 0.9 ns at the slow corner, checked at both corners, with
+       delay cells where it falls short.
+     - clock-tree run record (hold and setup on every SRAM pin at both corners)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 28 20
+
+   * - case
+     - failing case
+     - resolution
+     - change
+     - covered by
+   * - 1
+     - After a delay step or an outage every packet is late or outside the window, and the
+       path drops everything for good.
+     - fixed
+     - ``ACQUIRE`` at enable and at LOPS adopts the next packet's sequence number, fills to
+       ``F`` and plays with a new timestamp offset.
+     - ``order`` (delay step and outage), Murphi message model (playout always recovers)
+   * - 2
+     - Transmit timestamps include the time a packet waits for the egress.
+     - fixed
+     - The timestamp is taken at the first framer byte of a payload and kept with its half.
+     - ``txrate`` (timestamps against first-byte cycles with ``m_axis_tready`` stalls)
+   * - 3
+     - The far end restarts its timestamps, the phase error is huge, and the recovered clock
+       runs to its limit.
+     - fixed
+     - An error beyond ``EMAX`` takes a new offset and leaves integrator and frequency alone.
+     - ``timebase`` (far-end restart, frequency words against the model)
+   * - 4
+     - Short packets padded to the Ethernet minimum are dropped for their length.
+     - fixed
+     - ``LEN`` is parsed, the payload is ``LEN - 16`` when it is not 0, and padding is
+       ignored. Templates set ``LEN`` for short packets.
+     - ``burst`` (padded one-byte packets), ``order``
+   * - 5
+     - With the register leaves late in the tree, clock insertion eats the 2.75 ns that a
+       framer output has from the clock port.
+     - not built yet
+     - The clock tree gives the framer port registers their own early branch of at most
+       1.5 ns insertion at the slow corner, derived in the specification's Framer port
+       budget section.
+     - clock-tree run record, port budgets in sign-off
+   * - 6
+     - Paths aligned in one bank block that SRAM for many cycles, and ingress stalls.
+     - fixed
+     - Playout keeps a current word per path and reads only for a new word or a packet
+       start, and each bank has a 4-entry write FIFO. A run of blocked cycles is at most
+       ``PATHS`` with paths served in turn, and at most ``2 * PATHS`` in the worst request
+       order (a slot starting in the previous slot's last word, or a ring wrap, gives a path
+       two reads of one bank). Words for one bank are at least 8 cycles apart, so 4 entries
+       hold a run of 24 cycles, and ``s_axis_tready`` falls at 3 entries for longer runs.
+     - ``workload`` (16 aligned paths, ``ingress_pct`` at 100), Murphi pipeline model
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 10 28 20
+
+   * - row
+     - failing case
+     - severity
+     - resolution
+     - covered by
+   * - L1
+     - A packet and a wrong-length packet with the same sequence number within about ten
+       cycles both pass the header check. The first is accepted and its slot is played with
+       the second one's bytes.
+     - low
+     - still open. Proposed: a packet passing the header check supersedes a packet of the
+       same slot still in flight, which is then dropped as a duplicate.
+     - Murphi runs with wrong-length packets, ``murphi`` once decided
+   * - L2
+     - Dones complete out of order, and a blocked bank can hold a done for 57 cycles at 24
+       paths, so a table of two or three in-flight packets overflows.
+     - medium
+     - fixed. The in-flight table is sized from the worst done latency (7 entries at 16
+       paths, 9 at 24).
+     - Murphi pipeline model, ``workload``
+   * - L3
+     - A tag alone cannot serve bytes of the current word, because another path's read of
+       the same bank overwrites the capture register.
+     - high
+     - fixed. Each path keeps its current word with the tag.
+     - ``burst``, ``workload``
+   * - L4
+     - The 2 KiB region at 256-byte payloads holds 7 whole slots (7.0 ms), not 7.9 ms.
+     - low
+     - fixed in the specification's depth tables.
+     - ``depth``
+   * - L5
+     - The reset format (``N`` = 15 of 132 bytes) needs 1,980 bytes, more than the 1,360 of a
+       path at 24 paths, so an enabled path overruns its neighbour.
+     - medium
+     - fixed. The reset ``N`` is ``min(15, floor(8 * DEPTH_WORDS / 132))``.
+     - own build at ``PATHS`` = 24, ``config``
+   * - L6
+     - The framer rate bound is one byte conservative, so a test one byte below it sees no
+       overrun.
+     - low
+     - none needed. The specification gives the exact condition, and overrun tests use a
+       payload two bytes below the bound.
+     - ``txrate``
+   * - L7
+     - At 12 paths the stride allows 84 template bytes, but the 6-bit length field stops at
+       63.
+     - low
+     - fixed. ``T`` is at most ``min(4 * STRIDE, 62)``.
+     - ``config``

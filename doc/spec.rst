@@ -1,0 +1,697 @@
+Daloa-CES specification
+=======================
+
+Daloa-CES is the circuit-emulation engine of the TDM-over-packet gateway. It carries
+``PATHS`` E1/T1 paths (16 planned, 12 to 24 accepted) between the framer hard macro on its
+west side and the switch core on its east side. It is built in IHP SG13G2 with one core
+clock of 117.6 MHz (8.5 ns) and is hardened flat as the level ``ces``.
+
+Received pseudowire packets are checked against a per-path record, reordered within a small
+window and written to per-path jitter buffers. The framer asks for playout bytes one at a
+time, and each byte is answered six cycles later. Every packet start that playout makes is a
+recovery event. A shared PI engine turns events into frequency words, and one NCO per path
+turns its frequency word into recovered-clock enables for the framer. In the other direction
+framer bytes are packed into payload halves, given a header from a per-path template,
+stamped and sent to the switch core. Configuration arrives in-band on a reserved label and
+is answered in the egress stream.
+
+What is seen at the ports and registers, with every cycle number the testbench checks, is in
+the Daloa-CES interface specification. This document gives the structure, the sizes and
+margins with their derivations, clocking, resets, test, floorplan and power.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - unit
+     - job
+     - placement
+   * - ``ces_rx_parse``
+     - AXI ingress, Ethernet and optional VLAN, one or two MPLS labels, control word, RTP
+       header, path lookup by label, configuration packets
+     - east end of the southern channel
+   * - ``ces_rx_reorder``
+     - header and done checks with the record, in-flight table, slot words and byte masks
+     - southern channel
+   * - ``ces_jbuf``
+     - eight 512x64 jitter-buffer SRAMs, per-bank write FIFOs, playout read priority, DOUT
+       capture registers
+     - all three strips
+   * - ``ces_playout``
+     - per-path records, on-demand reads, byte answers, recovery events
+     - west end of the channels
+   * - ``ces_pi``
+     - one event per cycle, state array, saturating integrator
+     - west end of the channels
+   * - ``ces_nco``
+     - ``PATHS`` 32-bit phase accumulators and enables
+     - west zone
+   * - ``ces_tsu``
+     - timestamp counter on ``ref_clk``, Gray crossing, timebase check
+     - west zone, south
+   * - ``ces_pktz``
+     - framer byte assembly, payload SRAM, ready queue, overrun count
+     - west zone and northern channel
+   * - ``ces_tx_build``
+     - template SRAM, stamping, payload read, responses, AXI egress
+     - east end of the northern channel
+   * - ``ces_cfg``
+     - registers, template commands, read-back, responses
+     - northern channel
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``ces_sram_512x64``,
+``ces_sram_256x32``, ``ces_clock_gate``, ``ces_sync`` and ``ces_reset_sync``. Shared
+constants and the size functions are in the package ``ces_pkg``.
+
+Sizes
+-----
+
+The jitter buffers are eight 512x64 SRAMs, 4096 words in all. Path ``p`` owns
+``DEPTH_WORDS = floor(4096 / PATHS)`` words from global word ``p * DEPTH_WORDS``, and global
+word ``w`` lives in bank ``w mod 8`` at address ``w / 8``. Consecutive words are therefore in
+consecutive banks, and a packet start that needs two words reads two different macros.
+
+The payload SRAM (512x64) gives each path two halves of
+``HALF_WORDS = floor(512 / (2 * PATHS))`` words. The template SRAM (256x32) gives each path
+``STRIDE = floor(256 / PATHS)`` words.
+
+.. list-table:: Sizes by path count
+   :header-rows: 1
+
+   * - ``PATHS``
+     - buffer per path
+     - payload half
+     - largest payload ``P``
+     - template stride
+     - largest template ``T``
+   * - 12
+     - 341 words (2,728 bytes)
+     - 21 words
+     - 168 bytes
+     - 21 words (84 bytes)
+     - 62 bytes
+   * - 16
+     - 256 words (2,048 bytes)
+     - 16 words
+     - 128 bytes
+     - 16 words (64 bytes)
+     - 62 bytes
+   * - 24
+     - 170 words (1,360 bytes)
+     - 10 words
+     - 80 bytes
+     - 10 words (40 bytes)
+     - 40 bytes
+
+The template length field has six bits and ``T`` is even, so ``T`` is at most 62 bytes even
+where the stride is longer.
+
+Slots
+~~~~~
+
+A path's buffer is a ring of ``N`` slots of ``S = 4 * ceil((L + 4) / 4)`` bytes, where
+``L`` is the configured payload length. The first four bytes of a slot hold the packet's RTP
+timestamp and the payload follows. The length of a slot is never stored, because every
+accepted packet of a path has the configured length. The valid bitmap of the record limits
+``N`` to 32, and configuration requires ``N * S <= 8 * DEPTH_WORDS``.
+
+.. list-table:: Largest slot count at ``PATHS`` = 16 (2,048 bytes per path)
+   :header-rows: 1
+
+   * - payload ``L``
+     - slot ``S``
+     - largest ``N``
+     - bytes used
+     - depth of E1
+     - limited by
+   * - 1
+     - 8
+     - 32
+     - 256
+     - 0.125 ms
+     - bitmap
+   * - 8
+     - 12
+     - 32
+     - 384
+     - 1.0 ms
+     - bitmap
+   * - 32
+     - 36
+     - 32
+     - 1,152
+     - 4.0 ms
+     - bitmap
+   * - 64
+     - 68
+     - 30
+     - 2,040
+     - 7.5 ms
+     - memory
+   * - 128
+     - 132
+     - 15
+     - 1,980
+     - 7.5 ms
+     - memory
+   * - 256
+     - 260
+     - 7
+     - 1,820
+     - 7.0 ms
+     - memory
+
+E1 carries 256 bytes per millisecond. At 256-byte payloads the 2,048 bytes would hold 7.9
+slots, but slots are whole, so the usable depth is seven packets (7.0 ms). The 4-byte
+timestamp per slot gains no slot at this length compared with an 8-byte header, but it
+does where memory is the limit at shorter payloads (30 instead of 28 slots at 64 bytes).
+
+.. list-table:: Depth per path by path count (largest ``N``, and depth of E1)
+   :header-rows: 1
+
+   * - ``L``
+     - ``PATHS`` = 12
+     - ``PATHS`` = 16
+     - ``PATHS`` = 24
+   * - 64
+     - 32, 8.0 ms
+     - 30, 7.5 ms
+     - 20, 5.0 ms
+   * - 128
+     - 20, 10.0 ms
+     - 15, 7.5 ms
+     - 10, 5.0 ms
+   * - 256
+     - 10, 10.0 ms
+     - 7, 7.0 ms
+     - 5, 5.0 ms
+
+The reset format (``L`` = 128, ``N`` = 15) fits at 12 and 16 paths. At 24 paths 15 slots of
+132 bytes need 1,980 bytes of the 1,360 available, so the reset value of ``N`` is
+``min(15, floor(8 * DEPTH_WORDS / 132))``, which is 10 at 24 paths.
+
+Headers
+~~~~~~~
+
+The template holds only the header bytes that are not stamped: Ethernet (14), an optional
+VLAN tag (4), one or two labels (4 each), the first two control-word bytes, the first two
+RTP bytes and the SSRC. The egress adds eight stamped bytes (the sequence number twice and
+the timestamp), so a data packet has ``T + 8`` header bytes.
+
+.. list-table:: Template lengths
+   :header-rows: 1
+
+   * - header
+     - template ``T``
+     - egress header
+     - fits at 24 paths (40 bytes)
+   * - no VLAN, one label
+     - 26
+     - 34
+     - yes
+   * - VLAN or two labels
+     - 30
+     - 38
+     - yes
+   * - VLAN and two labels
+     - 34
+     - 42
+     - yes
+
+Packets shorter than the Ethernet minimum are padded by the switch core, so a template for
+a short payload must carry the control-word length (``LEN = P + 16``) in its second
+control-word byte. The receive side uses ``LEN`` in the same way and ignores padding.
+
+Framer rate bound
+~~~~~~~~~~~~~~~~~
+
+The framer delivers at most one byte per cycle over all paths, and the egress sends one
+32-bit word per cycle with at most one idle cycle between packets. A payload of ``P`` bytes
+takes at least ``P`` cycles to collect, and its packet takes ``ceil((T + 8 + P) / 4)`` beats
+plus one idle cycle. The egress keeps up when the packet time is at most the collection
+time. Using ``ceil(x / 4) <= (x + 3) / 4``::
+
+    (T + 8 + P + 3) / 4 + 1 <= P
+    P >= (T + 15) / 3
+
+so the bound is ``P >= ceil((T + 15) / 3)``, which is 17 bytes at ``T`` = 34 and 14 bytes at
+``T`` = 26. Below the bound halves are refilled before they are sent, and the lost payloads
+are counted in ``CNT_OVERRUN``. The bound is sufficient. The exact condition
+``ceil((T + 8 + P) / 4) + 1 <= P`` holds one byte lower (16 at ``T`` = 34), so a test that
+must see overruns uses a payload at least two bytes below the bound.
+
+Receive and playout
+-------------------
+
+Header check
+~~~~~~~~~~~~
+
+``ces_rx_parse`` finds the path from the bottom label and passes the sequence number to the
+path record two cycles after the beat that carries it. The record answers with a slot or a
+drop, and ``ces_rx_reorder`` then writes only the slot's bytes: the four timestamp bytes and
+payload bytes ``0`` to ``L - 1``. A packet dropped at the header check writes nothing.
+
+The header check measures ``d = SEQ - exp_seq`` (mod 2^16) after any playout request of the
+same cycle has been applied. A negative distance (``d >= 32768``) is late, ``d >= N`` is
+outside the window, a valid slot is a duplicate, and ``d = 0`` while the head slot is being
+played is late. Otherwise the packet is written to slot ``(head + d) mod N``.
+
+Write queue
+~~~~~~~~~~~
+
+Each 64-bit word a packet writes is offered three cycles after the beat with its last byte,
+and goes into its bank's four-entry FIFO. A bank writes the head of its FIFO at every SRAM
+edge at which playout does not read it, and a word can be written at the edge after it was
+offered at the earliest. Playout is never stalled. Byte masks keep the words of neighbouring
+slots apart, so two packets can share a word.
+
+Two writes to one word always go through one FIFO in arrival order, because a word has one
+bank. This ordering is what keeps a later packet's data over an earlier packet's, including
+packets from before a re-acquisition whose writes are still queued.
+
+Done check
+~~~~~~~~~~
+
+A packet is done at ``k_last + 10``, where ``k_last`` is the edge that accepts its last
+beat, or at the edge after its last write if that is later. Only then is its slot marked
+valid, and playout reads only valid slots. The done check repeats the header check against
+the record as it is then, so a packet that playout overtook while it was being written is
+dropped as late. A request and a done for one path in one cycle are ordered request first.
+This rule matters when the request starts the slot as a gap. If the done were applied on
+the old record, the slot would be marked valid while playout leaves it, and its data would
+be played one ring later under another sequence number (see Protocol models).
+
+The done check also drops a packet whose path has adopted a new sequence number since its
+header check. Each in-flight packet carries its own stale flag, set when its path adopts, so
+the check holds however many re-acquisitions occur while a packet waits in a FIFO.
+
+FIFO depth
+~~~~~~~~~~
+
+Playout reads have priority, so a bank can be blocked for several cycles when aligned paths
+cross into words of the same bank in consecutive cycles. We bound both the blocking and the
+arrivals.
+
+* A request reads at most two words, in different banks. A path reads a new word only when
+  it crosses into it or starts a packet. Within a run of cycles that all read one bank, a
+  path can appear at most twice in a row. The second read happens when a slot starts at
+  lane 4 of the word that held the end of the previous slot (``S`` = 12, 20, 28 and so on),
+  or when the ring wraps to a word of the same bank. A run of consecutive reads of one bank
+  is therefore at most ``PATHS`` cycles long when the framer serves paths in turn, and at
+  most ``2 * PATHS`` cycles in the worst request order.
+* Two words for one bank are at least 8 cycles apart. Within a packet they are 64 bytes
+  apart (16 beats). The next packet's first word carries its RTP timestamp, which ends at
+  byte 29 or later, so it is offered at least 8 cycles after the previous packet's last beat.
+* A run of ``R`` blocked cycles therefore adds at most ``ceil(R / 8)`` words to a FIFO.
+
+Outside a run a FIFO holds at most one word, because it drains one word per free edge and
+words come at least 8 cycles apart. Four entries therefore hold a run of 24 blocked cycles
+without help, which covers every path count with paths served in turn. ``s_axis_tready`` is
+cleared when a FIFO holds three words, which leaves room for the one word that beats already
+accepted can still bring, so a FIFO never overflows in any request order. The ready signal
+falls only when a run of 16 cycles or more meets words arriving every 8 cycles into the
+blocked bank, which needs back-to-back minimum packets aligned with the run. Real E1 traffic
+requests a byte per path about every 460 cycles, so such runs do not occur in service.
+
+In-flight table
+~~~~~~~~~~~~~~~
+
+A packet is in flight from its header check to its done, and dones can complete out of
+arrival order, because a later packet's words may sit in free banks. The last word of a
+packet is offered four edges after its header check and waits at most for three words ahead
+of it and a run of ``2 * PATHS`` blocked edges. Its done is therefore at most
+``9 + 2 * PATHS`` edges after the header check (57 at 24 paths, 41 at 16). Header checks are
+at least nine cycles apart, so at most 7 packets are in flight at 24 paths and 5 at 16. The
+table holds ``3 + floor((2 * PATHS + 8) / 9)`` entries (7 at 16 paths, 9 at 24), each with its
+path, slot, sequence number, length result, stale flag and count of unwritten words.
+
+Record and playout
+~~~~~~~~~~~~~~~~~~
+
+One record per path holds the state (``DISABLED``, ``ACQUIRE``, ``FILL``, ``PLAY``), the
+expected sequence number ``exp_seq`` of the head slot, the head index, the byte offset in
+the head slot, the gap flag, the 32-bit valid bitmap, the consecutive-gap and
+consecutive-packet counts, the LOPS flag, the new-offset flag and the current word.
+
+A path that is enabled enters ``ACQUIRE``. Its next packet that passes parsing sets
+``exp_seq`` to its sequence number and takes slot 0, and the path enters ``FILL``. The path
+starts to play when a packet with ``d >= F - 1`` is done, so playout begins with about ``F``
+packets buffered. The first event after that carries the new-offset flag, and the PI engine
+takes a new timestamp offset from it instead of updating the integrator. This acquisition
+replaces a fixed starting sequence, because after a delay step or an outage the far end's
+sequence numbers can be anywhere.
+
+In ``PLAY`` every request plays one byte of the head slot. A valid slot is played from its
+data. A slot that is not valid when its first byte is requested is played as ``L`` all-ones
+bytes, makes no event and counts as a gap. At the slot's last byte the record moves on, so
+``exp_seq`` moves past a gap and a packet for it that arrives later is late. After
+``set`` consecutive gaps the path declares LOPS and re-acquires. LOPS is cleared after
+``clear`` consecutive packets have started.
+
+On-demand reads
+~~~~~~~~~~~~~~~
+
+Playout reads the SRAM only for a packet start or for a byte whose word differs from the
+path's current word. At a packet start it reads the word with slot byte 0 and, if different,
+the word with slot byte 4. Each path keeps its current word (tag and 64 data bits) beside
+its record, because a bank's capture register is overwritten by the next read of that bank
+for any path. A word is therefore read once per eight bytes in steady play, and a packet
+start always reads again, so data of a new slot never comes from a stale copy.
+
+Answer latency
+~~~~~~~~~~~~~~
+
+A request on the port in cycle ``n`` is answered in cycle ``n + 6``. This covers the SRAM
+round trip, so playout needs no prefetch and one-byte packets can be played on one path in
+every cycle.
+
+.. list-table:: Playout answer pipeline
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - ``r = n + 1``
+     - port register (``fr_tx_req``, ``fr_tx_path``) in the west zone
+   * - ``r + 1``
+     - record read, update and write back, word addresses and bank selects registered
+   * - ``r + 2``
+     - SRAM edge (0.9 ns ahead of the core edge), read of one or two banks
+   * - ``r + 3``
+     - DOUT capture register beside the macro
+   * - ``r + 4``
+     - lane select into the path's current word and the answer byte register, event into P0
+   * - ``r + 5``
+     - ``fr_tx_data`` and ``fr_tx_valid`` port registers
+
+The stage at ``r + 4`` also carries the word from the capture register to the west zone,
+up to about 2.4 mm of wire from the eastern macros. The addresses registered at ``r + 1``
+travel the same distance the other way within the 6.45 ns left by the SRAM clock offset.
+
+Clock recovery
+--------------
+
+An event pairs the slot's RTP timestamp ``R`` with the local timestamp ``L`` of the request
+cycle. The PI engine takes one event per cycle and keeps per path an offset, an offset-valid
+bit and a 32-bit integrator in a ``PATHS``-entry state array. Gains are power-of-two shifts,
+so no multiplier is needed.
+
+.. list-table:: Event to frequency word
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - ``r + 4``
+     - P0 loaded
+     - path (one-hot), ``R``, ``L``, new-offset flag
+   * - ``r + 5``
+     - P0 to P1
+     - ``d = L - R``
+   * - ``r + 6``
+     - P1 to P2
+     - ``e = d - offset``, restart decision, ``e >>> KI`` and ``e >>> KP``
+   * - ``r + 7``
+     - P2
+     - integrator read, add, saturate and write back in one cycle
+   * - ``r + 8``
+     - P3 to NCO
+     - ``FNOM + I + (e >>> KP)`` clamped to 32 bits, frequency word loaded
+
+From the accepted event at ``r + 4`` to the registered frequency word at ``r + 8`` is four
+cycles, within the five allowed. The integrator loop is the hardest path of the design. Its
+path select is one-hot from the stage before, and the scaled error is registered, so the
+cycle holds a 16:1 one-hot read, a 32-bit add, saturation and the write enable. An event on
+the same path in the next cycle reads the new value with no bypass.
+
+Restarts
+~~~~~~~~
+
+A path takes a new offset, and leaves its integrator and frequency unchanged, when:
+
+* it has no valid offset (after reset, or after the timebase was invalid),
+* the event carries the new-offset flag (first event after acquisition), or
+* ``EMAX`` is not zero and the phase error exceeds it in magnitude.
+
+The last case handles a far end that restarts its timestamps. Its phase error is large
+and would otherwise drive the integrator to its limit. With the reset ``EMAX`` of 65,536
+ticks (3.4 ms at 19.44 MHz) normal wander never reaches it.
+
+Timebase
+~~~~~~~~
+
+The counter runs on ``ref_clk`` and is Gray-coded into the core domain through a two-stage
+``ces_sync``. The core treats any step other than 0 or 1 between two samples, and the
+synchronized reference reset, as a timebase restart. The timebase is valid again after four
+consecutive good steps. While it is invalid, events are dropped and every offset is
+invalidated, so each path restarts its offset at its next event and no frequency word steps.
+
+Transmit
+--------
+
+Framer bytes of a path fill its current payload of ``P`` bytes in one of two halves. The
+first byte of a payload takes the local timestamp of its cycle, and the timestamp is stored
+with the half. A timestamp taken at the first framer byte does not depend on how long the
+packet waits for the egress. A payload that starts while both halves hold unsent payloads is
+dropped whole and counted. Completed payloads leave in the order they completed. Each packet
+is the path's template with the sequence number and timestamp stamped in, followed by the
+payload, and ``m_axis_tvalid`` stays high from its first to its last beat.
+
+Clocks and crossings
+--------------------
+
+``core_clk`` (8.5 ns) clocks everything except the timestamp counter and its Gray register,
+which run on ``ref_clk`` (51.44 ns, asynchronous). In ``shift`` both clocks run at 40 ns.
+The only datapath crossing is the Gray timestamp. Its paths into the first synchronizer
+stage are bounded by a maximum delay of one core period, so at most one Gray step is in
+flight when the core samples. Resets cross through ``ces_reset_sync`` instances.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are taken from the tree about 0.9 ns earlier than the register leaves at
+the slow corner. The figures below use the slow-corner Liberty of the 512x64 macro and are
+estimates until the clock-tree run measures them.
+
+* DIN hold. Data launched at a core edge must stay until the earlier SRAM edge plus its
+  hold of 1.05 ns (0.85 ns on the address). With 0.45 ns clock-to-output and wire on the
+  launch side and 0.05 ns hold uncertainty, the offset must be at least
+  1.05 + 0.05 - 0.45 = 0.65 ns, and about 0.73 ns with the derates. At 0.9 ns the slack is
+  about 0.17 ns.
+* Read capture. DOUT is valid 6.7 ns after the SRAM edge, which is 5.8 ns after the core
+  edge at a 0.9 ns offset. The capture register beside the macro then has
+  8.5 - 5.8 - 0.25 uncertainty - 0.1 setup - 0.1 wire = 2.25 ns of slack.
+* SRAM inputs. The offset comes off the input path, which keeps
+  8.5 - 0.9 - 0.45 - 0.45 setup - 0.25 = 6.45 ns for logic and wire to the macro.
+* DOUT hold at the capture register. The earliest DOUT change is 2.3 ns after the SRAM edge
+  at the fast corner, well beyond the offset.
+
+An offset built from buffers shrinks to about half at the fast corner, where the DIN hold is
+0.41 ns. The offset is therefore checked at both corners, and delay cells on DIN make up any
+shortfall.
+
+Framer port budget
+~~~~~~~~~~~~~~~~~~
+
+The framer ports have 5.5 ns of external delay. An output therefore has
+8.5 - 5.5 - 0.25 = 2.75 ns from the edge at the clock port to the port, including the clock
+insertion delay. With 0.45 ns clock-to-output, 0.3 ns for the port buffer into 20 fF and the
+100 um of wire, and about 0.15 ns of derate, the insertion delay to a framer output register
+must not exceed about 1.85 ns. The main tree reaches the channel registers later than that,
+so the clock-tree stage gives the framer output registers (``fr_tx_valid``, ``fr_tx_data``,
+``fr_rclk_en``) their own early branch with a maximum insertion delay of 1.5 ns at the slow
+corner. This branch is not built yet, and the clock-tree run record must show it. The framer
+input registers join the same branch. Their setup has 2.3 ns to spare at any insertion
+delay, and an early clock reduces the hold buffering that the 0 ns minimum input delay
+requires. The AXI ports have 4.85 ns and need no special branch.
+
+Resets
+------
+
+Each domain has its own reset port and synchronizer. Assertion is asynchronous and clears
+every flop of the domain at once, and release is synchronous through two flops.
+``test_mode`` bypasses both synchronizers so that the port drives the flops in scan.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears every register to its reset value, disables every path and drops every
+packet in flight. The ports behave as follows while the core domain is in reset:
+
+* ``s_axis_tready`` is low, so no beat is taken.
+* ``m_axis_tvalid`` is low. A packet cut by the reset ends without ``tlast``, so the switch
+  core's egress port must be reset with the engine.
+* ``fr_tx_valid`` is low. Requests made during the reset are not answered, and requests in
+  the answer pipeline are lost.
+* Framer bytes are ignored, and ``fr_rclk_en`` is low because every frequency word is 0.
+
+The reference domain goes on counting. The core resynchronizes the timestamp after release
+and declares the timebase valid after four good steps. The jitter buffer and payload SRAMs
+keep stale data, which is harmless because the valid bits and halves are cleared. The
+template SRAM is not cleared, and a reset that lands during a template access can corrupt
+that word, so templates must be written again after a core reset.
+
+After ``core_rst_n`` rises, the first edge that samples it high starts the release. The next
+edge releases the domain, ``s_axis_tready`` is high in that cycle, and a transfer in that
+cycle is accepted at the following edge.
+
+Reference reset alone
+~~~~~~~~~~~~~~~~~~~~~
+
+A reference reset clears the counter and its Gray register. The core sees it through a
+``ces_reset_sync`` on ``core_clk`` whose asynchronous input is ``ref_rst_n``, and through
+the step check. The timebase goes invalid at the next core edge, every offset is
+invalidated, and events are dropped until four good steps have been seen after the release.
+Playout, packets and frequency words carry on, and each path restarts its offset at its next
+event. Transmit timestamps restart from zero, which the far end handles as a timestamp
+restart. No port stops accepting transfers, because no port is behind the reference logic.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``core_rst_n`` must be low for at least 4 ``core_clk`` cycles.
+
+* Every core flop is cleared at assertion, so no pipeline or handshake needs clock edges
+  to be cleared.
+* The SRAM enables fall at an arbitrary point in the first cycle. At least one full SRAM
+  edge with the enables low ends any access that was started before the reset.
+* Every clock-gate latch must take its cleared enable during a low phase, and the switch
+  core and framer must see the cleared ready and valid signals at one edge. Both need one
+  cycle.
+* A reset source in another domain can lose up to one cycle at each end, so we add two
+  cycles to these two.
+
+``ref_rst_n`` must be low for at least 2 ``ref_clk`` cycles (102.9 ns).
+
+* Every reference flop is cleared at assertion, and the core's reference-reset flag is
+  cleared for the whole pulse plus two core edges.
+* A Gray sample that the clear corrupts passes ``S1``, ``S2`` and ``T`` within three core
+  edges, so the flag must cover about four core edges. Two reference cycles are twelve core
+  cycles, so the corrupt sample always falls inside the invalid window, even with no
+  reference clock edge during the pulse.
+
+Scan and clock gating
+---------------------
+
+The design is full scan with eight chains. Chains 0 to 6 hold core flops, and chain 7 holds
+the reference flops, so no chain mixes clocks. In ``shift`` both clock ports run at 25 MHz,
+``scan_en`` and ``test_mode`` are 1, and the reset synchronizers are bypassed. No chain ends
+on a synchronizer's first stage, because the route to ``scan_out`` would load that stage's
+output and shorten its resolution time. Scan flops are swapped in and stitched after global
+placement, in placement order within each chain.
+
+Clock gates (``ces_clock_gate`` on ``sg13g2_slgcp_1``) are placed on real enables only: the
+per-path byte assembly of the packetizer, the configuration registers and the entries of the
+PI state array. They are transparent while ``scan_en`` is 1.
+
+Floorplan
+---------
+
+We plan a core of about 2,880 x 1,440 um (2:1, 4.15 mm2). The ten SRAMs take 1.40 mm2
+(nine 784.48 x 191.34 um and one 416.64 x 118.78 um). Synthesis is expected at about
+0.74 mm2 of cells, and scan, the clock tree and repair add about 8%, which gives
+(1.40 + 0.80) / 4.15 = 53% starting utilization. The outline is set again from the measured
+synthesis area and fixed at RTL freeze. If the measured area gives a core too narrow for
+three macros in a row plus the west zone and the east column, the macro arrangement is
+redesigned rather than the utilization changed.
+
+* The nine 512x64 macros lie in three horizontal strips of three, from about x = 400 um to
+  about 100 um short of the east edge. The north strip sits against the north edge (R0, pins
+  facing south), the middle strip between the channels (R0, pins facing south), and the south
+  strip against the south edge (MX, pins facing north).
+* Two logic channels of about 430 um lie between the strips. The southern channel serves
+  six jitter buffers, and the northern channel serves two jitter buffers and the payload
+  buffer. Every macro's pins face a channel.
+* The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal crosses a
+  strip. An east column of about 100 um, free of macros, carries the north-south routes
+  (ingress writes to the northern buffers, configuration writes to the template SRAM,
+  responses to egress). The west zone does the same on the west side.
+* The west zone, about 400 um wide and full height, holds every framer-facing register, the
+  NCO bank, the playout byte path and the packetizer byte assembly. Framer ports are
+  registered within about 100 um of their pins.
+* The PI engine and its state array sit at the west end of the channels beside the path
+  records and their LOPS flags. The template SRAM sits at the east end of the northern
+  channel beside the egress builder, and the ingress parser at the east end of the southern
+  channel.
+* Framer pins are on the west edge. Egress pins sit in the northern channel mouth and
+  ingress pins in the southern channel mouth on the east edge. Clocks, resets and scan sit
+  in the west third of the south edge.
+* Every macro has a halo, and soft blockages keep buffers from crowding the channel mouths.
+  About 10% whitespace is kept around the PI engine for the ECO.
+
+Pin counts fit easily. The east edge carries 78 signal pins over 1,440 um, the west edge 45
+(53 at 24 paths), and the south edge 22.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal5 straps running horizontally, which cross
+and connect the SRAMs' Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``), and TopMetal1
+straps running vertically, which carry the block's supply pins. TopMetal2 stays with the
+chip. Static IR drop must stay within 3% of the supply on each rail, counted from the points
+where the chip's TopMetal2 grid is assumed to land on the TopMetal1 pins. The integration
+notes give those points. The chip's own drop down to them adds to ours and belongs to the
+chip's share of the budget.
+
+Late change
+-----------
+
+The ECO holds a path's integrator while that path is in LOPS. The hold has one enable flop,
+written as bit 2 of path 0's ``CTRL`` and applied to every path, while bit 2 of the other
+paths stays reserved. The hold takes the path's LOPS flag from the record, which playout
+derives from its own gaps, so it applies to the events that really follow a loss. The flag is
+selected at the integrator stage with the stage's one-hot path select, and the hold gates
+the integrator's write enable. The frequency word is still computed from the held integrator
+and the proportional term.
+
+The base design keeps the per-path LOPS flags beside the PI engine, reports them in
+``STATUS``, and leaves whitespace, a clock leaf with spare fanout and a scan stitch point
+near the PI engine. The ECO is a script on the routed database, with the RTL change as a
+patch that the build applies to a copy. It is proved equal to the patched RTL and signed off
+with its own configuration and the same limits.
+
+Protocol models
+---------------
+
+The ordering rules of the receive path were checked in two Murphi models before the receive
+RTL was trusted. The models, what they leave out and how to run them are described in the
+note Protocol models. What they found and what we had to decide is listed here.
+
+Findings
+~~~~~~~~
+
+* A wrong-length packet with the same sequence number as a packet still in flight corrupts
+  the slot. Both pass the header check, the first is accepted, and the slot is played with
+  the second one's bytes. Identical duplicates are harmless. This is still open. We propose
+  that a packet passing the header check supersedes any packet of the same path and slot
+  still in flight, and that a superseded packet is dropped as a duplicate at its done.
+* The request-first rule at the done check is needed (see Done check).
+* The done must wait for the packet's last write. A done at ``k_last + 10`` alone marks a
+  slot valid while its word is still held in a FIFO.
+* Write order per word, which the bank FIFOs give, is the only protection of a re-acquired
+  slot against late writes of a packet from before the re-acquisition. No write may pass an
+  earlier one in its FIFO.
+* Each in-flight packet needs its own stale flag, set at every adoption of its path.
+* The window step of the done check is never reached, and the slot found at the done always
+  equals the slot the packet wrote, so the done check needs no slot comparison.
+* A header check and a done of one path in one cycle give the same result in either order.
+* With bank blocking that never pauses, two and then three in-flight entries overflowed in
+  the pipeline model. This led to the sizing of the in-flight table above.
+* From every reachable state the path can play packets again and clear LOPS.
+
+Decisions
+~~~~~~~~~
+
+* A word offered at an edge can be written at the next edge at the earliest, and the done
+  edge is ``max(k_last + 10, c + 1)`` for the last write at edge ``c``.
+* Drops at the header check are counted like drops at the done (late, window, duplicate). A
+  packet for a disabled path is not counted.
+* The gap and packet counts are cleared when the path enters ``ACQUIRE`` and when it is
+  disabled, so a re-acquired path needs a full set count of new gaps before it re-acquires
+  again.
+* ``s_axis_tready`` is cleared when a FIFO holds three words (see FIFO depth).
+* Each path keeps its current word with its tag (see On-demand reads).
+* The reset ``N`` is 10 at 24 paths (see Slots), and ``T`` is at most 62 bytes.
+* The LOPS hold of the ECO is one flop, bit 2 of path 0's ``CTRL``.
