@@ -149,6 +149,7 @@ module ces_jbuf (
 
   // BANKS
   logic [BANKS-1:0][63:0] capture;
+  logic [BANKS-1:0][31:0] capture_half;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [1:0]                fill_q;      // next entry to fill
@@ -256,6 +257,7 @@ module ces_jbuf (
     end
 
     assign capture[b] = capture_q;
+    assign capture_half[b] = upper_q[2] ? capture_q[63:32] : capture_q[31:0];
   end
 
   // READ RETURN
@@ -264,7 +266,7 @@ module ces_jbuf (
     rd_data = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (ts_select_3[b]) begin
-        rd_ts_data = rd_ts_data | (upper_q[2] ? capture[b][63:32] : capture[b][31:0]);
+        rd_ts_data = rd_ts_data | capture_half[b];
       end
       if (data_select_3[b]) begin
         rd_data = rd_data | capture[b];

@@ -150,9 +150,7 @@ module ces_playout
   logic [PATHS-1:0]      p_data_byte;
   logic [PATHS-1:0]      p_reacquire;
   logic [PATHS-1:0]      p_slot_end;
-  logic [PATHS-1:0]      p_lops_clear;
   logic [PATHS-1:0][3:0] gaps_inc;
-  logic [PATHS-1:0][3:0] packets_inc;
 
   for (genvar p = 0; p < PATHS; p++) begin : g_decide
     logic at_start;
@@ -160,14 +158,12 @@ module ces_playout
     assign hit[p] = req_q && req_path_q == 5'(p);
     assign at_start = offset_q[p] == 8'd0;
     assign gaps_inc[p] = (gaps_q[p] == 4'hF) ? gaps_q[p] : gaps_q[p] + 4'd1;
-    assign packets_inc[p] = (packets_q[p] == 4'hF) ? packets_q[p] : packets_q[p] + 4'd1;
     assign p_playing[p] = cfg_rx_enable[p] && state_q[p] == STATE_PLAY;
     assign p_packet_start[p] = p_playing[p] && at_start && head_valid[p];
     assign p_gap_start[p] = p_playing[p] && at_start && !head_valid[p];
     assign p_data_byte[p] = p_playing[p] && !at_start && !gap_q[p];
     assign p_reacquire[p] = p_gap_start[p] && gaps_inc[p] >= cfg_lops_set[p];
     assign p_slot_end[p] = p_playing[p] && offset_q[p] == last_offset[p] && !p_reacquire[p];
-    assign p_lops_clear[p] = p_packet_start[p] && lops_q[p] && packets_inc[p] >= cfg_lops_clear[p];
   end
 
   logic playing;
@@ -192,6 +188,9 @@ module ces_playout
   logic        m_newoff;
   logic [6:0]  m_slot_quads;
   logic [5:0]  m_slots;
+  logic [3:0]  m_packets;
+  logic        m_lops;
+  logic [3:0]  m_clear;
 
   always_comb begin
     m_offset = '0;
@@ -201,6 +200,9 @@ module ces_playout
     m_newoff = 1'b0;
     m_slot_quads = '0;
     m_slots = '0;
+    m_packets = '0;
+    m_lops = 1'b0;
+    m_clear = '0;
     for (int p = 0; p < PATHS; p++) begin
       if (hit[p]) begin
         m_offset = m_offset | offset_q[p];
@@ -210,6 +212,9 @@ module ces_playout
         m_newoff = m_newoff | newoff_q[p];
         m_slot_quads = m_slot_quads | slot_quads[p];
         m_slots = m_slots | cfg_rx_slots[p];
+        m_packets = m_packets | packets_q[p];
+        m_lops = m_lops | lops_q[p];
+        m_clear = m_clear | cfg_lops_clear[p];
       end
     end
   end
@@ -223,7 +228,11 @@ module ces_playout
   logic [12:0] quad_next;
   logic [15:0] exp_next;
   logic [7:0]  offset_next;
+  logic [3:0]  packets_inc;
+  logic        lops_clear;
 
+  assign packets_inc = (m_packets == 4'hF) ? m_packets : m_packets + 4'd1;
+  assign lops_clear = packet_start && m_lops && packets_inc >= m_clear;
   assign byte_quad = m_quad + 13'(m_offset[7:2]) + 13'd1;
   assign lane = {byte_quad[0], m_offset[1:0]};
   assign word_cross = data_byte && lane == 3'd0;
@@ -384,9 +393,9 @@ module ces_playout
   end
 
   // DONE CHECK
-  // The waiting packet's distance is kept up to date by the reorder stage. A request of
-  // the same cycle is applied first: if it ends the slot the distance drops by one, and
-  // the packet's valid bit is then the pre-request bit at the old distance.
+  // The reorder stage keeps the waiting packet's distance up to date. A request of the
+  // same cycle is applied first. If it ends the slot, the distance drops by one and the
+  // packet's valid bit is the pre-request bit at the old distance.
   logic [PATHS-1:0] done_hit;
   logic [1:0]       d_state;
   logic [31:0]      d_valid;
@@ -459,9 +468,9 @@ module ces_playout
       if (hit[p]) begin
         if (p_packet_start[p]) begin
           gaps_d[p] = '0;
-          packets_d[p] = packets_inc[p];
+          packets_d[p] = packets_inc;
           newoff_d[p] = 1'b0;
-          if (p_lops_clear[p]) begin
+          if (lops_clear) begin
             lops_d[p] = 1'b0;
           end
         end

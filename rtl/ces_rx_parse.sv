@@ -196,10 +196,8 @@ module ces_rx_parse
 
   // CONTROL WORD
   logic [5:0] cw_len;
-  logic       cw_ok;
 
   assign cw_len = word[21:16];
-  assign cw_ok = word_full && word[31:28] == 4'd0;
 
   // SLOT QUADS
   // A quad of the slot is four slot bytes. Bytes 0 and 1 arrive in lanes 2 and 3 (the
@@ -210,7 +208,6 @@ module ces_rx_parse
   logic [2:0] second_within;   // of these, bytes before any padding
   logic [8:0] left_next;
   logic [5:0] limit_next;
-  logic [2:0] first_count;
 
   assign second_ts = role == ROLE_RTP;
   assign second_payload = (role == ROLE_SSRC || role == ROLE_PAYLOAD) && left_q != 9'd0;
@@ -233,8 +230,6 @@ module ces_rx_parse
     end
   end
 
-  assign first_count = pend_count;
-
   // Slot quad flags of this beat, registered for the reorder stage.
   logic       rb_u_valid_d;
   logic [1:0] rb_u_mask_d;
@@ -245,7 +240,7 @@ module ces_rx_parse
 
   assign rb_u_valid_d = pend_valid;
   assign rb_u_mask_d = {pend_within >= 3'd4 && in_keep[1], pend_within >= 3'd3 && in_keep[0]};
-  assign rb_u_fin_d = (first_count >= 3'd3 && pend_within == first_count) || in_last;
+  assign rb_u_fin_d = (pend_count >= 3'd3 && pend_within == pend_count) || in_last;
   assign rb_l_valid_d = second_ts || second_payload;
   assign rb_l_mask_d = {second_within >= 3'd2 && in_keep[3], second_within >= 3'd1 && in_keep[2]};
   assign rb_l_fin_d = (second_count <= 3'd2 && second_within == second_count) || in_last;
@@ -310,10 +305,10 @@ module ces_rx_parse
         end
       end
       ROLE_CW: begin
-        // The control word's flag nibble was checked a beat earlier with its first byte.
+        // The flag nibble was checked a beat earlier, when the first byte arrived.
         if (!word_full) begin
           role_d = ROLE_SKIP;
-        end else if (!cw_ok || in_last) begin
+        end else if (in_last) begin
           role_d = ROLE_SKIP;
           drop_now = 1'b1;
         end else if (no_path) begin
@@ -352,8 +347,8 @@ module ces_rx_parse
     end
   end
 
-  // End of frame: a frame that reached neither a configuration label nor a header check,
-  // or that ends before its payload, is a parse drop unless it was counted already.
+  // A frame that reached neither a configuration label nor a header check, or that ends
+  // before its payload, counts as a parse drop at its last beat unless it counted already.
   logic frame_config;
   logic frame_counted;
   logic parse_end;
