@@ -20,7 +20,7 @@ cases-check:
 	  diff -r -q build/cases/p$$paths tests/cases/p$$paths || exit 1; \
 	done
 
-test: model-test cases-check tb-run tb-smoke tb-p12 tb-p24 xcheck xcheck-fault
+test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault
 
 # CONTINUOUS INTEGRATION
 ci-signoff:

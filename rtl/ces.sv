@@ -1,6 +1,6 @@
 // Circuit-emulation engine with differential clock recovery.
 module ces #(
-  parameter int PATHS = 16
+  parameter int PATHS = 12
 ) (
   input  logic             core_clk,
   input  logic             ref_clk,

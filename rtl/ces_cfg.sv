@@ -2,7 +2,7 @@
 module ces_cfg
   import ces_pkg::*;
 #(
-  parameter int PATHS = 16
+  parameter int PATHS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Per-path phase accumulators that produce the recovered-clock enables.
 module ces_nco #(
-  parameter int PATHS = 16
+  parameter int PATHS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

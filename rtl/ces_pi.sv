@@ -1,6 +1,6 @@
 // Shared PI engine that turns recovery events into per-path frequency words.
 module ces_pi #(
-  parameter int PATHS = 16
+  parameter int PATHS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -3,7 +3,7 @@ module ces_playout
   import ces_pkg::STATE_DISABLED, ces_pkg::STATE_ACQUIRE, ces_pkg::STATE_FILL, ces_pkg::STATE_PLAY,
          ces_pkg::depth_words;
 #(
-  parameter int PATHS = 16
+  parameter int PATHS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -2,7 +2,7 @@
 module ces_rx_parse
   import ces_pkg::CONFIG_LABEL, ces_pkg::MAX_COMMANDS;
 #(
-  parameter int PATHS = 16
+  parameter int PATHS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Receive write words, waiting packets with their commit tracking, and receive drop counts.
 module ces_rx_reorder #(
-  parameter int PATHS = 16
+  parameter int PATHS = 12
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,6 +1,6 @@
 module ces_tb;
 
-  parameter int PATHS = 16;
+  parameter int PATHS = 12;
 
   localparam int MAX_LINES = 1 << 18;
   localparam int MAX_BEATS = 4096;            // longest egress packet
@@ -592,7 +592,7 @@ module ces_tb;
     end
     period_ps = longint'(period_ns * 1000.0);
     if (!$value$plusargs("cases=%s", case_dir)) begin
-      case_dir = "tests/cases/p16";
+      case_dir = "tests/cases/p12";
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";

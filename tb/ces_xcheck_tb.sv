@@ -2,7 +2,7 @@
 
 module ces_xcheck_tb;
 
-  localparam int PATHS = 16;
+  localparam int PATHS = 12;
   localparam real CORE_PERIOD = 8.5;
   localparam real REF_PERIOD = 51.44;
   localparam real REF_PHASE = 1.237;
