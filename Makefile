@@ -33,3 +33,11 @@ ci: test ci-signoff place place-check ci-early
 
 clean:
 	rm -rf build/*
+
+# PROTOCOL MODELS
+# make model runs outside CI; Rumur comes from Debian.
+.PHONY: model-tools
+model-tools:
+	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+
+$(foreach run,$(MURPHI_CLEAN) $(MURPHI_SEEDED),$(MURPHI_BUILD)/$(run).c): | model-tools
