@@ -90,7 +90,7 @@ First review
      - medium
      - The template holds only unstamped bytes (34 with VLAN and two labels), the stride is
        ``floor(256 / PATHS)`` words, and writes past it are rejected.
-     - own builds of RTL and bench at ``PATHS`` = 12 and 24, ``config`` (write past the
+     - own builds of RTL and bench at ``PATHS`` = 16 and 24, ``config`` (write past the
        stride)
    * - R10
      - The strips reach the east edge, so ingress writes to the northern buffers and
@@ -146,11 +146,12 @@ Second review
    * - 5
      - With the register leaves late in the tree, clock insertion eats the 2.75 ns that a
        framer output has from the clock port.
-     - not built yet
-     - The clock tree gives the framer port registers their own early branch of at most
-       1.5 ns insertion at the slow corner, derived in the specification's Framer port
-       budget section.
-     - clock-tree run record, port budgets in sign-off
+     - resolved in the constraints
+     - The constraints count every port budget from the mean clock arrival at the
+       registers, so insertion delay does not come off the 2.75 ns. The early branch first
+       planned would move the framer registers away from the mean and is not built. The
+       specification's Port budgets section gives the remaining margin.
+     - clock-tree run record, port budgets and skew at port registers in sign-off
    * - 6
      - Paths aligned in one bank block that SRAM for many cycles, and ingress stalls.
      - fixed
@@ -160,7 +161,8 @@ Second review
        order (a slot starting in the previous slot's last word, or a ring wrap, gives a path
        two reads of one bank). Words for one bank are at least 8 cycles apart, so 4 entries
        hold a run of 24 cycles, and ``s_axis_tready`` falls at 3 entries for longer runs.
-     - ``workload`` (16 aligned paths, ``ingress_pct`` at 100), Murphi pipeline model
+     - ``workload`` (aligned paths at 12, 16 and 24 paths, ``ingress_pct`` at 100), Murphi
+       pipeline model
 
 Later findings
 --------------
@@ -179,15 +181,17 @@ Later findings
        cycles both pass the header check. The first is accepted and its slot is played with
        the second one's bytes.
      - low
-     - still open. Proposed: a packet passing the header check supersedes a packet of the
-       same slot still in flight, which is then dropped as a duplicate.
-     - Murphi runs with wrong-length packets, ``murphi`` once decided
+     - fixed. At the header check a packet is also dropped as a duplicate (``CNT_DUP``, no
+       writes) while an earlier packet of its path with the same ``SEQ`` has passed its
+       header check and not yet had its done check, unless that earlier packet is stale.
+     - Murphi runs with wrong-length packets, which show the case under the old rule. The
+       ``murphi`` bench cases do not yet contain counterexample 3.
    * - L2
      - Dones complete out of order, and a blocked bank can hold a done for 57 cycles at 24
        paths, so a table of two or three in-flight packets overflows.
      - medium
-     - fixed. The in-flight table is sized from the worst done latency (7 entries at 16
-       paths, 9 at 24).
+     - fixed. The in-flight table is sized from the worst done latency (6 entries at 12
+       paths, 7 at 16, 9 at 24).
      - Murphi pipeline model, ``workload``
    * - L3
      - A tag alone cannot serve bytes of the current word, because another path's read of
@@ -196,9 +200,11 @@ Later findings
      - fixed. Each path keeps its current word with the tag.
      - ``burst``, ``workload``
    * - L4
-     - The 2 KiB region at 256-byte payloads holds 7 whole slots (7.0 ms), not 7.9 ms.
+     - At 16 paths the 2 KiB region holds only 7 whole slots of 260 bytes at 256-byte
+       payloads (7.0 ms), less than its size suggests.
      - low
-     - fixed in the specification's depth tables.
+     - fixed in the specification's depth tables, which count whole slots (10 slots,
+       10.0 ms, at the built 12 paths).
      - ``depth``
    * - L5
      - The reset format (``N`` = 15 of 132 bytes) needs 1,980 bytes, more than the 1,360 of a

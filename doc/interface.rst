@@ -4,8 +4,9 @@ Daloa-CES interface specification
 The engine has two clocks, an AXI4-Stream pair to the switch core on its east side, two byte
 buses and the recovered-clock enables to the framer on its west side, and a scan interface.
 Every input is taken by a flop at the port and every output is driven by a flop, with no
-logic between. All numbers here hold for every ``PATHS`` from 12 to 24. Sizes that depend on
-``PATHS`` are given by the functions of the specification's Sizes section:
+logic between. All numbers here hold for every ``PATHS`` from 12 to 24, and the block is
+built with ``PATHS`` = 12. Sizes that depend on ``PATHS`` are given by the functions of the
+specification's Sizes section:
 ``DEPTH_WORDS = floor(4096 / PATHS)``, ``HALF_WORDS = floor(512 / (2 * PATHS))`` and
 ``STRIDE = floor(256 / PATHS)``.
 
@@ -60,7 +61,7 @@ Ports
      - out
      - 8
      - south
-     - chain outputs, 0 outside scan
+     - chain outputs (tied to 0 in the RTL, the last flop of each chain once stitched)
    * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
      - in
      - 32, 4, 1, 1
@@ -102,10 +103,40 @@ Ports
      - west
      - recovered-clock enables, one per path
 
-In ``func`` the AXI ports have 3.4 ns of input and output delay and the framer ports 5.5 ns,
-both against ``core_clk``. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
-The reset ports and ``ref_clk`` paths are asynchronous. Path numbers are 5 bits wide for
-every ``PATHS``.
+Port timing is given against the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input and output delay (max, min)
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``func``
+     - ``core_clk``
+     - 3.4 ns, 0 ns
+   * - ``fr_*``
+     - ``func``
+     - ``core_clk``
+     - 5.5 ns, 0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``func``
+     - ``core_clk``
+     - 3.4 ns, 0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``func``
+     - ``ref_clk``
+     - 3.4 ns, 0 ns
+   * - every data port, scan ports included
+     - ``shift``
+     - clock of the chain or register behind the port
+     - 10 ns, 0 ns
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The reset ports are
+asynchronous and bounded to their synchronizers at 8.5 ns. ``scan_en`` and ``test_mode``
+are static, 0 in ``func`` and 1 in ``shift``. Path numbers are 5 bits wide for every
+``PATHS``.
 
 Conventions
 -----------
@@ -149,7 +180,8 @@ Pseudowire packet
 
 The EtherType must be 0x8847. A bottom label equal to ``CONFIG_LABEL`` (0xFFFFF) marks a
 configuration packet. Otherwise the path is the lowest ``p`` with ``CTRL.rx_enable`` = 1 and
-``RX_LABEL`` equal to the bottom label.
+``RX_LABEL`` equal to the bottom label, both as held when the bottom label's beat is
+accepted.
 
 If ``LEN`` is not 0, the payload is ``LEN - 16`` bytes and any later bytes up to ``tlast``
 are padding. ``LEN`` from 1 to 16 is a length error. If ``LEN`` is 0, the payload is every
@@ -163,10 +195,11 @@ packet matched to a path are kept in ``STATUS`` at its header check.
 Ready
 ~~~~~
 
-``s_axis_tready`` is 0 while the core domain is in reset and 1 from the cycle in which the
-domain leaves reset (see Resets at the ports). After that it is loaded at each edge with 0
-when any jitter-buffer write FIFO holds three or more words after that edge, and with 1
-otherwise. Ingress then never loses a word.
+``s_axis_tready`` is a flop cleared by the internal core reset. It is 0 while the core
+domain is in reset and in the first cycle after the release, and it is first loaded at the
+edge after the release (see Resets at the ports). From then on it is loaded at each edge
+with 0 when any jitter-buffer write FIFO holds three or more words after that edge, and
+with 1 otherwise. Ingress then never loses a word.
 
 Receive path
 ------------
@@ -188,8 +221,8 @@ Record
 The record of a path holds its state (``DISABLED``, ``ACQUIRE``, ``FILL``, ``PLAY``),
 ``exp_seq`` (the sequence number of the head slot), ``head`` (0 to ``N - 1``), ``byte_off``
 (next byte of the head slot), the gap flag, ``valid[31:0]``, the consecutive-gap and
-consecutive-packet counts (each up to 15), the LOPS flag, the new-offset flag and the
-current word.
+consecutive-packet counts (each saturating at 15), the LOPS flag, the new-offset flag and
+the current word.
 
 * ``rx_enable`` going from 0 to 1 at edge ``E`` puts the path in ``ACQUIRE`` at ``E + 1``,
   with the new-offset flag set.
@@ -205,15 +238,23 @@ The header check of a packet is at edge ``h = a + 2``, where ``a`` accepts the b
 carries the last byte of ``SEQ``. It uses the record after any playout request of the same
 cycle has been applied.
 
-* ``DISABLED``: the packet is dropped without a count.
+* ``DISABLED``: the packet is dropped without a count. This includes a packet whose path
+  was disabled after its label beat.
 * ``ACQUIRE``: the path adopts the packet. ``exp_seq`` becomes ``SEQ``, ``head`` and
   ``byte_off`` become 0, ``valid`` is cleared and the state becomes ``FILL``. The packet goes
   to slot 0.
 * ``FILL`` or ``PLAY``: with ``d = (SEQ - exp_seq) mod 2^16``, the packet is dropped as late
   if ``d >= 32768``, outside the window if ``d >= N``, as a duplicate if
   ``valid[(head + d) mod N]`` is 1, and as late if ``d = 0`` while ``byte_off`` is not 0 or
-  the gap flag is set. Drops are counted in ``CNT_LATE``, ``CNT_WINDOW`` and ``CNT_DUP``.
-  Otherwise the packet goes to slot ``(head + d) mod N``.
+  the gap flag is set. It is also dropped as a duplicate when an earlier packet of the
+  same path with the same ``SEQ`` has passed its header check and has not yet had its done
+  check, unless that earlier packet is stale. Drops are counted in ``CNT_LATE``,
+  ``CNT_WINDOW`` and ``CNT_DUP``. Otherwise the packet goes to slot ``(head + d) mod N``.
+
+Within one edge the events of one path are applied in this order: the playout request, the
+done check, the header check and the ``rx_enable`` transition. The header check does not see
+a done of the same edge, so it judges the valid bit and the packets in flight as they were
+before that done.
 
 A packet dropped here writes nothing. A packet that passes writes the four timestamp bytes
 and payload bytes 0 to ``L - 1`` of its slot, and discards any payload beyond.
@@ -232,8 +273,11 @@ Done check
 ~~~~~~~~~~
 
 The done edge is ``D = max(k_last + 10, c + 1)``, where ``k_last`` accepts the packet's last
-beat and ``c`` is the edge of its last write. At ``D`` a packet that passed its header check
-is judged in this order.
+beat and ``c`` is the edge of its last write. At most one done check is made per edge. Two
+packets can become ready at one edge only while playout reads hold FIFO writes back. The
+earlier one is then judged at that edge and the other one edge later, and the order of the
+two dones is free. At its done edge a packet that passed its header check is judged in this
+order.
 
 #. Its payload length is not ``L``, or ``LEN`` was a length error: length drop
    (``CNT_LENGTH``).
@@ -254,8 +298,9 @@ Answer timing
 
 A request in cycle ``n`` (``fr_tx_req`` = 1, ``fr_tx_path`` = ``p``, accepted at
 ``r = n + 1``) is answered in cycle ``n + 6``. ``fr_tx_valid`` is 1 and ``fr_tx_data``
-carries the byte in that cycle only, and ``fr_tx_valid`` is 0 in every cycle without an
-answer. The framer bus has no back-pressure and carries at most one request per cycle.
+carries the byte in that cycle only. In every cycle without an answer ``fr_tx_valid`` and
+``fr_tx_data`` are 0. The framer bus has no back-pressure and carries at most one request
+per cycle.
 
 Request rules
 ~~~~~~~~~~~~~
@@ -266,13 +311,13 @@ The record update of a request commits at ``r + 1``.
   ``ACQUIRE`` or ``FILL``, the answer is 0xFF and nothing changes.
 * ``PLAY`` with ``byte_off`` = 0 and ``valid[head]`` = 1 is a packet start. The answer is
   payload byte 0 and a recovery event is made. The gap count is cleared, the packet count
-  goes up by one, and if LOPS is set and the packet count reaches the clear count, LOPS is
-  cleared.
+  goes up by one, and if LOPS is set and the packet count is at least the clear count, LOPS
+  is cleared.
 * ``PLAY`` with ``byte_off`` = 0 and ``valid[head]`` = 0 is a gap start. The answer is 0xFF,
   ``CNT_GAP`` counts it, the gap flag is set, the packet count is cleared and the gap count
-  goes up by one. If the gap count reaches the set count, LOPS is set and the path enters
-  ``ACQUIRE``. The rest of that slot is never played, and later requests are answered 0xFF
-  until the path plays again.
+  goes up by one. If the gap count is then at least the set count, LOPS is set and the path
+  enters ``ACQUIRE``. The rest of that slot is never played, and later requests are answered
+  0xFF until the path plays again.
 * ``PLAY`` with ``byte_off`` > 0 answers payload byte ``byte_off``, or 0xFF with the gap
   flag set.
 * After a played byte ``byte_off`` goes up by one. When it reaches ``L`` the slot ends:
@@ -356,7 +401,8 @@ byte of a payload takes ``T`` as held in cycle ``n`` as the payload's timestamp.
 alternate between the path's two halves. A payload that starts while both halves hold unsent
 payloads is discarded whole and counted in ``CNT_OVERRUN``. Completed payloads are queued,
 and data packets leave in the order their payloads completed. Clearing ``tx_enable``
-discards the partial payload, and payloads already queued are still sent.
+discards only the partial payload. Payloads already queued are still sent, with the ``P``
+and ``T`` in force when each packet is formed.
 
 Data packet
 ~~~~~~~~~~~
@@ -388,15 +434,18 @@ timestamp ``ts``:
      - payload
 
 Template word ``i`` holds ``t[4i]`` to ``t[4i + 3]`` with ``t[4i]`` in bits [7:0], the same
-lane order as AXI. ``s`` is the path's ``TX_SEQ``, which goes up by one for every data packet.
-No padding is added, so a short packet's template must carry ``LEN = P + 16``.
+lane order as AXI. ``s`` is the path's ``TX_SEQ``, which is sampled and goes up by one when a
+data packet's first beat is formed. No padding is added, so a short packet's template must
+carry ``LEN = P + 16``.
 
 Egress
 ~~~~~~
 
 ``m_axis_tvalid`` stays 1 from the first to the last beat of a packet, and data are held
-while ``m_axis_tready`` is 0. There is at most one idle cycle between packets. Data packets
-and configuration responses never interleave, and their order is free.
+while ``m_axis_tready`` is 0. There is at most one idle cycle between packets, and packets
+never interleave. Data packets leave in the order they completed. A configuration response
+goes after the data packets already queued when the response became ready, and ahead of
+later ones.
 
 A data packet is complete at the edge that takes its last framer byte. A response is
 complete at the edge after the later of its last command's execution and its request's last
@@ -405,9 +454,10 @@ beat is transferred no later than if every packet were sent in the order of comp
 starting 40 cycles after it is complete or after one idle cycle behind the previous packet,
 whichever is later, with the stalls of ``m_axis_tready``.
 
-A half holds an unsent payload until its packet has been sent. The egress bound of the
-specification (``P >= ceil((T + 15) / 3)``) guarantees that no payload is discarded with
-every path at the full framer rate.
+A half holds an unsent payload until its packet has been sent, and is free one edge after
+the packet's last beat is transferred. The egress bound of the specification
+(``P >= ceil((T + 15) / 3)``) guarantees that no payload is discarded with every path at the
+full framer rate.
 
 Configuration
 -------------
@@ -562,7 +612,8 @@ Global registers (path 0xFF):
      - access
    * - 0x00
      - ``GAINS``
-     - [4:0] ``KP``, [12:8] ``KI``
+     - [4:0] ``KP``, [12:8] ``KI``, [16] hold the integrator of a path in LOPS (ECO
+       revision only, reads 0 and ignores writes in the base design)
      - RW
    * - 0x01
      - ``EMAX``
@@ -570,7 +621,7 @@ Global registers (path 0xFF):
      - RW
    * - 0x02
      - ``ID``
-     - ``{8'hCE, 8'h01, PATHS[7:0], STRIDE[7:0]}`` (0xCE011010 at 16 paths)
+     - ``{8'hCE, 8'h01, PATHS[7:0], STRIDE[7:0]}`` (0xCE010C15 at 12 paths)
      - RO
    * - 0x03
      - ``TIME``
@@ -593,6 +644,10 @@ Unused bits read 0 and are ignored on write. An address not in the tables gives 
 and so does a write to a read-only register. A write to a counter clears it and gives status
 0. A ``RX_FORMAT`` write is rejected unless ``L`` is 1 to 256, ``N`` is 2 to 32, ``F`` is 1
 to ``N - 1`` and ``N * S <= 8 * DEPTH_WORDS``.
+
+Counter strobes are registered. A done result is counted in cycle ``D`` and a header-check
+drop in cycle ``h + 1``. A gap is counted in cycle ``r + 1``, where ``r`` accepts the request
+that starts it.
 
 .. list-table:: Reset values
    :header-rows: 1
@@ -632,10 +687,12 @@ Resets at the ports
      - 2 ``ref_clk`` cycles
      - no port stops, the timebase goes invalid
 
-If edge ``k`` is the first to sample ``core_rst_n`` high, the domain leaves reset at
-``k + 1``. ``s_axis_tready`` is 1 in cycle ``k + 1``, and a beat, a framer request or a
-framer byte in that cycle is accepted at ``k + 2``. A request accepted at ``k + 2`` is
-answered normally (0xFF, because every path is disabled).
+If edge ``k`` is the first to sample ``core_rst_n`` high, the internal reset is released at
+``k + 1``. ``s_axis_tready`` is still 0 in cycle ``k + 1`` and is 1 from cycle ``k + 2``, so
+the first beat that can be accepted is offered in cycle ``k + 2`` and taken at ``k + 3``. A
+beat offered earlier is not accepted. A framer request or framer byte in cycle ``k + 1`` is
+accepted at ``k + 2`` and served. Such a request is answered normally (0xFF, because every
+path is disabled).
 
 Where requests meet
 -------------------
@@ -660,9 +717,12 @@ Where requests meet
      - The request is applied first. If it starts the slot as a gap, the packet is late.
        A packet is played only if ``D <= r`` for the request that starts its slot.
    * - header check of one packet and done of another, one path, one cycle
-     - Order is free. Both orders give the same ports, counters and played data.
-   * - two done checks for one path in one cycle
-     - Order is free, with the same outcome at the ports.
+     - The header check judges the record and the packets in flight as they were before
+       the done (see Header check).
+   * - two packets ready for their done checks at one edge
+     - One is judged one edge later (see Done check). The order is free.
+   * - header check of a packet while an earlier packet with the same ``SEQ`` is in flight
+     - The later packet is a duplicate (see Header check).
    * - configuration write to a path carrying traffic
      - ``rx_enable`` cleared: requests accepted from ``E`` answer 0xFF, packets in flight
        are dropped without a count. ``tx_enable`` cleared: the partial payload is
@@ -680,7 +740,8 @@ Where requests meet
    * - timebase invalid and event in P1 in one cycle
      - The event is dropped.
    * - configuration response and data packet at egress
-     - Order is free. Packets never interleave.
+     - The response goes after the data packets queued when it became ready and ahead of
+       later ones. Packets never interleave.
    * - template write and data packet of the same path
      - The write is used by data packets whose first beat leaves after its response.
 
@@ -698,5 +759,6 @@ out of them.
   and a template write to such a path.
 * A template read of a word not written since reset.
 * A frame that ends inside its RTP header after its header check.
+* A change of ``RX_LABEL`` or ``rx_enable`` within 8 cycles of a packet's bottom-label beat.
 * A core reset during a configuration packet or while an egress packet may be in flight.
 * A read of a pipelined register within four cycles of a change.

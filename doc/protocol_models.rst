@@ -144,9 +144,11 @@ Findings
   one's done, and the second one's bytes land after the first one's. The first is accepted and
   the slot is played with the second one's bytes, while the second is counted as a length
   drop. Identical duplicates are harmless, so the case needs two different packets with one
-  sequence number within about ten cycles of each other. This is still open. We propose that a
-  packet passing the header check supersedes any packet of the same path and slot still in
-  flight, and that a superseded packet is dropped as a duplicate at its done.
+  sequence number within about ten cycles of each other. The adopted rule drops the later
+  packet as a duplicate at its header check while the earlier one is in flight and not
+  stale, instead of letting the later one supersede it (interface specification, Header
+  check). The models do not carry this rule, so the two bad-length runs still stop on the
+  case and stay seeded runs. The ``murphi`` bench cases do not yet contain this case.
 * The request-first rule is needed. A done judged on the record from before the request of
   the same cycle marks the head valid while the request starts it as a gap. With ``L`` = 1 the
   slot would stay valid after the head has moved, and its data would be played one ring later

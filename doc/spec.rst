@@ -2,9 +2,10 @@ Daloa-CES specification
 =======================
 
 Daloa-CES is the circuit-emulation engine of the TDM-over-packet gateway. It carries
-``PATHS`` E1/T1 paths (16 planned, 12 to 24 accepted) between the framer hard macro on its
-west side and the switch core on its east side. It is built in IHP SG13G2 with one core
-clock of 117.6 MHz (8.5 ns) and is hardened flat as the level ``ces``.
+``PATHS`` E1/T1 paths between the framer hard macro on its west side and the switch core on
+its east side. The block is built with ``PATHS`` = 12. The plan had 16 paths, and 12 to 24
+are accepted. The process is IHP SG13G2, the core clock is 117.6 MHz (8.5 ns), and the block
+is hardened flat as the level ``ces``.
 
 Received pseudowire packets are checked against a per-path record, reordered within a small
 window and written to per-path jitter buffers. The framer asks for playout bytes one at a
@@ -87,7 +88,7 @@ The payload SRAM (512x64) gives each path two halves of
      - largest payload ``P``
      - template stride
      - largest template ``T``
-   * - 12
+   * - 12 (built)
      - 341 words (2,728 bytes)
      - 21 words
      - 168 bytes
@@ -109,6 +110,30 @@ The payload SRAM (512x64) gives each path two halves of
 The template length field has six bits and ``T`` is even, so ``T`` is at most 62 bytes even
 where the stride is longer.
 
+Built size
+~~~~~~~~~~
+
+The first synthesis, without ABC buffers, gave these counts. Its run record is not yet in
+``runs/``.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - ``PATHS``
+     - cells
+     - flops
+   * - 12
+     - 59,206
+     - 16,027
+   * - 16
+     - 69,488
+     - 18,895
+
+The requirements estimate about 31,000 cells. Both counts are well above it, and 12 is the
+accepted path count nearest to the estimate, so the block is built at 12. No function was
+removed to reach a size. The planned size in the sign-off limits (62,000 cells) also differs
+from the estimate, and the difference stands in ``signoff/pending``.
+
 Slots
 ~~~~~
 
@@ -118,7 +143,7 @@ timestamp and the payload follows. The length of a slot is never stored, because
 accepted packet of a path has the configured length. The valid bitmap of the record limits
 ``N`` to 32, and configuration requires ``N * S <= 8 * DEPTH_WORDS``.
 
-.. list-table:: Largest slot count at ``PATHS`` = 16 (2,048 bytes per path)
+.. list-table:: Largest slot count at ``PATHS`` = 12 (2,728 bytes per path)
    :header-rows: 1
 
    * - payload ``L``
@@ -147,27 +172,27 @@ accepted packet of a path has the configured length. The valid bitmap of the rec
      - bitmap
    * - 64
      - 68
-     - 30
-     - 2,040
-     - 7.5 ms
-     - memory
+     - 32
+     - 2,176
+     - 8.0 ms
+     - bitmap
    * - 128
      - 132
-     - 15
-     - 1,980
-     - 7.5 ms
+     - 20
+     - 2,640
+     - 10.0 ms
      - memory
    * - 256
      - 260
-     - 7
-     - 1,820
-     - 7.0 ms
+     - 10
+     - 2,600
+     - 10.0 ms
      - memory
 
-E1 carries 256 bytes per millisecond. At 256-byte payloads the 2,048 bytes would hold 7.9
-slots, but slots are whole, so the usable depth is seven packets (7.0 ms). The 4-byte
-timestamp per slot gains no slot at this length compared with an 8-byte header, but it
-does where memory is the limit at shorter payloads (30 instead of 28 slots at 64 bytes).
+E1 carries 256 bytes per millisecond. Slots are whole, so at 256-byte payloads a path holds
+10 slots of 260 bytes (10.0 ms) at 12 paths and 7 (7.0 ms) at 16 paths. The 4-byte timestamp
+per slot gains a slot over an 8-byte header only where memory is the limit, for example at
+16 paths and 64-byte payloads (30 instead of 28 slots).
 
 .. list-table:: Depth per path by path count (largest ``N``, and depth of E1)
    :header-rows: 1
@@ -256,8 +281,9 @@ payload bytes ``0`` to ``L - 1``. A packet dropped at the header check writes no
 
 The header check measures ``d = SEQ - exp_seq`` (mod 2^16) after any playout request of the
 same cycle has been applied. A negative distance (``d >= 32768``) is late, ``d >= N`` is
-outside the window, a valid slot is a duplicate, and ``d = 0`` while the head slot is being
-played is late. Otherwise the packet is written to slot ``(head + d) mod N``.
+outside the window, and ``d = 0`` while the head slot is being played is late. A packet is a
+duplicate when its slot is valid or when an earlier packet with its sequence number is still
+in flight. Otherwise the packet is written to slot ``(head + d) mod N``.
 
 Write queue
 ~~~~~~~~~~~
@@ -323,10 +349,13 @@ A packet is in flight from its header check to its done, and dones can complete 
 arrival order, because a later packet's words may sit in free banks. The last word of a
 packet is offered four edges after its header check and waits at most for three words ahead
 of it and a run of ``2 * PATHS`` blocked edges. Its done is therefore at most
-``9 + 2 * PATHS`` edges after the header check (57 at 24 paths, 41 at 16). Header checks are
-at least nine cycles apart, so at most 7 packets are in flight at 24 paths and 5 at 16. The
-table holds ``3 + floor((2 * PATHS + 8) / 9)`` entries (7 at 16 paths, 9 at 24), each with its
-path, slot, sequence number, length result, stale flag and count of unwritten words.
+``9 + 2 * PATHS`` edges after the header check (33 at 12 paths, 41 at 16, 57 at 24). Header
+checks are at least nine cycles apart, so at most 4, 5 and 7 packets are in flight. The
+table (``WAITING`` in ``ces_rx_reorder``) holds ``3 + floor((2 * PATHS + 8) / 9)`` entries,
+which is 6 at 12 paths, 7 at 16 and 9 at 24. Each entry holds the packet's path, its
+distance from ``exp_seq``, the behind and stale flags, the done timer, the length result and
+the count of unwritten words per bank. One done check is made per edge (see the interface
+specification, Done check).
 
 Record and playout
 ~~~~~~~~~~~~~~~~~~
@@ -423,8 +452,9 @@ so no multiplier is needed.
 From the accepted event at ``r + 4`` to the registered frequency word at ``r + 8`` is four
 cycles, within the five allowed. The integrator loop is the hardest path of the design. Its
 path select is one-hot from the stage before, and the scaled error is registered, so the
-cycle holds a 16:1 one-hot read, a 32-bit add, saturation and the write enable. An event on
-the same path in the next cycle reads the new value with no bypass.
+cycle holds a ``PATHS``:1 one-hot read (12:1 as built), a 32-bit add, saturation and the
+write enable. An event on the same path in the next cycle reads the new value with no
+bypass.
 
 Restarts
 ~~~~~~~~
@@ -464,9 +494,40 @@ Clocks and crossings
 
 ``core_clk`` (8.5 ns) clocks everything except the timestamp counter and its Gray register,
 which run on ``ref_clk`` (51.44 ns, asynchronous). In ``shift`` both clocks run at 40 ns.
-The only datapath crossing is the Gray timestamp. Its paths into the first synchronizer
-stage are bounded by a maximum delay of one core period, so at most one Gray step is in
-flight when the core samples. Resets cross through ``ces_reset_sync`` instances.
+The only datapath crossing is the Gray timestamp. Resets cross through ``ces_reset_sync``
+instances.
+
+The constraints are split by mode. ``constraints/ces_func.sdc`` and
+``constraints/ces_shift.sdc`` are the sign-off modes, and both take their drivers, loads,
+derates and asynchronous bounds from ``constraints/ces_common.sdc``. The flow reads
+``constraints/ces.sdc``, which is the functional mode with the test controls left free. Every
+exception has a bound rather than a blanket false path.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - paths
+     - constraint
+     - reason
+   * - ``ref_clk`` to the first stage of the Gray synchronizer
+     - maximum delay 8.5 ns without clock latency, no hold check
+     - One core period keeps the skew between Gray bits under one sample, so at most one
+       bit is in flight when the core samples. Hold has no meaning between asynchronous
+       clocks.
+   * - ``core_rst_n`` and ``ref_rst_n`` to their synchronizers
+     - maximum delay 8.5 ns without clock latency, no hold check
+     - Assertion is asynchronous and release goes through two flops, so only the route to
+       the first stages needs a bound.
+   * - ``scan_en`` and ``test_mode``, flow only
+     - maximum delay 8.5 ns without clock latency, no hold check
+     - Both are static while the clocks run. Leaving them free in the flow repairs the
+       shift paths and the reset bypass in the same run. The sign-off modes fix them by
+       case analysis (0 in ``func``, 1 in ``shift``).
+   * - ``scan_in`` and ``scan_out`` in ``func``
+     - 3.4 ns input and output delay against the chain's clock
+     - Scan data is live only in shift. The switch budget keeps these paths under hold
+       repair in the flow. Chain 7 is timed against ``ref_clk``.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -492,20 +553,22 @@ An offset built from buffers shrinks to about half at the fast corner, where the
 0.41 ns. The offset is therefore checked at both corners, and delay cells on DIN make up any
 shortfall.
 
-Framer port budget
-~~~~~~~~~~~~~~~~~~
+Port budgets
+~~~~~~~~~~~~
 
-The framer ports have 5.5 ns of external delay. An output therefore has
-8.5 - 5.5 - 0.25 = 2.75 ns from the edge at the clock port to the port, including the clock
-insertion delay. With 0.45 ns clock-to-output, 0.3 ns for the port buffer into 20 fF and the
-100 um of wire, and about 0.15 ns of derate, the insertion delay to a framer output register
-must not exceed about 1.85 ns. The main tree reaches the channel registers later than that,
-so the clock-tree stage gives the framer output registers (``fr_tx_valid``, ``fr_tx_data``,
-``fr_rclk_en``) their own early branch with a maximum insertion delay of 1.5 ns at the slow
-corner. This branch is not built yet, and the clock-tree run record must show it. The framer
-input registers join the same branch. Their setup has 2.3 ns to spare at any insertion
-delay, and an early clock reduces the hold buffering that the 0 ns minimum input delay
-requires. The AXI ports have 4.85 ns and need no special branch.
+Every external delay counts from the mean clock arrival at the block's registers, not from
+the clock port, so the clock insertion delay does not come off a budget. A framer output
+has 8.5 - 5.5 - 0.25 = 2.75 ns from that arrival to the port. With 0.45 ns clock-to-output,
+0.3 ns for the port buffer into 20 fF and the 100 um of wire, and about 0.15 ns of derate,
+about 1.85 ns remains for the skew of the output register against the mean and for any
+extra wire. The framer output registers (``fr_tx_valid``, ``fr_tx_data``, ``fr_rclk_en``)
+and input registers must therefore sit near the mean of the tree, within the sign-off limit
+for port registers. An early branch for them, as first planned, would break that limit and
+is not built. The AXI ports have 4.85 ns and need no special care. The figures are estimates
+from the slow-corner Liberty until the clock-tree run measures them.
+
+In ``shift`` every data port, the scan ports included, has 10 ns of the 40 ns period on the
+tester side for input and for output, against the clock of the chain or register behind it.
 
 Resets
 ------
@@ -533,9 +596,10 @@ keep stale data, which is harmless because the valid bits and halves are cleared
 template SRAM is not cleared, and a reset that lands during a template access can corrupt
 that word, so templates must be written again after a core reset.
 
-After ``core_rst_n`` rises, the first edge that samples it high starts the release. The next
-edge releases the domain, ``s_axis_tready`` is high in that cycle, and a transfer in that
-cycle is accepted at the following edge.
+After ``core_rst_n`` rises, the first edge that samples it high starts the release, and the
+next edge releases the domain. ``s_axis_tready`` is a flop cleared by the internal reset, so
+it rises one edge after the release. The framer ports are served from the first cycle after
+the release. The interface specification gives the cycles.
 
 Reference reset alone
 ~~~~~~~~~~~~~~~~~~~~~
@@ -557,9 +621,9 @@ Minimum lengths
   to be cleared.
 * The SRAM enables fall at an arbitrary point in the first cycle. At least one full SRAM
   edge with the enables low ends any access that was started before the reset.
-* Every clock-gate latch must take its cleared enable during a low phase, and the switch
-  core and framer must see the cleared ready and valid signals at one edge. Both need one
-  cycle.
+* Every clock-gate latch must take the open test enable that the reset forces during a low
+  phase, and the switch core and framer must see the cleared ready and valid signals at one
+  edge. Both need one cycle.
 * A reset source in another domain can lose up to one cycle at each end, so we add two
   cycles to these two.
 
@@ -575,35 +639,46 @@ Minimum lengths
 Scan and clock gating
 ---------------------
 
-The design is full scan with eight chains. Chains 0 to 6 hold core flops, and chain 7 holds
-the reference flops, so no chain mixes clocks. In ``shift`` both clock ports run at 25 MHz,
-``scan_en`` and ``test_mode`` are 1, and the reset synchronizers are bypassed. No chain ends
-on a synchronizer's first stage, because the route to ``scan_out`` would load that stage's
-output and shorten its resolution time. Scan flops are swapped in and stitched after global
-placement, in placement order within each chain.
+The design is full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops, and
+chain 7 holds the ``ref_clk`` flops, so no chain mixes clocks. In ``shift`` both clock ports
+run at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, and the reset synchronizers are
+bypassed. No chain ends on a synchronizer's first stage, because the route to ``scan_out``
+would load that stage's output and shorten its resolution time. Scan flops are swapped in at
+the floorplan stage and stitched after global placement, in placement order within each
+chain.
 
 Clock gates (``ces_clock_gate`` on ``sg13g2_slgcp_1``) are placed on real enables only: the
 per-path byte assembly of the packetizer, the configuration registers and the entries of the
-PI state array. They are transparent while ``scan_en`` is 1.
+PI state array. The test enable of every gate is driven by ``scan_en`` OR the inverted
+internal core reset. A gate is therefore open while ``scan_en`` is 1 and also during a core
+reset, so gated registers see the clock in reset and take their reset values in simulation
+from any start state.
 
 Floorplan
 ---------
 
-We plan a core of about 2,880 x 1,440 um (2:1, 4.15 mm2). The ten SRAMs take 1.40 mm2
-(nine 784.48 x 191.34 um and one 416.64 x 118.78 um). Synthesis is expected at about
-0.74 mm2 of cells, and scan, the clock tree and repair add about 8%, which gives
-(1.40 + 0.80) / 4.15 = 53% starting utilization. The outline is set again from the measured
-synthesis area and fixed at RTL freeze. If the measured area gives a core too narrow for
-three macros in a row plus the west zone and the east column, the macro arrangement is
-redesigned rather than the utilization changed.
+The ten SRAMs take 1.40 mm2 (nine 784.48 x 191.34 um and one 416.64 x 118.78 um). The
+floorplan stage sets the core from the measured cell area after the scan swap plus the macro
+area, at 53% starting utilization and a 2:1 aspect, rounded to whole sites and rows. The
+die adds a margin of 9.6 um (20 Metal2 pitches) on the west and east sides and 11.34 um
+(three rows) on the north and south sides. The outline is fixed at RTL freeze.
+
+The plan's core of about 2,880 x 1,440 um was an estimate from the requirements' figure of
+about 31,000 cells (about 0.74 mm2, plus 8% for scan, the clock tree and repair). The first
+synthesis gave nearly twice as many cells (see Built size), so the core will be larger. The
+measured outline and utilization will be given by the placement run record in ``runs/``,
+which is not recorded yet. If the measured area gives a core too narrow for three macros in
+a row plus the west zone and the east column, the macro arrangement is redesigned rather
+than the utilization changed.
 
 * The nine 512x64 macros lie in three horizontal strips of three, from about x = 400 um to
   about 100 um short of the east edge. The north strip sits against the north edge (R0, pins
   facing south), the middle strip between the channels (R0, pins facing south), and the south
   strip against the south edge (MX, pins facing north).
-* Two logic channels of about 430 um lie between the strips. The southern channel serves
-  six jitter buffers, and the northern channel serves two jitter buffers and the payload
-  buffer. Every macro's pins face a channel.
+* Two logic channels lie between the strips, each ``(H - 3 * 191.34) / 2`` um high for a
+  core of height ``H``. The southern channel serves six jitter buffers, and the northern
+  channel serves two jitter buffers and the payload buffer. Every macro's pins face a
+  channel.
 * The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal crosses a
   strip. An east column of about 100 um, free of macros, carries the north-south routes
   (ingress writes to the northern buffers, configuration writes to the template SRAM,
@@ -617,31 +692,40 @@ redesigned rather than the utilization changed.
   channel.
 * Framer pins are on the west edge. Egress pins sit in the northern channel mouth and
   ingress pins in the southern channel mouth on the east edge. Clocks, resets and scan sit
-  in the west third of the south edge.
-* Every macro has a halo, and soft blockages keep buffers from crowding the channel mouths.
+  on the south edge below the west zone. The integration notes give the order.
+* Every macro has a 12 um halo, and 24 um on its pin edge for the Metal2 escapes. Soft
+  blockages 60 um deep keep the first placement out of the west channel mouths, where the
+  channel routes turn into the west zone. The east mouths hold the switch port registers.
   About 10% whitespace is kept around the PI engine for the ECO.
 
-Pin counts fit easily. The east edge carries 78 signal pins over 1,440 um, the west edge 45
-(53 at 24 paths), and the south edge 22.
+Pin counts fit easily. The east edge carries 78 signal pins, two groups of 39 at a 6 um
+pitch. The west edge carries 41 at a 12 um pitch (45 at 16 paths, 53 at 24), and the south
+edge 22.
 
 Power grid
 ----------
 
-Signals use Metal1 to Metal5. The grid uses Metal5 straps running horizontally, which cross
-and connect the SRAMs' Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``), and TopMetal1
-straps running vertically, which carry the block's supply pins. TopMetal2 stays with the
-chip. Static IR drop must stay within 3% of the supply on each rail, counted from the points
-where the chip's TopMetal2 grid is assumed to land on the TopMetal1 pins. The integration
-notes give those points. The chip's own drop down to them adds to ours and belongs to the
-chip's share of the budget.
+Signals use Metal1 to Metal5. The standard-cell rails on Metal1 connect straight up to
+vertical TopMetal1 straps, 4.0 um wide with a ``VDD`` and ``VSS`` pair every 75.6 um, which
+are the block's supply pins. Metal5 is used only over the SRAMs. There horizontal straps,
+2.2 um wide with a pair every 20.16 um, cross every Metal4 supply pin of the macros
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect up to TopMetal1. ``VDD!`` and ``VDDARRAY!``
+both join ``VDD``. A Metal5 strap in the core area would run parallel to the rails and cut
+their via stacks, which is why Metal5 is kept out of the core grid. TopMetal2 stays with the
+chip.
+
+Static IR drop must stay within 3% of the supply on each rail, counted from the TopMetal1
+pins. This limit is the block's own share. The integration notes describe the share that
+the chip must hold above the pins.
 
 Late change
 -----------
 
-The ECO holds a path's integrator while that path is in LOPS. The hold has one enable flop,
-written as bit 2 of path 0's ``CTRL`` and applied to every path, while bit 2 of the other
-paths stays reserved. The hold takes the path's LOPS flag from the record, which playout
-derives from its own gaps, so it applies to the events that really follow a loss. The flag is
+The ECO holds a path's integrator while that path is in LOPS. The hold has one new enable
+flop, bit 16 of the global register ``GAINS``, which applies to every path. The base design
+reads the bit as 0 and ignores writes to it. The hold takes the path's LOPS flag from the
+record, which playout derives from its own gaps, so it applies to the events that really
+follow a loss. The flag is
 selected at the integrator stage with the stage's one-hot path select, and the hold gates
 the integrator's write enable. The frequency word is still computed from the held integrator
 and the proportional term.
@@ -664,9 +748,9 @@ Findings
 
 * A wrong-length packet with the same sequence number as a packet still in flight corrupts
   the slot. Both pass the header check, the first is accepted, and the slot is played with
-  the second one's bytes. Identical duplicates are harmless. This is still open. We propose
-  that a packet passing the header check supersedes any packet of the same path and slot
-  still in flight, and that a superseded packet is dropped as a duplicate at its done.
+  the second one's bytes. Identical duplicates are harmless. The case is now closed at the
+  header check, where the later packet is dropped as a duplicate while the earlier one is in
+  flight (see the interface specification, Header check).
 * The request-first rule at the done check is needed (see Done check).
 * The done must wait for the packet's last write. A done at ``k_last + 10`` alone marks a
   slot valid while its word is still held in a FIFO.
@@ -676,7 +760,8 @@ Findings
 * Each in-flight packet needs its own stale flag, set at every adoption of its path.
 * The window step of the done check is never reached, and the slot found at the done always
   equals the slot the packet wrote, so the done check needs no slot comparison.
-* A header check and a done of one path in one cycle give the same result in either order.
+* A header check and a done of one path in one cycle give the same result in either order
+  in the models, which do not carry the duplicate rule for packets in flight.
 * With bank blocking that never pauses, two and then three in-flight entries overflowed in
   the pipeline model. This led to the sizing of the in-flight table above.
 * From every reachable state the path can play packets again and clear LOPS.
@@ -694,4 +779,7 @@ Decisions
 * ``s_axis_tready`` is cleared when a FIFO holds three words (see FIFO depth).
 * Each path keeps its current word with its tag (see On-demand reads).
 * The reset ``N`` is 10 at 24 paths (see Slots), and ``T`` is at most 62 bytes.
-* The LOPS hold of the ECO is one flop, bit 2 of path 0's ``CTRL``.
+* Within one edge a path's events are applied as request, done check, header check and
+  ``rx_enable`` transition, and the header check does not see a done of the same edge (see
+  the interface specification, Header check).
+* The LOPS hold of the ECO is one flop, bit 16 of ``GAINS``.
