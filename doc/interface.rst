@@ -244,9 +244,10 @@ cycle has been applied.
   ``byte_off`` become 0, ``valid`` is cleared and the state becomes ``FILL``. The packet goes
   to slot 0.
 * ``FILL`` or ``PLAY``: with ``d = (SEQ - exp_seq) mod 2^16``, the packet is dropped as late
-  if ``d >= 32768``, outside the window if ``d >= N``, as a duplicate if
-  ``valid[(head + d) mod N]`` is 1, and as late if ``d = 0`` while ``byte_off`` is not 0 or
-  the gap flag is set. It is also dropped as a duplicate when an earlier packet of the
+  if ``d >= 32768``, outside the window if ``d >= N``, as late if ``d = 0`` while ``byte_off``
+  is not 0 or the gap flag is set, and as a duplicate if ``valid[(head + d) mod N]`` is 1.
+  The checks are taken in that order, so a copy of the packet being played counts as late.
+  It is also dropped as a duplicate when an earlier packet of the
   same path with the same ``SEQ`` has passed its header check and has not yet had its done
   check, unless that earlier packet is stale. Drops are counted in ``CNT_LATE``,
   ``CNT_WINDOW`` and ``CNT_DUP``. Otherwise the packet goes to slot ``(head + d) mod N``.

@@ -5,17 +5,20 @@ MURPHI_CC := cc -O2 -mcx16 -pthread
 MURPHI_SECONDS := 300
 
 # MODEL RUNS
-# Each run is a model with one constant changed. A clean run must find no error within the
-# time limit, and a seeded run must stop on the property named for it. Seeded runs use one
-# thread, so that the search order, and with it the trace and the property hit first, is
-# the same every time.
+# Each run is a model with one or two constants changed. A clean run must find no error
+# within the time limit, and a seeded run must stop on the property named for it. Seeded
+# runs use one thread, so that the search order, and with it the trace and the property hit
+# first, is the same every time.
 
 record_messages.source := record_messages.m
 record_messages.edit :=
 
 record_messages_bad_length.source := record_messages.m
 record_messages_bad_length.edit := s/BAD_COPIES: false;/BAD_COPIES: true;/
-record_messages_bad_length.expect := valid slots hold their own packet
+
+record_messages_no_twin.source := record_messages.m
+record_messages_no_twin.edit := s/BAD_COPIES: false;/BAD_COPIES: true;/; s/BUG: 0;/BUG: 4;/
+record_messages_no_twin.expect := valid slots hold their own packet
 
 record_messages_early_done.source := record_messages.m
 record_messages_early_done.edit := s/BUG: 0;/BUG: 1;/
@@ -37,7 +40,10 @@ receive_pipeline_done_first.edit := s/HEADER_FIRST: true;/HEADER_FIRST: false;/
 
 receive_pipeline_bad_length.source := receive_pipeline.m
 receive_pipeline_bad_length.edit := s/BAD_LENGTH: false;/BAD_LENGTH: true;/
-receive_pipeline_bad_length.expect := slot rewritten with other data while valid
+
+receive_pipeline_no_twin.source := receive_pipeline.m
+receive_pipeline_no_twin.edit := s/BAD_LENGTH: false;/BAD_LENGTH: true;/; s/BUG: 0;/BUG: 3;/
+receive_pipeline_no_twin.expect := slot rewritten with other data while valid
 
 receive_pipeline_done_before_request.source := receive_pipeline.m
 receive_pipeline_done_before_request.edit := s/BUG: 0;/BUG: 1;/
@@ -47,9 +53,10 @@ receive_pipeline_done_before_write.source := receive_pipeline.m
 receive_pipeline_done_before_write.edit := s/BUG: 0;/BUG: 2;/
 receive_pipeline_done_before_write.expect := valid slots hold their own packet
 
-MURPHI_CLEAN := record_messages receive_pipeline receive_pipeline_done_first
-MURPHI_SEEDED := record_messages_bad_length record_messages_early_done \
-  record_messages_write_order record_messages_no_stale receive_pipeline_bad_length \
+MURPHI_CLEAN := record_messages record_messages_bad_length receive_pipeline \
+  receive_pipeline_done_first receive_pipeline_bad_length
+MURPHI_SEEDED := record_messages_no_twin record_messages_early_done \
+  record_messages_write_order record_messages_no_stale receive_pipeline_no_twin \
   receive_pipeline_done_before_request receive_pipeline_done_before_write
 
 # BUILD AND RUN

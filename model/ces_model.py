@@ -14,6 +14,7 @@ OFFER_DELAY = 3            # beat to write offer
 DONE_DELAY = 10            # last beat to done check
 COMMAND_DELAY = 8          # command beat to register update
 FIFO_DEPTH = 4
+READY_LIMIT = 3            # FIFO entries after an edge that clear s_axis_tready
 
 DISABLED, ACQUIRE, FILL, PLAY = range(4)
 
@@ -422,7 +423,7 @@ class CesModel:
         if self.core_rst_n:
             if self.core_sync2:
                 self._functional(stim, self.edge)
-                self.ready_reg = 1
+                self.ready_reg = int(all(len(fifo) < READY_LIMIT for fifo in self.fifos))
             self.core_sync2 = self.core_sync1
             self.core_sync1 = 1
         if self.ref_rst_n:
@@ -744,10 +745,12 @@ class CesModel:
                 reason = "late"
             elif distance >= cfg.rx_slots:
                 reason = "window"
-            elif record.valid >> slot & 1:
-                reason = "dup"
             elif distance == 0 and (record.byte_off or record.gap):
                 reason = "late"
+            elif record.valid >> slot & 1:
+                reason = "dup"
+            elif self._twin(frame, path, record):
+                reason = "dup"
             if reason is not None:
                 frame.kind = "drop"
                 frame.drop = reason
@@ -760,6 +763,11 @@ class CesModel:
         self._plan_words(frame)
         self.pending.append(frame)
         self._offer_words(frame)
+
+    def _twin(self, frame, path, record):
+        # A done at this edge comes after the header check, so its packet still counts.
+        return any(other.path == path and other.seq == frame.seq and other.epoch == record.epoch
+                   for other in self.pending)
 
     def _done_checks(self, edge):
         for frame in list(self.pending):

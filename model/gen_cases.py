@@ -36,6 +36,10 @@ def labels(label, outer=None):
 FAR_MAC = [0x02, 0x00, 0x5E, 0x10, 0x00, 0x01]
 NEAR_MAC = [0x02, 0x00, 0x5E, 0x20, 0x00, 0x02]
 
+# complements of the two addresses, so that every header bit of a response is seen at both values
+FAR_MAC_INVERTED = [byte ^ 0xFF for byte in FAR_MAC]
+NEAR_MAC_INVERTED = [byte ^ 0xFF for byte in NEAR_MAC]
+
 
 def pw_frame(label, seq, timestamp, payload, vlan=None, outer=None, len_field=0,
              pad_to=0, l_bit=0, r_bit=0, control=0):
@@ -53,8 +57,8 @@ def command(opcode, path, addr, data=0):
     return (opcode << 28 | (path & 0xFF) << 16 | (addr & 0xFFFF), data & 0xFFFFFFFF)
 
 
-def config_frame(commands, vlan=None, outer=None, tail=()):
-    data = ethernet(NEAR_MAC, FAR_MAC, vlan) + labels(CONFIG_LABEL, outer)
+def config_frame(commands, vlan=None, outer=None, tail=(), dst=NEAR_MAC, src=FAR_MAC):
+    data = ethernet(dst, src, vlan) + labels(CONFIG_LABEL, outer)
     for word0, word1 in commands:
         data += list(word0.to_bytes(4, "big")) + list(word1.to_bytes(4, "big"))
     return data + list(tail)
@@ -363,6 +367,21 @@ class Bench:
                 return
             self.requests.append(path)
             self.run(3)
+
+    def double_read_slot(self, path, bank):
+        """Slots from the head to one whose last byte and the next slot's start read one word of the bank."""
+        model = self.model
+        record = self.record(path)
+        length = model.cfg[path].rx_len
+        slots = model.cfg[path].rx_slots
+        for step in range(slots):
+            slot = (record.head + step) % slots
+            last = model._slot_word(path, slot, 3 + length)[0]
+            before = model._slot_word(path, slot, 2 + length)[0]
+            following = model._slot_word(path, (slot + 1) % slots, 0)[0]
+            if last % 8 == bank and last != before and following == last:
+                return step
+        raise RuntimeError("%s: path %d never reads bank %d twice in a row" % (self.name, path, bank))
 
     # FILES
 
@@ -898,9 +917,53 @@ def case_order(bench):
         bench.drain_ingress()
         bench.run(20)
 
+    # a last write that only repeated reads of one current word would hold back
+    record = bench.record(target)
+    base = record.head * slot_size(length)
+    word = target * sizes.depth_words + (base + 4 + length - 1) // 8
+    bank = word % 8
+    reader, second = blockers[3], blockers[4]
+    bench.position(reader.path, bank)
+    bench.position(second.path, bank)
+    bench.run(6)
+    bench.send(far.frame())
+    bench.drain_ingress()
+    frame = bench.model.pending[-1]
+    done = bench.last_accept + 10
+    bench.requests.extend([None] + [reader.path] * 4 + [second.path] * 2)
+    bench.run_until(lambda: bench.cycle == done - 1)
+    bench.play(target, length)
+    if frame.done_edge != done:
+        raise AssertionError("done edge %s, expected %d" % (frame.done_edge, done))
+    bench.run(4)
+    ready_next()
+
     reads = [read(target, 0x13 + index) for index in range(6)] + [read(target, 0x10)]
     bench.run(40)
     bench.configure(reads)
+
+    # drops of every kind on two paths, then their counters read, cleared and read again
+    counted = blockers[1:3]
+    for blocker in counted:
+        head_seq = bench.record(blocker.path).exp_seq
+        bench.send(blocker.frame(head_seq + 1))
+        bench.send(blocker.frame(head_seq + 16))
+        bench.send(blocker.frame(head_seq - 1))
+        bench.send(blocker.frame(blocker.seq, payload=[0xC3, 0x3C, 0x5A]))
+    bench.drain_ingress()
+    bench.run(30)
+    counters = [read(blocker.path, 0x13 + index) for blocker in counted for index in range(7)]
+    bench.configure_all(counters)
+    bench.configure_all([write(blocker.path, 0x13 + index, 0) for blocker in counted for index in range(7)])
+    bench.configure_all(counters)
+    dup_far, window_far = counted
+    head_seq = bench.record(dup_far.path).exp_seq
+    bench.send(dup_far.frame(head_seq + 2))
+    head_seq = bench.record(window_far.path).exp_seq
+    bench.send(window_far.frame(head_seq + 20))
+    bench.drain_ingress()
+    bench.run(30)
+    bench.configure([read(blocker.path, 0x13 + index) for blocker in counted for index in (2, 3)])
     bench.wait_egress()
     bench.run(20)
 
@@ -988,6 +1051,51 @@ def case_depth(bench):
     bench.ingress_source = None
     bench.run(30)
     bench.configure([read(lossy, 0x10)] + [read(lossy, 0x13 + index) for index in range(7)])
+
+    # write queue held by playout reads until s_axis_tready falls
+    # Nine paths with 5-byte payloads (12-byte slots) each read the held bank in two
+    # consecutive requests: the last byte of a slot crosses into a new word, and the next
+    # slot's timestamp starts in that word. Their 18 requests block the bank while three
+    # one-word packets arrive nine cycles apart.
+    bank = 4
+    writer = neighbour
+    holders = list(range(3, 12))
+    commands = [write(writer, 0x00, 0), write(writer, 0x02, rx_format(1, 32, 31)), write(writer, 0x00, 1)]
+    holder_fars = []
+    for path in holders:
+        commands += bench.setup_path(path, label=0xA10 + path, length=5, slots=16, fill=2, ctrl=1)
+        holder_fars.append(FarEnd(path, 0xA10 + path, 5, seed=110 + path, seq=300 * path, step=40))
+    bench.configure_all(commands)
+    for holder in holder_fars:
+        for _ in range(bench.double_read_slot(holder.path, bank) + 2):
+            bench.send(holder.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    for holder in holder_fars:
+        steps = bench.double_read_slot(holder.path, bank)
+        bench.play(holder.path, (steps + 1) * holder.length - 1 - bench.record(holder.path).byte_off)
+    bench.run(10)
+
+    queued = FarEnd(writer, 0xA01, 1, seed=120, seq=7000, step=40)
+    bench.send(queued.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    first = (bank - writer * sizes.depth_words) % 8 or 8
+    for distance in (first, first + 8, first + 16):
+        bench.send(queued.frame(queued.first + distance))
+
+    def writer_offers():
+        return [edge for edge, entries in bench.model.offers.items()
+                if any(entry[3].path == writer for entry in entries)]
+
+    bench.run_until(writer_offers)
+    offer = min(writer_offers())
+    start = bench.cycle
+    bench.requests.extend([None] * (offer - 2 - start) + [path for path in holders for _ in range(2)])
+    bench.run(40)
+    if all(expect[1] for expect in bench.expects[start:]):
+        raise AssertionError("s_axis_tready never fell")
+    bench.run(40)
     bench.wait_egress()
     bench.run(20)
 
@@ -1152,8 +1260,14 @@ def case_config(bench):
 
     # reset values and every address of one path and the globals
     bench.configure([read(target, addr) for addr in (0, 1, 2, 3, 4, 5, 6, 0x10)])
-    bench.configure([read(target, addr) for addr in (0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18)])
-    bench.configure([read(target, 0x19)] + [read(0xFF, addr) for addr in (0, 1, 2, 4, 5, 6)])
+    bench.configure([read(target, addr) for addr in (0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18)],
+                    dst=NEAR_MAC_INVERTED, src=FAR_MAC_INVERTED, vlan=0xA5A, outer=0x5A5A5)
+    bench.configure([read(target, 0x19)] + [read(0xFF, addr) for addr in (0, 1, 2, 4, 5, 6)],
+                    dst=FAR_MAC_INVERTED, src=NEAR_MAC_INVERTED, vlan=0x5A5)
+
+    # state of every path after reset
+    statuses = [read(path, 0x10) for path in range(paths)]
+    bench.configure_all(statuses)
     send_timed(bench, config_frame([read(0xFF, 0x03)]), 18 + 7, stable_time(bench))
     bench.drain_ingress()
     bench.wait_response()
@@ -1240,13 +1354,15 @@ def case_config(bench):
     bench.ingress_source = adaptive_ingress([live_far])
 
     # short payloads, padded, with and without a length field
+    # Each copy of a SEQ follows three idle cycles after the one before it, so that it meets
+    # a finished done check and is never dropped as a duplicate in flight.
     seq = pad_far.seq
     bench.send(pad_far.frame(seq))
     bench.send(pad_far.frame(seq + 1, len_field=0))
-    bench.send(pad_far.frame(seq + 1, len_field=0, pad_to=0))
+    bench.send(pad_far.frame(seq + 1, len_field=0, pad_to=0), gap=3)
     bench.send(pad_far.frame(seq + 2, len_field=20))
-    bench.send(pad_far.frame(seq + 2, len_field=10))
-    bench.send(pad_far.frame(seq + 2, vlan=3, outer=0x77))
+    bench.send(pad_far.frame(seq + 2, len_field=10), gap=3)
+    bench.send(pad_far.frame(seq + 2, vlan=3, outer=0x77), gap=3)
     bench.send(pad_far.frame(seq + 3, l_bit=1, r_bit=1))
     pad_far.seq = (seq + 4) & 0xFFFF
     bench.drain_ingress()
@@ -1292,6 +1408,19 @@ def case_config(bench):
                      read(padded, 0x15), read(0xFF, 0x05), read(live, 0x13), read(live, 0x10)])
     bench.configure([write(padded, 0x13, 0), write(padded, 0x17, 0), write(0xFF, 0x05, 0),
                      read(padded, 0x13), read(padded, 0x17), read(0xFF, 0x05), read(live, 0x12), read(live, 0x11)])
+
+    # parse drop of an unknown label counted at the edge that clears the count
+    # The frame follows the clear with no idle cycle and has no VLAN tag and one label, so its
+    # header check falls on the write edge. The clear wins, and the long payload keeps the
+    # frame's last beat well after that edge.
+    bench.send(config_frame([write(0xFF, 0x05, 0)]))
+    bench.send(pw_frame(0x4998, 1, 0, [rng.randrange(256) for _ in range(160)]))
+    bench.drain_ingress()
+    bench.wait_response()
+    if bench.model.cnt_parse:
+        raise AssertionError("parse drop not lost against the clear")
+    bench.run(20)
+    bench.configure([read(0xFF, 0x05)])
 
     # FNOM on a receiving path between its events
     bench.configure([write(live, 0x04, E1_FNOM + 99999), read(0xFF, 0x02)])
@@ -1389,6 +1518,56 @@ def case_murphi(bench):
         bench.play(lossy, 1)
         bench.run(30)
         bench.configure([read(lossy, 0x10), read(lossy, 0x13)])
+
+    # wrong-length copy of a packet, behind it and ahead of it
+    # With no idle cycle the second header check is two edges before the first packet's
+    # done, with two idle cycles it is at the done edge, and from three on it is after it.
+    twin = 3
+    twin_far = FarEnd(twin, 0x5103, 8, seed=153, seq=400, step=9)
+    bench.configure(bench.setup_path(twin, label=0x5103, length=8, slots=6, fill=2, lops=(8, 1),
+                                     fnom=E1_FNOM, ctrl=1))
+    bench.send(twin_far.frame())
+    bench.send(twin_far.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    for copy_first in (False, True):
+        for gap in (0, 2, 3, 6):
+            seq = twin_far.seq
+            good = twin_far.frame()
+            copy = twin_far.frame(seq, payload=[byte ^ 0xA5 for byte in twin_far.payload(seq)],
+                                  remote=twin_far.remote(seq) + 0x1111, len_field=8 + 15)
+            first, second = (copy, good) if copy_first else (good, copy)
+            bench.send(first)
+            bench.send(second, gap=gap)
+            bench.drain_ingress()
+            bench.run(12)
+            bench.play(twin, 8)
+    bench.play(twin, 16)
+    bench.run(10)
+    bench.configure([read(twin, 0x13), read(twin, 0x15), read(twin, 0x17), read(twin, 0x18)])
+
+    # loss of packets cleared after the clear count of packet starts
+    recovering = bench.paths - 2
+    recover_far = FarEnd(recovering, 0x5105, 8, seed=155, seq=900, step=9)
+    bench.configure(bench.setup_path(recovering, label=0x5105, length=8, slots=6, fill=2, lops=(2, 4),
+                                     fnom=E1_FNOM, ctrl=1))
+    for _ in range(3):
+        bench.send(recover_far.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    bench.play(recovering, 24 + 16)
+    bench.run(10)
+    bench.configure([read(recovering, 0x10)])
+    recover_far.seq = (recover_far.seq + 5) & 0xFFFF
+    recover_far.restart()
+    for _ in range(5):
+        bench.send(recover_far.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    for count in (8, 16, 8):
+        bench.play(recovering, count)
+        bench.run(10)
+        bench.configure([read(recovering, 0x10)])
     bench.wait_egress()
     bench.run(20)
 

@@ -255,6 +255,49 @@ def test_header_check_drops():
     assert (counters["good"], counters["dup"], counters["window"], counters["late"]) == (2, 1, 1, 1)
 
 
+@pytest.mark.parametrize("copy_first, gap, counts", [
+    (False, 0, (1, 1, 0, 0)), (False, 3, (1, 1, 0, 0)),
+    (True, 0, (0, 1, 1, 1)), (True, 3, (1, 0, 1, 0)),
+])
+def test_wrong_length_copy_of_a_packet_in_flight(copy_first, gap, counts):
+    test_bench = bench()
+    far = one_path(test_bench, slots=4, fill=1, seq=100)
+    test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    good = far.frame()
+    copy = far.frame(101, payload=[0x55] * 8, len_field=8 + 15)
+    first, second = (copy, good) if copy_first else (good, copy)
+    test_bench.send(first)
+    test_bench.send(second, gap=gap)
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    test_bench.play(0, 16)
+    test_bench.run(10)
+    counters = test_bench.model.counters[0]
+    assert (counters["good"] - 1, counters["dup"], counters["length"], counters["gap"]) == counts
+
+
+def test_ready_falls_while_three_words_wait():
+    test_bench = bench()
+    model = test_bench.model
+    far = one_path(test_bench, length=1, slots=32, fill=31)
+    test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    bank = model._slot_word(0, 8, 0)[0] % 8
+    for distance in (8, 16, 24):
+        test_bench.send(far.frame(far.first + distance))
+    start = test_bench.cycle
+    for edge in range(start, start + 40):
+        model.reads.setdefault(edge, []).append(m.Snap(8 * 100 + bank))
+    test_bench.run(60)
+    ready = [tready for _, tready, _, _, _ in test_bench.expects[start:]]
+    assert model.max_fifo == 3
+    assert ready.index(0) < 40 and ready[40:] == [1] * 20
+    assert model.counters[0]["good"] == 4
+
+
 def test_event_enters_pipeline_and_loads_frequency():
     test_bench = bench()
     far = one_path(test_bench, length=1, slots=4, fill=1)

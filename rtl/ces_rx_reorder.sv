@@ -139,6 +139,7 @@ module ces_rx_reorder #(
   logic [15:0] part_data_d;
   logic [1:0]  part_mask_d;
   logic        suppress;
+  logic        muted;           // frame dropped after its header check passed
 
   assign suppress = rb_last & rb_short;
 
@@ -240,11 +241,11 @@ module ces_rx_reorder #(
       open_index <= w_index;
       open_data <= w_data;
       open_mask <= w_mask;
-      wr_valid <= a_take && !suppress && a_mask != 8'd0;
+      wr_valid <= a_take && !suppress && !muted && a_mask != 8'd0;
       wr_index <= a_index;
       wr_data <= a_data;
       wr_mask <= a_mask;
-      wr2_valid <= b_take && !suppress && rb_l_mask != 2'd0;
+      wr2_valid <= b_take && !suppress && !muted && rb_l_mask != 2'd0;
       wr2_data <= rb_l_data;
       wr2_mask <= rb_l_mask;
     end
@@ -267,6 +268,7 @@ module ces_rx_reorder #(
   logic [WAITING-1:0] e_length_ok;
   logic [WAITING-1:0] e_early_end;            // ended before its payload
   logic [2:0]         e_remain [WAITING][BANKS];
+  logic [WAITING-1:0] e_leaving;              // judged at the last edge, fields still held
 
   logic [WAITING-1:0] t_valid;
   logic [4:0]         t_path [WAITING];
@@ -309,14 +311,33 @@ module ces_rx_reorder #(
   logic               new_step;
   logic [4:0]         new_distance;
   logic               new_behind;
+  logic [WAITING-1:0] twin;
+  logic               twin_found;
+  logic               twin_drop;
 
   assign end_now = rb_valid & rb_last;
-  assign create = chk_valid & chk_pass & free_found;
+  assign create = chk_valid & chk_pass & !twin_found & free_found;
 
   // A new entry takes the request of this cycle into its distance.
   assign new_step = req_end && req_path == chk_path;
   assign new_distance = new_step ? chk_dist - 5'd1 : chk_dist;
   assign new_behind = new_step && chk_dist == 5'd0;
+
+  // SAME SEQUENCE NUMBER IN FLIGHT
+  // The distance stands in for SEQ. An entry that is neither stale nor behind follows the
+  // same exp_seq as the new packet, so equal distances mean equal sequence numbers. The
+  // entry judged at this edge still takes part, because a header check comes before the
+  // done of the same edge. An adopting packet is never a twin, since it makes every older
+  // entry of its path stale.
+  always_comb begin
+    for (int i = 0; i < WAITING; i++) begin
+      twin[i] = (e_valid[i] || e_leaving[i]) && !e_stale[i] && !e_behind[i] &&
+                e_path[i] == chk_path && e_distance[i] == chk_dist;
+    end
+  end
+
+  assign twin_found = |twin && !adopt_valid;
+  assign twin_drop = chk_valid && chk_pass && twin_found;
 
   always_comb begin
     free_index = '0;
@@ -426,6 +447,8 @@ module ces_rx_reorder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid <= '0;
+      e_leaving <= '0;
+      muted <= 1'b0;
       e_behind <= '0;
       e_stale <= '0;
       e_ended <= '0;
@@ -452,6 +475,9 @@ module ces_rx_reorder #(
     end else begin
       e_valid <= n_valid;
       e_behind <= n_behind;
+      for (int i = 0; i < WAITING; i++) begin
+        e_leaving[i] <= take_q && take_index_q == INDEX'(i);
+      end
       e_stale <= n_stale;
       e_ended <= n_ended;
       e_length_ok <= n_length_ok;
@@ -470,6 +496,13 @@ module ces_rx_reorder #(
         current_valid <= !end_now;
       end else if (end_now) begin
         current_valid <= 1'b0;
+      end
+
+      // The slot pass to the write queue stays set for a twin, so its words stop here.
+      if (chk_valid) begin
+        muted <= twin_drop && !end_now;
+      end else if (end_now) begin
+        muted <= 1'b0;
       end
 
       take_q <= take_d;
@@ -503,6 +536,9 @@ module ces_rx_reorder #(
   logic [4:0] late_hold_path;
   logic       dup_hold;
   logic [4:0] dup_hold_path;
+  logic       check_dup;
+
+  assign check_dup = chk_dup | twin_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -543,16 +579,16 @@ module ces_rx_reorder #(
         cnt_late_path <= chk_path;
       end
 
-      cnt_dup_valid <= dn_dup | dup_hold | chk_dup;
+      cnt_dup_valid <= dn_dup | dup_hold | check_dup;
       if (dn_dup) begin
         cnt_dup_path <= dn_path;
-        dup_hold <= dup_hold | chk_dup;
+        dup_hold <= dup_hold | check_dup;
         if (!dup_hold) begin
           dup_hold_path <= chk_path;
         end
       end else if (dup_hold) begin
         cnt_dup_path <= dup_hold_path;
-        dup_hold <= chk_dup;
+        dup_hold <= check_dup;
         dup_hold_path <= chk_path;
       end else begin
         cnt_dup_path <= chk_path;

@@ -111,9 +111,32 @@ begin
   return !isundefined(memory[slot].seq) & memory[slot].seq = seq & memory[slot].kind = GOOD;
 end;
 
+-- A packet of this sequence number has passed its header check and is not yet done.
+function in_flight(seq: seq_t): boolean;
+begin
+  return exists id: id_t do
+    pending[id].used & !pending[id].stale & pending[id].packet.seq = seq
+  end;
+end;
+
 function started(r: record_t): boolean;
 begin
   return r.byte_off != 0 | r.gap;
+end;
+
+-- A slot's memory is read again only if the slot is valid, our read of the next edge uses
+-- it, or a written packet that is not stale may still mark it. Any other content is
+-- dropped, so that it does not split states.
+procedure forget_idle_memory();
+begin
+  for i: slot_t do
+    if !rec.valid[i] & !(read.active & read.slot = i)
+       & !exists id: id_t do
+            pending[id].used & pending[id].written & !pending[id].stale & pending[id].slot = i
+          end then
+      undefine memory[i];
+    end;
+  end;
 end;
 
 procedure clear_record(var r: record_t);
@@ -220,7 +243,8 @@ begin
     pass := true;
   else
     d := distance(r, packet.seq);
-    if d < HALF & d < SLOTS & !r.valid[ring(r, d)] & !(d = 0 & started(r)) then
+    if d < HALF & d < SLOTS & !r.valid[ring(r, d)] & !(d = 0 & started(r))
+       & (!in_flight(packet.seq) | BUG = 3) then
       slot := ring(r, d);
       pass := true;
     end;
@@ -436,6 +460,7 @@ ruleset bus: bus_t; frame: boolean; seq: seq_t; kind: kind_t do
       undefine run_bank;
       undefine foreign_bank;
     end;
+    forget_idle_memory();
   end;
 end;
 

@@ -76,9 +76,30 @@ begin
   return count;
 end;
 
+-- A packet of this sequence number has passed its header check and is not yet done.
+function in_flight(seq: seq_t): boolean;
+begin
+  return exists k: pending_index_t do
+    pending[k].used & !pending[k].stale & pending[k].packet.seq = seq
+  end;
+end;
+
 function holds(slot: slot_t; seq: seq_t): boolean;
 begin
   return !isundefined(memory[slot].seq) & memory[slot].seq = seq & memory[slot].kind = GOOD;
+end;
+
+-- A slot's memory is read again only if the slot is valid or a written packet that is not
+-- stale may still mark it. Any other content is dropped, so that it does not split states.
+procedure forget_idle_memory();
+begin
+  for i: slot_t do
+    if !valid[i] & !exists k: pending_index_t do
+                      pending[k].used & pending[k].written & !pending[k].stale & pending[k].slot = i
+                    end then
+      undefine memory[i];
+    end;
+  end;
 end;
 
 procedure clear_record();
@@ -162,6 +183,7 @@ begin
   clear_record();
   lops := false;
   state := DISABLED;
+  forget_idle_memory();
 end;
 
 rule "enable"
@@ -169,6 +191,7 @@ rule "enable"
 ==>
 begin
   enter_acquire();
+  forget_idle_memory();
 end;
 
 -- HEADER CHECK
@@ -207,10 +230,12 @@ ruleset seq: seq_t; kind: kind_t do
       elsif d >= SLOTS then
       elsif valid[ring(d)] then
       elsif d = 0 & (byte_off != 0 | gap) then
+      elsif in_flight(packet.seq) & BUG != 4 then
       else
         append(packet, ring(d));
       end;
     end;
+    forget_idle_memory();
   end;
 end;
 
@@ -263,6 +288,7 @@ ruleset k: pending_index_t do
         end;
       end;
     end;
+    forget_idle_memory();
   end;
 end;
 
@@ -297,6 +323,7 @@ begin
   else
     byte_off := byte_off + 1;
   end;
+  forget_idle_memory();
 end;
 
 -- START
