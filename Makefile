@@ -24,7 +24,7 @@ test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault
 
 # CONTINUOUS INTEGRATION
 ci-signoff:
-	signoff run signoff/ces.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/ces.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 ci-early: place
 	signoff run signoff/ces.toml --early build/flow/place/ces.odb -j $(SIGNOFF_JOBS)
