@@ -79,7 +79,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/ces_func.sdc"
+      "constraints/ces.sdc"
     ]
   },
   "goal": {

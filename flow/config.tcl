@@ -1,0 +1,86 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+set jbuf_macro RM_IHPSG13_1P_512x64_c2_bm_bist    ;# jitter and payload buffers
+set template_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$jbuf_macro.lef $sram_dir/lef/$template_macro.lef]
+
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${jbuf_macro}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${template_macro}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${jbuf_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${template_macro}_fast_1p32V_m55C.lib]
+
+set rc_script $platform_dir/setRC.tcl
+
+# The platform bars these, and the clock gate is taken only where the RTL or
+# clockgate asks for it.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set flow_sdc constraints/ces.sdc
+
+# SYNTH
+set top ces
+set abc_script flow/abc_delay.script
+set abc_delay_ps 8500
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set clock_gate_min_flops 4      ;# smaller enable groups keep their feedback mux
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# FLOORPLAN
+# The outline follows from the area after the scan swap at the target
+# utilization and a 2:1 aspect, until it is fixed at RTL freeze.
+set site CoreSite
+set target_utilization 53.0
+set max_utilization 68.0        ;# after scan, repair and the clock tree
+set core_aspect 2.0
+set core_outline {}             ;# width and height in um once fixed
+set core_margin_x 9.6           ;# 20 Metal2 pitches, room for pin access
+set core_margin_y 11.34         ;# three rows, also 27 Metal3 pitches
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+set west_zone 400.0             ;# framer-side registers, NCOs, playout bytes
+set east_column 100.0           ;# north-south routes between the channels
+set macro_halo 12.0             ;# sides without pins
+set macro_pin_halo 24.0         ;# pin edge, for the 300-odd Metal2 escapes
+set mouth_depth 60.0            ;# soft blockage depth beside a channel mouth
+set port_register_reach 100.0   ;# port registers from their pin edge
+
+set jbuf_pattern *jbuf*
+set payload_pattern *pktz*
+
+set pin_layer_west Metal3
+set pin_layer_east Metal3
+set pin_layer_south Metal4
+set south_pin_span {40.0 380.0}  ;# west zone part of the south edge
+
+# SCAN
+set scan_chains 8
+set scan_ref_chain 7            ;# the only chain on ref_clk
+set scan_no_end_pattern *first_stage*
+
+# PDN
+set pdn_topmetal1_width 4.0
+set pdn_topmetal1_pitch 75.6
+set pdn_macro_metal5_width 2.2
+set pdn_macro_metal5_pitch 20.16
+
+# PLACE
+set pi_pattern pi.*
+set pi_padding_sites 1
+set place_density 0.62
+set repair_max_slew 0.8        ;# ns, for repair only
+set min_route_layer Metal2
+set max_route_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set threads 4
