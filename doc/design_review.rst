@@ -161,8 +161,9 @@ Second review
        order (a slot starting in the previous slot's last word, or a ring wrap, gives a path
        two reads of one bank). Words for one bank are at least 8 cycles apart, so 4 entries
        hold a run of 24 cycles, and ``s_axis_tready`` falls at 3 entries for longer runs.
-     - ``workload`` (aligned paths at 12, 16 and 24 paths, ``ingress_pct`` at 100), Murphi
-       pipeline model
+     - ``depth`` (nine paths read one held bank for 18 edges while three one-word packets
+       queue there, and ``s_axis_tready`` falls for one cycle), Murphi pipeline model. The
+       ``workload`` run is not arranged to align the paths.
 
 Later findings
 --------------
