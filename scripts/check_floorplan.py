@@ -225,10 +225,15 @@ def port_registers(net, output, depth=0):
     return found
 
 
+# An AXI master must act on tready in the cycle it is offered, so m_axis_tready
+# goes straight to the egress queue and port-register enables. Its path is
+# timed against the 3.4 ns input budget instead.
+unregistered_inputs = {"m_axis_tready"}
+
 reach = number("port_register_reach")
 for bterm in block.getBTerms() if placed else []:
     name = bterm.getName()
-    if not name.startswith(("fr_", "s_axis_", "m_axis_")):
+    if not name.startswith(("fr_", "s_axis_", "m_axis_")) or name in unregistered_inputs:
         continue
     _, (x, y), _ = pin_side(bterm)
     registers = port_registers(bterm.getNet(), bterm.getIoType() == "OUTPUT")
