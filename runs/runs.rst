@@ -60,4 +60,15 @@ route after placement. No run has reached routing yet, so DRC counts are not ava
      - n/a
      - 5,350,176 (52.8%)
 
-Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a).
+   * - place_12b
+     - e34855d / working tree, not committed
+     - global placement (repair did not finish)
+     - 60,565
+     - not measured
+     - not measured
+     - not measured
+     - 493 (before repair)
+     - n/a
+     - 5,350,176
+
+Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt).
