@@ -69,6 +69,6 @@ route after placement. No run has reached routing yet, so DRC counts are not ava
      - not measured
      - 493 (before repair)
      - n/a
-     - 5,350,176
+     - not recorded
 
 Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt).
