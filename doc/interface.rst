@@ -147,6 +147,10 @@ Rising edges of ``core_clk`` are numbered. Cycle ``k`` is the time from edge ``k
 when its flop is loaded at edge ``k``. A state change "at edge ``E``" is seen by logic in
 cycle ``E``.
 
+Every input is taken by a flop at the port, except ``m_axis_tready``. An AXI master must act
+on ready in the cycle it is offered, so ``m_axis_tready`` goes straight to the egress queue and
+the enables of the egress port registers, within its 3.4 ns input budget.
+
 On both AXI ports lane ``k`` (``tdata[8k+7:8k]``) carries packet byte ``4 * beat + k``.
 ``tkeep`` is all ones on every beat but the last, whose ``tkeep`` is contiguous from lane 0.
 Multi-byte fields on the wire are big-endian. Frames arrive and leave without FCS.
