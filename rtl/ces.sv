@@ -140,9 +140,8 @@ module ces #(
   logic [PATHS-1:0]       pl_last_l;
   logic [PATHS-1:0]       pl_last_r;
   logic [PATHS-1:0]       pi_offset_valid;
-  logic [4:0]             read_path;
-  logic [31:0]            pi_integ_read;
-  logic [31:0]            nco_freq_read;
+  logic [PATHS-1:0][31:0] pi_integ;
+  logic [PATHS-1:0][31:0] nco_freq;
 
   // RECOVERY
   logic                   ev_valid;
@@ -448,26 +447,24 @@ module ces #(
     .f_we            (f_we),
     .f_path          (f_path),
     .f_value         (f_value),
-    .read_path       (read_path),
     .pi_offset_valid (pi_offset_valid),
-    .pi_integ_read   (pi_integ_read)
+    .pi_integ        (pi_integ)
   );
 
   ces_nco #(
     .PATHS (PATHS)
   ) nco (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .scan_en       (gate_open),
-    .f_we          (f_we),
-    .f_path        (f_path),
-    .f_value       (f_value),
-    .fnom_we       (fnom_we),
-    .fnom_path     (fnom_path),
-    .fnom_value    (fnom_value),
-    .fr_rclk_en    (fr_rclk_en),
-    .read_path     (read_path),
-    .nco_freq_read (nco_freq_read)
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .scan_en    (gate_open),
+    .f_we       (f_we),
+    .f_path     (f_path),
+    .f_value    (f_value),
+    .fnom_we    (fnom_we),
+    .fnom_path  (fnom_path),
+    .fnom_value (fnom_value),
+    .fr_rclk_en (fr_rclk_en),
+    .nco_freq   (nco_freq)
   );
 
   // TRANSMIT
@@ -593,9 +590,8 @@ module ces #(
     .pl_last_l         (pl_last_l),
     .pl_last_r         (pl_last_r),
     .pi_offset_valid   (pi_offset_valid),
-    .read_path         (read_path),
-    .nco_freq_read     (nco_freq_read),
-    .pi_integ_read     (pi_integ_read),
+    .nco_freq          (nco_freq),
+    .pi_integ          (pi_integ),
     .tsu_time          (tsu_time),
     .tsu_valid         (tsu_valid),
     .cfg_rx_enable     (cfg_rx_enable),

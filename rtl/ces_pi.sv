@@ -30,9 +30,8 @@ module ces_pi #(
   output logic [31:0]            f_value,
 
   // status
-  input  logic [4:0]             read_path,
   output logic [PATHS-1:0]       pi_offset_valid,
-  output logic [31:0]            pi_integ_read
+  output logic [PATHS-1:0][31:0] pi_integ
 );
 
   // P0 INPUT REGISTER
@@ -189,12 +188,11 @@ module ces_pi #(
   assign error_kp = $signed(error) >>> cfg_kp;
 
   // P2 REGISTER
-  logic                  p2_valid;
-  logic [4:0]            p2_path;
-  logic [PATHS-1:0]      p2_select;
-  logic [PATHS-1:0][3:0] p2_read_select;     // one copy per byte of the integrator read
-  logic [31:0]           p2_error_ki;
-  logic [31:0]           p2_error_kp;
+  logic             p2_valid;
+  logic [4:0]       p2_path;
+  logic [PATHS-1:0] p2_select;
+  logic [31:0]      p2_error_ki;
+  logic [31:0]      p2_error_kp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,65 +210,26 @@ module ces_pi #(
     end
   end
 
-  // The copies keep the select fanout inside the integrator loop to one byte, and
-  // keep stops synthesis from merging them back into p2_select.
-  for (genvar p = 0; p < PATHS; p++) begin : g_read_select
-    for (genvar k = 0; k < 4; k++) begin : g_byte
-      (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          p2_read_select[p][k] <= 1'b0;
-        end else begin
-          p2_read_select[p][k] <= p1_select[p];
-        end
-      end
-    end
-  end
-
   // P2 INTEGRATOR LOOP
-  // Each entry keeps the raw sum and two limit flags, and the saturation is applied
-  // as the entry is read. That moves the select off the wide fanout at the end of the
-  // loop onto flop outputs at its start. The flags are kept once per byte, so each
-  // copy drives a single byte.
   logic [PATHS-1:0][31:0] integ;
-  logic [PATHS-1:0][31:0] integ_gated;
-  logic [PATHS-1:0][31:0] integ_raw;
-  logic [PATHS-1:0][1:0]  integ_limit;
   logic [31:0]            integ_read;
   logic [31:0]            integ_step;
   logic [31:0]            integ_sum;
-  // Only the carry into the sign bit is used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0]            integ_carry;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                   integ_high;
-  logic                   integ_low;
+  logic                   integ_overflow;
+  logic [31:0]            integ_new;
 
   always_comb begin
     integ_read = '0;
     for (int p = 0; p < PATHS; p++) begin
-      integ_read = integ_read | integ_gated[p];
+      integ_read = integ_read | (integ[p] & {32{p2_select[p]}});
     end
   end
 
   // Keep the step a separate term, because an integrator hold gates it here.
   assign integ_step = p2_error_ki;
-
-  ces_prefix_adder #(
-    .WIDTH (32)
-  ) integ_adder (
-    .a        (integ_read),
-    .b        (integ_step),
-    .carry_in (1'b0),
-    .sum      (integ_sum),
-    .carry    (integ_carry)
-  );
-
-  // Two positive operands with a carry into the sign bit pass the upper limit, and two
-  // negative ones without it pass the lower limit. Both flags are ready one gate after
-  // that carry, ahead of the sum.
-  assign integ_high = ~integ_read[31] & ~integ_step[31] & integ_carry[31];
-  assign integ_low = integ_read[31] & integ_step[31] & ~integ_carry[31];
+  assign integ_sum = integ_read + integ_step;
+  assign integ_overflow = (integ_read[31] == integ_step[31]) & (integ_sum[31] != integ_read[31]);
+  assign integ_new = integ_overflow ? {integ_read[31], {31{~integ_read[31]}}} : integ_sum;
 
   // integrator array, cleared by an FNOM write
   logic [PATHS-1:0] fnom_clear;
@@ -279,8 +238,6 @@ module ces_pi #(
   for (genvar p = 0; p < PATHS; p++) begin : g_integ
     logic        integ_clk;
     logic [31:0] integ_entry;
-    logic [3:0]  high_entry;
-    logic [3:0]  low_entry;
 
     assign fnom_clear[p] = fnom_we & (fnom_path == 5'(p));
     assign integ_write[p] = (p2_valid & p2_select[p]) | fnom_clear[p];
@@ -296,44 +253,18 @@ module ces_pi #(
       if (!rst_n) begin
         integ_entry <= '0;
       end else begin
-        integ_entry <= integ_sum & {32{~fnom_clear[p]}};
+        integ_entry <= integ_new & {32{~fnom_clear[p]}};
       end
     end
 
-    // A high entry reads as 2^31 - 1 and a low entry as -2^31.
-    for (genvar k = 0; k < 4; k++) begin : g_byte
-      (* keep *)
-      always_ff @(posedge integ_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          high_entry[k] <= 1'b0;
-          low_entry[k] <= 1'b0;
-        end else begin
-          high_entry[k] <= integ_high & ~fnom_clear[p];
-          low_entry[k] <= integ_low & ~fnom_clear[p];
-        end
-      end
-
-      if (k == 3) begin : g_sign
-        assign integ[p][31:24] = {(integ_entry[31] & ~high_entry[3]) | low_entry[3],
-                                  (integ_entry[30:24] & {7{~low_entry[3]}}) | {7{high_entry[3]}}};
-      end else begin : g_low
-        assign integ[p][8*k +: 8] = (integ_entry[8*k +: 8] & {8{~low_entry[k]}}) | {8{high_entry[k]}};
-      end
-
-      assign integ_gated[p][8*k +: 8] = integ[p][8*k +: 8] & {8{p2_read_select[p][k]}};
-    end
-
-    assign integ_raw[p] = integ_entry;
-    assign integ_limit[p] = {high_entry[0], low_entry[0]};
+    assign integ[p] = integ_entry;
   end
 
   // P3 REGISTER
   logic             p3_valid;
   logic [4:0]       p3_path;
   logic [PATHS-1:0] p3_select;
-  logic [31:0]      p3_sum;
-  logic             p3_high;
-  logic             p3_low;
+  logic [31:0]      p3_integ;
   logic [31:0]      p3_error_kp;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -341,23 +272,18 @@ module ces_pi #(
       p3_valid <= 1'b0;
       p3_path <= '0;
       p3_select <= '0;
-      p3_sum <= '0;
-      p3_high <= 1'b0;
-      p3_low <= 1'b0;
+      p3_integ <= '0;
       p3_error_kp <= '0;
     end else begin
       p3_valid <= p2_valid;
       p3_path <= p2_path;
       p3_select <= p2_select;
-      p3_sum <= integ_sum;
-      p3_high <= integ_high;
-      p3_low <= integ_low;
+      p3_integ <= integ_new;
       p3_error_kp <= p2_error_kp;
     end
   end
 
   // P3 FREQUENCY WORD
-  logic [31:0] p3_integ;
   logic [31:0] fnom_read;
   logic [33:0] freq_fnom;
   logic [33:0] freq_integ;
@@ -373,7 +299,6 @@ module ces_pi #(
     end
   end
 
-  assign p3_integ = p3_high ? 32'h7FFF_FFFF : (p3_low ? 32'h8000_0000 : p3_sum);
   assign freq_fnom = {2'b00, fnom_read};
   assign freq_integ = {{2{p3_integ[31]}}, p3_integ};
   assign freq_error = {{2{p3_error_kp[31]}}, p3_error_kp};
@@ -397,27 +322,6 @@ module ces_pi #(
 
   // STATUS
   assign pi_offset_valid = offset_valid;
-
-  logic [31:0] integ_selected;
-  logic [1:0]  limit_selected;
-
-  always_comb begin
-    integ_selected = '0;
-    limit_selected = '0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (read_path == 5'(p)) begin
-        integ_selected = integ_raw[p];
-        limit_selected = integ_limit[p];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pi_integ_read <= '0;
-    end else begin
-      pi_integ_read <= limit_selected[1] ? 32'h7FFF_FFFF : (limit_selected[0] ? 32'h8000_0000 : integ_selected);
-    end
-  end
+  assign pi_integ = integ;
 
 endmodule
