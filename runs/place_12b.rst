@@ -58,13 +58,13 @@ What failed and what follows
   nets from the west fence to the configuration registers in the northern channel.
 - Because no repaired timing exists, the fence scripts were not taken into the committed flow.
   The committed flow is still the one of place_12a.
-- The committed flow of place_12a, run on the RTL of e34855d in a clean clone, stopped in the same
-  way: the timing-driven global placement's first repair pass stood at iteration 0 with 62,711
-  nets remaining after ten minutes. The stall therefore follows the RTL change of e34855d (prefix
-  adder with replicated selects kept by attribute, read-back selected inside the PI and NCO, and
-  a two-stage configuration read), not the fences. That change was taken back in the next commit.
-  Alone, ces_pi of e34855d placed with 2.13 ns of slack on the integrator loop (5.70 ns arrival
-  against 7.28 ns before), so it is the basis of the next attempt once the stall is understood.
+- The committed flow of place_12a was then run on the RTL of e34855d in a clean clone and stopped
+  after ten minutes in the first repair pass of the timing-driven global placement, read as a
+  stall, and e34855d was taken back. That reading was wrong. The same pass prints only its
+  iteration 0 line until it ends, and in place_12a it took most of a 19.6 minute stage (14,803
+  buffers in 2,782 nets). Neither the ten-minute run nor the 25-minute fenced repair ran long
+  enough to show a stall. Alone, ces_pi of e34855d placed with 2.13 ns of slack on the integrator
+  loop (5.70 ns arrival against 7.28 ns before).
 - The picture shows the configuration unit spread over the northern channel. The plan puts the
   configuration registers beside the PI at the west end of the channels, so the next attempt
   fences ces_cfg next to the PI fence and turns timing-driven placement back on.

@@ -18,7 +18,7 @@ measured figure and the run that made it (run records in `runs/`).
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
 | core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -0.279 ns, TNS -0.414 ns, ideal clocks | place_12a (ef8c7ae / 022745b) | open: not routed |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +0.044 ns | place_12a | open: a prefix-adder loop was taken back, see runs/place_12b.rst |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +0.044 ns | place_12a | open: a prefix-adder loop is in the history (e34855d), see runs/place_12b.rst |
 | hold at slow and fast corners | 50 ps uncertainty | -0.532 ns on SRAM inputs before the tree | place_12a | open: needs the clock tree |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | constraints pass `signoff --early` | early run on place_12a | met in constraints |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
