@@ -55,6 +55,17 @@ Trial global route (flow target place-congestion, 10 rip-up rounds, no clock tre
      - 56%
      - 55.9%
 
+Repeat from a clean clone
+-------------------------
+
+The same RTL with the committed flow was rebuilt from a clean clone (commit 9c61c1f, after the
+prefix-adder change was taken back) with ``make place place-check ci-early``. The placed
+figures and the five worst paths came out identical to the ones above. place-check passed (both
+modes, supplies, legality, floorplan and scan), and ``signoff run --early`` passed lock, sdc,
+constrained and exceptions. The three targets took 22 minutes together on a loaded machine, of
+which the timing-driven global placement's first repair pass (14,803 buffers in 2,782 nets) took
+most, so CI as a whole takes about 30 minutes rather than the 20 aimed at.
+
 What failed or is open
 ----------------------
 
