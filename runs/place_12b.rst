@@ -65,6 +65,12 @@ What failed and what follows
   buffers in 2,782 nets). Neither the ten-minute run nor the 25-minute fenced repair ran long
   enough to show a stall. Alone, ces_pi of e34855d placed with 2.13 ns of slack on the integrator
   loop (5.70 ns arrival against 7.28 ns before).
+- A full run of the committed flow on e34855d, left to finish in a clean clone, took 20 minutes
+  and placed at WNS -0.496 ns and TNS -39.8 ns. Its worst endpoints are the packetizer's clock-gate
+  enables (pktz.rx_path to sg13g2_slgcp_1 GATE, -0.496 ns) and pktz.current_half, logic that
+  e34855d did not touch, and no integrator path is among its 25 worst endpoints. Its integrator
+  slack was not extracted before this record was written. The run is over the milestone's
+  -0.43 ns, so the committed RTL stays the one of place_12a for now.
 - The picture shows the configuration unit spread over the northern channel. The plan puts the
   configuration registers beside the PI at the west end of the channels, so the next attempt
   fences ces_cfg next to the PI fence and turns timing-driven placement back on.
