@@ -84,3 +84,32 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set threads 4
+
+# CTS
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8          ;# the kit's fanout limit
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set sram_clock_pin A_CLK
+set sram_clock_offset 0.9       ;# ns ahead of the register mean, slow corner
+set sram_tap_buffer sg13g2_buf_8
+set sram_tap_buffer_delay 0.15  ;# ns, slow corner estimate
+set repair_setup_passes 10
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+set grt_iterations 50
+set grt_critical_nets 20
+set grt_options {}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ROUTE
+set route_threads 8
+set route_end_iteration 64
+
+# FINAL
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set verilog_skip_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -14,7 +14,7 @@ export RTL_FILES
 FLOW_CONFIG = flow/config.tcl
 FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_common.sdc
 
-.PHONY: synth floorplan pdn place place-check place-congestion flow-clean
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route final gds flow flow-clean
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/ces.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(FLOW_CONFIG)
@@ -45,6 +45,58 @@ $(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.
 	cat $(FLOW_BUILD)/place/summary.rpt
 
 place: $(FLOW_BUILD)/place/ces.odb
+
+# CLOCK TREE
+$(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+	$(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/cts.log; false)
+	cat $(FLOW_BUILD)/cts/sram_offsets.rpt $(FLOW_BUILD)/cts/summary.rpt
+
+cts: $(FLOW_BUILD)/cts/ces.odb
+
+# GLOBAL ROUTE, REPAIR AND FILL
+$(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+	$(FLOW_OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/grt.log; false)
+	cat $(FLOW_BUILD)/grt/summary.rpt
+
+grt: $(FLOW_BUILD)/grt/ces.odb
+
+# DETAILED ROUTE
+$(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/grt/ces.odb flow/route.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+	$(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || (tail -20 $(FLOW_LOGS)/route.log; false)
+	tail -3 $(FLOW_BUILD)/route/antenna.rpt
+
+route: $(FLOW_BUILD)/route/ces.odb
+
+# FINAL VIEWS AND REPORTS
+$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/final.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
+	cat $(FLOW_BUILD)/final/summary.rpt
+
+final: $(FLOW_BUILD)/final/ces.odb
+
+# GDS
+# The DEF's cells are replaced by the kit's layouts. KLayout reads the LEFs
+# named in a technology file written for this run.
+KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_CELLS = $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
+  $(KIT_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_BUILD)/final/ces.gds: $(FLOW_BUILD)/final/ces.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/final/ces.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)/final \
+	  --map-files $(KIT_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=ces -rd in_def=$(FLOW_BUILD)/final/ces.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/ces.lyt \
+	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/gds.log; false)
+
+gds: $(FLOW_BUILD)/final/ces.gds
+
+flow: gds
 
 # Both sign-off modes are read on the placed design, the supplies and the
 # placement are checked, and the layout is held to the floorplan and scan targets.

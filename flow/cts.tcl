@@ -1,0 +1,219 @@
+set stage_input build/flow/place/ces.odb
+source flow/load.tcl
+set out build/flow/cts
+file mkdir $out
+read_constraints $flow_sdc
+set block [ord::get_db_block]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_max_transition $repair_max_slew [current_design]
+
+# SRAM CLOCK PINS
+# The SRAMs are kept out of the tree and hung on it afterwards, one level
+# closer to the root than their registers, so they are clocked ahead of them
+# by the planned offset.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm $sram_clock_pin]
+    lappend sram_pins [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK ROOTS
+# Each clock port drives one root buffer at the centre of its sinks. The
+# register and clock-gate trees then branch from one point, and the long wire
+# from the pin is a common path that is buffered after the tree.
+foreach clock_port {core_clk ref_clk} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set sinks [$port_net getITerms]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] "${clock_port}_root"]
+  set root_net [odb::dbNet_create $block "${clock_port}_root_net"]
+  $root_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $root_net
+  $root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $root setPlacementStatus PLACED
+}
+detailed_placement
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds for clock nets too, so leaf clusters are
+# capped at 8 sinks.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM TAPS
+# The tap is the net on the path from the root to the nearest register whose
+# arrival at the slow corner lies closest to the register mean less the offset.
+proc pin_arrival {pin corner} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times core_clk $corner]} {
+    return {}
+  }
+  return [expr {[dict get $times core_clk $corner] * 1e9}]
+}
+
+proc clock_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      lappend chain [list $net $driver]
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      # Nets below a clock gate are gated, and an SRAM tap must not be.
+      set chain {}
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+  }
+  return $chain
+}
+
+proc nearest_register_clock {x y} {
+  global block
+  set ranked {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    lappend ranked [list [expr {abs($ix - $x) + abs($iy - $y)}] $inst]
+  }
+  foreach entry [lsort -real -index 0 $ranked] {
+    set inst [lindex $entry 1]
+    if {[pin_arrival "[$inst getName]/CLK" slow] ne ""} {
+      return [$inst findITerm CLK]
+    }
+  }
+  error "no core_clk register found"
+}
+
+write_db $out/tree.odb
+set slow_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e9}]
+set taps {}
+foreach entry $sram_pins {
+  lassign $entry inst clock_net
+  set iterm [$inst findITerm $sram_clock_pin]
+  set pin_box [$iterm getBBox]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
+  set register [nearest_register_clock $x $y]
+  set target [expr {$slow_mean - $sram_clock_offset - $sram_tap_buffer_delay}]
+  set best {}
+  set best_error 1e30
+  foreach link [clock_chain $register] {
+    lassign $link net driver
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set arrival [pin_arrival $name slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  set buffer_name "sram_clock_[llength $taps]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] $buffer_name]
+  set tap_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $tap_net
+  $iterm connect $tap_net
+  set lift [expr {[$inst getOrient] eq "MX" ? 4 : -4}]
+  $buffer setLocation [expr {int($x)}] [expr {int($y + $lift * [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+  lappend taps [list [$inst getName] [$best getName] $buffer_name]
+  puts "cts: [$inst getName] tapped from [$best getName]"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS
+# The budgets are taken again from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+
+proc report_offsets {file} {
+  global taps sram_clock_pin
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    set mean [dict get [lindex [::clock_arrival::measure core_clk] 2] $corner]
+    set mean [expr {$mean * 1e9}]
+    puts $channel [format "%-6s register mean %.3f ns" $corner $mean]
+    foreach tap $taps {
+      set arrival [pin_arrival "[lindex $tap 0]/$sram_clock_pin" $corner]
+      puts $channel [format "%-6s %-36s %.3f ns  offset %.3f ns" $corner [lindex $tap 0] \
+        $arrival [expr {$mean - $arrival}]]
+    }
+  }
+  close $channel
+}
+report_offsets $out/sram_offsets.rpt
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  puts "cts: $message"
+  exit 1
+}
+
+write_db $out/$top.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_offsets $out/sram_offsets.rpt
+report_clock_skew -digits 3 > $out/clock_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/setup_slow.rpt
+report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+  -format end -digits 3 > $out/setup_endpoints.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 > $out/hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 3 > $out/hold_slow.rpt
+report_tns -digits 3 > $out/summary.rpt
+report_wns -digits 3 >> $out/summary.rpt
+report_worst_slack -max -digits 3 >> $out/summary.rpt
+report_worst_slack -min -digits 3 >> $out/summary.rpt
+report_design_area >> $out/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/summary.rpt

@@ -1,0 +1,36 @@
+set stage_input build/flow/route/ces.odb
+source flow/load.tcl
+set out build/flow/final
+file mkdir $out
+set ::clock_tree_built 1
+
+# FINAL VIEWS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog -remove_cells $verilog_skip_cells $out/$top.v
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/$top.spef
+read_spef $out/$top.spef
+read_constraints $flow_sdc
+
+# REPORTS
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 > $out/hold_$corner.rpt
+}
+report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+  -format end -digits 3 > $out/setup_endpoints.rpt
+report_tns -digits 3 > $out/summary.rpt
+report_wns -digits 3 >> $out/summary.rpt
+report_worst_slack -max -digits 3 >> $out/summary.rpt
+report_worst_slack -min -digits 3 >> $out/summary.rpt
+report_design_area >> $out/summary.rpt
+report_clock_skew -digits 3 >> $out/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/summary.rpt

@@ -1,0 +1,56 @@
+set stage_input build/flow/cts/ces.odb
+source flow/load.tcl
+set out build/flow/grt
+file mkdir $out
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set block [ord::get_db_block]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_max_transition $repair_max_slew [current_design]
+
+# GLOBAL ROUTE
+global_route -congestion_iterations $grt_iterations -congestion_report_file $out/congestion.rpt \
+  -critical_nets_percentage $grt_critical_nets -verbose {*}$grt_options
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+estimate_parasitics -global_routing
+
+# TIMING REPAIR
+repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# FILL
+# Fill goes in before detailed routing, so its cells are routed around. The
+# kit's decap cells are left out.
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  puts "grt: $message"
+  exit 1
+}
+
+write_db $out/$top.odb
+write_guides $out/$top.guide
+
+# REPORTS
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/setup_slow.rpt
+report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+  -format end -digits 3 > $out/setup_endpoints.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 > $out/hold_fast.rpt
+report_tns -digits 3 > $out/summary.rpt
+report_wns -digits 3 >> $out/summary.rpt
+report_worst_slack -max -digits 3 >> $out/summary.rpt
+report_worst_slack -min -digits 3 >> $out/summary.rpt
+report_design_area >> $out/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/summary.rpt

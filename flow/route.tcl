@@ -1,0 +1,26 @@
+set stage_input build/flow/grt/ces.odb
+source flow/load.tcl
+set out build/flow/route
+file mkdir $out
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+read_guides build/flow/grt/$top.guide
+
+# DETAILED ROUTE
+set_thread_count $route_threads
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1 \
+  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+
+# ANTENNAS
+# A repair after detailed routing adds diodes and reroutes only their nets.
+if {[check_antennas -report_file $out/antenna_first.rpt]} {
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1 \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+}
+check_antennas -report_file $out/antenna.rpt
+global_connect
+
+write_db $out/$top.odb
