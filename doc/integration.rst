@@ -119,10 +119,15 @@ The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 u
 a ``VDD`` and ``VSS`` pair every 75.6 um across the core. The chip's TopMetal2 grid is
 expected to land on them with vias.
 
-The TopMetal2 landing points are not yet defined. The sign-off configuration has no
-``[power]`` table, so the IR-drop check feeds each net over the whole of its TopMetal1 pins.
-That is the best case for the block. The block's figure will grow once the landing points
-are fixed and entered as the feed points of the check.
+We assume that the chip's TopMetal2 straps cross the block from east to west, alternating
+``VDD`` and ``VSS`` every 100 um and centred on the core's height, so that each net has a strap
+every 200 um. Each TopMetal2 strap lands with vias on every TopMetal1 strap of its own net where
+the two cross. The block's IR-drop check is fed only at these landing points, at the centre of
+each TopMetal1 strap. The points are generated from the final database by
+``scripts/power_sources.py`` and stand in the ``[power]`` table of the sign-off configuration.
+
+A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
+must repeat the block's drop analysis with its own points.
 
 Static IR drop is shared between the levels because the drops add. The specification's limit
 of 3% per rail applies to the block's own drop, from the landing points on TopMetal1 to the
