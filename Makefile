@@ -6,8 +6,9 @@ SIGNOFF_JOBS ?= 8
 include tb/Makefile.inc
 include flow/flow.mk
 include mk/model.mk
+include mk/checks.mk
 
-.PHONY: test model-test ci ci-signoff ci-early signoff clean
+.PHONY: test model-test ci ci-signoff ci-early signoff signoff-record clean
 
 # TESTS
 model-test:
@@ -30,6 +31,16 @@ ci-early: place
 	signoff run signoff/ces.toml --early build/flow/place/ces.odb -j $(SIGNOFF_JOBS)
 
 ci: test ci-signoff place place-check ci-early
+
+# SIGN-OFF
+# The whole block from a clean checkout to GDS, the project's own checks on
+# the final views, then every sign-off check.
+signoff: test flow
+	$(MAKE) checks CLOCKS_DB=build/flow/final/ces.odb
+	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces
+
+signoff-record: flow
+	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces --record
 
 clean:
 	rm -rf build/*
