@@ -78,7 +78,7 @@ set pdn_macro_metal5_pitch 20.16
 # PLACE
 set pi_pattern pi.*
 set pi_padding_sites 1
-set place_density 0.62
+set place_density 0.55
 set repair_max_slew 0.8        ;# ns, for repair only
 set min_route_layer Metal2
 set max_route_layer Metal5

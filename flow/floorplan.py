@@ -200,6 +200,13 @@ for inst in macros:
     else:
         odb.dbBlockage_create(block, to_dbu(x0 - halo), to_dbu(y0 - pin_halo), to_dbu(x1 + halo), to_dbu(y0))
 
+# The gaps of the middle strip take no cells, so that their Metal2 and Metal4
+# tracks are left to the routes between the channels.
+middle_macros = sorted(strips["middle"][1], key=lambda inst: inst.getBBox().xMin())
+for left, right in zip(middle_macros, middle_macros[1:]):
+    odb.dbBlockage_create(block, to_dbu(to_um(left.getBBox().xMax()) + halo), to_dbu(strip_y["middle"] - pin_halo),
+                          to_dbu(to_um(right.getBBox().xMin()) - halo), to_dbu(strip_y["middle"] + macro_height + halo))
+
 # Soft blockages at the west mouths keep the first placement clear where the
 # channel routes turn into the west zone. Legalization and repair may still use
 # them. The east mouths hold the switch port registers instead.

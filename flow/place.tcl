@@ -23,7 +23,7 @@ set pi_cone [get_fanin -to [get_pins -of_objects $pi_registers -filter "name == 
 set_placement_padding -instances [concat $pi_registers $pi_cone] -right $pi_padding_sites
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # PORT REGISTERS
 # Port registers move next to their pins after global placement, so the outside
