@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import copy
 import os
 import random
 import sys
@@ -131,6 +132,7 @@ class FarEnd:
         self.active = True
         self.fill = 2
         self.slots = 8
+        self.lost = set()
 
     def restart(self):
         self.first = self.seq
@@ -147,6 +149,8 @@ class FarEnd:
 
     def frame(self, seq=None, **changes):
         if seq is None:
+            while self.seq in self.lost:
+                self.seq = (self.seq + 1) & 0xFFFF
             seq = self.seq
             self.seq = (self.seq + 1) & 0xFFFF
         seq &= 0xFFFF
@@ -314,6 +318,12 @@ class Bench:
     def wait_egress(self):
         self.run_until(lambda: not any(timer.busy() for timer in self.model.timers))
         self.run(2)
+
+    def read_back(self):
+        """Read every path's status, loop state and counters, and the global counters."""
+        reads = [read(path, addr) for path in range(self.paths) for addr in range(0x10, 0x1A)]
+        self.configure_all(reads + [read(0xFF, 0x05), read(0xFF, 0x06)])
+        self.wait_egress()
 
     def setup_path(self, path, label=None, length=None, slots=None, fill=None, lops=None,
                    fnom=None, payload=None, template=None, tx_seq=None, ctrl=3):
@@ -550,6 +560,106 @@ def exact_fit(sizes):
     return best
 
 
+def every_path(bench):
+    """Take every path through fill, play, loss of packets and a new start, in two roles."""
+    paths = bench.paths
+    sizes = bench.sizes
+    rng = bench.rng
+    bench.configure_all([write(0xFF, 0x00, 4 | 8 << 8), write(0xFF, 0x01, 0x00100000)])
+    everyone = list(range(paths))
+
+    # Every path takes each role once. A long path has slots of 256 bytes or more and
+    # fills most of its region. A short path has odd slot starts, a fill level of 16 or
+    # more, and declares loss of packets only after nine gaps or more.
+    for turn in range(2):
+        long_paths = [path for path in everyone if path % 2 == turn]
+        short_paths = [path for path in everyone if path % 2 != turn]
+        fars = {}
+        fills = {}
+        commands = [write(path, 0x00, 0) for path in everyone]
+        for path in everyone:
+            label = rng.randrange(1 << 20)
+            while label == CONFIG_LABEL or any(far.label == label for far in fars.values()):
+                label = rng.randrange(1 << 20)
+            if path in long_paths:
+                length = 252 + (path // 2 + turn) % 5
+                slots = min(32, 8 * sizes.depth_words // slot_size(length))
+                fill = slots - 1
+                lops = (1 + (path + turn) % 15, 1 + (path * 7 + turn) % 15)
+            else:
+                length = 13 + (path // 2 + turn) % 4
+                slots = 24
+                fill = 16 + (path // 2 + 3 * turn) % 8
+                lops = (9 + (path // 2 + turn) % 7, 1 + (path * 5 + turn) % 15)
+            step = length * paths * 8.5 / 51.44
+            far = FarEnd(path, label, length, seed=200 + 16 * turn + path, seq=rng.randrange(65536),
+                         timestamp=rng.randrange(1 << 32), step=step, jitter=200)
+            far.slots, far.fill = slots, fill
+            fills[path] = fill
+            if path in short_paths:
+                far.lost = {(far.seq + 3) & 0xFFFF, (far.seq + 7) & 0xFFFF}
+            fars[path] = far
+            commands += bench.setup_path(path, label=label, length=length, slots=slots, fill=fill, lops=lops,
+                                         fnom=E1_FNOM + rng.randint(-3000, 3000), ctrl=None)
+        bench.configure_all(commands)
+        bench.configure_all([write(path, 0x00, 1) for path in everyone])
+
+        # fill with a request in every cycle, then play
+        # An idle slot makes the rotation odd, so each path's requests alternate between
+        # even and odd cycles.
+        bench.request_source = round_robin(everyone + [None] * (1 - paths % 2))
+        bench.ingress_source = adaptive_ingress(list(fars.values()))
+        bench.run_until(lambda: all(bench.record(path).state == PLAY for path in everyone), limit=40000)
+        bench.run(1500)
+
+        # a duplicate, a late and a window drop on every path
+        for path in everyone:
+            far = fars[path]
+            head = bench.record(path).exp_seq
+            for seq in (head + 4, head - 1, head + far.slots):
+                bench.send(far.frame(seq))
+            bench.drain_ingress()
+
+        # loss of packets on the short paths, then a new start after a delay step
+        for path in short_paths:
+            fars[path].fill = 2
+        bench.run_until(lambda: all(bench.ahead(fars[path]) <= 3 for path in short_paths), limit=40000)
+        for path in short_paths:
+            fars[path].active = False
+        bench.run_until(lambda: all(bench.record(path).state == ACQUIRE for path in short_paths), limit=40000)
+        for path in short_paths:
+            far = fars[path]
+            far.seq = (far.seq + 50) & 0xFFFF
+            far.timestamp += 2000 + 300 * path
+            far.restart()
+            far.fill = fills[path]
+            far.active = True
+        bench.run_until(lambda: all(bench.record(path).state == PLAY for path in short_paths), limit=40000)
+        bench.run(3000)
+
+        # one short path alone, so that its slots end while packets are in flight
+        # Another short path starts again meanwhile. Its packets are padded, so that a slot
+        # end of the played path falls between the header check and the done of each.
+        for path, other in zip(short_paths[:2], short_paths[2:4]):
+            bench.ingress_source = None
+            bench.drain_ingress()
+            bench.configure_all([write(other, 0x00, 0), write(other, 0x00, 1)])
+            follower = fars[other]
+            follower.seq = (follower.seq + 20) & 0xFFFF
+            follower.restart()
+            follower.len_field, follower.pad_to = True, 120
+            bench.request_source = round_robin([path])
+            bench.ingress_source = adaptive_ingress([fars[path], follower])
+            bench.run(800)
+            follower.len_field, follower.pad_to = False, 0
+
+        bench.request_source = None
+        bench.ingress_source = None
+        bench.drain_ingress()
+        bench.run(50)
+        bench.read_back()
+
+
 # CASES
 
 def case_workload(bench):
@@ -665,6 +775,7 @@ def case_workload(bench):
     bench.burst = (burst_start, bench.cycle - 1, 64)
     bench.run(40)
     bench.wait_egress()
+    bench.read_back()
     bench.run(20)
 
 
@@ -731,6 +842,7 @@ def case_burst(bench):
     bench.configure(reads[:8])
     bench.configure(reads[8:])
     bench.wait_egress()
+    bench.read_back()
     bench.run(200)
 
 
@@ -806,6 +918,7 @@ def case_resets(bench):
     bench.framer_source = None
     bench.ingress_source = None
     bench.wait_egress()
+    bench.read_back()
     bench.run(50)
 
 
@@ -965,6 +1078,7 @@ def case_order(bench):
     bench.run(30)
     bench.configure([read(blocker.path, 0x13 + index) for blocker in counted for index in (2, 3)])
     bench.wait_egress()
+    bench.read_back()
     bench.run(20)
 
 
@@ -1099,6 +1213,54 @@ def case_depth(bench):
     bench.wait_egress()
     bench.run(20)
 
+    # held bank with two words and a length error that writes only its timestamp
+    # The third frame carries a LEN below 17 and ends with payload bytes 0 and 1, and its
+    # slot starts in the upper half of a word. Its payload word in the held bank gets no
+    # byte, so the queue stays at two entries and s_axis_tready stays high.
+    bank = 6
+    short = lossy
+    bench.configure_all([write(short, 0x00, 0), write(short, 0x02, rx_format(8, 16, 15)), write(short, 0x00, 1)])
+    short_far = FarEnd(short, 0xA02, 8, seed=121, seq=800, step=40)
+    bench.send(short_far.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    base = short * sizes.depth_words
+    odd_slot = next(slot for slot in range(1, 16, 2) if (base + slot_size(8) * slot // 8 + 1) % 8 == bank)
+
+    for holder in holder_fars:
+        left = bench.record(holder.path).byte_off
+        if left:
+            bench.play(holder.path, holder.length - left)
+    for holder in holder_fars:
+        for _ in range(bench.double_read_slot(holder.path, bank) + 2):
+            bench.send(holder.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    for holder in holder_fars:
+        steps = bench.double_read_slot(holder.path, bank)
+        bench.play(holder.path, (steps + 1) * holder.length - 1 - bench.record(holder.path).byte_off)
+    bench.run(10)
+
+    first = (bank - writer * sizes.depth_words) % 8 or 8
+    for distance in (first, first + 8):
+        bench.send(queued.frame(queued.first + distance))
+    bench.send(short_far.frame(short_far.first + odd_slot, payload=[0x5A, 0xA5], len_field=10))
+    bench.run_until(writer_offers)
+    offer = min(writer_offers())
+    start = bench.cycle
+    bench.requests.extend([None] * (offer - 2 - start) + [path for path in holders for _ in range(2)])
+    bench.run(40)
+    if not all(expect[1] for expect in bench.expects[start:]):
+        raise AssertionError("s_axis_tready fell with two words queued")
+    bench.run(20)
+    bench.configure([read(short, 0x17), read(writer, 0x13)])
+    bench.wait_egress()
+    bench.read_back()
+
+    # all paths in two roles
+    every_path(bench)
+    bench.run(20)
+
 
 def case_txrate(bench):
     paths = bench.paths
@@ -1171,6 +1333,29 @@ def case_txrate(bench):
     bench.wait_egress()
     bench.configure([read(short, 0x19), read(long_, 0x19), read(short, 0x06), read(long_, 0x06)])
     bench.wait_egress()
+
+    # overrun on every path, once into each half
+    # A discarded payload leaves the current half as it is, so one sent payload ahead of
+    # the second round moves the overrun to the other half.
+    everyone = list(range(paths))
+    bench.configure_all([write(path, 0x00, 0) for path in everyone]
+                        + [write(path, 0x05, tx_format(10, template_length)) for path in everyone]
+                        + [write(path, 0x00, 2) for path in everyone])
+    for leading in (0, 1):
+        for _ in range(10 * leading):
+            for path in everyone:
+                bench.framer.append((path, rng.randrange(256)))
+        bench.run(10 * leading * paths + 10)
+        bench.wait_egress()
+        bench.tready_source = lambda bench: 0
+        bench.run(5)
+        for _ in range(30):
+            for path in everyone:
+                bench.framer.append((path, rng.randrange(256)))
+        bench.run(30 * paths + 10)
+        bench.tready_source = None
+        bench.wait_egress()
+    bench.read_back()
     bench.run(20)
 
 
@@ -1247,6 +1432,43 @@ def case_timebase(bench):
     send_timed(bench, frame, 18 + 15, stable_time(bench))
     bench.drain_ingress()
     bench.wait_egress()
+
+    # events in stage P1 at the cycles where the timebase is lost and comes back
+    # A one-byte path makes one event per request, and the event is in P1 in the sixth
+    # cycle after the request. EMAX stays off, so an event that is taken moves the loop.
+    edge_path = len(active)
+    edge_far = FarEnd(edge_path, 0xC20, 1, seed=125, seq=0xFFF8, timestamp=0x20000000, step=40, jitter=100)
+    bench.configure(bench.setup_path(edge_path, label=0xC20, length=1, slots=32, fill=31,
+                                     fnom=E1_FNOM + 4321, ctrl=1))
+    for _ in range(32):
+        bench.send(edge_far.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    for offset in (-1, 0, 1):
+        bench.play(edge_path, 1)
+        bench.run(20)
+        bench.play(edge_path, 1)
+        bench.run(20)
+        # The cycle in which the timebase returns is found on a copy of the bench, because
+        # the request for it goes in before the reference reset ends.
+        reset_cycle = bench.cycle + 20
+        release_cycle = reset_cycle + 13
+        probe = copy.deepcopy(bench)
+        probe.run_until(lambda: probe.cycle == reset_cycle)
+        probe.ref_rst_n = 0
+        probe.run_until(lambda: probe.cycle == release_cycle)
+        probe.ref_rst_n = 1
+        probe.run_until(lambda: probe.model.tb_valid, limit=1000)
+        lost = reset_cycle - 5 + offset
+        back = probe.cycle - 7 + offset
+        bench.requests.extend([None] * (lost - bench.cycle) + [edge_path] + [None] * (back - lost - 1)
+                              + [edge_path] + [None] * 11 + [edge_path])
+        bench.run_until(lambda: bench.cycle == reset_cycle)
+        bench.ref_rst_n = 0
+        bench.run_until(lambda: bench.cycle == release_cycle)
+        bench.ref_rst_n = 1
+        bench.run(back - bench.cycle + 40)
+    bench.read_back()
     bench.run(20)
 
 
@@ -1279,6 +1501,20 @@ def case_config(bench):
     bench.configure([read(0xFF, 0x07), write(0xFF, 0x02, 1), write(0xFF, 0x03, 1), write(0xFF, 0x04, 1),
                      write(target, 0x10, 1), write(target, 0x11, 1), write(target, 0x12, 1),
                      command(0, 0x55, 0x55, 0xCAFEF00D)])
+
+    # every address bit above the register map, next to reads that succeed
+    high_bits = [read(target, 0x10 | 1 << bit) for bit in range(5, 16)]
+    for first in (0, 1):
+        commands = []
+        for bad in high_bits:
+            commands += [read(target, 0x10), bad] if first else [bad, read(target, 0x11)]
+        bench.configure_all(commands)
+
+    # failed reads with a data word
+    bench.configure([command(2, target, 0x07, 0x12345678), command(2, paths, 0x00, 0x0BADF00D),
+                     command(2, 0xFF, 0x07, 0x5A5A5A5A), command(4, target, stride, 0xFEEDFACE),
+                     command(4, paths, 0x00, 0xA5A5A5A5), command(4, 0xFF, 0x00, 0x3C3C3C3C),
+                     command(2, target, 0x01, 0xFFFFFFFF), command(2, 0xFF, 0x02, 0x87654321)])
 
     # accepted writes and their read-back, with the reserved control bit
     bench.configure([write(target, 0x01, 0xFFF00ABC), write(target, 0x02, 0xE0C0FE00 | rx_format(8, 4, 2)),
@@ -1448,6 +1684,7 @@ def case_config(bench):
                      read(padded, 0x02)])
     bench.configure([read(padded, 0x10)])
     bench.wait_egress()
+    bench.read_back()
     bench.run(20)
 
 
@@ -1568,7 +1805,28 @@ def case_murphi(bench):
         bench.play(recovering, count)
         bench.run(10)
         bench.configure([read(recovering, 0x10)])
+
+    # a packet passed behind by playout, whose path declares loss of packets before its done
+    stale = 4
+    stale_far = FarEnd(stale, 0x5104, 1, seed=154, seq=1200, step=3)
+    bench.configure(bench.setup_path(stale, label=0x5104, length=1, slots=6, fill=2, lops=(2, 2),
+                                     fnom=E1_FNOM, ctrl=1))
+    for _ in range(3):
+        bench.send(stale_far.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    bench.play(stale, 3)
+    bench.run(10)
+    bench.send(stale_far.frame())
+    bench.drain_ingress()
+    frame = bench.model.pending[-1]
+    bench.play(stale, 2)
+    bench.run(20)
+    if frame.drop != "stale":
+        raise AssertionError("packet not dropped as stale")
+    bench.configure([read(stale, 0x10), read(stale, 0x14)])
     bench.wait_egress()
+    bench.read_back()
     bench.run(20)
 
 

@@ -298,6 +298,21 @@ def test_ready_falls_while_three_words_wait():
     assert model.counters[0]["good"] == 4
 
 
+def test_length_error_frame_writes_only_its_timestamp():
+    test_bench = bench()
+    model = test_bench.model
+    far = one_path(test_bench, length=8, slots=16, fill=15)
+    test_bench.send(far.frame())
+    test_bench.send(far.frame(far.first + 1, payload=[0x5A, 0xA5], len_field=10))
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    # Slot 1 starts at byte 12, so its timestamp fills the upper half of word 1 and its
+    # payload would go to word 2.
+    assert model.jb[1][4:] == list(far.remote(far.first + 1).to_bytes(4, "big"))
+    assert 2 not in model.jb
+    assert model.counters[0]["length"] == 1 and model.records[0].valid == 1
+
+
 def test_event_enters_pipeline_and_loads_frequency():
     test_bench = bench()
     far = one_path(test_bench, length=1, slots=4, fill=1)
