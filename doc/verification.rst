@@ -49,3 +49,13 @@ both stale and a duplicate) and five mutants that are equivalent or lie in cases
 interface leaves free.
 
 Coverage with the extended cases is 98.1% of lines and 96.1% of branches.
+
+Known weaknesses
+----------------
+
+- The bench matches data packets and configuration responses separately, so the interface
+  rule that a response leaves after the data packets already queued when it became ready is
+  not checked. The RTL fixes that order a few cycles after the completion edge that the
+  interface names.
+- The ``depth`` case carries the all-path sweep as well as the depth tests, so the case files
+  are about 12 MB.
