@@ -8,6 +8,7 @@
     "rtl/ces_sram_512x64.sv",
     "rtl/ces_sram_256x32.sv",
     "rtl/ces_tsu.sv",
+    "rtl/ces_prefix_adder.sv",
     "rtl/ces_pi.sv",
     "rtl/ces_nco.sv",
     "rtl/ces_rx_parse.sv",

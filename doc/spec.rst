@@ -451,10 +451,11 @@ so no multiplier is needed.
 
 From the accepted event at ``r + 4`` to the registered frequency word at ``r + 8`` is four
 cycles, within the five allowed. The integrator loop is the hardest path of the design. Its
-path select is one-hot from the stage before, and the scaled error is registered, so the
-cycle holds a ``PATHS``:1 one-hot read (12:1 as built), a 32-bit add, saturation and the
-write enable. An event on the same path in the next cycle reads the new value with no
-bypass.
+path select is one-hot from the stage before, and the scaled error is registered. The
+entry for P2 is read in P1 and the saturated sum is written back from P3, so the loop is a
+register, a 2:1 select, a 32-bit prefix adder and the saturation into the P3 register, and
+the state array and its write fan-out stay off it. An event on the same path in the next
+cycle takes the new value from P3, and an ``FNOM`` write at the same edge clears both.
 
 Restarts
 ~~~~~~~~
@@ -551,7 +552,10 @@ estimates until the clock-tree run measures them.
 
 An offset built from buffers shrinks to about half at the fast corner, where the DIN hold is
 0.41 ns. The offset is therefore checked at both corners, and delay cells on DIN make up any
-shortfall.
+shortfall. The clock check of the project holds each SRAM's offset to the register mean
+within 0.65 to 1.15 ns at the slow corner (0.9 ns with 0.25 ns either way) and to at least
+0.26 ns at the fast corner (0.41 ns DIN hold plus 0.05 ns uncertainty less 0.20 ns fast
+clock-to-output). The address hold is lower at both corners, so DIN sets the bound.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -726,8 +730,8 @@ flop, bit 16 of the global register ``GAINS``, which applies to every path. The 
 reads the bit as 0 and ignores writes to it. The hold takes the path's LOPS flag from the
 record, which playout derives from its own gaps, so it applies to the events that really
 follow a loss. The flag is
-selected at the integrator stage with the stage's one-hot path select, and the hold gates
-the integrator's write enable. The frequency word is still computed from the held integrator
+selected at the integrator stage with the stage's one-hot path select, and the hold forces
+the integrator step to zero, so the entry and the P3 bypass keep their value. The frequency word is still computed from the held integrator
 and the proportional term.
 
 The base design keeps the per-path LOPS flags beside the PI engine, reports them in

@@ -140,8 +140,9 @@ module ces #(
   logic [PATHS-1:0]       pl_last_l;
   logic [PATHS-1:0]       pl_last_r;
   logic [PATHS-1:0]       pi_offset_valid;
-  logic [PATHS-1:0][31:0] pi_integ;
-  logic [PATHS-1:0][31:0] nco_freq;
+  logic [4:0]             read_path;
+  logic [31:0]            pi_integ_read;
+  logic [31:0]            nco_freq_read;
 
   // RECOVERY
   logic                   ev_valid;
@@ -444,27 +445,30 @@ module ces #(
     .cfg_fnom        (cfg_fnom),
     .fnom_we         (fnom_we),
     .fnom_path       (fnom_path),
+    .fnom_value      (fnom_value),
     .f_we            (f_we),
     .f_path          (f_path),
     .f_value         (f_value),
+    .read_path       (read_path),
     .pi_offset_valid (pi_offset_valid),
-    .pi_integ        (pi_integ)
+    .pi_integ_read   (pi_integ_read)
   );
 
   ces_nco #(
     .PATHS (PATHS)
   ) nco (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (gate_open),
-    .f_we       (f_we),
-    .f_path     (f_path),
-    .f_value    (f_value),
-    .fnom_we    (fnom_we),
-    .fnom_path  (fnom_path),
-    .fnom_value (fnom_value),
-    .fr_rclk_en (fr_rclk_en),
-    .nco_freq   (nco_freq)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (gate_open),
+    .f_we          (f_we),
+    .f_path        (f_path),
+    .f_value       (f_value),
+    .fnom_we       (fnom_we),
+    .fnom_path     (fnom_path),
+    .fnom_value    (fnom_value),
+    .fr_rclk_en    (fr_rclk_en),
+    .read_path     (read_path),
+    .nco_freq_read (nco_freq_read)
   );
 
   // TRANSMIT
@@ -590,8 +594,9 @@ module ces #(
     .pl_last_l         (pl_last_l),
     .pl_last_r         (pl_last_r),
     .pi_offset_valid   (pi_offset_valid),
-    .nco_freq          (nco_freq),
-    .pi_integ          (pi_integ),
+    .read_path         (read_path),
+    .nco_freq_read     (nco_freq_read),
+    .pi_integ_read     (pi_integ_read),
     .tsu_time          (tsu_time),
     .tsu_valid         (tsu_valid),
     .cfg_rx_enable     (cfg_rx_enable),

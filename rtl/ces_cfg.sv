@@ -64,8 +64,9 @@ module ces_cfg
   input  logic [PATHS-1:0]       pl_last_l,
   input  logic [PATHS-1:0]       pl_last_r,
   input  logic [PATHS-1:0]       pi_offset_valid,
-  input  logic [PATHS-1:0][31:0] nco_freq,
-  input  logic [PATHS-1:0][31:0] pi_integ,
+  output logic [4:0]             read_path,
+  input  logic [31:0]            nco_freq_read,
+  input  logic [31:0]            pi_integ_read,
   input  logic [31:0]            tsu_time,
   input  logic                   tsu_valid,
 
@@ -213,18 +214,96 @@ module ces_cfg
     end
   end
 
-  // DECODE
-  // Decode runs in the cycle two before the write edge. Commands are at least two
-  // cycles apart, so the enable bits it checks already show every earlier write.
-  logic [31:0]          decode_word1;
-  logic [3:0]           decode_opcode;
-  logic [7:0]           decode_path_field;
-  logic [15:0]          decode_addr;
+  // ADDRESS DECODE
+  // Path and register are decoded from the word alone one cycle ahead, so the read
+  // mux can start from flops in the decode cycle. The read mux gets its own select
+  // flop for each path register, which drives only that register's bits.
+  logic [7:0]           address_path_field;
+  logic [15:0]          address_offset;
+  logic                 address_global;
+  logic                 address_path_ok;
+  logic [REGISTERS-1:0] address_register;
   logic                 decode_global;
   logic                 decode_path_ok;
   logic [4:0]           decode_path;
   logic [PATHS-1:0]     decode_path_onehot;
   logic [REGISTERS-1:0] decode_register;
+  // FREQ and INTEGRATOR bits stay unused, because those words join the second stage.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PATHS*G_GAINS-1:0] read_select;        // register r of path p at p * G_GAINS + r
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign address_path_field = tag3.ring ? ring_word0[1][23:16] : ring_word0[0][23:16];
+  assign address_offset = tag3.ring ? ring_word0[1][15:0] : ring_word0[0][15:0];
+  assign address_global = address_path_field == 8'hFF;
+  assign address_path_ok = address_path_field < 8'(PATHS);
+
+  always_comb begin
+    address_register = '0;
+    if (address_global) begin
+      case (address_offset)
+        16'h0000: address_register[G_GAINS] = 1'b1;
+        16'h0001: address_register[G_EMAX] = 1'b1;
+        16'h0002: address_register[G_ID] = 1'b1;
+        16'h0003: address_register[G_TIME] = 1'b1;
+        16'h0004: address_register[G_TB_STATUS] = 1'b1;
+        16'h0005: address_register[G_PARSE] = 1'b1;
+        16'h0006: address_register[G_CFGDROP] = 1'b1;
+        default: ;
+      endcase
+    end else if (address_path_ok) begin
+      case (address_offset)
+        16'h0000: address_register[R_CTRL] = 1'b1;
+        16'h0001: address_register[R_LABEL] = 1'b1;
+        16'h0002: address_register[R_RX_FORMAT] = 1'b1;
+        16'h0003: address_register[R_LOPS] = 1'b1;
+        16'h0004: address_register[R_FNOM] = 1'b1;
+        16'h0005: address_register[R_TX_FORMAT] = 1'b1;
+        16'h0006: address_register[R_TX_SEQ] = 1'b1;
+        16'h0010: address_register[R_STATUS] = 1'b1;
+        16'h0011: address_register[R_FREQ] = 1'b1;
+        16'h0012: address_register[R_INTEG] = 1'b1;
+        16'h0013: address_register[R_COUNT] = 1'b1;
+        16'h0014: address_register[R_COUNT + 1] = 1'b1;
+        16'h0015: address_register[R_COUNT + 2] = 1'b1;
+        16'h0016: address_register[R_COUNT + 3] = 1'b1;
+        16'h0017: address_register[R_COUNT + 4] = 1'b1;
+        16'h0018: address_register[R_COUNT + 5] = 1'b1;
+        16'h0019: address_register[R_COUNT + 6] = 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_global <= 1'b0;
+      decode_path_ok <= 1'b0;
+      decode_path <= '0;
+      decode_path_onehot <= '0;
+      decode_register <= '0;
+      read_select <= '0;
+    end else begin
+      decode_global <= address_global;
+      decode_path_ok <= address_path_ok;
+      decode_path <= address_path_field[4:0];
+      decode_path_onehot <= address_path_ok ? PATHS'(1) << address_path_field[4:0] : '0;
+      decode_register <= address_register;
+      for (int p = 0; p < PATHS; p++) begin
+        read_select[p * G_GAINS +: G_GAINS] <= address_register[G_GAINS-1:0] &
+                                               {G_GAINS{address_path_ok && address_path_field[4:0] == 5'(p)}};
+      end
+    end
+  end
+
+  assign read_path = decode_path;
+
+  // DECODE
+  // Decode runs in the cycle two before the write edge. Commands are at least two
+  // cycles apart, so the enable bits it checks already show every earlier write.
+  logic [31:0]          decode_word1;
+  logic [3:0]           decode_opcode;
+  logic [15:0]          decode_addr;
   logic [2:0]           decode_status;
   logic                 decode_write;
   logic                 decode_read;
@@ -236,49 +315,7 @@ module ces_cfg
 
   assign decode_word1 = tag4.ring ? ring_word1[1] : ring_word1[0];
   assign decode_opcode = tag4.ring ? ring_word0[1][31:28] : ring_word0[0][31:28];
-  assign decode_path_field = tag4.ring ? ring_word0[1][23:16] : ring_word0[0][23:16];
   assign decode_addr = tag4.ring ? ring_word0[1][15:0] : ring_word0[0][15:0];
-  assign decode_global = decode_path_field == 8'hFF;
-  assign decode_path_ok = decode_path_field < 8'(PATHS);
-  assign decode_path = decode_path_field[4:0];
-  assign decode_path_onehot = decode_path_ok ? PATHS'(1) << decode_path : '0;
-
-  always_comb begin
-    decode_register = '0;
-    if (decode_global) begin
-      case (decode_addr)
-        16'h0000: decode_register[G_GAINS] = 1'b1;
-        16'h0001: decode_register[G_EMAX] = 1'b1;
-        16'h0002: decode_register[G_ID] = 1'b1;
-        16'h0003: decode_register[G_TIME] = 1'b1;
-        16'h0004: decode_register[G_TB_STATUS] = 1'b1;
-        16'h0005: decode_register[G_PARSE] = 1'b1;
-        16'h0006: decode_register[G_CFGDROP] = 1'b1;
-        default: ;
-      endcase
-    end else if (decode_path_ok) begin
-      case (decode_addr)
-        16'h0000: decode_register[R_CTRL] = 1'b1;
-        16'h0001: decode_register[R_LABEL] = 1'b1;
-        16'h0002: decode_register[R_RX_FORMAT] = 1'b1;
-        16'h0003: decode_register[R_LOPS] = 1'b1;
-        16'h0004: decode_register[R_FNOM] = 1'b1;
-        16'h0005: decode_register[R_TX_FORMAT] = 1'b1;
-        16'h0006: decode_register[R_TX_SEQ] = 1'b1;
-        16'h0010: decode_register[R_STATUS] = 1'b1;
-        16'h0011: decode_register[R_FREQ] = 1'b1;
-        16'h0012: decode_register[R_INTEG] = 1'b1;
-        16'h0013: decode_register[R_COUNT] = 1'b1;
-        16'h0014: decode_register[R_COUNT + 1] = 1'b1;
-        16'h0015: decode_register[R_COUNT + 2] = 1'b1;
-        16'h0016: decode_register[R_COUNT + 3] = 1'b1;
-        16'h0017: decode_register[R_COUNT + 4] = 1'b1;
-        16'h0018: decode_register[R_COUNT + 5] = 1'b1;
-        16'h0019: decode_register[R_COUNT + 6] = 1'b1;
-        default: ;
-      endcase
-    end
-  end
 
   assign decode_rx_busy = |(cfg_rx_enable & decode_path_onehot);
   assign decode_tx_busy = |(cfg_tx_enable & decode_path_onehot);
@@ -676,42 +713,42 @@ module ces_cfg
   end
 
   // READ-BACK
-  // The select lines are registered, so the value is taken from the cycle before the
-  // write edge of the command.
+  // The first stage runs in the decode cycle from the decoded address and takes every
+  // value as loaded at the edge two before the write edge. The previous command is at
+  // least two cycles earlier, so its write is already seen. FREQ and INTEGRATOR come
+  // as registered words from their own units, selected by read_path, and join in the
+  // second stage.
   logic [31:0] read_value;
+  logic [31:0] read_stage;
   logic [31:0] read_data;
 
   always_comb begin
     read_value = '0;
     for (int p = 0; p < PATHS; p++) begin
-      if (exec_path[p]) begin
-        read_value = read_value | ({32{exec_read[R_CTRL]}} & {30'd0, cfg_tx_enable[p], cfg_rx_enable[p]});
-        read_value = read_value | ({32{exec_read[R_LABEL]}} & {12'd0, cfg_rx_label[p]});
-        read_value = read_value | ({32{exec_read[R_RX_FORMAT]}} &
-                                   {3'd0, cfg_rx_fill[p], 2'd0, cfg_rx_slots[p], 7'd0, cfg_rx_len[p]});
-        read_value = read_value | ({32{exec_read[R_LOPS]}} & {24'd0, cfg_lops_clear[p], cfg_lops_set[p]});
-        read_value = read_value | ({32{exec_read[R_FNOM]}} & cfg_fnom[p]);
-        read_value = read_value | ({32{exec_read[R_TX_FORMAT]}} &
-                                   {10'd0, cfg_tmpl_len[p], 7'd0, cfg_tx_len[p]});
-        read_value = read_value | ({32{exec_read[R_TX_SEQ]}} & {16'd0, cfg_tx_seq[p]});
-        read_value = read_value | ({32{exec_read[R_STATUS]}} &
-                                   {26'd0, pl_last_r[p], pl_last_l[p], pi_offset_valid[p],
-                                    pl_state[p], pl_lops[p]});
-        read_value = read_value | ({32{exec_read[R_FREQ]}} & nco_freq[p]);
-        read_value = read_value | ({32{exec_read[R_INTEG]}} & pi_integ[p]);
-        for (int c = 0; c < COUNTERS; c++) begin
-          read_value = read_value | ({32{exec_read[R_COUNT + c] & ~count_zero[c * PATHS + p]}} &
-                                     {16'd0, count_value[c * PATHS + p]});
-        end
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_CTRL]}} & {30'd0, cfg_tx_enable[p], cfg_rx_enable[p]});
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_LABEL]}} & {12'd0, cfg_rx_label[p]});
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_RX_FORMAT]}} &
+                                 {3'd0, cfg_rx_fill[p], 2'd0, cfg_rx_slots[p], 7'd0, cfg_rx_len[p]});
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_LOPS]}} & {24'd0, cfg_lops_clear[p], cfg_lops_set[p]});
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_FNOM]}} & cfg_fnom[p]);
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_TX_FORMAT]}} &
+                                 {10'd0, cfg_tmpl_len[p], 7'd0, cfg_tx_len[p]});
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_TX_SEQ]}} & {16'd0, cfg_tx_seq[p]});
+      read_value = read_value | ({32{read_select[p * G_GAINS + R_STATUS]}} &
+                                 {26'd0, pl_last_r[p], pl_last_l[p], pi_offset_valid[p],
+                                  pl_state[p], pl_lops[p]});
+      for (int c = 0; c < COUNTERS; c++) begin
+        read_value = read_value | ({32{read_select[p * G_GAINS + R_COUNT + c] & ~count_zero[c * PATHS + p]}} &
+                                   {16'd0, count_value[c * PATHS + p]});
       end
     end
-    read_value = read_value | ({32{exec_read[G_GAINS]}} & {19'd0, cfg_ki, 3'd0, cfg_kp});
-    read_value = read_value | ({32{exec_read[G_EMAX]}} & cfg_emax);
-    read_value = read_value | ({32{exec_read[G_ID]}} & {8'hCE, 8'h01, 8'(PATHS), 8'(STRIDE)});
-    read_value = read_value | ({32{exec_read[G_TIME]}} & tsu_time);
-    read_value = read_value | ({32{exec_read[G_TB_STATUS]}} & {31'd0, tsu_valid});
-    read_value = read_value | ({32{exec_read[G_PARSE]}} & {16'd0, parse_count});
-    read_value = read_value | ({32{exec_read[G_CFGDROP]}} & {16'd0, cfgdrop_count});
+    read_value = read_value | ({32{decode_register[G_GAINS]}} & {19'd0, cfg_ki, 3'd0, cfg_kp});
+    read_value = read_value | ({32{decode_register[G_EMAX]}} & cfg_emax);
+    read_value = read_value | ({32{decode_register[G_ID]}} & {8'hCE, 8'h01, 8'(PATHS), 8'(STRIDE)});
+    read_value = read_value | ({32{decode_register[G_TIME]}} & tsu_time);
+    read_value = read_value | ({32{decode_register[G_TB_STATUS]}} & {31'd0, tsu_valid});
+    read_value = read_value | ({32{decode_register[G_PARSE]}} & {16'd0, parse_count});
+    read_value = read_value | ({32{decode_register[G_CFGDROP]}} & {16'd0, cfgdrop_count});
   end
 
   // RESULT STAGE
@@ -722,13 +759,16 @@ module ces_cfg
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_stage <= '0;
       read_data <= '0;
       result_valid <= 1'b0;
       result_slot <= '0;
       result_last <= 1'b0;
       result_read <= 1'b0;
     end else begin
-      read_data <= read_value;
+      read_stage <= read_value;
+      read_data <= read_stage | ({32{exec_read[R_FREQ]}} & nco_freq_read) |
+                   ({32{exec_read[R_INTEG]}} & pi_integ_read);
       result_valid <= exec_valid;
       result_slot <= exec_slot;
       result_last <= exec_last;

@@ -17,7 +17,10 @@ module ces_nco #(
   input  logic [31:0]            fnom_value,
 
   output logic [PATHS-1:0]       fr_rclk_en,
-  output logic [PATHS-1:0][31:0] nco_freq
+
+  // status
+  input  logic [4:0]             read_path,
+  output logic [31:0]            nco_freq_read
 );
 
   logic [PATHS-1:0][31:0] freq;
@@ -68,6 +71,24 @@ module ces_nco #(
     end
   end
 
-  assign nco_freq = freq;
+  // STATUS
+  logic [31:0] freq_selected;
+
+  always_comb begin
+    freq_selected = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (read_path == 5'(p)) begin
+        freq_selected = freq[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_freq_read <= '0;
+    end else begin
+      nco_freq_read <= freq_selected;
+    end
+  end
 
 endmodule

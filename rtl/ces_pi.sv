@@ -23,6 +23,7 @@ module ces_pi #(
   input  logic [PATHS-1:0][31:0] cfg_fnom,
   input  logic                   fnom_we,
   input  logic [4:0]             fnom_path,
+  input  logic [31:0]            fnom_value,
 
   // frequency word to the NCO bank
   output logic                   f_we,
@@ -30,8 +31,9 @@ module ces_pi #(
   output logic [31:0]            f_value,
 
   // status
+  input  logic [4:0]             read_path,
   output logic [PATHS-1:0]       pi_offset_valid,
-  output logic [PATHS-1:0][31:0] pi_integ
+  output logic [31:0]            pi_integ_read
 );
 
   // P0 INPUT REGISTER
@@ -187,12 +189,44 @@ module ces_pi #(
   assign error_ki = $signed(error) >>> cfg_ki;
   assign error_kp = $signed(error) >>> cfg_kp;
 
-  // P2 REGISTER
+  // P2 AND P3 REGISTERS
   logic             p2_valid;
   logic [4:0]       p2_path;
   logic [PATHS-1:0] p2_select;
   logic [31:0]      p2_error_ki;
   logic [31:0]      p2_error_kp;
+  logic [31:0]      p2_entry;
+  logic [3:0]       p2_bypass;                // one copy per byte
+  logic             p3_valid;
+  logic             p3_write;
+  logic [4:0]       p3_path;
+  logic [PATHS-1:0] p3_select;
+  logic [31:0]      p3_fnom;
+  logic [31:0]      p3_integ;                 // saturated sum
+  logic [31:0]      p3_error_kp;
+
+  // P1 INTEGRATOR READ
+  // The sum of P2 is written to the array from P3, one edge later than its place in
+  // the loop, so the add starts from flops and drives no array. The entry for P2 is
+  // read here. A sum still in P3 is taken from P3, a sum of the event now in P2 is
+  // taken from P3 in the next cycle, and an FNOM write at this edge clears both.
+  logic [PATHS-1:0][31:0] integ;
+  logic [PATHS-1:0]       fnom_clear;
+  logic [31:0]            entry_read;
+  logic                   read_clear;
+  logic                   read_pending;
+  logic                   read_bypass;
+
+  always_comb begin
+    entry_read = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      entry_read = entry_read | (integ[p] & {32{p1_select[p]}});
+    end
+  end
+
+  assign read_clear = |(fnom_clear & p1_select);
+  assign read_pending = p3_write & (p3_path == p1_path);
+  assign read_bypass = p2_valid & (p2_path == p1_path) & ~read_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,90 +235,110 @@ module ces_pi #(
       p2_select <= '0;
       p2_error_ki <= '0;
       p2_error_kp <= '0;
+      p2_entry <= '0;
     end else begin
       p2_valid <= p1_accept;
       p2_path <= p1_path;
       p2_select <= p1_select;
       p2_error_ki <= error_ki;
       p2_error_kp <= error_kp;
+      if (read_clear) begin
+        p2_entry <= '0;
+      end else if (read_pending) begin
+        p2_entry <= p3_integ;
+      end else begin
+        p2_entry <= entry_read;
+      end
+    end
+  end
+
+  // The copies keep each select on one byte of the loop, and keep stops synthesis
+  // from merging them.
+  for (genvar k = 0; k < 4; k++) begin : g_bypass
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p2_bypass[k] <= 1'b0;
+      end else begin
+        p2_bypass[k] <= read_bypass;
+      end
     end
   end
 
   // P2 INTEGRATOR LOOP
-  logic [PATHS-1:0][31:0] integ;
-  logic [31:0]            integ_read;
-  logic [31:0]            integ_step;
-  logic [31:0]            integ_sum;
-  logic                   integ_overflow;
-  logic [31:0]            integ_new;
+  logic [31:0] integ_read;
+  logic [31:0] integ_step;
+  logic [31:0] integ_sum;
+  // Only the carry into the sign bit is used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] integ_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        integ_high;
+  logic        integ_low;
+  logic [31:0] integ_next;
 
-  always_comb begin
-    integ_read = '0;
-    for (int p = 0; p < PATHS; p++) begin
-      integ_read = integ_read | (integ[p] & {32{p2_select[p]}});
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_read
+    assign integ_read[8*k +: 8] = p2_bypass[k] ? p3_integ[8*k +: 8] : p2_entry[8*k +: 8];
   end
 
   // Keep the step a separate term, because an integrator hold gates it here.
   assign integ_step = p2_error_ki;
-  assign integ_sum = integ_read + integ_step;
-  assign integ_overflow = (integ_read[31] == integ_step[31]) & (integ_sum[31] != integ_read[31]);
-  assign integ_new = integ_overflow ? {integ_read[31], {31{~integ_read[31]}}} : integ_sum;
 
-  // integrator array, cleared by an FNOM write
-  logic [PATHS-1:0] fnom_clear;
-  logic [PATHS-1:0] integ_write;
+  ces_prefix_adder #(
+    .WIDTH (32)
+  ) integ_adder (
+    .a        (integ_read),
+    .b        (integ_step),
+    .carry_in (1'b0),
+    .sum      (integ_sum),
+    .carry    (integ_carry)
+  );
 
-  for (genvar p = 0; p < PATHS; p++) begin : g_integ
-    logic        integ_clk;
-    logic [31:0] integ_entry;
+  // Two positive operands with a carry into the sign bit pass the upper limit, and two
+  // negative ones without it pass the lower limit. Both flags are ready one gate after
+  // that carry, ahead of the sum.
+  assign integ_high = ~integ_read[31] & ~integ_step[31] & integ_carry[31];
+  assign integ_low = integ_read[31] & integ_step[31] & ~integ_carry[31];
+  assign integ_next = integ_high ? 32'h7FFF_FFFF : (integ_low ? 32'h8000_0000 : integ_sum);
 
-    assign fnom_clear[p] = fnom_we & (fnom_path == 5'(p));
-    assign integ_write[p] = (p2_valid & p2_select[p]) | fnom_clear[p];
+  // P2 NOMINAL FREQUENCY
+  // FNOM is read here for P3. A write that lands at the edge into P3 is taken from
+  // the write bus.
+  logic [31:0] fnom_read;
+  logic        fnom_bypass;
 
-    ces_clock_gate integ_gate (
-      .clk       (clk),
-      .enable    (integ_write[p]),
-      .scan_en   (scan_en),
-      .gated_clk (integ_clk)
-    );
-
-    always_ff @(posedge integ_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        integ_entry <= '0;
-      end else begin
-        integ_entry <= integ_new & {32{~fnom_clear[p]}};
-      end
+  always_comb begin
+    fnom_read = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      fnom_read = fnom_read | (cfg_fnom[p] & {32{p2_select[p]}});
     end
-
-    assign integ[p] = integ_entry;
   end
 
-  // P3 REGISTER
-  logic             p3_valid;
-  logic [4:0]       p3_path;
-  logic [PATHS-1:0] p3_select;
-  logic [31:0]      p3_integ;
-  logic [31:0]      p3_error_kp;
+  assign fnom_bypass = fnom_we & (fnom_path == p2_path);
 
+  // P3 REGISTER
+  // An FNOM write at the edge into P3 wins over the sum, so that sum is never written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p3_valid <= 1'b0;
+      p3_write <= 1'b0;
       p3_path <= '0;
       p3_select <= '0;
+      p3_fnom <= '0;
       p3_integ <= '0;
       p3_error_kp <= '0;
     end else begin
       p3_valid <= p2_valid;
+      p3_write <= p2_valid & ~|(fnom_clear & p2_select);
       p3_path <= p2_path;
       p3_select <= p2_select;
-      p3_integ <= integ_new;
+      p3_fnom <= fnom_bypass ? fnom_value : fnom_read;
+      p3_integ <= integ_next;
       p3_error_kp <= p2_error_kp;
     end
   end
 
   // P3 FREQUENCY WORD
-  logic [31:0] fnom_read;
   logic [33:0] freq_fnom;
   logic [33:0] freq_integ;
   logic [33:0] freq_error;
@@ -292,14 +346,7 @@ module ces_pi #(
   logic [32:0] freq_carry;
   logic [33:0] freq_total;
 
-  always_comb begin
-    fnom_read = '0;
-    for (int p = 0; p < PATHS; p++) begin
-      fnom_read = fnom_read | (cfg_fnom[p] & {32{p3_select[p]}});
-    end
-  end
-
-  assign freq_fnom = {2'b00, fnom_read};
+  assign freq_fnom = {2'b00, p3_fnom};
   assign freq_integ = {{2{p3_integ[31]}}, p3_integ};
   assign freq_error = {{2{p3_error_kp[31]}}, p3_error_kp};
   assign freq_sum = freq_fnom ^ freq_integ ^ freq_error;
@@ -320,8 +367,55 @@ module ces_pi #(
   assign f_we = p3_valid;
   assign f_path = p3_path;
 
+  // INTEGRATOR ARRAY
+  // Written from P3 and cleared by an FNOM write, which wins at the same edge.
+  logic [PATHS-1:0] integ_write;
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_integ
+    logic        integ_clk;
+    logic [31:0] integ_entry;
+
+    assign fnom_clear[p] = fnom_we & (fnom_path == 5'(p));
+    assign integ_write[p] = (p3_write & p3_select[p]) | fnom_clear[p];
+
+    ces_clock_gate integ_gate (
+      .clk       (clk),
+      .enable    (integ_write[p]),
+      .scan_en   (scan_en),
+      .gated_clk (integ_clk)
+    );
+
+    always_ff @(posedge integ_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        integ_entry <= '0;
+      end else begin
+        integ_entry <= p3_integ & {32{~fnom_clear[p]}};
+      end
+    end
+
+    assign integ[p] = integ_entry;
+  end
+
   // STATUS
   assign pi_offset_valid = offset_valid;
-  assign pi_integ = integ;
+
+  logic [31:0] integ_selected;
+
+  always_comb begin
+    integ_selected = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (read_path == 5'(p)) begin
+        integ_selected = integ[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pi_integ_read <= '0;
+    end else begin
+      pi_integ_read <= integ_selected;
+    end
+  end
 
 endmodule

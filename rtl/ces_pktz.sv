@@ -76,6 +76,8 @@ module ces_pktz
   end
 
   // BYTE STAGE
+  // Every path works out from its own state what a byte would do to it, so the
+  // enables of its registers wait only for the path decode.
   logic [PATHS-1:0]                 byte_hit;
   logic [PATHS-1:0][COUNT_BITS-1:0] byte_count;
   logic [PATHS-1:0]                 current_half;
@@ -83,57 +85,57 @@ module ces_pktz
   logic [PATHS-1:0]                 dropping;
   logic [PATHS-1:0][63:0]           assembly;
   logic [2*PATHS-1:0][31:0]         payload_time;
+  logic [PATHS-1:0]                 path_start;
+  logic [PATHS-1:0]                 path_last;
+  logic [PATHS-1:0]                 path_word_end;
+  logic [PATHS-1:0]                 path_full;
+  logic [PATHS-1:0]                 path_discard;
+  logic [PATHS-1:0]                 path_blocked;
+  logic [PATHS-1:0]                 path_keep;
   logic [COUNT_BITS-1:0]            byte_index;
-  logic [8:0]                       byte_length;
   logic                             byte_enabled;
   logic                             byte_half;
-  logic                             byte_full;
-  logic                             byte_dropping;
   logic                             byte_start;
+  logic                             byte_full;
   logic                             byte_last;
   logic                             byte_word_end;
-  logic                             byte_discard;
   logic                             byte_blocked;
   logic                             byte_keep;
   logic                             write_room;
 
   assign byte_hit = rx_valid ? PATHS'(1) << rx_path : '0;
 
+  // A payload that starts while its half still waits to be sent is dropped whole. So is
+  // one whose word finds the write queue full, which takes more completions in a burst
+  // than the queue is sized for.
+  for (genvar p = 0; p < PATHS; p++) begin : g_decide
+    assign path_start[p] = byte_count[p] == '0;
+    assign path_last[p] = 9'(byte_count[p]) + 9'd1 == cfg_tx_len[p];
+    assign path_word_end[p] = (byte_count[p][2:0] == 3'd7) || path_last[p];
+    assign path_full[p] = current_half[p] ? half_full[2 * p + 1] : half_full[2 * p];
+    assign path_discard[p] = path_start[p] ? path_full[p] : dropping[p];
+    assign path_blocked[p] = byte_hit[p] & rx_enable[p] & ~path_discard[p] & path_word_end[p] & ~write_room;
+    assign path_keep[p] = byte_hit[p] & rx_enable[p] & ~path_discard[p] & ~(path_word_end[p] & ~write_room);
+  end
+
+  // addressed path, for the word stage and the counts
   always_comb begin
     byte_index = '0;
-    byte_length = '0;
     for (int p = 0; p < PATHS; p++) begin
       if (byte_hit[p]) begin
         byte_index = byte_index | byte_count[p];
-        byte_length = byte_length | cfg_tx_len[p];
       end
     end
   end
 
   assign byte_enabled = |(byte_hit & rx_enable);
   assign byte_half = |(byte_hit & current_half);
-  always_comb begin
-    byte_full = 1'b0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (current_half[p]) begin
-        byte_full = byte_full | (byte_hit[p] & half_full[2 * p + 1]);
-      end else begin
-        byte_full = byte_full | (byte_hit[p] & half_full[2 * p]);
-      end
-    end
-  end
-
-  assign byte_dropping = |(byte_hit & dropping);
-  assign byte_start = byte_index == '0;
-  assign byte_last = 9'(byte_index) + 9'd1 == byte_length;
-  assign byte_word_end = (byte_index[2:0] == 3'd7) || byte_last;
-
-  // A payload that starts while its half still waits to be sent is dropped whole. So is
-  // one whose word finds the write queue full, which takes more completions in a burst
-  // than the queue is sized for.
-  assign byte_discard = byte_start ? byte_full : byte_dropping;
-  assign byte_blocked = byte_enabled & ~byte_discard & byte_word_end & ~write_room;
-  assign byte_keep = byte_enabled & ~byte_discard & ~byte_blocked;
+  assign byte_start = |(byte_hit & path_start);
+  assign byte_full = |(byte_hit & path_full);
+  assign byte_last = |(byte_hit & path_last);
+  assign byte_word_end = |(byte_hit & path_word_end);
+  assign byte_blocked = |path_blocked;
+  assign byte_keep = |path_keep;
 
   for (genvar p = 0; p < PATHS; p++) begin : g_path
     logic        assembly_clk;
@@ -148,10 +150,10 @@ module ces_pktz
         byte_count[p] <= '0;
         dropping[p] <= 1'b0;
       end else if (byte_hit[p]) begin
-        byte_count[p] <= byte_last ? '0 : byte_index + 1'b1;
-        dropping[p] <= ~byte_last & (byte_discard | byte_blocked);
-        if (byte_keep && byte_last) begin
-          current_half[p] <= ~byte_half;
+        byte_count[p] <= path_last[p] ? '0 : byte_count[p] + 1'b1;
+        dropping[p] <= ~path_last[p] & (path_discard[p] | path_blocked[p]);
+        if (path_keep[p] && path_last[p]) begin
+          current_half[p] <= ~current_half[p];
         end
       end
     end
@@ -162,7 +164,7 @@ module ces_pktz
       logic        fill;
       logic        release_hit;
 
-      assign fill = byte_keep & byte_last & byte_hit[p] & (byte_half == 1'(h));
+      assign fill = path_keep[p] & path_last[p] & (current_half[p] == 1'(h));
       assign release_hit = pay_release & (pay_release_path == 5'(p)) & (pay_release_half == 1'(h));
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -178,7 +180,7 @@ module ces_pktz
       // TIMESTAMP
       ces_clock_gate time_gate (
         .clk       (clk),
-        .enable    (byte_keep & byte_start & byte_hit[p] & (byte_half == 1'(h))),
+        .enable    (path_keep[p] & path_start[p] & (current_half[p] == 1'(h))),
         .scan_en   (scan_en),
         .gated_clk (time_clk)
       );
@@ -198,7 +200,7 @@ module ces_pktz
     // Bytes shift in from the top, so a word of k bytes sits in the upper k lanes.
     ces_clock_gate assembly_gate (
       .clk       (clk),
-      .enable    (byte_keep & byte_hit[p]),
+      .enable    (path_keep[p]),
       .scan_en   (scan_en),
       .gated_clk (assembly_clk)
     );
@@ -355,9 +357,9 @@ module ces_pktz
   end
 
   // READY QUEUE
-  // A payload is queued when its last byte is taken and becomes ready once its last
-  // word is in the SRAM. Both happen in byte order, so a count of committed entries
-  // is enough.
+  // A payload is queued when its last word leaves the word stage and becomes ready
+  // once that word is in the SRAM. Both happen in byte order, so a count of committed
+  // entries is enough. The word reaches the SRAM at least a cycle after it is queued.
   logic [QUEUE_DEPTH-1:0][5:0]   queue_entry;
   logic [QUEUE_BITS-1:0]         queue_head;
   logic [QUEUE_BITS-1:0]         queue_tail;
@@ -367,7 +369,7 @@ module ces_pktz
   logic [5:0]                    queue_next;
   logic [31:0]                   queue_time;
 
-  assign queue_push = byte_keep & byte_last;
+  assign queue_push = word_valid & word_last;
   assign queue_commit = write_pop & write_next[73];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -378,7 +380,7 @@ module ces_pktz
       queue_committed <= '0;
     end else begin
       if (queue_push) begin
-        queue_entry[queue_tail] <= {rx_path, byte_half};
+        queue_entry[queue_tail] <= {word_path, word_half};
         queue_tail <= (queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
       end
       if (pay_take) begin

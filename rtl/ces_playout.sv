@@ -140,20 +140,28 @@ module ces_playout
   end
 
   // REQUEST DECISION
-  // Each path decides from its own record what a request would do, so the decision does
-  // not wait for the 16:1 read of the requested path. Only values that feed arithmetic
-  // go through the read.
-  logic [PATHS-1:0]      hit;
-  logic [PATHS-1:0]      p_playing;
-  logic [PATHS-1:0]      p_packet_start;
-  logic [PATHS-1:0]      p_gap_start;
-  logic [PATHS-1:0]      p_data_byte;
-  logic [PATHS-1:0]      p_reacquire;
-  logic [PATHS-1:0]      p_slot_end;
-  logic [PATHS-1:0][3:0] gaps_inc;
+  // Each path works out from its own record what a request would do and what the
+  // record would become, so neither waits for the 16:1 read of the requested path.
+  // Only the SRAM addresses and the answer go through the read.
+  logic [PATHS-1:0]       hit;
+  logic [PATHS-1:0]       p_playing;
+  logic [PATHS-1:0]       p_packet_start;
+  logic [PATHS-1:0]       p_gap_start;
+  logic [PATHS-1:0]       p_data_byte;
+  logic [PATHS-1:0]       p_reacquire;
+  logic [PATHS-1:0]       p_slot_end;
+  logic [PATHS-1:0]       p_lops_clear;
+  logic [PATHS-1:0][3:0]  gaps_inc;
+  logic [PATHS-1:0][3:0]  packets_inc;
+  logic [PATHS-1:0][7:0]  offset_next;
+  logic [PATHS-1:0][4:0]  head_next;
+  logic [PATHS-1:0][12:0] quad_next;
+  logic [PATHS-1:0][15:0] exp_next;
+  logic [PATHS-1:0][12:0] byte_quad_next;   // quad of the byte that a request plays
 
   for (genvar p = 0; p < PATHS; p++) begin : g_decide
     logic at_start;
+    logic head_wrap;
 
     assign hit[p] = req_q && req_path_q == 5'(p);
     assign at_start = offset_q[p] == 8'd0;
@@ -164,6 +172,16 @@ module ces_playout
     assign p_data_byte[p] = p_playing[p] && !at_start && !gap_q[p];
     assign p_reacquire[p] = p_gap_start[p] && gaps_inc[p] >= cfg_lops_set[p];
     assign p_slot_end[p] = p_playing[p] && offset_q[p] == last_offset[p] && !p_reacquire[p];
+
+    // next record values
+    assign packets_inc[p] = (packets_q[p] == 4'hF) ? packets_q[p] : packets_q[p] + 4'd1;
+    assign p_lops_clear[p] = lops_q[p] && packets_inc[p] >= cfg_lops_clear[p];
+    assign offset_next[p] = offset_q[p] + 8'd1;
+    assign head_wrap = 6'(head_q[p]) + 6'd1 == cfg_rx_slots[p];
+    assign head_next[p] = head_wrap ? 5'd0 : head_q[p] + 5'd1;
+    assign quad_next[p] = head_wrap ? base_quad[p] : quad_q[p] + 13'(slot_quads[p]);
+    assign exp_next[p] = exp_q[p] + 16'd1;
+    assign byte_quad_next[p] = quad_q[p] + 13'(offset_q[p][7:2]) + 13'd1;
   end
 
   logic playing;
@@ -181,66 +199,32 @@ module ces_playout
   assign slot_end = |(hit & p_slot_end);
 
   // REQUEST RECORD READ
-  logic [7:0]  m_offset;
+  logic [1:0]  m_offset;
   logic [12:0] m_quad;
-  logic [4:0]  m_head;
-  logic [15:0] m_exp;
+  logic [12:0] byte_quad;       // quad of the played byte
   logic        m_newoff;
-  logic [6:0]  m_slot_quads;
-  logic [5:0]  m_slots;
-  logic [3:0]  m_packets;
-  logic        m_lops;
-  logic [3:0]  m_clear;
 
   always_comb begin
     m_offset = '0;
     m_quad = '0;
-    m_head = '0;
-    m_exp = '0;
+    byte_quad = '0;
     m_newoff = 1'b0;
-    m_slot_quads = '0;
-    m_slots = '0;
-    m_packets = '0;
-    m_lops = 1'b0;
-    m_clear = '0;
     for (int p = 0; p < PATHS; p++) begin
       if (hit[p]) begin
-        m_offset = m_offset | offset_q[p];
+        m_offset = m_offset | 2'(offset_q[p]);
         m_quad = m_quad | quad_q[p];
-        m_head = m_head | head_q[p];
-        m_exp = m_exp | exp_q[p];
+        byte_quad = byte_quad | byte_quad_next[p];
         m_newoff = m_newoff | newoff_q[p];
-        m_slot_quads = m_slot_quads | slot_quads[p];
-        m_slots = m_slots | cfg_rx_slots[p];
-        m_packets = m_packets | packets_q[p];
-        m_lops = m_lops | lops_q[p];
-        m_clear = m_clear | cfg_lops_clear[p];
       end
     end
   end
 
   // REQUEST VALUES
-  logic [12:0] byte_quad;       // quad of the played byte
-  logic [2:0]  lane;
-  logic        word_cross;
-  logic        head_wrap;
-  logic [4:0]  head_next;
-  logic [12:0] quad_next;
-  logic [15:0] exp_next;
-  logic [7:0]  offset_next;
-  logic [3:0]  packets_inc;
-  logic        lops_clear;
+  logic [2:0] lane;
+  logic       word_cross;
 
-  assign packets_inc = (m_packets == 4'hF) ? m_packets : m_packets + 4'd1;
-  assign lops_clear = packet_start && m_lops && packets_inc >= m_clear;
-  assign byte_quad = m_quad + 13'(m_offset[7:2]) + 13'd1;
-  assign lane = {byte_quad[0], m_offset[1:0]};
+  assign lane = {byte_quad[0], m_offset};
   assign word_cross = data_byte && lane == 3'd0;
-  assign head_wrap = 6'(m_head) + 6'd1 == m_slots;
-  assign head_next = head_wrap ? 5'd0 : m_head + 5'd1;
-  assign quad_next = m_quad + 13'(m_slot_quads);
-  assign exp_next = m_exp + 16'd1;
-  assign offset_next = m_offset + 8'd1;
 
   assign rd_ts_valid = packet_start;
   assign rd_ts_word = m_quad[12:1];
@@ -468,9 +452,9 @@ module ces_playout
       if (hit[p]) begin
         if (p_packet_start[p]) begin
           gaps_d[p] = '0;
-          packets_d[p] = packets_inc;
+          packets_d[p] = packets_inc[p];
           newoff_d[p] = 1'b0;
-          if (lops_clear) begin
+          if (p_lops_clear[p]) begin
             lops_d[p] = 1'b0;
           end
         end
@@ -480,14 +464,14 @@ module ces_playout
           gap_d[p] = 1'b1;
         end
         if (p_playing[p]) begin
-          offset_d[p] = offset_next;
+          offset_d[p] = offset_next[p];
         end
         if (p_slot_end[p]) begin
           offset_d[p] = '0;
           gap_d[p] = 1'b0;
-          head_d[p] = head_next;
-          quad_d[p] = head_wrap ? base_quad[p] : quad_next;
-          exp_d[p] = exp_next;
+          head_d[p] = head_next[p];
+          quad_d[p] = quad_next[p];
+          exp_d[p] = exp_next[p];
           valid_d[p] = valid_q[p] >> 1;
         end
         if (p_reacquire[p]) begin
