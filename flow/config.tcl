@@ -101,9 +101,9 @@ set hold_margin 0.1
 # GLOBAL ROUTE
 set grt_iterations 50
 set grt_critical_nets 20
-set grt_options {}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
+set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTE

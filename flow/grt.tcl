@@ -2,6 +2,7 @@ set stage_input build/flow/cts/ces.odb
 source flow/load.tcl
 set out build/flow/grt
 file mkdir $out
+file delete $out/congestion.rpt $out/congestion_repair.rpt
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set block [ord::get_db_block]
@@ -13,8 +14,31 @@ foreach {layer adjustment} $layer_adjustments {
 set_max_transition $repair_max_slew [current_design]
 
 # GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow. A
+# congested result is kept under another name for the congestion map.
+proc check_overflow {report name} {
+  global out top
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {overflow:(\d+)} $line -> count]} {
+        incr overflow $count
+      }
+    }
+    close $channel
+  }
+  puts "grt: $name overflow $overflow"
+  # GRT_ALLOW_OVERFLOW=1 carries a congested route on, for a trial only.
+  if {$overflow > 0 && ![info exists ::env(GRT_ALLOW_OVERFLOW)]} {
+    write_db $out/${top}_congested.odb
+    exit 1
+  }
+}
+
 global_route -congestion_iterations $grt_iterations -congestion_report_file $out/congestion.rpt \
-  -critical_nets_percentage $grt_critical_nets -verbose {*}$grt_options
+  -critical_nets_percentage $grt_critical_nets -allow_congestion -verbose
+check_overflow $out/congestion.rpt "global route"
 estimate_parasitics -global_routing
 
 # ANTENNAS
@@ -26,7 +50,8 @@ repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
+check_overflow $out/congestion_repair.rpt "after repair"
 estimate_parasitics -global_routing
 
 # FILL

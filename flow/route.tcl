@@ -14,11 +14,16 @@ detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -v
   -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
 
 # ANTENNAS
-# A repair after detailed routing adds diodes and reroutes only their nets.
-if {[check_antennas -report_file $out/antenna_first.rpt]} {
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+# Diodes need free sites, so the fill makes way for each round of repair and
+# comes back before the nets are routed again.
+set round 0
+while {[check_antennas -report_file $out/antenna_$round.rpt] && $round < $antenna_rounds} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1 \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+  incr round
 }
 check_antennas -report_file $out/antenna.rpt
 global_connect
