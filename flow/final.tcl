@@ -27,6 +27,7 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
   -format end -digits 3 > $out/setup_endpoints.rpt
+source flow/report_loop.tcl
 report_tns -digits 3 > $out/summary.rpt
 report_wns -digits 3 >> $out/summary.rpt
 report_worst_slack -max -digits 3 >> $out/summary.rpt

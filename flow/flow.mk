@@ -47,14 +47,14 @@ $(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.
 place: $(FLOW_BUILD)/place/ces.odb
 
 # CLOCK TREE
-$(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
 	$(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/cts.log; false)
 	cat $(FLOW_BUILD)/cts/sram_offsets.rpt $(FLOW_BUILD)/cts/summary.rpt
 
 cts: $(FLOW_BUILD)/cts/ces.odb
 
 # GLOBAL ROUTE, REPAIR AND FILL
-$(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
 	$(FLOW_OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/grt.log; false)
 	cat $(FLOW_BUILD)/grt/summary.rpt
 
@@ -68,7 +68,7 @@ $(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/grt/ces.odb flow/route.tcl flow/load.
 route: $(FLOW_BUILD)/route/ces.odb
 
 # FINAL VIEWS AND REPORTS
-$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/final.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
 	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
 

@@ -79,3 +79,4 @@ report_worst_slack -max -digits 3 >> $out/summary.rpt
 report_worst_slack -min -digits 3 >> $out/summary.rpt
 report_design_area >> $out/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/summary.rpt
+source flow/report_loop.tcl
