@@ -68,6 +68,10 @@ it. Those are not yet repaired.
 Global route of this database
 -----------------------------
 
-The first global route on this database (50 rip-up rounds) started from 27,227 overflows in
-the middle of the core, and the rounds took about two minutes each, so the run gave no
-routed database. The cause was in the placement (place_12c.rst).
+The first global route on this database started from 27,227 overflows in the middle of the
+core (a three-round trial) and ended after 50 rip-up rounds and 79 minutes with 49,804, the
+rip-up spreading the overflow rather than clearing it::
+
+    Metal2  8,293   Metal3 17,667   Metal4 12,072   Metal5 11,772   total 49,804
+
+No routed database came of it. The cause was in the placement (place_12c.rst).
