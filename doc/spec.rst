@@ -668,12 +668,28 @@ die adds a margin of 9.6 um (20 Metal2 pitches) on the west and east sides and 1
 (three rows) on the north and south sides. The outline is fixed at RTL freeze.
 
 The plan's core of about 2,880 x 1,440 um was an estimate from the requirements' figure of
-about 31,000 cells (about 0.74 mm2, plus 8% for scan, the clock tree and repair). The first
-synthesis gave nearly twice as many cells (see Built size), so the core will be larger. The
-measured outline and utilization will be given by the placement run record in ``runs/``,
-which is not recorded yet. If the measured area gives a core too narrow for three macros in
-a row plus the west zone and the east column, the macro arrangement is redesigned rather
-than the utilization changed.
+about 31,000 cells. The first synthesis gave nearly twice as many cells (see Built size), so
+the core is larger. The outline was fixed at RTL freeze from the frozen RTL's measured area:
+
+.. list-table:: Final outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area after the scan swap
+     - 1,469,902 um2 (62,670 cells, 16,422 registers)
+   * - macro area
+     - 1,400,410 um2
+   * - core
+     - 3,292.80 x 1,648.08 um (5,426,798 um2), aspect 2.0
+   * - die
+     - 3,312.00 x 1,670.76 um
+   * - starting utilization
+     - 52.9%
+
+The core is three macros in a row plus the west zone and the east column wide, with 219.7 um
+between the macros of a strip and 537.0 um channels. ``flow/config.tcl`` sets this outline
+(``core_outline``), so a later change of the cell area no longer moves it.
 
 * The nine 512x64 macros lie in three horizontal strips of three, from about x = 400 um to
   about 100 um short of the east edge. The north strip sits against the north edge (R0, pins
@@ -787,3 +803,12 @@ Decisions
   ``rx_enable`` transition, and the header check does not see a done of the same edge (see
   the interface specification, Header check).
 * The LOPS hold of the ECO is one flop, bit 16 of ``GAINS``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a6f3a38, after the first full pass of the block through the
+clock tree and global route and the changes that its reports called for (runs/place_12e.rst,
+runs/cts_12a.rst). From then on an RTL change needs a reason from a report, a review or a
+failing test, and the reason is written in its commit and in its run record. Coverage runs in
+CI from the freeze on. The outline is frozen with the RTL (see Floorplan).

@@ -43,7 +43,7 @@ set site CoreSite
 set target_utilization 53.0
 set max_utilization 68.0        ;# after scan, repair and the clock tree
 set core_aspect 2.0
-set core_outline {}             ;# width and height in um once fixed
+set core_outline {3292.80 1648.08} ;# width and height in um, fixed at RTL freeze
 set core_margin_x 9.6           ;# 20 Metal2 pitches, room for pin access
 set core_margin_y 11.34         ;# three rows, also 27 Metal3 pitches
 set track_pitch_x 0.48
@@ -95,6 +95,8 @@ set sram_clock_pin A_CLK
 set sram_clock_offset 0.9       ;# ns ahead of the register mean, slow corner
 set sram_tap_buffer sg13g2_buf_8
 set sram_tap_buffer_delay 0.15  ;# ns, slow corner estimate
+set clock_gate_cell sg13g2_slgcp_1
+set cts_split_buffer sg13g2_buf_8
 set repair_setup_passes 10
 set hold_margin 0.1
 

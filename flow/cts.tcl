@@ -62,6 +62,52 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# CLOCK FANOUT
+# The tree builder leaves a few small nets with more than 8 sinks. Their sinks
+# are split in groups of 8 by position, each behind its own buffer.
+set clock_splits 0
+foreach net [$block getNets] {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  if {![string match clkbuf* [$driver getName]] && ![string match delaybuf* [$driver getName]]
+      && [[$driver getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set ranked {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend ranked [list [$box xCenter] [$box yCenter] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  for {set first 0} {$first < [llength $ranked]} {incr first $cts_cluster_size} {
+    set group [lrange $ranked $first [expr {$first + $cts_cluster_size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lappend pins [get_pins [lindex $load 2]]
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set split_name "clock_split_[incr clock_splits]"
+    insert_buffer -buffer_cell $cts_split_buffer -load_pins $pins -buffer_name $split_name \
+      -net_name ${split_name}_net \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+  }
+  puts "cts: [$net getName] split into groups of $cts_cluster_size"
+}
 detailed_placement
 estimate_parasitics -placement
 
