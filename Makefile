@@ -30,7 +30,7 @@ ci-signoff:
 ci-early: place
 	signoff run signoff/ces.toml --early build/flow/place/ces.odb -j $(SIGNOFF_JOBS)
 
-ci: test ci-signoff place place-check ci-early
+ci: test ci-signoff place place-check check-utilization check-pin-order check-utilization-fault check-pin-order-fault ci-early
 
 # SIGN-OFF
 # The whole block from a clean checkout to GDS, the project's own checks on
