@@ -101,6 +101,9 @@ set repair_setup_passes 10
 set hold_margin 0.1
 
 # GLOBAL ROUTE
+# Global route takes more of each layer than placement assumed. With the
+# placement's adjustments the rip-up did not converge (place_12c, flow_12f).
+set grt_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set grt_iterations 50
 set grt_critical_nets 20
 set antenna_diode sg13g2_antennanp

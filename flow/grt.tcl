@@ -8,7 +8,7 @@ read_constraints $flow_sdc
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_max_transition $repair_max_slew [current_design]

@@ -1,0 +1,67 @@
+First full pass of the frozen RTL
+=================================
+
+flow_12f is the frozen RTL (a6f3a38) through the committed flow, from synthesis on. Placement
+is routability-driven at density 0.55 with the gaps of the middle strip free of cells
+(place_12c.rst), and the outline is the one that 53% gives for this RTL.
+
+Placement
+---------
+
+.. image:: flow_12f/place.png
+   :width: 100%
+
+62,670 cells from synthesis (16,422 registers, 452 clock gates), core 3,292.80 x 1,648.08 um,
+52.9% after the scan swap and 56% after repair. Slow corner, ideal clocks::
+
+    tns max -0.104
+    wns max -0.059
+    jbuf.capture[173] (SRAM DOUT to capture register)   -0.002
+    worst hold (ideal clocks)                            -0.518
+
+The DOUT paths are met once the SRAM clocks run early. Eight chains were stitched: seven of
+2,336 or 2,337 registers on ``core_clk`` and one of 65 on ``ref_clk``.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - register mean arrival, slow / fast
+     - 5.295 / 2.689 ns
+   * - register clock spread (``report_clock_skew``, setup)
+     - 5.678 ns latest register, 2.419 ns earliest gate
+   * - delay buffers from the builder's balancing
+     - 871
+   * - hold before repair, buffers, after repair
+     - 6,430 endpoints (-0.557 ns on SRAM DIN), 6,671 buffers, +0.075 ns
+   * - setup WNS / TNS after repair
+     - -0.042 / -0.042 ns (one packetizer clock-gate enable)
+   * - integrator loop
+     - +1.722 ns
+   * - utilization after the tree and repair
+     - 64%
+
+SRAM clock offsets against the register mean (``make check-clocks``)::
+
+    slow  bank 0  0.801   bank 1  0.673   bank 2  1.667   bank 3  0.909   bank 4  0.720
+          bank 5  1.583   bank 6  1.302   bank 7  0.510   payload 0.931   template 0.928
+    fast  bank 7  0.150   all others 0.289 to 0.479
+
+The check fails on banks 2, 5, 6 (offset above 1.15 ns) and bank 7 (0.510 ns slow, 0.150 ns
+fast). The tap is chosen once, from an estimate of the tap buffer, on the nearest register's
+path to the root. For banks 2, 5 and 6 that register is gated, so only the clock-gate tree,
+which arrives early, was left to tap. Hold repair covered the short offsets with delay cells
+on DIN, as the specification allows, and a long offset costs only setup margin on the SRAM
+inputs, which have several nanoseconds to spare. Two attempts to pull the offsets into the
+window were dropped: moving each gated subtree's root buffer next to its gate, and stepping
+each tap along an ungated path after measuring it. Both loaded the trunk nets and unbalanced
+the tree (hold -0.46 ns after repair, integrator loop 1.07 ns).
+
+The tree builder also left two gated nets with 16 sinks, against the kit's fanout limit of 8.
+Their sinks are now split in groups of 8 behind their own buffers. Gate outputs that drive a
+long wire to their subtree still reach 1.2 ns of slew at the slow corner, under the Liberty
+limit but over the 0.8 ns the flow repairs data nets to.
