@@ -2,9 +2,10 @@ Run table
 =========
 
 Every run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
-and 250 ps setup uncertainty, before the clock tree (ideal clocks), so hold figures only show
-where the planned SRAM clock offset and hold repair must act. Overflow is from a trial global
-route after placement. No run has reached routing yet, so DRC counts are not available.
+and 250 ps setup uncertainty. Placement figures use ideal clocks, so their hold figures only
+show where the SRAM clock offset and hold repair must act; figures after the clock tree use the
+built tree. Overflow is from a trial global route of ten rounds after placement unless the
+stage is global route.
 
 .. list-table::
    :header-rows: 1
@@ -71,4 +72,46 @@ route after placement. No run has reached routing yet, so DRC counts are not ava
      - n/a
      - not recorded
 
-Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt).
+   * - place_12c
+     - ef8c7ae / b6e96f7
+     - placement (density 0.55, routability)
+     - 59,671
+     - -0.338
+     - -11.2
+     - -0.540
+     - 2,119
+     - n/a
+     - 5,350,176 (56%)
+   * - place_12d
+     - ef8c7ae / b6e96f7 at density 0.45
+     - placement
+     - 59,671
+     - -0.977
+     - -133.7
+     - -0.532
+     - 685
+     - n/a
+     - 5,350,176 (57%)
+   * - cts_12a
+     - ef8c7ae / 1b551bf
+     - clock tree, global route not converged
+     - 59,671
+     - -0.214
+     - -3.48
+     - +0.073
+     - 49,804 after 50 rounds
+     - n/a
+     - 5,350,176 (62%)
+   * - place_12e
+     - a6f3a38 / 1eecbbb
+     - placement
+     - 62,670
+     - +0.066
+     - 0
+     - -0.527
+     - not run
+     - n/a
+     - not recorded
+
+Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
+place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst.

@@ -9,36 +9,36 @@ recovered-clock enables. In the other direction framer bytes are packed into a 5
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
 with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell estimate.
 
-<img src="runs/place_12a/layout.png" width="480" alt="placed block, run place_12a">
+<img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
 
-The block is **not signed off**. It has been placed but not yet given a clock tree, routed or
-streamed to GDS, so no whole sign-off run exists. The table gives each target with the latest
-measured figure and the run that made it (run records in `runs/`).
+The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
+each target with the latest measured figure and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -0.279 ns, TNS -0.414 ns, ideal clocks | place_12a (ef8c7ae / 022745b) | open: not routed |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +0.044 ns | place_12a | open: a prefix-adder loop is in the history (e34855d), see runs/place_12b.rst |
-| hold at slow and fast corners | 50 ps uncertainty | -0.532 ns on SRAM inputs before the tree | place_12a | open: needs the clock tree |
-| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | constraints pass `signoff --early` | early run on place_12a | met in constraints |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -0.042 ns after the clock tree | flow_12f (a6f3a38 / 8873da0) | open |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +2.566 ns placed, +1.722 ns after the clock tree | place_12e, flow_12f | met before routing |
+| hold at slow and fast corners | 50 ps uncertainty | +0.075 ns after the tree and 6,671 hold buffers | flow_12f | open: not routed |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | 0.51 to 1.67 ns slow, 0.15 to 0.48 ns fast; `make check-clocks` fails on four SRAMs | flow_12f | open |
+| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
-| switch-core ports | 3.4 ns in and out | budgets from the mean clock arrival, passes `--early` | early run on place_12a | not timed after the tree |
-| framer ports and enables | 5.5 ns in and out | budgets from the mean clock arrival, passes `--early` | early run on place_12a | not timed after the tree |
-| outline | about 2:1, 53% starting utilization | core 3268.8 x 1636.7 um, 52.8% after the scan swap | place_12a | not frozen yet |
-| edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | floorplan and grid scripts; `scripts/check_floorplan.py` | place_12a | check fails on the unregistered m_axis_tready |
-| static IR drop | 3% per rail | not measured | none | open |
-| throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench (ef8c7ae) | met |
-| cell estimate | about 31,000 | 59,206 at 12 paths (69,488 at 16) | synth_12, synth_16 | estimate exceeded, see runs/size_12_16.rst |
-| function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 97.8% lines, 95.5% branches; mutants 26/30 and 19/20 | signoff --only lock,design,bench,coverage,mutants (ef8c7ae) | met |
+| scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_12f clock-tree netlist | met before routing |
+| outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_12f | frozen |
+| edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
+| static IR drop | 3% per rail | not measured on a routed database | none | open |
+| throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
+| cell estimate | about 31,000 | 62,670 at 12 paths | flow_12f synthesis | estimate exceeded, see runs/size_12_16.rst |
+| function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
 
-Every miss stands in `signoff/pending`, with its figure, once a whole sign-off run has been made.
-The block is hardened flat as one level, so the timing of `signoff run` is already flat.
+Every miss stands in `signoff/pending` with its figure. The block is hardened flat as one level,
+so the timing of `signoff run` is already flat and no separate flat run is needed.
 
 ## Tools
 
 The project needs yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the IHP
-SG13G2 kit under `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Rumur is
-needed for `make model` only, and the Makefile installs it.
+SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts' utilities under `$FLOW_HOME` (for the GDS
+merge), and the `signoff` command, which is the project's sign-off. Rumur is needed for
+`make model` only, and the Makefile installs it.
 
 ## Use
 
@@ -46,21 +46,25 @@ needed for `make model` only, and the Makefile installs it.
 |---|---|
 | `make test` | model unit tests, case regeneration check, the bench at 12, 16 and 24 paths, the four-state reset check and its planted fault |
 | `make ci` | the test command of CI (`.ci/run`): `make test`, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route final gds`, each stage saving a database under `build/flow` |
+| `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
+| `make signoff` | `make test`, the whole flow, the own checks on the final views, then `signoff run signoff/ces.toml` |
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
-| `make synth floorplan pdn place place-check` | the physical flow stages, each saving a database under `build/flow` |
 
-`build/` holds all generated output and is not committed.
+`build/` holds all generated output and is not committed. A stage depends on `flow/config.tcl`,
+so any change there rebuilds from synthesis.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with SRAM, clock-gate and synchronizer wrappers |
-| `tb/` | the self-checking testbench and the four-state reset check |
+| `tb/` | the self-checking testbench, the four-state reset check and the scan shift bench |
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` for 12, 16 and 24 paths, and one hand-made case |
 | `constraints/` | SDC by mode |
-| `flow/` | synthesis, floorplan, power grid, placement and scan scripts |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and final-view scripts |
+| `scripts/` | the project's own checks and the power-source generator |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, protocol models and integration notes |
+| `doc/` | specification, interface, design review, verification, protocol models and integration notes |
 | `runs/` | run table and run records |
