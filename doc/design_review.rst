@@ -98,14 +98,19 @@ First review
      - medium
      - An east column of about 100 um without macros carries the north-south routes, and
        the core grows to about 2,880 x 1,440 um.
-     - placement and global-route run record (congestion and the worst paths of these nets)
+     - runs/place_12c.rst and runs/flow_12f.rst: with the east column and the middle-strip
+       gaps free of cells, the overflow sits around the centre macro of the middle strip,
+       not at the east column or the channel mouths; the global route of flow_12f ends
+       with 51 overflows
    * - R11
      - With the SRAM clock 0.6 ns early, DIN hold at the slow corner is about -0.07 ns with
        derates on all 576 DIN bits, and the offset halves at the fast corner.
      - medium
      - A planned offset of about 0.9 ns at the slow corner, checked at both corners, with
        delay cells where it falls short.
-     - clock-tree run record (hold and setup on every SRAM pin at both corners)
+     - runs/cts_12a.rst and runs/flow_12f.rst: offsets of 0.51 to 1.67 ns (slow) and 0.15 to
+       0.48 ns (fast) against the register mean, hold met on every SRAM pin after delay cells
+       (+0.075 ns worst after the tree); ``make check-clocks`` still fails on four SRAMs
 
 Second review
 -------------

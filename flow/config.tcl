@@ -108,12 +108,12 @@ set grt_iterations 50
 set grt_critical_nets 20
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
-set antenna_rounds 3
+set antenna_rounds 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTE
-set route_threads 8
-set route_end_iteration 64
+set route_threads 12
+set route_end_iteration 40
 
 # FINAL
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules

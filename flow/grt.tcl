@@ -39,20 +39,13 @@ proc check_overflow {report name} {
 global_route -congestion_iterations $grt_iterations -congestion_report_file $out/congestion.rpt \
   -critical_nets_percentage $grt_critical_nets -allow_congestion -verbose
 check_overflow $out/congestion.rpt "global route"
+write_db $out/${top}_routed.odb
 estimate_parasitics -global_routing
 
-# ANTENNAS
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-estimate_parasitics -global_routing
-
-# TIMING REPAIR
-repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
-check_overflow $out/congestion_repair.rpt "after repair"
-estimate_parasitics -global_routing
+# Antennas and timing are repaired after detailed routing. Here each repair
+# reroutes its nets incrementally, and with overflow left every incremental
+# route runs the full rip-up again: one antenna round took over 25 minutes
+# in flow_12f.
 
 # FILL
 # Fill goes in before detailed routing, so its cells are routed around. The

@@ -19,7 +19,9 @@ Placement
     jbuf.capture[173] (SRAM DOUT to capture register)   -0.002
     worst hold (ideal clocks)                            -0.518
 
-The DOUT paths are met once the SRAM clocks run early. Eight chains were stitched: seven of
+The integrator loop has +1.838 ns here (``flow/report_loop.tcl`` on the placed database after
+``estimate_parasitics -placement``), above the 1.5 ns kept for the ECO, and the worst
+clock-gate enable +0.691 ns. The DOUT paths are met once the SRAM clocks run early. Eight chains were stitched: seven of
 2,336 or 2,337 registers on ``core_clk`` and one of 65 on ``ref_clk``.
 
 Clock tree
