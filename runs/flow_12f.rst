@@ -67,3 +67,35 @@ The tree builder also left two gated nets with 16 sinks, against the kit's fanou
 Their sinks are now split in groups of 8 behind their own buffers. Gate outputs that drive a
 long wire to their subtree still reach 1.2 ns of slew at the slow corner, under the Liberty
 limit but over the 0.8 ns the flow repairs data nets to.
+
+Global route
+------------
+
+With the placement's layer adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) the
+rip-up slowed to three minutes a round and was stopped at round 25. Ten-round trials on the
+clock-tree database compared the two settings::
+
+    placement's adjustments   Metal3 1,788  Metal4 6,103  Metal5 3,048   total 11,859
+    0.4 / 0.3 / 0.1 / 0.1     Metal3    95  Metal4    29  Metal5   236   total    396
+
+The full route with the second setting ran its 50 rounds in 30 minutes and ended with 51
+overflows, 9 on Metal3 and 42 on Metal5, all in the southern channel beside the west gap
+(x 1,400 to 1,600 um, y 200 to 600 um), 13.5 m of wire. The stage was carried on with
+``GRT_ALLOW_OVERFLOW=1`` so that the block reaches GDS in this pass, and the detailed router
+was left to clear the 51.
+
+The antenna repair in the same stage was stopped after 25 minutes. Its first round found 436
+violations and added 275 jumpers and 336 diodes, and each incremental reroute of the 34,652
+touched nets ran the full rip-up again because overflow was left. Antennas are now repaired
+after detailed routing, and the timing repair at global route was dropped for the same reason.
+
+The price shows in the global-route parasitics. To get round the congestion the rip-up sent
+some nets on long detours, and the slow corner reads WNS -6.744 ns, TNS -3,541 ns and hold
+-2.888 ns::
+
+    playout.req_path[3] -> place43018 (0.95 pF) -> place43016   3.304 ns
+    place37406 (1.04 pF) -> _60859_ (nor3_1)                    3.795 ns
+    endpoint playout.quad_q[52]                                 -6.744 ns
+
+These are nets whose wire grew by millimetres, far beyond what placement estimated, and
+repair with the routed parasitics (buffering and sizing of these nets) is the next step.
