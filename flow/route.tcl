@@ -10,8 +10,7 @@ read_guides build/flow/grt/$top.guide
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1 \
-  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # ANTENNAS
 # Diodes need free sites, so the fill makes way for each round of repair and
@@ -21,8 +20,7 @@ while {[check_antennas -report_file $out/antenna_$round.rpt] && $round < $antenn
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   filler_placement $fill_cells
-  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1 \
-    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   incr round
 }
 check_antennas -report_file $out/antenna.rpt
