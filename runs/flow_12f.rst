@@ -99,3 +99,46 @@ some nets on long detours, and the slow corner reads WNS -6.744 ns, TNS -3,541 n
 
 These are nets whose wire grew by millimetres, far beyond what placement estimated, and
 repair with the routed parasitics (buffering and sizing of these nets) is the next step.
+
+Detailed route, antennas and GDS
+--------------------------------
+
+Detailed routing (12 threads, 43 minutes with the antenna round, final views and GDS) cleared
+the 51 global-route overflows and ended clean::
+
+    iteration 0  59,844   1  16,733   2  14,477   3  298   4  0 violations
+
+The antenna round after it found 410 nets (445 pins), added 843 diodes, routed again to 0
+violations, and left 20 nets with antenna violations (21 pins), 4 of them clock-tree nets.
+With ``antenna_rounds`` at 1 no further round was made. Fill went in before routing, without
+decap cells. The GDS was merged from the DEF with the kit's cell and SRAM layouts.
+
+.. image:: flow_12f/final.png
+   :width: 100%
+
+The final placement with fill (wires are not drawn). Utilization after the tree and repair
+is 64%.
+
+Timing on the extracted final views (``flow/final.tcl``, one extraction for both corners)::
+
+    slow  WNS -8.541 ns  TNS -4,375 ns   worst: playout.quad_q[53] (req_path decode, detoured nets)
+    slow  hold -1.697 ns on jbuf.g_bank[2].entry_address[22] (reset removal)
+    fast  hold -1.863 ns on the same register
+    clock skew (setup, core_clk) 5.473 ns: 8.713 ns latest register, 3.208 ns earliest SRAM
+    integrator loop +1.403 ns
+
+The global route's detours reached the clock tree as well: the latest register clock now
+arrives at 8.7 ns against a mean of 5.3 ns after the tree, which gives the hold misses, and
+the long data nets give the setup misses. The routed integrator loop has 1.403 ns, under the
+1.5 ns kept for the ECO (1.838 ns placed).
+
+What failed or is open
+----------------------
+
+- The routed block misses setup and hold by wide margins. The cause is the congestion
+  around the centre of the core, which the global route resolved by detours, not the RTL.
+  Next steps: a placement that leaves the rip-up less to do (the overflow started at 396 in
+  ten rounds), repair on global-route parasitics before detailed routing, and an ECO stage
+  on the routed database for what remains.
+- 20 antenna nets are left.
+- ``make check-clocks`` fails on four SRAM offsets (above).

@@ -113,5 +113,16 @@ stage is global route.
      - n/a
      - not recorded
 
+   * - flow_12f
+     - a6f3a38 / 1723531
+     - GDS (detailed route clean, 20 antenna nets)
+     - 62,670
+     - -8.541 (routed), -0.042 (clock tree)
+     - -4,375 (routed)
+     - -1.863 (routed, fast), +0.075 (clock tree)
+     - 51 (global route, 50 rounds)
+     - 0 router violations
+     - 5,426,798 (52.9% after scan, 64% final)
+
 Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst.

@@ -11,21 +11,26 @@ with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell e
 
 <img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
 
+The block has been taken to GDS once (flow_12f): the detailed route is clean of router violations,
+but the routed timing misses widely, 20 antenna nets remain, and the whole sign-off run on it is
+not recorded yet.
+
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -0.042 ns after the clock tree | flow_12f (a6f3a38 / 8873da0) | open |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +2.566 ns placed, +1.722 ns after the clock tree | place_12e, flow_12f | met before routing |
-| hold at slow and fast corners | 50 ps uncertainty | +0.075 ns after the tree and 6,671 hold buffers | flow_12f | open: not routed |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | 0.51 to 1.67 ns slow, 0.15 to 0.48 ns fast; `make check-clocks` fails on four SRAMs | flow_12f | open |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -8.541 ns, TNS -4,375 ns routed and extracted (-0.042 ns after the clock tree) | flow_12f (a6f3a38 / 1723531) | open: global-route detours |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed, +1.722 ns after the tree, +1.403 ns routed | flow_12f | met when placed; under 1.5 ns routed |
+| hold at slow and fast corners | 50 ps uncertainty | -1.863 ns routed at the fast corner (+0.075 ns after the tree) | flow_12f | open |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | 0.51 to 1.67 ns slow, 0.15 to 0.48 ns fast after the tree; `make check-clocks` fails on four SRAMs | flow_12f | open |
+| routing | no overflow, clean detailed route, antennas | 51 global-route overflows; 0 router violations; 20 antenna nets left | flow_12f | open |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_12f clock-tree netlist | met before routing |
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_12f | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
-| static IR drop | 3% per rail | not measured on a routed database | none | open |
+| static IR drop | 3% per rail | the whole sign-off run on flow_12f is in progress | flow_12f | open |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | cell estimate | about 31,000 | 62,670 at 12 paths | flow_12f synthesis | estimate exceeded, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
