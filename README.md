@@ -12,8 +12,9 @@ with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell e
 <img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
 
 The block has been taken to GDS once (flow_12f): the detailed route is clean of router violations,
-but the routed timing misses widely, 20 antenna nets remain, and the whole sign-off run on it is
-not recorded yet.
+but the routed timing misses widely and 20 antenna nets remain. The whole sign-off run on it
+(runs/signoff_12f.rst) passed 21 checks and failed antenna, electrical, slack and clocks; drc,
+lvs, rtl and the record had not finished when it was written down.
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
@@ -30,7 +31,7 @@ each target with the latest measured figure and the run that made it (run record
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_12f clock-tree netlist | met before routing |
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_12f | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
-| static IR drop | 3% per rail | the whole sign-off run on flow_12f is in progress | flow_12f | open |
+| static IR drop | 3% per rail | 0.10% on VDD, fed at the assumed TopMetal2 landing points | signoff run on flow_12f | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | cell estimate | about 31,000 | 62,670 at 12 paths | flow_12f synthesis | estimate exceeded, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
