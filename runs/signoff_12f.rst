@@ -3,12 +3,12 @@ First whole sign-off run
 
 ``signoff run signoff/ces.toml -j 14 --record`` was started on the final views of flow_12f
 (a6f3a38 / 1723531). The lines below are the command's own, from its log at the time of this
-record. drc, lvs, rtl, goals, faults and record had not finished, so their figures and
+record. drc, goals, faults and record had not finished, so their figures and
 ``runs/signoff.csv`` are not yet in the repository.
 
 Passed: lock, design, size, bench, placement, structure, grid, crossings, coverage, macros,
-equiv, parasitics, corners, mutants, gatesim, exceptions, sdc, constrained, power, routing
-and ir (static drop 0.10% on VDD at the assumed TopMetal2 landing points). frozen and
+equiv, parasitics, corners, mutants, gatesim, exceptions, sdc, constrained, power, routing,
+rtl, lvs and ir (static drop 0.10% on VDD at the assumed TopMetal2 landing points). frozen and
 rebuilt had nothing to judge.
 
 Failed::

@@ -13,8 +13,8 @@ with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell e
 
 The block has been taken to GDS once (flow_12f): the detailed route is clean of router violations,
 but the routed timing misses widely and 20 antenna nets remain. The whole sign-off run on it
-(runs/signoff_12f.rst) passed 21 checks and failed antenna, electrical, slack and clocks; drc,
-lvs, rtl and the record had not finished when it was written down.
+(runs/signoff_12f.rst) passed 23 checks, LVS and the RTL comparison among them, and failed antenna, electrical, slack
+and clocks; drc and the record had not finished when it was written down.
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
