@@ -41,11 +41,31 @@ global_route -congestion_iterations $grt_iterations -congestion_report_file $out
 check_overflow $out/congestion.rpt "global route"
 write_db $out/${top}_routed.odb
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $out/before_repair.rpt
+report_worst_slack -min -digits 3 >> $out/before_repair.rpt
+report_tns -digits 3 >> $out/before_repair.rpt
 
-# Antennas and timing are repaired after detailed routing. Here each repair
-# reroutes its nets incrementally, and with overflow left every incremental
-# route runs the full rip-up again: one antenna round took over 25 minutes
-# in flow_12f.
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The wires of the global route are longer than placement estimated, most of
+# all on the reset tree and on nets that cross a channel. Repair runs on the
+# routed parasitics; the resizer reroutes each changed net incrementally,
+# which is quick only once the route has no overflow, and the legalised
+# cells are rerouted before the route is checked again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+check_overflow $out/congestion_repair.rpt "repair"
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# A first repair on the global route; the detailed route's rounds take what
+# the real wires add.
+repair_antennas $antenna_diode -iterations $grt_antenna_iterations -ratio_margin $antenna_margin
+check_overflow $out/congestion_repair.rpt "antenna repair"
+estimate_parasitics -global_routing
 
 # FILL
 # Fill goes in before detailed routing, so its cells are routed around. The
