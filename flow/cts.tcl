@@ -24,6 +24,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# A clock gate is a weak cell (sg13g2_slgcp_1). Left where the placer put it,
+# beside its enable logic, it drove a long wire to its subtree: 1.57 ns of
+# slew at the subtree's first buffer in flow_12f, which slowed every gated
+# branch and made the tree delay the free registers by 2.5 ns to match. Each
+# gate now sits at the centre of the registers it clocks, so its own wire is
+# short and the tree builder's buffers carry the distance, on the clock side
+# and on the enable side.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set gclk_net [[$inst findITerm GCLK] getNet]
+  if {$gclk_net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gclk_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "cts: $moved_gates clock gates moved to the centre of their registers"
+detailed_placement
+
 # CLOCK ROOTS
 # Each clock port drives one root buffer at the centre of its sinks. The
 # register and clock-gate trees then branch from one point, and the long wire
