@@ -1,15 +1,27 @@
 First whole sign-off run
 ========================
 
-``signoff run signoff/ces.toml -j 14 --record`` was started on the final views of flow_12f
-(a6f3a38 / 1723531). The lines below are the command's own, from its log at the time of this
-record. drc, goals, faults and record had not finished, so their figures and
-``runs/signoff.csv`` are not yet in the repository.
+``signoff run signoff/ces.toml -j 14 --record`` was first started on the final views of
+flow_12f (a6f3a38 / 1723531) and stopped before drc, goals, faults and record had finished.
+It was run again whole, ``signoff run signoff/ces.toml -j 6 --record`` at 5e940b8, on the same
+final database, GDS and synthesis netlist (copied unchanged from the flow_12f build), and
+finished in 73 minutes, 4,370 s of it in drc. ``runs/signoff.csv`` is that run's record. The
+lines below are the command's own.
 
 Passed: lock, design, size, bench, placement, structure, grid, crossings, coverage, macros,
 equiv, parasitics, corners, mutants, gatesim, exceptions, sdc, constrained, power, routing,
-rtl, lvs and ir (static drop 0.10% on VDD at the assumed TopMetal2 landing points). frozen and
-rebuilt had nothing to judge.
+rtl, lvs, ir (static drop 0.10% on VDD at the assumed TopMetal2 landing points), drc (its
+decks pass; density not checked, and the SRAMs are black boxes) and goals (the five workload
+figures at 100). frozen, rebuilt, levels and faults had nothing to judge. The verdict
+line::
+
+    SIGNOFF FAIL ces (not signed off): 24 passed; failed: drc, record; open: antenna, slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+drc and record failed only on their own pending rows (``nothing fails under the pending row
+ces:drc: remove the row``), which had been listed while they were unfinished; both rows are
+now removed. Figures from the record: 62,660 cells at synthesis, cell area 2.055 mm2, wire
+length 10.9 m, power 96.7 mW, setup slack -9.928 ns and hold slack -4.958 ns.
 
 Failed::
 
