@@ -120,6 +120,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 12
 set route_end_iteration 40
 
+# ECO
+# Hold on extracted wires is repaired with a smaller margin than before the
+# tree's wires were known.
+set eco_hold_margin 0.05
+
 # FINAL
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set verilog_skip_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

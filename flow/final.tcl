@@ -1,4 +1,4 @@
-set stage_input build/flow/route/ces.odb
+set stage_input build/flow/eco/ces.odb
 source flow/load.tcl
 set out build/flow/final
 file mkdir $out

@@ -14,7 +14,7 @@ export RTL_FILES
 FLOW_CONFIG = flow/config.tcl
 FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_common.sdc
 
-.PHONY: synth floorplan pdn place place-check place-congestion cts grt route final gds flow flow-clean
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco final gds flow flow-clean
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/ces.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(FLOW_CONFIG)
@@ -67,8 +67,16 @@ $(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/grt/ces.odb flow/route.tcl flow/load.
 
 route: $(FLOW_BUILD)/route/ces.odb
 
+# ECO REPAIR ON THE ROUTED DATABASE
+$(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+	$(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; false)
+	grep "^eco:" $(FLOW_LOGS)/eco.log
+	tail -3 $(FLOW_BUILD)/eco/antenna.rpt
+
+eco: $(FLOW_BUILD)/eco/ces.odb
+
 # FINAL VIEWS AND REPORTS
-$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
 	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
 
