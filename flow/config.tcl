@@ -124,6 +124,7 @@ set route_end_iteration 40
 # Hold on extracted wires is repaired with a smaller margin than before the
 # tree's wires were known.
 set eco_hold_margin 0.05
+set eco_clock_slew 0.13         ;# ns at the slow corner, under the 150 ps limit
 
 # FINAL
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules

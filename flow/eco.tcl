@@ -59,6 +59,97 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 remove_fillers
 global_route -start_incremental
+
+# CLOCK SLEW AT THE REGISTERS
+# Some leaves of the gated subtrees reach registers far apart (flow_13b: a
+# sg13g2_buf_16 leaf drove five registers over 1,900 um, 0.63 ns of clock slew
+# at the slow corner and 0.61 ns at the typical one, where the limit is
+# 150 ps). The slew there is the wire's, so it is much the same at every
+# corner. Every load of such a leaf is grouped by position, within the
+# cluster diameter and the fanout limit, behind a buffer at the group's
+# centre; all its registers then get the same extra stage, and hold repair
+# below takes up the change in skew.
+proc clock_leaf_driver {net} {
+  global clock_gate_cell
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [[$iterm getInst] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match clkbuf* $name] || [string match delaybuf* $name] || [string match clock_split* $name]
+          || [string match clock_leaf* $name] || $master eq $clock_gate_cell} {
+        return $iterm
+      }
+      return {}
+    }
+  }
+  return {}
+}
+set dbu [$block getDbUnitsPerMicron]
+set diameter [expr {int($cts_cluster_diameter * $dbu)}]
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[clock_leaf_driver $net] eq ""} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [sta::get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $eco_clock_slew} {
+    lappend wide_leaves $net
+  }
+}
+set leaf_groups 0
+foreach net $wide_leaves {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [$box xCenter] [$box yCenter] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 $loads] {
+    lassign $load x y
+    if {[llength $group]} {
+      set xs [lmap member $group {lindex $member 0}]
+      set ys [lmap member $group {lindex $member 1}]
+      lappend xs $x
+      lappend ys $y
+      if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $diameter
+          || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $diameter
+          || [llength $group] >= $cts_cluster_size} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  foreach group $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lappend pins [sta::find_pin [lindex $load 2]]
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set leaf_name "clock_leaf_[incr leaf_groups]"
+    insert_buffer -buffer_cell $cts_split_buffer -load_pins $pins -buffer_name $leaf_name \
+      -net_name ${leaf_name}_net \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+  }
+}
+puts "eco: [llength $wide_leaves] clock leaves over [expr {$eco_clock_slew * 1000}] ps, $leaf_groups groups buffered"
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
 repair_timing -hold -hold_margin $eco_hold_margin
