@@ -8,7 +8,7 @@ include flow/flow.mk
 include mk/model.mk
 include mk/checks.mk
 
-.PHONY: test model-test ci ci-signoff ci-early signoff signoff-record clean
+.PHONY: test wire-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
 # TESTS
 model-test:
@@ -21,7 +21,11 @@ cases-check:
 	  diff -r -q build/cases/p$$paths tests/cases/p$$paths || exit 1; \
 	done
 
-test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault
+# The flow's check of routed wires, on a good wire and a bad one.
+wire-check:
+	openroad -no_init -exit flow/test_wire_check.tcl 2>&1 | tail -3; exit $${PIPESTATUS[0]}
+
+test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check
 
 # CONTINUOUS INTEGRATION
 ci-signoff:

@@ -11,12 +11,12 @@ set block [ord::get_db_block]
 # then setup, then hold. Only the nets whose pins were added, removed, moved
 # or resized lose their wires and are routed again; every other wire stays.
 
-# EXTRACTION
-# The same rules and corner model as the final stage.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/routed.spef
+# PARASITICS
+# Extracted with the final stage's rules and corner model, in a session of
+# its own (flow/extract.tcl): extraction rewrites the wires it reads.
 read_spef $out/routed.spef
+source flow/wire_check.tcl
+puts "eco: [llength [nonorthogonal_nets $block]] routed wires the detailed router cannot read, as read"
 read_constraints $flow_sdc
 set_max_transition $repair_max_slew [current_design]
 
@@ -226,6 +226,15 @@ if {$overflow > 0} {
 # ROUTE
 filler_placement $fill_cells
 global_connect
+# A wire that the router cannot read stops the whole route; none is expected
+# now that extraction runs in a session of its own, and any found is removed
+# and routed again from its net's guides.
+set unreadable [nonorthogonal_nets $block]
+foreach net $unreadable {
+  puts "eco: unreadable wire on [$net getName], [llength [$net getGuides]] guides, wire removed"
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $unreadable] routed wires the detailed router cannot read, before routing"
 set_thread_count $route_threads
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set round 0

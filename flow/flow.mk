@@ -68,7 +68,11 @@ $(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/grt/ces.odb flow/route.tcl flow/load.
 route: $(FLOW_BUILD)/route/ces.odb
 
 # ECO REPAIR ON THE ROUTED DATABASE
-$(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/wire_check.tcl flow/load.tcl \
+    $(FLOW_SDC) $(FLOW_CONFIG)
+	mkdir -p $(FLOW_BUILD)/eco
+	STAGE_INPUT=$(FLOW_BUILD)/route/ces.odb SPEF=$(FLOW_BUILD)/eco/routed.spef $(FLOW_OPENROAD) flow/extract.tcl \
+	  > $(FLOW_LOGS)/eco_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract.log; false)
 	$(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; false)
 	grep "^eco:" $(FLOW_LOGS)/eco.log
 	tail -3 $(FLOW_BUILD)/eco/antenna.rpt

@@ -1,0 +1,95 @@
+Second pass: global route without detours, clock gates at their registers, ECO on the routed database
+=====================================================================================================
+
+flow_13b starts from the placed database of flow_12f (the frozen RTL a6f3a38, same synthesis,
+floorplan, power grid and placement; the placement stage's script and settings are
+unchanged) and reruns the clock tree, global route, detailed route and the new ECO stage.
+The runs before it that decided the changes are recorded here too.
+
+Global route trials (flow_13a)
+------------------------------
+
+flow_12f's global route ended with 51 overflows and detoured nets (run record flow_12f).
+Its congestion report put 331 of the 396 overflows after ten rounds on the horizontal
+layers, in the southern channel between x = 1,400 and 2,200 um, while Metal4 carried 14% of
+its capacity. Fifty-round trials on the flow_12f clock-tree database, 4 threads::
+
+    adjustments Metal2/3/4/5   rounds to converge  overflow  WNS (global-route RC)  hold
+    0.4 / 0.3 / 0.1 / 0.1      did not (50)        51        -6.744                 -2.888
+    0.4 / 0.2 / 0.1 / 0.05     14                  0         -1.337                 -1.202
+    0.3 / 0.15 / 0.05 / 0.0    10                  0         -1.331                 -0.940
+
+The last setting is the flow's now (``grt_layer_adjustments``). The worst path left is the
+reset recovery through the reset tree, which repair fixes. The detailed router, which had
+cleared flow_12f's 51 overflows in four iterations, routed the result clean (below).
+
+CUGR (``global_route -use_cugr``) was tried once on the same database: 13 s, but 8,688
+overflows, so it was not taken further.
+
+flow_13a ran the new global-route stage (repair on global-route parasitics, then antenna
+repair) on flow_12f's clock tree: 0 overflow, then repair left WNS -1.078 ns and the
+integrator loop at -0.159 ns, with 3,900 hold buffers added at global route. It was not
+routed: the clock tree itself was the cause (next section).
+
+Clock tree: clock gates at their registers
+------------------------------------------
+
+flow_12f's clock-gate cells (``sg13g2_slgcp_1``, the kit's only test-enable gate) stood where
+the placer put them, beside their enable logic, and drove long wires to their subtrees: the
+tree stage reported 1.57 ns of slew at the first buffer below a jitter-buffer entry gate.
+The builder then delayed the free registers by 2.5 ns to match the slow gated branches. The
+tree stage now moves each gate to the centre of the registers that it clocks before the
+tree is built. Same placed database, 4 threads::
+
+    figure                                 flow_12f        flow_13b
+    register mean arrival, slow            5.295 ns        4.533 ns
+    hold endpoints before repair           6,430 (-0.557)  3,490 (-0.395)
+    hold buffers added                     6,671           49
+    setup WNS after repair                 -0.042 ns       +0.041 ns
+    hold after repair                      +0.075 ns       +0.003 ns
+    integrator loop                        +1.722 ns       +1.720 ns
+    utilization after the tree             64%             62%
+
+SRAM clock offsets (``make check-clocks`` window 0.65 to 1.15 ns slow, at least 0.26 ns
+fast)::
+
+    slow  bank 0 0.884  1 0.672  2 1.859  3 0.992  4 0.671  5 1.858  6 1.150  7 0.595
+          payload 0.964  template 0.964
+    fast  bank 7 0.239, all others 0.299 to 0.823
+
+Banks 2 and 5 (above) and bank 7 (below, both corners) are still outside the window.
+
+A second change was tried and dropped: every clock load more than 100 um from its driver
+regrouped behind a buffer at the tree stage. Clock-pin slew at the typical corner fell
+from 227 pins over 150 ps (worst 0.610 ns) to 61 (worst 0.240 ns), but hold before repair
+grew to 6,050 endpoints at -1.087 ns, setup to -0.245 ns, and the integrator loop fell to
++1.392 ns, because only the far loads of each leaf got the extra stage. The ECO stage
+(below) regroups whole leaves instead.
+
+Global route (flow_13b)
+-----------------------
+
+Converged in ten rounds (1 min 34 s), no overflow; 11.9 m of wire::
+
+    Metal2 44.1%   Metal3 56.1%   Metal4 9.8%   Metal5 24.3%
+
+On global-route parasitics before repair: WNS -1.344 ns, TNS -477 ns, hold -0.928 ns
+(2,646 endpoints). After repair_design, setup and hold repair (hold margin 0.1 ns): WNS
+-0.832 ns, TNS -35.6 ns, hold -0.027 ns, integrator loop +0.797 ns. The setup misses left are
+NCO phase and ``fr_rclk_en`` registers, whose paths from the gated ``nco.freq`` registers now
+carry up to four hold delay cells (0.65 to 0.74 ns each): hold repair put them on the
+segment that the short and long paths share. Antenna repair on the global route: 439
+violations, then 160, 14, 6 and none after three rounds. The stage took 37 minutes, most of
+it in hold repair, which reroutes each changed net.
+
+Detailed route
+--------------
+
+12 threads, 42 minutes with three antenna rounds::
+
+    iterations 71,291  24,989  22,221  688  19  8  8  0 violations
+    antenna round 1: 168 nets, routed again to 0 violations
+    antenna round 2: 6 nets, routed again to 0 violations
+    antenna round 3: none left
+
+10.1 m of wire: Metal2 2.30 m, Metal3 4.55 m, Metal4 0.84 m, Metal5 2.44 m.
