@@ -93,3 +93,46 @@ Detailed route
     antenna round 3: none left
 
 10.1 m of wire: Metal2 2.30 m, Metal3 4.55 m, Metal4 0.84 m, Metal5 2.44 m.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+The build folder was lost with its machine, so flow_13b was rebuilt from the committed files
+(3892301, 4 threads, router on 12): synthesis gave the same counts (16,422 registers, 452
+clock gates, 2,621,106 um2), and the global-route stage ended on the same figures to the
+picosecond (WNS -0.832 ns, TNS -35.614 ns, hold -0.027 ns). The figures below are from this
+rebuild. Synthesis to placement took 28 minutes, the tree 4, global route 41 and detailed
+route 47.
+
+ECO stage
+---------
+
+The first ECO run (on the lost build) stopped in the detailed router before its first
+iteration::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(...) end=(...), layer ... on net net1417
+
+on nets that the ECO had not touched (net1417, net345, net836, net1198, cfg.tmpl_wdata[20], all
+near x = 3,020 to 3,140 um). That session had run the extraction (``extract_parasitics``) in
+the same database as the route; the final stage already notes that extraction drops the
+router's patches, so it rewrites the wires that it reads. The extraction now runs in a
+session of its own (``flow/extract.tcl``) and the ECO reads its SPEF, and the router read
+the ECO's database without an error. ``flow/wire_check.tcl`` walks every wire before the route
+and counts segments whose ends differ in both x and y: it found none in the routed database,
+none after an extraction of it in a separate trial session, and none before the ECO's route.
+It therefore does not show what the router objected to, and stays only as a guard against
+plainly diagonal segments; the cause above is the likely one, not a proven one.
+
+On the routed database, with its extracted parasitics::
+
+    before the ECO       WNS -1.195 ns   TNS -55.0 ns   hold -0.004 ns
+    clock leaves         514 over 130 ps at the slow corner, regrouped behind 744 buffers
+    repair_design        126 slew, 27 fanout and 19 capacitance misses: 103 cells resized, 46 buffers
+    setup repair         218 endpoints; 208 buffers, 48 pin swaps; WNS -0.098 ns (one endpoint,
+                         cfg.cnt_dup_path[0])
+    hold repair          56 endpoints (-0.038 ns), 51 buffers, hold +0.050 ns
+    nets routed again    2,194 changed, 1,353 wires removed, global route 0 overflow
+
+The repair ran on extracted parasitics for the nets that existed and on wire-load models for
+the nets it created (EST-0027 in the log), so its figures for new nets are estimates; the
+final stage's extraction gives the figures that count.
