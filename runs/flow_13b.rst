@@ -136,3 +136,28 @@ On the routed database, with its extracted parasitics::
 The repair ran on extracted parasitics for the nets that existed and on wire-load models for
 the nets it created (EST-0027 in the log), so its figures for new nets are estimates; the
 final stage's extraction gives the figures that count.
+
+After the ECO
+-------------
+
+The ECO's route: detailed routing of the changed nets ended clean after eleven iterations
+(55 shorts on Metal2 to Metal5 for two single-threaded "guides tiles" iterations of 8 minutes
+each, then 2, 1 and 0); antenna rounds 19 nets, then 2, then none. 0 router violations and 0
+antenna nets at the end. The stage took 66 minutes (router on 12 threads).
+
+Final stage, extracted (``build/flow/final/summary.rpt``), slow corner for setup and fast for
+hold::
+
+    WNS -0.621 ns   TNS -19.703 ns   hold -0.125 ns   integrator loop +1.205 ns
+    utilization 64% (3,493,302 um2 of cells and macros)
+
+Worst setup endpoints are ``playout.valid_q[*]`` (-0.55 to -0.62 ns), from the configuration
+registers (``cfg.cfg_rx_len[10]``, behind the gated ``cfg.g_path[1].rx_format`` clock) through
+about twenty cells. The clock tree's insertion delay at the slow corner is about 4.5 ns,
+eleven of its stages on this path being the builder's ``delaybuf`` balancing chains; the
+setup skew report puts 3.345 ns between a jitter-buffer address register and bank 5's
+SRAM clock pin. The remaining misses are therefore tree-dominated; flow_13c's trimmed SRAM
+taps and smaller global-route misses address part of them.
+
+Layout picture of the final database (cells and fill blue, SRAMs gold, pins red, no wires
+drawn): ``runs/flow_13b/final.png``.

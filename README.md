@@ -11,25 +11,28 @@ with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell e
 
 <img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
 
-The block has been taken to GDS once (flow_12f): the detailed route is clean of router violations,
-but the routed timing misses widely and 20 antenna nets remain. The whole sign-off run on it
-(runs/signoff_12f.rst) passed 23 checks, LVS and the RTL comparison among them, and failed antenna, electrical, slack
-and clocks; drc and the record had not finished when it was written down.
+The block has been taken to GDS twice. flow_12f (the first full pass) routed clean of router
+violations but missed widely after a global route with 51 overflows; its whole sign-off run
+(runs/signoff_12f.rst, runs/signoff.csv) reported every check, passed 24 of them, LVS, DRC and
+the RTL comparison among them, and failed antenna, electrical, slack and clocks. flow_13b
+(runs/flow_13b.rst) has a global route without overflow, clock gates placed at their
+registers and an ECO stage on the routed database; flow_13c (runs/flow_13c.rst) adds the SRAM
+clock-tap trim and has reached detailed route. SIGNOFF_13B_LINE
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -8.541 ns, TNS -4,375 ns routed and extracted (-0.042 ns after the clock tree) | flow_12f (a6f3a38 / 1723531) | open: global-route detours |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed, +1.722 ns after the tree, +1.403 ns routed | flow_12f | met when placed; under 1.5 ns routed |
-| hold at slow and fast corners | 50 ps uncertainty | -1.863 ns routed at the fast corner (+0.075 ns after the tree) | flow_12f | open |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | 0.51 to 1.67 ns slow, 0.15 to 0.48 ns fast after the tree; `make check-clocks` fails on four SRAMs | flow_12f | open |
-| routing | no overflow, clean detailed route, antennas | 51 global-route overflows; 0 router violations; 20 antenna nets left | flow_12f | open |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | SETUP_CELL | flow_13b (a6f3a38 / c651805) | open |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f; flow_13b uses the same placement); +0.797 ns at global route (flow_13b), +1.077 ns (flow_13c) | flow_12f, flow_13b, flow_13c | met when placed; under 1.5 ns after routing parasitics |
+| hold at slow and fast corners | 50 ps uncertainty | HOLD_CELL | flow_13b | open |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | flow_13b after the tree: 0.595 to 1.859 ns slow, `make check-clocks` fails on four SRAMs; flow_13c after the tree: 0.830 to 0.999 ns slow, 0.404 to 0.522 ns fast | flow_13b, flow_13c (sram-trim branch, merged) | open until checked on a routed flow_13c |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow (flow_13b, flow_13c); detailed route and ECO route 0 violations (flow_13b); ANTENNA_CELL | flow_13b | overflow and router violations met; antennas see sign-off |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_12f clock-tree netlist | met before routing |
-| outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_12f | frozen |
+| outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_13b | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
 | static IR drop | 3% per rail | 0.10% on VDD, fed at the assumed TopMetal2 landing points | signoff run on flow_12f | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
@@ -50,9 +53,9 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 
 | command | what it does |
 |---|---|
-| `make test` | model unit tests, case regeneration check, the bench at 12, 16 and 24 paths, the four-state reset check and its planted fault |
+| `make test` | model unit tests, case regeneration check, the bench at 12, 16 and 24 paths, the four-state reset check and its planted fault, and the self-test of the flow's routed-wire check |
 | `make ci` | the test command of CI (`.ci/run`): `make test`, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
-| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route final gds`, each stage saving a database under `build/flow` |
+| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco final gds`, each stage saving a database under `build/flow`; the ECO stage repairs on a SPEF extracted in a session of its own |
 | `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
 | `make signoff` | `make test`, the whole flow, the own checks on the final views, then `signoff run signoff/ces.toml` |
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
