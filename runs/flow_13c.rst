@@ -61,3 +61,30 @@ registers (-0.27 ns); the NCO-phase misses of flow_13b (-0.83 ns) shrank with fe
 on their shared segment. Hold repair at global route found 1,843 endpoints under the 0.1 ns
 margin, added 82 hold buffers and reported that it could not repair all within the margin
 (RSZ-0064).
+
+Detailed route
+--------------
+
+8 threads, 84 minutes beside flow_13b's ECO and sign-off run, three antenna rounds::
+
+    iterations 70,749  23,958  21,705  781  60  14  3  3  0 violations
+    antenna round 1: 156 nets, routed again to 0 violations
+    antenna round 2: 9 nets, routed again to 0 violations
+    antenna round 3: 1 net, routed again to 0 violations; 1 net still over after the third
+                     round, left to the ECO stage's antenna rounds
+
+10.06 m of wire: Metal2 2.28 m, Metal3 4.52 m, Metal4 0.83 m, Metal5 2.43 m.
+
+What flow_13b's routed result says about the trim
+-------------------------------------------------
+
+``make check-clocks`` on flow_13b's final database (extracted) found the offsets moved a long
+way from the tree stage's: slow 0.519 to 2.142 ns and fast 0.141 to 0.947 ns, seven SRAMs
+outside the window, with the register mean at 4.371 ns (4.533 after the tree). The ECO's
+clock-leaf regrouping (744 buffers) and the routed wires change the register arrivals after
+the taps were set. flow_13c's trim at the tree stage is therefore not enough by itself: the
+taps must be measured and trimmed again in the ECO stage, after the leaf regrouping and on
+extracted wires. That is not done yet.
+
+The ECO, final stage and sign-off on flow_13c were started after this record; none had ended
+when it was written.
