@@ -95,6 +95,11 @@ set sram_clock_pin A_CLK
 set sram_clock_offset 0.9       ;# ns ahead of the register mean, slow corner
 set sram_tap_buffer sg13g2_buf_8
 set sram_tap_buffer_delay 0.15  ;# ns, slow corner estimate
+set sram_trim_tolerance 0.12    ;# ns, trim window about the offset, inside the check's 0.25
+set sram_trim_rounds 10
+set sram_trim_steps {{} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}}
 set clock_gate_cell sg13g2_slgcp_1
 set cts_split_buffer sg13g2_buf_8
 set repair_setup_passes 10
@@ -117,7 +122,7 @@ set grt_antenna_iterations 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTE
-set route_threads 12
+set route_threads 8
 set route_end_iteration 40
 
 # ECO

@@ -210,6 +210,7 @@ proc nearest_register_clock {x y} {
 write_db $out/tree.odb
 set slow_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e9}]
 set taps {}
+set tap_state [dict create]
 foreach entry $sram_pins {
   lassign $entry inst clock_net
   set iterm [$inst findITerm $sram_clock_pin]
@@ -220,7 +221,10 @@ foreach entry $sram_pins {
   set target [expr {$slow_mean - $sram_clock_offset - $sram_tap_buffer_delay}]
   set best {}
   set best_error 1e30
-  foreach link [clock_chain $register] {
+  set chain [clock_chain $register]
+  set level -1
+  foreach link $chain {
+    incr level
     lassign $link net driver
     set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     set arrival [pin_arrival $name slow]
@@ -231,6 +235,7 @@ foreach entry $sram_pins {
     if {$error < $best_error} {
       set best $net
       set best_error $error
+      set best_level $level
     }
   }
   set buffer_name "sram_clock_[llength $taps]"
@@ -244,7 +249,99 @@ foreach entry $sram_pins {
   $buffer setLocation [expr {int($x)}] [expr {int($y + $lift * [[$buffer getMaster] getHeight])}]
   $buffer setPlacementStatus PLACED
   lappend taps [list [$inst getName] [$best getName] $buffer_name]
+  dict set tap_state $buffer_name [dict create sram [$inst getName] buffer $buffer \
+    chain [lmap link $chain {lindex $link 0}] level $best_level step 0 delays {} history {} done 0]
   puts "cts: [$inst getName] tapped from [$best getName]"
+}
+
+# SRAM TAP TRIM
+# A tree level is 0.3 to 1 ns, so the first pick can miss the offset by half
+# a level or more (flow_13b: 0.595 to 1.859 ns against 0.9). Each tap is then
+# measured and trimmed, all taps in one round: a tap that is late moves one
+# level towards the root, and a tap that is early gets the next of a rising
+# series of delay cells ahead of its buffer. A setting already tried ends the
+# search at the best one measured.
+set trim_low [expr {$sram_clock_offset - $sram_trim_tolerance}]
+set trim_high [expr {$sram_clock_offset + $sram_trim_tolerance}]
+proc apply_tap {name} {
+  global tap_state block sram_trim_steps
+  set state [dict get $tap_state $name]
+  foreach delay [dict get $state delays] {
+    set net [[$delay findITerm X] getNet]
+    odb::dbInst_destroy $delay
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set buffer [dict get $state buffer]
+  set input [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  set net [lindex [dict get $state chain] [dict get $state level]]
+  lassign [$buffer getLocation] x y
+  set delays {}
+  foreach master [lindex $sram_trim_steps [dict get $state step]] {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_delay_[llength $delays]"]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_delay_[llength $delays]_net"]
+    $net setSigType CLOCK
+    [$delay findITerm X] connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend delays $delay
+  }
+  [$buffer findITerm A] connect $net
+  dict set tap_state $name delays $delays
+}
+for {set round 1} {$round <= $sram_trim_rounds} {incr round} {
+  estimate_parasitics -placement
+  set mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e9}]
+  set changed 0
+  foreach name [dict keys $tap_state] {
+    set state [dict get $tap_state $name]
+    if {[dict get $state done]} {
+      continue
+    }
+    set level [dict get $state level]
+    set step [dict get $state step]
+    set offset [expr {$mean - [pin_arrival "[dict get $state sram]/$sram_clock_pin" slow]}]
+    set history [dict get $state history]
+    lappend history [list $level $step $offset]
+    dict set tap_state $name history $history
+    puts [format "cts: trim round %d %s level %d step %d offset %.3f ns" $round [dict get $state sram] $level $step $offset]
+    if {$offset >= $trim_low && $offset <= $trim_high} {
+      dict set tap_state $name done 1
+      continue
+    }
+    if {$offset < $trim_low} {
+      if {$step > 0} {
+        incr step -1
+      } elseif {$level + 1 < [llength [dict get $state chain]]} {
+        incr level
+      } else {
+        dict set tap_state $name done 1
+        continue
+      }
+    } elseif {$step + 1 < [llength $sram_trim_steps]} {
+      incr step
+    } else {
+      dict set tap_state $name done 1
+      continue
+    }
+    if {[lsearch -exact [lmap tried $history {lrange $tried 0 1}] [list $level $step]] >= 0} {
+      set best [lindex [lsort -real -index 0 [lmap tried $history {
+        list [expr {abs([lindex $tried 2] - $sram_clock_offset)}] {*}[lrange $tried 0 1]
+      }]] 0]
+      lassign $best -> level step
+      dict set tap_state $name done 1
+    }
+    dict set tap_state $name level $level
+    dict set tap_state $name step $step
+    apply_tap $name
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
 }
 global_connect
 detailed_placement
