@@ -123,6 +123,37 @@ stage is global route.
      - 51 (global route, 50 rounds)
      - 0 router violations
      - 5,426,798 (52.9% after scan, 64% final)
+   * - flow_13a
+     - a6f3a38 / 439fad0
+     - global route (not routed further)
+     - 62,670
+     - -1.078 (global route)
+     - not recorded
+     - not recorded (3,900 hold buffers added)
+     - 0 (global route, 10 rounds)
+     - n/a
+     - not recorded
+   * - flow_13b
+     - a6f3a38 / 3892301
+     - GDS, ECO and final stage; whole sign-off run
+     - 62,670
+     - -0.621 (routed, after the ECO), -1.195 (routed, before it), -0.832 (global route); sign-off -1.121
+     - -19.703 (routed, after the ECO)
+     - -0.125 (routed, after the ECO); sign-off -0.102 (fast)
+     - 0 (global route, 10 rounds)
+     - 0 router violations, 0 antenna nets
+     - 5,426,798 (52.9% after scan, 64% final)
+   * - flow_13c
+     - a6f3a38 / 507d1fa
+     - detailed route
+     - 62,670
+     - -0.312 (global route)
+     - -5.474 (global route)
+     - -0.069 (global route)
+     - 0 (global route)
+     - 0 router violations, 1 antenna net
+     - 5,426,798 (62% after the tree)
 
 Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
-place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst.
+place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
+flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst.
