@@ -86,5 +86,37 @@ the taps were set. flow_13c's trim at the tree stage is therefore not enough by 
 taps must be measured and trimmed again in the ECO stage, after the leaf regrouping and on
 extracted wires. That is not done yet.
 
-The ECO, final stage and sign-off on flow_13c were started after this record; none had ended
-when it was written.
+ECO and final stage
+-------------------
+
+The ECO on flow_13c's routed database (same stage as flow_13b's)::
+
+    before the ECO       WNS -0.722 ns   TNS -35.6 ns   hold -0.110 ns
+    clock leaves         511 over 130 ps, regrouped behind 729 buffers
+    setup repair         WNS +0.002 ns on the ECO's parasitics (76 buffers, 16 pin swaps)
+    hold repair          162 endpoints, 162 buffers
+    nets routed again    1,995 changed, 1,073 wires removed, global route 0 overflow
+    route                13,619  1,180  963  23  1  1  0 violations; antenna rounds 12 nets,
+                         then 819  66  39  0 violations, then none
+
+Final stage, extracted::
+
+    WNS -0.558 ns   TNS -43.502 ns   hold -0.327 ns   integrator loop +1.533 ns
+    utilization 64% (3,453,990 um2)
+
+Against flow_13b's final stage: setup 0.06 ns better, TNS and hold worse, the integrator loop
+above its 1.5 ns again after routing. The worst setup endpoints are clock-gate enables
+(``_87461_/GATE``, -0.558 ns) and status counters. The hold figure was not traced to its
+paths before this record was written.
+
+``make check-clocks`` on flow_13c's final database::
+
+    register mean  slow 4.418 ns (spread 3.918 to 5.261), fast 2.031 ns
+    slow  bank 0 0.468  1 0.895  2 1.285  3 0.500  4 0.681  5 1.180  6 1.209  7 1.275
+          payload 1.219  template 1.215
+    fast  bank 0 0.093  3 0.124, all others 0.336 to 0.589
+    check_clocks: FAIL (eight SRAMs outside the window at the slow corner, two at the fast)
+
+The routed offsets spread less than flow_13b's (0.519 to 2.142 ns slow) but the check still
+fails: the tree-stage trim does not survive the ECO and the route, as the section above
+expected. No sign-off run has been made on flow_13c.
