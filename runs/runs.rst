@@ -145,14 +145,14 @@ stage is global route.
      - 5,426,798 (52.9% after scan, 64% final)
    * - flow_13c
      - a6f3a38 / 507d1fa
-     - detailed route
+     - GDS, ECO and final stage (no sign-off run)
      - 62,670
-     - -0.312 (global route)
-     - -5.474 (global route)
-     - -0.069 (global route)
+     - -0.558 (routed, after the ECO), -0.722 (routed, before it), -0.312 (global route)
+     - -43.502 (routed, after the ECO)
+     - -0.327 (routed, after the ECO)
      - 0 (global route)
-     - 0 router violations, 1 antenna net
-     - 5,426,798 (62% after the tree)
+     - 0 router violations, 0 antenna nets after the ECO
+     - 5,426,798 (64% final)
 
 Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,

@@ -17,7 +17,7 @@ violations but missed widely after a global route with 51 overflows; its whole s
 the RTL comparison among them, and failed antenna, electrical, slack and clocks. flow_13b
 (runs/flow_13b.rst) has a global route without overflow, clock gates placed at their
 registers and an ECO stage on the routed database; flow_13c (runs/flow_13c.rst) adds the SRAM
-clock-tap trim and has reached detailed route. A whole sign-off run on flow_13b's final database was started in this revision; its verdict is recorded in runs/signoff_13b.rst once it has ended.
+clock-tap trim and has reached GDS, without a sign-off run. A whole sign-off run on flow_13b's final database was started in this revision; its verdict is recorded in runs/signoff_13b.rst once it has ended.
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
@@ -27,7 +27,7 @@ each target with the latest measured figure and the run that made it (run record
 | core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -0.621 ns, TNS -19.7 ns routed, after the ECO and extraction (-1.195 ns before the ECO) | flow_13b (a6f3a38 / c651805) | open |
 | integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f; flow_13b uses the same placement); +0.797 ns at global route (flow_13b), +1.077 ns (flow_13c) | flow_12f, flow_13b, flow_13c | met when placed; under 1.5 ns after routing parasitics |
 | hold at slow and fast corners | 50 ps uncertainty | -0.125 ns routed and extracted, after the ECO | flow_13b | open |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | flow_13b after the tree: 0.595 to 1.859 ns slow, `make check-clocks` fails on four SRAMs; flow_13c after the tree: 0.830 to 0.999 ns slow, 0.404 to 0.522 ns fast | flow_13b, flow_13c (sram-trim branch, merged) | open until checked on a routed flow_13c |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed: 0.519 to 2.142 ns slow, 0.141 ns fast (flow_13b); 0.468 to 1.285 ns slow, 0.093 ns fast (flow_13c, trimmed at the tree stage to 0.830 to 0.999); `make check-clocks` fails on both | flow_13b, flow_13c | open: the trim must be repeated in the ECO stage |
 | routing | no overflow, clean detailed route, antennas | global route 0 overflow (flow_13b, flow_13c); detailed route and ECO route 0 violations (flow_13b); 0 antenna nets after the ECO's three rounds (check_antennas) | flow_13b | overflow and router violations met; antennas see sign-off |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
