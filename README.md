@@ -11,30 +11,33 @@ with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell e
 
 <img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
 
-The block has been taken to GDS twice. flow_12f (the first full pass) routed clean of router
+The block has been taken to GDS three times. flow_12f (the first full pass) routed clean of router
 violations but missed widely after a global route with 51 overflows; its whole sign-off run
 (runs/signoff_12f.rst, runs/signoff.csv) reported every check, passed 24 of them, LVS, DRC and
 the RTL comparison among them, and failed antenna, electrical, slack and clocks. flow_13b
 (runs/flow_13b.rst) has a global route without overflow, clock gates placed at their
 registers and an ECO stage on the routed database; flow_13c (runs/flow_13c.rst) adds the SRAM
-clock-tap trim and has reached GDS, without a sign-off run. A whole sign-off run on flow_13b's final database was started in this revision; its verdict is recorded in runs/signoff_13b.rst once it has ended.
+clock-tap trim and has reached GDS, without a sign-off run. The whole sign-off run on flow_13b (runs/signoff_13b.rst, runs/signoff.csv)
+passed 25 checks, antenna, DRC and LVS among them, failed only on a stale antenna row of the
+pending list (since removed), and left slack (setup -1.121 ns, hold -0.102 ns), clocks
+(port-register skew 0.650 ns) and electrical (SRAM pins only) open.
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | WNS -0.621 ns, TNS -19.7 ns routed, after the ECO and extraction (-1.195 ns before the ECO) | flow_13b (a6f3a38 / c651805) | open |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.121 ns (1,005 endpoints); flow extraction -0.621 ns, TNS -19.7 ns after the ECO (-1.195 ns before it); flow_13c -0.558 ns | signoff run on flow_13b (a6f3a38 / 3892301), flow_13c (507d1fa) | open |
 | integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f; flow_13b uses the same placement); +0.797 ns at global route (flow_13b), +1.077 ns (flow_13c) | flow_12f, flow_13b, flow_13c | met when placed; under 1.5 ns after routing parasitics |
-| hold at slow and fast corners | 50 ps uncertainty | -0.125 ns routed and extracted, after the ECO | flow_13b | open |
+| hold at slow and fast corners | 50 ps uncertainty | sign-off -0.102 ns at the fast corner (26 scan-data endpoints); flow extraction -0.125 ns | signoff run on flow_13b | open |
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed: 0.519 to 2.142 ns slow, 0.141 ns fast (flow_13b); 0.468 to 1.285 ns slow, 0.093 ns fast (flow_13c, trimmed at the tree stage to 0.830 to 0.999); `make check-clocks` fails on both | flow_13b, flow_13c | open: the trim must be repeated in the ECO stage |
 | routing | no overflow, clean detailed route, antennas | global route 0 overflow (flow_13b, flow_13c); detailed route and ECO route 0 violations (flow_13b); 0 antenna nets after the ECO's three rounds (check_antennas) | flow_13b | overflow and router violations met; antennas see sign-off |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
-| scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_12f clock-tree netlist | met before routing |
+| scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_13b final netlist | met |
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_13b | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
-| static IR drop | 3% per rail | 0.10% on VDD, fed at the assumed TopMetal2 landing points | signoff run on flow_12f | met |
+| static IR drop | 3% per rail | ir passes, fed at the assumed TopMetal2 landing points (0.10% on VDD in flow_12f's run) | signoff runs on flow_12f and flow_13b | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | cell estimate | about 31,000 | 62,670 at 12 paths | flow_12f synthesis | estimate exceeded, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
