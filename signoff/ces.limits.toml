@@ -73,3 +73,9 @@ min = 100
 [[goal]]
 figure = "bench_event_pct"
 min = 100
+
+# The outline fixed at RTL freeze: about 2:1 at 53% starting utilization,
+# die 3,312.00 x 1,670.76 um (core 3,292.80 x 1,648.08 um).
+[[goal]]
+figure = "die_area_um2"
+max = 5533600
