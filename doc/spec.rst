@@ -688,8 +688,8 @@ the core is larger. The outline was fixed at RTL freeze from the frozen RTL's me
      - 52.9%
 
 The core is three macros in a row plus the west zone and the east column wide, with 219.7 um
-between the macros of a strip and 537.0 um channels. ``flow/config.tcl`` sets this outline
-(``core_outline``), so a later change of the cell area no longer moves it.
+between the macros of a strip and 537.0 um channels. ``flow/settings/floorplan.tcl`` sets this
+outline (``core_outline``), so a later change of the cell area no longer moves it.
 
 * The nine 512x64 macros lie in three horizontal strips of three, from about x = 400 um to
   about 100 um short of the east edge. The north strip sits against the north edge (R0, pins

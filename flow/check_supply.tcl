@@ -1,4 +1,4 @@
-source flow/config.tcl
+source flow/settings/kit.tcl
 if {[info exists ::env(LAYOUT)]} {
   read_db $::env(LAYOUT)
 } else {

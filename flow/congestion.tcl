@@ -1,5 +1,6 @@
 set stage_input build/flow/place/ces.odb
 source flow/load.tcl
+source flow/settings/place.tcl
 set out build/flow/place
 
 # GLOBAL ROUTE ESTIMATE

@@ -1,5 +1,7 @@
 set stage_input build/flow/place/ces.odb
 source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
 set out build/flow/cts
 file mkdir $out
 read_constraints $flow_sdc

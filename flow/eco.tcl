@@ -1,5 +1,10 @@
 set stage_input build/flow/route/ces.odb
 source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/grt.tcl
+source flow/settings/route.tcl
+source flow/settings/eco.tcl
 set out build/flow/eco
 file mkdir $out
 set ::clock_tree_built 1

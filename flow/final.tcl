@@ -1,5 +1,6 @@
 set stage_input build/flow/eco/ces.odb
 source flow/load.tcl
+source flow/settings/final.tcl
 set out build/flow/final
 file mkdir $out
 set ::clock_tree_built 1

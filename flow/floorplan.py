@@ -23,7 +23,8 @@ def number(name):
     return float(setting(name))
 
 
-tcl("source flow/config.tcl")
+for settings in ("kit", "synth", "floorplan"):
+    tcl(f"source flow/settings/{settings}.tcl")
 tcl(f"set_thread_count {setting('threads')}")
 top = setting("top")
 out = "build/flow/floorplan"

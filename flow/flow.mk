@@ -11,13 +11,13 @@ FLOW_PYTHON = openroad -threads 4 -no_init -python -exit
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-FLOW_CONFIG = flow/config.tcl
+SETTINGS = flow/settings
 FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_common.sdc
 
 .PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco final gds flow flow-clean
 
 # SYNTHESIS
-$(FLOW_BUILD)/synth/ces.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(FLOW_CONFIG)
+$(FLOW_BUILD)/synth/ces.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl
 	mkdir -p $(FLOW_LOGS)
 	yosys -c flow/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/synth.log; false)
 	tail -4 $(FLOW_BUILD)/synth/cells.txt
@@ -25,21 +25,22 @@ $(FLOW_BUILD)/synth/ces.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(F
 synth: $(FLOW_BUILD)/synth/ces.v
 
 # FLOORPLAN, PINS AND SCAN REGISTERS
-$(FLOW_BUILD)/floorplan/ces.odb: $(FLOW_BUILD)/synth/ces.v flow/floorplan.py $(FLOW_CONFIG)
+$(FLOW_BUILD)/floorplan/ces.odb: $(FLOW_BUILD)/synth/ces.v flow/floorplan.py \
+    $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl $(SETTINGS)/floorplan.tcl
 	$(FLOW_PYTHON) flow/floorplan.py > $(FLOW_LOGS)/floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/floorplan.log; false)
 	cat $(FLOW_BUILD)/floorplan/utilization.txt
 
 floorplan: $(FLOW_BUILD)/floorplan/ces.odb
 
 # POWER GRID
-$(FLOW_BUILD)/pdn/ces.odb: $(FLOW_BUILD)/floorplan/ces.odb flow/pdn.tcl $(FLOW_CONFIG)
+$(FLOW_BUILD)/pdn/ces.odb: $(FLOW_BUILD)/floorplan/ces.odb flow/pdn.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/pdn.tcl
 	$(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_LOGS)/pdn.log 2>&1 || (tail -20 $(FLOW_LOGS)/pdn.log; false)
 
 pdn: $(FLOW_BUILD)/pdn/ces.odb
 
 # PLACEMENT
 $(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.tcl flow/scan_stitch.tcl \
-    flow/picture.py $(FLOW_SDC) $(FLOW_CONFIG)
+    flow/picture.py $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl
 	$(FLOW_OPENROAD) flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 || (tail -20 $(FLOW_LOGS)/place.log; false)
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/place/ces.def $(FLOW_BUILD)/place/ces.png
 	cat $(FLOW_BUILD)/place/summary.rpt
@@ -47,21 +48,24 @@ $(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.
 place: $(FLOW_BUILD)/place/ces.odb
 
 # CLOCK TREE
-$(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) \
+    $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
 	$(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/cts.log; false)
 	cat $(FLOW_BUILD)/cts/sram_offsets.rpt $(FLOW_BUILD)/cts/summary.rpt
 
 cts: $(FLOW_BUILD)/cts/ces.odb
 
 # GLOBAL ROUTE, REPAIR AND FILL
-$(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) \
+    $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl
 	$(FLOW_OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/grt.log; false)
 	cat $(FLOW_BUILD)/grt/summary.rpt
 
 grt: $(FLOW_BUILD)/grt/ces.odb
 
 # DETAILED ROUTE
-$(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/grt/ces.odb flow/route.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/grt/ces.odb flow/route.tcl flow/load.tcl $(FLOW_SDC) \
+    $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
 	$(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || (tail -20 $(FLOW_LOGS)/route.log; false)
 	tail -3 $(FLOW_BUILD)/route/antenna.rpt
 
@@ -69,7 +73,8 @@ route: $(FLOW_BUILD)/route/ces.odb
 
 # ECO REPAIR ON THE ROUTED DATABASE
 $(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/wire_check.tcl flow/load.tcl \
-    $(FLOW_SDC) $(FLOW_CONFIG)
+    $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
+    $(SETTINGS)/eco.tcl
 	mkdir -p $(FLOW_BUILD)/eco
 	STAGE_INPUT=$(FLOW_BUILD)/route/ces.odb SPEF=$(FLOW_BUILD)/eco/routed.spef $(FLOW_OPENROAD) flow/extract.tcl \
 	  > $(FLOW_LOGS)/eco_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract.log; false)
@@ -80,7 +85,8 @@ $(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract
 eco: $(FLOW_BUILD)/eco/ces.odb
 
 # FINAL VIEWS AND REPORTS
-$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_CONFIG)
+$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) \
+    $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
 

@@ -1,5 +1,8 @@
 set stage_input build/flow/cts/ces.odb
 source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/grt.tcl
 set out build/flow/grt
 file mkdir $out
 file delete $out/congestion.rpt $out/congestion_repair.rpt

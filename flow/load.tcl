@@ -1,4 +1,4 @@
-source flow/config.tcl
+source flow/settings/kit.tcl
 set_thread_count $threads
 
 # CORNERS

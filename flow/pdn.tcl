@@ -1,4 +1,5 @@
-source flow/config.tcl
+source flow/settings/kit.tcl
+source flow/settings/pdn.tcl
 set_thread_count $threads
 read_db build/flow/floorplan/$top.odb
 file mkdir build/flow/pdn

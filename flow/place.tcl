@@ -1,5 +1,7 @@
 set stage_input build/flow/pdn/ces.odb
 source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/scan.tcl
 set out build/flow/place
 file mkdir $out
 read_constraints $flow_sdc

@@ -1,5 +1,8 @@
 set stage_input build/flow/grt/ces.odb
 source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/grt.tcl
+source flow/settings/route.tcl
 set out build/flow/route
 file mkdir $out
 set ::clock_tree_built 1

@@ -1,6 +1,7 @@
 yosys -import
 
-source flow/config.tcl
+source flow/settings/kit.tcl
+source flow/settings/synth.tcl
 
 set out build/flow/synth
 file mkdir $out

@@ -68,7 +68,7 @@ check-scan: $(SCAN_BUILD)/cells.v tb/scan/ces_scan_tb.sv
 # report the break, and the shift, run with the intact chain lengths, must
 # fail on chain 3 alone.
 define scan_cut_tcl
-source flow/config.tcl
+source flow/settings/kit.tcl
 foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
   read_lef $lef
 }
@@ -163,7 +163,8 @@ check-clocks:
 # Every SRAM clock pin moves from its early tap onto the leaf of its nearest
 # register, which leaves no offset.
 define clocks_fault_tcl
-source flow/config.tcl
+source flow/settings/kit.tcl
+source flow/settings/cts.tcl
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 set registers {}

@@ -5,6 +5,7 @@ if {![file exists $stage_input]} {
   exit 1
 }
 source flow/load.tcl
+source flow/settings/cts.tcl
 file mkdir $out
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]

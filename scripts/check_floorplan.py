@@ -24,7 +24,8 @@ def fail(message):
     failures.append(message)
 
 
-tcl("source flow/config.tcl")
+for settings in ("kit", "floorplan", "scan", "place"):
+    tcl(f"source flow/settings/{settings}.tcl")
 
 # READ
 layout = sys.argv[1]

@@ -23,7 +23,8 @@ def fail(message):
     failures.append(message)
 
 
-tcl("source flow/config.tcl")
+for settings in ("kit", "floorplan"):
+    tcl(f"source flow/settings/{settings}.tcl")
 pin_layer = tcl("set pin_layer_west")
 jbuf_master = tcl("set jbuf_macro")
 track_pitch = float(tcl("set track_pitch_y"))

@@ -31,7 +31,8 @@ def plain(name):
     return name.replace("\\", "")
 
 
-tcl("source flow/config.tcl")
+for settings in ("kit", "scan", "final"):
+    tcl(f"source flow/settings/{settings}.tcl")
 os.makedirs(arguments.out, exist_ok=True)
 
 # READ

@@ -11,7 +11,8 @@ def tcl(command):
     return design.evalTclString(command)
 
 
-tcl("source flow/config.tcl")
+for settings in ("kit", "floorplan"):
+    tcl(f"source flow/settings/{settings}.tcl")
 target = float(tcl("set target_utilization"))
 
 # TOLERANCE

@@ -1,0 +1,19 @@
+# CTS
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8          ;# the kit's fanout limit
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set sram_clock_pin A_CLK
+set sram_clock_offset 0.9       ;# ns ahead of the register mean, slow corner
+set sram_tap_buffer sg13g2_buf_8
+set sram_tap_buffer_delay 0.15  ;# ns, slow corner estimate
+set sram_trim_tolerance 0.12    ;# ns, trim window about the offset, inside the check's 0.25
+set sram_trim_rounds 10
+set sram_trim_steps {{} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}}
+set clock_gate_cell sg13g2_slgcp_1
+set cts_split_buffer sg13g2_buf_8
+set repair_setup_passes 10
+set hold_margin 0.1

@@ -63,8 +63,9 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make signoff` | `make test`, the whole flow, the own checks on the final views, then `signoff run signoff/ces.toml` |
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
 
-`build/` holds all generated output and is not committed. A stage depends on `flow/config.tcl`,
-so any change there rebuilds from synthesis.
+`build/` holds all generated output and is not committed. The flow's settings are split by stage
+under `flow/settings`, and a stage depends on the files of its own stage and of the earlier stages
+whose settings it reads.
 
 ## Layout of the repository
 
