@@ -1,6 +1,13 @@
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own under
-# build/flow, so make restarts at the first stage whose inputs changed.
+# build/flow. A stage rebuilds when the content of its inputs changes, not their
+# dates, because a new checkout dates every file anew while build/ is kept. Its
+# output depends only on its stamp (build/flow/STAGE/inputs.sha256), which is
+# checked on every run and rewritten only when the hash of a script, settings
+# file, SDC, RTL file, the earlier stage's database or a setting of the tools'
+# environment differs. A stage that writes the same database again therefore
+# leaves the later stages alone. Recipes are not hashed, so after a recipe
+# change the stage is rebuilt by deleting its stamp.
 
 FLOW_BUILD = build/flow
 FLOW_LOGS = $(FLOW_BUILD)/logs
@@ -14,10 +21,17 @@ export RTL_FILES
 SETTINGS = flow/settings
 FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_common.sdc
 
-.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco final gds flow flow-clean
+FLOW_STAMP = python3 flow/stamp.py --env PDK_ROOT --env FLOW_HOME
+STAMP_OPENROAD = --value 'FLOW_OPENROAD=$(FLOW_OPENROAD)'
+
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco final gds flow flow-clean FORCE
 
 # SYNTHESIS
-$(FLOW_BUILD)/synth/ces.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl
+$(FLOW_BUILD)/synth/inputs.sha256: FORCE
+	@$(FLOW_STAMP) $@ --env RTL_FILES $(RTL_FILES) flow/synth.tcl flow/abc_delay.script \
+	  $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl
+
+$(FLOW_BUILD)/synth/ces.v: $(FLOW_BUILD)/synth/inputs.sha256
 	mkdir -p $(FLOW_LOGS)
 	yosys -c flow/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/synth.log; false)
 	tail -4 $(FLOW_BUILD)/synth/cells.txt
@@ -25,22 +39,32 @@ $(FLOW_BUILD)/synth/ces.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(S
 synth: $(FLOW_BUILD)/synth/ces.v
 
 # FLOORPLAN, PINS AND SCAN REGISTERS
-$(FLOW_BUILD)/floorplan/ces.odb: $(FLOW_BUILD)/synth/ces.v flow/floorplan.py \
-    $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl $(SETTINGS)/floorplan.tcl
+$(FLOW_BUILD)/floorplan/inputs.sha256: $(FLOW_BUILD)/synth/ces.v FORCE
+	@$(FLOW_STAMP) $@ --value 'FLOW_PYTHON=$(FLOW_PYTHON)' $(FLOW_BUILD)/synth/ces.v flow/floorplan.py \
+	  $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl $(SETTINGS)/floorplan.tcl
+
+$(FLOW_BUILD)/floorplan/ces.odb: $(FLOW_BUILD)/floorplan/inputs.sha256
 	$(FLOW_PYTHON) flow/floorplan.py > $(FLOW_LOGS)/floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/floorplan.log; false)
 	cat $(FLOW_BUILD)/floorplan/utilization.txt
 
 floorplan: $(FLOW_BUILD)/floorplan/ces.odb
 
 # POWER GRID
-$(FLOW_BUILD)/pdn/ces.odb: $(FLOW_BUILD)/floorplan/ces.odb flow/pdn.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/pdn.tcl
+$(FLOW_BUILD)/pdn/inputs.sha256: $(FLOW_BUILD)/floorplan/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/floorplan/ces.odb flow/pdn.tcl \
+	  $(SETTINGS)/kit.tcl $(SETTINGS)/pdn.tcl
+
+$(FLOW_BUILD)/pdn/ces.odb: $(FLOW_BUILD)/pdn/inputs.sha256
 	$(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_LOGS)/pdn.log 2>&1 || (tail -20 $(FLOW_LOGS)/pdn.log; false)
 
 pdn: $(FLOW_BUILD)/pdn/ces.odb
 
 # PLACEMENT
-$(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.tcl flow/scan_stitch.tcl \
-    flow/picture.py $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl
+$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/pdn/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.tcl flow/scan_stitch.tcl \
+	  flow/picture.py $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl
+
+$(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/place/inputs.sha256
 	$(FLOW_OPENROAD) flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 || (tail -20 $(FLOW_LOGS)/place.log; false)
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/place/ces.def $(FLOW_BUILD)/place/ces.png
 	cat $(FLOW_BUILD)/place/summary.rpt
@@ -48,33 +72,47 @@ $(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.
 place: $(FLOW_BUILD)/place/ces.odb
 
 # CLOCK TREE
-$(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) \
-    $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl \
+	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
+
+$(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/cts/inputs.sha256
 	$(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/cts.log; false)
 	cat $(FLOW_BUILD)/cts/sram_offsets.rpt $(FLOW_BUILD)/cts/summary.rpt
 
 cts: $(FLOW_BUILD)/cts/ces.odb
 
 # GLOBAL ROUTE, REPAIR AND FILL
-$(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) \
-    $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl
+$(FLOW_BUILD)/grt/inputs.sha256: $(FLOW_BUILD)/cts/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --env GRT_ALLOW_OVERFLOW $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl \
+	  flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
+	  $(SETTINGS)/grt.tcl
+
+$(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/grt/inputs.sha256
 	$(FLOW_OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/grt.log; false)
 	cat $(FLOW_BUILD)/grt/summary.rpt
 
 grt: $(FLOW_BUILD)/grt/ces.odb
 
 # DETAILED ROUTE
-$(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/grt/ces.odb flow/route.tcl flow/load.tcl $(FLOW_SDC) \
-    $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
+# The route starts from the global route's guides as well as its database.
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/grt/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/grt/ces.odb $(FLOW_BUILD)/grt/ces.guide flow/route.tcl \
+	  flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
+
+$(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/route/inputs.sha256
 	$(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || (tail -20 $(FLOW_LOGS)/route.log; false)
 	tail -3 $(FLOW_BUILD)/route/antenna.rpt
 
 route: $(FLOW_BUILD)/route/ces.odb
 
 # ECO REPAIR ON THE ROUTED DATABASE
-$(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/wire_check.tcl flow/load.tcl \
-    $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
-    $(SETTINGS)/eco.tcl
+$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/wire_check.tcl \
+	  flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
+	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
+
+$(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/eco
 	STAGE_INPUT=$(FLOW_BUILD)/route/ces.odb SPEF=$(FLOW_BUILD)/eco/routed.spef $(FLOW_OPENROAD) flow/extract.tcl \
 	  > $(FLOW_LOGS)/eco_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract.log; false)
@@ -85,8 +123,11 @@ $(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract
 eco: $(FLOW_BUILD)/eco/ces.odb
 
 # FINAL VIEWS AND REPORTS
-$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) \
-    $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl \
+	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
+
+$(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256
 	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
 
@@ -103,7 +144,11 @@ GDS_CELLS = $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
   $(KIT_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(FLOW_BUILD)/final/ces.gds: $(FLOW_BUILD)/final/ces.odb
+# The merge reads the final DEF, written beside the final database.
+$(FLOW_BUILD)/gds/inputs.sha256: $(FLOW_BUILD)/final/ces.odb FORCE
+	@$(FLOW_STAMP) $@ --env PYTHON_EXE --value 'GDS_EMPTY=$(GDS_EMPTY)' $(FLOW_BUILD)/final/ces.def
+
+$(FLOW_BUILD)/final/ces.gds: $(FLOW_BUILD)/gds/inputs.sha256
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
 	  --output $(FLOW_BUILD)/final/ces.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)/final \
 	  --map-files $(KIT_PLATFORM)/sg13g2.map
