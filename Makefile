@@ -8,7 +8,7 @@ include flow/flow.mk
 include mk/model.mk
 include mk/checks.mk
 
-.PHONY: test wire-check model-test ci ci-signoff ci-early signoff signoff-record clean
+.PHONY: test wire-check stamp-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
 # TESTS
 model-test:
@@ -24,6 +24,10 @@ cases-check:
 # The flow's check of routed wires, on a good wire and a bad one.
 wire-check:
 	openroad -no_init -exit flow/test_wire_check.tcl 2>&1 | tail -3; exit $${PIPESTATUS[0]}
+
+# The flow's stage stamps, on stand-in tools in a copy of the checkout under build/.
+stamp-check:
+	python3 flow/test_stamps.py
 
 test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check
 
