@@ -64,8 +64,15 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
 
 `build/` holds all generated output and is not committed. The flow's settings are split by stage
-under `flow/settings`, and a stage depends on the files of its own stage and of the earlier stages
-whose settings it reads.
+under `flow/settings`, and each stage script reads the kit file, its own file and those of the
+earlier stages whose settings it uses. A stage rebuilds when the content of its inputs changes, not
+their dates. Its stamp (`build/flow/STAGE/inputs.sha256`) holds the hashes of its scripts, the
+settings files it reads, the SDC, the RTL for synthesis, the previous stage's output and the tool
+command line, and is rewritten only when one of them differs. A new checkout therefore rebuilds
+nothing, a clock-tree setting reruns the flow from `cts` on, and a stage that writes the same
+database again leaves the later stages alone. Recipes in `flow/flow.mk` are not hashed, so after a
+recipe change the stage is rerun by deleting its stamp. `make stamp-check` shows this with stand-in
+tools in a copy under `build/stamp_check`.
 
 ## Layout of the repository
 
