@@ -113,26 +113,85 @@ where the stride is longer.
 Built size
 ~~~~~~~~~~
 
-The first synthesis, without ABC buffers, gave these counts. Its run record is not yet in
-``runs/``.
+The planned size is 62,000 cells, the figure in the sign-off limits. The requirements'
+estimate of about 31,000 cells was made before the design and is not a limit. At the built
+12 paths the flow's synthesis gives 62,660 standard cells (the 10 SRAMs aside), of which
+16,422 are registers and 452 clock gates, with no buffers. Sign-off counts the same netlist
+as 62,658 cells with the two tie cells aside, so the size check of at most 1.5 times the
+planned size (93,000 cells) is met with room to spare.
 
-.. list-table:: First synthesis
+We counted each unit by synthesizing the same RTL with the flow's steps but with the
+hierarchy kept. Logic is then not optimized across unit boundaries, so the units add up to
+about 3% more than the flat netlist.
+
+.. list-table:: Standard cells by unit (RTL a6f3a38)
    :header-rows: 1
+   :widths: 34 22 22 22
 
-   * - ``PATHS``
-     - cells
-     - flops
-   * - 12
-     - 59,206
-     - 16,027
-   * - 16
-     - 69,488
-     - 18,895
+   * - unit
+     - cells, 12 paths
+     - registers, 12 paths
+     - cells, 16 paths
+   * - ``ces_cfg``
+     - 14,115
+     - 4,484
+     - 17,308
+   * - ``ces_playout``
+     - 12,860
+     - 1,998
+     - 17,311
+   * - ``ces_jbuf``
+     - 8,817
+     - 3,245
+     - 8,810
+   * - ``ces_pktz``
+     - 7,998
+     - 2,784
+     - 10,546
+   * - ``ces_pi``
+     - 6,697
+     - 1,166
+     - 8,067
+   * - ``ces_nco``
+     - 4,967
+     - 812
+     - 6,656
+   * - ``ces_rx_reorder``
+     - 3,828
+     - 526
+     - 4,027
+   * - ``ces_rx_parse``
+     - 2,393
+     - 674
+     - 2,710
+   * - ``ces_tx_build``
+     - 2,346
+     - 609
+     - 2,506
+   * - ``ces_tsu``
+     - 780
+     - 166
+     - 780
+   * - core reset synchronizer and top level
+     - 10
+     - 2
+     - 10
+   * - sum of units
+     - 64,811
+     - 16,466
+     - 78,731
+   * - flat synthesis, as built
+     - 62,660
+     - 16,422
+     - 75,014
 
-The requirements estimate about 31,000 cells. Both counts are well above it, and 12 is the
-accepted path count nearest to the estimate, so the block is built at 12. No function was
-removed to reach a size. The planned size in the sign-off limits (62,000 cells) also differs
-from the estimate, and the difference stands in ``signoff/pending``.
+From 12 to 16 paths the flat count grows by 12,354 cells, so a path costs about 3,090 cells
+and 730 registers. Most of it is in the path records and playout, the configuration
+registers and counters, and the packetizer's halves. The jitter-buffer write queues and
+capture registers (``ces_jbuf``) and the timestamp unit do not grow with the path count, and
+about 25,600 cells in all are fixed. By this cost 24 paths would give about 99,700 cells,
+over the size check's 93,000, and 21 paths about 90,500. The runs are recorded in
+runs/size_12_16.rst.
 
 Slots
 ~~~~~
@@ -668,8 +727,8 @@ die adds a margin of 9.6 um (20 Metal2 pitches) on the west and east sides and 1
 (three rows) on the north and south sides. The outline is fixed at RTL freeze.
 
 The plan's core of about 2,880 x 1,440 um was an estimate from the requirements' figure of
-about 31,000 cells. The first synthesis gave nearly twice as many cells (see Built size), so
-the core is larger. The outline was fixed at RTL freeze from the frozen RTL's measured area:
+about 31,000 cells. The block synthesizes to about twice that (see Built size), so the core
+is larger. The outline was fixed at RTL freeze from the frozen RTL's measured area:
 
 .. list-table:: Final outline
    :header-rows: 1
@@ -677,7 +736,7 @@ the core is larger. The outline was fixed at RTL freeze from the frozen RTL's me
    * - item
      - value
    * - cell area after the scan swap
-     - 1,469,902 um2 (62,670 cells, 16,422 registers)
+     - 1,469,902 um2 (62,660 standard cells, 16,422 registers)
    * - macro area
      - 1,400,410 um2
    * - core

@@ -153,7 +153,27 @@ stage is global route.
      - 0 (global route)
      - 0 router violations, 0 antenna nets after the ECO
      - 5,426,798 (64% final)
+   * - size_12
+     - a6f3a38 / be54c9e
+     - synthesis (flat and by unit)
+     - 62,670 (62,660 without the SRAMs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - size_16
+     - a6f3a38 with 16 paths / be54c9e
+     - synthesis (flat and by unit)
+     - 75,024 (75,014 without the SRAMs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
-Records: size_12_16.rst (synth_16, synth_12), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
+Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst.

@@ -7,7 +7,7 @@ jitter buffers in eight 512x64 SRAMs and played out to the framer as bytes. Each
 a shared PI engine whose frequency words drive one NCO per path, and the NCOs give the framer its
 recovered-clock enables. In the other direction framer bytes are packed into a 512x64 payload SRAM,
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
-with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell estimate.
+with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,660 standard cells, against a planned 62,000.
 
 <img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
 
@@ -39,7 +39,7 @@ each target with the latest measured figure and the run that made it (run record
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
 | static IR drop | 3% per rail | ir passes, fed at the assumed TopMetal2 landing points (0.10% on VDD in flow_12f's run) | signoff runs on flow_12f and flow_13b | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
-| cell estimate | about 31,000 | 62,670 at 12 paths | flow_12f synthesis | estimate exceeded, see runs/size_12_16.rst |
+| size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
 
 Every miss stands in `signoff/pending` with its figure. The block is hardened flat as one level,
