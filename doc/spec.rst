@@ -589,6 +589,59 @@ exception has a bound rather than a blanket false path.
      - Scan data is live only in shift. The switch budget keeps these paths under hold
        repair in the flow. Chain 7 is timed against ``ref_clk``.
 
+Sign-off reports 33,006 endpoints under exceptions out of 102,042 timed endpoints, summed over
+both modes (flow_13b). The sum counts an endpoint once for each exception that reaches it,
+and each bound is paired with a hold false path on the same paths, so every endpoint is
+counted twice. Sign-off's own audit gives the count per exception and mode, and we checked
+it and counted the case analysis with ``scripts/exception_cover.tcl`` on the sign-off views
+of flow_13b at the slow corner. Without the double count, 40 of 51,019 endpoints are under an
+exception in ``func`` and 16,463 of 51,023 in ``shift``.
+
+.. list-table:: Endpoints under each exception, flow_13b
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - exception
+     - ``func``
+     - ``shift``
+     - endpoints
+   * - ``set_max_delay 8.5`` from ``ref_clk`` to the Gray synchronizer
+     - 32
+     - 32
+     - data pins of the 32 first-stage registers
+   * - ``set_false_path -hold``, the same paths
+     - 32
+     - 32
+     - the same
+   * - ``set_max_delay 8.5`` from ``core_rst_n`` and ``ref_rst_n``
+     - 8
+     - 16,431
+     - In ``func`` the reset pins of the six reset-synchronizer registers and the two
+       bypass-mux inputs that ``test_mode`` = 0 blocks. In ``shift`` the reset pins of all
+       16,422 registers, three data pins that ``ref_rst_n`` reaches through the timebase
+       step check (``cfg.tsu_valid``, ``tsu.good_count[1:0]``) and six antenna diodes.
+   * - ``set_false_path -hold``, the same paths
+     - 8
+     - 16,431
+     - the same
+   * - ``set_case_analysis`` on ``scan_en``
+     - 0
+     - 0
+     - None. Lifting the constant adds no timed endpoint and lowers no slack, because
+       ``scan_en`` has no input delay in either mode.
+   * - ``set_case_analysis`` on ``test_mode``
+     - 6 and 63
+     - 0
+     - In ``func`` six antenna diodes behind the bypass muxes are timed only without the
+       constant, and the reset pins of the 63 counter and Gray registers of the timestamp
+       unit get a path from ``ref_rst_n`` through the bypass (+4.75 ns slack). In ``shift``
+       nothing changes.
+
+No exception reaches a register-to-register path of the functional mode. In ``func`` the
+excepted endpoints are the synchronizer inputs of the Gray crossing and the two resets. In
+``shift`` the resets reach every register through the bypass, and those paths are bounded at
+8.5 ns instead of being checked for recovery and removal against the 40 ns clock.
+
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
