@@ -176,4 +176,4 @@ stage is global route.
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
-flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst.
+flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class).
