@@ -5,6 +5,7 @@ The plan was reviewed before design work by readers who had only the requirement
 plan. Each fault below was shown with a failing case, checked against the kit's data, and
 fixed in the plan unless the row says otherwise. A second review covered the architecture
 changes that followed, and the protocol models and the sizing work added later findings.
+Cases 7 to 9 of the second table come from the timing closure of flow_13b, not from a review.
 Bench runs are named as in the testbench (``workload``, ``resets``, ``burst``, ``order``,
 ``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``). Layout runs are recorded in
 ``runs/``.
@@ -156,7 +157,19 @@ Second review
        registers, so insertion delay does not come off the 2.75 ns. The early branch first
        planned would move the framer registers away from the mean and is not built. The
        specification's Port budgets section gives the remaining margin.
-     - clock-tree run record, port budgets and skew at port registers in sign-off
+     - Sign-off run on flow_13b, ``func``, with the built tree. Worst setup / hold slack in
+       ns at the slow, typical and fast corners:
+
+       * ``fr_rx_valid``, ``fr_rx_path``, ``fr_rx_data``: +0.372 / +0.886, +1.338 / +0.454,
+         +1.867 / +0.239
+       * ``fr_tx_req``, ``fr_tx_path``: +0.256 / +1.018, +1.233 / +0.566, +1.778 / +0.332
+       * ``fr_tx_valid``, ``fr_tx_data``: +1.709 / +0.827, +2.058 / +0.539, +2.249 / +0.379
+       * ``fr_rclk_en``: +1.394 / +0.792, +1.837 / +0.517, +2.093 / +0.365
+
+       The 41 framer port registers are 0.39 to 0.64 ns after the mean arrival at the slow
+       corner, and 23 of them exceed the 0.5 ns of the port-register skew check, which stays
+       open. Figures from ``scripts/framer_ports.tcl`` on the run's views, equal to the run's
+       own slack list.
    * - 6
      - Paths aligned in one bank block that SRAM for many cycles, and ingress stalls.
      - fixed
@@ -169,6 +182,39 @@ Second review
      - ``depth`` (nine paths read one held bank for 18 edges while three one-word packets
        queue there, and ``s_axis_tready`` falls for one cycle), Murphi pipeline model. The
        ``workload`` run is not arranged to align the paths.
+   * - 7
+     - Sign-off counts 33,006 of 102,042 timed endpoints under exceptions, so a third of the
+       block could be timed against bounds rather than its clocks.
+     - no fault, low severity
+     - None needed. The figure counts each endpoint once for every exception and mode, and
+       each bound has a hold false path on the same paths. In ``func`` 40 endpoints are
+       under an exception, all inputs of the Gray and reset synchronizers, and no
+       register-to-register path is. Of the 16,463 in ``shift``, 16,422 are register reset
+       pins that the bypass drives, bounded at 8.5 ns. The specification's Clocks and crossings
+       section gives the count per exception.
+     - exceptions check of the sign-off run on flow_13b, ``scripts/exception_cover.tcl``
+       on its views
+   * - 8
+     - Path selects and enables that fan out to every path record miss setup at the slow
+       corner: 1,005 endpoints, worst -1.121 ns from ``cfg.cfg_rx_enable[9]`` to
+       ``playout.valid_q[218]``, most of them the done check into ``playout.valid_q`` (354)
+       and the statistics counters (343).
+     - open, high severity
+     - Not fixed yet. The worst paths are 18 to 31 stages with one heavily loaded driver (a
+       ``sg13g2_buf_1`` into 216 fF on the worst), and the tree takes up to 1.31 ns from
+       the register-to-register ones. The ECO's repair read the wires 0.5 ns better than
+       sign-off's maximum RC. Driver sizing and the launch branches come first, and an RTL
+       change needs this report as its reason.
+     - runs/setup_bins_13b.rst, slack check of sign-off (pending row ``ces:slack``)
+   * - 9
+     - Clock-gate enables are checked at the gate's clock pin, on a branch about 2 ns ahead
+       of the launching leaves, and 34 of them miss setup (worst -0.750 ns, from
+       ``playout.req_path[3]`` to a playout gate).
+     - open, medium severity
+     - Not fixed yet. The gates' branch must come closer to the leaves' insertion, in the
+       tree stage or the ECO.
+     - runs/setup_bins_13b.rst (playout-request and configuration bins), slack check of
+       sign-off
 
 Later findings
 --------------
