@@ -138,3 +138,8 @@ The earlier counts (59,206 and 69,488) came from the first synthesis, before the
 They are kept in the table for comparison and are not the block's size. The pending row that
 set the planned size against the requirements' estimate is removed, because the planned size
 is the measured one.
+
+With the row removed, ``signoff run signoff/ces.toml --only size`` on 7af3acf passed::
+
+    PASS  size         2 of 2 items passed, 11 s
+    figures: synth_cells=62660

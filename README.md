@@ -27,7 +27,7 @@ each target with the latest measured figure and the run that made it (run record
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.121 ns (1,005 endpoints); flow extraction -0.621 ns, TNS -19.7 ns after the ECO (-1.195 ns before it); flow_13c -0.558 ns | signoff run on flow_13b (a6f3a38 / 3892301), flow_13c (507d1fa) | open |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.121 ns (1,005 endpoints, by class in runs/setup_bins_13b.rst); flow extraction -0.621 ns, TNS -19.7 ns after the ECO (-1.195 ns before it); flow_13c -0.558 ns | signoff run on flow_13b (a6f3a38 / 3892301), flow_13c (507d1fa) | open |
 | integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f; flow_13b uses the same placement); +0.797 ns at global route (flow_13b), +1.077 ns (flow_13c) | flow_12f, flow_13b, flow_13c | met when placed; under 1.5 ns after routing parasitics |
 | hold at slow and fast corners | 50 ps uncertainty | sign-off -0.102 ns at the fast corner (26 scan-data endpoints); flow extraction -0.125 ns | signoff run on flow_13b | open |
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed: 0.519 to 2.142 ns slow, 0.141 ns fast (flow_13b); 0.468 to 1.285 ns slow, 0.093 ns fast (flow_13c, trimmed at the tree stage to 0.830 to 0.999); `make check-clocks` fails on both | flow_13b, flow_13c | open: the trim must be repeated in the ECO stage |
