@@ -113,26 +113,85 @@ where the stride is longer.
 Built size
 ~~~~~~~~~~
 
-The first synthesis, without ABC buffers, gave these counts. Its run record is not yet in
-``runs/``.
+The planned size is 62,000 cells, the figure in the sign-off limits. The requirements'
+estimate of about 31,000 cells was made before the design and is not a limit. At the built
+12 paths the flow's synthesis gives 62,660 standard cells (the 10 SRAMs aside), of which
+16,422 are registers and 452 clock gates, with no buffers. Sign-off counts the same netlist
+as 62,658 cells with the two tie cells aside, so the size check of at most 1.5 times the
+planned size (93,000 cells) is met with room to spare.
 
-.. list-table:: First synthesis
+We counted each unit by synthesizing the same RTL with the flow's steps but with the
+hierarchy kept. Logic is then not optimized across unit boundaries, so the units add up to
+about 3% more than the flat netlist.
+
+.. list-table:: Standard cells by unit (RTL a6f3a38)
    :header-rows: 1
+   :widths: 34 22 22 22
 
-   * - ``PATHS``
-     - cells
-     - flops
-   * - 12
-     - 59,206
-     - 16,027
-   * - 16
-     - 69,488
-     - 18,895
+   * - unit
+     - cells, 12 paths
+     - registers, 12 paths
+     - cells, 16 paths
+   * - ``ces_cfg``
+     - 14,115
+     - 4,484
+     - 17,308
+   * - ``ces_playout``
+     - 12,860
+     - 1,998
+     - 17,311
+   * - ``ces_jbuf``
+     - 8,817
+     - 3,245
+     - 8,810
+   * - ``ces_pktz``
+     - 7,998
+     - 2,784
+     - 10,546
+   * - ``ces_pi``
+     - 6,697
+     - 1,166
+     - 8,067
+   * - ``ces_nco``
+     - 4,967
+     - 812
+     - 6,656
+   * - ``ces_rx_reorder``
+     - 3,828
+     - 526
+     - 4,027
+   * - ``ces_rx_parse``
+     - 2,393
+     - 674
+     - 2,710
+   * - ``ces_tx_build``
+     - 2,346
+     - 609
+     - 2,506
+   * - ``ces_tsu``
+     - 780
+     - 166
+     - 780
+   * - core reset synchronizer and top level
+     - 10
+     - 2
+     - 10
+   * - sum of units
+     - 64,811
+     - 16,466
+     - 78,731
+   * - flat synthesis, as built
+     - 62,660
+     - 16,422
+     - 75,014
 
-The requirements estimate about 31,000 cells. Both counts are well above it, and 12 is the
-accepted path count nearest to the estimate, so the block is built at 12. No function was
-removed to reach a size. The planned size in the sign-off limits (62,000 cells) also differs
-from the estimate, and the difference stands in ``signoff/pending``.
+From 12 to 16 paths the flat count grows by 12,354 cells, so a path costs about 3,090 cells
+and 730 registers. Most of it is in the path records and playout, the configuration
+registers and counters, and the packetizer's halves. The jitter-buffer write queues and
+capture registers (``ces_jbuf``) and the timestamp unit do not grow with the path count, and
+about 25,600 cells in all are fixed. By this cost 24 paths would give about 99,700 cells,
+over the size check's 93,000, and 21 paths about 90,500. The runs are recorded in
+runs/size_12_16.rst.
 
 Slots
 ~~~~~
@@ -530,6 +589,59 @@ exception has a bound rather than a blanket false path.
      - Scan data is live only in shift. The switch budget keeps these paths under hold
        repair in the flow. Chain 7 is timed against ``ref_clk``.
 
+Sign-off reports 33,006 endpoints under exceptions out of 102,042 timed endpoints, summed over
+both modes (flow_13b). The sum counts an endpoint once for each exception that reaches it,
+and each bound is paired with a hold false path on the same paths, so every endpoint is
+counted twice. Sign-off's own audit gives the count per exception and mode, and we checked
+it and counted the case analysis with ``scripts/exception_cover.tcl`` on the sign-off views
+of flow_13b at the slow corner. Without the double count, 40 of 51,019 endpoints are under an
+exception in ``func`` and 16,463 of 51,023 in ``shift``.
+
+.. list-table:: Endpoints under each exception, flow_13b
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - exception
+     - ``func``
+     - ``shift``
+     - endpoints
+   * - ``set_max_delay 8.5`` from ``ref_clk`` to the Gray synchronizer
+     - 32
+     - 32
+     - data pins of the 32 first-stage registers
+   * - ``set_false_path -hold``, the same paths
+     - 32
+     - 32
+     - the same
+   * - ``set_max_delay 8.5`` from ``core_rst_n`` and ``ref_rst_n``
+     - 8
+     - 16,431
+     - In ``func`` the reset pins of the six reset-synchronizer registers and the two
+       bypass-mux inputs that ``test_mode`` = 0 blocks. In ``shift`` the reset pins of all
+       16,422 registers, three data pins that ``ref_rst_n`` reaches through the timebase
+       step check (``cfg.tsu_valid``, ``tsu.good_count[1:0]``) and six antenna diodes.
+   * - ``set_false_path -hold``, the same paths
+     - 8
+     - 16,431
+     - the same
+   * - ``set_case_analysis`` on ``scan_en``
+     - 0
+     - 0
+     - None. Lifting the constant adds no timed endpoint and lowers no slack, because
+       ``scan_en`` has no input delay in either mode.
+   * - ``set_case_analysis`` on ``test_mode``
+     - 6 and 63
+     - 0
+     - In ``func`` six antenna diodes behind the bypass muxes are timed only without the
+       constant, and the reset pins of the 63 counter and Gray registers of the timestamp
+       unit get a path from ``ref_rst_n`` through the bypass (+4.75 ns slack). In ``shift``
+       nothing changes.
+
+No exception reaches a register-to-register path of the functional mode. In ``func`` the
+excepted endpoints are the synchronizer inputs of the Gray crossing and the two resets. In
+``shift`` the resets reach every register through the bypass, and those paths are bounded at
+8.5 ns instead of being checked for recovery and removal against the 40 ns clock.
+
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
@@ -668,8 +780,8 @@ die adds a margin of 9.6 um (20 Metal2 pitches) on the west and east sides and 1
 (three rows) on the north and south sides. The outline is fixed at RTL freeze.
 
 The plan's core of about 2,880 x 1,440 um was an estimate from the requirements' figure of
-about 31,000 cells. The first synthesis gave nearly twice as many cells (see Built size), so
-the core is larger. The outline was fixed at RTL freeze from the frozen RTL's measured area:
+about 31,000 cells. The block synthesizes to about twice that (see Built size), so the core
+is larger. The outline was fixed at RTL freeze from the frozen RTL's measured area:
 
 .. list-table:: Final outline
    :header-rows: 1
@@ -677,7 +789,7 @@ the core is larger. The outline was fixed at RTL freeze from the frozen RTL's me
    * - item
      - value
    * - cell area after the scan swap
-     - 1,469,902 um2 (62,670 cells, 16,422 registers)
+     - 1,469,902 um2 (62,660 standard cells, 16,422 registers)
    * - macro area
      - 1,400,410 um2
    * - core

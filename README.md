@@ -7,7 +7,7 @@ jitter buffers in eight 512x64 SRAMs and played out to the framer as bytes. Each
 a shared PI engine whose frequency words drive one NCO per path, and the NCOs give the framer its
 recovered-clock enables. In the other direction framer bytes are packed into a 512x64 payload SRAM,
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
-with 12 paths (`PATHS`, accepted 12 to 24), the accepted size nearest the cell estimate.
+with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,660 standard cells, against a planned 62,000.
 
 <img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
 
@@ -27,7 +27,7 @@ each target with the latest measured figure and the run that made it (run record
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.121 ns (1,005 endpoints); flow extraction -0.621 ns, TNS -19.7 ns after the ECO (-1.195 ns before it); flow_13c -0.558 ns | signoff run on flow_13b (a6f3a38 / 3892301), flow_13c (507d1fa) | open |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.121 ns (1,005 endpoints, by class in runs/setup_bins_13b.rst); flow extraction -0.621 ns, TNS -19.7 ns after the ECO (-1.195 ns before it); flow_13c -0.558 ns | signoff run on flow_13b (a6f3a38 / 3892301), flow_13c (507d1fa) | open |
 | integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f; flow_13b uses the same placement); +0.797 ns at global route (flow_13b), +1.077 ns (flow_13c) | flow_12f, flow_13b, flow_13c | met when placed; under 1.5 ns after routing parasitics |
 | hold at slow and fast corners | 50 ps uncertainty | sign-off -0.102 ns at the fast corner (26 scan-data endpoints); flow extraction -0.125 ns | signoff run on flow_13b | open |
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed: 0.519 to 2.142 ns slow, 0.141 ns fast (flow_13b); 0.468 to 1.285 ns slow, 0.093 ns fast (flow_13c, trimmed at the tree stage to 0.830 to 0.999); `make check-clocks` fails on both | flow_13b, flow_13c | open: the trim must be repeated in the ECO stage |
@@ -39,7 +39,7 @@ each target with the latest measured figure and the run that made it (run record
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
 | static IR drop | 3% per rail | ir passes, fed at the assumed TopMetal2 landing points (0.10% on VDD in flow_12f's run) | signoff runs on flow_12f and flow_13b | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
-| cell estimate | about 31,000 | 62,670 at 12 paths | flow_12f synthesis | estimate exceeded, see runs/size_12_16.rst |
+| size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
 
 Every miss stands in `signoff/pending` with its figure. The block is hardened flat as one level,
