@@ -161,3 +161,40 @@ taps and smaller global-route misses address part of them.
 
 Layout picture of the final database (cells and fill blue, SRAMs gold, pins red, no wires
 drawn): ``runs/flow_13b/final.png``.
+
+Pictures
+--------
+
+``make pictures RUN=flow_13b`` draws three pictures from the run's final and global-route
+databases (``scripts/picture_block.py``, ``picture_clock.py`` and ``picture_congestion.py``).
+
+.. image:: flow_13b/block.png
+
+The final database without fill. Synthesis leaves most gates with a bare number, so each gate
+takes the unit of the nearest named register, counted in nets crossed (clock, scan, reset and
+nets of more than 32 pins are not crossed). Gates on a unit boundary can fall either way. The
+configuration unit comes out largest (19,218 cells), ahead of playout (10,444) and the jitter
+buffers (10,165). Repair, hold and antenna cells (29,260) are light grey and the clock tree
+(7,587) dark grey. Only the Metal4 and Metal5 wires are drawn.
+
+.. image:: flow_13b/clock_tree.png
+
+The clock tree of the final database, traced from ``core_clk`` and ``ref_clk``. Each net is
+drawn as straight lines from its driver to its loads, not as its routed wires, and coloured by
+its level, which counts the buffers, inverters, delay cells and clock gates between it and the
+port. The tree has 7,122 buffers and inverters and 452 clock gates over 16,422 registers, whose
+clock pins lie at levels 4 to 37. The SRAM clock pins lie at levels 14 (banks 2 and 5), 22
+(bank 6), 25 (payload and template SRAMs) and 28 (the other five banks), behind 13 tap cells.
+Levels stand in for insertion delay. No timing is read.
+
+.. image:: flow_13b/congestion.png
+
+Usage over capacity per 7.2 um GCell, as global routing stored it in the GCell grid of the
+grt database (after repair and the incremental reroute). Blocked tracks count as used, so
+the layer adjustments set a floor in open GCells. GCells that a macro covers even in part are
+drawn grey and left out of the counts. No GCell is over capacity. 227 GCells are full on the
+horizontal layers, 201 of them in the southern channel between x = 1,400 and 2,200 um, and
+34 on the vertical layers. Outside the macros, Metal2 is 67% used, Metal3 65%, Metal4 25%
+and Metal5 28%. The vertical stripes every 37.8 um are the power grid's via columns. The two
+even orange blocks in the middle SRAM row are its gaps, which hold no cells and carry the
+north-south wires across that row (Metal2 at 14 and Metal4 at 13 of 15 tracks).
