@@ -55,15 +55,10 @@ queue = collections.deque()
 for port in roots:
     net = port.getNet()
     level_of_net[net.getId()] = 0
-    queue.append((net, 0, port))
+    queue.append((net, 0, pin_centre(port)))
 
 while queue:
-    net, level, driver = queue.popleft()
-    if hasattr(driver, "getBBox") and hasattr(driver, "getInst"):
-        origin = pin_centre(driver)
-    else:
-        box = driver.getBBox()
-        origin = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+    net, level, origin = queue.popleft()
     for term in net.getITerms():
         if not term.isInputSignal():
             continue
@@ -82,7 +77,7 @@ while queue:
                 onward = output.getNet()
                 if output.isOutputSignal() and onward is not None and onward.getId() not in level_of_net:
                     level_of_net[onward.getId()] = level + 1
-                    queue.append((onward, level + 1, output))
+                    queue.append((onward, level + 1, pin_centre(output)))
 
 # SRAM TAPS
 # The tap is the chain of single-load cells that ends on the SRAM clock pin.
@@ -170,8 +165,7 @@ for key in taps:
     canvas.box("taps", x - 12, y - 12, x + 12, y + 12)
 # Neighbouring ports have their names stacked.
 for index, port in enumerate(sorted(roots, key=lambda item: item.getBBox().xMin())):
-    box = port.getBBox()
-    x, y = (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+    x, y = pin_centre(port)
     canvas.polygon("ports", [(x - 14, y - 30), (x + 14, y - 30), (x, y)])
     canvas.text("text", port.getName(), x + 20, y - 60 - 34 * index, 26)
 
