@@ -26,15 +26,72 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK GATES AT THEIR REGISTERS
-# A clock gate is a weak cell (sg13g2_slgcp_1). Left where the placer put it,
-# beside its enable logic, it drove a long wire to its subtree: 1.57 ns of
-# slew at the subtree's first buffer in flow_12f, which slowed every gated
-# branch and made the tree delay the free registers by 2.5 ns to match. Each
-# gate now sits at the centre of the registers it clocks, so its own wire is
-# short and the tree builder's buffers carry the distance, on the clock side
-# and on the enable side.
-set moved_gates 0
+# SRAM OUTPUT DRIVERS
+# Routed DOUT nets reached 92 fF at the slow corner against the macro's 64 fF
+# limit (flow_13b), and repair does not buffer nets that a macro drives. Each
+# DOUT pin gets its own buffer just outside the pin halo.
+set dbu [$block getDbUnitsPerMicron]
+set dout_drivers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set side [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [expr {[$box yCenter] + $side * int($sram_dout_distance * $dbu)}]
+    set name "sram_dout_[incr dout_drivers]"
+    insert_buffer -buffer_cell $sram_dout_buffer -net [sta::find_net [[$iterm getNet] getName]] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+puts "cts: $dout_drivers SRAM output drivers"
+
+# CLOCK TILES
+# The core is cut into 2^trunk_levels tiles, halving the longer side at each
+# level. The trunk reaches every tile centre through the same number of
+# buffers and the same wire length, so the tiles start level.
+set core [$block getCoreArea]
+set tiles [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+for {set level 0} {$level < $trunk_levels} {incr level} {
+  set halves {}
+  foreach box $tiles {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set xm [expr {($x0 + $x1) / 2}]
+      lappend halves [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]
+    } else {
+      set ym [expr {($y0 + $y1) / 2}]
+      lappend halves [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]
+    }
+  }
+  set tiles $halves
+}
+proc tile_of {x y} {
+  global tiles
+  set index 0
+  foreach box $tiles {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  error "point $x $y lies outside every clock tile"
+}
+
+# CLOCK GATES PER TILE
+# Gated groups follow the RTL's enables, not the floorplan: a jitter-buffer
+# entry gate clocked 82 registers over 2.5 mm, and its 41-buffer subtree set
+# the insertion delay that the builder then added to every other branch
+# (flow_13b, 4.5 ns). A gate is cloned for each tile that holds its registers
+# and placed at their centre, so every gated subtree stays inside one tile.
+set gate_clones 0
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} {
     continue
@@ -43,60 +100,156 @@ foreach inst [$block getInsts] {
   if {$gclk_net eq "NULL"} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set count 0
+  set groups [dict create]
   foreach iterm [$gclk_net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      dict lappend groups [tile_of [$box xCenter] [$box yCenter]] $iterm
+    }
+  }
+  set first 1
+  dict for {tile loads} $groups {
+    set gate $inst
+    set net $gclk_net
+    if {!$first} {
+      set name "clock_gate_clone_[incr gate_clones]"
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set first 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+    }
+    $gate setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $gate setPlacementStatus PLACED
+    lappend gated_nets [$net getName]
+  }
+}
+puts "cts: $gate_clones clock gates cloned, [llength $gated_nets] gated nets"
+
+# CLOCK TRUNK
+# core_clk: a buffered H-tree from the core centre to two taps in each tile,
+# one for the free registers and one for the clock gates, which sit a few
+# levels higher in their tile so that the gate and its subtree take up the
+# difference.
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+proc trunk_node {name x y input} {
+  global block trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
+set sinks [$port_net getITerms]
+set trunk [list [list [trunk_node clock_trunk_0 [expr {([$core xMin] + [$core xMax]) / 2}] \
+  [expr {([$core yMin] + [$core yMax]) / 2}] $port_net] \
+  [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
+for {set level 1} {$level < $trunk_levels} {incr level} {
+  set next {}
+  set index 0
+  foreach node $trunk {
+    lassign $node net box
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set xm [expr {($x0 + $x1) / 2}]
+      set halves [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+    } else {
+      set ym [expr {($y0 + $y1) / 2}]
+      set halves [list [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]]
+    }
+    foreach half $halves {
+      lassign $half hx0 hy0 hx1 hy1
+      lappend next [list [trunk_node clock_trunk_${level}_[incr index] [expr {($hx0 + $hx1) / 2}] \
+        [expr {($hy0 + $hy1) / 2}] $net] $half]
+    }
+  }
+  set trunk $next
+}
+
+# Each node of the last trunk level feeds the taps of the two tiles in its box.
+set tile_sinks [dict create]
+foreach iterm $sinks {
+  set box [$iterm getBBox]
+  set kind [expr {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell ? "gates" : "registers"}]
+  dict lappend tile_sinks "[tile_of [$box xCenter] [$box yCenter]] $kind" $iterm
+}
+set tap_nets {}
+set index 0
+foreach box $tiles {
+  lassign $box x0 y0 x1 y1
+  set cx [expr {($x0 + $x1) / 2}]
+  set cy [expr {($y0 + $y1) / 2}]
+  set parent {}
+  foreach node $trunk {
+    lassign [lindex $node 1] px0 py0 px1 py1
+    if {$cx >= $px0 && $cx <= $px1 && $cy >= $py0 && $cy <= $py1} {
+      set parent [lindex $node 0]
+    }
+  }
+  foreach kind {registers gates} {
+    if {![dict exists $tile_sinks "$index $kind"]} {
       continue
     }
-    set box [$iterm getBBox]
-    incr sum_x [$box xCenter]
-    incr sum_y [$box yCenter]
-    incr count
+    set net [trunk_node clock_tile_${index}_$kind $cx $cy $parent]
+    foreach iterm [dict get $tile_sinks "$index $kind"] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
   }
-  if {$count == 0} {
-    continue
-  }
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $inst setPlacementStatus PLACED
-  incr moved_gates
+  incr index
 }
-puts "cts: $moved_gates clock gates moved to the centre of their registers"
-detailed_placement
+puts "cts: [llength $trunk] trunk leaves, [llength $tap_nets] tile taps"
 
-# CLOCK ROOTS
-# Each clock port drives one root buffer at the centre of its sinks. The
-# register and clock-gate trees then branch from one point, and the long wire
-# from the pin is a common path that is buffered after the tree.
-foreach clock_port {core_clk ref_clk} {
-  set port_net [[$block findBTerm $clock_port] getNet]
-  set sinks [$port_net getITerms]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    set box [$iterm getBBox]
-    incr sum_x [$box xCenter]
-    incr sum_y [$box yCenter]
-  }
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] "${clock_port}_root"]
-  set root_net [odb::dbNet_create $block "${clock_port}_root_net"]
-  $root_net setSigType CLOCK
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $root_net
-  }
-  [$root findITerm A] connect $port_net
-  [$root findITerm X] connect $root_net
-  $root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $root setPlacementStatus PLACED
+# REFERENCE CLOCK ROOT
+# ref_clk has 65 registers: one root buffer at their centre.
+set port_net [[$block findBTerm ref_clk] getNet]
+set sinks [$port_net getITerms]
+set sum_x 0
+set sum_y 0
+foreach iterm $sinks {
+  set box [$iterm getBBox]
+  incr sum_x [$box xCenter]
+  incr sum_y [$box yCenter]
 }
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ref_clk_root]
+set root_net [odb::dbNet_create $block ref_clk_root_net]
+$root_net setSigType CLOCK
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $port_net
+[$root findITerm X] connect $root_net
+$root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+$root setPlacementStatus PLACED
 detailed_placement
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds for clock nets too, so leaf clusters are
-# capped at 8 sinks.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# The builder makes the tree of each tile tap, each gated net and the
+# reference root, and leaves the trunk as built. The kit's fanout limit of 8
+# holds for clock nets too, so leaf clusters are capped at 8 sinks.
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets ref_clk_root_net] " "] \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
@@ -152,9 +305,9 @@ foreach net [$block getNets] {
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM TAPS
-# The tap is the net on the path from the root to the nearest register whose
-# arrival at the slow corner lies closest to the register mean less the offset.
+write_db $out/tree.odb
+
+# CLOCK ARRIVAL
 proc pin_arrival {pin corner} {
   set vertex [lindex [[sta::find_pin $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
@@ -164,6 +317,156 @@ proc pin_arrival {pin corner} {
   return [expr {[dict get $times core_clk $corner] * 1e9}]
 }
 
+# BRANCH BALANCE
+# A gated register sits behind its gate and a smaller subtree, a free one
+# behind a deeper tile tree, and the two differ by up to a few tenths of a
+# nanosecond. Each gate and each free tile tap is a branch. A branch whose
+# registers arrive early against the 90th percentile of all registers, taken
+# once after the tree is built, gets the next of a rising series of delay
+# cells ahead of its input, at most two cells, and a late one steps back. A
+# setting already tried ends the search.
+proc pin_arrival_of {iterm corner} {
+  pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner
+}
+proc branch_of {iterm} {
+  global clock_gate_cell
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[[$driver getMaster] getName] eq $clock_gate_cell} {
+      return [$driver findITerm CLK]
+    }
+    if {[string match clock_tile_*_registers [$driver getName]]} {
+      return [$driver findITerm A]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set input [branch_of $clock_pin]
+  if {$input ne ""} {
+    dict lappend branches $input $clock_pin
+  }
+}
+set branch_state [dict create]
+dict for {input registers} $branches {
+  dict set branch_state $input [dict create step 0 delays {} history {} done 0]
+}
+proc apply_branch {input} {
+  global branch_state block branch_steps
+  set state [dict get $branch_state $input]
+  set delays [dict get $state delays]
+  if {[llength $delays]} {
+    set net [[[lindex $delays 0] findITerm A] getNet]
+    foreach delay $delays {
+      set output [[$delay findITerm X] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+    }
+  } else {
+    set net [$input getNet]
+  }
+  $input disconnect
+  lassign [[$input getInst] getLocation] x y
+  set delays {}
+  foreach master [lindex $branch_steps [dict get $state step]] {
+    set name "clock_balance_[incr ::balance_cells]"
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$delay findITerm X] connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend delays $delay
+  }
+  $input connect $net
+  dict set branch_state $input delays $delays
+}
+set ::balance_cells 0
+for {set round 1} {$round <= $branch_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set means [dict create]
+  set all {}
+  dict for {input registers} $branches {
+    set times {}
+    foreach register $registers {
+      set arrival [pin_arrival_of $register slow]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
+    }
+    if {[llength $times]} {
+      dict set means $input [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend all {*}$times
+    }
+  }
+  set all [lsort -real $all]
+  if {$round == 1} {
+    set target [lindex $all [expr {int(0.9 * [llength $all])}]]
+  }
+  puts [format "cts: balance round %d registers %.3f to %.3f ns, target %.3f ns" $round \
+    [lindex $all 0] [lindex $all end] $target]
+  set changed 0
+  dict for {input mean} $means {
+    set state [dict get $branch_state $input]
+    if {[dict get $state done]} {
+      continue
+    }
+    set step [dict get $state step]
+    set history [dict get $state history]
+    lappend history [list $step $mean]
+    dict set branch_state $input history $history
+    if {$mean < $target - $branch_tolerance && $step + 1 < [llength $branch_steps]} {
+      incr step
+    } elseif {$mean > $target + $branch_tolerance && $step > 0} {
+      incr step -1
+    } else {
+      continue
+    }
+    if {[lsearch -exact [lmap tried $history {lindex $tried 0}] $step] >= 0} {
+      set best [lindex [lsort -real -index 0 [lmap tried $history {
+        list [expr {abs([lindex $tried 1] - $target)}] [lindex $tried 0]
+      }]] 0]
+      set step [lindex $best 1]
+      dict set branch_state $input done 1
+    }
+    if {$step != [lindex $history end 0]} {
+      dict set branch_state $input step $step
+      apply_branch $input
+      incr changed
+    }
+  }
+  puts "cts: balance round $round changed $changed branches"
+  if {$changed == 0} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM TAPS
+# The tap is the net on the path from the root to the nearest register whose
+# arrival at the slow corner lies closest to the register mean less the offset.
 proc clock_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -180,6 +483,8 @@ proc clock_chain {iterm} {
     set master [[$driver getInst] getMaster]
     if {[string match sg13g2_buf_* [$master getName]]} {
       lappend chain [list $net $driver]
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_dlygate* [$master getName]]} {
       set net [[[$driver getInst] findITerm A] getNet]
     } else {
       # Nets below a clock gate are gated, and an SRAM tap must not be.
@@ -209,7 +514,6 @@ proc nearest_register_clock {x y} {
   error "no core_clk register found"
 }
 
-write_db $out/tree.odb
 set slow_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e9}]
 set taps {}
 set tap_state [dict create]

@@ -14,6 +14,14 @@ set sram_trim_steps {{} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}}
 set clock_gate_cell sg13g2_slgcp_1
+set trunk_levels 5              ;# 32 tiles of about 412 x 412 um
+set trunk_buffer sg13g2_buf_16
+set branch_balance_rounds 6
+set branch_tolerance 0.08       ;# ns, slow corner
+set branch_steps {{} sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}}
+set sram_dout_buffer sg13g2_buf_4
+set sram_dout_distance 26.0     ;# um from the DOUT pin, past the 24 um pin halo
 set cts_split_buffer sg13g2_buf_8
 set repair_setup_passes 10
 set hold_margin 0.1
