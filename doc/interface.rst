@@ -368,6 +368,21 @@ PI stages
 * P3, in cycle ``c + 2``: ``F[p] = clamp(FNOM[p] + I[p] + eP, 0, 2^32 - 1)`` in exact
   arithmetic, loaded at ``c + 3 = r + 8``.
 
+Integrator hold
+~~~~~~~~~~~~~~~
+
+In the ECO revision an event is held when ``GAINS.lops_hold`` is 1 and the LOPS flag of its
+path (``STATUS[0]``) is 1, both as held in its P2 cycle ``c + 1 = r + 6``. A held event
+takes ``eI = 0`` in P2, so ``I[p]`` keeps its value, saturated or not. Its P1 and P3 work is
+unchanged, and P3 loads ``F[p] = clamp(FNOM[p] + I[p] + eP, 0, 2^32 - 1)`` at ``r + 8``. With
+``lops_hold`` at 0, and in the base design, no event is held.
+
+The LOPS flag is set at ``g + 1`` by the gap start accepted at ``g`` that reaches the set
+count. It is cleared at ``k + 1`` by the packet start accepted at ``k`` that reaches the clear
+count, and at ``E + 1`` when ``rx_enable`` goes to 0 at ``E``. The hold thus takes the events
+of packet starts accepted from ``g - 5`` on, and gives up with those from ``k - 5`` (or
+``E - 5``) on, the clearing packet start included.
+
 NCO
 ~~~
 
@@ -617,8 +632,8 @@ Global registers (path 0xFF):
      - access
    * - 0x00
      - ``GAINS``
-     - [4:0] ``KP``, [12:8] ``KI``, [16] hold the integrator of a path in LOPS (ECO
-       revision only, reads 0 and ignores writes in the base design)
+     - [4:0] ``KP``, [12:8] ``KI``, [16] ``lops_hold`` (ECO revision, see Integrator hold;
+       reads 0 and ignores writes in the base design)
      - RW
    * - 0x01
      - ``EMAX``
@@ -669,7 +684,7 @@ that starts it.
    * - ``TX_FORMAT``
      - ``P`` = ``min(128, 8 * HALF_WORDS)``, ``T`` = 34
    * - ``GAINS``
-     - ``KP`` = 8, ``KI`` = 16
+     - ``KP`` = 8, ``KI`` = 16, ``lops_hold`` = 0
    * - ``EMAX``
      - 0x00010000
 
@@ -733,7 +748,8 @@ Where requests meet
        are dropped without a count. ``tx_enable`` cleared: the partial payload is
        discarded. ``RX_LABEL``, ``RX_FORMAT`` and ``TX_FORMAT`` are rejected while enabled.
        ``LOPS_CFG``, ``GAINS`` and ``EMAX`` apply to requests and events processed from
-       cycle ``E``.
+       cycle ``E``: ``KP``, ``KI`` and ``EMAX`` to events in P1 and ``lops_hold`` to events in
+       P2 from cycle ``E``.
    * - counter write and counter increment at one edge
      - The clear wins and the increment is lost.
    * - two events on one path in consecutive cycles
@@ -744,6 +760,11 @@ Where requests meet
        ``I`` = 0.
    * - timebase invalid and event in P1 in one cycle
      - The event is dropped.
+   * - LOPS set or cleared while events of the path are in P0 to P2 (ECO revision)
+     - Each event follows the flag as held in its own P2 cycle (see Integrator hold).
+   * - ``lops_hold`` written while events are in the pipeline (ECO revision)
+     - Events in P2 from cycle ``E`` on (packet starts from ``r = E - 6``) use the new
+       value. The event of ``r = E - 6`` takes the old ``KP`` and ``KI`` with it.
    * - configuration response and data packet at egress
      - The response goes after the data packets queued when it became ready and ahead of
        later ones. Packets never interleave.

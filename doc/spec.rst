@@ -741,20 +741,100 @@ the chip must hold above the pins.
 Late change
 -----------
 
-The ECO holds a path's integrator while that path is in LOPS. The hold has one new enable
-flop, bit 16 of the global register ``GAINS``, which applies to every path. The base design
-reads the bit as 0 and ignores writes to it. The hold takes the path's LOPS flag from the
-record, which playout derives from its own gaps, so it applies to the events that really
-follow a loss. The flag is
-selected at the integrator stage with the stage's one-hot path select, and the hold forces
-the integrator step to zero, so the entry and the P3 bypass keep their value. The frequency word is still computed from the held integrator
-and the proportional term.
+The late change holds a path's integrator while the path is in LOPS, so that the events
+taken around a loss and during re-acquisition do not wind the integrator up (anti-windup).
+It waits on the customer's holdover approval, so the block is delivered in two revisions:
+the base design, whose RTL is frozen, and the ECO revision, which is the base RTL with one
+patch. Both build from the same checkout.
 
-The base design keeps the per-path LOPS flags beside the PI engine, reports them in
-``STATUS``, and leaves whitespace, a clock leaf with spare fanout and a scan stitch point
-near the PI engine. The ECO is a script on the routed database, with the RTL change as a
-patch that the build applies to a copy. It is proved equal to the patched RTL and signed off
-with its own configuration and the same limits.
+Enable bit
+~~~~~~~~~~
+
+The hold is switched by one bit for all paths, ``lops_hold`` in bit 16 of the global
+register ``GAINS``. Its reset value is 0. The base design reads the bit as 0 and ignores
+writes to it. In the ECO revision the bit is written and read back with ``KP`` and ``KI``.
+With the bit at 0 the ECO revision gives the base design's frequency words, integrators
+and port outputs cycle for cycle, so a reset leaves the base behaviour.
+
+What is held
+~~~~~~~~~~~~
+
+An event of path ``p`` is held when ``lops_hold`` is 1 and the path's LOPS flag is 1, both
+as held in the event's P2 cycle. A held event adds 0 instead of ``e >>> KI`` to the
+integrator, so ``I[p]`` is written back unchanged, including a saturated value. The rest of
+the event is not changed:
+
+* P0 and P1 work as before, so the offset, its restarts and ``EMAX`` are not affected.
+* P3 loads the frequency word ``FNOM + I + (e >>> KP)`` at ``r + 8`` as before, from the held
+  integrator. The proportional term therefore still steers the NCO during LOPS.
+* Events of other paths and ``FNOM`` writes, which clear the integrator, are not affected.
+
+Entry and exit
+~~~~~~~~~~~~~~
+
+The LOPS flag is the record's flag that ``STATUS`` reports. The event of a packet start
+accepted at ``r`` is in P2 in cycle ``r + 6``, and the record update of a request accepted
+at ``r`` commits at ``r + 1``. The hold therefore covers the events in flight when LOPS is
+declared, and ends a few events before the last packet that clears it.
+
+.. list-table:: Hold against LOPS, for the packet start accepted at ``r``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change of the flag
+     - events held
+   * - set by the gap start accepted at ``g`` (flag 1 from ``g + 1``)
+     - from ``r = g - 5``. The events of ``g - 5`` to ``g - 1`` are still in the pipeline
+       at ``g + 1`` and are held. ``r = g - 6`` is not held.
+   * - cleared by the packet start accepted at ``k`` (flag 0 from ``k + 1``)
+     - up to ``r = k - 6``. The event of ``k`` and those of ``k - 5`` to ``k - 1`` update
+       the integrator.
+   * - cleared by ``rx_enable`` going to 0 at ``E`` (flag 0 from ``E + 1``)
+     - up to ``r = E - 6``
+
+After LOPS the path re-acquires, and its first event carries the new-offset flag, so it
+restarts the offset and never reaches P2. After re-acquisition the hold therefore covers the
+second and later packet starts that are accepted at least six cycles before the packet start
+that clears LOPS. With a clear count of 1 it covers none.
+
+Configuration write
+~~~~~~~~~~~~~~~~~~~
+
+A ``GAINS`` write is applied at ``E``. Its ``lops_hold`` is used by every event whose P2
+cycle is ``E`` or later, that is, by packet starts accepted from ``r = E - 6`` on. ``KP`` and
+``KI`` are used from P1 in cycle ``E``, by packet starts from ``r = E - 5`` on, so the event
+of ``r = E - 6`` takes the old gains and the new ``lops_hold``. A held integrator keeps its
+value when the bit is cleared, and the path's later events integrate from it even while the
+path is still in LOPS. The hold stores nothing but the bit, so the bit can be changed in any
+cycle.
+
+Logic
+~~~~~
+
+The change is in ``ces_cfg`` and ``ces_pi``, with the new wires in ``ces``:
+
+* ``ces_cfg`` holds ``lops_hold`` in one new flop beside ``KP`` and ``KI``, loaded by the same
+  write enable, and adds it to the ``GAINS`` read-back.
+* ``ces_pi`` takes the LOPS flags of ``ces_playout``, selects the flag of the event in P2
+  with the stage's one-hot path select ``p2_select``, and ANDs it with ``lops_hold``. The
+  result clears the 32 bits of the integrator step at the adder input.
+
+This is about 60 gates and one flop. Every input of the hold term comes from a flop, so it
+is ready early in the cycle, and the loop gains one AND stage on the adder's step input. The
+base design keeps the LOPS flags beside the PI engine, and leaves whitespace, a clock leaf
+with spare fanout and a scan stitch point near it. The ECO is a script on the routed base
+database, proved equal to the patched RTL and signed off with its own configuration and the
+same limits.
+
+ECO revision build
+~~~~~~~~~~~~~~~~~~
+
+The RTL change is the patch ``eco/anti_windup.patch`` against the frozen ``rtl/`` files.
+``make eco-rtl`` applies it to a copy in ``build/eco/rtl``, and the frozen files are never
+edited. The ECO revision has its own design file (``design_eco.json``, naming the patched
+copies) and sign-off configuration (``signoff/ces_eco.toml``, with the same limits). The
+model gives the ECO revision's behaviour under its ``anti_windup`` option, whose default is
+the base design.
 
 Protocol models
 ---------------
