@@ -176,6 +176,7 @@ class Event:
         self.edge = edge
         self.remote = None
         self.outcome = None
+        self.held = False
 
 
 # INGRESS FRAMES
@@ -299,9 +300,10 @@ def sent_by(packet, name, edge):
 # THE BLOCK
 
 class CesModel:
-    def __init__(self, paths, ref_phase_ps=1237):
+    def __init__(self, paths, ref_phase_ps=1237, anti_windup=False):
         self.sizes = Sizes(paths)
         self.paths = paths
+        self.anti_windup = anti_windup
         self.ref_phase = ref_phase_ps
         self.cycle = 0
         self.edge = 0
@@ -346,6 +348,7 @@ class CesModel:
         self.cfg = [PathConfig(sizes) for _ in range(self.paths)]
         self.kp = 8
         self.ki = 16
+        self.lops_hold = 0
         self.emax = 0x00010000
         self.counters = [dict.fromkeys(COUNTER_NAMES, 0) for _ in range(self.paths)]
         self.cnt_parse = 0
@@ -541,7 +544,10 @@ class CesModel:
             self._mark("freq", path, edge)
         next_p3 = None
         if self.p2 is not None:
-            path, e_i = self.p2[:2]
+            path, e_i, _, event = self.p2
+            if self.lops_hold and self.records[path].lops:
+                event.held = True
+                e_i = 0
             integ = saturate32(self.I[path] + e_i)
             self.I[path] = integ
             self._mark("integ", path, edge)
@@ -564,7 +570,7 @@ class CesModel:
                 else:
                     event.outcome = "update"
                     event.error = error
-                    next_p2 = (path, error >> self.ki, error >> self.kp)
+                    next_p2 = (path, error >> self.ki, error >> self.kp, event)
         if not self.tb_valid:
             for path in range(self.paths):
                 if self.offset_valid[path]:
@@ -1058,8 +1064,10 @@ class CesModel:
                 def apply(edge):
                     self.kp = value & 0x1F
                     self.ki = value >> 8 & 0x1F
+                    if self.anti_windup:
+                        self.lops_hold = value >> 16 & 1
                 return 0, value, apply
-            return 0, self.kp | self.ki << 8, None
+            return 0, self.kp | self.ki << 8 | self.lops_hold << 16, None
         if addr == 0x01:
             if write:
                 def apply(edge):

@@ -172,10 +172,10 @@ class FarEnd:
 # TESTBENCH DRIVER
 
 class Bench:
-    def __init__(self, paths, name, seed, ref_phase=REF_PHASE_PS):
+    def __init__(self, paths, name, seed, ref_phase=REF_PHASE_PS, anti_windup=False):
         self.paths = paths
         self.name = name
-        self.model = CesModel(paths, ref_phase)
+        self.model = CesModel(paths, ref_phase, anti_windup)
         self.sizes = self.model.sizes
         self.rng = random.Random(seed)
         self.ref_phase = ref_phase
@@ -1830,6 +1830,220 @@ def case_murphi(bench):
     bench.run(20)
 
 
+# ECO REVISION CASES
+
+def read_loops(bench, paths):
+    """Pause playout, then read each path's status, frequency word and integrator."""
+    source = bench.request_source
+    bench.request_source = None
+    bench.run(12)
+    bench.configure_all([read(path, addr) for path in paths for addr in (0x10, 0x11, 0x12)])
+    bench.request_source = source
+
+
+def gains(kp, ki, hold):
+    return write(0xFF, 0x00, kp | ki << 8 | hold << 16)
+
+
+def case_hold(bench):
+    bench.power_up()
+    lossy = 0
+    everyone = [lossy, 1, 2]
+    length = 16
+    step = length * 6 * 8.5 / 51.44
+    fars = {}
+    commands = [gains(2, 0, 1), write(0xFF, 0x01, 0x7FFFFFFF)]
+    for path in everyone:
+        label = 0x6100 + path
+        far = FarEnd(path, label, length, seed=610 + path, seq=0x8000 * path,
+                     timestamp=0x20000000 * path, step=step + 0.25 * path, jitter=1 << 23)
+        far.slots, far.fill = 8, 4
+        fars[path] = far
+        lops = (2, 5) if path == lossy else None
+        commands += bench.setup_path(path, label=label, length=length, slots=8, fill=4, lops=lops,
+                                     fnom=0x80000000 + 0x01000000 * path, ctrl=1)
+    bench.configure_all(commands)
+    bench.configure([read(0xFF, 0x00)])
+
+    # all three paths play and integrate
+    bench.ingress_source = adaptive_ingress(list(fars.values()))
+    bench.request_source = round_robin(everyone + [None] * 3)
+    bench.run_until(lambda: all(bench.record(path).state == PLAY for path in everyone), limit=4000)
+    bench.run(1200)
+    read_loops(bench, everyone)
+
+    # Two outages of the lossy path, the first with the hold and the second without it.
+    # Each ends with a delay step and a re-acquisition, then five packets clear LOPS.
+    for hold in (1, 0):
+        far = fars[lossy]
+        far.active = False
+        bench.run_until(lambda: bench.record(lossy).state == ACQUIRE, limit=2000)
+        bench.run(200)
+        read_loops(bench, everyone)
+        far.seq = (far.seq + 40) & 0xFFFF
+        far.timestamp += 30000
+        far.restart()
+        far.active = True
+        bench.run_until(lambda: bench.record(lossy).state == PLAY, limit=2000)
+        bench.run_until(lambda: bench.record(lossy).packet_count >= 3, limit=2000)
+        read_loops(bench, everyone)
+        bench.run_until(lambda: not bench.record(lossy).lops, limit=2000)
+        bench.run(600)
+        read_loops(bench, everyone)
+        if hold:
+            bench.configure([gains(2, 0, 0), read(0xFF, 0x00)])
+
+    bench.request_source = None
+    bench.ingress_source = None
+    bench.drain_ingress()
+    bench.run(30)
+    bench.read_back()
+    bench.run(20)
+
+
+def case_edges(bench):
+    bench.power_up()
+    target, other = 0, 1
+    base = 0x40000000
+    far = FarEnd(target, 0x6200, 1, seed=620, timestamp=base, step=0)
+    mate = FarEnd(other, 0x6201, 1, seed=621, seq=0x4000, timestamp=base, step=0)
+    commands = [gains(31, 0, 1), write(0xFF, 0x01, 0)]
+    commands += bench.setup_path(target, label=0x6200, length=1, slots=32, fill=31, lops=(1, 8),
+                                 fnom=0x80000000, ctrl=1)
+    commands += bench.setup_path(other, label=0x6201, length=1, slots=32, fill=31, lops=(15, 15),
+                                 fnom=0x90000000, ctrl=1)
+    bench.configure_all(commands)
+    rng = random.Random(62)
+
+    def load(source, seqs, remotes):
+        for index, seq in enumerate(seqs):
+            bench.send(source.frame(seq, remote=remotes(index) & 0xFFFFFFFF))
+        bench.drain_ingress()
+        bench.run(16)
+
+    def before_loss(saturate, last, held):
+        """Remotes of 20 packets: the loop saturates, packet 14 gives last and 15 to 19 give held."""
+        return lambda index: base if index == 0 else (
+            base - saturate if index < 14 else (base - last if index == 14 else base - held[index % 2]))
+
+    def restart(path, fnom):
+        bench.configure([write(path, 0x00, 0)])
+        bench.configure([write(path, 0x04, fnom), write(path, 0x00, 1)])
+
+    # One-byte packets of one path in every cycle. The loop saturates high, the event six
+    # cycles ahead of the gap saturates once more, and the five events in flight at the loss
+    # would pull it down. After re-acquisition the second packet is held and the six behind
+    # it, within five cycles of the clearing packet, integrate.
+    seqs = list(range(20)) + list(range(21, 32))
+    remotes = before_loss(1 << 28, 1 << 28, (-(1 << 29), -(1 << 30)))
+    load(far, seqs, lambda index: remotes(index) if index < 20 else base)
+    bench.play(target, 21)
+    bench.run(12)
+    read_loops(bench, [target])
+    load(far, range(100, 132), lambda index: base + (1 << 29) + (index << 20))
+    bench.play(target, 12)
+    bench.run(12)
+    read_loops(bench, [target])
+
+    # The same against a small step six cycles ahead, with the loop saturated low
+    restart(target, 0x80000000)
+    remotes = before_loss(-(1 << 28), 1 << 20, (1 << 29, 1 << 30))
+    load(far, [200 + seq for seq in seqs], lambda index: remotes(index) if index < 20 else base)
+    bench.play(target, 21)
+    bench.run(12)
+    read_loops(bench, [target])
+
+    # Two paths alternate, so the other path's events sit between the held ones
+    restart(target, 0x80000000)
+    load(mate, range(0x4000, 0x4020), lambda index: base + rng.randint(-(1 << 26), 1 << 26))
+    remotes = before_loss(1 << 28, -(1 << 21), (-(1 << 29), 1 << 27))
+    load(far, [300 + seq for seq in seqs], lambda index: remotes(index) if index < 20 else base)
+    for _ in range(21):
+        bench.requests.extend([target, other])
+    bench.run(50)
+    read_loops(bench, [target, other])
+    load(mate, range(0x4020, 0x4035), lambda index: base + rng.randint(-(1 << 26), 1 << 26))
+    load(far, range(400, 432), lambda index: base - (1 << 28) - (index << 22))
+    for _ in range(10):
+        bench.requests.extend([target, other])
+    bench.run(32)
+    read_loops(bench, [target, other])
+
+    bench.wait_egress()
+    bench.read_back()
+    bench.run(20)
+
+
+def case_toggle(bench):
+    bench.power_up()
+    target, other = 0, 1
+    base = 0x40000000
+    far = FarEnd(target, 0x6300, 1, seed=630, timestamp=base, step=0)
+    mate = FarEnd(other, 0x6301, 1, seed=631, seq=0x7000, timestamp=base, step=0)
+    commands = [gains(31, 0, 0), write(0xFF, 0x01, 0)]
+    commands += bench.setup_path(target, label=0x6300, length=1, slots=32, fill=4, lops=(1, 15),
+                                 fnom=0x80000000, ctrl=1)
+    commands += bench.setup_path(other, label=0x6301, length=1, slots=32, fill=4, lops=(15, 15),
+                                 fnom=0xA0000000, ctrl=1)
+    bench.configure_all(commands)
+    rng = random.Random(63)
+    sign = [1]
+
+    # Phase errors alternate in sign, so the integrator stays clear of its limits.
+    def remote():
+        sign[0] = -sign[0]
+        return (base + sign[0] * rng.randint(1 << 25, 1 << 27)) & 0xFFFFFFFF
+
+    def load(source, seqs):
+        for seq in seqs:
+            bench.send(source.frame(seq, remote=remote()))
+        bench.drain_ingress()
+        bench.run(16)
+
+    # play, then a gap declares LOPS, and a new start plays two packets in LOPS with the
+    # hold off, as the base design does
+    load(far, range(0, 12))
+    load(mate, range(0x7000, 0x7020))
+    bench.play(target, 13)
+    bench.run(12)
+    read_loops(bench, [target, other])
+    load(far, range(50, 82))
+    bench.play(target, 2)
+    bench.run(12)
+    read_loops(bench, [target])
+
+    # GAINS written while packet starts of the path in LOPS are accepted at E - 7, E - 6
+    # and E - 5 (E is the edge that applies the write). Each write also changes KP, so the
+    # event at E - 6 shows the new hold with the old gains.
+    for kp, hold in ((0, 1), (31, 0), (0, 1)):
+        bench.wait_response()
+        bench.configure([gains(kp, 0, hold)], wait=False)
+        apply_edge = bench.last_accept + 8
+        bench.run_until(lambda: bench.cycle == apply_edge - 8)
+        bench.requests.extend([target, target, target])
+        bench.run(15)
+        if [event.edge for event in bench.model.events[-3:]] != [apply_edge - 7, apply_edge - 6, apply_edge - 5]:
+            raise AssertionError("packet starts missed the write")
+    bench.wait_response()
+    read_loops(bench, [target, other])
+
+    # the rest of the LOPS window, spaced out so that every event is held, with events of
+    # the other path between them, then the exit
+    for _ in range(3):
+        bench.requests.extend([target, other] + [None] * 6)
+    bench.run(24)
+    bench.requests.extend([target] * 3)
+    bench.run(12)
+    read_loops(bench, [target])
+    bench.configure([gains(31, 0, 0), read(0xFF, 0x00)])
+    bench.requests.extend([target, other] * 4)
+    bench.run(20)
+
+    bench.wait_egress()
+    bench.read_back()
+    bench.run(20)
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -1842,11 +2056,21 @@ CASES = {
     "murphi": case_murphi,
 }
 
+ECO_CASES = {
+    "hold": case_hold,
+    "edges": case_edges,
+    "toggle": case_toggle,
+}
 
-def generate(paths, out, names):
-    for index, name in enumerate(names):
-        bench = Bench(paths, name, seed=1000 + 17 * index)
-        CASES[name](bench)
+
+# Each case keeps its seed when it is generated alone with --only.
+def generate(paths, out, names, anti_windup=False):
+    every = list(CASES) + list(ECO_CASES)
+    for name in names:
+        if name in ECO_CASES and not anti_windup:
+            raise SystemExit("case %s needs --anti-windup" % name)
+        bench = Bench(paths, name, seed=1000 + 17 * every.index(name), anti_windup=anti_windup)
+        CASES.get(name, ECO_CASES.get(name))(bench)
         bench.write(os.path.join(out, name))
         print(bench.summary())
 
@@ -1856,8 +2080,11 @@ def main():
     parser.add_argument("--paths", type=int, default=16)
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--anti-windup", action="store_true",
+                        help="model the ECO revision, whose GAINS bit 16 holds the integrator in LOPS")
     args = parser.parse_args()
-    generate(args.paths, args.out, args.only or list(CASES))
+    names = args.only or list(CASES) + (list(ECO_CASES) if args.anti_windup else [])
+    generate(args.paths, args.out, names, args.anti_windup)
 
 
 if __name__ == "__main__":

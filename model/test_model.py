@@ -471,3 +471,164 @@ def test_read_after_write_and_configuration_drop():
     test_bench.wait_egress()
     assert test_bench.model.cnt_cfgdrop == 1
     assert test_bench.model.emax == 99
+
+
+# LOPS HOLD OF THE ECO REVISION
+
+def eco_bench(paths=12, anti_windup=True):
+    test_bench = g.Bench(paths, "unit", seed=1, anti_windup=anti_windup)
+    test_bench.power_up()
+    return test_bench
+
+
+def one_byte_path(test_bench, lops, gains):
+    far = g.FarEnd(0, 0x321, 1, seed=5, timestamp=0x40000000, step=0)
+    commands = [g.write(0xFF, 0x00, gains), g.write(0xFF, 0x01, 0)]
+    commands += test_bench.setup_path(0, label=0x321, length=1, slots=32, fill=31, lops=lops,
+                                      fnom=0x80000000, ctrl=1)
+    test_bench.configure_all(commands)
+    return far
+
+
+def load(test_bench, far, seqs, remote):
+    for index, seq in enumerate(seqs):
+        test_bench.send(far.frame(seq, remote=remote(index) & m.MASK32))
+    test_bench.drain_ingress()
+    test_bench.run(16)
+
+
+def trace(test_bench, cycles):
+    """Integrator and frequency word of path 0 after each edge."""
+    model = test_bench.model
+    history = {}
+    for _ in range(cycles):
+        test_bench.tick()
+        history[model.edge] = (model.I[0], model.F[0])
+    return history
+
+
+@pytest.mark.parametrize("anti_windup, value", [(False, 0x0305), (True, 0x10305)])
+def test_hold_bit_reads_back_only_in_the_eco_revision(anti_windup, value):
+    model = m.CesModel(12, anti_windup=anti_windup)
+    assert model._execute(2, 0xFF, 0x00, 0, 100)[:2] == (0, 8 | 16 << 8)
+    status, _, apply = model._execute(1, 0xFF, 0x00, 0xFFFF0305, 100)
+    apply(100)
+    assert status == 0 and model._execute(2, 0xFF, 0x00, 0, 101)[1] == value
+    assert model.lops_hold == int(anti_windup)
+
+
+def test_hold_takes_the_events_in_flight_at_the_loss():
+    test_bench = eco_bench()
+    model = test_bench.model
+    far = one_byte_path(test_bench, (1, 8), 31 | 0 << 8 | 1 << 16)
+    seqs = list(range(20)) + list(range(21, 32))
+    load(test_bench, far, seqs, lambda index: 0x40000000 - (index > 0) * (1 << 24))
+    gap = test_bench.cycle + 21
+    test_bench.requests.extend([0] * 21)
+    history = trace(test_bench, 33)
+    updates = [event for event in model.events if event.outcome == "update"]
+    assert [event.edge for event in updates if event.held] == list(range(gap - 5, gap))
+    assert model.records[0].lops and model.records[0].state == m.ACQUIRE
+    # The last event that integrates is the one accepted at gap - 6, and its sum is written
+    # at gap + 1. The held events leave the integrator alone but still load frequency words.
+    before = history[gap + 1][0]
+    assert before == sum(event.error for event in updates if not event.held)
+    assert all(history[edge][0] == before for edge in range(gap + 1, gap + 7))
+    assert [history[edge][1] for edge in range(gap + 3, gap + 8)] == [0x80000000 + before] * 5
+
+
+def test_hold_gives_up_five_cycles_ahead_of_the_clearing_packet():
+    test_bench = eco_bench()
+    model = test_bench.model
+    far = one_byte_path(test_bench, (1, 8), 31 | 0 << 8 | 1 << 16)
+    load(test_bench, far, [0] + list(range(2, 32)), lambda index: 0x40000000)
+    test_bench.play(0, 2)
+    test_bench.run(10)
+    assert model.records[0].state == m.ACQUIRE
+    load(test_bench, far, range(100, 132), lambda index: 0x40000000 - index * (1 << 20))
+    first = test_bench.cycle + 1
+    test_bench.play(0, 12)
+    test_bench.run(12)
+    clearing = first + 7
+    events = [event for event in model.events if event.edge >= first]
+    assert [event.outcome for event in events[:2]] == ["restart", "update"]
+    assert [event.edge for event in events if event.held] == [clearing - 6]
+    assert not model.records[0].lops
+    assert model.I[0] == sum(event.error for event in events[2:])
+
+
+def test_hold_keeps_a_saturated_integrator():
+    test_bench = eco_bench()
+    model = test_bench.model
+    far = one_byte_path(test_bench, (1, 8), 31 | 0 << 8 | 1 << 16)
+    seqs = list(range(20)) + list(range(21, 32))
+    load(test_bench, far, seqs,
+         lambda index: 0x40000000 - (1 << 28) if 0 < index < 15 else 0x40000000 + (index > 0) * (1 << 30))
+    gap = test_bench.cycle + 21
+    test_bench.requests.extend([0] * 21)
+    history = trace(test_bench, 33)
+    assert all(history[edge][0] == (1 << 31) - 1 for edge in range(gap - 5, gap + 7))
+    assert history[gap + 2][1] == m.MASK32 and history[gap + 3][1] == m.MASK32 - 1
+
+
+def test_hold_bit_written_in_traffic_reaches_stage_p2_from_its_edge():
+    test_bench = eco_bench()
+    model = test_bench.model
+    far = one_byte_path(test_bench, (1, 15), 31 | 0 << 8)
+    load(test_bench, far, [0] + list(range(2, 32)), lambda index: 0x40000000)
+    test_bench.play(0, 2)
+    load(test_bench, far, range(50, 82), lambda index: 0x40000000 + (-1) ** index * (index << 22))
+    test_bench.play(0, 2)
+    test_bench.run(12)
+    assert model.records[0].lops
+    test_bench.configure([g.write(0xFF, 0x00, 0 | 0 << 8 | 1 << 16)], wait=False)
+    apply = test_bench.last_accept + 8
+    test_bench.run_until(lambda: test_bench.cycle == apply - 8)
+    test_bench.requests.extend([0, 0, 0])
+    frequency = trace(test_bench, 16)
+    old, edge, new = model.events[-3:]
+    assert (old.edge, edge.edge, new.edge) == (apply - 7, apply - 6, apply - 5)
+    assert (old.held, edge.held, new.held) == (False, True, True)
+    # The event at apply - 6 has the new hold and the old KP, the next one the new KP.
+    integ = frequency[apply + 1][0]
+    assert frequency[apply + 2][1] == 0x80000000 + integ + (edge.error >> 31)
+    assert frequency[apply + 3][1] == 0x80000000 + integ + new.error
+
+
+def run_stimulus(stims, anti_windup):
+    """Outputs, frequency words and integrators in every cycle, and the egress packets."""
+    model = m.CesModel(12, anti_windup=anti_windup)
+    history = []
+    for word in stims:
+        fields = {name: word >> shift & ((1 << width) - 1) for name, shift, width in m.Stim.FIELDS}
+        history.append(model.outputs() + (tuple(model.F), tuple(model.I)))
+        model.step(m.Stim(**fields))
+    return history, [packet.wire() for packet in model.egress]
+
+
+@pytest.mark.parametrize("name", ["hold", "edges", "toggle"])
+def test_eco_cases_hold_only_in_the_eco_revision(name):
+    test_bench = g.Bench(12, name, seed=1, anti_windup=True)
+    g.ECO_CASES[name](test_bench)
+    events = test_bench.model.events
+    held = [event.edge for event in events if event.held]
+    assert held and all(event.path == 0 for event in events if event.held)
+    # other paths integrate while path 0 is held
+    assert any(event.path != 0 and event.outcome == "update" and held[0] < event.edge < held[-1]
+               for event in events)
+    eco, eco_egress = run_stimulus(test_bench.stims, True)
+    base, base_egress = run_stimulus(test_bench.stims, False)
+    assert [line[:4] for line in eco] == [expect[1:] for expect in test_bench.expects]
+    assert eco != base and eco_egress != base_egress
+
+
+@pytest.mark.parametrize("name", ["hold", "toggle", "murphi"])
+def test_eco_revision_with_the_bit_clear_is_the_base_design(name, monkeypatch):
+    gains = g.gains
+    monkeypatch.setattr(g, "gains", lambda kp, ki, hold: gains(kp, ki, 0))
+    cases = dict(g.CASES, **g.ECO_CASES)
+    test_bench = g.Bench(12, name, seed=1, anti_windup=True)
+    cases[name](test_bench)
+    assert not any(event.held for event in test_bench.model.events)
+    assert any(record.lops for record in test_bench.model.records) or test_bench.model.notes["gap"]
+    assert run_stimulus(test_bench.stims, True) == run_stimulus(test_bench.stims, False)
