@@ -7,6 +7,7 @@ include tb/Makefile.inc
 include flow/flow.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/eco.mk
 
 .PHONY: test wire-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
