@@ -7,6 +7,14 @@ set out $::env(COUNT_OUT)
 file mkdir $out
 set liberty [lindex $slow_libs 0]
 
+proc count {selection} {
+  set names [string trim [tee -q -s result.string select -list {*}$selection]]
+  if {$names eq ""} {
+    return 0
+  }
+  return [llength [split $names "\n"]]
+}
+
 # READ
 foreach lib $slow_libs {
   read_liberty -lib $lib
@@ -14,10 +22,13 @@ foreach lib $slow_libs {
 read_slang --top $module -D SYNTHESIS {*}$::env(COUNT_FILES)
 hierarchy -check -top $module
 
-# SYNTHESIS AS THE FLOW DOES IT
+# GENERIC GATES
 synth -top $module -flatten -run :fine
 synth -top $module -flatten -noabc -run fine:check
 opt_clean -purge
+set generic [count t:*]
+
+# MAPPING AS THE FLOW DOES IT
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 set dont_use_args {}
 foreach cell $dont_use {
@@ -33,16 +44,6 @@ abc -script $abc_script -liberty $liberty {*}$dont_use_args -constr $out/abc.con
 setundef -zero
 opt_clean -purge
 
-# COUNTS
-proc count {selection} {
-  set names [string trim [tee -q -s result.string select -list {*}$selection]]
-  if {$names eq ""} {
-    return 0
-  }
-  return [llength [split $names "\n"]]
-}
-set cells [count t:*]
-set buffers [count t:sg13g2_buf_*]
 set summary [open $out/cells.txt w]
-puts $summary [format "%s %d %d %d" $module [expr {$cells - $buffers}] [count t:sg13g2_dfr*] $buffers]
+puts $summary [format "%s %d %d %d" $module $generic [count t:*] [count t:sg13g2_dfr*]]
 close $summary

@@ -72,7 +72,8 @@ eco-cases-check:
 
 # CELL COUNT
 # The changed modules are synthesized alone, as the flow synthesizes the block,
-# before and after the patch. Columns: module, cells without buffers, registers, buffers.
+# before and after the patch. Columns: module, generic gates before mapping, mapped cells,
+# registers.
 ECO_COUNT_MODULES = ces_pi ces_cfg
 
 eco-count: $(ECO_BUILD)/rtl/patched

@@ -1,0 +1,92 @@
+include = "signoff/ces.limits.toml"
+design = "design_eco.json"
+patience = 4
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ces_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ces_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after global placement"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "fr_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["tsu.count_gray", "tsu.count[31]"]
+to = ["tsu.gray_crossing.first_stage"]
+reason = "The timestamp counter enters core_clk as a Gray count, so at most one bit changes between two samples. The top Gray bit equals the counter's top bit, and synthesis keeps that one register as count[31]."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_sync.first_stage", "core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "The core reset asserts asynchronously and is released through its own synchronizer on core_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+to = ["tsu.ref_reset_sync.first_stage", "tsu.ref_reset_sync.second_stage"]
+modes = ["func"]
+reason = "The reference reset asserts asynchronously and is released through its own synchronizer on ref_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+to = ["tsu.ref_alive_sync.first_stage", "tsu.ref_alive_sync.second_stage"]
+modes = ["func"]
+reason = "A second synchronizer on core_clk tells the core domain that the reference domain is in reset, and its output marks the timebase invalid."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ref_rst_n"]
+modes = ["shift"]
+reason = "In test, test_mode bypasses the reset synchronizers and the port resets drive the registers directly. The tester must hold both resets high during shift, because a low reset clears the chains."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "Test controls, held at 0 in function and at 1 in shift, and changed only between modes."
