@@ -90,3 +90,31 @@ reason = "In test, test_mode bypasses the reset synchronizers and the port reset
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "Test controls, held at 0 in function and at 1 in shift, and changed only between modes."
+
+# FAULTS IN THE LOPS HOLD
+# Each fault is planted in the patched copy after make has built it, and the
+# ECO revision's bench must fail on it.
+[[fault]]
+name = "eco_any_path"
+build = "make eco-rtl && patch -p1 -s -d build/eco < tests/cases/faults/eco_any_path.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_p1_select"
+build = "make eco-rtl && patch -p1 -s -d build/eco < tests/cases/faults/eco_p1_select.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_sign_ungated"
+build = "make eco-rtl && patch -p1 -s -d build/eco < tests/cases/faults/eco_sign_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_reset_one"
+build = "make eco-rtl && patch -p1 -s -d build/eco < tests/cases/faults/eco_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_readback0"
+build = "make eco-rtl && patch -p1 -s -d build/eco < tests/cases/faults/eco_readback0.patch"
+fails = "bench"
