@@ -26,11 +26,12 @@ cases-check:
 wire-check:
 	openroad -no_init -exit flow/test_wire_check.tcl 2>&1 | tail -3; exit $${PIPESTATUS[0]}
 
-test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check
+test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check eco-test
 
 # CONTINUOUS INTEGRATION
-ci-signoff:
+ci-signoff: eco-rtl
 	signoff run signoff/ces.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/ces_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
 
 ci-early: place
 	signoff run signoff/ces.toml --early build/flow/place/ces.odb -j $(SIGNOFF_JOBS)

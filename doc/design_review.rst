@@ -82,8 +82,8 @@ First review
      - medium
      - LOPS lives in the record and is derived from playout's own gaps. The PI engine sits
        beside the records, and the ECO selects the event's flag at the integrator stage.
-     - ``order`` (loss, LOPS and recovery), and the ECO revision's run with and without the
-       enable bit
+     - ``order`` (loss, LOPS and recovery), and the ECO revision's ``hold``, ``edges`` and
+       ``toggle`` runs (with and without the enable bit)
    * - R9
      - At 24 paths an 11-word template per path needs 264 words, so paths 16 to 23 overwrite
        paths 0 to 7.

@@ -819,12 +819,13 @@ The change is in ``ces_cfg`` and ``ces_pi``, with the new wires in ``ces``:
   with the stage's one-hot path select ``p2_select``, and ANDs it with ``lops_hold``. The
   result clears the 32 bits of the integrator step at the adder input.
 
-This is about 60 gates and one flop. Every input of the hold term comes from a flop, so it
-is ready early in the cycle, and the loop gains one AND stage on the adder's step input. The
-base design keeps the LOPS flags beside the PI engine, and leaves whitespace, a clock leaf
-with spare fanout and a scan stitch point near it. The ECO is a script on the routed base
-database, proved equal to the patched RTL and signed off with its own configuration and the
-same limits.
+This is about 60 gates and one flop. Synthesized alone before and after the patch (``make
+eco-count``, runs/eco_function.rst), ``ces_pi`` gains 57 generic gates and ``ces_cfg`` 3
+with the flop. Every input of the hold term comes from a flop, so it is ready early in the
+cycle, and the loop gains one AND stage on the adder's step input. The base design keeps the
+LOPS flags beside the PI engine, and leaves whitespace, a clock leaf with spare fanout and a
+scan stitch point near it. The ECO is a script on the routed base database, proved equal to
+the patched RTL and signed off with its own configuration and the same limits.
 
 ECO revision build
 ~~~~~~~~~~~~~~~~~~

@@ -2,9 +2,10 @@ Verification
 ============
 
 The testbench replays cases that the Python reference model writes, nine runs for each path
-count, and compares every egress beat, framer answer and frequency word with the model. The
-runs at 12 paths are the ones that sign-off reads. ``make test`` also builds and runs the
-bench at 16 and 24 paths, the four-state check in Icarus and its planted fault.
+count and twelve for the ECO revision, and compares every egress beat, framer answer and
+frequency word with the model. The runs at 12 paths are the ones that sign-off reads. ``make
+test`` also builds and runs the bench at 16 and 24 paths, the four-state check in Icarus, its
+planted fault, and the ECO revision's bench with its case check.
 
 Mutants
 -------
@@ -49,6 +50,74 @@ both stale and a duplicate) and five mutants that are equivalent or lie in cases
 interface leaves free.
 
 Coverage with the extended cases is 98.1% of lines and 96.1% of branches.
+
+ECO revision
+------------
+
+The ECO revision is tested by the same testbench on the patched copy of the RTL
+(``make eco-run``, or the bench of ``signoff/ces_eco.toml``). It has twelve runs. Eight are
+base runs whose cases the model gives unchanged with its ``anti_windup`` option, which
+``make eco-cases-check`` shows by regenerating every case. Those runs never set
+``lops_hold``, so they check cycle for cycle that the ECO revision with the bit clear is the
+base design, LOPS episodes of ``order``, ``depth`` and ``murphi`` included. The other four
+read their cases from ``tests/cases/eco/p12``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - run
+     - content
+   * - ``config``
+     - the base case from the ECO model. Its write of 0xFFFF0305 to ``GAINS`` sets
+       ``lops_hold``, which reads back as 1 here.
+   * - ``hold``
+     - three paths in play with the bit set. One path loses its packets, declares LOPS,
+       re-acquires after a delay step and clears LOPS five packets later, while the other two
+       keep integrating. Status, frequency words and integrators are read before the loss, in
+       ``ACQUIRE``, in LOPS and after it. The same outage is then repeated with the bit clear.
+   * - ``edges``
+     - one-byte packets in every cycle. The loop saturates high, then a gap declares LOPS
+       with five events in flight (held) and one six cycles ahead (not held). After
+       re-acquisition with a clear count of 8 only the second packet is held. The entry is
+       repeated with the loop saturated low and a small step six cycles ahead, and once more
+       with a second path whose events alternate with the held ones.
+   * - ``toggle``
+     - a path in LOPS plays its first packets with the bit clear. ``GAINS`` is then written
+       three times (set, clear, set) with packet starts accepted at ``E - 7``, ``E - 6`` and
+       ``E - 5`` of each write and ``KP`` changed with the bit, and the rest of the LOPS window
+       is played with events of another path in between.
+
+The function run of the ECO revision (``signoff run signoff/ces_eco.toml --only
+design,bench,coverage,mutants``, default seed) passes. Coverage is 98.2% of lines and 96.2% of
+branches. The mutants caught are 27 of 30 over all modules and 20 of 20 in control logic. The
+three survivors are the base draw's ``e_path`` reset, the held-data term of the response
+completion and bit 8 of the release entry, answered in the table above.
+
+No mutant of that draw falls on the changed lines, so the changed logic has planted faults of
+its own in ``signoff/ces_eco.toml``. Each is patched into the copy after ``make eco-rtl``, and
+``signoff run signoff/ces_eco.toml --only faults`` finds every one caught by the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failing run
+   * - the hold takes any path's LOPS flag
+     - ``hold``
+   * - the flag is selected with the P1 path select, one event early
+     - ``hold``
+   * - the sign bit of the integrator step is not gated
+     - ``hold``
+   * - ``lops_hold`` is set by the core reset
+     - ``config``
+   * - ``GAINS`` reads ``lops_hold`` as 0
+     - ``config``
+
+Four more edits were run on the bench and not kept as faults, because the ones above cover
+them. The hold stuck at 0, the hold without the enable, the write taking bit 15 and a step
+gated in bit 0 only each fail ``hold`` and at least one other run. The four ECO runs also fail
+on the base RTL, so each of them sees the hold.
 
 Known weaknesses
 ----------------
