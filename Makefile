@@ -8,6 +8,7 @@ include flow/flow.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/pictures.mk
+include mk/eco.mk
 
 .PHONY: test wire-check stamp-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
@@ -30,11 +31,12 @@ wire-check:
 stamp-check:
 	python3 flow/test_stamps.py
 
-test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check
+test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check stamp-check eco-test
 
 # CONTINUOUS INTEGRATION
-ci-signoff:
+ci-signoff: eco-rtl
 	signoff run signoff/ces.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/ces_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
 
 ci-early: place
 	signoff run signoff/ces.toml --early build/flow/place/ces.odb -j $(SIGNOFF_JOBS)
