@@ -770,6 +770,59 @@ internal core reset. A gate is therefore open while ``scan_en`` is 1 and also du
 reset, so gated registers see the clock in reset and take their reset values in simulation
 from any start state.
 
+Clock tree
+----------
+
+``core_clk`` enters on the south edge at x = 227.5 um and is buffered to the core centre. From
+there an H-tree of ``sg13g2_buf_16`` halves the longer side of the core at each of five levels,
+so the 32 tiles of about 412 x 412 um are all reached through the same five buffers and the
+same 2,060 um of trunk wire. The farthest register is about 4.9 mm from the pin by Manhattan
+distance, which puts a floor of about 2.5 ns under the insertion delay at the slow corner
+(a ``sg13g2_buf_16`` stage every 400 to 800 um). We aim at about 3 ns.
+
+Each tile has two taps at its centre, driven from the last trunk level:
+
+* The register tap carries the tile's free registers through a tree that the tree builder
+  makes (clusters of at most 8 sinks within 60 um, the kit's fanout limit).
+* The gate tap carries the tile's clock gates, again through a built tree, and each gate then
+  drives its own registers through a small subtree.
+
+Clock gates follow the RTL's enables, not the floorplan, and a jitter-buffer entry gate
+clocked 82 registers spread over 2.5 mm (flow_13b). Its subtree needed 41 buffers and set the
+insertion delay that the tree builder then added to every other branch as chains of 10 to 16
+buffers. A gate is therefore cloned for each tile that holds its registers and placed at the
+centre of them, so no gated subtree leaves its tile. The 452 gates of the netlist become 1,040
+gated nets.
+
+Gated registers sit behind a gate and a shallow subtree, free ones behind a deeper tile tree.
+The two kinds are balanced against the 90th percentile of all register arrivals, taken once
+after the tree is built. An early branch (a gate, or a tile's register tap) gets a delay
+element ahead of its input, chosen from a rising series of a buffer, one delay cell or two
+delay cells, and is measured again. No branch gets more than two cells.
+
+The SRAM clock pins are tapped from the trunk, one level above the registers' tile trees, at
+the net whose slow-corner arrival lies closest to the register mean less the 0.9 ns offset.
+The register mean is set by the whole tile structure, so repair and routing move it little.
+
+.. list-table:: Clock tree of flow_14a after the tree stage (placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - register insertion, mean
+     - 3.060 ns
+     - 1.728 ns
+   * - register insertion, range after balance
+     - 2.89 to 3.26 ns
+     -
+   * - SRAM offset from the register mean
+     - 0.801 to 0.944 ns
+     - 0.319 to 0.449 ns
+
+flow_13b's tree had a register mean of 4.37 ns at the slow corner after routing, with 3.98 to
+5.16 ns between the earliest and the latest register.
+
 Floorplan
 ---------
 
