@@ -17,9 +17,10 @@ set block [ord::get_db_block]
 # or resized lose their wires and are routed again; every other wire stays.
 
 # PARASITICS
-# Extracted with the final stage's rules and corner model, in a session of
-# its own (flow/extract.tcl): extraction rewrites the wires it reads.
-read_spef $out/routed.spef
+# Sign-off's corners, extracted as the final stage extracts them, in a session
+# of its own (flow/extract.tcl): extraction rewrites the wires it reads.
+read_spef -corner slow $out/routed_slow.spef
+read_spef -corner fast $out/routed_fast.spef
 source flow/wire_check.tcl
 puts "eco: [llength [nonorthogonal_nets $block]] routed wires the detailed router cannot read, as read"
 read_constraints $flow_sdc

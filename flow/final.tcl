@@ -13,10 +13,10 @@ write_def $out/$top.def
 write_verilog -remove_cells $verilog_skip_cells $out/$top.v
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/$top.spef
-read_spef $out/$top.spef
+source flow/rc_corners.tcl
+write_corner_spefs $out/$top
+read_spef -corner slow $out/${top}_slow.spef
+read_spef -corner fast $out/${top}_fast.spef
 read_constraints $flow_sdc
 
 # REPORTS

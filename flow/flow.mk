@@ -108,13 +108,13 @@ route: $(FLOW_BUILD)/route/ces.odb
 
 # ECO REPAIR ON THE ROUTED DATABASE
 $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/wire_check.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/rc_corners.tcl flow/wire_check.tcl \
 	  flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
 $(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/eco
-	STAGE_INPUT=$(FLOW_BUILD)/route/ces.odb SPEF=$(FLOW_BUILD)/eco/routed.spef $(FLOW_OPENROAD) flow/extract.tcl \
+	STAGE_INPUT=$(FLOW_BUILD)/route/ces.odb SPEF_PREFIX=$(FLOW_BUILD)/eco/routed $(FLOW_OPENROAD) flow/extract.tcl \
 	  > $(FLOW_LOGS)/eco_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract.log; false)
 	$(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; false)
 	grep "^eco:" $(FLOW_LOGS)/eco.log
@@ -124,7 +124,7 @@ eco: $(FLOW_BUILD)/eco/ces.odb
 
 # FINAL VIEWS AND REPORTS
 $(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl flow/report_loop.tcl flow/load.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256

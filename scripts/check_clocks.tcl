@@ -37,12 +37,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out/ces.spef
-  read_spef $out/ces.spef
+  source flow/rc_corners.tcl
+  write_corner_spefs $out/ces
+  read_spef -corner slow $out/ces_slow.spef
+  read_spef -corner fast $out/ces_fast.spef
   report_parasitic_annotation
-  set parasitics "extracted with [file tail $rcx_rules]"
+  set parasitics "extracted with [file tail $rcx_rules] at sign-off's corners"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
