@@ -75,6 +75,10 @@ global_route -start_incremental
 # cluster diameter and the fanout limit, behind a buffer at the group's
 # centre; all its registers then get the same extra stage, and hold repair
 # below takes up the change in skew.
+# Only the tree's last level is regrouped: every load must be a register's
+# clock pin or a cell that drives nothing (dummy loads, antenna diodes). A
+# buffer on a trunk net between clock buffers delays every branch below it
+# (flow_13b had sg13g2_buf_8 clock_leaf cells in its trunk).
 proc clock_leaf_driver {net} {
   global clock_gate_cell
   foreach iterm [$net getITerms] {
@@ -90,11 +94,34 @@ proc clock_leaf_driver {net} {
   }
   return {}
 }
+set register_clocks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clocks $pin 1
+}
+proc register_leaf {net} {
+  global register_clocks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[dict exists $register_clocks $pin] && ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 set dbu [$block getDbUnitsPerMicron]
 set diameter [expr {int($cts_cluster_diameter * $dbu)}]
 set wide_leaves {}
 foreach net [$block getNets] {
-  if {[clock_leaf_driver $net] eq ""} {
+  if {[clock_leaf_driver $net] eq "" || ![register_leaf $net]} {
     continue
   }
   set worst 0.0
@@ -158,6 +185,49 @@ foreach net $wide_leaves {
 puts "eco: [llength $wide_leaves] clock leaves over [expr {$eco_clock_slew * 1000}] ps, $leaf_groups groups buffered"
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+
+# SCAN CONNECTIONS
+# A hold miss at a scan data input (SCD, a connection that only shift uses)
+# is mended on that branch alone, by a delay cell beside the register, so
+# that the functional loads of the same output keep their timing. A cell that
+# is not enough is replaced by the next longer one, and after the longest a
+# further cell is added in front of the pin. Hold repair takes what is left.
+set scan_hold_cells 0
+for {set round 0} {$round < $eco_scan_hold_rounds} {incr round} {
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    if {[string match */SCD [get_full_name [$end pin]]]} {
+      lappend misses [$end pin]
+    }
+  }
+  if {![llength $misses]} {
+    break
+  }
+  puts "eco: scan hold round $round, [llength $misses] scan data inputs under [expr {$eco_hold_margin * 1000}] ps"
+  foreach pin $misses {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    set step -1
+    if {$driver ne "" && [string match scan_hold_* [$driver getName]]} {
+      set step [lsearch -exact $eco_scan_hold_cells [[$driver getMaster] getName]]
+    }
+    if {$step >= 0 && $step < [llength $eco_scan_hold_cells] - 1} {
+      replace_cell [get_cells [$driver getName]] [lindex $eco_scan_hold_cells [expr {$step + 1}]]
+      continue
+    }
+    set box [$iterm getBBox]
+    set name "scan_hold_[incr scan_hold_cells]"
+    insert_buffer -buffer_cell [lindex $eco_scan_hold_cells 0] -load_pins [list $pin] -buffer_name $name \
+      -net_name ${name}_net -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+}
+puts "eco: $scan_hold_cells delay cells on scan data inputs"
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # The legaliser would also move and flip cells that the repair left alone

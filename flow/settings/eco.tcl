@@ -1,5 +1,8 @@
 # ECO
-# Hold on extracted wires is repaired with a smaller margin than before the
-# tree's wires were known.
+# On sign-off's corners the flow reads sign-off's hold slack to 1 ps
+# (correlation_13b), so the margin only covers the nets that the ECO adds or
+# reroutes, which it times without their wires.
 set eco_hold_margin 0.05
+set eco_scan_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set eco_scan_hold_rounds 6
 set eco_clock_slew 0.13         ;# ns at the slow corner, under the 150 ps limit
