@@ -1,3 +1,4 @@
+source flow/settings/extract.tcl
 # SIGN-OFF RC CORNERS
 # One extraction, written at its nominal capacitance and once more for each
 # corner with only the SPEF's capacitance unit scaled, which is how sign-off
