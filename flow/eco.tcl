@@ -1,11 +1,16 @@
-set stage_input build/flow/route/ces.odb
+# ROUNDS
+# The first round reads the routed database. Repair times the nets that it
+# buffers without their wires (EST-0027), and in flow_14a a sg13g2_buf_1 that
+# it put on a clock-gate enable drove 275 fF once routed, so a second round
+# reads the first one's database and extraction.
+set stage_input $::env(ECO_INPUT)
 source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/grt.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
-set out build/flow/eco
+set out $::env(ECO_OUT)
 file mkdir $out
 set ::clock_tree_built 1
 set block [ord::get_db_block]
