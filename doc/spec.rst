@@ -800,28 +800,32 @@ after the tree is built. An early branch (a gate, or a tile's register tap) gets
 element ahead of its input, chosen from a rising series of a buffer, one delay cell or two
 delay cells, and is measured again. No branch gets more than two cells.
 
-The SRAM clock pins are tapped from the trunk, one level above the registers' tile trees, at
-the net whose slow-corner arrival lies closest to the register mean less the 0.9 ns offset.
-The register mean is set by the whole tile structure, so repair and routing move it little.
+The SRAM clock pins are tapped from the clock path of the nearest register, at the trunk or
+tile net whose slow-corner arrival lies closest to the register mean less the 0.9 ns offset,
+and trimmed once at the tree stage. The register mean is set by the whole tile structure, so
+repair and routing move it little, and the trim holds through routing and the ECO.
 
-.. list-table:: Clock tree of flow_14a after the tree stage (placement parasitics)
+.. list-table:: Clock tree of flow_14a, routed, at sign-off's RC corners (make check-clocks)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - register insertion, mean
-     - 3.060 ns
-     - 1.728 ns
-   * - register insertion, range after balance
-     - 2.89 to 3.26 ns
-     -
+     - 2.880 ns
+     - 1.299 ns
+   * - register insertion, earliest to latest
+     - 2.664 to 3.158 ns
+     - 1.185 to 1.459 ns
    * - SRAM offset from the register mean
-     - 0.801 to 0.944 ns
-     - 0.319 to 0.449 ns
+     - 0.781 to 1.040 ns
+     - 0.292 ns or more
+   * - clock gates after cloning
+     - 1,040
+     -
 
 flow_13b's tree had a register mean of 4.37 ns at the slow corner after routing, with 3.98 to
-5.16 ns between the earliest and the latest register.
+5.16 ns between the earliest and the latest register, read with the flow's nominal extraction.
 
 Floorplan
 ---------

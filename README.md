@@ -9,18 +9,19 @@ recovered-clock enables. In the other direction framer bytes are packed into a 5
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
 with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,660 standard cells, against a planned 62,000.
 
-<img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
+<img src="runs/flow_14a/block.png" width="480" alt="routed block by unit, run flow_14a">
 
-The block has been taken to GDS three times. flow_12f (the first full pass) routed clean of router
-violations but missed widely after a global route with 51 overflows; its whole sign-off run
-(runs/signoff_12f.rst, runs/signoff.csv) reported every check, passed 24 of them, LVS, DRC and
-the RTL comparison among them, and failed antenna, electrical, slack and clocks. flow_13b
-(runs/flow_13b.rst) has a global route without overflow, clock gates placed at their
-registers and an ECO stage on the routed database; flow_13c (runs/flow_13c.rst) adds the SRAM
-clock-tap trim and has reached GDS, without a sign-off run. The whole sign-off run on flow_13b (runs/signoff_13b.rst, runs/signoff.csv)
-passed 25 checks, antenna, DRC and LVS among them, failed only on a stale antenna row of the
-pending list (since removed), and left slack (setup -1.121 ns, hold -0.102 ns), clocks
-(port-register skew 0.650 ns) and electrical (SRAM pins only) open.
+The block has been taken to GDS five times (runs/runs.rst). flow_14a (runs/flow_14a.rst) is
+the first with a clock tree built to the plan in the specification: an H-tree trunk to 32
+tiles, clock gates cloned per tile and branches balanced with at most two cells. Its routed
+register insertion at the slow corner is 2.88 ns on average with 0.50 ns of skew, against
+4.37 ns and 1.18 ns in flow_13b, every SRAM clock offset is inside its window, and the ECO
+stage now times at sign-off's RC corners, where its slack agrees with sign-off's to the
+picosecond. The whole sign-off run on flow_14a (runs/signoff_14a.rst) passes every check but
+four: setup at the slow corner (-1.274 ns on 94 endpoints, behind buffers that the ECO's
+repair placed without their wires), electrical (six SRAM data-input slews and two
+repair buffers over 300 fF), one antenna net (ratio 231.5 against 200), and a stale pending
+row under clocks, whose port-register skew now passes. Hold passes at every corner.
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
