@@ -44,7 +44,8 @@ The tree is now built to the plan in the specification (section "Clock tree"):
 * a ``sg13g2_buf_4`` beside each of the 608 SRAM DOUT pins.
 
 The ECO stage now times and repairs at sign-off's corners (slow with 1.12 times the
-extracted capacitance, fast with 0.88, sign-off's cut resistances; runs/correlation_13b.rst),
+extracted capacitance, fast with 0.88, sign-off's cut resistances, as sign-off builds its
+corners),
 delays scan-only hold misses on the scan data branch, and regroups only clock leaves, never
 trunk nets.
 
@@ -153,3 +154,49 @@ Sign-off on flow_14a
 The whole sign-off run on flow_14a is recorded in runs/signoff_14a.rst. Its timing agrees
 with the flow's final report to the picosecond (setup -1.2743 ns at the slow corner, 94
 endpoints, 15.23 ns in all), and its clocks check passes, port-register skew included.
+
+Second ECO round (flow_14b)
+---------------------------
+
+flow_14b is flow_14a with the ECO stage's second round (commit 9d22eb9), run on flow_14a's
+first-round database and its extraction, then the final stage and GDS. From its log::
+
+    eco: 135 nets changed, 118 routed wires removed
+    eco: global route overflow 0
+    repair before routing: WNS +0.005 ns (estimate), 13 resized, 16 buffers
+    antenna nets after the route: 7, then 1, then 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final report, sign-off corners)
+     - flow_14a
+     - flow_14b
+   * - setup WNS / TNS at slow
+     - -1.274 / -15.234 ns
+     - -1.227 / -7.053 ns
+   * - hold
+     - +0.048 ns
+     - +0.053 ns
+   * - integrator loop
+     - +1.029 ns
+     - +1.029 ns
+   * - antenna nets (check_antennas)
+     - 1
+     - 0
+   * - capacitance over 300 fF
+     - 2 pins
+     - none
+   * - SRAM DIN slew over 0.595 ns
+     - 6 pins (0.706 ns worst)
+     - 6 pins (0.71 ns worst)
+
+The second round cleared the antenna net and the repair buffers' capacitance and halved the
+TNS, but not the worst path: the four clock-gate enables read +0.005 ns in the ECO's estimate
+and -1.227 ns once routed. Their enable net reaches one gate and three clones in different
+tiles, so cloning the gates per tile also stretched the enable net across tiles, and the ECO
+times a net whose wires it has just removed as if it were placed, not routed. Not yet tried:
+cloning the enable's last buffer with each gate at the tree stage, or giving the clones a
+delay on their clock pin, which the branch balance allows. The DIN slews come from long nets
+into the SRAMs, which repair at 0.8 ns does not reach. flow_14b has no whole sign-off run; a
+partial one (slack, electrical, antenna, clocks) is in runs/signoff_14a.rst.

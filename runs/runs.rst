@@ -153,6 +153,26 @@ stage is global route.
      - 0 (global route)
      - 0 router violations, 0 antenna nets after the ECO
      - 5,426,798 (64% final)
+   * - flow_14a
+     - a6f3a38 / cd27239
+     - GDS, ECO (one round), final, whole sign-off run
+     - 62,670
+     - -1.274 (routed, sign-off corners, equal in sign-off), -1.014 (routed, before the ECO), -0.044 (global route), +0.028 (tree)
+     - -15.234 (routed, after the ECO)
+     - +0.048 (routed); sign-off: hold passes at every corner
+     - 0 (global route)
+     - 0 router violations; one antenna net (sign-off and check_antennas)
+     - 5,426,798 (56.3% cells and macros, make check-utilization)
+   * - flow_14b
+     - a6f3a38 / 9d22eb9
+     - GDS, ECO (two rounds), final; partial sign-off (slack, electrical, antenna, clocks)
+     - 62,670
+     - -1.227 (routed, sign-off corners)
+     - -7.053
+     - +0.053
+     - 0 (global route, from flow_14a)
+     - 0 router violations, 0 antenna nets (check_antennas)
+     - 5,426,798
    * - size_12
      - a6f3a38 / be54c9e
      - synthesis (flat and by unit)
@@ -176,4 +196,5 @@ stage is global route.
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
-flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class).
+flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
+flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst.
