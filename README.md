@@ -28,11 +28,13 @@ each target with the latest measured figure and the run that made it (run record
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.121 ns (1,005 endpoints, by class in runs/setup_bins_13b.rst); flow extraction -0.621 ns, TNS -19.7 ns after the ECO (-1.195 ns before it); flow_13c -0.558 ns | signoff run on flow_13b (a6f3a38 / 3892301), flow_13c (507d1fa) | open |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f; flow_13b uses the same placement); +0.797 ns at global route (flow_13b), +1.077 ns (flow_13c) | flow_12f, flow_13b, flow_13c | met when placed; under 1.5 ns after routing parasitics |
-| hold at slow and fast corners | 50 ps uncertainty | sign-off -0.102 ns at the fast corner (26 scan-data endpoints); flow extraction -0.125 ns | signoff run on flow_13b | open |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed: 0.519 to 2.142 ns slow, 0.141 ns fast (flow_13b); 0.468 to 1.285 ns slow, 0.093 ns fast (flow_13c, trimmed at the tree stage to 0.830 to 0.999); `make check-clocks` fails on both | flow_13b, flow_13c | open: the trim must be repeated in the ECO stage |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow (flow_13b, flow_13c); detailed route and ECO route 0 violations (flow_13b); 0 antenna nets after the ECO's three rounds (check_antennas) | flow_13b | overflow and router violations met; antennas see sign-off |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.274 ns (94 endpoints, clock-gate enables behind an ECO buffer; runs/signoff_14a.rst), equal to the flow's final report; flow_14b (second ECO round) -1.227 ns, TNS -7.05 ns in the flow; flow_13b sign-off -1.121 ns on 1,005 endpoints | signoff run on flow_14a (a6f3a38 / cd27239), flow_14b (9d22eb9) | open |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f, the placement of flow_13b and flow_14a); routed at sign-off's slow corner +1.029 ns (flow_14a and flow_14b), +0.947 ns at global route | flow_12f, flow_14a, flow_14b | met when placed; the ECO's need is not yet measured on the layout |
+| hold at slow and fast corners | 50 ps uncertainty | passes at every corner in sign-off (flow_14a); +0.053 ns in the flow (flow_14b) | signoff run on flow_14a | met |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.781 to 1.040 ns slow, 0.292 ns or more fast; `make check-clocks` passes (register mean 2.880 ns, skew 0.495 ns at slow) | flow_14a | met |
+| clock skew at port registers | within 0.5 ns of the register mean at every corner | passes in sign-off's clocks check, clock-pin slew too (flow_14a; flow_13b 0.650 ns) | signoff run on flow_14a | met |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 6 SRAM input slews over 0.595 ns (0.706 ns worst) and 2 ECO buffers over 300 fF; SRAM DOUT loads pass with a driver beside each pin (flow_13b: 32 over) | signoff run on flow_14a | open |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; one antenna net in sign-off (flow_14a, ratio 231.5), 0 nets in check_antennas after flow_14b's second ECO round | flow_14a, flow_14b | antennas open |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_13b final netlist | met |
