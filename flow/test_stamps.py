@@ -9,7 +9,7 @@ ROOT = os.path.abspath("build/stamp_check")
 TREE = os.path.join(ROOT, "tree")
 TOOLS = os.path.join(ROOT, "tools")
 RUNS = "build/stand_in.log"
-STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "final", "gds"]
+STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "final", "gds"]
 
 # STAND-IN TOOLS
 # Each stand-in writes the files that its recipe reads afterwards. The database
@@ -52,10 +52,13 @@ def stand_in(tool, arguments):
     else:
         stage = os.path.splitext(os.path.basename(arguments[-1]))[0]
     if stage == "extract":
-        outputs = [os.environ["SPEF"]]
+        prefix = os.environ["SPEF_PREFIX"]
+        outputs = [f"{prefix}{suffix}.spef" for suffix in ("", "_slow", "_fast")]
         content = input_digest("eco")
     else:
-        if stage != "gds":
+        if stage == "eco":
+            outputs = [f"{os.environ['ECO_OUT']}/{name}" for name in OUTPUTS[stage]]
+        elif stage != "gds":
             outputs = [f"build/flow/{stage}/{name}" for name in OUTPUTS[stage]]
         content = input_digest(stage)
     for path in outputs:
@@ -192,7 +195,7 @@ expect("route settings restored", result, ran, [])
 
 # THREAD COUNT
 result, ran = make("flow", "FLOW_OPENROAD=openroad -threads 2 -no_init -exit")
-expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "final"])
+expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "final"])
 
 if failures:
     sys.exit(f"stamp-check: FAIL ({', '.join(failures)})")
