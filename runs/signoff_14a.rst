@@ -57,3 +57,23 @@ behind ECO fanout buffers (runs/flow_14a.rst). The clocks check fails only on it
 pending row, which is removed. The antenna net is the one that the flow's own check reported
 after three rounds of repair in the route and the ECO; the diode that repair places does not
 clear it.
+
+Partial run on flow_14b
+-----------------------
+
+``signoff run signoff/ces.toml --only slack,electrical,antenna,clocks -j 4`` on flow_14b's
+final database and GDS (second ECO round, commit 9d22eb9, whose pending list still held the
+clocks row)::
+
+    PASS  antenna      1 of 1 items passed
+    OPEN  electrical   17 of 19 items passed
+      slew/func/slow: 6 pins over; worst jbuf.g_bank[1].sram.macro/A_DIN[5] 0.7061 ns (at most 0.5952)
+    OPEN  slack        38 of 39 items passed
+      setup/func/slow: -1.2264 ns, playout.offset_q[31]$_DFF_PN0_/Q to _87464_/GATE; 53 of 35117
+      endpoints miss, by 7.052 ns in all
+    FAIL  clocks       16 of 17 items passed (the stale pending row only)
+    figures: setup_slack_ns=-1.2264 hold_slack_ns=0.053053
+
+The flow's final report of flow_14b read -1.227 ns and TNS -7.053 ns. The second round
+cleared the antenna net and the capacitance misses; the setup miss on the four gate enables
+and the six SRAM input slews remain.
