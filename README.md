@@ -21,7 +21,9 @@ picosecond. The whole sign-off run on flow_14a (runs/signoff_14a.rst) passes eve
 four: setup at the slow corner (-1.274 ns on 94 endpoints, behind buffers that the ECO's
 repair placed without their wires), electrical (six SRAM data-input slews and two
 repair buffers over 300 fF), one antenna net (ratio 231.5 against 200), and a stale pending
-row under clocks, whose port-register skew now passes. Hold passes at every corner.
+row under clocks, whose port-register skew now passes. Hold passes at every corner. A second
+ECO round (flow_14b) cleared the antenna net and the capacitance misses in a partial sign-off
+run and left setup at -1.226 ns on 53 endpoints and the six SRAM input slews.
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
@@ -34,7 +36,7 @@ each target with the latest measured figure and the run that made it (run record
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.781 to 1.040 ns slow, 0.292 ns or more fast; `make check-clocks` passes (register mean 2.880 ns, skew 0.495 ns at slow) | flow_14a | met |
 | clock skew at port registers | within 0.5 ns of the register mean at every corner | passes in sign-off's clocks check, clock-pin slew too (flow_14a; flow_13b 0.650 ns) | signoff run on flow_14a | met |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 6 SRAM input slews over 0.595 ns (0.706 ns worst) and 2 ECO buffers over 300 fF; SRAM DOUT loads pass with a driver beside each pin (flow_13b: 32 over) | signoff run on flow_14a | open |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; one antenna net in sign-off (flow_14a, ratio 231.5), 0 nets in check_antennas after flow_14b's second ECO round | flow_14a, flow_14b | antennas open |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; one antenna net in sign-off on flow_14a (ratio 231.5); sign-off's antenna check passes on flow_14b (second ECO round, partial run) | flow_14a, flow_14b | met on flow_14b |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_13b final netlist | met |
