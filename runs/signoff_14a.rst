@@ -77,3 +77,12 @@ clocks row)::
 The flow's final report of flow_14b read -1.227 ns and TNS -7.053 ns. The second round
 cleared the antenna net and the capacitance misses; the setup miss on the four gate enables
 and the six SRAM input slews remain.
+
+drc passed in 5,834 s (the SRAMs are the kit's black boxes, not checked inside) and goals
+passed (the five workload figures at 100). The run's verdict::
+
+    SIGNOFF FAIL ces (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical
+
+Figures from the record (``runs/signoff.csv``, written by this run): 62,660 cells at
+synthesis, cell area 1.978 mm2, wire length 9.75 m (flow_13b 10.2 m), power 84.20 mW
+(flow_13b 89.66 mW), setup slack -1.274 ns, hold slack passing.

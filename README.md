@@ -17,8 +17,8 @@ tiles, clock gates cloned per tile and branches balanced with at most two cells.
 register insertion at the slow corner is 2.88 ns on average with 0.50 ns of skew, against
 4.37 ns and 1.18 ns in flow_13b, every SRAM clock offset is inside its window, and the ECO
 stage now times at sign-off's RC corners, where its slack agrees with sign-off's to the
-picosecond. The whole sign-off run on flow_14a (runs/signoff_14a.rst) passes every check but
-four: setup at the slow corner (-1.274 ns on 94 endpoints, behind buffers that the ECO's
+picosecond. The whole sign-off run on flow_14a (runs/signoff_14a.rst, runs/signoff.csv) passes 25 checks,
+DRC, LVS and IR among them, and misses four: setup at the slow corner (-1.274 ns on 94 endpoints, behind buffers that the ECO's
 repair placed without their wires), electrical (six SRAM data-input slews and two
 repair buffers over 300 fF), one antenna net (ratio 231.5 against 200), and a stale pending
 row under clocks, whose port-register skew now passes. Hold passes at every corner. A second
