@@ -186,3 +186,30 @@ flow-clean:
 place-congestion: $(FLOW_BUILD)/place/ces.odb flow/congestion.tcl
 	$(FLOW_OPENROAD) flow/congestion.tcl > $(FLOW_LOGS)/congestion.log 2>&1 || (tail -20 $(FLOW_LOGS)/congestion.log; false)
 	grep -A12 "Final congestion report" $(FLOW_LOGS)/congestion.log
+
+# CORRELATION WITH SIGN-OFF
+# The flow's func-mode slack on one routed database, with the nominal
+# extraction and with sign-off's corners, beside sign-off's figures for it.
+CORRELATION_DB ?= $(FLOW_BUILD)/final/ces.odb
+CORRELATION_SIGNOFF ?= build/signoff/ces
+CORRELATION_BUILD = build/correlation
+CORRELATION_TABLE = $(CORRELATION_BUILD)/table.txt
+
+.PHONY: correlation
+correlation:
+	mkdir -p $(CORRELATION_BUILD)
+	STAGE_INPUT=$(CORRELATION_DB) SPEF_PREFIX=$(CORRELATION_BUILD)/ces $(FLOW_OPENROAD) flow/extract.tcl \
+	  > $(CORRELATION_BUILD)/extract.log 2>&1 || (tail -20 $(CORRELATION_BUILD)/extract.log; false)
+	echo "reading constraints corners_per_session corner setup_wns setup_tns hold_wns hold_tns" > $(CORRELATION_TABLE)
+	for reading in "nominal constraints/ces.sdc slow+fast" "corners constraints/ces.sdc slow+fast" \
+	    "corners constraints/ces_func.sdc slow+fast" "corners constraints/ces_func.sdc slow" \
+	    "corners constraints/ces_func.sdc fast"; do \
+	  set -- $$reading; \
+	  log=$(CORRELATION_BUILD)/$$1_$$(basename $$2 .sdc)_$$3.log; \
+	  READING=$$1 SDC=$$2 CORNERS="$${3/+/ }" DB=$(CORRELATION_DB) SPEF_PREFIX=$(CORRELATION_BUILD)/ces \
+	    TABLE=$(CORRELATION_TABLE) $(FLOW_OPENROAD) scripts/correlation.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done
+	READING=signoff SIGNOFF=$(CORRELATION_SIGNOFF) TABLE=$(CORRELATION_TABLE) $(FLOW_OPENROAD) scripts/correlation.tcl \
+	  > $(CORRELATION_BUILD)/signoff.log 2>&1 || (tail -20 $(CORRELATION_BUILD)/signoff.log; false)
+	column -t $(CORRELATION_TABLE)
