@@ -24,6 +24,20 @@ set block [ord::get_db_block]
 # PARASITICS
 # Sign-off's corners, extracted as the final stage extracts them, in a session
 # of its own (flow/extract.tcl): extraction rewrites the wires it reads.
+# Every net first gets a placement estimate, which the extraction then replaces
+# on every routed net. The nets that repair creates or changes are estimated
+# again from placement instead of being timed without a wire (EST-0027): in
+# flow_14a and flow_14b a sg13g2_buf_1 that repair put on a clock-gate enable
+# read +0.005 ns that way and drove 275 fF (-1.27 ns) once routed. The fillers
+# go and incremental global routing starts before the estimate, because
+# either one afterwards stops on an inconsistent parasitics state (EST-0104).
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef -corner slow $out/routed_slow.spef
 read_spef -corner fast $out/routed_fast.spef
 source flow/wire_check.tcl
@@ -62,14 +76,6 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-
-# REPAIR
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-remove_fillers
-global_route -start_incremental
 
 # CLOCK SLEW AT THE REGISTERS
 # Some leaves of the gated subtrees reach registers far apart (flow_13b: a
@@ -188,8 +194,41 @@ foreach net $wide_leaves {
   }
 }
 puts "eco: [llength $wide_leaves] clock leaves over [expr {$eco_clock_slew * 1000}] ps, $leaf_groups groups buffered"
+
+# SRAM INPUT DRIVERS
+# Long routed nets into SRAM data, mask and address pins reached 0.706 ns of
+# slew at the slow corner (flow_14b) against the macro's 0.595 ns, below the
+# flow's own 0.8 ns repair limit. A pin over the ECO's limit gets a buffer
+# just outside the pin halo, as each DOUT pin got at the tree stage.
+set sram_input_drivers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set side [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $sram_clock_pin} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[sta::get_property $pin slew_max] <= $eco_sram_input_slew} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [expr {[$box yCenter] + $side * int($sram_dout_distance * $dbu)}]
+    set name "sram_input_[incr sram_input_drivers]"
+    insert_buffer -buffer_cell $sram_dout_buffer -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+puts "eco: $sram_input_drivers SRAM inputs over [expr {$eco_sram_input_slew * 1000}] ps given a driver"
+
+# SETUP
+# Only sizing, pin swaps and buffering: with incremental global routing open,
+# the unbuffering move stopped on a net without a routed segment (GRT-0703).
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes \
+  -sequence $eco_setup_moves
 
 # SCAN CONNECTIONS
 # A hold miss at a scan data input (SCD, a connection that only shift uses)
