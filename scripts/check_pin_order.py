@@ -8,6 +8,7 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("layout", help="database (.odb)")
 parser.add_argument("--table", help="pin table to write")
+parser.add_argument("--compare", help="pin table that must match the database row by row")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -135,12 +136,29 @@ else:
             fail(f"the {group} group is centred at {centre:.2f} um, not {centres[group]:.2f} um")
 
 # PIN TABLE
-table = [f"{'pin':<16} {'edge':<6} {'layer':<7} {'x_um':>9} {'y_um':>9}"]
-for name in placed:
-    table.append(f"{name:<16} {'west':<6} {pin_layer:<7} {location[name][0]:9.3f} {location[name][1]:9.3f}")
+# One row a pin from north to south, at the centre of its shape.
+header = f"{'order':>5} {'pin':<16} {'edge':<6} {'layer':<7} {'x_um':>9} {'y_um':>9}"
+rows = [f"{index:5d} {name:<16} {'west':<6} {pin_layer:<7} {location[name][0]:9.3f} {location[name][1]:9.3f}"
+        for index, name in enumerate(placed, 1)]
 if arguments.table:
     with open(arguments.table, "w") as output:
-        output.write("\n".join(table) + "\n")
+        output.write("\n".join([header] + rows) + "\n")
+
+# TABLE AGAINST THE DATABASE
+if arguments.compare:
+    if not os.path.exists(arguments.compare):
+        sys.exit(f"check_pin_order: {arguments.compare} does not exist")
+    with open(arguments.compare) as source:
+        lines = [line.rstrip("\n") for line in source if line.strip()]
+    if not lines or lines[0].split() != header.split():
+        fail(f"{arguments.compare} does not begin with the header: {header}")
+    given = lines[1:]
+    if len(given) != len(rows):
+        fail(f"{arguments.compare} has {len(given)} pins, the database {len(rows)}")
+    for line, row in zip(given, rows):
+        if line.split() != row.split():
+            fail(f"{arguments.compare} row '{' '.join(line.split())}' differs from the database's "
+                 f"'{' '.join(row.split())}'")
 
 # VERDICT
 print(f"{len(placed)} framer pins at {paths} paths, north to south {placed[0] if placed else '-'} "
