@@ -9,6 +9,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/pictures.mk
 include mk/eco.mk
+include mk/handoff.mk
 
 .PHONY: test wire-check stamp-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
@@ -45,12 +46,15 @@ ci: test ci-signoff place place-check check-utilization check-pin-order check-ut
 
 # SIGN-OFF
 # The whole block from a clean checkout to GDS, the project's own checks on
-# the final views, then every sign-off check.
+# the final views, the hand-off views that sign-off compares with the
+# committed ones, then every sign-off check.
 signoff: test flow
 	$(MAKE) checks CLOCKS_DB=build/flow/final/ces.odb
+	$(MAKE) handoff-views HANDOFF_REVISIONS=base
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces
 
 signoff-record: flow
+	$(MAKE) handoff-views HANDOFF_REVISIONS=base
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces --record
 
 clean:

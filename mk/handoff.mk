@@ -1,0 +1,132 @@
+# HAND-OFF
+# Each revision is gathered in build/handoff/REVISION from its own flow folder
+# and sign-off report. The text views that rebuild exactly (constraints, pin
+# order, LEF, Liberty) are also committed under handoff/REVISION, and sign-off
+# compares the two ([[rebuilt]]). After new final runs,
+#   make handoff-refresh HANDOFF_RUN=flow_15a HANDOFF_ECO_RUN=eco_15a
+# builds the hand-off again and leaves the new views and the manifest in the
+# checkout to be committed. HANDOFF_REVISIONS=base limits it to the base
+# design while the ECO revision has no routed database. Any finished flow
+# folder can be given, for example HANDOFF_FLOW=/path/to/build/flow.
+
+HANDOFF_BUILD = build/handoff
+HANDOFF_COMMITTED = handoff
+HANDOFF_REVISIONS ?= base eco
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_CONSTRAINTS = constraints/ces_func.sdc constraints/ces_shift.sdc constraints/ces_func_budgets.sdc \
+  constraints/ces_common.sdc
+HANDOFF_VIEWS = constraints lef lib framer_pins.txt
+HANDOFF_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
+HANDOFF_PYTHON = openroad -threads 4 -no_init -no_splash -python -exit
+
+# Sources and run names by revision
+HANDOFF_FLOW ?= build/flow
+HANDOFF_SIGNOFF ?= build/signoff/ces/report.json
+HANDOFF_RUN ?=
+HANDOFF_ECO_FLOW ?= build/eco/flow
+HANDOFF_ECO_SIGNOFF ?= build/signoff/ces_eco/report.json
+HANDOFF_ECO_RUN ?=
+handoff_flow_base = $(HANDOFF_FLOW)
+handoff_flow_eco = $(HANDOFF_ECO_FLOW)
+handoff_signoff_base = $(HANDOFF_SIGNOFF)
+handoff_signoff_eco = $(HANDOFF_ECO_SIGNOFF)
+handoff_run_base = $(HANDOFF_RUN)
+handoff_run_eco = $(HANDOFF_ECO_RUN)
+
+.PHONY: handoff handoff-views handoff-named handoff-refresh handoff-check handoff-check-fault
+
+handoff-views: $(addprefix handoff-views-,$(HANDOFF_REVISIONS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# VIEWS
+# Each Liberty view is written in an openroad session of its own, one at a
+# time, with only that corner's libraries loaded.
+handoff-views-%:
+	@test -f $(handoff_flow_$*)/final/ces.odb \
+	  || { echo "handoff: no final database of the $* revision in $(handoff_flow_$*)"; exit 1; }
+	rm -rf $(HANDOFF_BUILD)/$*
+	mkdir -p $(HANDOFF_BUILD)/$*/constraints $(HANDOFF_BUILD)/$*/logs
+	cp $(HANDOFF_CONSTRAINTS) $(HANDOFF_BUILD)/$*/constraints/
+	HANDOFF_FINAL=$(handoff_flow_$*)/final HANDOFF_OUT=$(HANDOFF_BUILD)/$* \
+	  $(HANDOFF_OPENROAD) scripts/handoff_abstract.tcl > $(HANDOFF_BUILD)/$*/logs/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BUILD)/$*/logs/abstract.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_FINAL=$(handoff_flow_$*)/final HANDOFF_OUT=$(HANDOFF_BUILD)/$*/lib HANDOFF_CORNER=$$corner \
+	    HANDOFF_REPORTS=$(HANDOFF_BUILD)/$*/clocks \
+	    $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(HANDOFF_BUILD)/$*/logs/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_BUILD)/$*/logs/timing_$$corner.log; exit 1; }; \
+	done
+	cat $(HANDOFF_BUILD)/$*/clocks/clock_arrival_*.rpt
+	$(HANDOFF_PYTHON) scripts/check_pin_order.py $(handoff_flow_$*)/final/ces.odb \
+	  --table $(HANDOFF_BUILD)/$*/framer_pins.txt > $(HANDOFF_BUILD)/$*/logs/pin_order.log 2>&1 \
+	  || { $(CHECKS_SHOW) $(HANDOFF_BUILD)/$*/logs/pin_order.log; exit 1; }
+	grep '^check_pin_order' $(HANDOFF_BUILD)/$*/logs/pin_order.log
+
+# FULL HAND-OFF
+# The database, GDS, netlist and parasitics are copied as the final stage
+# wrote them, with the sign-off report of the same database.
+handoff-%: handoff-views-%
+	@test -f $(handoff_signoff_$*) || { echo "handoff: no sign-off report of the $* revision at $(handoff_signoff_$*)"; exit 1; }
+	mkdir -p $(HANDOFF_BUILD)/$*/layout $(HANDOFF_BUILD)/$*/parasitics $(HANDOFF_BUILD)/$*/signoff
+	cp $(handoff_flow_$*)/final/ces.odb $(handoff_flow_$*)/final/ces.gds $(HANDOFF_BUILD)/$*/layout/
+	cp $(handoff_flow_$*)/final/ces.v $(HANDOFF_BUILD)/$*/netlist/
+	cp $(handoff_flow_$*)/final/ces_slow.spef $(handoff_flow_$*)/final/ces_fast.spef $(HANDOFF_BUILD)/$*/parasitics/
+	cp $(handoff_signoff_$*) $(HANDOFF_BUILD)/$*/signoff/report.json
+	printf '%s\n' "layout $(handoff_flow_$*)/final" "netlist/ces.v $(handoff_flow_$*)/final" \
+	  "netlist/ces_power.v scripts/handoff_abstract.tcl on $(handoff_flow_$*)/final" \
+	  "parasitics $(handoff_flow_$*)/final" "signoff $(handoff_signoff_$*)" \
+	  "lef scripts/handoff_abstract.tcl on $(handoff_flow_$*)/final" \
+	  "lib scripts/handoff_timing.tcl on $(handoff_flow_$*)/final" \
+	  "clocks scripts/handoff_timing.tcl on $(handoff_flow_$*)/final" \
+	  "framer_pins.txt scripts/check_pin_order.py on $(handoff_flow_$*)/final" \
+	  "constraints constraints/ of the checkout" > $(HANDOFF_BUILD)/$*/sources.txt
+
+# REFRESH
+# The committed views of every revision in HANDOFF_REVISIONS are replaced by
+# the ones just built, and their rows of the manifest are written again.
+handoff_unnamed = $(strip $(foreach revision,$(HANDOFF_REVISIONS),$(if $(handoff_run_$(revision)),,$(revision))))
+
+handoff-named:
+	$(if $(handoff_unnamed),@echo "handoff: name the run of the $(handoff_unnamed) revision (HANDOFF_RUN, HANDOFF_ECO_RUN)"; exit 1)
+
+handoff-refresh: handoff-named handoff
+	for revision in $(HANDOFF_REVISIONS); do \
+	  rm -rf $(HANDOFF_COMMITTED)/$$revision; \
+	  mkdir -p $(HANDOFF_COMMITTED)/$$revision; \
+	  for view in $(HANDOFF_VIEWS); do \
+	    cp -r $(HANDOFF_BUILD)/$$revision/$$view $(HANDOFF_COMMITTED)/$$revision/; \
+	  done; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF_COMMITTED)/manifest.csv --build $(HANDOFF_BUILD) \
+	  $(foreach revision,$(HANDOFF_REVISIONS),--run $(revision)=$(handoff_run_$(revision)))
+	$(MAKE) --no-print-directory handoff-check
+	git status --short $(HANDOFF_COMMITTED)
+
+# CHECKS
+# The committed pin table of each revision must match its database row by
+# row, and every file of the manifest must still be the one it lists.
+handoff-check:
+	for pair in $(foreach revision,$(HANDOFF_REVISIONS),$(revision)=$(handoff_flow_$(revision))); do \
+	  revision=$${pair%%=*}; \
+	  $(HANDOFF_PYTHON) scripts/check_pin_order.py $${pair#*=}/final/ces.odb \
+	    --compare $(HANDOFF_COMMITTED)/$$revision/framer_pins.txt > $(HANDOFF_BUILD)/$$revision/logs/pin_compare.log 2>&1 \
+	    || { $(CHECKS_SHOW) $(HANDOFF_BUILD)/$$revision/logs/pin_compare.log; exit 1; }; \
+	  echo "$$revision: $$(grep '^check_pin_order' $(HANDOFF_BUILD)/$$revision/logs/pin_compare.log)"; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF_COMMITTED)/manifest.csv --build $(HANDOFF_BUILD) \
+	  --verify $(HANDOFF_REVISIONS)
+
+# Two neighbouring bits of the framer receive bus change places in a copy of
+# the committed base table.
+HANDOFF_FAULT = $(HANDOFF_BUILD)/faults
+
+handoff-check-fault:
+	mkdir -p $(HANDOFF_FAULT)
+	sed -e 's/fr_rx_data\[3\]/PIN_A/; s/fr_rx_data\[4\]/fr_rx_data[3]/; s/PIN_A/fr_rx_data[4]/' \
+	  $(HANDOFF_COMMITTED)/base/framer_pins.txt > $(HANDOFF_FAULT)/framer_pins.txt
+	! diff $(HANDOFF_COMMITTED)/base/framer_pins.txt $(HANDOFF_FAULT)/framer_pins.txt
+	! $(HANDOFF_PYTHON) scripts/check_pin_order.py $(HANDOFF_FLOW)/final/ces.odb \
+	  --compare $(HANDOFF_FAULT)/framer_pins.txt > $(HANDOFF_FAULT)/pin_compare.log 2>&1
+	grep '^FAIL .* row .*fr_rx_data\[4\].* differs' $(HANDOFF_FAULT)/pin_compare.log
+	@echo "handoff-check-fault: the swapped pair fails the comparison"
