@@ -4,16 +4,21 @@ Daloa-CES integration notes
 Daloa-CES is delivered as one hard block (``ces``) with the framer on its west side and the
 switch core on its east side. Its signals use Metal1 to Metal5, its supply pins are on
 TopMetal1, and TopMetal2 over the block is free for the chip. The function of the ports is
-in the interface specification.
+in the interface specification. The block is built with 12 paths (``PATHS``), and every
+figure below is for that size.
+
+The figures in these notes come from the routed base design of run flow_14b (final database,
+its slow and fast SPEF and the hand-off views written from it) unless another run is named.
+flow_14b is not signed off (the specification's setup target is missed by 1.226 ns at the
+slow corner), so the figures will change with the next final run.
 
 Outline and pin sides
 ---------------------
 
-The floorplan stage sets the core from the measured cell area at 53% utilization and a 2:1
-aspect, and the die adds 9.6 um on the west and east sides and 11.34 um on the north and
-south sides. The outline is fixed at RTL freeze. Until then the floorplan stage writes the
-outline and every pin position to ``build/flow/floorplan``, and the placement run record in
-``runs/`` will give the figures (not recorded yet).
+The outline was fixed at RTL freeze from the measured cell area at 53% utilization and a 2:1
+aspect. The core is 3,292.80 x 1,648.08 um, and the die adds 9.6 um on the west and east
+sides and 11.34 um on the north and south sides, so the block is 3,312.00 x 1,670.76 um with
+its origin at the south-west corner.
 
 Every pin is 1 um long, lies on the die edge and sits on the routing grid (0.42 um upward on
 the west and east edges, 0.48 um across on the south edge). The north edge has no pins.
@@ -63,8 +68,36 @@ given, each bus with its most significant bit to the north.
      - ``fr_tx_req``, ``fr_tx_path[4:0]``, ``fr_tx_valid``, ``fr_tx_data[7:0]``
 
 Framer bytes thus enter beside the packetizer, playout requests and answers sit beside the
-playout path, and the NCO enables lie between them. The groups keep their order and pitch
-when the outline changes, and only their centres move with the channels.
+playout path, and the NCO enables lie between them. In flow_14b they lie as follows.
+
+.. list-table:: West pins in flow_14b, north to south
+   :header-rows: 1
+   :widths: 12 38 14 36
+
+   * - order
+     - pins
+     - layer
+     - pin centres, y in um (x = 0.5 um)
+   * - 1 to 14
+     - ``fr_rx_valid``, ``fr_rx_path[4:0]``, ``fr_rx_data[7:0]``
+     - Metal3
+     - 1,277.640 down to 1,121.400
+   * - 15 to 26
+     - ``fr_rclk_en[11:0]``
+     - Metal3
+     - 901.320 down to 769.440
+   * - 27 to 41
+     - ``fr_tx_req``, ``fr_tx_path[4:0]``, ``fr_tx_valid``, ``fr_tx_data[7:0]``
+     - Metal3
+     - 555.240 down to 387.240
+
+Each pin is 0.2 um wide and 1 um long. Neighbours are 11.76 or 12.18 um apart, because each
+pin is snapped to the 0.42 um Metal3 track from a 12 um pitch. The pin table of the hand-off
+(``framer_pins.txt``) lists every pin with its order, layer and centre. It is written from
+the final database by ``scripts/check_pin_order.py``, which also holds the pins to the
+intended order, and ``make handoff-check`` compares the committed table with the database row
+by row. ``make handoff-check-fault`` swaps ``fr_rx_data[3]`` and ``fr_rx_data[4]`` in a copy of
+the table, and the comparison fails on both rows.
 
 Switch-core and south pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,21 +136,243 @@ Clocks and resets
 
 No clock is divided or generated inside the block, and no clock leaves it. The external
 delays of the interface specification count from the mean clock arrival at the block's
-registers. The chip's clock tree must therefore balance the framer and the switch core to
-that mean arrival, which the block's Liberty view is to carry as its clock insertion delay.
-Each port is assumed to be driven by ``sg13g2_buf_4`` and to carry 20 fF.
+registers. The chip's clock tree must therefore clock the framer and the switch core at that
+mean arrival, that is, later than the block's clock pins by the insertion delay below.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+We read each register's rising clock arrival in flow_14b's final database, with the final
+SPEF of the corner (the nominal extraction at the typical corner), and took it midway between
+its early and late path, which removes the derates. The table gives the arrival from the
+clock pin of the block, as the Liberty views carry it (written by ``make handoff``, each corner
+in a session of its own, with the pins driven ideally).
+
+.. list-table:: Register clock arrival from the block's clock pins, flow_14b
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - corner
+     - clock
+     - registers
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+   * - slow_1p08V_125C
+     - ``core_clk``
+     - 16,357
+     - 2.478
+     - 2.694
+     - 2.973
+   * - typ_1p20V_25C
+     - ``core_clk``
+     - 16,357
+     - 1.628
+     - 1.779
+     - 1.980
+   * - fast_1p32V_m40C
+     - ``core_clk``
+     - 16,357
+     - 1.130
+     - 1.245
+     - 1.404
+   * - slow_1p08V_125C
+     - ``ref_clk``
+     - 65
+     - 0.511
+     - 0.522
+     - 0.547
+   * - typ_1p20V_25C
+     - ``ref_clk``
+     - 65
+     - 0.340
+     - 0.349
+     - 0.365
+   * - fast_1p32V_m40C
+     - ``ref_clk``
+     - 65
+     - 0.244
+     - 0.252
+     - 0.263
+
+Sign-off drives every port with ``sg13g2_buf_4``, and that buffer adds 0.186 ns to
+``core_clk`` and 0.236 ns to ``ref_clk`` at the slow corner. With it, ``make check-clocks`` on
+flow_14b's final database reads a ``core_clk`` register arrival of 2.664, 2.880 and 3.159 ns
+(min, mean, max) at the slow corner and 1.185, 1.299 and 1.459 ns at the fast corner, and
+flow_14b's partial sign-off run gives a mean of 1.883 ns at the typical corner. Those figures
+are the ones that the port budgets were signed off against. The chip must use its own
+driver's delay in place of the buffer's.
+
+The ``core_clk`` pin also feeds the ten SRAMs, whose clock pins are taken from the tree
+0.78 to 1.04 ns ahead of the register mean at the slow corner and 0.29 to 0.47 ns ahead at
+the fast corner (``make check-clocks``, flow_14b). The Liberty views therefore give a minimum
+clock tree path of 1.654 ns at the slow corner, below the earliest register.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets of the interface specification hold at the block's pins under these
+assumptions, which the sign-off modes carry:
+
+* every external delay counts from the mean register arrival of the port's clock, not from
+  the clock pin
+* the minimum input and output delay is 0 ns against that arrival
+* every input is driven by ``sg13g2_buf_4`` and every output carries 20 fF
+* the clock uncertainty is 0.25 ns for setup and 0.05 ns for hold, with 5% derates on cells
+  and wires
+* ``scan_en`` and ``test_mode`` are static, and both resets are asynchronous
+
+The Liberty views give the block's side of each port against the rising edge of its clock
+at the block's pin. The table gives the worst figures of each group, read from the views of
+flow_14b. Clock-to-output is interpolated at 20 fF.
+
+.. list-table:: Port arcs in the Liberty views of flow_14b (ns)
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - ports
+     - arc
+     - slow
+     - typical
+     - fast
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - setup, hold
+     - 0.989, 1.714
+     - 0.462, 1.166
+     - 0.191, 0.823
+   * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
+     - setup, hold
+     - -1.710, 1.824
+     - -1.151, 1.246
+     - -0.808, 0.897
+   * - ``m_axis_*`` outputs, ``s_axis_tready``
+     - clock-to-output, min to max
+     - 3.179 to 3.684
+     - 2.075 to 2.358
+     - 1.434 to 1.598
+   * - ``fr_tx_valid``, ``fr_tx_data``
+     - clock-to-output, min to max
+     - 3.304 to 3.426
+     - 2.183 to 2.254
+     - 1.531 to 1.571
+   * - ``fr_rclk_en``
+     - clock-to-output, min to max
+     - 3.293 to 3.472
+     - 2.145 to 2.243
+     - 1.480 to 1.553
+
+For example, a framer byte launched at the mean arrival (2.694 ns at the slow corner) with
+the full 5.5 ns budget reaches the pin 8.194 ns after the clock pin's edge, and the view
+requires it by 8.5 + 1.710 = 10.210 ns. The views are written from the ``func`` mode only.
+
+Reset protocol
+~~~~~~~~~~~~~~
+
+The two resets can be used alone or together and in any order. The interface
+specification (Resets at the ports) gives the ports' behaviour in reset cycle by cycle, and
+the chip must keep to the following:
+
+* Each reset stays low for at least the length in the table above, with its own clock
+  running, because release goes through a two-flop synchronizer on that clock.
+* If edge ``k`` is the first to sample ``core_rst_n`` high, ``s_axis_tready`` is 1 from
+  cycle ``k + 2``, and a framer request or byte is accepted from cycle ``k + 1``.
+* A reference reset alone stops no port. The timebase goes invalid, and recovery events are
+  dropped until it is valid again.
+* The switch core's egress port must be reset with the engine, because a packet cut by a core
+  reset ends without ``tlast``.
+* Templates must be written again after a core reset, because the template SRAM is not
+  cleared.
+* In scan shift the reset synchronizers are bypassed, and both resets must be held high.
 
 The reset pins are bounded inside the block at 8.5 ns to the first synchronizer stage, and
-their timing outside is free. The two resets can be used alone or together. The switch
-core's egress port must be reset with the engine, because a packet cut by a core reset ends
-without ``tlast``.
+their timing outside is free.
+
+Scan
+----
+
+The block is full scan with eight chains. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0 to 6 hold the ``core_clk`` registers and chain 7 the ``ref_clk``
+registers, so no chain mixes clocks. The registers are stitched after global placement in
+placement order, and no chain inverts.
+
+.. list-table:: Scan chains of flow_14b
+   :header-rows: 1
+   :widths: 8 14 10 34 34
+
+   * - chain
+     - clock
+     - length
+     - first register (at ``scan_in``)
+     - last register (at ``scan_out``)
+   * - 0
+     - ``core_clk``
+     - 2,336
+     - ``core_reset_sync.first_stage``
+     - ``jbuf.capture[212]``
+   * - 1
+     - ``core_clk``
+     - 2,337
+     - ``jbuf.g_bank[3].entry_data[156]``
+     - ``cfg.count_value[545]``
+   * - 2
+     - ``core_clk``
+     - 2,337
+     - ``cfg.read_data[20]``
+     - ``jbuf.capture[422]``
+   * - 3
+     - ``core_clk``
+     - 2,336
+     - ``jbuf.g_bank[6].entry_data[101]``
+     - ``cfg.exec_read[5]``
+   * - 4
+     - ``core_clk``
+     - 2,337
+     - ``cfg.decode_register[23]``
+     - ``pktz.g_write[5].entry_word[31]``
+   * - 5
+     - ``core_clk``
+     - 2,337
+     - ``pktz.g_write[2].entry_word[31]``
+     - ``rx_parse.header_q[24]``
+   * - 6
+     - ``core_clk``
+     - 2,337
+     - ``rx_parse.header_q[56]``
+     - ``jbuf.g_bank[2].entry_data[255]``
+   * - 7
+     - ``ref_clk``
+     - 65
+     - ``tsu.ref_reset_sync.second_stage``
+     - ``tsu.count_gray[11]``
+
+The full order of each chain is the one that ``make check-scan`` traces from the final
+netlist. In the ECO revision the new ``lops_hold`` register joins one of the ``core_clk``
+chains, which then grows by one, and the ECO revision's chain file gives which.
+
+Shift protocol:
+
+* Hold ``test_mode`` at 1 and both resets high for the whole test, and ``scan_en`` at 1
+  while shifting. Every clock gate is open while ``scan_en`` is 1.
+* Run ``core_clk`` and ``ref_clk`` in phase at 25 MHz (40 ns). The tester has 10 ns of each
+  period for every data port, input and output, against the clock of the chain or register
+  behind the port.
+* Set up each chain's next bit on ``scan_in[n]`` before every rising edge. The bit that edge
+  ``j`` shifts in appears on ``scan_out[n]`` after edge ``j + length - 1``, so a chain is
+  loaded and unloaded in ``length`` edges.
+
+On flow_14b's final netlist, ``make check-scan`` traced every chain complete with the
+lengths above and shifted 256 random bits through each with no mismatch.
 
 Power
 -----
 
 The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 um wide, with
-a ``VDD`` and ``VSS`` pair every 75.6 um across the core. The chip's TopMetal2 grid is
-expected to land on them with vias.
+a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_14b there are 43 ``VDD``
+straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from x = 23.2 to
+3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's TopMetal2 grid is
+expected to land on them with vias. The gate netlist with supply pins connects every cell and
+SRAM to ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY!`` to ``VDD``), and the block has no other
+supply.
 
 We assume that the chip's TopMetal2 straps cross the block from east to west, alternating
 ``VDD`` and ``VSS`` every 100 um and centred on the core's height, so that each net has a strap
@@ -125,6 +380,13 @@ every 200 um. Each TopMetal2 strap lands with vias on every TopMetal1 strap of i
 the two cross. The block's IR-drop check is fed only at these landing points, at the centre of
 each TopMetal1 strap. The points are generated from the final database by
 ``scripts/power_sources.py`` and stand in the ``[power]`` table of the sign-off configuration.
+
+The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um, and the
+``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing
+points on ``VDD`` and 352 on ``VSS``. Fed at these points, the static drop in the sign-off run
+of flow_14a was 0.722 mV (0.060%) on ``VDD`` and 0.969 mV (0.081%) on ``VSS``, with the power
+of the bench's workload at the typical corner (84.2 mW). The partial sign-off run of flow_14b
+did not include the drop check, and its grid and straps are those of flow_14a.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -134,42 +396,97 @@ of 3% per rail applies to the block's own drop, from the landing points on TopMe
 cells and SRAMs. The chip's drop from its supply to the landing points is the chip's share,
 and the chip must hold it within whatever remains of its own budget.
 
+ECO revision
+------------
+
+The late change holds a path's integrator while that path is in loss of packet
+synchronization (LOPS), so that the events around a loss do not wind the integrator up. One
+configuration bit switches it for all paths: ``lops_hold``, bit 16 of the global register
+``GAINS``, with a reset value of 0. In the base design the bit reads 0 and writes to it are
+ignored. In the ECO revision it is written and read back with ``KP`` and ``KI``, and with the
+bit at 0 the ECO revision behaves as the base design cycle for cycle. The specification (Late
+change) gives which events are held.
+
+The ECO revision waits on the utility customer's holdover conformance approval, so both
+revisions are delivered and the chip can take either. The ECO is a script on the base's
+routed database that adds one register (``lops_hold``) and about 60 gates, and it keeps the
+base's ports and pins, which ``make handoff-check`` confirms by holding each revision's pin
+table to its own database. Software may set ``lops_hold`` on either revision, since the base
+design ignores it. No routed database of the ECO revision has been handed off yet.
+
 Hand-off views
 --------------
 
-The block is delivered in two revisions, the base design and the ECO that adds the LOPS
-hold. Each revision gets the views below, its routed database and its sign-off results. The
-Makefile does not build the views yet.
+``make handoff`` gathers each revision in a folder of its own (``build/handoff/base`` and
+``build/handoff/eco``) from that revision's final stage and sign-off report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 16 40 44
 
    * - view
-     - content
-     - state
+     - file in the revision's folder
+     - made by
+   * - database
+     - ``layout/ces.odb``
+     - the final stage
    * - GDS
-     - full layout of the block, with the SRAM macros merged
-     - not yet built
-   * - LEF
-     - abstract with the pins above, the supply pins on TopMetal1 and obstructions on
-       every layer below TopMetal2
-     - not yet built
-   * - Liberty
-     - port timing of the block at the slow and fast corners, with the clock insertion
-       delay
-     - not yet built
+     - ``layout/ces.gds``
+     - the GDS merge of the final DEF with the kit's cell and SRAM layouts
    * - netlist
-     - final Verilog netlist, scan stitched
-     - not yet built
-   * - SPEF
-     - extracted parasitics of the routed block
-     - not yet built
-   * - SDC
-     - the ``func`` and ``shift`` modes
-     - not yet built
+     - ``netlist/ces.v``, without supply pins
+     - the final stage, scan stitched, filler cells left out
+   * - netlist with supplies
+     - ``netlist/ces_power.v``
+     - ``write_verilog -include_pwr_gnd`` on the final database, filler cells left out
+   * - parasitics
+     - ``parasitics/ces_slow.spef``, ``parasitics/ces_fast.spef``
+     - the final stage, at sign-off's RC corners (maximum RC for slow, minimum for fast)
+   * - constraints
+     - ``constraints/ces_func.sdc``, ``ces_shift.sdc`` and the files they source
+       (``ces_func_budgets.sdc``, ``ces_common.sdc``)
+     - copies of the signed-off mode files
+   * - LEF
+     - ``lef/ces.lef``
+     - ``write_abstract_lef``, with every layer that the block uses (Metal1 to TopMetal1)
+       obstructed over the whole outline
+   * - Liberty
+     - ``lib/ces_slow_1p08V_125C.lib``, ``ces_typ_1p20V_25C.lib``, ``ces_fast_1p32V_m40C.lib``
+     - ``write_timing_model`` from the ``func`` mode, each corner in a session of its own
+   * - clock arrivals
+     - ``clocks/clock_arrival_CORNER.rpt``
+     - the Liberty sessions (the figures of Clock insertion delay)
+   * - framer pin order
+     - ``framer_pins.txt``
+     - ``scripts/check_pin_order.py`` on the final database
+   * - sign-off results
+     - ``signoff/report.json``
+     - the revision's sign-off run
 
-The mode files source a helper of the sign-off installation to find the mean clock arrival,
-so the SDC view must be written out flat, with the reference resolved, before it leaves the
-block. The framer-side pin order is handed over with the views as the pin table of the
-floorplan stage.
+Each Liberty view is written in an OpenROAD session that holds only that corner's Liberty
+files, the standard cells' and both SRAMs' (the SRAMs' fast view is the kit's
+fast_1p32V_m55C, as in the flow). With several corners in one session, the fast view would
+take the slow corner's delays. The views are written with the ports driven ideally, because
+``write_timing_model`` adds an input's driving cell to every arc from that input, the clock
+pins' included. The obstruction on TopMetal1 covers the supply pins too, so the chip joins
+them from TopMetal2 with vias only.
+
+The mode files source the sign-off installation's clock-arrival helper, which takes the
+register nearest the mean clock arrival as the reference of every port budget. They are
+handed over as signed off, to repeat the block's timing where that helper is installed, and
+are not written out flat. The chip times the block from the Liberty views.
+
+The text views that rebuild exactly (constraints, pin table, LEF and Liberty) are also
+committed under ``handoff/base`` (and ``handoff/eco`` once the ECO revision is routed).
+Sign-off compares them with the views just built (``[[rebuilt]]`` in the sign-off
+configuration), and ``make signoff`` builds the base views before it runs. The manifest
+``handoff/manifest.csv``, written by ``scripts/handoff_manifest.py``, lists every file of each
+revision's folder but its logs with its size, SHA-256, the run it came from and its source. After a new
+final run, ``make handoff-refresh HANDOFF_RUN=NAME HANDOFF_ECO_RUN=NAME`` builds both folders
+again, replaces the committed views and rewrites the manifest, and ``HANDOFF_REVISIONS=base``
+limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOFF_ECO_FLOW`` and
+``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report.
+
+The committed views and the manifest are those of flow_14b, with the report of its partial
+sign-off run, which did not run every check. The base design is not signed off, so neither
+revision is ready for tape-out from these views.

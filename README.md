@@ -66,7 +66,8 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make ci` | the test command of CI (`.ci/run`): `make test`, `signoff run --only lock,design,bench,coverage,mutants` (`--only lock,design,bench` for the ECO revision), the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco final gds`, each stage saving a database under `build/flow`; the ECO stage repairs on a SPEF extracted in a session of its own |
 | `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
-| `make signoff` | `make test`, the whole flow, the own checks on the final views, then `signoff run signoff/ces.toml` |
+| `make signoff` | `make test`, the whole flow, the own checks on the final views, the base hand-off views, then `signoff run signoff/ces.toml` |
+| `make handoff` | each revision's hand-off in `build/handoff/REVISION`: database, GDS, netlists, SPEF, constraints, LEF, Liberty at three corners, framer pin table and sign-off report; `make handoff-refresh HANDOFF_RUN=NAME` also commits the text views under `handoff/` and writes `handoff/manifest.csv` (doc/integration.rst, Hand-off views) |
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
 | `make eco-rtl` | the ECO revision's RTL: `eco/anti_windup.patch` applied to a copy of `rtl/` in `build/eco/rtl` |
 | `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs (`eco-run`) |
@@ -95,6 +96,7 @@ tools in a copy under `build/stamp_check`.
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and final-view scripts |
 | `scripts/` | the project's own checks and the power-source generator |
 | `eco/` | the late change as a patch on the frozen RTL, and its cell-count script |
+| `handoff/` | the hand-off's text views of each revision (constraints, LEF, Liberty, framer pin table), which sign-off compares with the rebuilt ones, and the manifest of every hand-off file |
 | `signoff/` | sign-off configuration (`ces.toml`, and `ces_eco.toml` for the ECO revision), locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, protocol models and integration notes |
 | `runs/` | run table and run records |
