@@ -481,7 +481,9 @@ committed under ``handoff/base`` (and ``handoff/eco`` once the ECO revision is r
 Sign-off compares them with the views just built (``[[rebuilt]]`` in the sign-off
 configuration), and ``make signoff`` builds the base views before it runs. The manifest
 ``handoff/manifest.csv``, written by ``scripts/handoff_manifest.py``, lists every file of each
-revision's folder but its logs with its size, SHA-256, the run it came from and its source. After a new
+revision's folder but its logs with its size, SHA-256, the run it came from and its source,
+and ``make handoff-check`` holds the built folders to it (a copy with a wrong size fails in
+``make handoff-check-fault``). After a new
 final run, ``make handoff-refresh HANDOFF_RUN=NAME HANDOFF_ECO_RUN=NAME`` builds both folders
 again, replaces the committed views and rewrites the manifest, and ``HANDOFF_REVISIONS=base``
 limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOFF_ECO_FLOW`` and

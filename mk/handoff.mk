@@ -118,15 +118,20 @@ handoff-check:
 	  --verify $(HANDOFF_REVISIONS)
 
 # Two neighbouring bits of the framer receive bus change places in a copy of
-# the committed base table.
+# the committed base table, and the LEF's row of a copy of the manifest gives
+# a wrong size.
 HANDOFF_FAULT = $(HANDOFF_BUILD)/faults
 
 handoff-check-fault:
 	mkdir -p $(HANDOFF_FAULT)
+	sed -E 's#^(base,lef/ces\.lef,)[0-9]+#\10#' $(HANDOFF_COMMITTED)/manifest.csv > $(HANDOFF_FAULT)/manifest.csv
+	! python3 scripts/handoff_manifest.py $(HANDOFF_FAULT)/manifest.csv --build $(HANDOFF_BUILD) --verify base \
+	  > $(HANDOFF_FAULT)/manifest.log 2>&1
+	grep '^FAIL base: lef/ces.lef differs from its row' $(HANDOFF_FAULT)/manifest.log
 	sed -e 's/fr_rx_data\[3\]/PIN_A/; s/fr_rx_data\[4\]/fr_rx_data[3]/; s/PIN_A/fr_rx_data[4]/' \
 	  $(HANDOFF_COMMITTED)/base/framer_pins.txt > $(HANDOFF_FAULT)/framer_pins.txt
 	! diff $(HANDOFF_COMMITTED)/base/framer_pins.txt $(HANDOFF_FAULT)/framer_pins.txt
 	! $(HANDOFF_PYTHON) scripts/check_pin_order.py $(HANDOFF_FLOW)/final/ces.odb \
 	  --compare $(HANDOFF_FAULT)/framer_pins.txt > $(HANDOFF_FAULT)/pin_compare.log 2>&1
 	grep '^FAIL .* row .*fr_rx_data\[4\].* differs' $(HANDOFF_FAULT)/pin_compare.log
-	@echo "handoff-check-fault: the swapped pair fails the comparison"
+	@echo "handoff-check-fault: the swapped pair and the wrong size fail their checks"
