@@ -118,3 +118,22 @@ fails = "bench"
 name = "eco_readback0"
 build = "make eco-rtl && patch -p1 -s -d build/eco < tests/cases/faults/eco_readback0.patch"
 fails = "bench"
+
+# HAND-OFF VIEWS
+# make handoff-views HANDOFF_REVISIONS=eco writes these from the ECO
+# revision's final database, and make handoff-refresh commits them.
+[[rebuilt]]
+committed = "handoff/eco/constraints/*.sdc"
+built = "build/handoff/eco/constraints/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco/framer_pins.txt"
+built = "build/handoff/eco/framer_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/eco/lef/*.lef"
+built = "build/handoff/eco/lef/*.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/lib/*.lib"
+built = "build/handoff/eco/lib/*.lib"
