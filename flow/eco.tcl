@@ -1,9 +1,9 @@
 # ROUNDS
-# The first round reads the routed database. Repair times the nets that it
-# buffers without their wires (EST-0027), and in flow_14a a sg13g2_buf_1 that
-# it put on a clock-gate enable drove 275 fF once routed, so a second round
-# reads the first one's database and extraction.
+# The first round reads the routed database, and each later round the one
+# before it with its extraction, so that the nets a round changes are timed
+# routed by the next.
 set stage_input $::env(ECO_INPUT)
+set eco_round $::env(ECO_ROUND)
 source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
@@ -227,7 +227,7 @@ puts "eco: $sram_input_drivers SRAM inputs over [expr {$eco_sram_input_slew * 10
 # Only sizing, pin swaps and buffering: with incremental global routing open,
 # the unbuffering move stopped on a net without a routed segment (GRT-0703).
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_setup_passes \
+repair_timing -setup -setup_margin [lindex $eco_setup_margins [expr {$eco_round - 1}]] -repair_tns 100 -max_passes $repair_setup_passes \
   -sequence $eco_setup_moves
 
 # SCAN CONNECTIONS

@@ -112,18 +112,20 @@ $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
 	  flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
-# Two rounds, each with its own extraction: round 1 on the routed database in
-# build/flow/eco/round_1, round 2 on round 1's database in build/flow/eco.
+# Three rounds, each with its own extraction: round 1 on the routed database in
+# build/flow/eco/round_1, round 2 on round 1's database in build/flow/eco/round_2,
+# round 3 on round 2's in build/flow/eco.
 ECO_ROUND = mkdir -p $(2) && \
 	STAGE_INPUT=$(1) SPEF_PREFIX=$(2)/routed $(FLOW_OPENROAD) flow/extract.tcl \
 	  > $(FLOW_LOGS)/eco_extract_$(3).log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract_$(3).log; false) && \
-	ECO_INPUT=$(1) ECO_OUT=$(2) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco_$(3).log 2>&1 \
+	ECO_INPUT=$(1) ECO_OUT=$(2) ECO_ROUND=$(3) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco_$(3).log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/eco_$(3).log; false) && \
 	grep "^eco:" $(FLOW_LOGS)/eco_$(3).log && tail -3 $(2)/antenna.rpt
 
 $(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
 	$(call ECO_ROUND,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1,1)
-	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_1/ces.odb,$(FLOW_BUILD)/eco,2)
+	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_1/ces.odb,$(FLOW_BUILD)/eco/round_2,2)
+	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_2/ces.odb,$(FLOW_BUILD)/eco,3)
 
 eco: $(FLOW_BUILD)/eco/ces.odb
 

@@ -9,7 +9,7 @@ ROOT = os.path.abspath("build/stamp_check")
 TREE = os.path.join(ROOT, "tree")
 TOOLS = os.path.join(ROOT, "tools")
 RUNS = "build/stand_in.log"
-STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "final", "gds"]
+STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "final", "gds"]
 
 # STAND-IN TOOLS
 # Each stand-in writes the files that its recipe reads afterwards. The database
@@ -195,7 +195,7 @@ expect("route settings restored", result, ran, [])
 
 # THREAD COUNT
 result, ran = make("flow", "FLOW_OPENROAD=openroad -threads 2 -no_init -exit")
-expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "final"])
+expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "final"])
 
 if failures:
     sys.exit(f"stamp-check: FAIL ({', '.join(failures)})")

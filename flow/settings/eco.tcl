@@ -1,9 +1,11 @@
 # ECO
 # On sign-off's corners the flow's final report and sign-off agree (flow_14a:
 # setup -1.274 ns in both), so the margins only cover the nets that the ECO
-# adds or reroutes, which it times from placement.
+# adds or reroutes, which it times from placement. Routed, those nets read up
+# to 0.17 ns worse than estimated (flow_14c, round 2), and no round follows
+# the last one to take that up, so its setup margin is wider.
 set eco_hold_margin 0.05
-set eco_setup_margin 0.05
+set eco_setup_margins {0.05 0.05 0.2}   ;# ns by round
 set eco_setup_moves sizeup,swap,buffer
 set eco_sram_input_slew 0.45    ;# ns at the slow corner, under the macro's 0.595
 set eco_scan_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
