@@ -173,6 +173,16 @@ stage is global route.
      - 0 (global route, from flow_14a)
      - 0 router violations, 0 antenna nets (check_antennas)
      - 5,426,798
+   * - gating_8
+     - a6f3a38 / c3212ea with clock_gate_min_flops 8, not committed
+     - global route (not routed further)
+     - 62,712
+     - -0.252 (global route), +0.088 (tree)
+     - -4.561 (global route)
+     - +0.065 (global route)
+     - 0 (global route)
+     - n/a
+     - 5,426,798 (62% at global route)
    * - size_12
      - a6f3a38 / be54c9e
      - synthesis (flat and by unit)
@@ -197,4 +207,4 @@ stage is global route.
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
-flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst.
+flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, clock_gating_size.rst (gating_8).
