@@ -794,6 +794,17 @@ buffers. A gate is therefore cloned for each tile that holds its registers and p
 centre of them, so no gated subtree leaves its tile. The 452 gates of the netlist become 1,040
 gated nets.
 
+Of those 452 gates, 306 are placed by the RTL and 146 are inferred by synthesis from enable
+groups of at least four registers (``clock_gate_min_flops``). A smaller group keeps its hold
+multiplexer. A minimum of eight, the leaf size, would drop the 50 inferred gates of 4 to 7
+registers and ungate their 271 registers. Built to global route (gating_8), that gave 100
+fewer gated nets, 411 fewer clock buffers, 60 fewer delay cells and 1.1% less standard-cell
+area, with the same insertion delay and skew, and no better setup. From flow_14a's sign-off
+power per cell we estimate about 0.8 mW more with eight, because the ungated registers and
+the larger free trees draw more than the small gates save. Sign-off's power check has not
+been run with eight. We keep four, and the run record "Clock-gate group size" gives the
+figures.
+
 Gated registers sit behind a gate and a shallow subtree, free ones behind a deeper tile tree.
 The two kinds are balanced against the 90th percentile of all register arrivals, taken once
 after the tree is built. An early branch (a gate, or a tile's register tap) gets a delay
