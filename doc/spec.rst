@@ -800,9 +800,9 @@ multiplexer. A minimum of eight, the leaf size, would drop the 50 inferred gates
 registers and ungate their 271 registers. Built to global route (gating_8), that gave 100
 fewer gated nets, 411 fewer clock buffers, 60 fewer delay cells and 1.1% less standard-cell
 area, with the same insertion delay and skew, and no better setup. From flow_14a's sign-off
-power per cell we estimate about 0.8 mW more with eight, because the ungated registers and
-the larger free trees draw more than the small gates save. Sign-off's power check has not
-been run with eight. We keep four, and the run record "Clock-gate group size" gives the
+power per cell and the register's clock energy we estimate 0.2 to 0.5 mW more with eight,
+because the ungated registers and the larger free trees draw a little more than the small
+gates save. Sign-off's power check has not been run with eight. We keep four, and the run record "Clock-gate group size" gives the
 figures.
 
 Gated registers sit behind a gate and a shallow subtree, free ones behind a deeper tile tree.

@@ -262,17 +262,23 @@ groups below eight drew there:
      - 1,316
      - 34.52 mW (26.2 uW each)
 
-Those gates are closed most of the time in the workload, so the 50 groups cost 0.80 mW. We
-estimated the power with eight from the change of each count between the two runs and
-flow_14a's mean power per cell:
+Those gates are closed most of the time in the workload, so the 50 groups cost 0.80 mW. With
+eight their registers are clocked in every cycle, and a hold multiplexer keeps their data.
+The typical Liberty gives ``sg13g2_sdfrbpq_1`` 0.0214 pJ of internal energy at its clock pin
+for each cycle in which D equals Q (at 0.1 ns of clock slew), which is 2.5 uW at 117.6 MHz,
+and its 2.9 fF pin adds 0.5 uW in the net that drives it. A register clocked every cycle
+thus draws about 3.0 uW more than a stopped one. The 271 registers draw 1.12 uW each now,
+data and the cycles that their gates pass included, so eight adds between 271 x (3.0 - 1.12)
+and 271 x 3.0 uW. We estimated the rest from the change of each count between the two runs
+and flow_14a's mean power per cell:
 
 .. list-table:: Estimated change of sign-off power with eight
    :header-rows: 1
 
    * - change
      - estimate
-   * - 271 registers clocked every cycle, at the free registers' mean
-     - +1.13 mW
+   * - 271 registers clocked every cycle
+     - +0.51 to +0.81 mW
    * - 20 more free clock buffers at 26.2 uW
      - +0.52 mW
    * - 149 fewer balance cells at 3.1 uW
@@ -284,10 +290,11 @@ flow_14a's mean power per cell:
    * - 107 fewer dummy loads at 0.51 uW
      - -0.05 mW
    * - total
-     - +0.8 mW (+0.9%)
+     - +0.2 to +0.5 mW (0.2 to 0.5%)
 
-This is an estimate. The free registers' mean includes their data activity, and the counts
-come from trees built on two placements.
+This is an estimate, not a measurement. The counts come from trees built on two placements.
+The balance cells, for one, fell by 149, where 100 fewer branches account for about 70 at
+flow_14a's rate of 0.72 a gate. The other 80 are worth 0.25 mW, as much as the result.
 
 Choice
 ------
@@ -295,9 +302,10 @@ Choice
 We keep ``clock_gate_min_flops`` at 4. Eight gives a smaller clock tree and 1.1% less
 standard-cell area, and leaves insertion delay and skew as they were. Its setup at global
 route was worse, for a reason that lies outside the setting. The power estimate from
-flow_14a's sign-off puts eight about 0.8 mW higher, since the 271 ungated registers and the
-larger free trees draw more than the small gates saved. No figure clearly favours eight, so
-the setting stays.
+flow_14a's sign-off puts eight 0.2 to 0.5 mW higher, since the 271 ungated registers and the
+larger free trees draw a little more than the small gates and their balance cells save.
+No figure clearly favours eight, so the setting stays. A change would also mean a new
+synthesis and a full rebuild of the routed base under the ECO.
 
 Not checked
 -----------
