@@ -45,6 +45,27 @@ puts "eco: [llength [nonorthogonal_nets $block]] routed wires the detailed route
 read_constraints $flow_sdc
 set_max_transition $repair_max_slew [current_design]
 
+# ESTIMATE AGAINST EXTRACTION
+# A net that repair touches is estimated again from placement even where its
+# wire stays as routed, and the estimate lacks the detours and coupling of the
+# extraction: in flow_14c's third round the worst endpoint read +0.165 ns after
+# repair and -0.108 ns routed, with its nets 15 to 26% lighter than extracted.
+# The estimate's signal wire capacitance is scaled by corner to match.
+set scales [lindex $eco_estimate_capacitance_scales [expr {$eco_round - 1}]]
+if {[llength $scales]} {
+  set channel [open $rc_script]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    puts "eco: no signal wire RC in $rc_script"
+    exit 1
+  }
+  foreach {corner scale} $scales {
+    set_wire_rc -signal -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  puts "eco: estimated signal wire capacitance scaled by $scales"
+}
+
 proc report_state {file} {
   report_worst_slack -max -digits 3 > $file
   report_worst_slack -min -digits 3 >> $file
