@@ -7,10 +7,12 @@ TopMetal1, and TopMetal2 over the block is free for the chip. The function of th
 in the interface specification. The block is built with 12 paths (``PATHS``), and every
 figure below is for that size.
 
-The figures in these notes come from the routed base design of run flow_14b (final database,
+The figures in these notes come from the routed base design of run flow_14c (final database,
 its slow and fast SPEF and the hand-off views written from it) unless another run is named.
-flow_14b is not signed off (the specification's setup target is missed by 1.226 ns at the
-slow corner), so the figures will change with the next final run.
+flow_14c is the base design that is being signed off. In the flow's final report it meets
+setup and hold at sign-off's corners, with a worst slack of +0.122 ns for setup and +0.050 ns
+for hold. Its sign-off run has not finished, so the figures that only sign-off makes are still
+those of an earlier run, and each of them says so.
 
 Outline and pin sides
 ---------------------
@@ -68,9 +70,9 @@ given, each bus with its most significant bit to the north.
      - ``fr_tx_req``, ``fr_tx_path[4:0]``, ``fr_tx_valid``, ``fr_tx_data[7:0]``
 
 Framer bytes thus enter beside the packetizer, playout requests and answers sit beside the
-playout path, and the NCO enables lie between them. In flow_14b they lie as follows.
+playout path, and the NCO enables lie between them. In flow_14c they lie as follows.
 
-.. list-table:: West pins in flow_14b, north to south
+.. list-table:: West pins in flow_14c, north to south
    :header-rows: 1
    :widths: 12 38 14 36
 
@@ -142,13 +144,13 @@ mean arrival, that is, later than the block's clock pins by the insertion delay 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-We read each register's rising clock arrival in flow_14b's final database, with the final
+We read each register's rising clock arrival in flow_14c's final database, with the final
 SPEF of the corner (the nominal extraction at the typical corner), and took it midway between
 its early and late path, which removes the derates. The table gives the arrival from the
 clock pin of the block, as the Liberty views carry it (written by ``make handoff``, each corner
 in a session of its own, with the pins driven ideally).
 
-.. list-table:: Register clock arrival from the block's clock pins, flow_14b
+.. list-table:: Register clock arrival from the block's clock pins, flow_14c
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
@@ -161,21 +163,21 @@ in a session of its own, with the pins driven ideally).
    * - slow_1p08V_125C
      - ``core_clk``
      - 16,357
-     - 2.478
-     - 2.694
-     - 2.973
+     - 2.468
+     - 2.683
+     - 2.961
    * - typ_1p20V_25C
      - ``core_clk``
      - 16,357
-     - 1.628
-     - 1.779
-     - 1.980
+     - 1.620
+     - 1.771
+     - 1.971
    * - fast_1p32V_m40C
      - ``core_clk``
      - 16,357
-     - 1.130
-     - 1.245
-     - 1.404
+     - 1.123
+     - 1.238
+     - 1.397
    * - slow_1p08V_125C
      - ``ref_clk``
      - 65
@@ -197,16 +199,17 @@ in a session of its own, with the pins driven ideally).
 
 Sign-off drives every port with ``sg13g2_buf_4``, and that buffer adds 0.186 ns to
 ``core_clk`` and 0.236 ns to ``ref_clk`` at the slow corner. With it, ``make check-clocks`` on
-flow_14b's final database reads a ``core_clk`` register arrival of 2.664, 2.880 and 3.159 ns
-(min, mean, max) at the slow corner and 1.185, 1.299 and 1.459 ns at the fast corner, and
-flow_14b's partial sign-off run gives a mean of 1.883 ns at the typical corner. Those figures
-are the ones that the port budgets were signed off against. The chip must use its own
-driver's delay in place of the buffer's.
+flow_14c's final database reads a ``core_clk`` register arrival of 2.654, 2.869 and 3.147 ns
+(min, mean, max) at the slow corner and 1.177, 1.293 and 1.452 ns at the fast corner. The
+same reading on that database with the typical Liberty files and the nominal extraction gives
+a mean of 1.875 ns at the typical corner, in an OpenROAD session outside ``make``. Sign-off
+times the port budgets against these mean arrivals. The chip must use its own driver's delay
+in place of the buffer's.
 
 The ``core_clk`` pin also feeds the ten SRAMs, whose clock pins are taken from the tree
 0.78 to 1.04 ns ahead of the register mean at the slow corner and 0.29 to 0.47 ns ahead at
-the fast corner (``make check-clocks``, flow_14b). The Liberty views therefore give a minimum
-clock tree path of 1.654 ns at the slow corner, below the earliest register.
+the fast corner (``make check-clocks``, flow_14c). The Liberty views therefore give a minimum
+clock tree path of 1.643 ns at the slow corner, below the earliest register.
 
 Port timing
 ~~~~~~~~~~~
@@ -223,10 +226,10 @@ assumptions, which the sign-off modes carry:
 * ``scan_en`` and ``test_mode`` are static, and both resets are asynchronous
 
 The Liberty views give the block's side of each port against the rising edge of its clock
-at the block's pin. The table gives the worst figures of each group, read from the views of
-flow_14b. Clock-to-output is interpolated at 20 fF.
+at the block's pin. The table gives the worst figures of each group over rising and falling
+data, read from the views of flow_14c. Clock-to-output is interpolated at 20 fF.
 
-.. list-table:: Port arcs in the Liberty views of flow_14b (ns)
+.. list-table:: Port arcs in the Liberty views of flow_14c (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -237,33 +240,33 @@ flow_14b. Clock-to-output is interpolated at 20 fF.
      - fast
    * - ``s_axis_*`` inputs, ``m_axis_tready``
      - setup, hold
-     - 0.989, 1.714
-     - 0.462, 1.166
-     - 0.191, 0.823
+     - 1.002, 1.705
+     - 0.471, 1.159
+     - 0.199, 0.818
    * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
      - setup, hold
-     - -1.710, 1.824
-     - -1.151, 1.246
-     - -0.808, 0.897
+     - -1.648, 1.814
+     - -1.107, 1.239
+     - -0.793, 0.892
    * - ``m_axis_*`` outputs, ``s_axis_tready``
      - clock-to-output, min to max
-     - 3.179 to 3.684
-     - 2.075 to 2.358
-     - 1.434 to 1.598
+     - 3.155 to 3.672
+     - 2.057 to 2.350
+     - 1.422 to 1.591
    * - ``fr_tx_valid``, ``fr_tx_data``
      - clock-to-output, min to max
-     - 3.304 to 3.426
-     - 2.183 to 2.254
-     - 1.531 to 1.571
+     - 3.281 to 3.417
+     - 2.167 to 2.247
+     - 1.517 to 1.565
    * - ``fr_rclk_en``
      - clock-to-output, min to max
-     - 3.293 to 3.472
-     - 2.145 to 2.243
-     - 1.480 to 1.553
+     - 3.268 to 3.462
+     - 2.125 to 2.235
+     - 1.467 to 1.547
 
-For example, a framer byte launched at the mean arrival (2.694 ns at the slow corner) with
-the full 5.5 ns budget reaches the pin 8.194 ns after the clock pin's edge, and the view
-requires it by 8.5 + 1.710 = 10.210 ns. The views are written from the ``func`` mode only.
+For example, a framer byte launched at the mean arrival (2.683 ns at the slow corner) with
+the full 5.5 ns budget reaches the pin 8.183 ns after the clock pin's edge, and the view
+requires it by 8.5 + 1.648 = 10.148 ns. The views are written from the ``func`` mode only.
 
 Reset protocol
 ~~~~~~~~~~~~~~
@@ -295,7 +298,7 @@ The block is full scan with eight chains. Chain ``n`` runs from ``scan_in[n]`` t
 registers, so no chain mixes clocks. The registers are stitched after global placement in
 placement order, and no chain inverts.
 
-.. list-table:: Scan chains of flow_14b
+.. list-table:: Scan chains of flow_14c
    :header-rows: 1
    :widths: 8 14 10 34 34
 
@@ -360,14 +363,14 @@ Shift protocol:
   ``j`` shifts in appears on ``scan_out[n]`` after edge ``j + length - 1``, so a chain is
   loaded and unloaded in ``length`` edges.
 
-On flow_14b's final netlist, ``make check-scan`` traced every chain complete with the
+On flow_14c's final netlist, ``make check-scan`` traced every chain complete with the
 lengths above and shifted 256 random bits through each with no mismatch.
 
 Power
 -----
 
 The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 um wide, with
-a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_14b there are 43 ``VDD``
+a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_14c there are 43 ``VDD``
 straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from x = 23.2 to
 3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's TopMetal2 grid is
 expected to land on them with vias. The gate netlist with supply pins connects every cell and
@@ -383,10 +386,12 @@ each TopMetal1 strap. The points are generated from the final database by
 
 The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um, and the
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing
-points on ``VDD`` and 352 on ``VSS``. Fed at these points, the static drop in the sign-off run
-of flow_14a was 0.722 mV (0.060%) on ``VDD`` and 0.969 mV (0.081%) on ``VSS``, with the power
-of the bench's workload at the typical corner (84.2 mW). The partial sign-off run of flow_14b
-did not include the drop check, and its grid and straps are those of flow_14a.
+points on ``VDD`` and 352 on ``VSS``. flow_14c keeps the grid and straps of flow_14a. Fed at
+these points, the static drop in the sign-off run of flow_14a was 0.722 mV (0.060%) on ``VDD``
+and 0.969 mV (0.081%) on ``VSS``, with the power of the bench's workload at the typical corner
+(84.2 mW). The drop of flow_14c's own sign-off run will replace these figures. A sign-off run
+on flow_14c's final database that did not include the drop check read 84.21 mW for the same
+workload and corner.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -489,6 +494,8 @@ again, replaces the committed views and rewrites the manifest, and ``HANDOFF_REV
 limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOFF_ECO_FLOW`` and
 ``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report.
 
-The committed views and the manifest are those of flow_14b, with the report of its partial
-sign-off run, which did not run every check. The base design is not signed off, so neither
-revision is ready for tape-out from these views.
+The committed Liberty views are those of flow_14c. The constraints, LEF and pin table built
+from flow_14c are identical to the committed ones of flow_14b. The manifest still describes
+the folder built from flow_14b, with the report of flow_14b's partial sign-off run, and will be
+rewritten from flow_14c with the report of its sign-off run. Until that run passes, the base
+design is not signed off, and neither revision is ready for tape-out from these views.
