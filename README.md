@@ -9,40 +9,41 @@ recovered-clock enables. In the other direction framer bytes are packed into a 5
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
 with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,660 standard cells, against a planned 62,000.
 
-<img src="runs/flow_14a/block.png" width="480" alt="routed block by unit, run flow_14a">
+<img src="runs/flow_14c/block.png" width="480" alt="routed block by unit, run flow_14c">
 
-The block has been taken to GDS five times (runs/runs.rst). flow_14a (runs/flow_14a.rst) is
+The block has been taken to GDS six times (runs/runs.rst). flow_14a (runs/flow_14a.rst) is
 the first with a clock tree built to the plan in the specification: an H-tree trunk to 32
 tiles, clock gates cloned per tile and branches balanced with at most two cells. Its routed
 register insertion at the slow corner is 2.88 ns on average with 0.50 ns of skew, against
-4.37 ns and 1.18 ns in flow_13b, every SRAM clock offset is inside its window, and the ECO
-stage now times at sign-off's RC corners, where its slack agrees with sign-off's to the
-picosecond. The whole sign-off run on flow_14a (runs/signoff_14a.rst, runs/signoff.csv) passes 25 checks,
-DRC, LVS and IR among them, and misses four: setup at the slow corner (-1.274 ns on 94 endpoints, behind buffers that the ECO's
-repair placed without their wires), electrical (six SRAM data-input slews and two
-repair buffers over 300 fF), one antenna net (ratio 231.5 against 200), and a stale pending
-row under clocks, whose port-register skew now passes. Hold passes at every corner. A second
-ECO round (flow_14b) cleared the antenna net and the capacitance misses in a partial sign-off
-run and left setup at -1.226 ns on 53 endpoints and the six SRAM input slews.
+4.37 ns and 1.18 ns in flow_13b. flow_14c (runs/flow_14c.rst) keeps that tree and routing and
+replaces the ECO stage. The ECO now times the nets that it changes from placement, with the
+estimate's wire capacitance matched to the extraction in its last round, and it repairs in
+three rounds, each timed routed by the next. A driver is placed beside each SRAM input whose
+slew is too high. The flow's final report on flow_14c reads setup +0.122 ns and hold
++0.050 ns at sign-off's corners, with no electrical violation.
 
-The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
+The base design is **signed off**: `signoff run signoff/ces.toml --release` on flow_14c ends
+in `SIGNOFF PASS ces: 31 passed` (runs/signoff_14c.rst), with DRC, LVS, IR, power and every
+timing check met and nothing pending. `make checks` passes on the same database.
+
+The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.274 ns (94 endpoints, clock-gate enables behind an ECO buffer; runs/signoff_14a.rst), equal to the flow's final report; flow_14b (second ECO round) -1.227 ns, TNS -7.05 ns in the flow; flow_13b sign-off -1.121 ns on 1,005 endpoints | signoff run on flow_14a (a6f3a38 / cd27239), flow_14b (9d22eb9) | open |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f, the placement of flow_13b and flow_14a); routed at sign-off's slow corner +1.029 ns (flow_14a and flow_14b), +0.947 ns at global route | flow_12f, flow_14a, flow_14b | met when placed; the ECO's need is not yet measured on the layout |
-| hold at slow and fast corners | 50 ps uncertainty | passes at every corner in sign-off (flow_14a); +0.053 ns in the flow (flow_14b) | signoff run on flow_14a | met |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.781 to 1.040 ns slow, 0.292 ns or more fast; `make check-clocks` passes (register mean 2.880 ns, skew 0.495 ns at slow) | flow_14a | met |
-| clock skew at port registers | within 0.5 ns of the register mean at every corner | passes in sign-off's clocks check, clock-pin slew too (flow_14a; flow_13b 0.650 ns) | signoff run on flow_14a | met |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 6 SRAM input slews over 0.595 ns (0.706 ns worst) and 2 ECO buffers over 300 fF; SRAM DOUT loads pass with a driver beside each pin (flow_13b: 32 over) | signoff run on flow_14a | open |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; one antenna net in sign-off on flow_14a (ratio 231.5); sign-off's antenna check passes on flow_14b (second ECO round, partial run) | flow_14a, flow_14b | met on flow_14b |
-| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
-| modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off +0.1223 ns, every endpoint met, equal to the flow's final report (+0.122 ns); flow_14a -1.274 ns, flow_14b -1.227 ns | signoff runs on flow_14c (a6f3a38 / a6255ec), runs/signoff_14c.rst | met |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f, the placement of flow_13b and flow_14c); routed at sign-off's slow corner +1.009 ns (flow_14c); the anti-windup ECO's cones met timing in their own repair (see the ECO row) | flow_12f, flow_14c | met when placed |
+| hold at slow and fast corners | 50 ps uncertainty | sign-off +0.0499 ns, every corner met | signoff runs on flow_14c | met |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.780 to 1.040 ns slow, 0.292 to 0.471 ns fast; `make check-clocks` passes (register mean 2.869 ns, skew 0.493 ns at slow) | flow_14c | met |
+| clock skew at port registers | within 0.5 ns of the register mean at every corner | passes in sign-off's clocks check, clock-pin slew too | signoff run on flow_14c | met |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes; the ECO stage gives a driver to each SRAM input over 0.45 ns (flow_14a: 6 SRAM input slews over 0.595 ns) | signoff run on flow_14c | met |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; sign-off routing and antenna checks pass | flow_14c | met |
+| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist | signoff release run on flow_14c | met |
+| modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.274 ns slow, hold +0.0499 ns fast); sdc, constrained and exceptions pass | signoff release run on flow_14c | met |
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_13b final netlist | met |
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_13b | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
-| static IR drop | 3% per rail | ir passes, fed at the assumed TopMetal2 landing points (0.10% on VDD in flow_12f's run) | signoff runs on flow_12f and flow_13b | met |
+| static IR drop | 3% per rail | 0.060% on VDD and 0.081% on VSS, fed at the assumed TopMetal2 landing points | signoff release run on flow_14c | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
