@@ -1,7 +1,11 @@
-set stage_input build/flow/eco/ces.odb
+set flow_build build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set flow_build $::env(FLOW_BUILD)
+}
+set stage_input $flow_build/eco/ces.odb
 source flow/load.tcl
 source flow/settings/final.tcl
-set out build/flow/final
+set out $flow_build/final
 file mkdir $out
 set ::clock_tree_built 1
 

@@ -145,17 +145,22 @@ GDS_CELLS = $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
 GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # The merge reads the final DEF, written beside the final database.
+# Arguments: final stage folder, log folder.
+define gds_stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
+	  --output $(1)/ces.lyt --lef-files $(GDS_LEFS) --reference-dir $(1) \
+	  --map-files $(KIT_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=ces -rd in_def=$(1)/ces.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$(1)/ces.gds -rd tech_file=$(1)/ces.lyt \
+	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 || (tail -20 $(2)/gds.log; false)
+endef
+
 $(FLOW_BUILD)/gds/inputs.sha256: $(FLOW_BUILD)/final/ces.odb FORCE
 	@$(FLOW_STAMP) $@ --env PYTHON_EXE --value 'GDS_EMPTY=$(GDS_EMPTY)' $(FLOW_BUILD)/final/ces.def
 
 $(FLOW_BUILD)/final/ces.gds: $(FLOW_BUILD)/gds/inputs.sha256
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
-	  --output $(FLOW_BUILD)/final/ces.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)/final \
-	  --map-files $(KIT_PLATFORM)/sg13g2.map
-	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=ces -rd in_def=$(FLOW_BUILD)/final/ces.def -rd in_files="$(GDS_CELLS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/final/ces.lyt \
-	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/gds.log; false)
+	$(call gds_stream,$(FLOW_BUILD)/final,$(FLOW_LOGS))
 
 gds: $(FLOW_BUILD)/final/ces.gds
 

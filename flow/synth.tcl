@@ -3,7 +3,11 @@ yosys -import
 source flow/settings/kit.tcl
 source flow/settings/synth.tcl
 
-set out build/flow/synth
+set flow_build build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set flow_build $::env(FLOW_BUILD)
+}
+set out $flow_build/synth
 file mkdir $out
 set liberty [lindex $slow_libs 0]
 
