@@ -11,7 +11,7 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 # Each run of the design file's bench, its plusargs joined by commas
 ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(a.split()) for a in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
 
-.PHONY: eco-rtl eco-tb eco-run eco-cases-check eco-count eco-test
+.PHONY: eco-rtl eco-tb eco-run eco-cases-check eco-count eco-test eco-synth eco-layout eco-check-scan
 
 # PATCHED COPY
 # patch stops on any hunk that does not apply, so a change of the frozen files
@@ -90,3 +90,64 @@ eco-count: $(ECO_BUILD)/rtl/patched
 	done
 
 eco-test: eco-cases-check eco-run
+
+# LAYOUT
+# The patched RTL goes through the flow's synthesis, and eco/layout.py copies
+# the changed registers' cones into a routed base database and routes the
+# changed nets again. The final views and the GDS are made as in the flow.
+# Any routed base can be given, for example
+#   make eco-layout ECO_BASE=build/flow/final/ces.odb
+ECO_BASE ?= build/flow/final/ces.odb
+ECO_BASE_CHAINS ?= $(dir $(ECO_BASE))../place/scan_chains.txt
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_LOGS = $(ECO_FLOW)/logs
+
+$(ECO_FLOW)/synth/inputs.sha256: $(ECO_BUILD)/rtl/patched FORCE
+	@mkdir -p $(@D)
+	@RTL_FILES="$(ECO_RTL)" $(FLOW_STAMP) $@ --env RTL_FILES $(ECO_RTL) flow/synth.tcl flow/abc_delay.script \
+	  $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl
+
+$(ECO_FLOW)/synth/ces.v: $(ECO_FLOW)/synth/inputs.sha256
+	mkdir -p $(ECO_LOGS)
+	RTL_FILES="$(ECO_RTL)" FLOW_BUILD=$(ECO_FLOW) yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/synth.log; false)
+	tail -4 $(ECO_FLOW)/synth/cells.txt
+
+eco-synth: $(ECO_FLOW)/synth/ces.v
+
+$(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/ces.v FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ --value 'FLOW_PYTHON=$(FLOW_PYTHON)' $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_FLOW)/synth/ces.v \
+	  eco/layout.py eco/settings.tcl flow/load.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
+	  $(SETTINGS)/synth.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
+	  $(SETTINGS)/final.tcl $(SETTINGS)/scan.tcl
+
+$(ECO_FLOW)/eco/ces.odb: $(ECO_FLOW)/eco/inputs.sha256
+	$(FLOW_PYTHON) eco/layout.py --base $(ECO_BASE) --netlist $(ECO_FLOW)/synth/ces.v --chains $(ECO_BASE_CHAINS) \
+	  --out $(ECO_FLOW)/eco > $(ECO_LOGS)/eco.log 2>&1 || (grep '^eco:' $(ECO_LOGS)/eco.log; tail -20 $(ECO_LOGS)/eco.log; false)
+	cat $(ECO_FLOW)/eco/summary.rpt
+
+$(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/eco/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl \
+	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
+
+$(ECO_FLOW)/final/ces.odb: $(ECO_FLOW)/final/inputs.sha256
+	FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/final.log; false)
+	cat $(ECO_FLOW)/final/summary.rpt
+
+$(ECO_FLOW)/gds/inputs.sha256: $(ECO_FLOW)/final/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ --env PYTHON_EXE --value 'GDS_EMPTY=$(GDS_EMPTY)' $(ECO_FLOW)/final/ces.def
+
+$(ECO_FLOW)/final/ces.gds: $(ECO_FLOW)/gds/inputs.sha256
+	$(call gds_stream,$(ECO_FLOW)/final,$(ECO_LOGS))
+
+eco-layout: $(ECO_FLOW)/final/ces.gds
+
+# The scan shift of the ECO revision, through the chain that the new register
+# lengthens.
+eco-check-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_FLOW)/final/ces.v \
+	  SCAN_CHAINS=$(ECO_FLOW)/eco/scan_chains.txt CHECKS_BUILD=$(ECO_BUILD)/checks

@@ -2,6 +2,25 @@ include = "signoff/ces.limits.toml"
 design = "design_eco.json"
 patience = 4
 
+# The routed base database that the ECO starts from.
+[vars]
+base = "build/flow/final/ces.odb"
+
+[files]
+synth = "build/eco/flow/synth/ces.v"
+odb = "build/eco/flow/final/ces.odb"
+gds = "build/eco/flow/final/ces.gds"
+
+# FROZEN LAYOUT
+# The ECO adds the lops_hold register, which joins a clock leaf of the GAINS
+# clock gate. Cells of the changed cones are removed and added, so placement
+# and the netlist are not kept.
+[frozen]
+start = "$base"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["cfg.cfg_lops_hold$_DFF_PN0_"]
+reason = "cfg.cfg_lops_hold is the one register that the ECO adds, a new sink of an existing clock leaf with a load to spare"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,814 @@
+import argparse
+import fnmatch
+import os
+import random
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--base", required=True, help="routed database of the base design")
+parser.add_argument("--netlist", required=True, help="synthesized netlist of the patched RTL")
+parser.add_argument("--chains", required=True, help="scan chain list of the base design")
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+def setting(name):
+    return tcl(f"set {name}")
+
+
+notes = []
+
+
+def note(message):
+    print(f"eco: {message}")
+    notes.append(message)
+
+
+def stop(message):
+    print(f"eco: {message}")
+    sys.exit(1)
+
+
+os.makedirs(arguments.out, exist_ok=True)
+tcl(f"set stage_input {arguments.base}")
+tcl("source flow/load.tcl")
+for settings in ("synth", "place", "cts", "grt", "route", "final", "scan"):
+    tcl(f"source flow/settings/{settings}.tcl")
+tcl("source eco/settings.tcl")
+block = design.getBlock()
+db = tech.getDB()
+dbu = block.getDbUnitsPerMicron()
+max_fanout = int(setting("eco_max_fanout"))
+clock_gate_cell = setting("clock_gate_cell")
+
+# CELL FUNCTIONS
+# Signals are simulated as bit vectors, one random pattern per bit, with the
+# functions of the slow Liberty.
+WIDTH = int(setting("eco_pattern_bits"))
+MASK = (1 << WIDTH) - 1
+BIASES = [int(bias) for bias in setting("eco_pattern_biases").split()]
+
+
+# A bias of k makes a bit one with a probability of 2^-k (k > 0) or 1 - 2^k
+# (k < 0). A wide OR, such as a read-back mux, hides a changed term under
+# even patterns.
+def pattern(key, bias=0):
+    words = [random.Random(f"{key} {k}").getrandbits(WIDTH) for k in range(abs(bias) + 1)]
+    value = words[0]
+    for word in words[1:]:
+        value = value & word if bias > 0 else value | word
+    return value
+
+
+functions = {}
+cell = pin = None
+with open(setting("slow_libs").split()[0]) as liberty:
+    for line in liberty:
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+            functions[cell] = {}
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell:
+            text = match.group(1).strip()
+            inputs = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+            if text in ("0", "1"):
+                code = compile(str(MASK if text == "1" else 0), cell, "eval")
+            else:
+                code = compile(text.replace("!", "~").replace("*", "&").replace("+", "|"), cell, "eval")
+            functions[cell][pin] = (inputs, code)
+
+REGISTER = re.compile(r"sg13g2_s?dfrbpq?_\d$")
+directions = {}
+
+
+def is_register(master):
+    return REGISTER.match(master) is not None
+
+
+def is_macro(master):
+    return db.findMaster(master).isBlock()
+
+
+def is_tie(master):
+    return master in ("sg13g2_tiehi", "sg13g2_tielo")
+
+
+def outputs_of(master):
+    if master not in directions:
+        directions[master] = {term.getName() for term in db.findMaster(master).getMTerms()
+                              if term.getIoType() == "OUTPUT" and term.getSigType() not in ("POWER", "GROUND")}
+    return directions[master]
+
+
+def is_output(master, pin):
+    return pin in outputs_of(master)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# NETLISTS
+# Both designs are held alike: cells by name with their pins' nets, ports, and
+# the driver of each net. Names lose the database's escapes.
+class Netlist:
+    def __init__(self):
+        self.cells = {}
+        self.ports = {}
+        self.driver = {}
+        self.loads = {}
+
+    def index(self):
+        for name, (master, pins) in self.cells.items():
+            outputs = outputs_of(master)
+            for pin, net in pins.items():
+                if pin in outputs:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        for name, (direction, net) in self.ports.items():
+            if direction == "INPUT":
+                self.driver[net] = (None, name)
+
+    def registers(self):
+        return [name for name, (master, _) in self.cells.items() if is_register(master)]
+
+
+def netlist_of_block():
+    netlist = Netlist()
+    for inst in block.getInsts():
+        pins = {}
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+                pins[iterm.getMTerm().getName()] = plain(net.getName())
+        if pins:
+            netlist.cells[plain(inst.getName())] = (inst.getMaster().getName(), pins)
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+            netlist.ports[plain(bterm.getName())] = (bterm.getIoType(), plain(net.getName()))
+    netlist.index()
+    return netlist
+
+
+def verilog_net(text):
+    text = text.strip()
+    if text in ("1'h0", "1'b0"):
+        return "const0"
+    if text in ("1'h1", "1'b1"):
+        return "const1"
+    return plain(text).strip()
+
+
+def netlist_of_verilog(path):
+    netlist = Netlist()
+    with open(path) as source:
+        text = source.read()
+    for match in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", text, re.M):
+        direction, high, low, name = match.groups()
+        if high is None:
+            netlist.ports[name] = (direction.upper(), name)
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                netlist.ports[f"{name}[{bit}]"] = (direction.upper(), f"{name}[{bit}]")
+    for match in re.finditer(r"^  (\w+) (\\\S+|\w+)\s*\((.*?)\n  \);", text, re.M | re.S):
+        master, name, body = match.groups()
+        pins = {}
+        for connection in re.finditer(r"\.(\w+)\(([^()]*)\)", body):
+            pin, net = connection.groups()
+            net = net.strip()
+            if net.startswith("{"):
+                bits = net.strip("{} ").split(",")
+                for position, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - position}]"] = verilog_net(bit)
+            elif net:
+                pins[pin] = verilog_net(net)
+        netlist.cells[plain(name).strip()] = (master, pins)
+
+    # The single tie cell of each value becomes a constant.
+    constants = {}
+    for name, (master, pins) in list(netlist.cells.items()):
+        if is_tie(master):
+            constants.update({net: "const1" if master == "sg13g2_tiehi" else "const0" for net in pins.values()})
+            del netlist.cells[name]
+    for name, (master, pins) in netlist.cells.items():
+        netlist.cells[name] = (master, {pin: constants.get(net, net) for pin, net in pins.items()})
+    netlist.index()
+    return netlist
+
+
+# SIMULATION
+# A register renamed by synthesis takes the pattern of its base name.
+class Simulation:
+    def __init__(self, netlist, aliases={}, bias=0):
+        self.netlist = netlist
+        self.aliases = aliases
+        self.bias = bias
+        self.values = {"const0": 0, "const1": MASK}
+        held = {"scan_en": 0, "test_mode": 0}
+        for name, (direction, net) in netlist.ports.items():
+            if direction == "INPUT":
+                self.values[net] = held.get(name, pattern(f"port {name}", bias))
+        for name, (master, pins) in netlist.cells.items():
+            if is_register(master):
+                self.values[pins["Q"]] = pattern(f"register {aliases.get(name, name)}", bias)
+                if "Q_N" in pins:
+                    self.values[pins["Q_N"]] = ~self.values[pins["Q"]] & MASK
+            elif is_macro(master):
+                for pin, net in pins.items():
+                    if is_output(master, pin):
+                        self.values[net] = pattern(f"macro {name}/{pin}", bias)
+
+    def value(self, net):
+        stack = [net]
+        active = set()
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            name, pin = driver
+            master, pins = self.netlist.cells[name]
+            if master not in functions or pin not in functions[master]:
+                stop(f"no function for {name} ({master}) driving {current}")
+            inputs, code = functions[master][pin]
+            missing = [pins[term] for term in inputs if term in pins and pins[term] not in self.values]
+            if missing:
+                if current in active:
+                    stop(f"combinational loop through {current}")
+                active.add(current)
+                stack.extend(missing)
+                continue
+            self.values[current] = eval(code, {}, {term: self.values.get(pins.get(term), 0) for term in inputs}) & MASK
+            stack.pop()
+        return self.values[net]
+
+    # The enable of a register's clock is the product of the clock gates on
+    # its way to the port; buffers and inverters pass it.
+    def clock_enable(self, name):
+        enable = MASK
+        net = self.netlist.cells[name][1]["CLK"]
+        while True:
+            driver = self.netlist.driver.get(net)
+            if driver is None or driver[0] is None:
+                return enable
+            master, pins = self.netlist.cells[driver[0]]
+            if master == clock_gate_cell:
+                enable &= self.value(pins["GATE"]) | self.value(pins["SCE"])
+                net = pins["CLK"]
+            elif "A" in pins and len(pins) == 2:
+                net = pins["A"]
+            else:
+                stop(f"clock of {name} passes {driver[0]} ({master})")
+
+    def next_states(self):
+        states = {}
+        for name in self.netlist.registers():
+            enable = self.clock_enable(name)
+            data = self.value(self.netlist.cells[name][1]["D"])
+            state = pattern(f"register {self.aliases.get(name, name)}", self.bias)
+            states[name] = (enable, ((enable & data) | (~enable & state)) & MASK)
+        return states
+
+    def observed(self):
+        values = {}
+        for name, (direction, net) in self.netlist.ports.items():
+            if direction == "OUTPUT" and not name.startswith("scan_out"):
+                values[f"port {name}"] = self.value(net)
+        for name, (master, pins) in self.netlist.cells.items():
+            if is_macro(master):
+                for pin, net in pins.items():
+                    if not is_output(master, pin) and not pin.endswith("_CLK"):
+                        values[f"{name}/{pin}"] = self.value(net)
+        return values
+
+
+# Registers that synthesis named differently are paired by their next state,
+# and the pairing is repeated until no more are found.
+def pair_registers(old, new):
+    aliases = {}
+    while True:
+        old_next = Simulation(old).next_states()
+        new_next = Simulation(new, aliases).next_states()
+        added = sorted(set(new_next) - set(old_next) - set(aliases))
+        removed = sorted(set(old_next) - set(new_next) - set(aliases.values()))
+        by_state = {}
+        for name in removed:
+            by_state.setdefault(old_next[name], []).append(name)
+        paired = 0
+        for name in added:
+            if len(by_state.get(new_next[name], [])) == 1:
+                aliases[name] = by_state[new_next[name]][0]
+                paired += 1
+        if not paired:
+            return aliases, added, removed
+
+
+def differences(old, new, aliases):
+    changed, regated, others = set(), set(), set()
+    for bias in BIASES:
+        old_simulation = Simulation(old, bias=bias)
+        new_simulation = Simulation(new, aliases, bias)
+        old_next = old_simulation.next_states()
+        new_next = new_simulation.next_states()
+        for name, (enable, state) in new_next.items():
+            base_name = aliases.get(name, name)
+            if base_name in old_next and old_next[base_name][1] != state:
+                changed.add(name)
+                if old_next[base_name][0] != enable:
+                    regated.add(name)
+        old_seen = old_simulation.observed()
+        new_seen = new_simulation.observed()
+        others |= {key for key in set(old_seen) | set(new_seen) if old_seen.get(key) != new_seen.get(key)}
+    return changed, regated, sorted(others)
+
+
+# Every register that reads an added one through logic is taken as changed,
+# whatever the patterns show.
+def readers(netlist, registers):
+    found = set()
+    seen = set()
+    queue = [netlist.cells[name][1]["Q"] for name in registers]
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in netlist.loads.get(net, []):
+            master, pins = netlist.cells[name]
+            if is_register(master):
+                if pin == "D":
+                    found.add(name)
+            elif not is_macro(master):
+                queue.extend(net for pin, net in pins.items() if is_output(master, pin))
+    return found
+
+
+# CHANGED REGISTERS
+synthesized = netlist_of_verilog(arguments.netlist)
+base = netlist_of_block()
+aliases, added, removed = pair_registers(base, synthesized)
+changed, regated, others = differences(base, synthesized, aliases)
+changed = sorted(changed | (readers(synthesized, added) - set(added)))
+note(f"{len(synthesized.registers())} registers synthesized, {len(base.registers())} in the base, "
+      f"{len(aliases)} named differently")
+note(f"{len(changed)} registers with a new next state, {len(added)} added, {len(removed)} removed")
+for name in added + changed:
+    note(f"  {name}")
+if removed or regated or others:
+    stop(f"not a register patch: {removed[:3]} removed, {regated[:3]} with a new clock enable, {others[:3]} differ")
+
+# CONES
+# A cone runs from a register's data input back to registers, macros, ports
+# and ties.
+def cone(netlist, roots):
+    cells, leaves, seen = [], set(), set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            if net not in ("const0", "const1"):
+                stop(f"{net} has no driver")
+            leaves.add(net)
+            continue
+        name, pin = driver
+        master = netlist.cells[name][0] if name else None
+        if name is None or is_register(master) or is_macro(master) or is_tie(master):
+            leaves.add(net)
+            continue
+        if master == clock_gate_cell:
+            stop(f"{net} is a gated clock in a data cone")
+        cells.append(name)
+        pins = netlist.cells[name][1]
+        stack.extend(pins[term] for term in pins if not is_output(master, term))
+    return cells, leaves
+
+
+new_cells, new_leaves = cone(synthesized, [synthesized.cells[name][1]["D"] for name in changed + added])
+note(f"the new cones hold {len(new_cells)} cells fed by {len(new_leaves)} signals")
+
+# BASE STATE
+# The cells and connections before the patch, to find what it changed.
+def cell_state(inst):
+    return (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient())
+
+
+def net_pins(net):
+    return sorted(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms())
+
+
+cells_before = {inst.getName(): cell_state(inst) for inst in block.getInsts()
+                if inst.getMaster().getType() != "CORE_SPACER"}
+pins_before = {net.getName(): net_pins(net) for net in block.getNets() if not net.isSpecial()}
+tcl(f"set_routing_layers -signal {setting('min_route_layer')}-{setting('max_route_layer')} "
+    f"-clock {setting('min_route_layer')}-{setting('max_route_layer')}")
+adjustments = setting("grt_layer_adjustments").split()
+for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("remove_fillers")
+tcl("global_route -start_incremental")
+instances = {plain(inst.getName()): inst for inst in block.getInsts()}
+
+
+# POSITIONS AND LOADS
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def is_diode(iterm):
+    return iterm.getInst().getMaster().getType() == "CORE_ANTENNACELL"
+
+
+def load_count(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal() and not is_diode(iterm))
+
+
+def source_point(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return center(iterm.getInst())
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    stop(f"{net.getName()} has no driver")
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def mean(points):
+    return (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
+
+
+# A signal is taken from its source's net or from a buffered copy of it,
+# whichever is nearest with a load to spare.
+def copies(net):
+    found = [net]
+    queue = [net]
+    while queue:
+        for iterm in queue.pop().getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf_"):
+                output = next(term for term in inst.getITerms() if term.isOutputSignal()).getNet()
+                if output is not None and output not in found:
+                    found.append(output)
+                    queue.append(output)
+    return found
+
+
+crowded = []
+
+
+def nearest_copy(net, point):
+    candidates = copies(net)
+    free = [copy for copy in candidates if load_count(copy) < max_fanout]
+    if not free:
+        crowded.append(net.getName())
+        return min(candidates, key=load_count)
+    return min(free, key=lambda copy: distance(source_point(copy), point))
+
+
+def base_source(net):
+    name, pin = synthesized.driver[net]
+    if name is None:
+        return block.findBTerm(pin).getNet()
+    iterm = instances[aliases.get(name, name)].findITerm(pin)
+    if iterm is None:
+        stop(f"{aliases.get(name, name)} has no pin {pin}")
+    return iterm.getNet()
+
+
+# SWEEP
+# The changed registers leave their old data nets, and every gate that then
+# drives nothing goes, back to the registers.
+swept = []
+dead = []
+for name in changed:
+    iterm = instances[aliases.get(name, name)].findITerm("D")
+    dead.append(iterm.getNet().getName())
+    iterm.disconnect()
+while dead:
+    net = block.findNet(dead.pop())
+    if net is None or load_count(net) or net.getBTerms():
+        continue
+    for iterm in list(net.getITerms()):
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if is_diode(iterm) or not (is_register(master) or is_macro(master) or master == clock_gate_cell):
+            dead.extend(term.getNet().getName() for term in inst.getITerms()
+                        if term.isInputSignal() and term.getNet() is not None and not term.getNet().isSpecial())
+            if not is_diode(iterm):
+                swept.append(inst.getName())
+            odb.dbInst_destroy(inst)
+    if not net.getITerms():
+        odb.dbNet_destroy(net)
+note(f"{len(swept)} cells swept from the old cones")
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell starts at the mean of the cells it connects to, found by
+# relaxation with the registers and sources of the base held in place.
+nodes = set(new_cells) | set(added)
+members = {}
+for node in nodes:
+    for net in synthesized.cells[node][1].values():
+        members.setdefault(net, set()).add(node)
+anchors = {}
+for net in members:
+    name, pin = synthesized.driver.get(net, (None, None))
+    points = []
+    if net in new_leaves and net not in ("const0", "const1") and name not in nodes:
+        points.append(source_point(base_source(net)))
+    for load, pin in synthesized.loads.get(net, []):
+        if load in changed and pin == "D":
+            points.append(center(instances[aliases.get(load, load)]))
+    anchors[net] = points
+
+
+def relax(positions, held):
+    for _ in range(200):
+        for node in nodes - set(held):
+            targets = []
+            for net in synthesized.cells[node][1].values():
+                points = anchors[net] + [positions[other] for other in members[net] if other != node]
+                if points:
+                    targets.append(mean(points))
+            if targets:
+                positions[node] = mean(targets)
+
+
+start = mean([point for points in anchors.values() for point in points])
+positions = {node: start for node in nodes}
+relax(positions, {})
+
+# NEW REGISTERS
+# An added register joins the leaf of its own clock (as synthesis gated it)
+# nearest the PI engine whose driver has a load to spare, and is placed among
+# that leaf's registers. It enters the scan chain in front of the nearest of
+# them, so the shift path keeps its clock and the hold delay that the path
+# already has.
+engine = mean([center(inst) for name, inst in instances.items()
+               if fnmatch.fnmatchcase(name, setting("pi_pattern")) and is_register(inst.getMaster().getName())])
+chain_lists = {}
+with open(arguments.chains) as table:
+    header = table.readline()
+    for line in table:
+        fields = line.split()
+        chain_lists[int(fields[0])] = fields
+placements = []
+for name in added:
+    master, pins = synthesized.cells[name]
+    siblings = [load for load, pin in synthesized.loads[pins["CLK"]] if pin == "CLK" and load != name
+                and is_register(synthesized.cells[load][0])]
+    leaves = {instances[aliases.get(load, load)].findITerm("CLK").getNet() for load in siblings}
+    leaves = [net for net in leaves if load_count(net) < max_fanout]
+    if not leaves:
+        stop(f"no clock leaf of {name} has a load to spare")
+
+    def sinks(net):
+        return [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()]
+
+    leaf = min(leaves, key=lambda net: distance(mean([center(inst) for inst in sinks(net)]), engine))
+    positions[name] = mean([center(inst) for inst in sinks(leaf)])
+    scan_master = master.replace("sg13g2_dfr", "sg13g2_sdfr")
+    register = odb.dbInst_create(block, db.findMaster(scan_master), name)
+    instances[name] = register
+    placements.append((register, positions[name]))
+    register.findITerm("CLK").connect(leaf)
+    output = odb.dbNet_create(block, pins["Q"])
+    register.findITerm("Q").connect(output)
+
+    resets = {instances[aliases.get(load, load)].findITerm("RESET_B").getNet()
+              for load, pin in synthesized.loads[pins["RESET_B"]] if pin == "RESET_B" and load != name}
+    resets = [net for net in resets if load_count(net) < max_fanout]
+    if not resets:
+        stop(f"no reset net of {name} has a load to spare")
+    register.findITerm("RESET_B").connect(min(resets, key=lambda net: distance(source_point(net), positions[name])))
+
+    # scan: in front of the nearest register of the leaf
+    following = min((inst for inst in sinks(leaf) if inst.findITerm("SCD") is not None),
+                    key=lambda inst: distance(center(inst), positions[name]))
+    shift_in = following.findITerm("SCD").getNet()
+    following.findITerm("SCD").disconnect()
+    register.findITerm("SCD").connect(shift_in)
+    following.findITerm("SCD").connect(output)
+    register.findITerm("SCE").connect(following.findITerm("SCE").getNet())
+    net = shift_in
+    previous = None
+    while True:
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            chain = int(re.match(r"scan_in\[(\d+)\]", ports[0]).group(1))
+            break
+        driver = next(iterm for iterm in net.getITerms() if iterm.isOutputSignal()).getInst()
+        if driver.findITerm("SCD") is not None:
+            previous = previous or driver
+            net = driver.findITerm("SCD").getNet()
+        else:
+            net = next(iterm for iterm in driver.getITerms() if iterm.isInputSignal()).getNet()
+    fields = chain_lists[chain]
+    fields[2] = str(int(fields[2]) + 1)
+    if previous is None:
+        fields[3] = register.getName()
+    note(f"{name} on clock leaf {leaf.getName()} ({load_count(leaf) - 1} loads before), "
+          f"scan chain {chain} between {previous.getName() if previous else 'scan_in'} and {following.getName()}")
+relax(positions, added)
+
+# NEW CONES
+mapped = {pins["Q"]: instances[name].findITerm("Q").getNet() for name in added
+          for pins in [synthesized.cells[name][1]]}
+for name in new_cells:
+    master, pins = synthesized.cells[name]
+    pin, net = next((pin, net) for pin, net in pins.items() if is_output(master, pin))
+    mapped[net] = odb.dbNet_create(block, f"eco_net{name}")
+for name in new_cells:
+    master, pins = synthesized.cells[name]
+    inst = odb.dbInst_create(block, db.findMaster(master), f"eco{name}")
+    instances[name] = inst
+    placements.append((inst, positions[name]))
+    for pin, net in pins.items():
+        if net in mapped:
+            inst.findITerm(pin).connect(mapped[net])
+        elif net in ("const0", "const1"):
+            tie_master, tie_pin = setting("tie_high" if net == "const1" else "tie_low").split()
+            tie = odb.dbInst_create(block, db.findMaster(tie_master), f"eco_tie_{name}_{pin}")
+            placements.append((tie, positions[name]))
+            tie_net = odb.dbNet_create(block, f"eco_tie_net_{name}_{pin}")
+            tie.findITerm(tie_pin).connect(tie_net)
+            inst.findITerm(pin).connect(tie_net)
+        else:
+            inst.findITerm(pin).connect(nearest_copy(base_source(net), positions[name]))
+for name in added:
+    net = synthesized.cells[name][1]["D"]
+    instances[name].findITerm("D").connect(mapped[net] if net in mapped
+                                           else nearest_copy(base_source(net), positions[name]))
+for name in changed:
+    instances[aliases.get(name, name)].findITerm("D").connect(mapped[synthesized.cells[name][1]["D"]])
+for inst, (x, y) in placements:
+    inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+    inst.setPlacementStatus("PLACED")
+tcl("global_connect")
+note(f"{len(placements)} cells added, {len(crowded)} connections to nets without a spare load")
+
+# CHECK
+# The patched database must now give every register the next state of the
+# new netlist.
+left, _, others = differences(netlist_of_block(), synthesized, aliases)
+if left or others:
+    stop(f"after the patch {len(left)} registers and {len(others)} outputs still differ, {sorted(left)[:3]} first")
+note(f"after the patch every register and output agrees with {arguments.netlist}")
+
+# REPAIR OF THE NEW NETS
+# Synthesis leaves fanout to the flow (a one-hot select drives 32 gates), so
+# the new nets are buffered and their cells sized here, while every other
+# cell and net is held by dont_touch.
+def changed_nets():
+    return {net.getName(): net for net in block.getNets()
+            if not net.isSpecial() and pins_before.get(net.getName()) != net_pins(net)}
+
+
+new_names = {inst.getName() for inst in block.getInsts()} - set(cells_before)
+patch_nets = changed_nets()
+held = [inst for inst in block.getInsts() if inst.getName() not in new_names and not inst.isDoNotTouch()]
+held += [net for net in block.getNets()
+         if not net.isSpecial() and net.getName() not in patch_nets and not net.isDoNotTouch()]
+for item in held:
+    item.setDoNotTouch(True)
+tcl("set ::clock_tree_built 1")
+tcl("read_constraints $flow_sdc")
+tcl(f"set_max_transition {setting('repair_max_slew')} [current_design]")
+tcl("estimate_parasitics -placement")
+tcl("repair_design")
+for item in held:
+    item.setDoNotTouch(False)
+buffers = len({inst.getName() for inst in block.getInsts()} - set(cells_before)) - len(new_names)
+note(f"{buffers} buffers added on the new nets")
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only the new cells move. Where they
+# cannot be placed so, the legaliser may move the others, within the limit.
+new_names = {inst.getName() for inst in block.getInsts()} - set(cells_before)
+locked = [inst for inst in block.getInsts() if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED"]
+for inst in locked:
+    inst.setPlacementStatus("LOCKED")
+try:
+    tcl("detailed_placement")
+    legal = True
+except RuntimeError as error:
+    note(f"legalization with the base locked failed ({error}), legalizing again with the base free")
+    legal = False
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+if not legal:
+    tcl("detailed_placement")
+try:
+    tcl("check_placement -verbose")
+except RuntimeError as error:
+    stop(f"placement is not legal: {error}")
+
+moved = []
+resized = []
+for name, state in cells_before.items():
+    inst = block.findInst(name)
+    if inst is None:
+        continue
+    if inst.getMaster().getName() != state[0]:
+        resized.append(name)
+    elif cell_state(inst) != state:
+        moved.append(name)
+placed = sum(1 for state in cells_before.values() if not db.findMaster(state[0]).isBlock())
+share = 100.0 * len(moved) / placed
+note(f"{len(moved)} base cells moved ({share:.3f}% of {placed}), {len(resized)} resized")
+if share > float(setting("eco_move_limit")):
+    stop(f"more than {setting('eco_move_limit')}% of the base cells moved")
+
+# NETS TO ROUTE AGAIN
+touched = {}
+for inst in block.getInsts():
+    if inst.getName() in new_names or inst.getName() in set(moved) | set(resized):
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial():
+                touched[net.getName()] = net
+touched.update(changed_nets())
+destroyed = 0
+for net in touched.values():
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+        destroyed += 1
+note(f"{len(touched)} nets changed, {destroyed} routed wires removed")
+tcl(f"global_route -end_incremental -congestion_report_file {arguments.out}/congestion.rpt")
+overflow = 0
+if os.path.exists(f"{arguments.out}/congestion.rpt"):
+    with open(f"{arguments.out}/congestion.rpt") as report:
+        overflow = sum(int(count) for count in re.findall(r"overflow:(\d+)", report.read()))
+note(f"global route overflow {overflow}")
+if overflow:
+    stop("the incremental global route overflows")
+
+# ROUTE
+tcl(f"filler_placement {{{setting('fill_cells')}}}")
+tcl("global_connect")
+tcl("source flow/wire_check.tcl")
+unreadable = int(tcl("""
+set unreadable [nonorthogonal_nets [ord::get_db_block]]
+foreach net $unreadable {
+  odb::dbWire_destroy [$net getWire]
+}
+llength $unreadable
+"""))
+note(f"{unreadable} routed wires the detailed router cannot read, removed before routing")
+tcl(f"set_thread_count {setting('eco_route_threads')}")
+route = (f"detailed_route -output_drc {arguments.out}/drc.rpt -droute_end_iter {setting('route_end_iteration')} "
+         "-verbose 1")
+tcl(route)
+rounds = 0
+while int(tcl(f"check_antennas -report_file {arguments.out}/antenna_{rounds}.rpt")) and \
+        rounds < int(setting("antenna_rounds")):
+    tcl("remove_fillers")
+    tcl(f"repair_antennas {setting('antenna_diode')} -iterations 1 -ratio_margin {setting('antenna_margin')}")
+    tcl(f"filler_placement {{{setting('fill_cells')}}}")
+    tcl(route)
+    rounds += 1
+antennas = int(tcl(f"check_antennas -report_file {arguments.out}/antenna.rpt"))
+tcl("global_connect")
+with open(f"{arguments.out}/drc.rpt") as report:
+    violations = sum(1 for line in report if line.startswith("violation type"))
+note(f"{rounds} rounds of antenna repair, {antennas} nets with antenna violations, {violations} router violations")
+
+tcl(f"write_db {arguments.out}/{setting('top')}.odb")
+with open(f"{arguments.out}/scan_chains.txt", "w") as table:
+    table.write(header)
+    for chain in sorted(chain_lists):
+        table.write("{:<6s} {:<9s} {:>8s}  {:<40s} {}\n".format(*chain_lists[chain]))
+with open(f"{arguments.out}/summary.rpt", "w") as report:
+    report.write("\n".join(notes) + "\n")
