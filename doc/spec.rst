@@ -1002,6 +1002,34 @@ copies) and sign-off configuration (``signoff/ces_eco.toml``, with the same limi
 model gives the ECO revision's behaviour under its ``anti_windup`` option, whose default is
 the base design.
 
+ECO revision layout
+~~~~~~~~~~~~~~~~~~~
+
+The ECO revision is laid out from the routed base database, never from its own placement.
+``make eco-layout ECO_BASE=...`` synthesizes the patched copy with the flow's synthesis
+script and runs ``eco/layout.py`` on the base's final database:
+
+* The registers whose next state differs are found by simulating both netlists with random
+  patterns, some of them biased so that a term of a wide OR shows. Registers that synthesis
+  named differently are paired by their next state first. Every register that reads an
+  added one counts as changed whatever the patterns show.
+* The fan-in cones of the changed registers are copied from the new netlist up to registers,
+  macros and ports, and the old cones are swept. A cone input is taken from the register's
+  net or a buffered copy of it with a load to spare, nearest the new gate.
+* ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI
+  engine whose driver has fewer than 8 loads, sits among that leaf's registers and enters
+  the scan chain in front of the nearest of them.
+* The patched database is simulated again against the new netlist, and the stage stops on
+  any register that still differs.
+* Only the new nets are repaired for fanout, slew and capacitance, with every other cell and
+  net held. The new cells are legalized with the base cells locked, and the stage fails if
+  more than 2% of the base's placed cells move.
+* Only the changed nets lose their wires and are routed again, followed by antenna repair,
+  fill, the final views and the GDS as in the base flow.
+
+``make eco-check-scan`` shifts through the ECO revision's chains, with the lengthened chain
+taken from the list that the stage writes.
+
 Protocol models
 ---------------
 

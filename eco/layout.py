@@ -788,24 +788,16 @@ llength $unreadable
 """))
 note(f"{unreadable} routed wires the detailed router cannot read, removed before routing")
 tcl(f"set_thread_count {setting('eco_route_threads')}")
-route = (f"detailed_route -output_drc {arguments.out}/drc.rpt -droute_end_iter {setting('route_end_iteration')} "
-         "-verbose 1")
-tcl(route)
-rounds = 0
-while int(tcl(f"check_antennas -report_file {arguments.out}/antenna_{rounds}.rpt")) and \
-        rounds < int(setting("antenna_rounds")):
-    tcl("remove_fillers")
-    tcl(f"repair_antennas {setting('antenna_diode')} -iterations 1 -ratio_margin {setting('antenna_margin')}")
-    tcl(f"filler_placement {{{setting('fill_cells')}}}")
-    tcl(route)
-    rounds += 1
-antennas = int(tcl(f"check_antennas -report_file {arguments.out}/antenna.rpt"))
+tcl(f"detailed_route -output_drc {arguments.out}/drc.rpt -droute_end_iter {setting('route_end_iteration')} -verbose 1")
 tcl("global_connect")
 with open(f"{arguments.out}/drc.rpt") as report:
     violations = sum(1 for line in report if line.startswith("violation type"))
-note(f"{rounds} rounds of antenna repair, {antennas} nets with antenna violations, {violations} router violations")
+note(f"{violations} router violations")
 
-tcl(f"write_db {arguments.out}/{setting('top')}.odb")
+# Antennas are repaired in a session of their own (eco/antennas.tcl): in this
+# one, after the sweep, repair_antennas stopped on signal 11 in
+# RepairAntennas::setDiodeLoc.
+tcl(f"write_db {arguments.out}/routed.odb")
 with open(f"{arguments.out}/scan_chains.txt", "w") as table:
     table.write(header)
     for chain in sorted(chain_lists):

@@ -122,10 +122,20 @@ $(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/ces.v FORCE
 	  $(SETTINGS)/synth.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
 	  $(SETTINGS)/final.tcl $(SETTINGS)/scan.tcl
 
-$(ECO_FLOW)/eco/ces.odb: $(ECO_FLOW)/eco/inputs.sha256
+$(ECO_FLOW)/eco/routed.odb: $(ECO_FLOW)/eco/inputs.sha256
 	$(FLOW_PYTHON) eco/layout.py --base $(ECO_BASE) --netlist $(ECO_FLOW)/synth/ces.v --chains $(ECO_BASE_CHAINS) \
 	  --out $(ECO_FLOW)/eco > $(ECO_LOGS)/eco.log 2>&1 || (grep '^eco:' $(ECO_LOGS)/eco.log; tail -20 $(ECO_LOGS)/eco.log; false)
 	cat $(ECO_FLOW)/eco/summary.rpt
+
+$(ECO_FLOW)/antennas/inputs.sha256: $(ECO_FLOW)/eco/routed.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/eco/routed.odb eco/antennas.tcl eco/settings.tcl flow/load.tcl \
+	  $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
+
+$(ECO_FLOW)/eco/ces.odb: $(ECO_FLOW)/antennas/inputs.sha256
+	ECO_OUT=$(ECO_FLOW)/eco $(FLOW_OPENROAD) eco/antennas.tcl > $(ECO_LOGS)/antennas.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/antennas.log; false)
+	grep '^eco:' $(ECO_LOGS)/antennas.log
 
 $(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/eco/ces.odb FORCE
 	@mkdir -p $(@D)

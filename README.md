@@ -66,6 +66,8 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make eco-rtl` | the ECO revision's RTL: `eco/anti_windup.patch` applied to a copy of `rtl/` in `build/eco/rtl` |
 | `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs (`eco-run`) |
 | `make eco-count` | cells of `ces_pi` and `ces_cfg` synthesized alone, before and after the patch |
+| `make eco-layout ECO_BASE=...` | the ECO revision's layout on a routed base database (default `build/flow/final/ces.odb`): synthesis of the patched RTL, `eco/layout.py` (cones copied, old cones swept, changed nets routed again), final views and GDS under `build/eco/flow` |
+| `make eco-check-scan` | the scan shift through the ECO revision's chains |
 
 `build/` holds all generated output and is not committed. The flow's settings are split by stage
 under `flow/settings`, and each stage script reads the kit file, its own file and those of the
@@ -89,7 +91,7 @@ tools in a copy under `build/stamp_check`.
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and final-view scripts |
 | `scripts/` | the project's own checks and the power-source generator |
-| `eco/` | the late change as a patch on the frozen RTL, and its cell-count script |
+| `eco/` | the late change as a patch on the frozen RTL, its cell-count script and its layout stage |
 | `signoff/` | sign-off configuration (`ces.toml`, and `ces_eco.toml` for the ECO revision), locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, protocol models and integration notes |
 | `runs/` | run table and run records |
