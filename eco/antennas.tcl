@@ -6,6 +6,35 @@ source flow/settings/route.tcl
 source eco/settings.tcl
 set out $::env(ECO_OUT)
 
+# DIODE NAMES
+# repair_antennas names a new diode ANTENNA_<n> from the count of diodes, and
+# stops on signal 11 in RepairAntennas::setDiodeLoc when that name exists.
+# The ECO's sweep removes the diodes of dead nets, so the highest numbers
+# take the free ones.
+set block [ord::get_db_block]
+set numbers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    lappend numbers $number
+  }
+}
+set numbers [lsort -integer $numbers]
+set free {}
+set expected 1
+foreach number $numbers {
+  for {} {$expected < $number} {incr expected} {
+    lappend free $expected
+  }
+  set expected [expr {$number + 1}]
+}
+foreach number [lreverse $numbers] target $free {
+  if {$target eq "" || $target > $number} {
+    break
+  }
+  [$block findInst ANTENNA_$number] rename ANTENNA_$target
+}
+puts "eco: [llength $free] diode numbers free, diodes renumbered to 1 to [llength $numbers]"
+
 # ANTENNAS
 # As in the route stage, the fill makes way for each round of diodes and
 # comes back before the nets are routed again.

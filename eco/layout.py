@@ -794,9 +794,8 @@ with open(f"{arguments.out}/drc.rpt") as report:
     violations = sum(1 for line in report if line.startswith("violation type"))
 note(f"{violations} router violations")
 
-# Antennas are repaired in a session of their own (eco/antennas.tcl): in this
-# one, after the sweep, repair_antennas stopped on signal 11 in
-# RepairAntennas::setDiodeLoc.
+# Antennas are repaired in a session of their own (eco/antennas.tcl), which
+# starts from the routed database written here.
 tcl(f"write_db {arguments.out}/routed.odb")
 with open(f"{arguments.out}/scan_chains.txt", "w") as table:
     table.write(header)
