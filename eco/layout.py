@@ -13,6 +13,7 @@ parser.add_argument("--base", required=True, help="routed database of the base d
 parser.add_argument("--netlist", required=True, help="synthesized netlist of the patched RTL")
 parser.add_argument("--chains", required=True, help="scan chain list of the base design")
 parser.add_argument("--out", required=True)
+parser.add_argument("--trial", action="store_true", help="stop after the repair, before any wire is touched")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -469,19 +470,22 @@ def mean(points):
     return (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
 
 
-# A signal is taken from its source's net or from a buffered copy of it,
-# whichever is nearest with a load to spare.
+# A signal is taken from its source's net or from a buffered copy of it: the
+# one fewest buffers down that has a load to spare, and of those the nearest.
 def copies(net):
-    found = [net]
-    queue = [net]
+    found = [(0, net)]
+    queue = [(0, net)]
+    seen = {net.getName()}
     while queue:
-        for iterm in queue.pop().getITerms():
+        depth, current = queue.pop(0)
+        for iterm in current.getITerms():
             inst = iterm.getInst()
             if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf_"):
                 output = next(term for term in inst.getITerms() if term.isOutputSignal()).getNet()
-                if output is not None and output not in found:
-                    found.append(output)
-                    queue.append(output)
+                if output is not None and output.getName() not in seen:
+                    seen.add(output.getName())
+                    found.append((depth + 1, output))
+                    queue.append((depth + 1, output))
     return found
 
 
@@ -490,11 +494,11 @@ crowded = []
 
 def nearest_copy(net, point):
     candidates = copies(net)
-    free = [copy for copy in candidates if load_count(copy) < max_fanout]
+    free = [(depth, copy) for depth, copy in candidates if load_count(copy) < max_fanout]
     if not free:
         crowded.append(net.getName())
-        return min(candidates, key=load_count)
-    return min(free, key=lambda copy: distance(source_point(copy), point))
+        return min(candidates, key=lambda candidate: load_count(candidate[1]))[1]
+    return min(free, key=lambda candidate: (candidate[0], distance(source_point(candidate[1]), point)))[1]
 
 
 def base_source(net):
@@ -686,53 +690,76 @@ if left or others:
     stop(f"after the patch {len(left)} registers and {len(others)} outputs still differ, {sorted(left)[:3]} first")
 note(f"after the patch every register and output agrees with {arguments.netlist}")
 
+# LEGALIZATION
+# Unchanged cells are locked, so that only the new cells move. Where they
+# cannot be placed so, the legaliser may move the others, within the limit.
+def legalize():
+    new_names = {inst.getName() for inst in block.getInsts()} - set(cells_before)
+    locked = [inst for inst in block.getInsts()
+              if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED"]
+    for inst in locked:
+        inst.setPlacementStatus("LOCKED")
+    try:
+        tcl("detailed_placement")
+        legal = True
+    except RuntimeError as error:
+        note(f"legalization with the base locked failed ({error}), legalizing again with the base free")
+        legal = False
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    if not legal:
+        tcl("detailed_placement")
+    try:
+        tcl("check_placement -verbose")
+    except RuntimeError as error:
+        stop(f"placement is not legal: {error}")
+
+
+legalize()
+
 # REPAIR OF THE NEW NETS
-# Synthesis leaves fanout to the flow (a one-hot select drives 32 gates), so
-# the new nets are buffered and their cells sized here, while every other
-# cell and net is held by dont_touch.
+# Synthesis leaves fanout and wire length to the flow (a one-hot select
+# drives 32 gates, and the LOPS flags lie far from the PI engine), so the new
+# nets are buffered and their cells sized here, on the legal placement,
+# while every base cell and every unchanged net is held by dont_touch.
 def changed_nets():
     return {net.getName(): net for net in block.getNets()
             if not net.isSpecial() and pins_before.get(net.getName()) != net_pins(net)}
 
 
-new_names = {inst.getName() for inst in block.getInsts()} - set(cells_before)
-patch_nets = changed_nets()
-held = [inst for inst in block.getInsts() if inst.getName() not in new_names and not inst.isDoNotTouch()]
-held += [net for net in block.getNets()
-         if not net.isSpecial() and net.getName() not in patch_nets and not net.isDoNotTouch()]
-for item in held:
-    item.setDoNotTouch(True)
+def loop_slack():
+    tcl("estimate_parasitics -placement")
+    tcl(f"set out {arguments.out}")
+    tcl("source flow/report_loop.tcl")
+    return float(tcl("get_property [lindex [find_timing_paths -to $loop_ends -path_delay max -corner slow] 0] slack"))
+
+
 tcl("set ::clock_tree_built 1")
 tcl("read_constraints $flow_sdc")
 tcl(f"set_max_transition {setting('repair_max_slew')} [current_design]")
-tcl("estimate_parasitics -placement")
-tcl("repair_design")
-for item in held:
-    item.setDoNotTouch(False)
-buffers = len({inst.getName() for inst in block.getInsts()} - set(cells_before)) - len(new_names)
+note(f"integrator loop {loop_slack():.3f} ns with placement parasitics, before repair")
+added_before = len({inst.getName() for inst in block.getInsts()} - set(cells_before))
+for round in range(int(setting("eco_repair_rounds"))):
+    held = []
+    for inst in block.getInsts():
+        if inst.getName() in cells_before and not inst.isDoNotTouch():
+            held.append(inst)
+    patch_nets = changed_nets()
+    for net in block.getNets():
+        if not net.isSpecial() and net.getName() not in patch_nets and not net.isDoNotTouch():
+            held.append(net)
+    for item in held:
+        item.setDoNotTouch(True)
+    tcl("repair_design")
+    tcl(f"repair_timing -setup -setup_margin {setting('eco_setup_margin')} -repair_tns 100 -max_passes {setting('eco_setup_passes')}")
+    for item in held:
+        item.setDoNotTouch(False)
+    legalize()
+    note(f"integrator loop {loop_slack():.3f} ns with placement parasitics, after repair round {round + 1}")
+buffers = len({inst.getName() for inst in block.getInsts()} - set(cells_before)) - added_before
 note(f"{buffers} buffers added on the new nets")
-
-# LEGALIZATION
-# Unchanged cells are locked, so that only the new cells move. Where they
-# cannot be placed so, the legaliser may move the others, within the limit.
-new_names = {inst.getName() for inst in block.getInsts()} - set(cells_before)
-locked = [inst for inst in block.getInsts() if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED"]
-for inst in locked:
-    inst.setPlacementStatus("LOCKED")
-try:
-    tcl("detailed_placement")
-    legal = True
-except RuntimeError as error:
-    note(f"legalization with the base locked failed ({error}), legalizing again with the base free")
-    legal = False
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
-if not legal:
-    tcl("detailed_placement")
-try:
-    tcl("check_placement -verbose")
-except RuntimeError as error:
-    stop(f"placement is not legal: {error}")
+if arguments.trial:
+    sys.exit(0)
 
 moved = []
 resized = []
