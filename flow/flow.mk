@@ -108,23 +108,28 @@ route: $(FLOW_BUILD)/route/ces.odb
 
 # ECO REPAIR ON THE ROUTED DATABASE
 $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/wire_check.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
 	  flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
+# Two rounds, each with its own extraction: round 1 on the routed database in
+# build/flow/eco/round_1, round 2 on round 1's database in build/flow/eco.
+ECO_ROUND = mkdir -p $(2) && \
+	STAGE_INPUT=$(1) SPEF_PREFIX=$(2)/routed $(FLOW_OPENROAD) flow/extract.tcl \
+	  > $(FLOW_LOGS)/eco_extract_$(3).log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract_$(3).log; false) && \
+	ECO_INPUT=$(1) ECO_OUT=$(2) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco_$(3).log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/eco_$(3).log; false) && \
+	grep "^eco:" $(FLOW_LOGS)/eco_$(3).log && tail -3 $(2)/antenna.rpt
+
 $(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
-	mkdir -p $(FLOW_BUILD)/eco
-	STAGE_INPUT=$(FLOW_BUILD)/route/ces.odb SPEF=$(FLOW_BUILD)/eco/routed.spef $(FLOW_OPENROAD) flow/extract.tcl \
-	  > $(FLOW_LOGS)/eco_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract.log; false)
-	$(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; false)
-	grep "^eco:" $(FLOW_LOGS)/eco.log
-	tail -3 $(FLOW_BUILD)/eco/antenna.rpt
+	$(call ECO_ROUND,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1,1)
+	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_1/ces.odb,$(FLOW_BUILD)/eco,2)
 
 eco: $(FLOW_BUILD)/eco/ces.odb
 
 # FINAL VIEWS AND REPORTS
 $(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256
@@ -186,3 +191,30 @@ flow-clean:
 place-congestion: $(FLOW_BUILD)/place/ces.odb flow/congestion.tcl
 	$(FLOW_OPENROAD) flow/congestion.tcl > $(FLOW_LOGS)/congestion.log 2>&1 || (tail -20 $(FLOW_LOGS)/congestion.log; false)
 	grep -A12 "Final congestion report" $(FLOW_LOGS)/congestion.log
+
+# CORRELATION WITH SIGN-OFF
+# The flow's func-mode slack on one routed database, with the nominal
+# extraction and with sign-off's corners, beside sign-off's figures for it.
+CORRELATION_DB ?= $(FLOW_BUILD)/final/ces.odb
+CORRELATION_SIGNOFF ?= build/signoff/ces
+CORRELATION_BUILD = build/correlation
+CORRELATION_TABLE = $(CORRELATION_BUILD)/table.txt
+
+.PHONY: correlation
+correlation:
+	mkdir -p $(CORRELATION_BUILD)
+	STAGE_INPUT=$(CORRELATION_DB) SPEF_PREFIX=$(CORRELATION_BUILD)/ces $(FLOW_OPENROAD) flow/extract.tcl \
+	  > $(CORRELATION_BUILD)/extract.log 2>&1 || (tail -20 $(CORRELATION_BUILD)/extract.log; false)
+	echo "reading constraints corners_per_session corner setup_wns setup_tns hold_wns hold_tns" > $(CORRELATION_TABLE)
+	for reading in "nominal constraints/ces.sdc slow+fast" "corners constraints/ces.sdc slow+fast" \
+	    "corners constraints/ces_func.sdc slow+fast" "corners constraints/ces_func.sdc slow" \
+	    "corners constraints/ces_func.sdc fast"; do \
+	  set -- $$reading; \
+	  log=$(CORRELATION_BUILD)/$$1_$$(basename $$2 .sdc)_$$3.log; \
+	  READING=$$1 SDC=$$2 CORNERS="$${3/+/ }" DB=$(CORRELATION_DB) SPEF_PREFIX=$(CORRELATION_BUILD)/ces \
+	    TABLE=$(CORRELATION_TABLE) $(FLOW_OPENROAD) scripts/correlation.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done
+	READING=signoff SIGNOFF=$(CORRELATION_SIGNOFF) TABLE=$(CORRELATION_TABLE) $(FLOW_OPENROAD) scripts/correlation.tcl \
+	  > $(CORRELATION_BUILD)/signoff.log 2>&1 || (tail -20 $(CORRELATION_BUILD)/signoff.log; false)
+	column -t $(CORRELATION_TABLE)

@@ -139,8 +139,8 @@ $(ECO_FLOW)/eco/ces.odb: $(ECO_FLOW)/antennas/inputs.sha256
 
 $(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/eco/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/eco/ces.odb flow/final.tcl flow/report_loop.tcl flow/load.tcl \
-	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl \
+	  $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(ECO_FLOW)/final/ces.odb: $(ECO_FLOW)/final/inputs.sha256
 	FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \

@@ -9,29 +9,34 @@ recovered-clock enables. In the other direction framer bytes are packed into a 5
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
 with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,660 standard cells, against a planned 62,000.
 
-<img src="runs/flow_12f/place.png" width="480" alt="placed block, run flow_12f">
+<img src="runs/flow_14a/block.png" width="480" alt="routed block by unit, run flow_14a">
 
-The block has been taken to GDS three times. flow_12f (the first full pass) routed clean of router
-violations but missed widely after a global route with 51 overflows; its whole sign-off run
-(runs/signoff_12f.rst, runs/signoff.csv) reported every check, passed 24 of them, LVS, DRC and
-the RTL comparison among them, and failed antenna, electrical, slack and clocks. flow_13b
-(runs/flow_13b.rst) has a global route without overflow, clock gates placed at their
-registers and an ECO stage on the routed database; flow_13c (runs/flow_13c.rst) adds the SRAM
-clock-tap trim and has reached GDS, without a sign-off run. The whole sign-off run on flow_13b (runs/signoff_13b.rst, runs/signoff.csv)
-passed 25 checks, antenna, DRC and LVS among them, failed only on a stale antenna row of the
-pending list (since removed), and left slack (setup -1.121 ns, hold -0.102 ns), clocks
-(port-register skew 0.650 ns) and electrical (SRAM pins only) open.
+The block has been taken to GDS five times (runs/runs.rst). flow_14a (runs/flow_14a.rst) is
+the first with a clock tree built to the plan in the specification: an H-tree trunk to 32
+tiles, clock gates cloned per tile and branches balanced with at most two cells. Its routed
+register insertion at the slow corner is 2.88 ns on average with 0.50 ns of skew, against
+4.37 ns and 1.18 ns in flow_13b, every SRAM clock offset is inside its window, and the ECO
+stage now times at sign-off's RC corners, where its slack agrees with sign-off's to the
+picosecond. The whole sign-off run on flow_14a (runs/signoff_14a.rst, runs/signoff.csv) passes 25 checks,
+DRC, LVS and IR among them, and misses four: setup at the slow corner (-1.274 ns on 94 endpoints, behind buffers that the ECO's
+repair placed without their wires), electrical (six SRAM data-input slews and two
+repair buffers over 300 fF), one antenna net (ratio 231.5 against 200), and a stale pending
+row under clocks, whose port-register skew now passes. Hold passes at every corner. A second
+ECO round (flow_14b) cleared the antenna net and the capacitance misses in a partial sign-off
+run and left setup at -1.226 ns on 53 endpoints and the six SRAM input slews.
 
 The block is **not signed off**. The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.121 ns (1,005 endpoints, by class in runs/setup_bins_13b.rst); flow extraction -0.621 ns, TNS -19.7 ns after the ECO (-1.195 ns before it); flow_13c -0.558 ns | signoff run on flow_13b (a6f3a38 / 3892301), flow_13c (507d1fa) | open |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f; flow_13b uses the same placement); +0.797 ns at global route (flow_13b), +1.077 ns (flow_13c) | flow_12f, flow_13b, flow_13c | met when placed; under 1.5 ns after routing parasitics |
-| hold at slow and fast corners | 50 ps uncertainty | sign-off -0.102 ns at the fast corner (26 scan-data endpoints); flow extraction -0.125 ns | signoff run on flow_13b | open |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed: 0.519 to 2.142 ns slow, 0.141 ns fast (flow_13b); 0.468 to 1.285 ns slow, 0.093 ns fast (flow_13c, trimmed at the tree stage to 0.830 to 0.999); `make check-clocks` fails on both | flow_13b, flow_13c | open: the trim must be repeated in the ECO stage |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow (flow_13b, flow_13c); detailed route and ECO route 0 violations (flow_13b); 0 antenna nets after the ECO's three rounds (check_antennas) | flow_13b | overflow and router violations met; antennas see sign-off |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off -1.274 ns (94 endpoints, clock-gate enables behind an ECO buffer; runs/signoff_14a.rst), equal to the flow's final report; flow_14b (second ECO round) -1.227 ns, TNS -7.05 ns in the flow; flow_13b sign-off -1.121 ns on 1,005 endpoints | signoff run on flow_14a (a6f3a38 / cd27239), flow_14b (9d22eb9) | open |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +1.838 ns placed (flow_12f, the placement of flow_13b and flow_14a); routed at sign-off's slow corner +1.029 ns (flow_14a and flow_14b), +0.947 ns at global route | flow_12f, flow_14a, flow_14b | met when placed; the ECO's need is not yet measured on the layout |
+| hold at slow and fast corners | 50 ps uncertainty | passes at every corner in sign-off (flow_14a); +0.053 ns in the flow (flow_14b) | signoff run on flow_14a | met |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.781 to 1.040 ns slow, 0.292 ns or more fast; `make check-clocks` passes (register mean 2.880 ns, skew 0.495 ns at slow) | flow_14a | met |
+| clock skew at port registers | within 0.5 ns of the register mean at every corner | passes in sign-off's clocks check, clock-pin slew too (flow_14a; flow_13b 0.650 ns) | signoff run on flow_14a | met |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 6 SRAM input slews over 0.595 ns (0.706 ns worst) and 2 ECO buffers over 300 fF; SRAM DOUT loads pass with a driver beside each pin (flow_13b: 32 over) | signoff run on flow_14a | open |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; one antenna net in sign-off on flow_14a (ratio 231.5); sign-off's antenna check passes on flow_14b (second ECO round, partial run) | flow_14a, flow_14b | met on flow_14b |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the placed database | place_12a (a169a5e) | met before routing |
 | modes | func and scan shift at 25 MHz | both SDCs pass `signoff --early` | early run on place_12a | met in constraints |
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_13b final netlist | met |
