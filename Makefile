@@ -44,11 +44,14 @@ ci-early: place
 ci: test ci-signoff place place-check check-utilization check-pin-order check-utilization-fault check-pin-order-fault ci-early
 
 # SIGN-OFF
-# The whole block from a clean checkout to GDS, the project's own checks on
-# the final views, then every sign-off check.
-signoff: test flow
+# Both revisions from a clean checkout to GDS (the ECO on this checkout's
+# routed base), the project's own checks on the final views, then every
+# sign-off check of each.
+signoff: test flow eco-layout
 	$(MAKE) checks CLOCKS_DB=build/flow/final/ces.odb
+	$(MAKE) eco-check-scan
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces
+	signoff run signoff/ces_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces_eco
 
 signoff-record: flow
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces --record

@@ -20,8 +20,12 @@ tech = Tech()
 design = Design(tech)
 
 
+# A Tcl error is raised here, since the interpreter would only log it.
 def tcl(command):
-    return design.evalTclString(command)
+    design.evalTclString(f"set eco_status [catch {{{command}}} eco_message]")
+    if design.evalTclString("set eco_status") == "1":
+        raise RuntimeError(design.evalTclString("set eco_message"))
+    return design.evalTclString("set eco_message")
 
 
 def setting(name):
@@ -540,6 +544,20 @@ note(f"{len(swept)} cells swept from the old cones")
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the cells it connects to, found by
 # relaxation with the registers and sources of the base held in place.
+# A source far from every changed register that it feeds does not pull the
+# cone towards it, so the logic stays beside the registers and only the
+# source's own signal crosses the distance, through a tap.
+anchor_distance = float(setting("eco_anchor_distance")) * dbu
+nearest_register = {}
+for name in changed:
+    point = center(instances[aliases.get(name, name)])
+    for leaf in cone(synthesized, [synthesized.cells[name][1]["D"]])[1]:
+        if leaf in ("const0", "const1") or synthesized.driver[leaf][0] in added:
+            continue
+        gap = distance(source_point(base_source(leaf)), point)
+        nearest_register[leaf] = min(gap, nearest_register.get(leaf, gap))
+remote = {leaf for leaf, gap in nearest_register.items() if gap > anchor_distance}
+note(f"{len(remote)} sources further than {setting('eco_anchor_distance')} um from the registers they feed")
 nodes = set(new_cells) | set(added)
 members = {}
 for node in nodes:
@@ -549,7 +567,7 @@ anchors = {}
 for net in members:
     name, pin = synthesized.driver.get(net, (None, None))
     points = []
-    if net in new_leaves and net not in ("const0", "const1") and name not in nodes:
+    if net in new_leaves and net not in ("const0", "const1") and net not in remote and name not in nodes:
         points.append(source_point(base_source(net)))
     for load, pin in synthesized.loads.get(net, []):
         if load in changed and pin == "D":
@@ -653,6 +671,7 @@ for name in new_cells:
     master, pins = synthesized.cells[name]
     pin, net = next((pin, net) for pin, net in pins.items() if is_output(master, pin))
     mapped[net] = odb.dbNet_create(block, f"eco_net{name}")
+base_loads = {}
 for name in new_cells:
     master, pins = synthesized.cells[name]
     inst = odb.dbInst_create(block, db.findMaster(master), f"eco{name}")
@@ -669,11 +688,39 @@ for name in new_cells:
             tie.findITerm(tie_pin).connect(tie_net)
             inst.findITerm(pin).connect(tie_net)
         else:
-            inst.findITerm(pin).connect(nearest_copy(base_source(net), positions[name]))
+            base_loads.setdefault(net, []).append((inst.findITerm(pin), positions[name]))
 for name in added:
     net = synthesized.cells[name][1]["D"]
-    instances[name].findITerm("D").connect(mapped[net] if net in mapped
-                                           else nearest_copy(base_source(net), positions[name]))
+    if net in mapped:
+        instances[name].findITerm("D").connect(mapped[net])
+    else:
+        base_loads.setdefault(net, []).append((instances[name].findITerm("D"), positions[name]))
+
+# TAPS
+# A base signal whose new loads lie far from its source (the LOPS flags sit
+# in the configuration block, across the southern channel from the PI
+# engine) is taken through a buffer beside the source. The base net then
+# gains one short branch, and the new net behind the buffer is left to the
+# repair below, which cannot buffer a net that has held cells on it.
+tap_master = db.findMaster(setting("eco_tap_cell"))
+tap_distance = float(setting("eco_tap_distance")) * dbu
+taps = 0
+for net, loads in sorted(base_loads.items()):
+    point = mean([position for _, position in loads])
+    source = nearest_copy(base_source(net), point)
+    if distance(source_point(source), point) <= tap_distance:
+        for iterm, _ in loads:
+            iterm.connect(source)
+        continue
+    taps += 1
+    tap = odb.dbInst_create(block, tap_master, f"eco_tap_{taps}")
+    placements.append((tap, source_point(source)))
+    tap.findITerm("A").connect(source)
+    tap_net = odb.dbNet_create(block, f"eco_tap_net_{taps}")
+    tap.findITerm("X").connect(tap_net)
+    for iterm, _ in loads:
+        iterm.connect(tap_net)
+note(f"{taps} base signals taken through a buffer beside their source")
 for name in changed:
     instances[aliases.get(name, name)].findITerm("D").connect(mapped[synthesized.cells[name][1]["D"]])
 for inst, (x, y) in placements:
@@ -691,12 +738,59 @@ if left or others:
 note(f"after the patch every register and output agrees with {arguments.netlist}")
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only the new cells move. Where they
-# cannot be placed so, the legaliser may move the others, within the limit.
+# Base cells are locked, so that only the new and resized cells move, apart
+# from the base's logic cells right beside a new cell. Locked everywhere, the
+# base made the legaliser carry the repair's buffers up to 120 um from where
+# repair had timed them (0.4 ns of the loop's slack a round on flow_14b).
+# Registers and the clock tree stay where they are.
+def new_instances():
+    return {inst.getName() for inst in block.getInsts()} - set(cells_before)
+
+
+def clock_cells():
+    found = set()
+    queue = [bterm.getNet() for bterm in block.getBTerms()
+             if bterm.getNet() is not None and bterm.getName() in setting("eco_clock_ports").split()]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if not iterm.isInputSignal() or is_register(master) or is_macro(master) or inst.getName() in found:
+                continue
+            found.add(inst.getName())
+            queue.extend(term.getNet() for term in inst.getITerms() if term.isOutputSignal())
+    return found
+
+
+clock_tree = clock_cells()
+free_distance = int(float(setting("eco_free_distance")) * dbu)
+
+
 def legalize():
-    new_names = {inst.getName() for inst in block.getInsts()} - set(cells_before)
+    new_names = new_instances()
+    bins = set()
+    for name in new_names:
+        x, y = center(block.findInst(name))
+        bins.add((x // free_distance, y // free_distance))
+    near = set()
+    for inst in block.getInsts():
+        name = inst.getName()
+        master = inst.getMaster().getName()
+        if name not in cells_before or name in clock_tree or is_register(master) or is_macro(master):
+            continue
+        x, y = center(inst)
+        column, row = x // free_distance, y // free_distance
+        if any((column + i, row + j) in bins for i in (-1, 0, 1) for j in (-1, 0, 1)):
+            near.add(name)
     locked = [inst for inst in block.getInsts()
-              if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED"]
+              if inst.getName() not in new_names and inst.getName() not in near
+              and inst.getMaster().getName() == cells_before.get(inst.getName(), ("",))[0]
+              and inst.getPlacementStatus() == "PLACED"]
     for inst in locked:
         inst.setPlacementStatus("LOCKED")
     try:
@@ -727,80 +821,137 @@ def changed_nets():
             if not net.isSpecial() and pins_before.get(net.getName()) != net_pins(net)}
 
 
-def loop_slack():
-    tcl("estimate_parasitics -placement")
+def loop_slack(source="placement"):
+    tcl(f"estimate_parasitics -{source}")
     tcl(f"set out {arguments.out}")
     tcl("source flow/report_loop.tcl")
     return float(tcl("get_property [lindex [find_timing_paths -to $loop_ends -path_delay max -corner slow] 0] slack"))
 
 
+# The changed registers stay free, so that their new data nets can be
+# buffered up to the pin.
+patched = {instances[aliases.get(name, name)].getName() for name in changed}
 tcl("set ::clock_tree_built 1")
 tcl("read_constraints $flow_sdc")
-tcl(f"set_max_transition {setting('repair_max_slew')} [current_design]")
+tcl(f"set_max_transition {setting('eco_repair_max_slew')} [current_design]")
 note(f"integrator loop {loop_slack():.3f} ns with placement parasitics, before repair")
-added_before = len({inst.getName() for inst in block.getInsts()} - set(cells_before))
-for round in range(int(setting("eco_repair_rounds"))):
-    held = []
-    for inst in block.getInsts():
-        if inst.getName() in cells_before and not inst.isDoNotTouch():
-            held.append(inst)
+added_before = len(new_instances())
+def hold_base():
+    held = [inst for inst in block.getInsts()
+            if inst.getName() in cells_before and inst.getName() not in patched and not inst.isDoNotTouch()]
+    for inst in held:
+        inst.setDoNotTouch(True)
+
+    # A changed net that still reaches a held cell is held too.
     patch_nets = changed_nets()
-    for net in block.getNets():
-        if not net.isSpecial() and net.getName() not in patch_nets and not net.isDoNotTouch():
-            held.append(net)
-    for item in held:
-        item.setDoNotTouch(True)
-    tcl("repair_design")
-    tcl(f"repair_timing -setup -setup_margin {setting('eco_setup_margin')} -repair_tns 100 -max_passes {setting('eco_setup_passes')}")
+    nets = [net for net in block.getNets() if not net.isSpecial() and not net.isDoNotTouch()
+            and (net.getName() not in patch_nets or any(iterm.getInst().isDoNotTouch() for iterm in net.getITerms()))]
+    for net in nets:
+        net.setDoNotTouch(True)
+    return held + nets
+
+
+# A repair that stops part way keeps what it did, and the run goes on.
+def repair(command):
+    try:
+        tcl(command)
+    except RuntimeError as error:
+        note(f"{command.split()[0]} stopped: {error}")
+
+
+def release(held):
     for item in held:
         item.setDoNotTouch(False)
+
+
+setup_repair = (f"repair_timing -setup -skip_pin_swap -setup_margin {setting('eco_setup_margin')} -repair_tns 100 "
+                f"-max_passes {setting('eco_setup_passes')}")
+for round in range(int(setting("eco_repair_rounds"))):
+    held = hold_base()
+    repair("repair_design")
+    repair(setup_repair)
+    release(held)
     legalize()
     note(f"integrator loop {loop_slack():.3f} ns with placement parasitics, after repair round {round + 1}")
-buffers = len({inst.getName() for inst in block.getInsts()} - set(cells_before)) - added_before
+
+# Legalization moves the repair's buffers off the base cells, and the last
+# round's loss is taken back by sizing alone, which moves cells far less.
+held = hold_base()
+repair(f"{setup_repair} -skip_buffering -skip_gate_cloning")
+release(held)
+legalize()
+note(f"integrator loop {loop_slack():.3f} ns with placement parasitics, after sizing")
+buffers = len(new_instances()) - added_before
 note(f"{buffers} buffers added on the new nets")
 if arguments.trial:
     sys.exit(0)
 
-moved = []
-resized = []
-for name, state in cells_before.items():
-    inst = block.findInst(name)
-    if inst is None:
-        continue
-    if inst.getMaster().getName() != state[0]:
-        resized.append(name)
-    elif cell_state(inst) != state:
-        moved.append(name)
+def base_changes():
+    moved, resized = [], []
+    for name, state in cells_before.items():
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        if inst.getMaster().getName() != state[0]:
+            resized.append(name)
+        elif cell_state(inst) != state:
+            moved.append(name)
+    return moved, resized
+
+
+# Every net with a new, moved or resized cell on it, or whose pins changed,
+# loses its routed wire and is routed again.
+def route_changes(report):
+    moved, resized = base_changes()
+    touched = {}
+    rerouted_cells = new_instances() | set(moved) | set(resized)
+    for inst in block.getInsts():
+        if inst.getName() in rerouted_cells:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is not None and not net.isSpecial():
+                    touched[net.getName()] = net
+    touched.update(changed_nets())
+    for net in touched.values():
+        wire = net.getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+    tcl(f"global_route -end_incremental -congestion_report_file {report}")
+    overflow = 0
+    if os.path.exists(report):
+        with open(report) as lines:
+            overflow = sum(int(count) for count in re.findall(r"overflow:(\d+)", lines.read()))
+    if overflow:
+        stop(f"the incremental global route overflows ({overflow})")
+    return touched
+
+
+route_changes(f"{arguments.out}/congestion_placed.rpt")
+
+# REPAIR ON THE GLOBAL ROUTE
+# Placement parasitics miss the detours around the SRAM strips, which no
+# signal crosses below Metal5. On flow_14b a LOPS select net estimated at
+# 78 fF was extracted at 221 fF, and the loop lost 1.7 ns from its placed
+# figure. The new nets are therefore repaired once more on the global
+# route's parasitics, as the flow's global-route stage repairs.
+note(f"integrator loop {loop_slack('global_routing'):.3f} ns with global-route parasitics, before repair")
+tcl("global_route -start_incremental")
+held = hold_base()
+repair("repair_design")
+repair(setup_repair)
+release(held)
+legalize()
+touched = route_changes(f"{arguments.out}/congestion.rpt")
+note(f"integrator loop {loop_slack('global_routing'):.3f} ns with global-route parasitics, after repair")
+note(f"{len(new_instances()) - added_before} buffers added on the new nets in all")
+
+moved, resized = base_changes()
 placed = sum(1 for state in cells_before.values() if not db.findMaster(state[0]).isBlock())
 share = 100.0 * len(moved) / placed
 note(f"{len(moved)} base cells moved ({share:.3f}% of {placed}), {len(resized)} resized")
 if share > float(setting("eco_move_limit")):
     stop(f"more than {setting('eco_move_limit')}% of the base cells moved")
-
-# NETS TO ROUTE AGAIN
-touched = {}
-for inst in block.getInsts():
-    if inst.getName() in new_names or inst.getName() in set(moved) | set(resized):
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is not None and not net.isSpecial():
-                touched[net.getName()] = net
-touched.update(changed_nets())
-destroyed = 0
-for net in touched.values():
-    wire = net.getWire()
-    if wire is not None:
-        odb.dbWire_destroy(wire)
-        destroyed += 1
-note(f"{len(touched)} nets changed, {destroyed} routed wires removed")
-tcl(f"global_route -end_incremental -congestion_report_file {arguments.out}/congestion.rpt")
-overflow = 0
-if os.path.exists(f"{arguments.out}/congestion.rpt"):
-    with open(f"{arguments.out}/congestion.rpt") as report:
-        overflow = sum(int(count) for count in re.findall(r"overflow:(\d+)", report.read()))
-note(f"global route overflow {overflow}")
-if overflow:
-    stop("the incremental global route overflows")
+note(f"{len(touched)} nets to route again, global route overflow 0")
 
 # ROUTE
 tcl(f"filler_placement {{{setting('fill_cells')}}}")

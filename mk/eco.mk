@@ -95,10 +95,13 @@ eco-test: eco-cases-check eco-run
 # The patched RTL goes through the flow's synthesis, and eco/layout.py copies
 # the changed registers' cones into a routed base database and routes the
 # changed nets again. The final views and the GDS are made as in the flow.
-# Any routed base can be given, for example
-#   make eco-layout ECO_BASE=build/flow/final/ces.odb
-ECO_BASE ?= build/flow/final/ces.odb
+# The base is this checkout's routed database, which make builds first, so
+# that one command gives both revisions. Another routed base can be named, as
+#   make eco-layout ECO_BASE=/path/to/flow/final/ces.odb
+# and is then taken as it is.
+ECO_BASE ?= $(FLOW_BUILD)/final/ces.odb
 ECO_BASE_CHAINS ?= $(dir $(ECO_BASE))../place/scan_chains.txt
+ECO_BASE_BUILD = $(filter $(FLOW_BUILD)/final/ces.odb,$(ECO_BASE))
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_LOGS = $(ECO_FLOW)/logs
 
@@ -115,10 +118,10 @@ $(ECO_FLOW)/synth/ces.v: $(ECO_FLOW)/synth/inputs.sha256
 
 eco-synth: $(ECO_FLOW)/synth/ces.v
 
-$(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/ces.v FORCE
+$(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/ces.v $(ECO_BASE_BUILD) FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ --value 'FLOW_PYTHON=$(FLOW_PYTHON)' $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_FLOW)/synth/ces.v \
-	  eco/layout.py eco/settings.tcl flow/load.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
+	  eco/layout.py eco/settings.tcl flow/load.tcl flow/report_loop.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
 	  $(SETTINGS)/synth.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
 	  $(SETTINGS)/final.tcl $(SETTINGS)/scan.tcl
 
