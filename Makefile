@@ -9,6 +9,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/pictures.mk
 include mk/eco.mk
+include mk/handoff.mk
 
 .PHONY: test wire-check stamp-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
@@ -45,15 +46,18 @@ ci: test ci-signoff place place-check check-utilization check-pin-order check-ut
 
 # SIGN-OFF
 # Both revisions from a clean checkout to GDS (the ECO on this checkout's
-# routed base), the project's own checks on the final views, then every
-# sign-off check of each.
+# routed base), the project's own checks on the final views, the hand-off
+# views that sign-off compares with the committed ones, then every sign-off
+# check of each.
 signoff: test flow eco-layout
 	$(MAKE) checks CLOCKS_DB=build/flow/final/ces.odb
 	$(MAKE) eco-check-scan
+	$(MAKE) handoff-views HANDOFF_REVISIONS="base eco"
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces
 	signoff run signoff/ces_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces_eco
 
 signoff-record: flow
+	$(MAKE) handoff-views HANDOFF_REVISIONS=base
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces --record
 
 clean:

@@ -1,9 +1,9 @@
 # ROUNDS
-# The first round reads the routed database. Repair times the nets that it
-# buffers without their wires (EST-0027), and in flow_14a a sg13g2_buf_1 that
-# it put on a clock-gate enable drove 275 fF once routed, so a second round
-# reads the first one's database and extraction.
+# The first round reads the routed database, and each later round the one
+# before it with its extraction, so that the nets a round changes are timed
+# routed by the next.
 set stage_input $::env(ECO_INPUT)
+set eco_round $::env(ECO_ROUND)
 source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
@@ -24,12 +24,47 @@ set block [ord::get_db_block]
 # PARASITICS
 # Sign-off's corners, extracted as the final stage extracts them, in a session
 # of its own (flow/extract.tcl): extraction rewrites the wires it reads.
+# Every net first gets a placement estimate, which the extraction then replaces
+# on every routed net. The nets that repair creates or changes are estimated
+# again from placement instead of being timed without a wire (EST-0027): in
+# flow_14a and flow_14b a sg13g2_buf_1 that repair put on a clock-gate enable
+# read +0.005 ns that way and drove 275 fF (-1.27 ns) once routed. The fillers
+# go and incremental global routing starts before the estimate, because
+# either one afterwards stops on an inconsistent parasitics state (EST-0104).
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef -corner slow $out/routed_slow.spef
 read_spef -corner fast $out/routed_fast.spef
 source flow/wire_check.tcl
 puts "eco: [llength [nonorthogonal_nets $block]] routed wires the detailed router cannot read, as read"
 read_constraints $flow_sdc
 set_max_transition $repair_max_slew [current_design]
+
+# ESTIMATE AGAINST EXTRACTION
+# A net that repair touches is estimated again from placement even where its
+# wire stays as routed, and the estimate lacks the detours and coupling of the
+# extraction: in flow_14c's third round the worst endpoint read +0.165 ns after
+# repair and -0.108 ns routed, with its nets 15 to 26% lighter than extracted.
+# The estimate's signal wire capacitance is scaled by corner to match.
+set scales [lindex $eco_estimate_capacitance_scales [expr {$eco_round - 1}]]
+if {[llength $scales]} {
+  set channel [open $rc_script]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    puts "eco: no signal wire RC in $rc_script"
+    exit 1
+  }
+  foreach {corner scale} $scales {
+    set_wire_rc -signal -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  puts "eco: estimated signal wire capacitance scaled by $scales"
+}
 
 proc report_state {file} {
   report_worst_slack -max -digits 3 > $file
@@ -62,14 +97,6 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-
-# REPAIR
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-remove_fillers
-global_route -start_incremental
 
 # CLOCK SLEW AT THE REGISTERS
 # Some leaves of the gated subtrees reach registers far apart (flow_13b: a
@@ -188,8 +215,41 @@ foreach net $wide_leaves {
   }
 }
 puts "eco: [llength $wide_leaves] clock leaves over [expr {$eco_clock_slew * 1000}] ps, $leaf_groups groups buffered"
+
+# SRAM INPUT DRIVERS
+# Long routed nets into SRAM data, mask and address pins reached 0.706 ns of
+# slew at the slow corner (flow_14b) against the macro's 0.595 ns, below the
+# flow's own 0.8 ns repair limit. A pin over the ECO's limit gets a buffer
+# just outside the pin halo, as each DOUT pin got at the tree stage.
+set sram_input_drivers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set side [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $sram_clock_pin} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[sta::get_property $pin slew_max] <= $eco_sram_input_slew} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [expr {[$box yCenter] + $side * int($sram_dout_distance * $dbu)}]
+    set name "sram_input_[incr sram_input_drivers]"
+    insert_buffer -buffer_cell $sram_dout_buffer -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+puts "eco: $sram_input_drivers SRAM inputs over [expr {$eco_sram_input_slew * 1000}] ps given a driver"
+
+# SETUP
+# Only sizing, pin swaps and buffering: with incremental global routing open,
+# the unbuffering move stopped on a net without a routed segment (GRT-0703).
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes $repair_setup_passes
+repair_timing -setup -setup_margin [lindex $eco_setup_margins [expr {$eco_round - 1}]] -repair_tns 100 -max_passes $repair_setup_passes \
+  -sequence $eco_setup_moves
 
 # SCAN CONNECTIONS
 # A hold miss at a scan data input (SCD, a connection that only shift uses)
