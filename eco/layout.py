@@ -699,16 +699,17 @@ for name in added:
 # TAPS
 # A base signal whose new loads lie far from its source (the LOPS flags sit
 # in the configuration block, across the southern channel from the PI
-# engine) is taken through a buffer beside the source. The base net then
-# gains one short branch, and the new net behind the buffer is left to the
-# repair below, which cannot buffer a net that has held cells on it.
+# engine), or would take its net over the fanout limit, is taken through a
+# buffer beside the source. The base net then gains one short branch, and
+# the new net behind the buffer is left to the repair below, which cannot
+# buffer a net that has held cells on it.
 tap_master = db.findMaster(setting("eco_tap_cell"))
 tap_distance = float(setting("eco_tap_distance")) * dbu
 taps = 0
 for net, loads in sorted(base_loads.items()):
     point = mean([position for _, position in loads])
     source = nearest_copy(base_source(net), point)
-    if distance(source_point(source), point) <= tap_distance:
+    if distance(source_point(source), point) <= tap_distance and load_count(source) + len(loads) <= max_fanout:
         for iterm, _ in loads:
             iterm.connect(source)
         continue
@@ -939,6 +940,7 @@ tcl("global_route -start_incremental")
 held = hold_base()
 repair("repair_design")
 repair(setup_repair)
+repair("repair_design")
 release(held)
 legalize()
 touched = route_changes(f"{arguments.out}/congestion.rpt")
