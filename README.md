@@ -67,12 +67,14 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make ci` | the test command of CI (`.ci/run`): `make test`, `signoff run --only lock,design,bench,coverage,mutants` (`--only lock,design,bench` for the ECO revision), the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco final gds`, each stage saving a database under `build/flow`; the ECO stage repairs on a SPEF extracted in a session of its own |
 | `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
-| `make signoff` | `make test`, the whole flow, the own checks on the final views, the base hand-off views, then `signoff run signoff/ces.toml` |
+| `make signoff` | `make test`, the whole flow and the ECO revision's layout on its routed database, the own checks on the final views and the ECO revision's scan shift, the hand-off views of both revisions, then `signoff run` on `signoff/ces.toml` and `signoff/ces_eco.toml` |
 | `make handoff` | each revision's hand-off in `build/handoff/REVISION`: database, GDS, netlists, SPEF, constraints, LEF, Liberty at three corners, framer pin table and sign-off report; `make handoff-refresh HANDOFF_RUN=NAME` also commits the text views under `handoff/` and writes `handoff/manifest.csv` (doc/integration.rst, Hand-off views) |
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
 | `make eco-rtl` | the ECO revision's RTL: `eco/anti_windup.patch` applied to a copy of `rtl/` in `build/eco/rtl` |
 | `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs (`eco-run`) |
 | `make eco-count` | cells of `ces_pi` and `ces_cfg` synthesized alone, before and after the patch |
+| `make eco-layout` | the ECO revision's layout on this checkout's routed database, built first if needed (`ECO_BASE=...` names another one): synthesis of the patched RTL, `eco/layout.py` (cones copied, old cones swept, new nets repaired, changed nets routed again), antennas, final views and GDS under `build/eco/flow` |
+| `make eco-check-scan` | the scan shift through the ECO revision's chains |
 
 `build/` holds all generated output and is not committed. The flow's settings are split by stage
 under `flow/settings`, and each stage script reads the kit file, its own file and those of the
@@ -96,7 +98,7 @@ tools in a copy under `build/stamp_check`.
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and final-view scripts |
 | `scripts/` | the project's own checks and the power-source generator |
-| `eco/` | the late change as a patch on the frozen RTL, and its cell-count script |
+| `eco/` | the late change as a patch on the frozen RTL, its cell-count script and its layout stage |
 | `handoff/` | the hand-off's text views of each revision (constraints, LEF, Liberty, framer pin table), which sign-off compares with the rebuilt ones, and the manifest of every hand-off file |
 | `signoff/` | sign-off configuration (`ces.toml`, and `ces_eco.toml` for the ECO revision), locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, protocol models and integration notes |
