@@ -3,6 +3,9 @@ if {[info exists ::env(FLOW_BUILD)]} {
   set flow_build $::env(FLOW_BUILD)
 }
 set stage_input $flow_build/eco/ces.odb
+if {[info exists ::env(FINAL_INPUT)]} {
+  set stage_input $::env(FINAL_INPUT)
+}
 source flow/load.tcl
 source flow/settings/final.tcl
 set out $flow_build/final
