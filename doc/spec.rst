@@ -1021,8 +1021,9 @@ ECO revision layout
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO revision is laid out from the routed base database, never from its own placement.
-``make eco-layout ECO_BASE=...`` synthesizes the patched copy with the flow's synthesis
-script and runs ``eco/layout.py`` on the base's final database:
+``make eco-layout`` synthesizes the patched copy with the flow's synthesis script and runs
+``eco/layout.py`` on this checkout's final database (``build/flow/final/ces.odb``, built
+first if needed), or on the one that ``ECO_BASE=...`` names:
 
 * The registers whose next state differs are found by simulating both netlists with random
   patterns, some of them biased so that a term of a wide OR shows. Registers that synthesis
@@ -1030,17 +1031,29 @@ script and runs ``eco/layout.py`` on the base's final database:
   added one counts as changed whatever the patterns show.
 * The fan-in cones of the changed registers are copied from the new netlist up to registers,
   macros and ports, and the old cones are swept. A cone input is taken from the register's
-  net or a buffered copy of it with a load to spare, nearest the new gate.
+  net or a buffered copy of it with a load to spare. Where the new loads lie more than
+  300 um from that source, or would take its net over 8 loads, they are fed through a
+  buffer placed beside the source, so the base net gains one short branch.
+* New cells start at the mean position of what they connect to. A source more than 600 um
+  from every changed register that it feeds does not pull them, so the logic stays beside
+  the PI engine and only the source's own signal crosses the block. On flow_14b the LOPS
+  flags lie about 2.3 mm east of the integrator registers, on the far side of an SRAM strip.
 * ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI
   engine whose driver has fewer than 8 loads, sits among that leaf's registers and enters
   the scan chain in front of the nearest of them.
 * The patched database is simulated again against the new netlist, and the stage stops on
   any register that still differs.
-* Only the new nets are repaired for fanout, slew and capacitance, with every other cell and
-  net held. The new cells are legalized with the base cells locked, and the stage fails if
-  more than 2% of the base's placed cells move.
-* Only the changed nets lose their wires and are routed again, followed by antenna repair,
-  fill, the final views and the GDS as in the base flow.
+* Only the new nets are repaired (fanout, slew of at most 0.3 ns, and setup with a 0.5 ns
+  margin), with every other cell and net held. Repair times the new nets on estimated
+  wires, never on an extraction of the base, which would leave them without parasitics.
+  Two rounds run on placement estimates and a last one on the incremental global route,
+  which sees the detours around the SRAM strips.
+* The new cells are legalized with the base locked, apart from base logic cells within
+  10 um of a new cell. Registers and clock-tree cells never move. The stage fails if more
+  than 2% of the base's placed cells move.
+* Only the nets with a new, moved or resized cell, or with changed pins, lose their wires
+  and are routed again. Antenna repair, fill, extraction at sign-off's corners, the final
+  views and the GDS follow as in the base flow.
 
 ``make eco-check-scan`` shifts through the ECO revision's chains, with the lengthened chain
 taken from the list that the stage writes.
