@@ -117,8 +117,70 @@ The stage's summary of the final run::
      - +1.029
      - -2.655
      - -0.324
-     - see below
+     - +0.005
 
 The third run also left ``pi.p2_bypass[2]`` and ``[3]`` driving
 17 loads each, because all new loads of a signal went to one net. The crowding rule for taps
 came from that.
+
+The final run's extraction at sign-off's corners (flow's final stage) gives::
+
+    integrator_loop.rpt
+    Startpoint: cfg.pl_lops[4]$_DFFE_PN0P_
+    Endpoint: pi.freq_integ[30]$_DFF_PN0_
+                                         0.005   slack (MET)
+    summary.rpt
+    wns max -1.275
+    worst slack min 0.052
+    setup_endpoints.rpt
+    _87464_/GATE (sg13g2_slgcp_1)          10.221   11.495   -1.275 (VIOLATED)
+
+The worst endpoint is the base's clock-gate enable (flow_14b: -1.227 ns), and no integrator
+endpoint is among the 50 worst. The loop keeps only 5 ps of its 1.029 ns: the placement
+estimate read +0.518 ns and the global route +0.319 ns, so both were optimistic by 0.3 to
+0.5 ns on the new nets, and the 0.5 ns setup margin of the repair was used up. The flow's
+own ECO stage found the same gap and scales the estimated wire capacitance by 1.3 at the
+slow corner. The ECO stage does not do that yet.
+
+Sign-off and own checks
+-----------------------
+
+``make eco-check-scan`` passes: chain 1 is 2,338 registers long (2,337 in flow_14b), and
+256 bits shift through every chain with no mismatch.
+
+``signoff run signoff/ces_eco.toml --only equiv,frozen,structure,slack,electrical,antenna,clocks``
+with ``-D base=`` naming flow_14b's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - equiv (against the resynthesized patched RTL)
+     - pass
+     - 6 of 6, functional mode
+   * - frozen (ports, pins, pin order, outline, clock tree)
+     - pass
+     - 6 of 6, the clock tree with the one listed new sink
+   * - structure
+     - pass
+     - 6 of 6
+   * - slack
+     - fail
+     - setup -1.2746 ns on ``_87464_/GATE``, 61 of 35,119 endpoints, 7.741 ns (flow_14b: 53)
+   * - electrical
+     - fail
+     - 7 SRAM data-input slews, worst 0.706 ns against 0.595 ns (flow_14b had six)
+   * - antenna
+     - fail
+     - ``cfg.cfg_tx_seq[38]`` on Metal2, ratio 234.30 against 200
+   * - clocks
+     - see below
+     -
+
+The antenna net is a base net that lost its wire because a cell beside a new one moved, and
+three rounds of diodes left it at 234. The extra failing endpoints (61 against 53) are paths
+of the base near moved cells. ``rtl`` and ``routing`` were started in a run of their own
+and had not finished when this record was written. DRC, LVS, power and IR drop were not run
+on the ECO revision.

@@ -183,6 +183,16 @@ stage is global route.
      - 0 (global route)
      - n/a
      - 5,426,798 (62% at global route)
+   * - eco_layout_14b
+     - a6f3a38 with the ECO patch / 57f4238
+     - ECO layout on flow_14b's routed database, final, GDS; partial sign-off (equiv, frozen, structure, slack, electrical, antenna)
+     - n/a (949 cells added, 570 swept)
+     - -1.275 (routed, sign-off corners); integrator loop +0.005
+     - -7.741
+     - +0.052
+     - 0 (incremental global route)
+     - 0 router violations, 1 antenna net
+     - 5,426,798
    * - size_12
      - a6f3a38 / be54c9e
      - synthesis (flat and by unit)
@@ -207,4 +217,4 @@ stage is global route.
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
-flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, clock_gating_size.rst (gating_8).
+flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst.
