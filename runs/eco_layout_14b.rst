@@ -184,3 +184,13 @@ three rounds of diodes left it at 234. The extra failing endpoints (61 against 5
 of the base near moved cells. ``rtl`` and ``routing`` were started in a run of their own
 and had not finished when this record was written. DRC, LVS, power and IR drop were not run
 on the ECO revision.
+
+Layout
+------
+
+The ECO revision's final database by unit (``picture_block``, run directly on
+``build/eco/flow/final/ces.odb``; the congestion picture of ``make pictures`` needs a
+global-route database that the ECO stage does not write):
+
+.. image:: eco_layout_14b/block.png
+   :width: 100%
