@@ -149,7 +149,8 @@ Sign-off and own checks
 256 bits shift through every chain with no mismatch.
 
 ``signoff run signoff/ces_eco.toml --only equiv,frozen,structure,slack,electrical,antenna,clocks``
-with ``-D base=`` naming flow_14b's final database:
+with ``-D base=`` naming flow_14b's final database ended in SIGNOFF FAIL, since the pending
+rows for the ECO revision were written after it (hold +0.052 ns):
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +177,8 @@ with ``-D base=`` naming flow_14b's final database:
      - fail
      - ``cfg.cfg_tx_seq[38]`` on Metal2, ratio 234.30 against 200
    * - clocks
-     - see below
-     -
+     - pass
+     - 16 of 16
 
 The antenna net is a base net that lost its wire because a cell beside a new one moved, and
 three rounds of diodes left it at 234. The extra failing endpoints (61 against 53) are paths
