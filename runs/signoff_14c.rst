@@ -93,7 +93,8 @@ The command's notes, as printed:
 
 * drc: the kit's extra rules were not run, because a release of over 10,000 cells leaves them
   out, and density was not checked. The SRAMs are black boxes. A run without ``--release``
-  runs the extra rules and density. Its result on flow_14c is in the last section.
+  also runs the extra rules, and its result on flow_14c is in the last section. Density was
+  not checked in either run.
 * equiv and rtl compare with ``scan_en = 0`` and ``test_mode = 0`` and leave out the scan
   outputs. Scan shift is checked by ``make check-scan``, which passes on flow_14c.
 * crossings: ``core_rst_n`` and ``scan_en`` are listed with a reason and not verified.
@@ -107,4 +108,12 @@ utilization 52 to 57% by window, SRAM clock offsets (0.780 to 1.040 ns slow, 0.2
 Whole run without ``--release``
 -------------------------------
 
-WHOLE_RUN_RESULT
+``signoff run signoff/ces.toml -j 6``, the command that ``make signoff`` runs, on the same
+database and checkout, 66 minutes::
+
+    PASS  drc          3 of 3 items passed, 3950 s
+            note: density was not checked
+    SIGNOFF PASS ces: 31 passed; not applicable: frozen, levels, faults
+
+This run includes the kit's extra DRC rules, which the release run leaves out. Every other
+check gave the same result as in the release run.
