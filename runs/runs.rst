@@ -183,6 +183,16 @@ stage is global route.
      - 0 (global route, from flow_14a)
      - 0 router violations
      - 5,426,798
+   * - eco_layout_14c
+     - a6f3a38 with eco/anti_windup.patch / 7777ebb (layout stage at 57f4238)
+     - ECO layout on flow_14c, one repair round, final, GDS, release sign-off run
+     - 62,697
+     - +0.095 (routed, sign-off corners), -0.038 (layout stage alone)
+     - 0.000
+     - +0.051
+     - 0 (incremental global route)
+     - 0 router violations; one antenna net (sign-off)
+     - 5,426,798
    * - gating_8
      - a6f3a38 / c3212ea with clock_gate_min_flops 8, not committed
      - global route (not routed further)
@@ -227,4 +237,4 @@ stage is global route.
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
-flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst.
+flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst.
