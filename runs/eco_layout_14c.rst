@@ -109,6 +109,7 @@ Weaknesses
 
 * The layout stage's own repair still reads the new nets 0.3 to 0.5 ns optimistic, and a
   round of the base ECO stage has to follow. The stage does not scale its estimate yet.
-* The repair round ran by hand with the same commands as the ``mk/eco.mk`` recipe, because
+* The repair round, the final stage and the GDS ran by hand with the same commands as the
+  ``mk/eco.mk`` recipes, because
   the merge of the ECO stage changed the base flow's synthesis stamp and a make from this
   build folder would have rerun the base flow. A clean checkout runs the recipe.
