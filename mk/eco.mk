@@ -161,13 +161,24 @@ $(ECO_FLOW)/repair/ces.odb: $(ECO_FLOW)/repair/inputs.sha256
 	  $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/repair.log 2>&1 || (tail -20 $(ECO_LOGS)/repair.log; false)
 	grep "^eco:" $(ECO_LOGS)/repair.log
 
-$(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/repair/ces.odb FORCE
+# ANTENNA PINS LEFT
+$(ECO_FLOW)/split/inputs.sha256: $(ECO_FLOW)/repair/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb flow/final.tcl flow/rc_corners.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb eco/antenna_split.tcl eco/settings.tcl flow/load.tcl \
+	  $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
+
+$(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
+	SPLIT_INPUT=$(ECO_FLOW)/repair/ces.odb SPLIT_OUT=$(ECO_FLOW)/split $(FLOW_OPENROAD) eco/antenna_split.tcl \
+	  > $(ECO_LOGS)/split.log 2>&1 || (tail -20 $(ECO_LOGS)/split.log; false)
+	grep "^eco:" $(ECO_LOGS)/split.log
+
+$(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/split/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/split/ces.odb flow/final.tcl flow/rc_corners.tcl \
 	  $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(ECO_FLOW)/final/ces.odb: $(ECO_FLOW)/final/inputs.sha256
-	FINAL_INPUT=$(ECO_FLOW)/repair/ces.odb FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \
+	FINAL_INPUT=$(ECO_FLOW)/split/ces.odb FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/final.log; false)
 	cat $(ECO_FLOW)/final/summary.rpt
 
