@@ -57,6 +57,22 @@ scaled to the extraction. From its log::
 The round resized 43 cells, base cells among them. The layout stage's 2% rule counts the
 cells that legalisation moves, and this round moved none of the cells it left unchanged.
 
+Antenna split
+-------------
+
+The release run on that database failed only on ``cfg.cfg_tx_seq[38]`` (Metal2 at
+``_81851_/A``, ratio 231.62 against 200, runs/signoff_eco_14c.rst). That base net lost its
+wire when a neighbour moved for the new cones, and six rounds of diodes did not lower the
+ratio. A gate input still over the rule now gets a ``sg13g2_buf_4`` beside it, whose larger
+input takes the long wire, and the two nets are routed again (``eco/antenna_split.tcl``,
+commit 2e6a31e). A trial on the repaired database in a scratch folder routed with no
+violation. The stage then ran on the same database::
+
+    eco: 1 gate inputs over the antenna rule
+    eco: 1 buffers at antenna pins, 0 nets with antenna violations, 0 router violations
+
+The final figures did not move (setup +0.095 ns, hold +0.051 ns, integrator +0.182 ns).
+
 Figures
 -------
 
@@ -109,7 +125,7 @@ Weaknesses
 
 * The layout stage's own repair still reads the new nets 0.3 to 0.5 ns optimistic, and a
   round of the base ECO stage has to follow. The stage does not scale its estimate yet.
-* The repair round, the final stage and the GDS ran by hand with the same commands as the
+* The repair round, the antenna split, the final stage and the GDS ran by hand with the same commands as the
   ``mk/eco.mk`` recipes, because
   the merge of the ECO stage changed the base flow's synthesis stamp and a make from this
   build folder would have rerun the base flow. A clean checkout runs the recipe.

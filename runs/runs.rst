@@ -184,14 +184,14 @@ stage is global route.
      - 0 router violations
      - 5,426,798
    * - eco_layout_14c
-     - a6f3a38 with eco/anti_windup.patch / 7777ebb (layout stage at 57f4238)
-     - ECO layout on flow_14c, one repair round, final, GDS, release sign-off run
+     - a6f3a38 with eco/anti_windup.patch / 2e6a31e (layout stage at 57f4238)
+     - ECO layout on flow_14c, one repair round, antenna split, final, GDS, release sign-off run
      - 62,697
      - +0.095 (routed, sign-off corners), -0.038 (layout stage alone)
      - 0.000
      - +0.051
      - 0 (incremental global route)
-     - 0 router violations; one antenna net (sign-off)
+     - 0 router violations, 0 antenna nets (sign-off)
      - 5,426,798
    * - gating_8
      - a6f3a38 / c3212ea with clock_gate_min_flops 8, not committed

@@ -3,18 +3,22 @@ Sign-off on the ECO revision (eco_layout_14c)
 
 ``signoff run signoff/ces_eco.toml --release -j 8 --out build/signoff/ces_eco``, on the final
 database, GDS and patched synthesis netlist of eco_layout_14c. The base for ``[frozen]`` is
-flow_14c's final database. The checkout was at 7777ebb with the ECO revision's record rows
-and hand-off views committed. It ran for 18 minutes::
+flow_14c's final database. It ran twice.
 
-    FAIL  antenna      0 of 1 items passed, 104 s
-        fail nets: 1 nets break an antenna rule: cfg.cfg_tx_seq[38] on Metal2 at _81851_/A
-        (ratio 231.62, at most 200.00)
-    SIGNOFF FAIL ces_eco (not signed off): 32 passed; failed: antenna; not applicable: levels
+1. At 7777ebb with the ECO revision's record rows and hand-off views committed, 18 minutes::
 
-The run failed only on antenna. The pending row for that net was written after the run, so
-a run that is not a release now reads it as open. A release admits no open item.
+       FAIL  antenna      0 of 1 items passed, 104 s
+           fail nets: 1 nets break an antenna rule: cfg.cfg_tx_seq[38] on Metal2 at _81851_/A
+           (ratio 231.62, at most 200.00)
+       SIGNOFF FAIL ces_eco (not signed off): 32 passed; failed: antenna; not applicable: levels
 
-The other 32 checks passed: lock, rebuilt (9 of 9 ECO views), design, size, bench (16 of 16),
+2. After the antenna split (commit 2e6a31e, runs/eco_layout_14c.rst) on the new final
+   database, 26 minutes::
+
+       PASS  antenna      1 of 1 items passed, 122 s
+       SIGNOFF PASS ces_eco: 33 passed; not applicable: levels
+
+In both runs every other check passed: lock, rebuilt (9 of 9 ECO views), design, size, bench (16 of 16),
 structure, placement, crossings, grid, equiv (against the resynthesized patched RTL), parasitics,
 electrical (19 of 19), macros, slack (39 of 39), corners, exceptions, constrained, clocks,
 sdc, frozen (ports, pins, pin order, outline and clock tree, with the new register as the one
@@ -41,7 +45,7 @@ patched RTL), lvs, drc, goals, faults (5 of 5 planted faults in the hold caught)
      - 0.078%
    * - placed cells, cell area
      - 94,819, 1,981,546 um2
-     - 95,294, 1,989,481 um2
+     - 95,295, 1,989,495 um2
    * - synthesized cells
      - 62,660
      - 62,697
@@ -56,9 +60,9 @@ The antenna net
 ---------------
 
 ``cfg.cfg_tx_seq[38]`` is a base net that lost its wire when a neighbouring cell moved to make
-room for the new cones. The same net broke the rule on the flow_14b prototype, where it read
-234.3. The layout stage's three rounds of ``repair_antennas`` and the repair round's three
-rounds left it at 231.62, and the flow's own ``check_antennas`` reports it as well. Diodes
-alone do not mend it. Two fixes have not been tried yet. One is to lock that net's cells
-in the layout stage so that it keeps its base wire. The other is a layer change or a buffer
-on its long Metal2 run.
+room for the new cones. The same net broke the rule on the flow_14b prototype (234.3). Three
+rounds of ``repair_antennas`` in the layout stage and three in the repair round left it at
+231.62. A ``sg13g2_buf_4`` beside ``_81851_/A`` mended it, with no change to the timing
+figures above, which come from the second run. DRC in both runs left out the kit's extra
+rules, as a release of over 10,000 cells does, and density was not checked. A run without
+``--release`` was not made on the ECO revision.

@@ -34,12 +34,11 @@ made it.
 | revision | run | release verdict | setup / hold | integrator loop | power | open |
 |---|---|---|---|---|---|---|
 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` (runs/signoff_14c.rst), also without `--release` | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | nothing |
-| ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF FAIL ces_eco: 32 passed; failed: antenna` (runs/signoff_eco_14c.rst) | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | one antenna net, `cfg.cfg_tx_seq[38]`, ratio 231.6 against 200 |
+| ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF PASS ces_eco: 33 passed` (runs/signoff_eco_14c.rst), equiv against the patched RTL, `[frozen]` against the base | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | nothing |
 
-The base design is closed. The ECO revision meets every target but the antenna rule on one base
-net that the ECO rerouted. That miss stands in `signoff/pending`, with the two fixes not yet
-tried. The ECO revision also waits on the holdover conformance approval (doc/integration.rst).
-`make handoff` builds both revisions' hand-off folders, whose files `handoff/manifest.csv` lists
+Both revisions are closed. The ECO revision first failed its release run on one antenna net
+that the ECO had rerouted, and a buffer at that gate input mended it. The ECO revision waits on
+the holdover conformance approval (doc/integration.rst). `make handoff` builds both revisions' hand-off folders, whose files `handoff/manifest.csv` lists
 from these two runs.
 
 The RTL is frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it. The table gives
@@ -64,7 +63,7 @@ each target with the latest measured figure and the run that made it (run record
 | size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38 | met |
 | ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | 12 runs pass; 98.2% lines, 96.2% branches; mutants 27/30 and 20/20; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | signoff/ces_eco.toml --only design,bench,coverage,mutants and --only faults on 71c5fb5 (runs/eco_function.rst) | met |
-| ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 454 base cells moved (0.479%), 2,195 nets routed again and 175 more in one repair round; setup +0.095 ns, hold +0.051 ns; integrator loop +0.182 ns (base +1.009 ns); scan chain 1 at 2,338 registers, `make eco-check-scan` passes | eco_layout_14c on flow_14c (7777ebb), runs/eco_layout_14c.rst | open: one antenna net (ratio 231.6 against 200), every other check passes (runs/signoff_eco_14c.rst) |
+| ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 454 base cells moved (0.479%), 2,195 nets routed again, 175 more in one repair round and two in the antenna split; setup +0.095 ns, hold +0.051 ns; integrator loop +0.182 ns (base +1.009 ns); scan chain 1 at 2,338 registers, `make eco-check-scan` passes | eco_layout_14c on flow_14c (2e6a31e), runs/eco_layout_14c.rst | met: release run passes (runs/signoff_eco_14c.rst) |
 
 Every miss stands in `signoff/pending` with its figure. The block is hardened flat as one level,
 so the timing of `signoff run` is already flat and no separate flat run is needed.
