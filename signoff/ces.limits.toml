@@ -79,3 +79,9 @@ min = 100
 [[goal]]
 figure = "die_area_um2"
 max = 5533600
+
+# Power of release 1.1: at least 10% below release 1.0's 84.21 mW, read on the
+# same bench workload at the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 75.8
