@@ -145,9 +145,9 @@ puts "cts: $gate_clones clock gates cloned, [llength $gated_nets] gated nets"
 # one for the free registers and one for the clock gates, which sit a few
 # levels higher in their tile so that the gate and its subtree take up the
 # difference.
-set trunk_master [[ord::get_db] findMaster $trunk_buffer]
-proc trunk_node {name x y input} {
-  global block trunk_master
+proc trunk_node {name x y input master_name} {
+  global block
+  set trunk_master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $trunk_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -161,7 +161,7 @@ proc trunk_node {name x y input} {
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks [$port_net getITerms]
 set trunk [list [list [trunk_node clock_trunk_0 [expr {([$core xMin] + [$core xMax]) / 2}] \
-  [expr {([$core yMin] + [$core yMax]) / 2}] $port_net] \
+  [expr {([$core yMin] + [$core yMax]) / 2}] $port_net [lindex $trunk_buffers 0]] \
   [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
 for {set level 1} {$level < $trunk_levels} {incr level} {
   set next {}
@@ -179,7 +179,7 @@ for {set level 1} {$level < $trunk_levels} {incr level} {
     foreach half $halves {
       lassign $half hx0 hy0 hx1 hy1
       lappend next [list [trunk_node clock_trunk_${level}_[incr index] [expr {($hx0 + $hx1) / 2}] \
-        [expr {($hy0 + $hy1) / 2}] $net] $half]
+        [expr {($hy0 + $hy1) / 2}] $net [lindex $trunk_buffers $level]] $half]
     }
   }
   set trunk $next
@@ -209,7 +209,7 @@ foreach box $tiles {
     if {![dict exists $tile_sinks "$index $kind"]} {
       continue
     }
-    set net [trunk_node clock_tile_${index}_$kind $cx $cy $parent]
+    set net [trunk_node clock_tile_${index}_$kind $cx $cy $parent $tap_buffer]
     foreach iterm [dict get $tile_sinks "$index $kind"] {
       $iterm disconnect
       $iterm connect $net
@@ -248,11 +248,18 @@ detailed_placement
 # The builder makes the tree of each tile tap, each gated net and the
 # reference root, and leaves the trunk as built. The kit's fanout limit of 8
 # holds for clock nets too, so leaf clusters are capped at 8 sinks.
+set cts_options {}
+if {!$cts_dummy_loads} {
+  lappend cts_options -dont_use_dummy_load
+}
+if {$cts_max_cap_derate ne ""} {
+  lappend cts_options -sink_buffer_max_cap_derate $cts_max_cap_derate
+}
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets ref_clk_root_net] " "] \
   -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets

@@ -117,6 +117,20 @@ foreach corner {slow fast} {
     [expr {[lindex $times end] - [lindex $times 0]}]]
 }
 
+# CLOCK-PIN SLEW
+foreach corner {typ slow fast} {
+  set scene [sta::find_scene $corner]
+  set slews {}
+  foreach pin $registers {
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    lappend slews [expr {1000 * [sta::Vertex_slew_scenes_string $vertex rise [list $scene] max 0 4]}]
+  }
+  set slews [lsort -real $slews]
+  puts $channel [format "%-40s %.1f / %.1f / %.1f ps, %d over 150 ps" "clock-pin slew $corner, mean / 99% / max" \
+    [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}] [lindex $slews [expr {int(0.99 * [llength $slews])}]] \
+    [lindex $slews end] [llength [lmap slew $slews {expr {$slew > 150 ? 1 : [continue]}}]]]
+}
+
 # CELLS
 # Standard cells of type CORE only, so fillers, taps and diodes stay out.
 set cells 0
@@ -139,3 +153,70 @@ report_design_area >> $out.txt
 # No workload is simulated here: inputs take OpenSTA's default activity and
 # the clocks their period, at the typical corner.
 report_power -corner typ -digits 3 > $out.power.rpt
+
+# FREE TREE POWER
+# Cells ahead of every clock gate toggle with the clock whatever the workload,
+# so their vectorless power is the one clock figure that compares between
+# netlists. Each cell carries its internal power and the switching power of
+# the net it drives, register clock pins included. The gates' own power
+# depends on their enables, so it is listed and left out of the total.
+set classes [dict create]
+set queue [list [[$block findBTerm core_clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match *antenna* $master]} {
+      continue
+    }
+    switch -glob -- $name {
+      clock_trunk_* { set class trunk }
+      clock_tile_* { set class "tile tap" }
+      clkload* { set class "dummy load" }
+      clock_balance_* { set class "balance cell" }
+      sram_clock_* { set class "SRAM clock tap" }
+      default {
+        if {[string match *slgcp* $master]} {
+          set class "clock gate"
+        } elseif {[string match *buf* $master] || [string match *dlygate* $master]} {
+          set class "tile tree"
+        } else {
+          continue
+        }
+      }
+    }
+    set power [lindex [sta::instance_power [sta::find_instance $name] [sta::find_scene typ]] 3]
+    dict set classes $class count [expr {[dict exists $classes $class count] ? [dict get $classes $class count] + 1 : 1}]
+    dict set classes $class mw [expr {([dict exists $classes $class mw] ? [dict get $classes $class mw] : 0) + $power * 1e3}]
+    dict incr classes "$class $master"
+    if {$class ne "clock gate" && $class ne "dummy load"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+set channel [open $out.free_tree.txt w]
+set total 0.0
+foreach class {trunk "tile tap" "tile tree" "balance cell" "dummy load" "SRAM clock tap" "clock gate"} {
+  if {![dict exists $classes $class count]} {
+    continue
+  }
+  set mw [dict get $classes $class mw]
+  if {$class ne "clock gate"} {
+    set total [expr {$total + $mw}]
+  }
+  puts $channel [format "%-16s %6d cells %8.3f mW" $class [dict get $classes $class count] $mw]
+  foreach key [lsort [dict keys $classes "$class sg13g2_*"]] {
+    puts $channel [format "  %-30s %6d" [lindex $key end] [dict get $classes $key]]
+  }
+}
+puts $channel [format "%-16s %15s %8.3f mW" "free tree" "" $total]
+close $channel

@@ -3,6 +3,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8          ;# the kit's fanout limit
 set cts_cluster_diameter 60
+set cts_max_cap_derate {}       ;# the builder's default when empty
+set cts_dummy_loads 1
 set cts_buffer_distance 200
 set sram_clock_pin A_CLK
 set sram_clock_offset 0.9       ;# ns ahead of the register mean, slow corner
@@ -15,7 +17,8 @@ set sram_trim_steps {{} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}}
 set clock_gate_cell sg13g2_slgcp_1
 set trunk_levels 5              ;# 32 tiles of about 412 x 412 um
-set trunk_buffer sg13g2_buf_16
+set trunk_buffers {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}   ;# by level, root first
+set tap_buffer sg13g2_buf_16
 set branch_balance_rounds 6
 set branch_tolerance 0.08       ;# ns, slow corner
 set branch_steps {{} sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
