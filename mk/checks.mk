@@ -249,3 +249,30 @@ check-pin-order-fault: $(CHECKS_FAULTS)/pin_order_fault.tcl
 	! $(CHECKS_PYTHON) scripts/check_pin_order.py $(CHECKS_FAULTS)/pin_order.odb > $(CHECKS_FAULTS)/pin_order.log 2>&1
 	grep '^FAIL fr_rx_data\[3\] lies at or north of fr_rx_data\[4\]' $(CHECKS_FAULTS)/pin_order.log
 	@echo "check-pin-order-fault: the swapped pins fail the check"
+
+# METAL DENSITY
+# Sign-off does not check density and the block carries no fill, so the
+# report is for the chip's fill. Layers outside the kit's rules are marked
+# and do not fail the target.
+DENSITY_GDS ?= build/flow/final/ces.gds
+DENSITY_OUT ?= $(CHECKS_BUILD)/metal_density.txt
+
+.PHONY: metal-density metal-density-fault
+
+metal-density:
+	mkdir -p $(dir $(DENSITY_OUT))
+	$(PYTHON_EXE) scripts/metal_density.py $(DENSITY_GDS) --out $(DENSITY_OUT)
+
+# A missing GDS, a layer that the kit does not have and a GDS without Metal1
+# must each stop the report.
+metal-density-fault: | $(CHECKS_FAULTS)
+	! $(PYTHON_EXE) scripts/metal_density.py $(CHECKS_FAULTS)/missing.gds > $(CHECKS_FAULTS)/density_missing.log 2>&1
+	grep '^FAIL metal_density: no GDS at' $(CHECKS_FAULTS)/density_missing.log
+	! $(PYTHON_EXE) scripts/metal_density.py $(DENSITY_GDS) --layers Metal5 Metal6 \
+	  > $(CHECKS_FAULTS)/density_layer.log 2>&1
+	grep '^FAIL metal_density: Metal6 is not a metal layer of the kit' $(CHECKS_FAULTS)/density_layer.log
+	$(PYTHON_EXE) -c 'import klayout.db as db; layout = db.Layout(); cell = layout.create_cell("ces"); \
+	  cell.shapes(layout.layer(189, 0)).insert(db.Box(0, 0, 100000, 100000)); layout.write("$(CHECKS_FAULTS)/outline.gds")'
+	! $(PYTHON_EXE) scripts/metal_density.py $(CHECKS_FAULTS)/outline.gds > $(CHECKS_FAULTS)/density_outline.log 2>&1
+	grep '^FAIL metal_density: Metal1 .* has no shapes' $(CHECKS_FAULTS)/density_outline.log
+	@echo "metal-density-fault: the missing GDS, the unknown layer and the GDS without metal stop the report"
