@@ -448,9 +448,9 @@ Hand-off views
      - ``parasitics/ces_slow.spef``, ``parasitics/ces_fast.spef``
      - the final stage, at sign-off's RC corners (maximum RC for slow, minimum for fast)
    * - constraints
-     - ``constraints/ces_func.sdc``, ``ces_shift.sdc`` and the files they source
-       (``ces_func_budgets.sdc``, ``ces_common.sdc``)
-     - copies of the signed-off mode files
+     - ``constraints/ces_func_slow.sdc``, ``ces_func_typ.sdc``, ``ces_func_fast.sdc`` and
+       ``ces_shift_slow.sdc``, ``ces_shift_typ.sdc``, ``ces_shift_fast.sdc``
+     - ``scripts/handoff_sdc.tcl`` on the final database, one mode and corner per session
    * - LEF
      - ``lef/ces.lef``
      - ``write_abstract_lef``, with every layer that the block uses (Metal1 to TopMetal1)
@@ -476,10 +476,23 @@ take the slow corner's delays. The views are written with the ports driven ideal
 pins' included. The obstruction on TopMetal1 covers the supply pins too, so the chip joins
 them from TopMetal2 with vias only.
 
-The mode files source the sign-off installation's clock-arrival helper, which takes the
-register nearest the mean clock arrival as the reference of every port budget. They are
-handed over as signed off, to repeat the block's timing where that helper is installed, and
-are not written out flat. The chip times the block from the Liberty views.
+The project's mode files (``constraints/``) source the sign-off installation's
+clock-arrival helper, which takes the register nearest the mean clock arrival as the
+reference of every port budget, so the chip cannot read them. The hand-off constraints are
+plain SDC with the same clocks, uncertainties, case analysis, exceptions, derates, drivers
+and loads, one flat file per mode and corner. Each input delay is the budget plus that
+register's clock arrival in the final database with the corner's SPEF, and each output delay
+the budget less it. The late arrival is taken for ``-max`` and the early one for ``-min``, and
+each file names the register and both arrivals. A mode whose files
+came out the same at every corner would keep one ``ces_MODE.sdc``. Each plain file is then
+read alone on the same database and corner, and every port's arrival (inputs) or required
+time (outputs) must match the mode file's within 1 ps (``scripts/check_handoff_sdc.tcl``).
+``make handoff-sdc HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder,
+and ``make handoff-sdc-fault`` shows the check failing on a switch-core budget without the
+clock arrival and on the fast corner's file read at the slow corner. Neither has been run on
+a final database of the block yet, and the committed constraints under ``handoff/`` stay the
+copies of the mode files until the next ``make handoff-refresh``. The chip times the block
+from the Liberty views.
 
 The text views that rebuild exactly (constraints, pin table, LEF and Liberty) are also
 committed under ``handoff/base`` (and ``handoff/eco`` once the ECO revision is routed).
@@ -492,7 +505,8 @@ and ``make handoff-check`` holds the built folders to it (a copy with a wrong si
 final run, ``make handoff-refresh HANDOFF_RUN=NAME HANDOFF_ECO_RUN=NAME`` builds both folders
 again, replaces the committed views and rewrites the manifest, and ``HANDOFF_REVISIONS=base``
 limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOFF_ECO_FLOW`` and
-``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report.
+``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report, and
+``HANDOFF_FINAL`` (``HANDOFF_ECO_FINAL``) at the final stage's folder alone.
 
 The committed Liberty views are those of flow_14c. The constraints, LEF and pin table built
 from flow_14c are identical to the committed ones of flow_14b. The manifest still describes

@@ -9,8 +9,9 @@ import klayout.db as db
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
-# Global rules of the kit's density deck, by layer, and the window rule of
-# Metal1 to Metal5. TopMetal1 and TopMetal2 have no window rule.
+# Global rules by layer, from the kit's SG13G2 layout rules (sections 5.16,
+# 5.17, 5.22 and 5.25). The window rule (section 5.18) covers Metal1 to
+# Metal5 only.
 GLOBAL_RULES = {
     "Metal1": ("M1.j", "M1_j", "M1.k", "M1_k"),
     "Metal2": ("M2.j", "Mn_j", "M2.k", "Mn_k"),

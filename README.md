@@ -84,7 +84,9 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco final gds`, each stage saving a database under `build/flow`; the ECO stage repairs on a SPEF extracted in a session of its own |
 | `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
 | `make signoff` | `make test`, the whole flow and the ECO revision's layout on its routed database, the own checks on the final views and the ECO revision's scan shift, the hand-off views of both revisions, then `signoff run` on `signoff/ces.toml` and `signoff/ces_eco.toml` |
-| `make handoff` | each revision's hand-off in `build/handoff/REVISION`: database, GDS, netlists, SPEF, constraints, LEF, Liberty at three corners, framer pin table and sign-off report; `make handoff-refresh HANDOFF_RUN=NAME` also commits the text views under `handoff/` and writes `handoff/manifest.csv` (doc/integration.rst, Hand-off views) |
+| `make handoff` | each revision's hand-off in `build/handoff/REVISION`: database, GDS, netlists, SPEF, plain SDC by mode and corner, LEF, Liberty at three corners, framer pin table and sign-off report; `make handoff-refresh HANDOFF_RUN=NAME` also commits the text views under `handoff/` and writes `handoff/manifest.csv` (doc/integration.rst, Hand-off views) |
+| `make handoff-sdc HANDOFF_FINAL=FOLDER` | the plain SDC alone, written from a final folder's database and SPEF and checked port by port against the mode files, in `build/handoff/sdc` (`make handoff-sdc-fault` plants two faults) |
+| `make metal-density DENSITY_GDS=FILE` | global and windowed density of Metal1 to TopMetal2 against the kit's density rules, in `build/checks/metal_density.txt` (`make metal-density-fault` gives it three bad inputs) |
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
 | `make eco-rtl` | the ECO revision's RTL: `eco/anti_windup.patch` applied to a copy of `rtl/` in `build/eco/rtl` |
 | `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs (`eco-run`) |
