@@ -61,7 +61,7 @@ pdn: $(FLOW_BUILD)/pdn/ces.odb
 
 # PLACEMENT
 $(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/pdn/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.tcl flow/scan_stitch.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/pdn/ces.odb flow/place.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl flow/scan_stitch.tcl \
 	  flow/picture.py $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/scan.tcl
 
 $(FLOW_BUILD)/place/ces.odb: $(FLOW_BUILD)/place/inputs.sha256
@@ -73,7 +73,7 @@ place: $(FLOW_BUILD)/place/ces.odb
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
 
 $(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/cts/inputs.sha256
@@ -85,7 +85,7 @@ cts: $(FLOW_BUILD)/cts/ces.odb
 # GLOBAL ROUTE, REPAIR AND FILL
 $(FLOW_BUILD)/grt/inputs.sha256: $(FLOW_BUILD)/cts/ces.odb FORCE
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --env GRT_ALLOW_OVERFLOW $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl \
-	  flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
+	  flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
 	  $(SETTINGS)/grt.tcl
 
 $(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/grt/inputs.sha256
@@ -98,7 +98,7 @@ grt: $(FLOW_BUILD)/grt/ces.odb
 # The route starts from the global route's guides as well as its database.
 $(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/grt/ces.odb FORCE
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/grt/ces.odb $(FLOW_BUILD)/grt/ces.guide flow/route.tcl \
-	  flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
+	  flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
 
 $(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/route/inputs.sha256
 	$(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || (tail -20 $(FLOW_LOGS)/route.log; false)
@@ -109,7 +109,7 @@ route: $(FLOW_BUILD)/route/ces.odb
 # ECO REPAIR ON THE ROUTED DATABASE
 $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
-	  flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
+	  flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
 # Three rounds, each with its own extraction: round 1 on the routed database in
@@ -129,14 +129,42 @@ $(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
 
 eco: $(FLOW_BUILD)/eco/ces.odb
 
+# WIRE SCALE
+# Extracted over estimated wire capacitance of a routed database. Arguments:
+# database, its SPEF prefix, output folder, then --check with the settings in
+# use, or --write with the settings to make. The final stage checks the scale
+# in use against its own extraction and fails on drift.
+define wire_ratio
+	mkdir -p $(3)
+	DB=$(1) MODE=placement OUT=$(3)/placement.tsv $(FLOW_OPENROAD) scripts/wire_caps.tcl \
+	  > $(3)/placement.log 2>&1 || (tail -20 $(3)/placement.log; false)
+	DB=$(1) MODE=extracted SPEF_PREFIX=$(2) OUT=$(3)/extracted.tsv $(FLOW_OPENROAD) scripts/wire_caps.tcl \
+	  > $(3)/extracted.log 2>&1 || (tail -20 $(3)/extracted.log; false)
+	python3 scripts/wire_scale.py --extracted $(3)/extracted.tsv --placement $(3)/placement.tsv \
+	  $(4) | tee $(3)/table.txt; exit $${PIPESTATUS[0]}
+endef
+
+# The flow's scale comes from a routed run: its detailed route, the first ECO
+# round's extraction of it, and its global route read again.
+WIRE_SCALE_RUN ?= $(error WIRE_SCALE_RUN names the run measured)
+.PHONY: wire-scale
+wire-scale:
+	test -f $(FLOW_BUILD)/eco/round_1/routed_slow.spef
+	mkdir -p build/wire_scale
+	DB=$(FLOW_BUILD)/grt/ces.odb MODE=global_route OUT=build/wire_scale/global_route.tsv $(FLOW_OPENROAD) \
+	  scripts/wire_caps.tcl > build/wire_scale/global_route.log 2>&1 || (tail -20 build/wire_scale/global_route.log; false)
+	$(call wire_ratio,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1/routed,build/wire_scale,\
+	  --global-route build/wire_scale/global_route.tsv --run "$(WIRE_SCALE_RUN)" --write $(SETTINGS)/wire_scale.tcl)
+
 # FINAL VIEWS AND REPORTS
 $(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256
 	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
+	$(call wire_ratio,$(FLOW_BUILD)/final/ces.odb,$(FLOW_BUILD)/final/ces,$(FLOW_BUILD)/final/wire_scale,--check $(SETTINGS)/wire_scale.tcl)
 
 final: $(FLOW_BUILD)/final/ces.odb
 

@@ -12,6 +12,7 @@ foreach lib $fast_libs {
 
 read_db $stage_input
 source $rc_script
+source flow/wire_scale.tcl
 set_dont_use $dont_use
 
 # CONSTRAINTS

@@ -121,7 +121,7 @@ eco-synth: $(ECO_FLOW)/synth/ces.v
 $(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/ces.v $(ECO_BASE_BUILD) FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ --value 'FLOW_PYTHON=$(FLOW_PYTHON)' $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_FLOW)/synth/ces.v \
-	  eco/layout.py eco/settings.tcl flow/load.tcl flow/report_loop.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
+	  eco/layout.py eco/settings.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl flow/report_loop.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
 	  $(SETTINGS)/synth.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
 	  $(SETTINGS)/final.tcl $(SETTINGS)/scan.tcl
 
@@ -132,7 +132,7 @@ $(ECO_FLOW)/eco/routed.odb: $(ECO_FLOW)/eco/inputs.sha256
 
 $(ECO_FLOW)/antennas/inputs.sha256: $(ECO_FLOW)/eco/routed.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/eco/routed.odb eco/antennas.tcl eco/settings.tcl flow/load.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/eco/routed.odb eco/antennas.tcl eco/settings.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
 
 $(ECO_FLOW)/eco/ces.odb: $(ECO_FLOW)/antennas/inputs.sha256
@@ -150,7 +150,7 @@ ECO_REPAIR_ROUND = 3
 $(ECO_FLOW)/repair/inputs.sha256: $(ECO_FLOW)/eco/ces.odb FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' $(ECO_FLOW)/eco/ces.odb \
-	  flow/eco.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl flow/load.tcl \
+	  flow/eco.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
@@ -164,7 +164,7 @@ $(ECO_FLOW)/repair/ces.odb: $(ECO_FLOW)/repair/inputs.sha256
 # ANTENNA PINS LEFT
 $(ECO_FLOW)/split/inputs.sha256: $(ECO_FLOW)/repair/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb eco/antenna_split.tcl eco/settings.tcl flow/load.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb eco/antenna_split.tcl eco/settings.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
 
 $(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
@@ -175,12 +175,13 @@ $(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
 $(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/split/ces.odb FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/split/ces.odb flow/final.tcl flow/rc_corners.tcl \
-	  $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
+	  $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(ECO_FLOW)/final/ces.odb: $(ECO_FLOW)/final/inputs.sha256
 	FINAL_INPUT=$(ECO_FLOW)/split/ces.odb FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/final.log; false)
 	cat $(ECO_FLOW)/final/summary.rpt
+	$(call wire_ratio,$(ECO_FLOW)/final/ces.odb,$(ECO_FLOW)/final/ces,$(ECO_FLOW)/final/wire_scale,--check $(SETTINGS)/wire_scale.tcl)
 
 $(ECO_FLOW)/gds/inputs.sha256: $(ECO_FLOW)/final/ces.odb FORCE
 	@mkdir -p $(@D)

@@ -7,10 +7,9 @@
 set eco_hold_margin 0.05
 set eco_setup_margins {0.05 0.05 0.2}   ;# ns by round
 
-# Extracted over estimated wire capacitance on 2,148 nets of flow_14c's second
-# round (1.32 in all at the slow corner, 1.17 to 1.47 by net size). Rounds 1
-# and 2 ran before it was measured and keep the plain estimate.
-set eco_estimate_capacitance_scales {{} {} {slow 1.3 fast 1.04}}
+# Empty: every round's estimate carries the flow's wire scale
+# (flow/settings/wire_scale.tcl). A round's own entry would replace it.
+set eco_estimate_capacitance_scales {{} {} {}}
 set eco_setup_moves sizeup,swap,buffer
 set eco_sram_input_slew 0.45    ;# ns at the slow corner, under the macro's 0.595
 set eco_scan_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
