@@ -247,8 +247,28 @@ module ces_jbuf (
     );
 
     // DOUT CAPTURE
-    // Loaded at every edge straight from the macro, with no logic in front.
+    // Loaded straight from the macro, with no logic in front. The macro output moves
+    // only after an edge that accesses it, so the capture is clocked one edge after
+    // each access. The flag resets to one, so the first edge after reset loads as before.
+    logic access_q;
+    logic capture_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_q <= 1'b1;
+      end else begin
+        access_q <= sram_enable;
+      end
+    end
+
+    ces_clock_gate capture_gate (
+      .clk       (clk),
+      .enable    (access_q),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         capture_q <= '0;
       end else begin
