@@ -430,6 +430,7 @@ module ces_playout
   logic [PATHS-1:0][7:0]  offset_d;
   logic [PATHS-1:0]       gap_d;
   logic [PATHS-1:0][31:0] valid_d;
+  logic [PATHS-1:0]       valid_load;     // valid_d differs from valid_q only when set
   logic [PATHS-1:0][3:0]  gaps_d;
   logic [PATHS-1:0][3:0]  packets_d;
   logic [PATHS-1:0]       lops_d;
@@ -444,6 +445,7 @@ module ces_playout
       offset_d[p] = offset_q[p];
       gap_d[p] = gap_q[p];
       valid_d[p] = valid_q[p];
+      valid_load[p] = 1'b0;
       gaps_d[p] = gaps_q[p];
       packets_d[p] = packets_q[p];
       lops_d[p] = lops_q[p];
@@ -473,10 +475,12 @@ module ces_playout
           quad_d[p] = quad_next[p];
           exp_d[p] = exp_next[p];
           valid_d[p] = valid_q[p] >> 1;
+          valid_load[p] = 1'b1;
         end
         if (p_reacquire[p]) begin
           state_d[p] = STATE_ACQUIRE;
           valid_d[p] = '0;
+          valid_load[p] = 1'b1;
           offset_d[p] = '0;
           gap_d[p] = 1'b0;
           gaps_d[p] = '0;
@@ -494,10 +498,12 @@ module ces_playout
         offset_d[p] = '0;
         gap_d[p] = 1'b0;
         valid_d[p] = '0;
+        valid_load[p] = 1'b1;
       end
 
       if (done_hit[p] && dn_good) begin
         valid_d[p] = valid_d[p] | d_set;
+        valid_load[p] = 1'b1;
         if (d_play) begin
           state_d[p] = STATE_PLAY;
         end
@@ -506,6 +512,7 @@ module ces_playout
       if (!cfg_rx_enable[p]) begin
         state_d[p] = STATE_DISABLED;
         valid_d[p] = '0;
+        valid_load[p] = 1'b1;
         offset_d[p] = '0;
         gap_d[p] = 1'b0;
         gaps_d[p] = '0;
@@ -514,6 +521,7 @@ module ces_playout
       end else if (state_q[p] == STATE_DISABLED) begin
         state_d[p] = STATE_ACQUIRE;
         valid_d[p] = '0;
+        valid_load[p] = 1'b1;
         offset_d[p] = '0;
         gap_d[p] = 1'b0;
         gaps_d[p] = '0;
@@ -531,7 +539,6 @@ module ces_playout
       quad_q <= '0;
       offset_q <= '0;
       gap_q <= '0;
-      valid_q <= '0;
       gaps_q <= '0;
       packets_q <= '0;
       lops_q <= '0;
@@ -545,7 +552,6 @@ module ces_playout
       quad_q <= quad_d;
       offset_q <= offset_d;
       gap_q <= gap_d;
-      valid_q <= valid_d;
       gaps_q <= gaps_d;
       packets_q <= packets_d;
       lops_q <= lops_d;
@@ -554,6 +560,20 @@ module ces_playout
         if (hc_valid && header_hit[p]) begin
           last_l_q[p] <= hc_lbit;
           last_r_q[p] <= hc_rbit;
+        end
+      end
+    end
+  end
+
+  // Each path's slot bits load only in the cycles that write valid_d, so synthesis
+  // puts them behind a clock gate of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      for (int p = 0; p < PATHS; p++) begin
+        if (valid_load[p]) begin
+          valid_q[p] <= valid_d[p];
         end
       end
     end
