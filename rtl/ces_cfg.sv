@@ -275,6 +275,19 @@ module ces_cfg
     end
   end
 
+  // The decode inputs move only at an edge that captures a command or changes
+  // tag3.ring, so the decode registers load one edge later and hold otherwise. The
+  // flag resets to one, so the first edge after reset loads as before.
+  logic address_moved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_moved <= 1'b1;
+    end else begin
+      address_moved <= cmd_valid || tag2.ring != tag3.ring;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_global <= 1'b0;
@@ -283,7 +296,7 @@ module ces_cfg
       decode_path_onehot <= '0;
       decode_register <= '0;
       read_select <= '0;
-    end else begin
+    end else if (address_moved) begin
       decode_global <= address_global;
       decode_path_ok <= address_path_ok;
       decode_path <= address_path_field[4:0];
