@@ -423,6 +423,21 @@ module ces_rx_reorder #(
     end
   end
 
+  // An entry's remain counts move only at its timer step 6, while one of them is not
+  // zero, or when the entry is created, so they load only then.
+  logic [WAITING-1:0] remain_load;
+
+  always_comb begin
+    for (int i = 0; i < WAITING; i++) begin
+      remain_load[i] = (e_ended[i] && e_timer[i] == 3'd6) || (create && free_index == INDEX'(i));
+      for (int b = 0; b < BANKS; b++) begin
+        if (e_remain[i][b] != 3'd0) begin
+          remain_load[i] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Entry judged in the next cycle. A new entry is never ready, so the choice is made
   // from the tracked entries alone.
   logic [WAITING-1:0] ready_next;
@@ -486,8 +501,10 @@ module ces_rx_reorder #(
         e_path[i] <= n_path[i];
         e_distance[i] <= n_distance[i];
         e_timer[i] <= n_timer[i];
-        for (int b = 0; b < BANKS; b++) begin
-          e_remain[i][b] <= n_remain[i][b];
+        if (remain_load[i]) begin
+          for (int b = 0; b < BANKS; b++) begin
+            e_remain[i][b] <= n_remain[i][b];
+          end
         end
       end
 
