@@ -343,13 +343,50 @@ The nine new registers are the eight ``access_q`` flags and ``address_moved``. T
 gates are the 8, 12, 1 and 6 of the table. The release 1.0 figures are those of its own
 ``cells.txt``. The clock-gate size record gives 62,660 cells for flow_14a, ten fewer.
 
+Enable duty
+-----------
+
+A traced build of the changed RTL sampled the four enables at each ``core_clk`` edge of the
+workload run (15,564 edges, a one-off parse of the VCD that is not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable
+     - gates
+     - mean duty
+     - change rate of the word
+     - estimate with the duty, mW
+   * - ``access_q``
+     - 8
+     - 3.05%
+     - 1.2%
+     - 1.42
+   * - ``valid_load``
+     - 12
+     - 12.4%
+     - 0.2%
+     - 0.87
+   * - ``address_moved``
+     - 1
+     - 3.2%
+     - 0.2 to 2.1%
+     - 0.64
+   * - ``remain_load``
+     - 6
+     - 0.5%
+     - 0.0%
+     - 0.38
+
+``valid_load`` is open far more often than ``valid_q`` changes, because it also fires in
+cycles that rewrite ``valid_q`` unchanged. The playout gate thus saves about 0.14 mW less
+than its word hold promised, and the four together about 3.3 mW.
+
 Not checked
 -----------
 
 * Sign-off's power, timing and layout. The savings are estimates from the activity above,
   not measurements, and need a full flow run and sign-off's power check.
-* The duty of the four new enables was not measured, nor how long paths stay disabled in
-  the workload. The word hold is the best that an enable
-  can reach, and ``valid_load`` also fires in cycles that rewrite ``valid_q`` unchanged.
+* How long paths stay disabled in the workload, and which term of ``valid_load`` fires most.
 * The effect on the free clock tree (about 1,250 fewer loads) and on the routed base, which
   the ECO revision is built on.
