@@ -255,6 +255,12 @@ if {!$cts_dummy_loads} {
 if {$cts_max_cap_derate ne ""} {
   lappend cts_options -sink_buffer_max_cap_derate $cts_max_cap_derate
 }
+if {$cts_tree_buffer ne ""} {
+  lappend cts_options -tree_buf $cts_tree_buffer
+}
+if {$cts_leaf_buffer ne ""} {
+  lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
+}
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets ref_clk_root_net] " "] \
   -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \

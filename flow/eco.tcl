@@ -40,6 +40,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $out/routed_slow.spef
 read_spef -corner fast $out/routed_fast.spef
+read_spef -corner typ $out/routed.spef
 source flow/wire_check.tcl
 puts "eco: [llength [nonorthogonal_nets $block]] routed wires the detailed router cannot read, as read"
 read_constraints $flow_sdc

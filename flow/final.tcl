@@ -24,10 +24,11 @@ source flow/rc_corners.tcl
 write_corner_spefs $out/$top
 read_spef -corner slow $out/${top}_slow.spef
 read_spef -corner fast $out/${top}_fast.spef
+read_spef -corner typ $out/${top}.spef
 read_constraints $flow_sdc
 
 # REPORTS
-foreach corner {slow fast} {
+foreach corner {slow fast typ} {
   report_checks -path_delay max -corner $corner -group_path_count 5 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/setup_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 \

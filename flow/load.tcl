@@ -2,12 +2,17 @@ source flow/settings/kit.tcl
 set_thread_count $threads
 
 # CORNERS
-define_corners slow fast
+# Sign-off times hold at the typical corner too, which flow_13b missed
+# (-0.073 ns), so every stage repairs at all three.
+define_corners slow fast typ
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
+}
+foreach lib $typ_libs {
+  read_liberty -corner typ $lib
 }
 
 read_db $stage_input

@@ -6,12 +6,15 @@
 source flow/settings/kit.tcl
 set_thread_count $threads
 
-define_corners slow fast
+define_corners slow fast typ
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
+}
+foreach lib $typ_libs {
+  read_liberty -corner typ $lib
 }
 read_db $::env(DB)
 source $rc_script
@@ -36,6 +39,7 @@ switch -- $::env(MODE) {
   extracted {
     read_spef -corner slow $::env(SPEF_PREFIX)_slow.spef
     read_spef -corner fast $::env(SPEF_PREFIX)_fast.spef
+    read_spef -corner typ $::env(SPEF_PREFIX).spef
   }
   default {
     error "MODE must be placement, global_route or extracted"
@@ -45,8 +49,9 @@ switch -- $::env(MODE) {
 # NETS
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
+set typ [sta::find_scene typ]
 set channel [open $::env(OUT) w]
-puts $channel "net\tkind\tpins\tslow_ff\tfast_ff"
+puts $channel "net\tkind\tpins\tslow_ff\tfast_ff\ttyp_ff"
 set nets 0
 foreach net [$block getNets] {
   set kind [$net getSigType]
@@ -62,8 +67,9 @@ foreach net [$block getNets] {
   if {$sta_net eq "NULL"} {
     continue
   }
-  puts $channel [format "%s\t%s\t%d\t%.4f\t%.4f" [$net getName] $kind $pins \
-    [expr {[$sta_net wire_capacitance $slow max] * 1e15}] [expr {[$sta_net wire_capacitance $fast max] * 1e15}]]
+  puts $channel [format "%s\t%s\t%d\t%.4f\t%.4f\t%.4f" [$net getName] $kind $pins \
+    [expr {[$sta_net wire_capacitance $slow max] * 1e15}] [expr {[$sta_net wire_capacitance $fast max] * 1e15}] \
+    [expr {[$sta_net wire_capacitance $typ max] * 1e15}]]
   incr nets
 }
 close $channel

@@ -31,7 +31,7 @@ def ratios(extracted, estimated, scale=None):
             continue
         pins = int(ext["pins"])
         size = next(f"{low}-{high}" if high < 10**6 else f"{low}+" for low, high in BINS if low <= pins <= high)
-        for corner in ("slow", "fast"):
+        for corner in ("slow", "fast", "typ"):
             estimate = float(est[f"{corner}_ff"]) * (scale[ext["kind"]][corner] if scale else 1.0)
             for key in ((ext["kind"], corner, "all"), (ext["kind"], corner, size)):
                 sums = table.setdefault(key, [0, 0.0, 0.0])
@@ -43,23 +43,24 @@ def ratios(extracted, estimated, scale=None):
 
 def print_table(title, result):
     print(title)
-    print(f"  {'kind':7} {'pins':6} {'nets':>7} {'slow':>6} {'fast':>6}")
+    print(f"  {'kind':7} {'pins':6} {'nets':>7} {'slow':>6} {'fast':>6} {'typ':>6}")
     for kind in ("SIGNAL", "CLOCK"):
         for size in ["all"] + [f"{low}-{high}" if high < 10**6 else f"{low}+" for low, high in BINS]:
             if (kind, "slow", size) in result:
                 count, slow = result[(kind, "slow", size)]
                 fast = result[(kind, "fast", size)][1]
-                print(f"  {kind:7} {size:6} {count:7d} {slow:6.3f} {fast:6.3f}")
+                typ = result[(kind, "typ", size)][1]
+                print(f"  {kind:7} {size:6} {count:7d} {slow:6.3f} {fast:6.3f} {typ:6.3f}")
 
 
 def read_settings(path):
     scale = {}
     with open(path) as settings:
         for line in settings:
-            found = re.match(r"set wire_scale_(\w+)_(signal|clock) \{slow (\S+) fast (\S+)\}", line)
+            found = re.match(r"set wire_scale_(\w+)_(signal|clock) \{slow (\S+) fast (\S+) typ (\S+)\}", line)
             if found:
-                mode, kind, slow, fast = found.groups()
-                scale.setdefault(mode, {})[kind.upper()] = {"slow": float(slow), "fast": float(fast)}
+                mode, kind, slow, fast, typ = found.groups()
+                scale.setdefault(mode, {})[kind.upper()] = {"slow": float(slow), "fast": float(fast), "typ": float(typ)}
     if not scale:
         sys.exit(f"wire_scale: no scales in {path}")
     return scale
@@ -98,9 +99,8 @@ def main():
             settings.write(f"set wire_scale_run {{{args.run}}}\n")
             for mode, result in measured.items():
                 for kind in ("SIGNAL", "CLOCK"):
-                    slow = result[(kind, "slow", "all")][1]
-                    fast = result[(kind, "fast", "all")][1]
-                    settings.write(f"set wire_scale_{mode}_{kind.lower()} {{slow {slow:.3f} fast {fast:.3f}}}\n")
+                    slow, fast, typ = (result[(kind, corner, "all")][1] for corner in ("slow", "fast", "typ"))
+                    settings.write(f"set wire_scale_{mode}_{kind.lower()} {{slow {slow:.3f} fast {fast:.3f} typ {typ:.3f}}}\n")
         print(f"wire_scale: wrote {args.write}")
 
     if args.check:
@@ -109,7 +109,7 @@ def main():
         print_table("placement estimate with the scale in use, extracted / estimated", after)
         failed = False
         for kind in ("SIGNAL", "CLOCK"):
-            for corner in ("slow", "fast"):
+            for corner in ("slow", "fast", "typ"):
                 value = after[(kind, corner, "all")][1]
                 state = "ok" if abs(value - 1.0) <= args.bound else "DRIFT"
                 failed |= state != "ok"

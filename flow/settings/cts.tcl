@@ -5,6 +5,8 @@ set cts_cluster_size 8          ;# the kit's fanout limit
 set cts_cluster_diameter 60
 set cts_max_cap_derate {}       ;# the builder's default when empty
 set cts_dummy_loads 1
+set cts_tree_buffer {}
+set cts_leaf_buffer {}
 set cts_buffer_distance 200
 set sram_clock_pin A_CLK
 set sram_clock_offset 0.9       ;# ns ahead of the register mean, slow corner

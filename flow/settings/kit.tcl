@@ -17,6 +17,10 @@ set fast_libs [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${jbuf_macro}_fast_1p32V_m55C.lib \
   $sram_dir/lib/${template_macro}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${jbuf_macro}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${template_macro}_typ_1p20V_25C.lib]
 
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
