@@ -277,3 +277,59 @@ Later findings
      - low
      - fixed. ``T`` is at most ``min(4 * STRIDE, 62)``.
      - ``config``
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (power and area recovery on the signed-off block, both revisions)
+was reviewed before its runs. Each row names the run or check that covers it. A row whose
+run has not been made says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 10 28 20
+
+   * - row
+     - failing case
+     - severity
+     - resolution
+     - covered by
+   * - P1
+     - Power recovery resizes or unbuffers the integrator loop's cones, and the ECO, which
+       takes about 0.83 ns of the loop's routed slack, then misses timing.
+     - high
+     - The loop (``pi.freq_integ`` and its cones) stays out of every recovery step, the base
+       must keep +1.0 ns routed at sign-off's slow corner, and every run record reports the
+       loop's slack.
+     - the integrator row of each run record (runs/clock_power_15a.rst)
+   * - P2
+     - Hold judged at the fast corner alone passes where sign-off misses at the typical
+       corner (flow_13b: -0.073 ns typical, -0.004 ns slow).
+     - high
+     - Every flow stage loads the typical Liberty and, after routing, the nominal
+       extraction, so hold is repaired and reported at slow, typical and fast.
+     - flow_15b (not routed yet); sign-off's slack check at all three corners on every
+       signed-off run
+   * - P3
+     - A tree built with weaker buffers leaves more routed leaves over the ECO's leaf-slew
+       trigger, whose regrouping then adds buffers and scan hold cells (flow_13b: 514 leaves,
+       744 buffers, 305 hold cells).
+     - medium
+     - The trigger moves with the tree (0.18 ns at slow, about 120 ps at typical), and the
+       ECO log's count of leaves over it and ``make check-clocks`` are read after each round.
+     - runs/clock_power_15a.rst
+   * - P4
+     - A calibration of the estimate against extraction that only a routed run can measure
+       makes a clean rebuild differ from the run it came from.
+     - medium
+     - The ratio is committed as a generated file (``flow/settings/wire_scale.tcl``, by
+       ``make wire-scale``) with the run it came from, and the final stage measures it again
+       and fails beyond 10%.
+     - flow_15b (not routed yet)
+   * - P5
+     - Records and hand-off views written before the final databases, or a release run
+       before the record run, leave the release compared with stale figures.
+     - medium
+     - The closing order is fixed: final databases, hand-off refresh, record runs of both
+       configurations, commit, then a clean ``make signoff`` and the release runs.
+     - not run yet (release 1.1 is not closed)
