@@ -56,9 +56,10 @@ signoff: test flow eco-layout
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces
 	signoff run signoff/ces_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces_eco
 
-signoff-record: flow
-	$(MAKE) handoff-views HANDOFF_REVISIONS=base
+signoff-record: flow eco-layout
+	$(MAKE) handoff-views HANDOFF_REVISIONS="base eco"
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces --record
+	signoff run signoff/ces_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces_eco --record
 
 clean:
 	rm -rf build/*
