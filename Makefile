@@ -11,7 +11,7 @@ include mk/pictures.mk
 include mk/eco.mk
 include mk/handoff.mk
 
-.PHONY: test wire-check stamp-check model-test ci ci-signoff ci-early signoff signoff-record clean
+.PHONY: test wire-check wire-scale-check stamp-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
 # TESTS
 model-test:
@@ -28,11 +28,15 @@ cases-check:
 wire-check:
 	openroad -no_init -exit flow/test_wire_check.tcl 2>&1 | tail -3; exit $${PIPESTATUS[0]}
 
+# The flow's wire-scale drift check, in scale and unscaled.
+wire-scale-check:
+	python3 scripts/test_wire_scale.py
+
 # The flow's stage stamps, on stand-in tools in a copy of the checkout under build/.
 stamp-check:
 	python3 flow/test_stamps.py
 
-test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check stamp-check eco-test
+test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check wire-scale-check stamp-check eco-test
 
 # CONTINUOUS INTEGRATION
 ci-signoff: eco-rtl
