@@ -90,3 +90,104 @@ The worst clock pins (152.6 ps at typical) are the same eight registers in every
 the smaller buffers: one leaf of tile 29 (``cfg.header_last_bytes``, ``tx_build.template_addr``)
 whose six loads lie beside the template SRAM. Release 1.0's ``sg13g2_buf_16`` held them to
 134.5 ps. The ECO stage regroups such leaves after routing.
+
+Routed (flow_15a)
+-----------------
+
+flow_15a is t2's tree (``sg13g2_buf_8`` tile trees, roots and taps, trunk levels 4 and 5
+``sg13g2_buf_8``, no dummy loads) on release 1.0's placement, with every later stage as in
+release 1.0 except the ECO's leaf-slew trigger, which moved from 0.13 to 0.18 ns at slow (about
+120 ps at typical, under sign-off's 150 ps). It was routed because global route was nearly
+met and the free tree's power had fallen by 13.9 mW at the tree stage. Both routed databases
+were also taken through the final stage before their ECO and read by sign-off's power check
+alone, so that the two compare at the same step.
+
+.. list-table:: Release 1.0 rebuilt against flow_15a
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (flow_14c rebuilt)
+     - flow_15a
+   * - global route, before repair: WNS / TNS
+     - -0.530 / -16.262 ns
+     - -0.550 / -14.076 ns
+   * - global route, after repair: WNS / TNS / hold
+     - -0.044 / -0.139 / +0.053 ns
+     - -0.118 / -0.983 / +0.015 ns
+   * - detailed route, before the ECO: WNS / TNS / hold
+     - -1.014 / -265.812 / +0.033 ns
+     - -1.133 / -307.003 / +0.031 ns
+   * - integrator loop at global route / detailed route
+     - +0.947 / +1.036 ns
+     - +0.950 / +1.168 ns
+   * - design area at global route
+     - 3,375,256 um2 (62%)
+     - 3,244,993 um2 (60%)
+   * - ECO round 1: clock leaves over the trigger, nets changed
+     - not rerun (flow_14c: 1,034 nets)
+     - 0 over 180 ps, 996 nets
+   * - sign-off power of the routed database before the ECO
+     - 84.185 mW (clock group 42.103)
+     - 69.254 mW (clock group 27.257)
+
+.. list-table:: Sign-off power by class, routed databases before the ECO (scripts/power_budget.py)
+   :header-rows: 1
+
+   * - class
+     - release 1.0, mW
+     - flow_15a, mW
+   * - tile trees (1,249 cells)
+     - 32.227
+     - 19.617
+   * - clock trunk and tile taps (95)
+     - 2.651
+     - 1.730
+   * - balance cells and SRAM clock taps
+     - 2.432 (762)
+     - 2.713 (816)
+   * - dummy loads
+     - 0.694 (1,360)
+     - none
+   * - clock gates (1,040)
+     - 2.002
+     - 1.967
+   * - gated subtrees (4,244)
+     - 2.097
+     - 1.230
+   * - free registers (3,845)
+     - 20.338
+     - 20.294
+   * - gated registers (12,577)
+     - 7.565
+     - 7.562
+   * - SRAMs
+     - 4.610
+     - 4.610
+   * - logic from synthesis
+     - 3.993
+     - 3.977
+   * - repair buffers
+     - 5.462 (20,351)
+     - 5.448 (20,347)
+   * - hold cells
+     - 0.085 (558)
+     - 0.077 (483)
+   * - total
+     - 84.185
+     - 69.254
+
+The tree alone takes the block 14.9 mW (17.7%) below release 1.0, to 69.25 mW before the ECO,
+against the goal of 75.8 mW. The gated subtrees also gained, since the builder's roots behind
+the gates are now ``sg13g2_buf_8``. The balance cells grew by 54 because the free and gated
+branches now differ more.
+
+Not done yet
+------------
+
+* flow_15a's ECO rounds, final stage and GDS were still running when this record was
+  written. Its routed slack after the ECO, its sign-off and ``make checks`` have not been run,
+  so 69.25 mW is a figure before the ECO and not a signed-off one.
+* flow_15a was built from release 1.0's placement with the tree trial's settings, and the
+  flow's committed settings have since moved on to t4's tree, the wire scale and the typical
+  corner (flow_15b). flow_15a is the evidence for the tree, not the run to release.
+* The ECO revision has not been built on flow_15a.
