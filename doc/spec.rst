@@ -774,11 +774,31 @@ Clock tree
 ----------
 
 ``core_clk`` enters on the south edge at x = 227.5 um and is buffered to the core centre. From
-there an H-tree of ``sg13g2_buf_16`` halves the longer side of the core at each of five levels,
-so the 32 tiles of about 412 x 412 um are all reached through the same five buffers and the
-same 2,060 um of trunk wire. The farthest register is about 4.9 mm from the pin by Manhattan
-distance, which puts a floor of about 2.5 ns under the insertion delay at the slow corner
-(a ``sg13g2_buf_16`` stage every 400 to 800 um). We aim at about 3 ns.
+there an H-tree halves the longer side of the core at each of five levels, so the 32 tiles of
+about 412 x 412 um are all reached through the same five buffers and the same 2,060 um of
+trunk wire. The first three levels drive 820 to 1,650 um of wire each and are
+``sg13g2_buf_16``. The last two and the tile taps drive about 400 um and are ``sg13g2_buf_8``.
+The farthest register is about 4.9 mm from the pin by Manhattan distance, which puts a floor
+of about 2.5 ns under the insertion delay at the slow corner. We aim at about 3 ns.
+
+The free tree toggles in every cycle, so its buffer sizes set most of the clock power. The
+typical Liberty gives ``sg13g2_buf_16`` 0.077 pJ of internal energy per edge, ``sg13g2_buf_8``
+0.039 and ``sg13g2_buf_4`` 0.019, which is 18, 9 and 4.5 uW at 117.6 MHz before the load. A
+leaf drives at most eight registers within 60 um (about 40 fF with its wire), and a
+``sg13g2_buf_4`` drives that with a clock-pin slew far below the limit. The clock-pin slew
+targets are therefore set from the limit, not from the sharpest edge the kit allows:
+
+* sign-off's limit is 150 ps at the typical corner, and the slow corner reads about 1.5 times
+  the typical slew;
+* the tree is built so that 99% of the clock pins read under 80 ps at typical (120 ps at slow)
+  on the placement estimate;
+* after routing, the ECO stage regroups every leaf over 0.18 ns at slow (about 120 ps at
+  typical) behind a buffer at its loads' centre.
+
+The tile trees are ``sg13g2_buf_4`` under ``sg13g2_buf_8`` roots. The tree builder takes the
+largest buffer of its list at every level, so the list holds only ``sg13g2_buf_4``. Its dummy
+loads, which even the load of its leaves, are not used: the branch balance below evens the
+branches after the tree is built.
 
 Each tile has two taps at its centre, driven from the last trunk level:
 
@@ -815,6 +835,12 @@ The SRAM clock pins are tapped from the clock path of the nearest register, at t
 tile net whose slow-corner arrival lies closest to the register mean less the 0.9 ns offset,
 and trimmed once at the tree stage. The register mean is set by the whole tile structure, so
 repair and routing move it little, and the trim holds through routing and the ECO.
+
+At the tree stage on release 1.0's placement, this tree draws 20.9 mW of vectorless power
+ahead of the gates at the typical corner against 37.0 mW with ``sg13g2_buf_16`` throughout,
+with the register insertion at slow 2.907 to 3.388 ns (mean 3.171 ns) against 2.866 to
+3.269 ns, and 99% of clock pins under 77 ps at typical (runs/clock_power_15a.rst). The routed
+figures below are release 1.0's until a run with this tree is signed off.
 
 .. list-table:: Clock tree of flow_14a, routed, at sign-off's RC corners (make check-clocks)
    :header-rows: 1
