@@ -233,8 +233,39 @@ stage is global route.
      - n/a
      - n/a
      - n/a
+   * - flow_14c rebuilt
+     - a6f3a38 / 010714f (release 1.0's flow)
+     - detailed route; its route taken through the final stage for sign-off's power (84.185 mW)
+     - 62,670 (62,660 without the SRAMs)
+     - -1.014 (detailed route), -0.044 (global route)
+     - -265.812, -0.139
+     - +0.033, +0.053
+     - 0 (global route)
+     - 0 router violations
+     - 5,426,798 (62% at global route)
+   * - tree trials t1 to t5
+     - a6f3a38 / 010714f with tree settings changed, not committed
+     - clock tree on release 1.0's placement
+     - 62,670
+     - +0.026 to +0.100 (tree)
+     - 0
+     - +0.085 to +0.092
+     - n/a
+     - n/a
+     - 5,426,798
+   * - flow_15a
+     - a6f3a38 / 010714f with t2's tree and the ECO trigger at 0.18 ns, not committed
+     - detailed route; its route through the final stage for sign-off's power (69.254 mW); ECO running
+     - 62,670
+     - -1.133 (detailed route), -0.118 (global route)
+     - -307.003, -0.983
+     - +0.031, +0.015
+     - 0 (global route)
+     - 0 router violations
+     - 5,426,798 (60% at global route)
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
-flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst.
+flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
+power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst.
