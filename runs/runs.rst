@@ -241,7 +241,7 @@ stage is global route.
      - -265.812, -0.139
      - +0.033, +0.053
      - 0 (global route)
-     - 0 router violations
+     - 0 router violations, 1 antenna net left for the ECO
      - 5,426,798 (62% at global route)
    * - tree trials t1 to t5
      - a6f3a38 / 010714f with tree settings changed, not committed
@@ -261,7 +261,7 @@ stage is global route.
      - -307.003, -0.983
      - +0.031, +0.015
      - 0 (global route)
-     - 0 router violations
+     - 0 router violations, 2 antenna nets left for the ECO
      - 5,426,798 (60% at global route)
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
