@@ -9,10 +9,15 @@ figure below is for that size.
 
 The figures in these notes come from the routed base design of run flow_14c (final database,
 its slow and fast SPEF and the hand-off views written from it) unless another run is named.
-flow_14c is the base design that is being signed off. In the flow's final report it meets
-setup and hold at sign-off's corners, with a worst slack of +0.122 ns for setup and +0.050 ns
-for hold. Its sign-off run has not finished, so the figures that only sign-off makes are still
-those of an earlier run, and each of them says so.
+flow_14c is release 1.0's base design, signed off with its ECO revision. In the flow's final
+report it meets setup and hold at sign-off's corners, with a worst slack of +0.122 ns for
+setup and +0.050 ns for hold.
+
+Release 1.1, which lowers the block's power, is in progress and not signed off. Its clock tree
+uses smaller buffers, so the register insertion delay at slow rises by about 0.1 ns at the
+tree stage (runs/clock_power_15a.rst), and the ports' clock-to-output and setup arcs move with
+it. Every figure and view in these notes stays release 1.0's until a 1.1 run is signed off and
+its hand-off is refreshed. The chip should integrate release 1.0.
 
 Outline and pin sides
 ---------------------
