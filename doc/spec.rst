@@ -764,8 +764,11 @@ the floorplan stage and stitched after global placement, in placement order with
 chain.
 
 Clock gates (``ces_clock_gate`` on ``sg13g2_slgcp_1``) are placed on real enables only: the
-per-path byte assembly of the packetizer, the configuration registers and the entries of the
-PI state array. The test enable of every gate is driven by ``scan_en`` OR the inverted
+per-path byte assembly of the packetizer, the configuration registers, the entries of the
+PI state array and each jitter-buffer bank's read capture, which loads only on the edge
+after an access to its macro. Synthesis infers further gates from register enables, among
+them the playout slot bits (``valid_q``), the configuration address decode and the reorder
+entries' remaining counts, whose enables were added for power (runs/register_activity.rst). The test enable of every gate is driven by ``scan_en`` OR the inverted
 internal core reset. A gate is therefore open while ``scan_en`` is 1 and also during a core
 reset, so gated registers see the clock in reset and take their reset values in simulation
 from any start state.
