@@ -263,9 +263,20 @@ stage is global route.
      - 0 (global route)
      - 0 router violations, 2 antenna nets left for the ECO
      - 5,426,798 (60% at global route)
+   * - flow_15b
+     - release 1.1's RTL and flow, 0bb3665
+     - synthesis; placement running
+     - 62,656 (62,646 without the SRAMs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,426,798
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
-power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst.
+power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
+flow_15b.rst.
