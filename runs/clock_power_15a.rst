@@ -126,6 +126,12 @@ alone, so that the two compare at the same step.
    * - ECO round 1: clock leaves over the trigger, nets changed
      - not rerun (flow_14c: 1,034 nets)
      - 0 over 180 ps, 996 nets
+   * - after ECO round 1, routed: WNS / TNS / hold
+     - not rerun (flow_14c: -0.274 / -11.454 / +0.048 ns)
+     - -0.292 / -7.281 / +0.055 ns
+   * - ECO round 2: clock leaves over the trigger, nets changed
+     - not rerun (flow_14c: 178 nets)
+     - 0 over 180 ps, 173 nets
    * - sign-off power of the routed database before the ECO
      - 84.185 mW (clock group 42.103)
      - 69.254 mW (clock group 27.257)
