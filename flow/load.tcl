@@ -17,7 +17,9 @@ foreach lib $typ_libs {
 
 read_db $stage_input
 source $rc_script
-source flow/wire_scale.tcl
+if {![info exists wire_scale_off]} {
+  source flow/wire_scale.tcl
+}
 set_dont_use $dont_use
 
 # CONSTRAINTS

@@ -1,4 +1,9 @@
 set stage_input build/flow/pdn/ces.odb
+
+# Placement keeps the platform's estimate. With the wire scale its repair
+# added 3,233 buffers (57.3% against the 57% window, flow_15b), and the tree
+# and global-route stages repair on the scaled estimate anyway.
+set wire_scale_off 1
 source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl

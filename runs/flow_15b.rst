@@ -34,13 +34,36 @@ decode's flag. The outline and utilization are unchanged (52.9% after the scan s
 Placement
 ---------
 
-Timing-driven global placement's repair had run for over an hour, about 113% of one core,
-with no progress line in the log, when this record was written (release 1.0's whole placement
-stage took 41 minutes on the same machine). Its estimate now carries the wire scale (1.32 at
-slow) and the typical corner, so the repair sees heavier nets at three corners. Whether the
-time goes into more buffers or into the third corner's timing has not been read yet, and the
-stage's figures, ``make place-check`` and ``signoff run --early`` on it are still to come.
-CI builds the same placement, so CI's run time grows with it.
+The placement stage took 85 minutes (release 1.0's: 41), most of it in the repair of
+timing-driven global placement, which now read every wire 1.32 times heavier at slow and
+timed three corners. Against release 1.0's placement, rebuilt on the same machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - flow_15b
+   * - cells, cell area (``make check-utilization``)
+     - 83,699, 1,654,221 um2
+     - 86,932, 1,706,851 um2
+   * - utilization, window 52 to 57%
+     - 56.29%, pass
+     - 57.26%, **fail**
+   * - setup WNS / TNS on the scaled estimate
+     - -0.059 / -0.104 ns (unscaled)
+     - -0.540 / -4.470 ns
+   * - slew over the flow's 0.8 ns
+     - 1 pin
+     - 21 pins (14 ``pktz.assembly`` D pins behind two ``place*`` buffers at 2.35 ns)
+
+``make place-check`` (both modes complete, supplies, floorplan) and ``signoff run --early``
+(lock, exceptions, constrained, sdc) passed on it, ``make check-utilization`` failed, and
+``make check-pin-order`` did not run after that failure. The scaled estimate made placement's repair add 3,233
+buffers, which also cost power, while the tree and global-route stages repair on the scaled
+estimate in any case. Placement therefore keeps the platform's estimate in the flow as now committed, and flow_15b, whose tree stage was already
+running, is a trial of the scale in placement rather than the committed flow. The
+committed placement has not been rebuilt yet.
 
 Not done
 --------

@@ -264,12 +264,12 @@ stage is global route.
      - 0 router violations, 2 antenna nets left for the ECO
      - 5,426,798 (60% at global route)
    * - flow_15b
-     - release 1.1's RTL and flow, 0bb3665
-     - synthesis; placement running
+     - release 1.1's RTL and flow, 0bb3665 (wire scale in placement too)
+     - placement (utilization 57.26%, over the window); tree stage running
      - 62,656 (62,646 without the SRAMs)
-     - n/a
-     - n/a
-     - n/a
+     - -0.540 (placement, scaled estimate)
+     - -4.470
+     - -0.506 (placement, ideal clocks)
      - n/a
      - n/a
      - 5,426,798

@@ -10,7 +10,9 @@ entered by hand.
 The scale is now measured by ``make wire-scale`` on a routed run and committed as a generated
 file, ``flow/settings/wire_scale.tcl``, which names the run. ``flow/wire_scale.tcl`` applies it
 by corner to the signal and clock wire RC of the placement estimate and to the layer RC of
-the global-route estimate. Resistance is left as the platform gives it. The final stage of
+the global-route estimate, from the tree stage on. Placement keeps the platform's estimate:
+with the scale, flow_15b's placement repair added 3,233 buffers (52,630 um2) and its
+utilization came to 57.26% against the floorplan's window of 52 to 57% (release 1.0: 56.29%). Resistance is left as the platform gives it. The final stage of
 both revisions reads the ratio again from its own extraction and fails when the scaled ratio
 of signal or clock nets at any corner is more than 10% from one (``--check``). The check was
 seen to fail on made-up readings with the unscaled estimate (``make wire-scale-check``).

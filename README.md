@@ -55,7 +55,7 @@ fails the `rebuilt` check until a 1.1 hand-off is refreshed.
 |---|---|---|
 | clock tree of `sg13g2_buf_4` tile trees under `sg13g2_buf_8` roots, taps and last trunk levels, no dummy loads; ECO leaf-slew trigger 0.18 ns at slow | free tree 38.0 of 84.19 mW in release 1.0 (runs/power_budget_14c.rst); 37.0 to 20.9 mW vectorless at the tree stage (runs/clock_power_15a.rst) | flow_15a (tree with `sg13g2_buf_8` leaves on release 1.0's placement) routed at 69.25 mW before its ECO; ECO and sign-off not run yet |
 | RTL clock gates on held registers (jbuf capture, playout `valid_q`, cfg address decode, rx_reorder `e_remain`), cycle-exact at the ports | 3,845 free registers draw 20.3 mW; 1,254 of them hold their value in 98 to 100% of workload cycles (runs/register_activity.rst) | bench, coverage and mutants pass (27/30, survivors 17, 21, 25 as before); in flow_15b, not routed yet |
-| placement, tree and global-route estimates scaled to extraction | routed wire 1.32 times the placement estimate at slow (runs/wire_scale_14c.rst) | committed from flow_14c rebuilt; final stage checks drift; in flow_15b, not routed yet |
+| tree and global-route estimates scaled to extraction (placement keeps the platform's: scaled, it added 3,233 buffers and broke the utilization window, flow_15b) | routed wire 1.32 times the placement estimate at slow (runs/wire_scale_14c.rst) | committed from flow_14c rebuilt; final stage checks drift; no routed run with it yet |
 | hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | in flow_15b, not routed yet |
 | hand-off SDC as plain SDC per mode and corner; per-layer metal density of the final GDS | the chip reads the constraints without the sign-off command; the block carries no metal fill | scripts in place (`make handoff-sdc`, `make metal-density`), not yet run on a block database |
 
