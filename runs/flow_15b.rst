@@ -65,9 +65,48 @@ estimate in any case. Placement therefore keeps the platform's estimate in the f
 running, is a trial of the scale in placement rather than the committed flow. The
 committed placement has not been rebuilt yet.
 
+Tree stage
+----------
+
+On that placement, the census (unscaled estimate, as for the trials) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - t4 (release 1.0's RTL)
+     - flow_15b
+   * - free tree, vectorless at typical
+     - 37.00 mW
+     - 20.91 mW
+     - 17.23 mW
+   * - tile-tree buffers, balance cells
+     - 1,227, 752
+     - 1,227, 838
+     - 894, 900
+   * - register insertion at slow, min / mean / max
+     - 2.866 / 3.060 / 3.269 ns
+     - 2.907 / 3.171 / 3.388 ns
+     - 2.976 / 3.196 / 3.402 ns
+   * - clock-pin slew at typical, 99% / max
+     - 36.8 / 134.5 ps
+     - 77.4 / 153.0 ps
+     - 73.3 / 158.1 ps
+   * - standard-cell area
+     - 1,967,735 um2
+     - 1,831,927 um2
+     - 1,883,953 um2
+
+The RTL gates take 1,254 registers off the free tree, which loses 333 tile-tree buffers.
+On the flow's own scaled estimate the stage reads setup -0.101 / -0.168 ns, hold +0.089 ns,
+the integrator loop +1.531 ns and the SRAM offsets 0.781 to 0.981 ns at slow; the register
+mean is 3.571 ns there. Four clock pins read over 150 ps at typical on the unscaled estimate,
+which the ECO's leaf regrouping is there to catch after routing.
+
 Not done
 --------
 
-flow_15b has not reached the tree stage. Its tree census, global route, routed slack at three
-corners, the wire scale's drift check in the final stage and sign-off's power are all still
-to come.
+Global route, the routed slack at three corners, the wire scale's drift check in the final
+stage and sign-off's power are still to come, and the committed flow's placement (without the
+scale) has not been rebuilt.
