@@ -132,6 +132,18 @@ alone, so that the two compare at the same step.
    * - ECO round 2: clock leaves over the trigger, nets changed
      - not rerun (flow_14c: 178 nets)
      - 0 over 180 ps, 173 nets
+   * - after ECO round 2, routed: WNS / TNS / hold
+     - not rerun (flow_14c: -0.118 / -0.773 / +0.050 ns)
+     - -0.198 / -4.333 / +0.055 ns
+   * - ECO round 3: nets changed
+     - not rerun (flow_14c: 333 nets)
+     - 266 nets, no clock leaf over the trigger
+   * - final stage, sign-off corners: setup / TNS / hold, integrator loop
+     - not rerun (flow_14c: +0.122 / 0 / +0.050 ns, +1.009 ns)
+     - +0.048 / 0 / +0.052 ns, +1.167 ns; no slew or capacitance violation
+   * - sign-off power of the final database
+     - 84.21 mW (release 1.0)
+     - 69.287 mW
    * - sign-off power of the routed database before the ECO
      - 84.185 mW (clock group 42.103)
      - 69.254 mW (clock group 27.257)
@@ -187,12 +199,22 @@ against the goal of 75.8 mW. The gated subtrees also gained, since the builder's
 the gates are now ``sg13g2_buf_8``. The balance cells grew by 54 because the free and gated
 branches now differ more.
 
+After its three ECO rounds flow_15a meets setup and hold in the flow's final report and
+reads 69.287 mW in sign-off's power check on its final database (``signoff run
+signoff/ces.toml --only power``), 14.9 mW (17.7%) below release 1.0 and 6.5 mW under the
+goal. The ECO changed 1,435 nets in three rounds against flow_14c's 1,545.
+
+Metal density of its GDS (``scripts/metal_density.py``, 11 minutes), with no metal fill in
+the block: Metal1 27.96%, Metal2 18.47%, Metal3 26.75%, Metal4 15.27%, Metal5 14.38%,
+TopMetal1 10.37% and TopMetal2 none, over the die. Windows of 800 um read 6.66% (Metal5) to
+32.40% (Metal1). Every layer is under the kit's minimum density, which the chip's fill pass
+must bring up.
+
 Not done yet
 ------------
 
-* flow_15a's ECO rounds, final stage and GDS were still running when this record was
-  written. Its routed slack after the ECO, its sign-off and ``make checks`` have not been run,
-  so 69.25 mW is a figure before the ECO and not a signed-off one.
+* flow_15a has had only sign-off's power check. Its whole sign-off run and ``make checks``
+  have not been run, so 69.29 mW is not a signed-off figure.
 * flow_15a was built from release 1.0's placement with the tree trial's settings, and the
   flow's committed settings have since moved on to t4's tree, the wire scale and the typical
   corner (flow_15b). flow_15a is the evidence for the tree, not the run to release.

@@ -255,13 +255,13 @@ stage is global route.
      - 5,426,798
    * - flow_15a
      - a6f3a38 / 010714f with t2's tree and the ECO trigger at 0.18 ns, not committed
-     - detailed route; its route through the final stage for sign-off's power (69.254 mW); ECO running
+     - final and GDS; sign-off's power alone (69.287 mW; 69.254 before the ECO)
      - 62,670
-     - -1.133 (detailed route), -0.118 (global route)
-     - -307.003, -0.983
-     - +0.031, +0.015
+     - +0.048 (final), -1.133 (detailed route), -0.118 (global route)
+     - 0, -307.003, -0.983
+     - +0.052, +0.031, +0.015
      - 0 (global route)
-     - 0 router violations, 2 antenna nets left for the ECO
+     - 0 router violations; DRC not run
      - 5,426,798 (60% at global route)
    * - flow_15b
      - release 1.1's RTL and flow, 0bb3665 (wire scale in placement too)

@@ -53,7 +53,7 @@ fails the `rebuilt` check until a 1.1 hand-off is refreshed.
 
 | change | reason (run record) | state |
 |---|---|---|
-| clock tree of `sg13g2_buf_4` tile trees under `sg13g2_buf_8` roots, taps and last trunk levels, no dummy loads; ECO leaf-slew trigger 0.18 ns at slow | free tree 38.0 of 84.19 mW in release 1.0 (runs/power_budget_14c.rst); 37.0 to 20.9 mW vectorless at the tree stage (runs/clock_power_15a.rst) | flow_15a (tree with `sg13g2_buf_8` leaves on release 1.0's placement) routed at 69.25 mW before its ECO; ECO and sign-off not run yet |
+| clock tree of `sg13g2_buf_4` tile trees under `sg13g2_buf_8` roots, taps and last trunk levels, no dummy loads; ECO leaf-slew trigger 0.18 ns at slow | free tree 38.0 of 84.19 mW in release 1.0 (runs/power_budget_14c.rst); 37.0 to 20.9 mW vectorless at the tree stage (runs/clock_power_15a.rst) | flow_15a (tree with `sg13g2_buf_8` leaves on release 1.0's placement): final stage setup +0.048 ns, hold +0.052 ns, integrator +1.167 ns, sign-off power 69.29 mW; its whole sign-off not run yet |
 | RTL clock gates on held registers (jbuf capture, playout `valid_q`, cfg address decode, rx_reorder `e_remain`), cycle-exact at the ports | 3,845 free registers draw 20.3 mW; 1,254 of them hold their value in 98 to 100% of workload cycles (runs/register_activity.rst) | bench, coverage and mutants pass (27/30, survivors 17, 21, 25 as before); in flow_15b, not routed yet |
 | tree and global-route estimates scaled to extraction (placement keeps the platform's: scaled, it added 3,233 buffers and broke the utilization window, flow_15b) | routed wire 1.32 times the placement estimate at slow (runs/wire_scale_14c.rst) | committed from flow_14c rebuilt; final stage checks drift; no routed run with it yet |
 | hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | in flow_15b, not routed yet |
@@ -79,7 +79,7 @@ each target with the latest measured figure and the run that made it (run record
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_13b final netlist | met |
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_13b | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
-| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | not yet measured on a block GDS; `make metal-density` reads it per layer | none yet | open |
+| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 27.96%, Metal2 18.47%, Metal3 26.75%, Metal4 15.27%, Metal5 14.38%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip | `make metal-density` on flow_15a's GDS (runs/clock_power_15a.rst); release 1.0's GDS not measured | reported, no fill in the block |
 | static IR drop | 3% per rail | 0.060% on VDD and 0.081% on VSS, fed at the assumed TopMetal2 landing points | signoff release run on flow_14c | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
