@@ -518,3 +518,50 @@ from flow_14c are identical to the committed ones of flow_14b. The manifest stil
 the folder built from flow_14b, with the report of flow_14b's partial sign-off run, and will be
 rewritten from flow_14c with the report of its sign-off run. Until that run passes, the base
 design is not signed off, and neither revision is ready for tape-out from these views.
+
+Metal density
+-------------
+
+Sign-off does not check metal density, and the block carries no metal fill, so the chip's
+fill pass must bring every layer over the block within the kit's density rules (SG13G2
+layout rules, sections 5.16, 5.17, 5.18, 5.22 and 5.25). ``make metal-density
+DENSITY_GDS=...`` measures each layer of a GDS over the die and over 800 um windows stepped
+by 400 um. The figures below are flow_15a's GDS (a release 1.1 trial with release 1.0's
+placement and routing rules), since release 1.0's GDS was not measured. Every layer is under
+the kit's minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - over the die
+     - 800 um windows, min to max
+     - kit's rule
+   * - Metal1
+     - 27.96%
+     - 25.07 to 32.40%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal2
+     - 18.47%
+     - 14.71 to 22.35%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal3
+     - 26.75%
+     - 20.55 to 31.79%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal4
+     - 15.27%
+     - 9.15 to 20.18%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal5
+     - 14.38%
+     - 6.66 to 27.89%
+     - 35 to 60%, windows 25 to 75%
+   * - TopMetal1
+     - 10.37%
+     - 10.35 to 10.95%
+     - 25 to 70%
+   * - TopMetal2
+     - none
+     - none
+     - 25 to 70% (the chip's layer over the block)
