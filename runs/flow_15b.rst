@@ -108,5 +108,10 @@ Not done
 --------
 
 Global route, the routed slack at three corners, the wire scale's drift check in the final
-stage and sign-off's power are still to come, and the committed flow's placement (without the
-scale) has not been rebuilt.
+stage and sign-off's power are still to come.
+
+The committed flow's placement (1.1 RTL, typical corner, no scale in placement) was rebuilt in
+a checkout of its own at 88287b3 with ``make place check-utilization check-pin-order
+place-check``: 83,870 cells, 1,654,208 um2, utilization 56.29% (pass), setup -0.061 ns on
+ideal clocks, pin order, both modes, supplies and floorplan pass. Its tree stage and later
+have not been run.
