@@ -671,6 +671,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
+# The integrator loop is repaired to the margin of flow/settings/loop.tcl.
+source flow/loop.tcl
+apply_loop_margin
 
 proc report_offsets {file} {
   global taps sram_clock_pin

@@ -45,6 +45,9 @@ source flow/wire_check.tcl
 puts "eco: [llength [nonorthogonal_nets $block]] routed wires the detailed router cannot read, as read"
 read_constraints $flow_sdc
 set_max_transition $repair_max_slew [current_design]
+# The integrator loop is repaired to the margin of flow/settings/loop.tcl.
+source flow/loop.tcl
+apply_loop_margin
 
 # ESTIMATE AGAINST EXTRACTION
 # A net that repair touches is estimated again from placement even where its

@@ -73,7 +73,7 @@ place: $(FLOW_BUILD)/place/ces.odb
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/place/ces.odb flow/cts.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
 
 $(FLOW_BUILD)/cts/ces.odb: $(FLOW_BUILD)/cts/inputs.sha256
@@ -85,7 +85,7 @@ cts: $(FLOW_BUILD)/cts/ces.odb
 # GLOBAL ROUTE, REPAIR AND FILL
 $(FLOW_BUILD)/grt/inputs.sha256: $(FLOW_BUILD)/cts/ces.odb FORCE
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --env GRT_ALLOW_OVERFLOW $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl \
-	  flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
+	  flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
 	  $(SETTINGS)/grt.tcl
 
 $(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/grt/inputs.sha256
@@ -108,7 +108,7 @@ route: $(FLOW_BUILD)/route/ces.odb
 
 # ECO REPAIR ON THE ROUTED DATABASE
 $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
 	  flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
@@ -158,7 +158,7 @@ wire-scale:
 
 # FINAL VIEWS AND REPORTS
 $(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256

@@ -8,6 +8,9 @@ file mkdir $out
 file delete $out/congestion.rpt $out/congestion_repair.rpt
 set ::clock_tree_built 1
 read_constraints $flow_sdc
+# The integrator loop is repaired to the margin of flow/settings/loop.tcl.
+source flow/loop.tcl
+apply_loop_margin
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer

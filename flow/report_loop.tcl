@@ -1,10 +1,18 @@
-# INTEGRATOR LOOP
-# The P3 sum that closes the loop (pi.freq_integ after synthesis), the P2 read
-# register, the bypass selects, the state array entries and their gates.
-set loop_registers [get_cells {pi.freq_integ* pi.p2_entry* pi.p2_bypass* pi.g_integ*.integ_entry*}]
-set loop_ends [concat [get_pins -of_objects $loop_registers -filter "name == D"] \
-  [get_pins {pi.g_integ*.integ_gate.gate_cell/GATE}]]
+# INTEGRATOR LOOP REPORT
+# The loop's worst path at the slow corner, against the clocks' own
+# uncertainty: a stage that repairs with the loop margin takes it off for this
+# report and puts it back after.
+if {![info exists loop_ends]} {
+  source flow/loop.tcl
+}
+set loop_margin_in_use [expr {[info exists loop_margin] ? $loop_margin : 0}]
+if {$loop_margin_in_use != 0} {
+  set_loop_margin 0
+}
 report_checks -path_delay max -corner slow -to $loop_ends -format full_clock_expanded \
   -fields {fanout cap slew} -digits 3 > $out/integrator_loop.rpt
+if {$loop_margin_in_use != 0} {
+  set_loop_margin $loop_margin_in_use
+}
 report_checks -path_delay max -corner slow -to [get_pins -hierarchical */GATE] -group_path_count 5 \
   -endpoint_path_count 1 -format end -digits 3 > $out/gate_enables.rpt

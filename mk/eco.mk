@@ -121,7 +121,7 @@ eco-synth: $(ECO_FLOW)/synth/ces.v
 $(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/ces.v $(ECO_BASE_BUILD) FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ --value 'FLOW_PYTHON=$(FLOW_PYTHON)' $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_FLOW)/synth/ces.v \
-	  eco/layout.py eco/settings.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl flow/report_loop.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
+	  eco/layout.py eco/settings.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
 	  $(SETTINGS)/synth.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
 	  $(SETTINGS)/final.tcl $(SETTINGS)/scan.tcl
 
@@ -144,20 +144,21 @@ $(ECO_FLOW)/eco/ces.odb: $(ECO_FLOW)/antennas/inputs.sha256
 # The new cones are repaired on placement and global-route parasitics, and
 # on flow_14c the integrator read +0.443 ns there and -0.038 ns routed. One
 # round of the base flow's ECO stage follows, with the settings of its last
-# round (calibrated estimate, 0.2 ns setup margin).
+# round (calibrated estimate, 0.2 ns setup margin), without the base's loop
+# margin: the ECO revision's loop only has to meet the clock.
 ECO_REPAIR_ROUND = 3
 
 $(ECO_FLOW)/repair/inputs.sha256: $(ECO_FLOW)/eco/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' $(ECO_FLOW)/eco/ces.odb \
-	  flow/eco.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' --value 'LOOP_SETUP_MARGIN=0' \
+	  $(ECO_FLOW)/eco/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
 $(ECO_FLOW)/repair/ces.odb: $(ECO_FLOW)/repair/inputs.sha256
 	STAGE_INPUT=$(ECO_FLOW)/eco/ces.odb SPEF_PREFIX=$(ECO_FLOW)/repair/routed $(FLOW_OPENROAD) flow/extract.tcl \
 	  > $(ECO_LOGS)/repair_extract.log 2>&1 || (tail -20 $(ECO_LOGS)/repair_extract.log; false)
-	ECO_INPUT=$(ECO_FLOW)/eco/ces.odb ECO_OUT=$(ECO_FLOW)/repair ECO_ROUND=$(ECO_REPAIR_ROUND) \
+	ECO_INPUT=$(ECO_FLOW)/eco/ces.odb ECO_OUT=$(ECO_FLOW)/repair ECO_ROUND=$(ECO_REPAIR_ROUND) LOOP_SETUP_MARGIN=0 \
 	  $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/repair.log 2>&1 || (tail -20 $(ECO_LOGS)/repair.log; false)
 	grep "^eco:" $(ECO_LOGS)/repair.log
 
@@ -175,7 +176,7 @@ $(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
 $(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/split/ces.odb FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/split/ces.odb flow/final.tcl flow/rc_corners.tcl \
-	  $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
+	  $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(ECO_FLOW)/final/ces.odb: $(ECO_FLOW)/final/inputs.sha256
 	FINAL_INPUT=$(ECO_FLOW)/split/ces.odb FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \
