@@ -300,16 +300,20 @@ run has not been made says so.
      - high
      - The loop (``pi.freq_integ`` and its cones) stays out of every recovery step, the base
        must keep +1.0 ns routed at sign-off's slow corner, and every run record reports the
-       loop's slack.
-     - the integrator row of each run record (runs/clock_power_15a.rst)
+       loop's slack. The tree, global-route and ECO stages of the base repair the loop with
+       1.0 ns more setup uncertainty at its capture pins (``flow/settings/loop.tcl``), since
+       the committed flow without it read +0.139 ns at global route.
+     - the integrator row of each run record (runs/clock_power_15a.rst, runs/flow_16.rst:
+       flow_16a +0.139 ns, flow_16b +1.007 ns at global route; routed figure not read yet)
    * - P2
      - Hold judged at the fast corner alone passes where sign-off misses at the typical
        corner (flow_13b: -0.073 ns typical, -0.004 ns slow).
      - high
      - Every flow stage loads the typical Liberty and, after routing, the nominal
        extraction, so hold is repaired and reported at slow, typical and fast.
-     - flow_15b (not routed yet); sign-off's slack check at all three corners on every
-       signed-off run
+     - flow_16b (runs/flow_16.rst: hold over the three corners +0.055 ns routed before the
+       ECO); sign-off's slack check at all three corners on every signed-off run, not run
+       on a 1.1 database yet
    * - P3
      - A tree built with weaker buffers leaves more routed leaves over the ECO's leaf-slew
        trigger, whose regrouping then adds buffers and scan hold cells (flow_13b: 514 leaves,
@@ -325,7 +329,8 @@ run has not been made says so.
      - The ratio is committed as a generated file (``flow/settings/wire_scale.tcl``, by
        ``make wire-scale``) with the run it came from, and the final stage measures it again
        and fails beyond 10%.
-     - flow_15b (not routed yet)
+     - flow_16b (runs/flow_16.rst): detailed route -0.090 ns before the ECO with the scale,
+       against -1.133 ns without it (flow_15a); its final stage's drift check not run yet
    * - P5
      - Records and hand-off views written before the final databases, or a release run
        before the record run, leave the release compared with stale figures.

@@ -273,10 +273,30 @@ stage is global route.
      - n/a
      - n/a
      - 5,426,798
+   * - flow_16a
+     - release 1.1's RTL and flow, 2851b15, on the placement rebuilt at 88287b3
+     - global route; detailed route stopped in its first iteration
+     - 62,646 without the SRAMs
+     - -0.432 (global route), -0.556 (tree)
+     - -6.739, -0.572
+     - +0.021, +0.091
+     - 0 (global route)
+     - n/a
+     - 5,426,798
+   * - flow_16b
+     - release 1.1's RTL and flow with the loop margin, 61ce67c, same placement
+     - ECO round 3 (running)
+     - 62,646 without the SRAMs
+     - +0.072 (after ECO round 1, loop margin included), -0.090 (detailed route), -0.486 (global route)
+     - 0, -0.199, -2.534
+     - +0.060, +0.055, +0.075
+     - 0 (global route)
+     - 0 router violations in the detailed route
+     - 5,426,798
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst.
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b).

@@ -54,9 +54,10 @@ fails the `rebuilt` check until a 1.1 hand-off is refreshed.
 | change | reason (run record) | state |
 |---|---|---|
 | clock tree of `sg13g2_buf_4` tile trees under `sg13g2_buf_8` roots, taps and last trunk levels, no dummy loads; ECO leaf-slew trigger 0.18 ns at slow | free tree 38.0 of 84.19 mW in release 1.0 (runs/power_budget_14c.rst); 37.0 to 20.9 mW vectorless at the tree stage (runs/clock_power_15a.rst) | flow_15a (tree with `sg13g2_buf_8` leaves on release 1.0's placement): final stage setup +0.048 ns, hold +0.052 ns, integrator +1.167 ns, sign-off power 69.29 mW; its whole sign-off not run yet |
-| RTL clock gates on held registers (jbuf capture, playout `valid_q`, cfg address decode, rx_reorder `e_remain`), cycle-exact at the ports | 3,845 free registers draw 20.3 mW; 1,254 of them hold their value in 98 to 100% of workload cycles (runs/register_activity.rst) | bench, coverage and mutants pass (27/30, survivors 17, 21, 25 as before); in flow_15b, not routed yet |
-| tree and global-route estimates scaled to extraction (placement keeps the platform's: scaled, it added 3,233 buffers and broke the utilization window, flow_15b) | routed wire 1.32 times the placement estimate at slow (runs/wire_scale_14c.rst) | committed from flow_14c rebuilt; final stage checks drift; no routed run with it yet |
-| hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | in flow_15b, not routed yet |
+| RTL clock gates on held registers (jbuf capture, playout `valid_q`, cfg address decode, rx_reorder `e_remain`), cycle-exact at the ports | 3,845 free registers draw 20.3 mW; 1,254 of them hold their value in 98 to 100% of workload cycles (runs/register_activity.rst) | bench, coverage and mutants pass (27/30, survivors 17, 21, 25 as before); routed in flow_16b (free tree 17.46 mW vectorless at the tree stage) |
+| tree and global-route estimates scaled to extraction (placement keeps the platform's: scaled, it added 3,233 buffers and broke the utilization window, flow_15b) | routed wire 1.32 times the placement estimate at slow (runs/wire_scale_14c.rst) | flow_16b (runs/flow_16.rst): detailed route before the ECO -0.090 / -0.199 ns WNS / TNS (flow_15a without the scale: -1.133 / -307.0 ns); ECO rounds of 556 and 36 nets (flow_15a: 996 and 173); third round, final stage and its drift check not finished yet |
+| integrator loop repaired to +1.0 ns in the base: 1.0 ns more setup uncertainty at the loop's capture pins in the tree, global-route and ECO stages (`flow/settings/loop.tcl`), none in the ECO revision's repair | the committed flow without it read the loop at +0.831 ns after the tree and +0.139 ns at global route (flow_16a), against the +1.0 ns routed that the ECO needs | flow_16b: +1.111 ns after the tree, +1.007 ns at global route; routed figure comes with its final stage |
+| hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | flow_16b: +0.075 ns at global route, +0.055 ns routed before the ECO, +0.060 ns after its first round, over the three corners; sign-off not run yet |
 | hand-off SDC as plain SDC per mode and corner; per-layer metal density of the final GDS | the chip reads the constraints without the sign-off command; the block carries no metal fill | scripts in place (`make handoff-sdc`, `make metal-density`), not yet run on a block database |
 
 Sign-off's power goal stands in `signoff/pending` for both revisions until a routed 1.1 run
