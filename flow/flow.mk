@@ -24,7 +24,7 @@ FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_
 FLOW_STAMP = python3 flow/stamp.py --env PDK_ROOT --env FLOW_HOME
 STAMP_OPENROAD = --value 'FLOW_OPENROAD=$(FLOW_OPENROAD)'
 
-.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco final gds flow flow-clean FORCE
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco antenna final gds flow flow-clean FORCE
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha256: FORCE
@@ -114,7 +114,8 @@ $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
 
 # Three rounds, each with its own extraction: round 1 on the routed database in
 # build/flow/eco/round_1, round 2 on round 1's database in build/flow/eco/round_2,
-# round 3 on round 2's in build/flow/eco.
+# round 3 on round 2's in build/flow/eco. Each round is a target of its own, so
+# that a stopped run starts again from the round that did not finish.
 ECO_ROUND = mkdir -p $(2) && \
 	STAGE_INPUT=$(1) SPEF_PREFIX=$(2)/routed $(FLOW_OPENROAD) flow/extract.tcl \
 	  > $(FLOW_LOGS)/eco_extract_$(3).log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_extract_$(3).log; false) && \
@@ -122,12 +123,32 @@ ECO_ROUND = mkdir -p $(2) && \
 	  || (tail -20 $(FLOW_LOGS)/eco_$(3).log; false) && \
 	grep "^eco:" $(FLOW_LOGS)/eco_$(3).log && tail -3 $(2)/antenna.rpt
 
-$(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
+$(FLOW_BUILD)/eco/round_1/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
 	$(call ECO_ROUND,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1,1)
+
+$(FLOW_BUILD)/eco/round_2/ces.odb: $(FLOW_BUILD)/eco/round_1/ces.odb
 	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_1/ces.odb,$(FLOW_BUILD)/eco/round_2,2)
+
+$(FLOW_BUILD)/eco/ces.odb: $(FLOW_BUILD)/eco/round_2/ces.odb
 	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_2/ces.odb,$(FLOW_BUILD)/eco,3)
 
 eco: $(FLOW_BUILD)/eco/ces.odb
+
+# ANTENNA PINS LEFT
+# A gate input that the ECO rounds' diodes did not mend gets a buffer beside it
+# (flow/antenna_split.tcl); with no violation left the database passes unchanged.
+# The stage fails when a violation or a router violation remains.
+$(FLOW_BUILD)/antenna/inputs.sha256: $(FLOW_BUILD)/eco/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/antenna_split.tcl flow/load.tcl flow/wire_scale.tcl \
+	  $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/antenna.tcl
+
+$(FLOW_BUILD)/antenna/ces.odb: $(FLOW_BUILD)/antenna/inputs.sha256
+	SPLIT_INPUT=$(FLOW_BUILD)/eco/ces.odb SPLIT_OUT=$(FLOW_BUILD)/antenna $(FLOW_OPENROAD) flow/antenna_split.tcl \
+	  > $(FLOW_LOGS)/antenna.log 2>&1 || (tail -20 $(FLOW_LOGS)/antenna.log; false)
+	grep "^antenna:" $(FLOW_LOGS)/antenna.log
+
+antenna: $(FLOW_BUILD)/antenna/ces.odb
 
 # WIRE SCALE
 # Extracted over estimated wire capacitance of a routed database. Arguments:
@@ -157,12 +178,12 @@ wire-scale:
 	  --global-route build/wire_scale/global_route.tsv --run "$(WIRE_SCALE_RUN)" --write $(SETTINGS)/wire_scale.tcl)
 
 # FINAL VIEWS AND REPORTS
-$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/eco/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/antenna/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/antenna/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256
-	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
+	FINAL_INPUT=$(FLOW_BUILD)/antenna/ces.odb $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
 	$(call wire_ratio,$(FLOW_BUILD)/final/ces.odb,$(FLOW_BUILD)/final/ces,$(FLOW_BUILD)/final/wire_scale,--check $(SETTINGS)/wire_scale.tcl)
 

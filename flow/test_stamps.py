@@ -10,7 +10,7 @@ ROOT = os.path.abspath("build/stamp_check")
 TREE = os.path.join(ROOT, "tree")
 TOOLS = os.path.join(ROOT, "tools")
 RUNS = "build/stand_in.log"
-STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "final", "gds"]
+STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "final", "gds"]
 
 # STAND-IN TOOLS
 # Each stand-in writes the files that its recipe reads afterwards. The database
@@ -25,6 +25,7 @@ OUTPUTS = {
     "grt": ["ces.odb", "ces.guide", "summary.rpt"],
     "route": ["ces.odb", "antenna.rpt"],
     "eco": ["ces.odb", "antenna.rpt"],
+    "antenna_split": ["ces.odb"],
     "final": ["ces.odb", "ces.def", "summary.rpt"],
 }
 
@@ -78,9 +79,11 @@ def stand_in(tool, arguments):
     else:
         if stage == "eco":
             outputs = [f"{os.environ['ECO_OUT']}/{name}" for name in OUTPUTS[stage]]
+        elif stage == "antenna_split":
+            outputs = [f"{os.environ['SPLIT_OUT']}/{name}" for name in OUTPUTS[stage]]
         elif stage != "gds":
             outputs = [f"build/flow/{stage}/{name}" for name in OUTPUTS[stage]]
-        content = input_digest(stage)
+        content = input_digest("antenna" if stage == "antenna_split" else stage)
     for path in outputs:
         os.makedirs(os.path.dirname(path), exist_ok=True)
         with open(path, "w") as stream:
@@ -89,6 +92,8 @@ def stand_in(tool, arguments):
         log.write(stage + "\n")
     if stage == "eco":
         print("eco: stand-in")
+    if stage == "antenna_split":
+        print("antenna: stand-in")
 
 
 if len(sys.argv) > 2 and sys.argv[1] == "--stand-in":
@@ -144,7 +149,7 @@ def in_tree(path):
 
 def stamps():
     return {stage: os.stat(in_tree(f"build/flow/{stage}/inputs.sha256")).st_mtime_ns
-            for stage in STAGES if stage != "extract"}
+            for stage in (name.replace("antenna_split", "antenna") for name in STAGES) if stage != "extract"}
 
 
 def replace(path, old, new):
@@ -213,9 +218,17 @@ os.rename(in_tree("flow/settings/route.tcl.away"), in_tree("flow/settings/route.
 result, ran = make("flow")
 expect("route settings restored", result, ran, [])
 
+# A STOPPED ECO ROUND
+# The second round's database is lost, as when a run stops inside it: the second
+# and third rounds run again, and the same third database leaves the later
+# stages alone.
+os.remove(in_tree("build/flow/eco/round_2/ces.odb"))
+result, ran = make("flow")
+expect("second ECO round stopped", result, ran, ["extract", "eco", "extract", "eco"])
+
 # THREAD COUNT
 result, ran = make("flow", "FLOW_OPENROAD=openroad -threads 2 -no_init -exit")
-expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "final"])
+expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "final"])
 
 if failures:
     sys.exit(f"stamp-check: FAIL ({', '.join(failures)})")

@@ -165,13 +165,13 @@ $(ECO_FLOW)/repair/ces.odb: $(ECO_FLOW)/repair/inputs.sha256
 # ANTENNA PINS LEFT
 $(ECO_FLOW)/split/inputs.sha256: $(ECO_FLOW)/repair/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb eco/antenna_split.tcl eco/settings.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
-	  $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb flow/antenna_split.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+	  $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/antenna.tcl
 
 $(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
-	SPLIT_INPUT=$(ECO_FLOW)/repair/ces.odb SPLIT_OUT=$(ECO_FLOW)/split $(FLOW_OPENROAD) eco/antenna_split.tcl \
+	SPLIT_INPUT=$(ECO_FLOW)/repair/ces.odb SPLIT_OUT=$(ECO_FLOW)/split $(FLOW_OPENROAD) flow/antenna_split.tcl \
 	  > $(ECO_LOGS)/split.log 2>&1 || (tail -20 $(ECO_LOGS)/split.log; false)
-	grep "^eco:" $(ECO_LOGS)/split.log
+	grep "^antenna:" $(ECO_LOGS)/split.log
 
 $(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/split/ces.odb FORCE
 	@mkdir -p $(@D)

@@ -1,9 +1,13 @@
+# ANTENNA SPLIT
+# The last step before the final stage, in the base flow (after the ECO rounds)
+# and in the ECO revision (after its repair round). Input SPLIT_INPUT, output
+# folder SPLIT_OUT. A database with no antenna violation is written unchanged.
 set stage_input $::env(SPLIT_INPUT)
 source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/grt.tcl
 source flow/settings/route.tcl
-source eco/settings.tcl
+source flow/settings/antenna.tcl
 set out $::env(SPLIT_OUT)
 file mkdir $out
 set block [ord::get_db_block]
@@ -24,7 +28,11 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "eco: [llength $pins] gate inputs over the antenna rule"
+puts "antenna: [llength $pins] gate inputs over the antenna rule"
+if {[llength $pins] == 0} {
+  write_db $out/$top.odb
+  exit 0
+}
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $grt_layer_adjustments {
@@ -62,7 +70,7 @@ foreach net $touched {
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-set_thread_count $eco_route_threads
+set_thread_count $split_route_threads
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set violations [check_antennas -report_file $out/antenna.rpt]
 set errors 0
@@ -73,7 +81,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "eco: $count buffers at antenna pins, $violations nets with antenna violations, $errors router violations"
+puts "antenna: $count buffers at antenna pins, $violations nets with antenna violations, $errors router violations"
 if {$violations || $errors} {
   exit 1
 }
