@@ -14,10 +14,156 @@ report it meets setup and hold at sign-off's corners, with a worst slack of +0.1
 setup and +0.050 ns for hold.
 
 Release 1.1, which lowers the block's power, is in progress and not signed off. Its clock tree
-uses smaller buffers, so the register insertion delay at slow rises by about 0.1 ns at the
-tree stage (runs/clock_power_15a.rst), and the ports' clock-to-output and setup arcs move with
-it. Every figure and view in these notes stays release 1.0's until a 1.1 run is signed off and
-its hand-off is refreshed. The chip should integrate release 1.0.
+uses smaller buffers. In its candidate run flow_16b the mean register clock arrival at the slow
+corner is 0.103 ns later than in flow_14c for ``core_clk`` and 0.754 ns later for ``ref_clk``,
+and the ports' clock-to-output and setup arcs move with it. Apart from the next section, every
+figure and view in these notes stays release 1.0's until a 1.1 run is signed off and its
+hand-off is refreshed. The chip should integrate release 1.0.
+
+Release 1.1 candidate (flow_16b)
+--------------------------------
+
+flow_16b is not signed off, and the chip should still integrate release 1.0. Its hand-off
+views, built by ``make handoff-views``, are not committed, so the views under ``handoff/`` stay
+flow_14c's. In the flow's final report flow_16b meets setup and hold at sign-off's corners, with
+a worst slack of +0.139 ns for setup and +0.041 ns for hold. If release 1.1 is signed off on
+flow_16b, the chip will see the changes below.
+
+The register clock arrival is read as in Clock insertion delay, from the clock arrival reports
+of flow_16b's hand-off views. flow_16b has 16,366 ``core_clk`` registers (16,357 in flow_14c)
+and 65 ``ref_clk`` registers. The ``ref_clk`` arrival more than doubles at every corner.
+
+.. list-table:: Register clock arrival from the block's clock pins (ns)
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - corner
+     - clock
+     - flow_16b, min, mean, max
+     - flow_14c, min, mean, max
+   * - slow_1p08V_125C
+     - ``core_clk``
+     - 2.474, 2.786, 3.081
+     - 2.468, 2.683, 2.961
+   * - typ_1p20V_25C
+     - ``core_clk``
+     - 1.577, 1.781, 1.977
+     - 1.620, 1.771, 1.971
+   * - fast_1p32V_m40C
+     - ``core_clk``
+     - 1.073, 1.207, 1.363
+     - 1.123, 1.238, 1.397
+   * - slow_1p08V_125C
+     - ``ref_clk``
+     - 1.201, 1.276, 1.376
+     - 0.511, 0.522, 0.547
+   * - typ_1p20V_25C
+     - ``ref_clk``
+     - 0.765, 0.817, 0.896
+     - 0.340, 0.349, 0.365
+   * - fast_1p32V_m40C
+     - ``ref_clk``
+     - 0.512, 0.555, 0.616
+     - 0.244, 0.252, 0.263
+
+The port arcs below are printed by ``scripts/liberty_arcs.py`` from flow_16b's Liberty views
+and from the committed views of flow_14c, read as in Port timing. On the committed views the
+script gives the table of Port timing to the last digit. The setup of both input groups rises
+by 0.11 to 0.29 ns, and the latest clock-to-output at the slow corner by up to 0.41 ns. The
+framer byte of the example in Port timing would reach the pin at 8.286 ns against a required
+9.857 ns, a margin of 1.571 ns (1.965 ns in flow_14c).
+
+.. list-table:: Port arcs in the Liberty views of flow_16b, with flow_14c in parentheses (ns)
+   :header-rows: 1
+   :widths: 24 18 20 19 19
+
+   * - ports
+     - arc
+     - slow
+     - typical
+     - fast
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - setup, hold
+     - 1.136, 1.724 (1.002, 1.705)
+     - 0.578, 1.123 (0.471, 1.159)
+     - 0.305, 0.761 (0.199, 0.818)
+   * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
+     - setup, hold
+     - -1.357, 1.796 (-1.648, 1.814)
+     - -0.922, 1.152 (-1.107, 1.239)
+     - -0.669, 0.784 (-0.793, 0.892)
+   * - ``m_axis_*`` outputs, ``s_axis_tready``
+     - clock-to-output, min to max
+     - 3.381 to 4.042 (3.155 to 3.672)
+     - 2.140 to 2.544 (2.057 to 2.350)
+     - 1.439 to 1.706 (1.422 to 1.591)
+   * - ``fr_tx_valid``, ``fr_tx_data``
+     - clock-to-output, min to max
+     - 3.528 to 3.651 (3.281 to 3.417)
+     - 2.276 to 2.350 (2.167 to 2.247)
+     - 1.567 to 1.609 (1.517 to 1.565)
+   * - ``fr_rclk_en``
+     - clock-to-output, min to max
+     - 3.366 to 3.874 (3.268 to 3.462)
+     - 2.124 to 2.447 (2.125 to 2.235)
+     - 1.430 to 1.654 (1.467 to 1.547)
+
+With every clock pin driven by ``sg13g2_buf_4``, ``make check-clocks`` on flow_16b's final
+database reads the arrivals and SRAM clock offsets below and passes. It covers the slow and
+fast corners only. flow_16b's slow Liberty view gives a minimum ``core_clk`` tree path of
+1.780 ns (1.643 ns in flow_14c).
+
+.. list-table:: ``make check-clocks`` on flow_16b, with flow_14c in parentheses (ns)
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - corner
+     - ``core_clk`` registers, min, mean, max
+     - ``ref_clk`` registers, min, mean, max
+     - SRAM clock pins ahead of the register mean
+   * - slow_1p08V_125C
+     - 2.659, 2.971, 3.266 (2.654, 2.869, 3.147)
+     - 1.442, 1.517, 1.617
+     - 0.773 to 1.006 (0.78 to 1.04)
+   * - fast_1p32V_m40C
+     - 1.127, 1.261, 1.417 (1.177, 1.293, 1.452)
+     - 0.578, 0.621, 0.682
+     - 0.276 to 0.421 (0.29 to 0.47)
+
+``make metal-density`` on flow_16b's GDS gives the figures below. The block still carries no
+fill, and every layer is under the kit's minimum given in Metal density. Over the die no layer
+differs from flow_15a's by more than 0.3 points.
+
+.. list-table:: Metal density of flow_16b's GDS
+   :header-rows: 1
+
+   * - layer
+     - over the die
+     - 800 um windows, min to max
+   * - Metal1
+     - 27.95%
+     - 25.54 to 32.43%
+   * - Metal2
+     - 18.37%
+     - 14.09 to 22.42%
+   * - Metal3
+     - 26.68%
+     - 19.87 to 32.38%
+   * - Metal4
+     - 15.51%
+     - 9.38 to 20.27%
+   * - Metal5
+     - 14.41%
+     - 6.14 to 29.06%
+   * - TopMetal1
+     - 10.37%
+     - 10.35 to 10.95%
+   * - TopMetal2
+     - none
+     - none
+
+The scan chains of flow_16b's final netlist hold 2,338 registers each on chains 0 to 6 and 65
+on chain 7, and ``make check-scan`` shifted 256 bits through each with no mismatch.
 
 Outline and pin sides
 ---------------------

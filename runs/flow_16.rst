@@ -1,5 +1,5 @@
-Release 1.1 flow built past placement (flow_16a, flow_16b)
-==========================================================
+Release 1.1 flow (flow_16a, flow_16b)
+=====================================
 
 flow_16a is the committed release 1.1 flow at 2851b15, built from the placement of
 runs/flow_15b.rst (release 1.1's RTL, no wire scale in placement, 56.29% utilization).
@@ -136,18 +136,267 @@ ECO rounds
    * - slack read before round 2 (setup, hold; loop margin included)
      - n/a
      - +0.072 ns (``s_axis_tready``), +0.060 ns
-   * - 3
-     - 266 nets
-     - running when this record was written
+   * - slack read before round 3 (setup, hold; loop margin included)
+     - n/a
+     - +0.072 ns (``s_axis_tready``), +0.060 ns
+   * - 3: same
+     - 0 leaves, n/a, 266 nets
+     - 0 leaves, 0, 65 (27 nets repaired for slew with 2 buffers; setup repair resized 8
+       cells, inserted 11 buffers and swapped 9 pins)
+   * - nets changed in all rounds
+     - 1,435
+     - 657 (release 1.0, flow_14c: 1,545)
 
 The first round's regrouping and SRAM drivers account for most of its 556 nets: its own setup
 repair inserted one buffer and resized nine cells. Round 1's extraction still shows 426 pins
 over the flow's 0.8 ns slew limit (``before.rpt``; the worst 1.42 ns) and round 2's 100, among
 them one net whose five loads read 1.58 ns, which rounds 2 and 3 repair.
 
-Not done
---------
+Round 1's own antenna rounds left two nets over the rule and round 2 one, a
+``sg13g2_nand2_1`` input whose Metal2 ratio read 200.8 against 200 after the route and after
+each of its first three diode rounds (``build/flow/eco/round_2/antenna_*.rpt``). The session
+that ran round 2 ended inside its third antenna round. f340909 then made each round a make
+target of its own, and added the ``antenna`` stage after the rounds (``flow/antenna_split.tcl``,
+the ECO revision's split of release 1.0, which gives such an input a ``sg13g2_buf_4`` of its
+own). ``make flow`` started again at round 2, whose third diode round (the last that
+``antenna_rounds 3`` allows) mended the net; round 3 had no violation, and the new stage found
+no gate input over the rule and passed the database on unchanged. Each diode round costs about
+18 minutes of detailed routing, so round 2 took 1 h 20 min.
 
-flow_16b's third ECO round, final stage (with the wire scale's drift check), GDS, sign-off,
-power budget by class, the ECO revision on it, ``make checks`` and the hand-off refresh were
-still to come when this record was written. flow_16a was not routed to the end.
+Antenna stage, final stage and GDS
+----------------------------------
+
+The final stage (``flow/final.tcl``) reads the database with its own extraction at the three
+sign-off corners and no loop margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow_15a
+     - flow_16b
+   * - setup worst slack over the corners, TNS
+     - +0.048 ns, 0
+     - +0.139 ns, 0
+   * - hold worst slack over the corners
+     - +0.052 ns
+     - +0.041 ns
+   * - integrator loop at slow (``pi.p2_bypass[0]`` to ``pi.freq_integ[8]``)
+     - +1.167 ns
+     - +1.580 ns
+   * - worst clock-gate enable (``gate_enables.rpt``)
+     - n/a
+     - +0.182 ns
+   * - slew, capacitance and fanout violations
+     - none
+     - none
+
+The base thus keeps +1.580 ns on the loop, 0.58 ns above the +1.0 ns that the anti-windup ECO
+needs (release 1.0: +1.009 ns).
+
+The final stage's drift check reads extraction over the estimate again on the final
+database (``build/flow/final/wire_scale/table.txt``). The first half is the platform's
+estimate, as release 1.0 used it; the second the estimate with the committed scale
+(``flow/settings/wire_scale.tcl``, measured on flow_14c), which the check bounds at 10%:
+
+.. list-table:: Extracted over estimated wire capacitance, flow_16b's final database, slow / fast / typical
+   :header-rows: 1
+
+   * - nets (pins)
+     - platform estimate
+     - scaled estimate
+   * - signal, all 86,449
+     - 1.331 / 1.045 / 1.188
+     - 1.008 / 1.008 / 1.008
+   * - signal, 2 pins (42,831)
+     - 1.367 / 1.074 / 1.220
+     - 1.035
+   * - signal, 3 pins (18,975)
+     - 1.329 / 1.044 / 1.186
+     - 1.007
+   * - signal, 4 to 5 pins (12,554)
+     - 1.318 / 1.036 / 1.177
+     - 0.999
+   * - signal, 6 to 9 pins (12,089)
+     - 1.295 / 1.017 / 1.156
+     - 0.981
+   * - clock, all 7,489
+     - 1.337 / 1.051 / 1.194
+     - 1.038 / 1.037 / 1.037
+   * - clock, 2 pins (2,281)
+     - 1.576 / 1.239 / 1.407
+     - 1.223
+
+``wire_scale: ... bound 0.1 ok`` for both kinds at every corner. Two-pin clock nets (the tile
+trees' leaf stubs) still read 22% heavier than the scaled estimate; they are 2,281 short nets,
+and the all-clock figure is inside the bound. The GDS (``make gds``) followed.
+
+Project checks, power and metal density
+---------------------------------------
+
+``make checks CLOCKS_DB=build/flow/final/ces.odb`` on the final views passes: scan shift
+through every chain, utilization 56.29%, pin order (41 framer pins) and the clocks:
+
+.. list-table:: ``make check-clocks`` on the final database, sign-off's extraction
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (flow_14a)
+     - flow_16b
+   * - register insertion at slow, min / mean / max
+     - 2.664 / 2.880 / 3.158 ns
+     - 2.659 / 2.971 / 3.266 ns
+   * - register skew at slow
+     - 0.495 ns
+     - 0.607 ns
+   * - register insertion at fast, mean (skew)
+     - 1.299 ns (0.274)
+     - 1.261 ns (0.290)
+   * - ``ref_clk`` insertion at slow, mean (skew)
+     - n/a
+     - 1.517 ns (0.175)
+   * - SRAM offsets at slow
+     - 0.781 to 1.040 ns
+     - 0.773 to 1.006 ns, all inside 0.65 to 1.15
+   * - SRAM offsets at fast
+     - 0.292 ns least
+     - 0.276 to 0.421 ns, all inside 0.26 to 1.15
+
+Sign-off's power check alone on the final database (``signoff run signoff/ces.toml --only
+power -j 4``, 456 s) reads **58.638 mW** (release 1.0: 84.21 mW, goal 75.8 mW): 25.6 mW and
+30.4% below release 1.0. By class (``scripts/power_budget.py`` on that run's
+``power/instances.tsv``, with ``scripts/cell_origin.py`` over the stage databases):
+
+.. list-table:: Sign-off power by class, mW (cells)
+   :header-rows: 1
+
+   * - class
+     - release 1.0 (flow_14c rebuilt, before the ECO)
+     - flow_15a (before the ECO)
+     - flow_16b (final)
+   * - tile trees
+     - 32.227 (1,249)
+     - 19.617
+     - 13.241 (958)
+   * - clock trunk and tile taps
+     - 2.651 (95)
+     - 1.730
+     - 1.791 (95)
+   * - balance cells and SRAM clock taps
+     - 2.432 (762)
+     - 2.713 (816)
+     - 3.509 (970)
+   * - dummy loads of the tree builder
+     - 0.694 (1,360)
+     - none
+     - none
+   * - clock gates
+     - 2.002 (1,040)
+     - 1.967
+     - 2.027 (1,069)
+   * - gated subtrees
+     - 2.097 (4,244)
+     - 1.230
+     - 1.474 (4,395)
+   * - free registers
+     - 20.338 (3,845)
+     - 20.294
+     - 14.571 (2,591)
+   * - gated registers
+     - 7.565 (12,577)
+     - 7.562
+     - 7.941 (13,840)
+   * - SRAMs
+     - 4.610
+     - 4.610
+     - 4.610
+   * - logic from synthesis
+     - 3.993
+     - 3.977
+     - 3.954 (45,734)
+   * - repair buffers
+     - 5.462 (20,351)
+     - 5.448 (20,347)
+     - 5.389 (20,878)
+   * - hold cells
+     - 0.085 (558)
+     - 0.077 (483)
+     - 0.098 (547)
+   * - SRAM pin drivers
+     - 0.029 (608)
+     - n/a
+     - 0.034 (711)
+   * - antenna diodes, tie and unassigned cells
+     - 0.000 (574, 1,469)
+     - n/a
+     - 0.000 (561, 1,469)
+   * - total
+     - 84.185
+     - 69.254
+     - 58.638
+
+Free registers by unit in flow_16b: cfg 687 (3.438 mW), nco 384 (3.009), pi 348 (2.148), jbuf
+223 (1.317), top level 216 (1.185), rx_parse 125 (0.742), playout 146 (0.734), pktz 128
+(0.661), rx_reorder 110 (0.513), tx_build 89 (0.441), tsu 133 (0.373), reset synchronizer 2
+(0.010). The four RTL gating changes of release 1.1 (runs/register_activity.rst) moved 1,254
+registers behind gates: jbuf's free registers fell from 727 to 223, playout's from 530 to
+146, cfg's from 909 to 687 and rx_reorder's from 254 to 110. Free registers draw 5.7 mW less,
+and the tile trees (958 buffers), with fewer free leaves to drive, 6.4 mW less than flow_15a.
+
+Cells inserted after synthesis, by the stage that first held them: repair buffers 19,740 from
+placement (5.265 mW), 851 from the tree stage, 233 from global route and 54 from the three ECO
+rounds; hold cells 434 from the tree stage and 113 from global route, none from the ECO
+rounds; SRAM pin drivers 608 from the tree stage and 103 from the ECO rounds; antenna diodes
+285 from global route, 251 from detailed route and 25 from the ECO rounds.
+
+Metal density of its GDS (``make metal-density DENSITY_GDS=build/flow/final/ces.gds``), with
+no metal fill in the block, over the die and in windows of 800 um stepped by 400 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global
+     - windows, least to most
+     - kit's rule
+   * - Metal1
+     - 27.95%
+     - 25.54 to 32.43%
+     - 35 to 60% (M1.j)
+   * - Metal2
+     - 18.37%
+     - 14.09 to 22.42%
+     - 35 to 60% (M2.j)
+   * - Metal3
+     - 26.68%
+     - 19.87 to 32.38%
+     - 35 to 60% (M3.j)
+   * - Metal4
+     - 15.51%
+     - 9.38 to 20.27%
+     - 35 to 60% (M4.j)
+   * - Metal5
+     - 14.41%
+     - 6.14 to 29.06%
+     - 35 to 60% (M5.j)
+   * - TopMetal1
+     - 10.37%
+     - 10.35 to 10.95%
+     - 25 to 70% (TM1.c)
+   * - TopMetal2
+     - none
+     - none
+     - 25 to 70% (TM2.c)
+
+Every layer is under the kit's minimum, as in flow_15a (Metal1 27.96%, Metal5 14.38%); the
+chip's fill pass must bring them up. Sign-off does not check metal density.
+
+The layout
+----------
+
+``make pictures RUN=flow_16b``: the routed block by unit (``runs/flow_16b/block.png``), the
+clock tree (``clock_tree.png``: 6,408 buffers and inverters, 1,069 gates, 10 SRAM taps, 16,431
+registers, levels 1 to 15) and the global route's congestion (``congestion.png``: 460 x 232
+GCells of 7.2 um, 0 over capacity; Metal3 63% and Metal2 66% used).
+
+.. image:: flow_16b/block.png

@@ -284,14 +284,14 @@ stage is global route.
      - n/a
      - 5,426,798
    * - flow_16b
-     - release 1.1's RTL and flow with the loop margin, 61ce67c, same placement
-     - ECO round 3 (running)
+     - release 1.1's RTL and flow with the loop margin, 61ce67c (ECO rounds 2 and 3, antenna and final stages at f340909), same placement
+     - final and GDS; sign-off's power alone (58.638 mW); ``make checks`` pass
      - 62,646 without the SRAMs
-     - +0.072 (after ECO round 1, loop margin included), -0.090 (detailed route), -0.486 (global route)
-     - 0, -0.199, -2.534
-     - +0.060, +0.055, +0.075
+     - +0.139 (final, three corners), +0.072 (before ECO round 3, loop margin included), -0.090 (detailed route), -0.486 (global route)
+     - 0, 0, -0.199, -2.534
+     - +0.041, +0.060, +0.055, +0.075
      - 0 (global route)
-     - 0 router violations in the detailed route
+     - 0 router violations, no antenna violation after ECO round 2
      - 5,426,798
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),

@@ -53,15 +53,19 @@ fails the `rebuilt` check until a 1.1 hand-off is refreshed.
 
 | change | reason (run record) | state |
 |---|---|---|
-| clock tree of `sg13g2_buf_4` tile trees under `sg13g2_buf_8` roots, taps and last trunk levels, no dummy loads; ECO leaf-slew trigger 0.18 ns at slow | free tree 38.0 of 84.19 mW in release 1.0 (runs/power_budget_14c.rst); 37.0 to 20.9 mW vectorless at the tree stage (runs/clock_power_15a.rst) | flow_15a (tree with `sg13g2_buf_8` leaves on release 1.0's placement): final stage setup +0.048 ns, hold +0.052 ns, integrator +1.167 ns, sign-off power 69.29 mW; its whole sign-off not run yet |
-| RTL clock gates on held registers (jbuf capture, playout `valid_q`, cfg address decode, rx_reorder `e_remain`), cycle-exact at the ports | 3,845 free registers draw 20.3 mW; 1,254 of them hold their value in 98 to 100% of workload cycles (runs/register_activity.rst) | bench, coverage and mutants pass (27/30, survivors 17, 21, 25 as before); routed in flow_16b (free tree 17.46 mW vectorless at the tree stage) |
-| tree and global-route estimates scaled to extraction (placement keeps the platform's: scaled, it added 3,233 buffers and broke the utilization window, flow_15b) | routed wire 1.32 times the placement estimate at slow (runs/wire_scale_14c.rst) | flow_16b (runs/flow_16.rst): detailed route before the ECO -0.090 / -0.199 ns WNS / TNS (flow_15a without the scale: -1.133 / -307.0 ns); ECO rounds of 556 and 36 nets (flow_15a: 996 and 173); third round, final stage and its drift check not finished yet |
-| integrator loop repaired to +1.0 ns in the base: 1.0 ns more setup uncertainty at the loop's capture pins in the tree, global-route and ECO stages (`flow/settings/loop.tcl`), none in the ECO revision's repair | the committed flow without it read the loop at +0.831 ns after the tree and +0.139 ns at global route (flow_16a), against the +1.0 ns routed that the ECO needs | flow_16b: +1.111 ns after the tree, +1.007 ns at global route; routed figure comes with its final stage |
-| hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | flow_16b: +0.075 ns at global route, +0.055 ns routed before the ECO, +0.060 ns after its first round, over the three corners; sign-off not run yet |
-| hand-off SDC as plain SDC per mode and corner; per-layer metal density of the final GDS | the chip reads the constraints without the sign-off command; the block carries no metal fill | scripts in place (`make handoff-sdc`, `make metal-density`), not yet run on a block database |
+| clock tree of `sg13g2_buf_4` tile trees under `sg13g2_buf_8` roots, taps and last trunk levels, no dummy loads; ECO leaf-slew trigger 0.18 ns at slow | free tree 38.0 of 84.19 mW in release 1.0 (runs/power_budget_14c.rst); 37.0 to 20.9 mW vectorless at the tree stage (runs/clock_power_15a.rst) | flow_15a (tree with `sg13g2_buf_8` leaves on release 1.0's placement): sign-off power 69.29 mW; flow_16b (the committed tree with release 1.1's RTL): tile trees 13.24 mW against 32.23 mW in release 1.0, no dummy loads (runs/flow_16.rst) |
+| RTL clock gates on held registers (jbuf capture, playout `valid_q`, cfg address decode, rx_reorder `e_remain`), cycle-exact at the ports | 3,845 free registers draw 20.3 mW; 1,254 of them hold their value in 98 to 100% of workload cycles (runs/register_activity.rst) | bench, coverage and mutants pass (27/30, survivors 17, 21, 25 as before); flow_16b: 2,591 free registers draw 14.57 mW (release 1.0: 3,845, 20.34 mW) |
+| tree and global-route estimates scaled to extraction (placement keeps the platform's: scaled, it added 3,233 buffers and broke the utilization window, flow_15b) | routed wire 1.32 times the placement estimate at slow (runs/wire_scale_14c.rst) | flow_16b (runs/flow_16.rst): detailed route before the ECO -0.090 / -0.199 ns WNS / TNS (flow_15a without the scale: -1.133 / -307.0 ns); ECO rounds of 556, 36 and 65 nets, 657 in all (release 1.0: 1,545); the final stage's drift check reads extraction 1.008 (signal) and 1.038 (clock) times the scaled estimate, inside its 10% bound |
+| integrator loop repaired to +1.0 ns in the base: 1.0 ns more setup uncertainty at the loop's capture pins in the tree, global-route and ECO stages (`flow/settings/loop.tcl`), none in the ECO revision's repair | the committed flow without it read the loop at +0.831 ns after the tree and +0.139 ns at global route (flow_16a), against the +1.0 ns routed that the ECO needs | flow_16b: +1.111 ns after the tree, +1.007 ns at global route, +1.580 ns in the final stage at slow (release 1.0: +1.009 ns) |
+| hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | flow_16b: +0.075 ns at global route, +0.055 ns routed before the ECO, +0.041 ns in the final stage, over the three corners |
+| hand-off SDC as plain SDC per mode and corner; per-layer metal density of the final GDS | the chip reads the constraints without the sign-off command; the block carries no metal fill | flow_16b: plain SDC of both modes written and checked port by port at every corner (`make handoff-views`); metal density of its GDS Metal1 27.95% to TopMetal1 10.37%, every layer under the kit's minimum (runs/flow_16.rst) |
 
-Sign-off's power goal stands in `signoff/pending` for both revisions until a routed 1.1 run
-reads it.
+flow_16b (runs/flow_16.rst) is the first 1.1 base taken to GDS with the committed flow. Sign-off's
+power check alone reads 58.638 mW on its final database (goal 75.8 mW, release 1.0 84.21 mW),
+the flow's final stage setup +0.139 ns and hold +0.041 ns over the three corners with the
+integrator loop at +1.580 ns, and `make checks` passes on it. Its whole sign-off run and the ECO
+revision on it are not finished, so the power goal stays in `signoff/pending` for both
+revisions.
 
 The RTL was frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. Release 1.1's clock gates are such a change, with the power table as their reason. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
@@ -80,7 +84,7 @@ each target with the latest measured figure and the run that made it (run record
 | scan | eight chains, none mixing clocks | 7 x 2,336-2,337 on core_clk, 65 on ref_clk; `make check-scan` shifts 256 bits through each with no mismatch | flow_13b final netlist | met |
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, 52.9% after the scan swap | flow_13b | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py`, `make check-pin-order` pass | flow_12f | met |
-| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 27.96%, Metal2 18.47%, Metal3 26.75%, Metal4 15.27%, Metal5 14.38%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip | `make metal-density` on flow_15a's GDS (runs/clock_power_15a.rst); release 1.0's GDS not measured | reported, no fill in the block |
+| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 27.95%, Metal2 18.37%, Metal3 26.68%, Metal4 15.51%, Metal5 14.41%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip | `make metal-density` on flow_16b's GDS (runs/flow_16.rst; flow_15a's within 0.3 points, runs/clock_power_15a.rst); release 1.0's GDS not measured | reported, no fill in the block |
 | static IR drop | 3% per rail | 0.060% on VDD and 0.081% on VSS, fed at the assumed TopMetal2 landing points | signoff release run on flow_14c | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
@@ -104,7 +108,7 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 |---|---|
 | `make test` | model unit tests, case regeneration check, the bench at 12, 16 and 24 paths, the four-state reset check and its planted fault, the self-test of the flow's routed-wire check, and `make eco-test` |
 | `make ci` | the test command of CI (`.ci/run`): `make test`, `signoff run --only lock,design,bench,coverage,mutants` (`--only lock,design,bench` for the ECO revision), the flow through placement with its checks, and `signoff run --early` on the placed database |
-| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco final gds`, each stage saving a database under `build/flow`; the ECO stage repairs on a SPEF extracted in a session of its own |
+| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco antenna final gds`, each stage saving a database under `build/flow`; the ECO stage's three rounds each repair on a SPEF extracted in a session of its own, and a stopped run resumes at the round that did not finish; `antenna` gives a gate input that diodes did not mend a buffer of its own (`flow/antenna_split.tcl`) |
 | `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
 | `make signoff` | `make test`, the whole flow and the ECO revision's layout on its routed database, the own checks on the final views and the ECO revision's scan shift, the hand-off views of both revisions, then `signoff run` on `signoff/ces.toml` and `signoff/ces_eco.toml` |
 | `make handoff` | each revision's hand-off in `build/handoff/REVISION`: database, GDS, netlists, SPEF, plain SDC by mode and corner, LEF, Liberty at three corners, framer pin table and sign-off report; `make handoff-refresh HANDOFF_RUN=NAME` also commits the text views under `handoff/` and writes `handoff/manifest.csv` (doc/integration.rst, Hand-off views) |
