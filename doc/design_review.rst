@@ -304,7 +304,8 @@ run has not been made says so.
        1.0 ns more setup uncertainty at its capture pins (``flow/settings/loop.tcl``), since
        the committed flow without it read +0.139 ns at global route.
      - the integrator row of each run record (runs/clock_power_15a.rst, runs/flow_16.rst:
-       flow_16a +0.139 ns, flow_16b +1.007 ns at global route; routed figure not read yet)
+       flow_16a +0.139 ns, flow_16b +1.007 ns at global route and +1.580 ns in its final
+       stage at slow); the ECO revision on flow_16b not finished yet
    * - P2
      - Hold judged at the fast corner alone passes where sign-off misses at the typical
        corner (flow_13b: -0.073 ns typical, -0.004 ns slow).
@@ -312,8 +313,8 @@ run has not been made says so.
      - Every flow stage loads the typical Liberty and, after routing, the nominal
        extraction, so hold is repaired and reported at slow, typical and fast.
      - flow_16b (runs/flow_16.rst: hold over the three corners +0.055 ns routed before the
-       ECO); sign-off's slack check at all three corners on every signed-off run, not run
-       on a 1.1 database yet
+       ECO, +0.041 ns in the final stage); sign-off's slack check at all three corners on
+       every signed-off run
    * - P3
      - A tree built with weaker buffers leaves more routed leaves over the ECO's leaf-slew
        trigger, whose regrouping then adds buffers and scan hold cells (flow_13b: 514 leaves,
@@ -321,7 +322,9 @@ run has not been made says so.
      - medium
      - The trigger moves with the tree (0.18 ns at slow, about 120 ps at typical), and the
        ECO log's count of leaves over it and ``make check-clocks`` are read after each round.
-     - runs/clock_power_15a.rst
+     - runs/clock_power_15a.rst; flow_16b (runs/flow_16.rst): 14, 0 and 0 leaves over the
+       trigger in its three ECO rounds, ``make check-clocks`` passes on the routed database
+       and on the final one (not run between the rounds)
    * - P4
      - A calibration of the estimate against extraction that only a routed run can measure
        makes a clean rebuild differ from the run it came from.
@@ -330,7 +333,8 @@ run has not been made says so.
        ``make wire-scale``) with the run it came from, and the final stage measures it again
        and fails beyond 10%.
      - flow_16b (runs/flow_16.rst): detailed route -0.090 ns before the ECO with the scale,
-       against -1.133 ns without it (flow_15a); its final stage's drift check not run yet
+       against -1.133 ns without it (flow_15a); its final stage's drift check passes
+       (extraction 1.008 times the scaled estimate on signal nets, 1.038 on clock nets)
    * - P5
      - Records and hand-off views written before the final databases, or a release run
        before the record run, leave the release compared with stale figures.

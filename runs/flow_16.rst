@@ -400,3 +400,23 @@ registers, levels 1 to 15) and the global route's congestion (``congestion.png``
 GCells of 7.2 um, 0 over capacity; Metal3 63% and Metal2 66% used).
 
 .. image:: flow_16b/block.png
+
+Not done
+--------
+
+* flow_16b's whole sign-off run (runs/signoff_16b.rst) had not finished its DRC when this
+  record was written, so flow_16b is not signed off.
+* The ECO revision on flow_16b was in its layout stage (its global-route estimate read the
+  integrator loop at -0.474 ns after repair, against +0.443 ns on release 1.0, with the scaled
+  estimate now in use); its repair round, final stage, GDS, scan shift and sign-off are still
+  to come. Its moved-cell count so far: 526 base cells (0.561%).
+* ``make check-clocks`` was run on the routed and the final databases, not between the ECO
+  rounds.
+* The ``ref_clk`` register arrival at slow is 1.276 ns from the pin in flow_16b's views against
+  0.522 ns in release 1.0's (doc/integration.rst, Release 1.1 candidate). Its 65 registers now
+  sit behind a tree built with the tile trees' settings; why the tree is that deep has not been
+  examined.
+* A second build of the flow from an empty build folder at f340909 reproduced flow_16b's
+  placement, tree, global-route and detailed-route databases bit for bit (equal SHA-256); its
+  ECO rounds were still running.
+* flow_16a was not routed to the end.

@@ -1,0 +1,97 @@
+Sign-off on flow_16b (base, release 1.1 candidate)
+==================================================
+
+One whole run of ``signoff run signoff/ces.toml -j 4 --out build/signoff/ces`` on flow_16b's
+final database, GDS and synthesis netlist (runs/flow_16.rst), from a checkout at f340909. It
+ran beside the ECO revision's layout and a second build of the flow, so its times are longer
+than an unloaded run's.
+
+The committed hand-off views are still release 1.0's. Before the run, flow_16b's views were
+built with ``make handoff-views HANDOFF_REVISIONS=base`` and copied into that checkout's
+``handoff/base`` (constraints, LEF, Liberty and framer pin table, as ``make handoff-refresh``
+copies them), so that the ``rebuilt`` check compares flow_16b's views with themselves. That copy
+is not committed. The hand-off refresh, the record runs and the clean ``make signoff`` of the
+closing order come after the ECO revision's final database.
+
+Checks
+------
+
+Lines quoted from the run's log::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  structure    6 of 6 items passed, 78 s
+    PASS  grid         7 of 7 items passed, 206 s
+    PASS  antenna      1 of 1 items passed, 216 s
+    PASS  bench        13 of 13 items passed, 292 s
+    PASS  placement    3 of 3 items passed, 298 s
+    PASS  crossings    8 of 8 items passed, 341 s
+    PASS  equiv        6 of 6 items passed, 523 s
+    PASS  parasitics   3 of 3 items passed, 756 s
+    PASS  electrical   19 of 19 items passed, 757 s
+    PASS  corners      12 of 12 items passed, 764 s
+    PASS  slack        39 of 39 items passed, 764 s
+    PASS  routing      6 of 6 items passed, 1592 s
+    PASS  exceptions   3 of 3 items passed, 1849 s
+    PASS  clocks       16 of 16 items passed, 1850 s
+    PASS  constrained  19 of 19 items passed, 1850 s
+    PASS  sdc          23 of 23 items passed, 1850 s
+    PASS  macros       11 of 11 items passed, 1882 s
+    PASS  lvs          11 of 11 items passed, 2444 s
+    PASS  power        4 of 4 items passed, 2517 s
+    PASS  coverage     3 of 3 items passed, 2530 s
+    PASS  ir           2 of 2 items passed, 6178 s
+    PASS  gatesim      18 of 18 items passed, 7626 s
+    PASS  mutants      2 of 2 items passed, 8288 s
+    PASS  rtl          6 of 6 items passed, 8737 s
+
+When this record was written (8,900 s into the run) only DRC, with the kit's deck and the extra
+rule decks, was still running, and the goals, record, levels and faults checks had not
+reported. There is no verdict yet, so flow_16b is not signed off. Sign-off's power check in this
+run passes its four items; the figure of the same check run alone on the same database is
+58.638 mW (runs/flow_16.rst).
+
+Timing
+------
+
+Worst slack of each clock group, read from the run's ``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (flow_14c release run)
+     - flow_16b
+   * - ``core_clk`` setup at slow / typical / fast, func
+     - +0.1223 / +1.867 / +2.157 ns
+     - +0.1385 / +1.6443 / +2.0464 ns
+   * - ``core_clk`` hold at slow / typical / fast, func
+     - n/a / n/a / +0.0499 ns
+     - +0.1640 / +0.0905 / +0.0409 ns
+   * - ``ref_clk`` setup at slow, hold at fast, func
+     - n/a
+     - +43.820 ns, +0.0815 ns
+   * - recovery at slow, removal at fast (asynchronous group)
+     - n/a
+     - +1.800 ns, +0.343 ns
+   * - shift mode: worst setup at slow over every group, hold at fast
+     - +3.274 / +0.0499 ns
+     - +2.4191 (the max-delay group; ``core_clk`` +25.352) / +0.0409 ns
+
+The worst setup path is ``jbuf.wr_index[1]`` to ``s_axis_tready`` (the port register at the
+east edge, as in the flow's reports) and the worst hold path ``nco.phase[351]`` to
+``pi.g_integ[3].integ_entry[22]`` at the fast corner. Hold at fast is 9 ps below release 1.0's
+and stays positive at all three corners.
+
+Not done
+--------
+
+* The run's DRC, goals, record, levels and faults checks had not reported when this record was
+  written, and the cell area of the ``size`` check is not quoted here for that reason
+  (report.json is written at the end of the run).
+* The ECO revision on flow_16b, its sign-off, the hand-off refresh, the record runs and the
+  clean ``make signoff`` are still to come.

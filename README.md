@@ -63,9 +63,14 @@ fails the `rebuilt` check until a 1.1 hand-off is refreshed.
 flow_16b (runs/flow_16.rst) is the first 1.1 base taken to GDS with the committed flow. Sign-off's
 power check alone reads 58.638 mW on its final database (goal 75.8 mW, release 1.0 84.21 mW),
 the flow's final stage setup +0.139 ns and hold +0.041 ns over the three corners with the
-integrator loop at +1.580 ns, and `make checks` passes on it. Its whole sign-off run and the ECO
-revision on it are not finished, so the power goal stays in `signoff/pending` for both
-revisions.
+integrator loop at +1.580 ns, and `make checks` passes on it. Its whole sign-off run
+(runs/signoff_16b.rst, with flow_16b's hand-off views copied into the checkout uncommitted)
+passed every check that had finished at the time of writing, timing, power, LVS and IR among
+them, with `core_clk` setup +0.1385 ns at slow and hold +0.0409 ns at fast. DRC and the last checks had
+not reported, so the run has no verdict yet. The
+ECO revision's layout on flow_16b is not finished, so its power goal stays in `signoff/pending`.
+The hand-off refresh, the record runs of both revisions and the clean `make signoff` come after
+it, so 1.1 is not signed off yet.
 
 The RTL was frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. Release 1.1's clock gates are such a change, with the power table as their reason. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
