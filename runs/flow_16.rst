@@ -404,8 +404,9 @@ GCells of 7.2 um, 0 over capacity; Metal3 63% and Metal2 66% used).
 Not done
 --------
 
-* flow_16b's whole sign-off run (runs/signoff_16b.rst) had not finished its DRC when this
-  record was written, so flow_16b is not signed off.
+* flow_16b's whole sign-off run (runs/signoff_16b.rst) passes 29 checks and ends in SIGNOFF
+  FAIL on goals (a stale pending row, now removed) and record (release 1.0's figures until the
+  record run), so flow_16b is not signed off.
 * The ECO revision on flow_16b was in its layout stage (its global-route estimate read the
   integrator loop at -0.474 ns after repair, against +0.443 ns on release 1.0, with the scaled
   estimate now in use); its repair round, final stage, GDS, scan shift and sign-off are still

@@ -48,11 +48,24 @@ Lines quoted from the run's log::
     PASS  mutants      2 of 2 items passed, 8288 s
     PASS  rtl          6 of 6 items passed, 8737 s
 
-When this record was written (8,900 s into the run) only DRC, with the kit's deck and the extra
-rule decks, was still running, and the goals, record, levels and faults checks had not
-reported. There is no verdict yet, so flow_16b is not signed off. Sign-off's power check in this
-run passes its four items; the figure of the same check run alone on the same database is
-58.638 mW (runs/flow_16.rst).
+The run then ended::
+
+    PASS  drc          ...
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail pending/power_mw: nothing fails under the pending row ces:goals:power_mw: remove the row
+    FAIL  record       18 of 21 items passed, 0 s
+            fail cell_area_um2: 1.8502e+06, recorded as 1.9816e+06 (within 3.96e+04)
+            fail excepted_endpoints: 33020, recorded as 33018 (within 0.02)
+            fail power_mw: 58.638, recorded as 84.209 (within 1.68)
+    SIGNOFF FAIL ces (not signed off): 29 passed; failed: goals, record; not applicable: frozen, levels, faults
+
+DRC passed with the kit's deck and the extra rules. The two failures are about the project's
+records, not the layout. The power goal is met (58.638 mW against 75.8 mW), so its pending row
+had to go; it was removed from ``signoff/pending`` after this run. ``record`` compares the run
+with release 1.0's figures in ``runs/signoff.csv``, which the record run of the closing order
+replaces. Sign-off's cell area is 1,850,200 um2 against release 1.0's 1,981,546 um2 (6.6% less),
+and two more endpoints are excepted (33,020 against 33,018). flow_16b is not signed off until
+the record run and a clean ``make signoff`` pass.
 
 Timing
 ------
@@ -90,8 +103,6 @@ and stays positive at all three corners.
 Not done
 --------
 
-* The run's DRC, goals, record, levels and faults checks had not reported when this record was
-  written, and the cell area of the ``size`` check is not quoted here for that reason
-  (report.json is written at the end of the run).
+* The two more excepted endpoints (33,020 against 33,018) have not been traced.
 * The ECO revision on flow_16b, its sign-off, the hand-off refresh, the record runs and the
   clean ``make signoff`` are still to come.

@@ -65,9 +65,11 @@ power check alone reads 58.638 mW on its final database (goal 75.8 mW, release 1
 the flow's final stage setup +0.139 ns and hold +0.041 ns over the three corners with the
 integrator loop at +1.580 ns, and `make checks` passes on it. Its whole sign-off run
 (runs/signoff_16b.rst, with flow_16b's hand-off views copied into the checkout uncommitted)
-passed every check that had finished at the time of writing, timing, power, LVS and IR among
-them, with `core_clk` setup +0.1385 ns at slow and hold +0.0409 ns at fast. DRC and the last checks had
-not reported, so the run has no verdict yet. The
+passes 29 checks, DRC, LVS, IR, power and timing at all three corners among them (`core_clk`
+setup +0.1385 ns at slow, hold +0.0409 ns at fast), with cell area 1,850,200 um2 (release 1.0:
+1,981,546). It ends in `SIGNOFF FAIL` on `goals`, because the met power goal's pending row was
+still listed (now removed), and on `record`, whose figures are release 1.0's until the closing
+order's record run. The
 ECO revision's layout on flow_16b is not finished, so its power goal stays in `signoff/pending`.
 The hand-off refresh, the record runs of both revisions and the clean `make signoff` come after
 it, so 1.1 is not signed off yet.
