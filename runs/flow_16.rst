@@ -414,9 +414,23 @@ Not done
 * ``make check-clocks`` was run on the routed and the final databases, not between the ECO
   rounds.
 * The ``ref_clk`` register arrival at slow is 1.276 ns from the pin in flow_16b's views against
-  0.522 ns in release 1.0's (doc/integration.rst, Release 1.1 candidate). Its 65 registers now
-  sit behind a tree built with the tile trees' settings; why the tree is that deep has not been
-  examined.
+  0.522 ns in release 1.0's (doc/integration.rst, Release 1.1 candidate). The cause is
+  placement, not a ``ref_clk`` setting. The 63 timestamp counter registers moved from the
+  macro-free west zone (x 281 to 437 um) to just north of ``jbuf.g_bank[3]`` (x 829 to 936 um,
+  y 949 to 1032 um), while the two reset synchronizer registers stayed by the south pins. The
+  tree builder centres its root between the two groups, south of the macro, so 14 of the 16
+  leaf buffers sit below the SRAM and their nets route 870 to 1,280 um around its east end
+  (half-perimeter 295 to 420 um). Those leaves read up to 0.359 ns of clock-pin slew at slow
+  after routing, and the first ECO round's 25 leaf groups are all on ``ref_clk``, adding about
+  0.18 ns. The smaller tree buffers add 0.04 to 0.15 ns (a tree built on the placed database
+  alone: 0.711 ns with release 1.0's settings on release 1.0's placement, 0.985 ns with them
+  on flow_16b's, 1.134 ns with release 1.1's). The spread from the mean is -0.075 / +0.100 ns
+  against the 0.5 ns limit, final clock-pin slew 0.061 ns, and ``ref_clk`` setup +43.8 ns,
+  so no limit is at risk; the ports timed by ``ref_clk`` (``ref_rst_n``, scan chain 7) move
+  by about 0.75 ns in the views. A separate root for the two synchronizer registers, or a
+  region for the timestamp unit, would keep the counter's tree north of the macro; neither
+  was tried. The path was read on flow_16b's final database with its slow SPEF and on the
+  rebuild of flow_14c at 010714f (which gives release 1.0's 0.511 / 0.522 / 0.547 ns).
 * A second build of the flow from an empty build folder at f340909 reproduced flow_16b's
   placement, tree, global-route and detailed-route databases bit for bit (equal SHA-256); its
   ECO rounds were still running.
