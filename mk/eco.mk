@@ -162,14 +162,44 @@ $(ECO_FLOW)/repair/ces.odb: $(ECO_FLOW)/repair/inputs.sha256
 	  $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/repair.log 2>&1 || (tail -20 $(ECO_LOGS)/repair.log; false)
 	grep "^eco:" $(ECO_LOGS)/repair.log
 
-# ANTENNA PINS LEFT
-$(ECO_FLOW)/split/inputs.sha256: $(ECO_FLOW)/repair/ces.odb FORCE
+# REBUFFER CHAINS
+# The layout stage's own repair leaves chains of rebuffer cells on the
+# integrator's carry paths (eco_layout_16b), which this stage removes.
+$(ECO_FLOW)/unchain/inputs.sha256: $(ECO_FLOW)/repair/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb flow/antenna_split.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb eco/unchain.tcl eco/settings.tcl flow/load.tcl \
+	  flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl
+
+$(ECO_FLOW)/unchain/ces.odb: $(ECO_FLOW)/unchain/inputs.sha256
+	UNCHAIN_INPUT=$(ECO_FLOW)/repair/ces.odb UNCHAIN_OUT=$(ECO_FLOW)/unchain $(FLOW_OPENROAD) eco/unchain.tcl \
+	  > $(ECO_LOGS)/unchain.log 2>&1 || (tail -20 $(ECO_LOGS)/unchain.log; false)
+	grep "^eco:" $(ECO_LOGS)/unchain.log
+
+# The chains isolated weak drivers from long wires, so the repair round runs
+# once more on the database without them (eco_layout_16b: -0.731 ns routed
+# after the chains went, with a 0.57 ns sg13g2_o21ai_1 on the worst path).
+$(ECO_FLOW)/repair_2/inputs.sha256: $(ECO_FLOW)/unchain/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' --value 'LOOP_SETUP_MARGIN=0' \
+	  $(ECO_FLOW)/unchain/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
+	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
+
+$(ECO_FLOW)/repair_2/ces.odb: $(ECO_FLOW)/repair_2/inputs.sha256
+	STAGE_INPUT=$(ECO_FLOW)/unchain/ces.odb SPEF_PREFIX=$(ECO_FLOW)/repair_2/routed $(FLOW_OPENROAD) flow/extract.tcl \
+	  > $(ECO_LOGS)/repair_2_extract.log 2>&1 || (tail -20 $(ECO_LOGS)/repair_2_extract.log; false)
+	ECO_INPUT=$(ECO_FLOW)/unchain/ces.odb ECO_OUT=$(ECO_FLOW)/repair_2 ECO_ROUND=$(ECO_REPAIR_ROUND) LOOP_SETUP_MARGIN=0 \
+	  $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/repair_2.log 2>&1 || (tail -20 $(ECO_LOGS)/repair_2.log; false)
+	grep "^eco:" $(ECO_LOGS)/repair_2.log
+
+# ANTENNA PINS LEFT
+$(ECO_FLOW)/split/inputs.sha256: $(ECO_FLOW)/repair_2/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair_2/ces.odb flow/antenna_split.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/antenna.tcl
 
 $(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
-	SPLIT_INPUT=$(ECO_FLOW)/repair/ces.odb SPLIT_OUT=$(ECO_FLOW)/split $(FLOW_OPENROAD) flow/antenna_split.tcl \
+	SPLIT_INPUT=$(ECO_FLOW)/repair_2/ces.odb SPLIT_OUT=$(ECO_FLOW)/split $(FLOW_OPENROAD) flow/antenna_split.tcl \
 	  > $(ECO_LOGS)/split.log 2>&1 || (tail -20 $(ECO_LOGS)/split.log; false)
 	grep "^antenna:" $(ECO_LOGS)/split.log
 
