@@ -305,7 +305,8 @@ run has not been made says so.
        the committed flow without it read +0.139 ns at global route.
      - the integrator row of each run record (runs/clock_power_15a.rst, runs/flow_16.rst:
        flow_16a +0.139 ns, flow_16b +1.007 ns at global route and +1.580 ns in its final
-       stage at slow); the ECO revision on flow_16b not finished yet
+       stage at slow); the ECO revision on flow_16b misses the clock by 0.367 and
+       0.464 ns in its two layouts (runs/eco_layout_16b.rst), not closed
    * - P2
      - Hold judged at the fast corner alone passes where sign-off misses at the typical
        corner (flow_13b: -0.073 ns typical, -0.004 ns slow).
@@ -334,11 +335,16 @@ run has not been made says so.
        and fails beyond 10%.
      - flow_16b (runs/flow_16.rst): detailed route -0.090 ns before the ECO with the scale,
        against -1.133 ns without it (flow_15a); its final stage's drift check passes
-       (extraction 1.008 times the scaled estimate on signal nets, 1.038 on clock nets)
+       (extraction 1.008 times the scaled estimate on signal nets, 1.038 on clock nets); a
+       build from an empty folder reproduced every base database through the final stage
+       bit for bit, and its GDS differs only in the date fields of its library and structure
+       records
    * - P5
      - Records and hand-off views written before the final databases, or a release run
        before the record run, leave the release compared with stale figures.
      - medium
      - The closing order is fixed: final databases, hand-off refresh, record runs of both
        configurations, commit, then a clean ``make signoff`` and the release runs.
-     - not run yet (release 1.1 is not closed)
+     - the base's record run has written flow_16b's figures to runs/signoff.csv; the ECO
+       revision's final database, its record run, the hand-off refresh, the clean
+       ``make signoff`` and the release runs are not done (release 1.1 is not closed)

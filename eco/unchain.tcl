@@ -12,9 +12,11 @@ set block [ord::get_db_block]
 # The layout stage's second setup round strung up to 20 single-load
 # rebuffer cells within a few microns on the integrator's carry paths
 # (eco_layout_16b: 2.4 ns of pure delay on pi.freq_integ[13]), and the
-# following rounds only resized around them. Such a chain drives no wire, so
-# it is removed whole and its driver takes the last load directly.
-set chain_length 3              ;# cells in series, the shortest chain removed
+# following rounds only resized around them. Each chain is cut down to its
+# last cell, which keeps driving the chain's wire: removed whole, the chains
+# left weak gates on those wires (eco_layout_16b: an sg13g2_o21ai_1 at
+# 0.57 ns), and the final stage read -0.731 ns.
+set chain_length 3              ;# cells in series, the shortest chain cut
 
 proc chain_cell {inst} {
   expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
@@ -69,16 +71,17 @@ foreach chain $chains {
   puts "eco: [llength $cells] rebuffer cells in series from [$input getName] to [$output getName]"
   incr removed [llength $cells]
 }
-puts "eco: [llength $chains] chains of $chain_length or more rebuffer cells, $removed cells"
+puts "eco: [llength $chains] chains of $chain_length or more rebuffer cells, $removed cells, [expr {$removed - [llength $chains]}] removed"
 if {!$removed} {
   write_db $out/$top.odb
   exit 0
 }
 
 # REMOVAL AND ROUTE
-# The chain's loads move to its input net, and the cells and their nets go.
-# remove_buffers stops here with GRT-0703 while incremental global routing
-# is open, as unbuffering did in flow/eco.tcl.
+# The last cell's input moves to the chain's input net, and the other cells
+# and their nets go. Only the input net is routed again. remove_buffers
+# stops here with GRT-0703 while incremental global routing is open, as
+# unbuffering did in flow/eco.tcl.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -88,15 +91,16 @@ global_route -start_incremental
 set rerouted {}
 foreach chain $chains {
   lassign $chain input output cells
-  set loads [lmap iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} { set iterm } else { continue }
-  }]
-  set nets [lmap inst $cells { pin_net $inst 1 }]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
+  set last [lindex $cells end]
+  set dropped [lrange $cells 0 end-1]
+  set nets [lmap inst $dropped { pin_net $inst 1 }]
+  foreach iterm [$last getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
-  foreach inst $cells {
+  foreach inst $dropped {
     odb::dbInst_destroy $inst
   }
   foreach net $nets {
@@ -107,7 +111,7 @@ foreach chain $chains {
   }
   dict set rerouted [$input getName] 1
 }
-puts "eco: [dict size $rerouted] nets take their chains' loads and are routed again"
+puts "eco: [dict size $rerouted] chain inputs routed again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 set overflow 0
 if {[file exists $out/congestion.rpt]} {

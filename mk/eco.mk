@@ -164,7 +164,8 @@ $(ECO_FLOW)/repair/ces.odb: $(ECO_FLOW)/repair/inputs.sha256
 
 # REBUFFER CHAINS
 # The layout stage's own repair leaves chains of rebuffer cells on the
-# integrator's carry paths (eco_layout_16b), which this stage removes.
+# integrator's carry paths (eco_layout_16b), which this stage cuts down to
+# their last cell.
 $(ECO_FLOW)/unchain/inputs.sha256: $(ECO_FLOW)/repair/ces.odb FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/repair/ces.odb eco/unchain.tcl eco/settings.tcl flow/load.tcl \
@@ -175,9 +176,8 @@ $(ECO_FLOW)/unchain/ces.odb: $(ECO_FLOW)/unchain/inputs.sha256
 	  > $(ECO_LOGS)/unchain.log 2>&1 || (tail -20 $(ECO_LOGS)/unchain.log; false)
 	grep "^eco:" $(ECO_LOGS)/unchain.log
 
-# The chains isolated weak drivers from long wires, so the repair round runs
-# once more on the database without them (eco_layout_16b: -0.731 ns routed
-# after the chains went, with a 0.57 ns sg13g2_o21ai_1 on the worst path).
+# The first repair round sized around the chains, so it runs once more on
+# the database without them.
 $(ECO_FLOW)/repair_2/inputs.sha256: $(ECO_FLOW)/unchain/ces.odb FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' --value 'LOOP_SETUP_MARGIN=0' \

@@ -407,10 +407,9 @@ Not done
 * flow_16b's whole sign-off run (runs/signoff_16b.rst) passes 29 checks and ends in SIGNOFF
   FAIL on goals (a stale pending row, now removed) and record (release 1.0's figures until the
   record run), so flow_16b is not signed off.
-* The ECO revision on flow_16b was in its layout stage (its global-route estimate read the
-  integrator loop at -0.474 ns after repair, against +0.443 ns on release 1.0, with the scaled
-  estimate now in use); its repair round, final stage, GDS, scan shift and sign-off are still
-  to come. Its moved-cell count so far: 526 base cells (0.561%).
+* The ECO revision on flow_16b misses setup on the integrator in both of its layouts
+  (-0.367 and -0.464 ns in the final stage at slow, runs/eco_layout_16b.rst), so it has no
+  sign-off run, scan shift or hand-off views yet.
 * ``make check-clocks`` was run on the routed and the final databases, not between the ECO
   rounds.
 * The ``ref_clk`` register arrival at slow is 1.276 ns from the pin in flow_16b's views against
@@ -432,6 +431,7 @@ Not done
   was tried. The path was read on flow_16b's final database with its slow SPEF and on the
   rebuild of flow_14c at 010714f (which gives release 1.0's 0.511 / 0.522 / 0.547 ns).
 * A second build of the flow from an empty build folder at f340909 reproduced flow_16b's
-  placement, tree, global-route and detailed-route databases bit for bit (equal SHA-256); its
-  ECO rounds were still running.
+  placement, tree, global-route, detailed-route, ECO-round, antenna and final databases and
+  the final netlist bit for bit (equal SHA-256). Its GDS has the same size and differs only
+  in the date fields of the library and structure records.
 * flow_16a was not routed to the end.

@@ -293,10 +293,30 @@ stage is global route.
      - 0 (global route)
      - 0 router violations, no antenna violation after ECO round 2
      - 5,426,798
+   * - eco_layout_16b (chains removed)
+     - release 1.1's RTL with eco/anti_windup.patch / 3529cf6
+     - ECO layout on flow_16b, repair round, chains removed, second repair round, final, GDS
+     - 62,093 (the ECO synthesis, build/eco/flow/synth/cells.txt)
+     - -0.367 (final, three corners), -0.731 (final, before the second repair round), -0.793 (layout stage, routed)
+     - -8.966, -20.611, -17.497
+     - +0.044, +0.044, +0.058
+     - 0 (incremental global route)
+     - 0 router violations
+     - 5,426,798
+   * - eco_layout_16b (chains cut to their last cell)
+     - release 1.1's RTL with eco/anti_windup.patch / 3529cf6 with eco/unchain.tcl cutting chains to their last cell (committed with the record)
+     - ECO layout on flow_16b, repair round, chains cut, second repair round, final, GDS
+     - as above
+     - -0.464 (final, three corners), -0.562 (before the second repair round), -0.793 (layout stage, routed)
+     - -12.131, -15.221, -17.497
+     - +0.044, +0.058, +0.058
+     - 0 (incremental global route)
+     - 0 router violations
+     - 5,426,798
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst.
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst.

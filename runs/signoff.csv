@@ -5,19 +5,19 @@ ces,bench_event_pct,100
 ces,bench_framer_rx_pct,100
 ces,bench_framer_tx_pct,100
 ces,bench_ingress_pct,100
-ces,cell_area_um2,1.98155e+06
+ces,cell_area_um2,1.85021e+06
 ces,core_area_um2,5.4268e+06
 ces,die_area_um2,5.53356e+06
-ces,excepted_endpoints,33018
+ces,excepted_endpoints,33020
 ces,exceptions,8
-ces,hold_slack_ns,0.049856
+ces,hold_slack_ns,0.040939
 ces,max_delays_ns,8.5
 ces,period_ns,8.5
-ces,power_mw,84.209
-ces,setup_slack_ns,0.122296
-ces,synth_cells,62660
-ces,timed_endpoints,103224
-ces,wire_length_um,9.75904e+06
+ces,power_mw,58.6381
+ces,setup_slack_ns,0.138526
+ces,synth_cells,62646
+ces,timed_endpoints,103328
+ces,wire_length_um,9.73397e+06
 ces_eco,bench_cycles,15564
 ces_eco,bench_egress_pct,100
 ces_eco,bench_event_pct,100
