@@ -184,6 +184,13 @@ Weaknesses
   that it makes or changes from placement, so the gap is expected on those nets, but it has
   not been traced net by net. Release 1.0's layout stage showed 0.3 to 0.5 ns
   (runs/eco_layout_14c.rst), and the wire scale did not remove it.
+* The layout stage does not rebuild exactly. A second build from an empty folder (base
+  databases equal to flow_16b's bit for bit, same patched netlist) logged the same figures up
+  to the sizing step, then 446 buffers on the new nets against 444, the loop at -0.621 ns
+  against -0.474 ns with global-route parasitics after repair, and 486 base cells moved
+  against 526. ``eco/layout.py`` iterates over Python sets of cell and net names, whose
+  order changes with each process's string hashing, which is the suspected cause. It has
+  not been traced.
 * The new cone's worst path is long by placement: the config registers it reads are about
   1 ns of wire from the integrator. No attempt moved them or the cone.
 * The repair round's setup margin (0.2 ns, flow/settings/eco.tcl) is shared with the base's
