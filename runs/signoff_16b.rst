@@ -100,9 +100,29 @@ east edge, as in the flow's reports) and the worst hold path ``nco.phase[351]`` 
 ``pi.g_integ[3].integ_entry[22]`` at the fast corner. Hold at fast is 9 ps below release 1.0's
 and stays positive at all three corners.
 
+Second whole run
+----------------
+
+After the base's record run had written flow_16b's figures to runs/signoff.csv
+(``--only size,placement,routing,power,constrained,exceptions,slack --record``) and the stale
+pending row was gone, the same database was run whole again (``signoff run signoff/ces.toml
+-j 4 --out build/signoff/ces_full``), from a checkout at 3529cf6 with the same uncommitted
+copy of flow_16b's views in ``handoff/base``. Its last lines::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ces: 31 passed; not applicable: frozen, levels, faults
+
+DRC took 10,484 s and LVS 6,991 s beside the ECO revision's runs, with no DRC or router
+violation. The figures equal the first run's (setup +0.1385 ns, hold +0.0409 ns, power
+58.638 mW, cell area 1,850,214 um2). It does not sign off release 1.1 by itself: the views it
+compared are not yet the committed ones, the ECO revision is not closed, and the closing
+order's clean ``make signoff`` and release runs have not been run.
+
 Not done
 --------
 
 * The two more excepted endpoints (33,020 against 33,018) have not been traced.
-* The ECO revision on flow_16b, its sign-off, the hand-off refresh, the record runs and the
-  clean ``make signoff`` are still to come.
+* The ECO revision on flow_16b misses setup (runs/eco_layout_16b.rst). Its sign-off, the
+  hand-off refresh, its record run and the clean ``make signoff`` are still to come.

@@ -70,7 +70,7 @@ passes 29 checks, DRC, LVS, IR, power and timing at all three corners among them
 setup +0.1385 ns at slow, hold +0.0409 ns at fast), with cell area 1,850,200 um2 (release 1.0:
 1,981,546). It ended in `SIGNOFF FAIL` only on `goals` (a stale pending row, since removed) and
 `record`. The base's record run (`--only size,placement,routing,power,constrained,exceptions,slack
---record`) has since written flow_16b's figures to runs/signoff.csv. A second whole base run on the same database was still running at landing, in DRC, with 28 checks passed and none failed.
+--record`) has since written flow_16b's figures to runs/signoff.csv. A second whole base run on the same database then ended in `SIGNOFF PASS ces: 31 passed` (runs/signoff_16b.rst), still with flow_16b's views copied into the checkout uncommitted, so it is not yet the closing order's sign-off.
 
 The ECO revision on flow_16b does not meet setup yet (runs/eco_layout_16b.rst). Its layout
 stage's own repair strung chains of up to 20 rebuffer cells on the integrator's carry paths,
