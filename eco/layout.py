@@ -388,8 +388,8 @@ if removed or regated or others:
 
 # CONES
 # A cone runs from a register's data input back to registers, macros, ports
-# and ties.
-def cone(netlist, roots):
+# and ties, or to a signal that match() finds in the base.
+def cone(netlist, roots, match=None):
     cells, leaves, seen = [], set(), set()
     stack = list(roots)
     while stack:
@@ -410,14 +410,69 @@ def cone(netlist, roots):
             continue
         if master == clock_gate_cell:
             stop(f"{net} is a gated clock in a data cone")
+        if match is not None and net not in roots and match(net) is not None:
+            leaves.add(net)
+            continue
         cells.append(name)
         pins = netlist.cells[name][1]
         stack.extend(pins[term] for term in pins if not is_output(master, term))
     return cells, leaves
 
 
-new_cells, new_leaves = cone(synthesized, [synthesized.cells[name][1]["D"] for name in changed + added])
-note(f"the new cones hold {len(new_cells)} cells fed by {len(new_leaves)} signals")
+# BASE LOGIC
+# A new signal with the function of a net in the old cones is taken from that
+# net, so that a new cone ends where it meets logic that the base already has
+# (the limited sum ahead of the integrator's hold select). Functions are
+# compared on the patterns of every bias, and a signal that the patterns leave
+# nearly constant is never matched. Buffered copies give way to the net they
+# copy.
+def signature(simulations, net):
+    return tuple(simulation.value(net) for simulation in simulations)
+
+
+def is_varied(values):
+    ones = sum(bin(value).count("1") for value in values)
+    return min(ones, WIDTH * len(values) - ones) >= int(setting("eco_match_min_bits"))
+
+
+def unbuffered(netlist, net):
+    while True:
+        name, pin = netlist.driver.get(net, (None, None))
+        if name is None:
+            return net
+        master, pins = netlist.cells[name]
+        if not master.startswith("sg13g2_buf_"):
+            return net
+        net = pins["A"]
+
+
+old_cells, _ = cone(base, [base.cells[aliases.get(name, name)][1]["D"] for name in changed])
+base_simulations = [Simulation(base, bias=bias) for bias in BIASES]
+by_function = {}
+for name in sorted(set(old_cells)):
+    master, pins = base.cells[name]
+    for pin, net in sorted(pins.items()):
+        if is_output(master, pin):
+            values = signature(base_simulations, net)
+            if is_varied(values):
+                by_function.setdefault(values, unbuffered(base, net))
+new_simulations = [Simulation(synthesized, aliases, bias) for bias in BIASES]
+found = {}
+
+
+def match(net):
+    if net not in found:
+        values = signature(new_simulations, net)
+        found[net] = by_function.get(values) if is_varied(values) else None
+    return found[net]
+
+
+roots = [synthesized.cells[name][1]["D"] for name in changed + added]
+new_cells, new_leaves = cone(synthesized, roots, match)
+base_nets = {plain(net.getName()): net.getName() for net in block.getNets()}
+matches = {leaf: base_nets[found[leaf]] for leaf in sorted(new_leaves) if found.get(leaf) is not None}
+note(f"the new cones hold {len(new_cells)} cells fed by {len(new_leaves)} signals, "
+     f"{len(matches)} of them base nets of the same function")
 
 # BASE STATE
 # The cells and connections before the patch, to find what it changed.
@@ -506,6 +561,8 @@ def nearest_copy(net, point):
 
 
 def base_source(net):
+    if net in matches:
+        return block.findNet(matches[net])
     name, pin = synthesized.driver[net]
     if name is None:
         return block.findBTerm(pin).getNet()
@@ -520,13 +577,14 @@ def base_source(net):
 # drives nothing goes, back to the registers.
 swept = []
 dead = []
+kept = set(matches.values())
 for name in changed:
     iterm = instances[aliases.get(name, name)].findITerm("D")
     dead.append(iterm.getNet().getName())
     iterm.disconnect()
 while dead:
     net = block.findNet(dead.pop())
-    if net is None or load_count(net) or net.getBTerms():
+    if net is None or net.getName() in kept or load_count(net) or net.getBTerms():
         continue
     for iterm in list(net.getITerms()):
         inst = iterm.getInst()
@@ -551,7 +609,7 @@ anchor_distance = float(setting("eco_anchor_distance")) * dbu
 nearest_register = {}
 for name in changed:
     point = center(instances[aliases.get(name, name)])
-    for leaf in cone(synthesized, [synthesized.cells[name][1]["D"]])[1]:
+    for leaf in cone(synthesized, [synthesized.cells[name][1]["D"]], match)[1]:
         if leaf in ("const0", "const1") or synthesized.driver[leaf][0] in added:
             continue
         gap = distance(source_point(base_source(leaf)), point)
@@ -577,7 +635,7 @@ for net in members:
 
 def relax(positions, held):
     for _ in range(200):
-        for node in nodes - set(held):
+        for node in sorted(nodes - set(held)):
             targets = []
             for net in synthesized.cells[node][1].values():
                 points = anchors[net] + [positions[other] for other in members[net] if other != node]
@@ -663,6 +721,18 @@ for name in added:
     note(f"{name} on clock leaf {leaf.getName()} ({load_count(leaf) - 1} loads before), "
           f"scan chain {chain} between {previous.getName() if previous else 'scan_in'} and {following.getName()}")
 relax(positions, added)
+
+# The cell that drives a changed register's data pin goes beside the register,
+# where the loop's paths end, and the cells behind it relax again. Held at the
+# mean of the select's 32 loads instead, the integrator's hold select left two
+# wire buffers ahead of each data pin (0.38 ns).
+last_cells = []
+for name in changed:
+    driver = synthesized.driver.get(synthesized.cells[name][1]["D"], (None, None))[0]
+    if driver in nodes:
+        positions[driver] = center(instances[aliases.get(name, name)])
+        last_cells.append(driver)
+relax(positions, list(added) + last_cells)
 
 # NEW CONES
 mapped = {pins["Q"]: instances[name].findITerm("Q").getNet() for name in added

@@ -5,6 +5,7 @@ set eco_move_limit 2.0          ;# percent of the placed standard cells
 set eco_route_threads 4
 set eco_pattern_bits 1024       ;# random patterns per signal when cones are compared
 set eco_pattern_biases {0 2 3 -3}
+set eco_match_min_bits 64       ;# of each value, for a signal to be matched with a base net
 
 # Repair of the new nets. The margin covers the extracted wires, which put
 # flow_13b's integrator loop 0.6 ns below its placed figure; a third round

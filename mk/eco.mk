@@ -91,8 +91,25 @@ eco-count: $(ECO_BUILD)/rtl/patched
 
 eco-test: eco-cases-check eco-run
 
+# NETLIST FORM
+# The ECO netlist is synthesized from a second copy, in which the hold selects
+# the integrator's old value behind the adder instead of zeroing the step ahead
+# of it. A zero step gives the old value and raises neither limit flag, so the
+# two forms are equal, which sign-off's rtl check proves on the final netlist.
+# The adder and its limits then keep their base cells, and the hold, about
+# 60 gates, stays off the carry path.
+ECO_SELECT_PATCH = eco/anti_windup_select.patch
+ECO_SELECT_RTL = $(patsubst $(ECO_BUILD)/rtl/%,$(ECO_BUILD)/select/rtl/%,$(ECO_RTL))
+
+$(ECO_BUILD)/select/rtl/patched: $(ECO_BUILD)/rtl/patched $(ECO_SELECT_PATCH)
+	rm -rf $(ECO_BUILD)/select
+	mkdir -p $(ECO_BUILD)/select/rtl
+	cp $(ECO_RTL) $(ECO_BUILD)/select/rtl/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/select < $(ECO_SELECT_PATCH)
+	touch $@
+
 # LAYOUT
-# The patched RTL goes through the flow's synthesis, and eco/layout.py copies
+# The netlist form goes through the flow's synthesis, and eco/layout.py copies
 # the changed registers' cones into a routed base database and routes the
 # changed nets again. The final views and the GDS are made as in the flow.
 # The base is this checkout's routed database, which make builds first, so
@@ -105,14 +122,18 @@ ECO_BASE_BUILD = $(filter $(FLOW_BUILD)/final/ces.odb,$(ECO_BASE))
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_LOGS = $(ECO_FLOW)/logs
 
-$(ECO_FLOW)/synth/inputs.sha256: $(ECO_BUILD)/rtl/patched FORCE
+# A fixed string hash keeps the order of the layout stage's sets, so that a
+# second build repeats the first (eco_layout_16b).
+ECO_HASH_SEED = 0
+
+$(ECO_FLOW)/synth/inputs.sha256: $(ECO_BUILD)/select/rtl/patched FORCE
 	@mkdir -p $(@D)
-	@RTL_FILES="$(ECO_RTL)" $(FLOW_STAMP) $@ --env RTL_FILES $(ECO_RTL) flow/synth.tcl flow/abc_delay.script \
+	@RTL_FILES="$(ECO_SELECT_RTL)" $(FLOW_STAMP) $@ --env RTL_FILES $(ECO_SELECT_RTL) flow/synth.tcl flow/abc_delay.script \
 	  $(SETTINGS)/kit.tcl $(SETTINGS)/synth.tcl
 
 $(ECO_FLOW)/synth/ces.v: $(ECO_FLOW)/synth/inputs.sha256
 	mkdir -p $(ECO_LOGS)
-	RTL_FILES="$(ECO_RTL)" FLOW_BUILD=$(ECO_FLOW) yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 \
+	RTL_FILES="$(ECO_SELECT_RTL)" FLOW_BUILD=$(ECO_FLOW) yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/synth.log; false)
 	tail -4 $(ECO_FLOW)/synth/cells.txt
 
@@ -120,13 +141,13 @@ eco-synth: $(ECO_FLOW)/synth/ces.v
 
 $(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/ces.v $(ECO_BASE_BUILD) FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ --value 'FLOW_PYTHON=$(FLOW_PYTHON)' $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_FLOW)/synth/ces.v \
+	@$(FLOW_STAMP) $@ --value 'FLOW_PYTHON=$(FLOW_PYTHON)' --value 'PYTHONHASHSEED=$(ECO_HASH_SEED)' $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_FLOW)/synth/ces.v \
 	  eco/layout.py eco/settings.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/wire_check.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
 	  $(SETTINGS)/synth.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl \
 	  $(SETTINGS)/final.tcl $(SETTINGS)/scan.tcl
 
 $(ECO_FLOW)/eco/routed.odb: $(ECO_FLOW)/eco/inputs.sha256
-	$(FLOW_PYTHON) eco/layout.py --base $(ECO_BASE) --netlist $(ECO_FLOW)/synth/ces.v --chains $(ECO_BASE_CHAINS) \
+	PYTHONHASHSEED=$(ECO_HASH_SEED) $(FLOW_PYTHON) eco/layout.py --base $(ECO_BASE) --netlist $(ECO_FLOW)/synth/ces.v --chains $(ECO_BASE_CHAINS) \
 	  --out $(ECO_FLOW)/eco > $(ECO_LOGS)/eco.log 2>&1 || (grep '^eco:' $(ECO_LOGS)/eco.log; tail -20 $(ECO_LOGS)/eco.log; false)
 	cat $(ECO_FLOW)/eco/summary.rpt
 
@@ -177,7 +198,8 @@ $(ECO_FLOW)/unchain/ces.odb: $(ECO_FLOW)/unchain/inputs.sha256
 	grep "^eco:" $(ECO_LOGS)/unchain.log
 
 # The first repair round sized around the chains, so it runs once more on
-# the database without them.
+# the database without them. Where the unchain stage found none, its database
+# is the first round's and is taken as it is.
 $(ECO_FLOW)/repair_2/inputs.sha256: $(ECO_FLOW)/unchain/ces.odb FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' --value 'LOOP_SETUP_MARGIN=0' \
@@ -186,11 +208,16 @@ $(ECO_FLOW)/repair_2/inputs.sha256: $(ECO_FLOW)/unchain/ces.odb FORCE
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
 
 $(ECO_FLOW)/repair_2/ces.odb: $(ECO_FLOW)/repair_2/inputs.sha256
-	STAGE_INPUT=$(ECO_FLOW)/unchain/ces.odb SPEF_PREFIX=$(ECO_FLOW)/repair_2/routed $(FLOW_OPENROAD) flow/extract.tcl \
-	  > $(ECO_LOGS)/repair_2_extract.log 2>&1 || (tail -20 $(ECO_LOGS)/repair_2_extract.log; false)
-	ECO_INPUT=$(ECO_FLOW)/unchain/ces.odb ECO_OUT=$(ECO_FLOW)/repair_2 ECO_ROUND=$(ECO_REPAIR_ROUND) LOOP_SETUP_MARGIN=0 \
-	  $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/repair_2.log 2>&1 || (tail -20 $(ECO_LOGS)/repair_2.log; false)
-	grep "^eco:" $(ECO_LOGS)/repair_2.log
+	@if grep -q '^eco: 0 chains of ' $(ECO_LOGS)/unchain.log; then \
+	  cp $(ECO_FLOW)/unchain/ces.odb $@; \
+	  echo "eco: no rebuffer chains were cut, so the second round is not run" | tee $(ECO_LOGS)/repair_2.log; \
+	else \
+	  STAGE_INPUT=$(ECO_FLOW)/unchain/ces.odb SPEF_PREFIX=$(ECO_FLOW)/repair_2/routed $(FLOW_OPENROAD) flow/extract.tcl \
+	    > $(ECO_LOGS)/repair_2_extract.log 2>&1 || { tail -20 $(ECO_LOGS)/repair_2_extract.log; exit 1; }; \
+	  ECO_INPUT=$(ECO_FLOW)/unchain/ces.odb ECO_OUT=$(ECO_FLOW)/repair_2 ECO_ROUND=$(ECO_REPAIR_ROUND) LOOP_SETUP_MARGIN=0 \
+	    $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/repair_2.log 2>&1 || { tail -20 $(ECO_LOGS)/repair_2.log; exit 1; }; \
+	  grep "^eco:" $(ECO_LOGS)/repair_2.log; \
+	fi
 
 # ANTENNA PINS LEFT
 $(ECO_FLOW)/split/inputs.sha256: $(ECO_FLOW)/repair_2/ces.odb FORCE
