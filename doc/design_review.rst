@@ -305,8 +305,10 @@ run has not been made says so.
        the committed flow without it read +0.139 ns at global route.
      - the integrator row of each run record (runs/clock_power_15a.rst, runs/flow_16.rst:
        flow_16a +0.139 ns, flow_16b +1.007 ns at global route and +1.580 ns in its final
-       stage at slow); the ECO revision on flow_16b misses the clock by 0.367 and
-       0.464 ns in its two layouts (runs/eco_layout_16b.rst), not closed
+       stage at slow); the ECO revision on flow_16b missed the clock by 0.367 and
+       0.464 ns while it rebuilt the adder (runs/eco_layout_16b.rst), and in its netlist
+       form reads +0.934 ns in the flow's final stage (runs/eco_layout_16c.rst), so it
+       takes 0.646 ns of the base's margin
    * - P2
      - Hold judged at the fast corner alone passes where sign-off misses at the typical
        corner (flow_13b: -0.073 ns typical, -0.004 ns slow).

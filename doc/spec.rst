@@ -1031,7 +1031,17 @@ The change is in ``ces_cfg`` and ``ces_pi``, with the new wires in ``ces``:
 This is about 60 gates and one flop. Synthesized alone before and after the patch (``make
 eco-count``, runs/eco_function.rst), ``ces_pi`` gains 57 generic gates and ``ces_cfg`` 3
 with the flop. Every input of the hold term comes from a flop, so it is ready early in the
-cycle, and the loop gains one AND stage on the adder's step input. The base design keeps the
+cycle, and the loop gains one AND stage on the adder's step input.
+
+The ECO netlist is synthesized from a second form of the patched copy, in which the hold
+selects the integrator's old value behind the adder and its limits instead of clearing the
+step ahead of them. A zero step gives the old value and raises neither limit flag, so the
+two forms are equal, and sign-off's rtl check proves the final netlist against the patched
+RTL. The adder then keeps its base cells, and the loop gains a 2:1 select at the P3
+register's input. With the first form the whole adder was new logic (564 cells on flow_16b),
+and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst).
+
+The base design keeps the
 LOPS flags beside the PI engine, and leaves whitespace, a clock leaf with spare fanout and a
 scan stitch point near it. The ECO is a script on the routed base database, proved equal to
 the patched RTL and signed off with its own configuration and the same limits.
@@ -1043,6 +1053,8 @@ The RTL change is the patch ``eco/anti_windup.patch`` against the frozen ``rtl/`
 ``make eco-rtl`` applies it to a copy in ``build/eco/rtl``, and the frozen files are never
 edited. The ECO revision has its own design file (``design_eco.json``, naming the patched
 copies) and sign-off configuration (``signoff/ces_eco.toml``, with the same limits). The
+netlist form is the patch ``eco/anti_windup_select.patch``, applied to a second copy in
+``build/eco/select``, which only the ECO revision's synthesis reads. The
 model gives the ECO revision's behaviour under its ``anti_windup`` option, whose default is
 the base design.
 
@@ -1050,7 +1062,7 @@ ECO revision layout
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO revision is laid out from the routed base database, never from its own placement.
-``make eco-layout`` synthesizes the patched copy with the flow's synthesis script and runs
+``make eco-layout`` synthesizes the netlist form with the flow's synthesis script and runs
 ``eco/layout.py`` on this checkout's final database (``build/flow/final/ces.odb``, built
 first if needed), or on the one that ``ECO_BASE=...`` names:
 
@@ -1059,7 +1071,11 @@ first if needed), or on the one that ``ECO_BASE=...`` names:
   named differently are paired by their next state first. Every register that reads an
   added one counts as changed whatever the patterns show.
 * The fan-in cones of the changed registers are copied from the new netlist up to registers,
-  macros and ports, and the old cones are swept. A cone input is taken from the register's
+  macros and ports, and the old cones are swept. A cone also ends at a signal with the
+  function of a net in the old cones on every pattern (the limited sum ahead of the
+  integrator's select), which is then taken from that net, and the sweep keeps the net and
+  the logic behind it. Signals that the patterns leave nearly constant (fewer than 64 ones
+  or zeros) are never matched. A cone input is taken from the register's
   net or a buffered copy of it with a load to spare. Where the new loads lie more than
   300 um from that source, or would take its net over 8 loads, they are fed through a
   buffer placed beside the source, so the base net gains one short branch.
@@ -1067,6 +1083,8 @@ first if needed), or on the one that ``ECO_BASE=...`` names:
   from every changed register that it feeds does not pull them, so the logic stays beside
   the PI engine and only the source's own signal crosses the block. On flow_14b the LOPS
   flags lie about 2.3 mm east of the integrator registers, on the far side of an SRAM strip.
+  The cell that drives a changed register's data pin is placed beside that register, and
+  the cells behind it are placed again around it.
 * ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI
   engine whose driver has fewer than 8 loads, sits among that leaf's registers and enters
   the scan chain in front of the nearest of them.

@@ -313,10 +313,20 @@ stage is global route.
      - 0 (incremental global route)
      - 0 router violations
      - 5,426,798
+   * - eco_layout_16c
+     - release 1.1's RTL with eco/anti_windup.patch, synthesized from eco/anti_windup_select.patch / 7023987
+     - ECO layout on flow_16b, repair round, no chain, antenna split, final, GDS; ``make eco-check-scan`` passes
+     - 62,400 (the ECO synthesis of the netlist form)
+     - +0.114 (final, three corners), +0.093 (before the repair round), integrator loop +0.934 at slow
+     - 0, 0
+     - +0.042, +0.057
+     - 0 (incremental global route)
+     - 0 router violations
+     - 5,426,798
 
 Records: size_12_16.rst (synth_16, synth_12, size_12, size_16), place_12a.rst (place_16a, place_12a), place_12b.rst (fenced attempt),
 place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst.
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst.

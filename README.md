@@ -59,6 +59,7 @@ fails the `rebuilt` check until a 1.1 hand-off is refreshed.
 | integrator loop repaired to +1.0 ns in the base: 1.0 ns more setup uncertainty at the loop's capture pins in the tree, global-route and ECO stages (`flow/settings/loop.tcl`), none in the ECO revision's repair | the committed flow without it read the loop at +0.831 ns after the tree and +0.139 ns at global route (flow_16a), against the +1.0 ns routed that the ECO needs | flow_16b: +1.111 ns after the tree, +1.007 ns at global route, +1.580 ns in the final stage at slow (release 1.0: +1.009 ns) |
 | hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | flow_16b: +0.075 ns at global route, +0.055 ns routed before the ECO, +0.041 ns in the final stage, over the three corners |
 | ECO revision: rebuffer chains of three or more cells cut to their last cell after the repair round (`eco/unchain.tcl`), then a second repair round | on flow_16b the layout stage's repair left 12 chains (101 cells, up to 20 in series within 35 um), 0.78 to 2.57 ns on every failing integrator path (runs/eco_layout_16b.rst) | eco_layout_16b: the chains go, but the final stage still reads -0.367 ns (chains removed whole) and -0.464 ns (cut to their last cell) on the integrator, whose new cone crosses from the config registers through about 1.1 ns of wire buffers; not closed |
+| ECO netlist form: the LOPS hold selects the integrator's old value behind the adder (`eco/anti_windup_select.patch`, equal to the patched RTL, which sign-off's `rtl` check proves), and the layout stage ends a new cone at a base net of the same function | the first form cleared the step at the adder input, so the whole adder (564 cells) was new logic, placed by relaxation and repaired on estimates (runs/eco_layout_16b.rst) | eco_layout_16c (runs/eco_layout_16c.rst): 134 new cells against 564, 346 base cells moved, final stage setup +0.114 ns and hold +0.042 ns over three corners, integrator loop +0.934 ns (base +1.580 ns); a second build from an empty folder gave the same routed database byte for byte |
 | hand-off SDC as plain SDC per mode and corner; per-layer metal density of the final GDS | the chip reads the constraints without the sign-off command; the block carries no metal fill | flow_16b: plain SDC of both modes written and checked port by port at every corner (`make handoff-views`); metal density of its GDS Metal1 27.95% to TopMetal1 10.37%, every layer under the kit's minimum (runs/flow_16.rst) |
 
 flow_16b (runs/flow_16.rst) is the first 1.1 base taken to GDS with the committed flow. Sign-off's
@@ -72,12 +73,15 @@ setup +0.1385 ns at slow, hold +0.0409 ns at fast), with cell area 1,850,200 um2
 `record`. The base's record run (`--only size,placement,routing,power,constrained,exceptions,slack
 --record`) has since written flow_16b's figures to runs/signoff.csv. A second whole base run on the same database then ended in `SIGNOFF PASS ces: 31 passed` (runs/signoff_16b.rst), still with flow_16b's views copied into the checkout uncommitted, so it is not yet the closing order's sign-off.
 
-The ECO revision on flow_16b does not meet setup yet (runs/eco_layout_16b.rst). Its layout
-stage's own repair strung chains of up to 20 rebuffer cells on the integrator's carry paths,
-and the ECO now has a stage that cuts them (`eco/unchain.tcl`) and a second repair round.
-Two layouts were taken to the final stage and both miss setup on the integrator, by 0.367 ns with the chains removed whole and by 0.464 ns with them cut to their last cell. The ECO revision's rows in signoff/pending say what is open. The hand-off refresh,
-the ECO revision's record run, the clean `make signoff` and the release runs remain, so 1.1 is
-not signed off.
+The ECO revision on flow_16b meets timing in the flow's final stage since its netlist form
+changed (runs/eco_layout_16c.rst). Its first two layouts rebuilt the whole integrator adder
+and missed setup by 0.367 and 0.464 ns (runs/eco_layout_16b.rst). In the netlist form the
+hold selects the old integrator value behind the adder, the adder keeps its base cells, and
+the final stage reads setup +0.114 ns, hold +0.042 ns and the integrator loop +0.934 ns, with
+`make eco-check-scan` passing. Sign-off's run on it had not ended when this was written, so
+the ECO revision's rows in signoff/pending stay. The ECO revision's sign-off and record run,
+the hand-off refresh, the clean `make signoff` and the release runs remain, so 1.1 is not
+signed off.
 
 The RTL was frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. Release 1.1's clock gates are such a change, with the power table as their reason. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
@@ -130,7 +134,7 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make eco-rtl` | the ECO revision's RTL: `eco/anti_windup.patch` applied to a copy of `rtl/` in `build/eco/rtl` |
 | `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs (`eco-run`) |
 | `make eco-count` | cells of `ces_pi` and `ces_cfg` synthesized alone, before and after the patch |
-| `make eco-layout` | the ECO revision's layout on this checkout's routed database, built first if needed (`ECO_BASE=...` names another one): synthesis of the patched RTL, `eco/layout.py` (cones copied, old cones swept, new nets repaired, changed nets routed again), antennas, a repair round, rebuffer chains cut (`eco/unchain.tcl`), a second repair round, antenna split, final views and GDS under `build/eco/flow` |
+| `make eco-layout` | the ECO revision's layout on this checkout's routed database, built first if needed (`ECO_BASE=...` names another one): synthesis of the patched RTL in its netlist form (`eco/anti_windup_select.patch` on the patched copy), `eco/layout.py` (cones copied up to base nets of the same function, old cones swept, new nets repaired, changed nets routed again), antennas, a repair round, rebuffer chains cut (`eco/unchain.tcl`), a second repair round where a chain was cut, antenna split, final views and GDS under `build/eco/flow` |
 | `make eco-check-scan` | the scan shift through the ECO revision's chains |
 
 `build/` holds all generated output and is not committed. The flow's settings are split by stage
