@@ -1036,7 +1036,7 @@ cycle, and the loop gains one AND stage on the adder's step input.
 The ECO netlist is synthesized from a second form of the patched copy, in which the hold
 selects the integrator's old value behind the adder and its limits instead of clearing the
 step ahead of them. A zero step gives the old value and raises neither limit flag, so the
-two forms are equal, and sign-off's rtl check proves the final netlist against the patched
+two forms are equal, and sign-off's rtl check compares the final netlist with the patched
 RTL. The adder then keeps its base cells, and the loop gains a 2:1 select at the P3
 register's input. With the first form the whole adder was new logic (564 cells on flow_16b),
 and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst).

@@ -95,7 +95,8 @@ eco-test: eco-cases-check eco-run
 # The ECO netlist is synthesized from a second copy, in which the hold selects
 # the integrator's old value behind the adder instead of zeroing the step ahead
 # of it. A zero step gives the old value and raises neither limit flag, so the
-# two forms are equal, which sign-off's rtl check proves on the final netlist.
+# two forms are equal, and sign-off's rtl check compares the final netlist
+# with the patched RTL.
 # The adder and its limits then keep their base cells, and the hold, about
 # 60 gates, stays off the carry path.
 ECO_SELECT_PATCH = eco/anti_windup_select.patch

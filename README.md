@@ -59,7 +59,7 @@ fails the `rebuilt` check until a 1.1 hand-off is refreshed.
 | integrator loop repaired to +1.0 ns in the base: 1.0 ns more setup uncertainty at the loop's capture pins in the tree, global-route and ECO stages (`flow/settings/loop.tcl`), none in the ECO revision's repair | the committed flow without it read the loop at +0.831 ns after the tree and +0.139 ns at global route (flow_16a), against the +1.0 ns routed that the ECO needs | flow_16b: +1.111 ns after the tree, +1.007 ns at global route, +1.580 ns in the final stage at slow (release 1.0: +1.009 ns) |
 | hold repaired and reported at slow, typical and fast in every stage | sign-off reads hold at all three corners | flow_16b: +0.075 ns at global route, +0.055 ns routed before the ECO, +0.041 ns in the final stage, over the three corners |
 | ECO revision: rebuffer chains of three or more cells cut to their last cell after the repair round (`eco/unchain.tcl`), then a second repair round | on flow_16b the layout stage's repair left 12 chains (101 cells, up to 20 in series within 35 um), 0.78 to 2.57 ns on every failing integrator path (runs/eco_layout_16b.rst) | eco_layout_16b: the chains go, but the final stage still reads -0.367 ns (chains removed whole) and -0.464 ns (cut to their last cell) on the integrator, whose new cone crosses from the config registers through about 1.1 ns of wire buffers; not closed |
-| ECO netlist form: the LOPS hold selects the integrator's old value behind the adder (`eco/anti_windup_select.patch`, equal to the patched RTL, which sign-off's `rtl` check proves), and the layout stage ends a new cone at a base net of the same function | the first form cleared the step at the adder input, so the whole adder (564 cells) was new logic, placed by relaxation and repaired on estimates (runs/eco_layout_16b.rst) | eco_layout_16c (runs/eco_layout_16c.rst): 134 new cells against 564, 346 base cells moved, final stage setup +0.114 ns and hold +0.042 ns over three corners, integrator loop +0.934 ns (base +1.580 ns); a second build from an empty folder gave the same routed database byte for byte |
+| ECO netlist form: the LOPS hold selects the integrator's old value behind the adder (`eco/anti_windup_select.patch`, equal to the patched RTL, which sign-off's `rtl` check compares with the final netlist), and the layout stage ends a new cone at a base net of the same function | the first form cleared the step at the adder input, so the whole adder (564 cells) was new logic, placed by relaxation and repaired on estimates (runs/eco_layout_16b.rst) | eco_layout_16c (runs/eco_layout_16c.rst): 134 new cells against 564, 346 base cells moved, final stage setup +0.114 ns and hold +0.042 ns over three corners, integrator loop +0.934 ns (base +1.580 ns); a second build from an empty folder gave the same routed database byte for byte |
 | hand-off SDC as plain SDC per mode and corner; per-layer metal density of the final GDS | the chip reads the constraints without the sign-off command; the block carries no metal fill | flow_16b: plain SDC of both modes written and checked port by port at every corner (`make handoff-views`); metal density of its GDS Metal1 27.95% to TopMetal1 10.37%, every layer under the kit's minimum (runs/flow_16.rst) |
 
 flow_16b (runs/flow_16.rst) is the first 1.1 base taken to GDS with the committed flow. Sign-off's
