@@ -99,8 +99,9 @@ Rebuild from an empty folder
 ----------------------------
 
 A second build at 7023987 in a folder that began empty in a clean checkout, on a base that
-make had rebuilt there bit for bit equal to flow_16b, gave the same ECO netlist and a routed
-database (``eco/routed.odb``) equal byte for byte to this one.
+make had rebuilt there bit for bit equal to flow_16b, gave the same ECO netlist, and its
+layout, repair, unchain, split and final databases, final netlist and DEF are equal byte for
+byte to this build's. Its SPEF files differ only in their ``*DATE`` line.
 
 Figures
 -------
@@ -150,12 +151,27 @@ The picture is the final database of this layout.
 .. image:: eco_layout_16c/block.png
    :width: 100%
 
-Not run at this record
-----------------------
+Sign-off, not yet ended
+-----------------------
 
-* Sign-off's whole run on this layout, the ECO revision's hand-off views and its record run
-  were started after this record and are not part of it. The ECO revision's rows in
-  signoff/pending stay until they end.
+A whole sign-off run on this layout (``signoff run signoff/ces_eco.toml -j 6``, in a checkout
+at 7023987) had not ended when this record was written. Of its checks, 27 had passed: lock,
+design, size, bench, structure, placement, antenna, crossings, grid, equiv, coverage,
+parasitics, electrical, corners, macros, exceptions, clocks, constrained, sdc, frozen,
+gatesim, power, routing, ir, mutants, lvs and rtl. ``rtl`` compared the final netlist with the
+patched RTL of record by proof, with no note of random runs. Two had failed:
+
+* ``slack``, 39 of 40 items, on the pending row ``ces_eco:slack`` alone, under which nothing
+  failed any more. The row is removed.
+* ``rebuilt``, since the ECO revision's hand-off views had not been built when the run
+  began. ``make handoff-views HANDOFF_REVISIONS=eco`` has built them since, with the plain
+  SDC agreeing port by port at every corner and the pin order check passing, but they are
+  not committed yet.
+
+The power check's per-instance table sums to 58.736 mW, against 58.638 mW for the base and
+the goal of 75.8 mW, so the ``ces_eco:goals:power_mw`` row is removed too. ``drc``,
+``faults``, ``goals`` and ``record`` were still running. The hand-off refresh and the
+ECO revision's record run follow its end.
 
 Weaknesses
 ----------

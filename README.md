@@ -78,10 +78,11 @@ changed (runs/eco_layout_16c.rst). Its first two layouts rebuilt the whole integ
 and missed setup by 0.367 and 0.464 ns (runs/eco_layout_16b.rst). In the netlist form the
 hold selects the old integrator value behind the adder, the adder keeps its base cells, and
 the final stage reads setup +0.114 ns, hold +0.042 ns and the integrator loop +0.934 ns, with
-`make eco-check-scan` passing. Sign-off's run on it had not ended when this was written, so
-the ECO revision's rows in signoff/pending stay. The ECO revision's sign-off and record run,
-the hand-off refresh, the clean `make signoff` and the release runs remain, so 1.1 is not
-signed off.
+`make eco-check-scan` passing. A whole sign-off run on it had not ended when this was
+written. Of its checks 27 had passed, `rtl` (by proof), `equiv`, `frozen`, `power` (58.736 mW
+against the goal of 75.8 mW), `ir` and `lvs` among them, and `slack` failed only on its stale
+pending row, since removed. The ECO revision's DRC, its record run, the hand-off refresh,
+the clean `make signoff` and the release runs remain, so 1.1 is not signed off.
 
 The RTL was frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. Release 1.1's clock gates are such a change, with the power table as their reason. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
