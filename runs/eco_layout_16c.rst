@@ -151,27 +151,45 @@ The picture is the final database of this layout.
 .. image:: eco_layout_16c/block.png
    :width: 100%
 
-Sign-off, not yet ended
------------------------
+Sign-off
+--------
 
 A whole sign-off run on this layout (``signoff run signoff/ces_eco.toml -j 6``, in a checkout
-at 7023987) had not ended when this record was written. Of its checks, 27 had passed: lock,
-design, size, bench, structure, placement, antenna, crossings, grid, equiv, coverage,
-parasitics, electrical, corners, macros, exceptions, clocks, constrained, sdc, frozen,
-gatesim, power, routing, ir, mutants, lvs and rtl. ``rtl`` compared the final netlist with the
-patched RTL of record by proof, with no note of random runs. Two had failed:
+at 7023987) ended in::
 
-* ``slack``, 39 of 40 items, on the pending row ``ces_eco:slack`` alone, under which nothing
-  failed any more. The row is removed.
-* ``rebuilt``, since the ECO revision's hand-off views had not been built when the run
-  began. ``make handoff-views HANDOFF_REVISIONS=eco`` has built them since, with the plain
-  SDC agreeing port by port at every corner and the pin order check passing, but they are
-  not committed yet.
+    SIGNOFF FAIL ces_eco (not signed off): 29 passed; failed: slack, rebuilt, goals; open: record; not applicable: levels
 
-The power check's per-instance table sums to 58.736 mW, against 58.638 mW for the base and
-the goal of 75.8 mW, so the ``ces_eco:goals:power_mw`` row is removed too. ``drc``,
-``faults``, ``goals`` and ``record`` were still running. The hand-off refresh and the
-ECO revision's record run follow its end.
+``drc`` (with the extra rules), ``lvs``, ``rtl`` (by proof, with no note of random runs),
+``equiv``, ``frozen``, ``gatesim``, ``mutants``, ``faults`` (5 of 5), ``ir``, ``routing`` and
+``power`` passed. The three failures are not in the design:
+
+* ``slack`` and ``goals`` failed only on the pending rows ``ces_eco:slack`` and
+  ``ces_eco:goals:power_mw``, under which nothing failed any more. c270473 removed both.
+* ``rebuilt`` failed since the ECO revision's hand-off views had not been built when the run
+  began. ``make handoff-views HANDOFF_REVISIONS=eco`` built them after it, with the plain
+  SDC agreeing port by port at every corner and the pin order check passing, but they were
+  not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (report.json)
+     - eco_layout_16c
+   * - ``core_clk`` setup slack, worst corner
+     - +0.1135 ns
+   * - hold slack, worst corner
+     - +0.0421 ns
+   * - power (typical corner, bench workload)
+     - 58.736 mW (base flow_16b: 58.638 mW, goal 75.8 mW)
+   * - cell area
+     - 1,858,400 um2 (limit 1,989,495 um2)
+   * - synthesized cells
+     - 62,390
+   * - excepted endpoints
+     - 33,022 (release 1.0: 33,020)
+
+The database, report and views of this run were in a build folder that has not survived, so
+a later ECO revision is signed off from a layout of its own.
 
 Weaknesses
 ----------
