@@ -421,8 +421,7 @@ byte of a payload takes ``T`` as held in cycle ``n`` as the payload's timestamp.
 alternate between the path's two halves. A payload that starts while both halves hold unsent
 payloads is discarded whole and counted in ``CNT_OVERRUN``. Completed payloads are queued,
 and data packets leave in the order their payloads completed. Clearing ``tx_enable``
-discards only the partial payload. Payloads already queued are still sent, with the ``P``
-and ``T`` in force when each packet is formed.
+discards only the partial payload. Payloads already queued are still sent.
 
 Data packet
 ~~~~~~~~~~~
@@ -782,7 +781,7 @@ out of them.
 * A payload that starts while its path's older half is being sent, within the egress bounds
   above.
 * A ``TX_SEQ`` read or write while a data packet of the path is queued or being assembled,
-  and a template write to such a path.
+  and a template or ``TX_FORMAT`` write to such a path.
 * A template read of a word not written since reset.
 * A frame that ends inside its RTP header after its header check.
 * A change of ``RX_LABEL`` or ``rx_enable`` within 8 cycles of a packet's bottom-label beat.
