@@ -170,7 +170,8 @@ Pseudowire packet
    * - 0 to 11
      - destination and source MAC, not checked
    * - 12, 13
-     - EtherType. 0x8100 means a VLAN tag in bytes 14 to 17 and the EtherType in 16, 17
+     - EtherType. 0x8100 means a VLAN tag with its TCI in bytes 14, 15 and the EtherType in
+       16, 17
    * - next 4 or 8
      - one or two MPLS label entries. Label is the top 20 bits and S is bit 8. The entry with
        S = 1 is the bottom label, and an outer label is ignored
@@ -187,9 +188,9 @@ configuration packet. Otherwise the path is the lowest ``p`` with ``CTRL.rx_enab
 ``RX_LABEL`` equal to the bottom label, both as held when the bottom label's beat is
 accepted.
 
-If ``LEN`` is not 0, the payload is ``LEN - 16`` bytes and any later bytes up to ``tlast``
-are padding. ``LEN`` from 1 to 16 is a length error. If ``LEN`` is 0, the payload is every
-byte after the RTP header.
+If ``LEN`` is not 0, the payload is ``LEN - 16`` bytes, or the bytes up to ``tlast`` if
+fewer, and any later bytes up to ``tlast`` are padding. ``LEN`` from 1 to 16 is a length
+error. If ``LEN`` is 0, the payload is every byte after the RTP header.
 
 A frame is a parse drop, counted in ``CNT_PARSE``, when its EtherType is wrong, no S = 1
 entry is found within two entries, its label matches no enabled path, byte 0 of its control
