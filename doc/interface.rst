@@ -555,9 +555,10 @@ Status, counters, ``FREQ``, ``INTEGRATOR``, ``TIME`` and ``TB_STATUS`` reach the
 file through a short pipeline. A read returns the value at some edge from ``E - 4`` to
 ``E - 1``, so a test reads them at least four cycles after the last change it expects.
 
-Template commands are executed when the template SRAM is free, in command order. A template
-write is used by every data packet of the path whose first beat leaves after the response
-that carries the write.
+Template commands are executed when the template SRAM is free, in command order, each within
+28 cycles of the later of ``E = a + 8`` and the previous template command's execution. A
+template write is used by every data packet of the path whose first beat leaves after the
+response that carries the write.
 
 Registers
 ---------
