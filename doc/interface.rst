@@ -410,6 +410,9 @@ Timestamp unit
   ``ref_rst_n`` clears the reference-reset flag, and only the reference reset clears ``C``
   and ``G``.
 
+``ref_clk`` may stop and restart. ``T`` then holds, a step of 0 is a good step, and the
+timebase stays valid.
+
 Transmit path
 -------------
 
