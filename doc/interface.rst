@@ -271,9 +271,9 @@ Writes
 Each 64-bit word that a packet writes is offered at edge ``a + 3``, where ``a`` accepts the
 beat that carries the last slot byte the word receives from this packet, or the packet's
 last beat if the packet ends first. The word enters its bank's FIFO (four entries) at that
-edge. At each edge ``c`` a bank writes the head of its FIFO, if that word entered at
-``c - 1`` or earlier and no playout read uses the bank at ``c``. One word per bank is
-written per edge.
+edge. A word that receives no byte of the packet is not offered. At each edge ``c`` a bank
+writes the head of its FIFO, if that word entered at ``c - 1`` or earlier and no playout
+read uses the bank at ``c``. One word per bank is written per edge.
 
 Done check
 ~~~~~~~~~~
