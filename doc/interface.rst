@@ -532,6 +532,9 @@ ignored.
    * - 4
      - value or state rejected, register unchanged
 
+The first check that fails, in the table's order, gives the status. A no-op answers 0 for
+any path.
+
 Response
 ~~~~~~~~
 
