@@ -170,7 +170,8 @@ Pseudowire packet
    * - 0 to 11
      - destination and source MAC, not checked
    * - 12, 13
-     - EtherType. 0x8100 means a VLAN tag in bytes 14 to 17 and the EtherType in 16, 17
+     - EtherType. 0x8100 means a VLAN tag with its TCI in bytes 14, 15 and the EtherType in
+       16, 17
    * - next 4 or 8
      - one or two MPLS label entries. Label is the top 20 bits and S is bit 8. The entry with
        S = 1 is the bottom label, and an outer label is ignored
@@ -187,9 +188,9 @@ configuration packet. Otherwise the path is the lowest ``p`` with ``CTRL.rx_enab
 ``RX_LABEL`` equal to the bottom label, both as held when the bottom label's beat is
 accepted.
 
-If ``LEN`` is not 0, the payload is ``LEN - 16`` bytes and any later bytes up to ``tlast``
-are padding. ``LEN`` from 1 to 16 is a length error. If ``LEN`` is 0, the payload is every
-byte after the RTP header.
+If ``LEN`` is not 0, the payload is ``LEN - 16`` bytes, or the bytes up to ``tlast`` if
+fewer, and any later bytes up to ``tlast`` are padding. ``LEN`` from 1 to 16 is a length
+error. If ``LEN`` is 0, the payload is every byte after the RTP header.
 
 A frame is a parse drop, counted in ``CNT_PARSE``, when its EtherType is wrong, no S = 1
 entry is found within two entries, its label matches no enabled path, byte 0 of its control
@@ -270,9 +271,9 @@ Writes
 Each 64-bit word that a packet writes is offered at edge ``a + 3``, where ``a`` accepts the
 beat that carries the last slot byte the word receives from this packet, or the packet's
 last beat if the packet ends first. The word enters its bank's FIFO (four entries) at that
-edge. At each edge ``c`` a bank writes the head of its FIFO, if that word entered at
-``c - 1`` or earlier and no playout read uses the bank at ``c``. One word per bank is
-written per edge.
+edge. A word that receives no byte of the packet is not offered. At each edge ``c`` a bank
+writes the head of its FIFO, if that word entered at ``c - 1`` or earlier and no playout
+read uses the bank at ``c``. One word per bank is written per edge.
 
 Done check
 ~~~~~~~~~~
@@ -409,6 +410,9 @@ Timestamp unit
   ``ref_rst_n`` clears the reference-reset flag, and only the reference reset clears ``C``
   and ``G``.
 
+``ref_clk`` may stop and restart. ``T`` then holds, a step of 0 is a good step, and the
+timebase stays valid.
+
 Transmit path
 -------------
 
@@ -421,8 +425,7 @@ byte of a payload takes ``T`` as held in cycle ``n`` as the payload's timestamp.
 alternate between the path's two halves. A payload that starts while both halves hold unsent
 payloads is discarded whole and counted in ``CNT_OVERRUN``. Completed payloads are queued,
 and data packets leave in the order their payloads completed. Clearing ``tx_enable``
-discards only the partial payload. Payloads already queued are still sent, with the ``P``
-and ``T`` in force when each packet is formed.
+discards only the partial payload. Payloads already queued are still sent.
 
 Data packet
 ~~~~~~~~~~~
@@ -529,6 +532,9 @@ ignored.
    * - 4
      - value or state rejected, register unchanged
 
+The first check that fails, in the table's order, gives the status. A no-op answers 0 for
+any path.
+
 Response
 ~~~~~~~~
 
@@ -555,9 +561,10 @@ Status, counters, ``FREQ``, ``INTEGRATOR``, ``TIME`` and ``TB_STATUS`` reach the
 file through a short pipeline. A read returns the value at some edge from ``E - 4`` to
 ``E - 1``, so a test reads them at least four cycles after the last change it expects.
 
-Template commands are executed when the template SRAM is free, in command order. A template
-write is used by every data packet of the path whose first beat leaves after the response
-that carries the write.
+Template commands are executed when the template SRAM is free, in command order, each within
+28 cycles of the later of ``E = a + 8`` and the previous template command's execution. A
+template write is used by every data packet of the path whose first beat leaves after the
+response that carries the write.
 
 Registers
 ---------
@@ -667,7 +674,10 @@ to ``N - 1`` and ``N * S <= 8 * DEPTH_WORDS``.
 
 Counter strobes are registered. A done result is counted in cycle ``D`` and a header-check
 drop in cycle ``h + 1``. A gap is counted in cycle ``r + 1``, where ``r`` accepts the request
-that starts it.
+that starts it. A parse or configuration drop is counted in cycle ``a + 1``, where ``a``
+accepts the beat that decides it (the frame's last beat at the latest). A counter holds its
+new value from the edge after its strobe (``D + 1``, ``r + 2``, ``a + 2``), and a clear at
+that edge wins.
 
 .. list-table:: Reset values
    :header-rows: 1
@@ -782,7 +792,7 @@ out of them.
 * A payload that starts while its path's older half is being sent, within the egress bounds
   above.
 * A ``TX_SEQ`` read or write while a data packet of the path is queued or being assembled,
-  and a template write to such a path.
+  and a template or ``TX_FORMAT`` write to such a path.
 * A template read of a word not written since reset.
 * A frame that ends inside its RTP header after its header check.
 * A change of ``RX_LABEL`` or ``rx_enable`` within 8 cycles of a packet's bottom-label beat.
