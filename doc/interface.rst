@@ -673,11 +673,12 @@ and so does a write to a read-only register. A write to a counter clears it and 
 to ``N - 1`` and ``N * S <= 8 * DEPTH_WORDS``.
 
 Counter strobes are registered. A done result is counted in cycle ``D`` and a header-check
-drop in cycle ``h + 1``. A gap is counted in cycle ``r + 1``, where ``r`` accepts the request
-that starts it. A parse or configuration drop is counted in cycle ``a + 1``, where ``a``
-accepts the beat that decides it (the frame's last beat at the latest). A counter holds its
-new value from the edge after its strobe (``D + 1``, ``r + 2``, ``a + 2``), and a clear at
-that edge wins.
+drop in cycle ``h + 1``, or, when a done-check drop of the same kind is counted in that cycle,
+in the first later cycle without one. A gap is counted in cycle ``r + 1``, where ``r`` accepts
+the request that starts it. A parse or configuration drop is counted in cycle ``a + 1``, where
+``a`` accepts the beat that decides it (the frame's last beat at the latest). A counter holds
+its new value from the edge after its strobe (``D + 1``, ``h + 2``, ``r + 2``, ``a + 2``), and
+a clear at that edge wins.
 
 .. list-table:: Reset values
    :header-rows: 1
