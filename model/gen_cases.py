@@ -1262,6 +1262,66 @@ def case_depth(bench):
     bench.run(20)
 
 
+def case_farthest(bench):
+    bench.power_up()
+    length = 4
+    tests = [(0, 32, (-1, 0, 1, 0)), (1, 31, (0,)), (2, 2, (0,))]
+    commands = [write(0xFF, 0x00, 6 | 10 << 8)]
+    fars = {}
+    for path, slots, _ in tests:
+        label = 0xC00 + path
+        far = FarEnd(path, label, length, seed=130 + path, seq=0xFFF0 - 8 * path,
+                     step=length * 4 * 8.5 / 51.44, jitter=40)
+        far.slots, far.fill = slots, slots - 1
+        fars[path] = far
+        commands += bench.setup_path(path, label=label, length=length, slots=slots, fill=slots - 1,
+                                     fnom=E1_FNOM, ctrl=1)
+    bench.configure_all(commands)
+
+    # full buffers
+    for path, slots, _ in tests:
+        for _ in range(slots):
+            bench.send(fars[path].frame())
+    bench.drain_ingress()
+    bench.run(30)
+
+    # The request that ends the head slot is accepted at r and the next packet's header
+    # check is at r + 1 + shift. Before that request the packet is N slots ahead.
+    for path, slots, shifts in tests:
+        far = fars[path]
+        for shift in shifts:
+            model = bench.model
+            record = bench.record(path)
+            if record.state != PLAY or record.byte_off or record.valid != (1 << slots) - 1:
+                raise AssertionError("path %d is not full at a slot start" % path)
+            seq = (record.exp_seq + slots) & 0xFFFF
+            frame = far.frame(seq)
+            start = model.edge
+            bench.send(frame)
+            bench.requests.extend([None] * (6 - shift - (length - 1)) + [path] * length)
+            good = model.counters[path]["good"]
+            bench.drain_ingress()
+            bench.run(20)
+            if bench.last_accept != start + len(to_beats(frame)):
+                raise AssertionError("frame of path %d paused" % path)
+            if shift < 0:
+                if model.counters[path]["window"] == 0:
+                    raise AssertionError("early header check of path %d not a window drop" % path)
+                bench.send(far.frame(seq))
+                bench.drain_ingress()
+                bench.run(20)
+            if model.counters[path]["good"] != good + 1:
+                raise AssertionError("packet of path %d not accepted" % path)
+        far.seq = (bench.record(path).exp_seq + slots) & 0xFFFF
+
+    # every slot played once, the new packets last
+    for path, slots, _ in tests:
+        bench.play(path, slots * length)
+    bench.run(20)
+    bench.read_back()
+    bench.run(20)
+
+
 def case_txrate(bench):
     paths = bench.paths
     bench.power_up()
@@ -2054,6 +2114,7 @@ CASES = {
     "timebase": case_timebase,
     "config": case_config,
     "murphi": case_murphi,
+    "farthest": case_farthest,
 }
 
 ECO_CASES = {

@@ -255,6 +255,28 @@ def test_header_check_drops():
     assert (counters["good"], counters["dup"], counters["window"], counters["late"]) == (2, 1, 1, 1)
 
 
+@pytest.mark.parametrize("slots, shift, outcome", [
+    (32, -1, "window"), (32, 0, "good"), (32, 1, "good"), (31, 0, "good"), (2, 0, "good"),
+])
+def test_packet_for_the_slot_that_a_request_frees(slots, shift, outcome):
+    test_bench = bench()
+    model = test_bench.model
+    far = one_path(test_bench, length=4, slots=slots, fill=slots - 1)
+    for _ in range(slots):
+        test_bench.send(far.frame())
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    assert model.records[0].valid == (1 << slots) - 1
+    frame = far.frame(model.records[0].exp_seq + slots)
+    test_bench.send(frame)
+    test_bench.requests.extend([None] * (3 - shift) + [0] * 4)
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    counters = model.counters[0]
+    assert counters[outcome] == (slots + 1 if outcome == "good" else 1)
+    assert counters["dup"] == 0
+
+
 @pytest.mark.parametrize("copy_first, gap, counts", [
     (False, 0, (1, 1, 0, 0)), (False, 3, (1, 1, 0, 0)),
     (True, 0, (0, 1, 1, 1)), (True, 3, (1, 0, 1, 0)),

@@ -277,7 +277,8 @@ module ces_playout
   end
 
   // A request that ends the slot moves exp_seq on by one, and the packet's valid bit is
-  // then the pre-request bit at the old distance.
+  // then the pre-request bit at the old distance. That distance can be 32, one past the
+  // bitmap, and then reads as not valid, since bit 0 is the head slot that the request frees.
   assign h_request = |(hit & header_hit);
   assign h_adopt = hc_valid && (h_state == STATE_ACQUIRE || (h_request && reacquire));
   assign h_distance = hc_seq - h_exp;
@@ -316,7 +317,7 @@ module ces_playout
         view_path <= hc_path;
         view_state <= h_state;
         view_distance <= (h_request && slot_end) ? h_distance_next : h_distance;
-        view_dup <= h_valid[h_distance[4:0]];
+        view_dup <= h_distance[15:5] == '0 && h_valid[h_distance[4:0]];
         view_started <= h_started;
         view_slot <= h_adopt ? 5'd0 : h_slot;
         slot_odd <= !h_adopt && h_slot[0] && h_slot_quads[0];
