@@ -65,7 +65,8 @@
       "+test=timebase",
       "+test=config",
       "+test=murphi",
-      "+test=farthest"
+      "+test=farthest",
+      "+test=truncated"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -240,7 +240,8 @@ Header check
 
 The header check of a packet is at edge ``h = a + 2``, where ``a`` accepts the beat that
 carries the last byte of ``SEQ``. It uses the record after any playout request of the same
-cycle has been applied.
+cycle has been applied. A frame whose last beat is accepted before ``h`` has no header check
+and is only a parse drop.
 
 * ``DISABLED``: the packet is dropped without a count. This includes a packet whose path
   was disabled after its label beat.

@@ -334,9 +334,11 @@ Header check
 ~~~~~~~~~~~~
 
 ``ces_rx_parse`` finds the path from the bottom label and passes the sequence number to the
-path record two cycles after the beat that carries it. The record answers with a slot or a
-drop, and ``ces_rx_reorder`` then writes only the slot's bytes: the four timestamp bytes and
-payload bytes ``0`` to ``L - 1``. A packet dropped at the header check writes nothing.
+path record two cycles after the beat that carries it. It withdraws the request in its own
+cycle when the beat of that cycle ends the frame, since such a frame ends inside its RTP
+header and is only a parse drop. The record answers with a slot or a drop, and
+``ces_rx_reorder`` then writes only the slot's bytes: the four timestamp bytes and payload
+bytes ``0`` to ``L - 1``. A packet dropped at the header check writes nothing.
 
 The header check measures ``d = SEQ - exp_seq`` (mod 2^16) after any playout request of the
 same cycle has been applied. A negative distance (``d >= 32768``) is late, ``d >= N`` is

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The testbench replays cases that the Python reference model writes, ten runs for each path
+The testbench replays cases that the Python reference model writes, eleven runs for each path
 count and twelve for the ECO revision, and compares every egress beat, framer answer and
 frequency word with the model. The runs at 12 paths are the ones that sign-off reads. ``make
 test`` also builds and runs the bench at 16 and 24 paths, the four-state check in Icarus, its

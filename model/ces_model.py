@@ -962,7 +962,7 @@ class CesModel:
             self.header_checks.setdefault(frame.header_edge, []).append(frame)
         if frame.ended and len(data) <= frame.payload_offset:
             if frame.seq_scheduled:
-                if frame.last_edge >= frame.edges[cw + 3] + 1:
+                if frame.last_edge >= frame.header_edge:
                     raise Unspecified("frame ends inside the RTP header after its header check")
                 self.header_checks[frame.header_edge].remove(frame)
             frame.kind = "drop"

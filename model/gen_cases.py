@@ -1322,6 +1322,73 @@ def case_farthest(bench):
     bench.run(20)
 
 
+def case_truncated(bench):
+    bench.power_up()
+    length = 8
+    filling, acquiring = 0, 1
+    first = 500
+    far = FarEnd(filling, 0xD00, length, seed=140, seq=first, step=length * 2 * 8.5 / 51.44)
+    late = FarEnd(acquiring, 0xD01, length, seed=141, seq=2000, step=length * 2 * 8.5 / 51.44)
+    commands = []
+    for source in (far, late):
+        commands += bench.setup_path(source.path, label=source.label, length=length, slots=8, fill=7,
+                                     fnom=E1_FNOM, ctrl=1)
+    bench.configure_all(commands)
+
+    def cut(frame, extra):
+        """The frame up to the beat after its SEQ beat, with extra bytes in that beat."""
+        ether = 18 if frame[12:14] == [0x81, 0x00] else 14
+        bottom = ether
+        while not frame[bottom + 2] & 1:
+            bottom += 4
+        seq_beat = (bottom + 4 + 3) // 4
+        return frame[:4 * (seq_beat + 1) + extra]
+
+    def reads(path):
+        return [read(path, 0x10)] + [read(path, 0x13 + index) for index in range(7)] + [read(0xFF, 0x05)]
+
+    # FILL with slots 0 and 2 valid
+    bench.send(far.frame(first))
+    bench.send(far.frame(first + 2))
+    bench.drain_ingress()
+    bench.run(20)
+    bench.configure(reads(filling))
+
+    # in the window, outside it, late and onto a valid slot, each with L set
+    shapes = [dict(), dict(vlan=101), dict(outer=0x123), dict(vlan=102, outer=0x124)]
+    for index, distance in enumerate((1, 8, -3, 2)):
+        frame = far.frame(first + distance, l_bit=1, **shapes[index])
+        bench.send(cut(frame, 1 + index))
+        bench.drain_ingress()
+        bench.run(20)
+        record = bench.record(filling)
+        if (record.state, record.exp_seq, record.valid, record.last_l) != (FILL, first, 0b101, 0):
+            raise AssertionError("cut frame changed the record")
+    bench.configure(reads(filling))
+
+    # a path in ACQUIRE keeps waiting
+    bench.send(cut(late.frame(900, l_bit=1, r_bit=1), 2))
+    bench.drain_ingress()
+    bench.run(20)
+    if bench.record(acquiring).state != ACQUIRE:
+        raise AssertionError("cut frame adopted")
+    bench.configure(reads(acquiring))
+
+    # both paths fill and play
+    bench.send(far.frame(first + 1))
+    for distance in range(3, 8):
+        bench.send(far.frame(first + distance))
+    for _ in range(8):
+        bench.send(late.frame())
+    bench.drain_ingress()
+    bench.run(20)
+    for path in (filling, acquiring):
+        bench.play(path, 8 * length)
+    bench.run(20)
+    bench.read_back()
+    bench.run(20)
+
+
 def case_txrate(bench):
     paths = bench.paths
     bench.power_up()
@@ -2115,6 +2182,7 @@ CASES = {
     "config": case_config,
     "murphi": case_murphi,
     "farthest": case_farthest,
+    "truncated": case_truncated,
 }
 
 ECO_CASES = {

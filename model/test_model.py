@@ -277,6 +277,47 @@ def test_packet_for_the_slot_that_a_request_frees(slots, shift, outcome):
     assert counters["dup"] == 0
 
 
+def cut_after_seq(frame, extra):
+    return frame[:24 + extra]
+
+
+@pytest.mark.parametrize("distance", [1, 8, -3, 2])
+def test_frame_ending_before_its_header_check_is_a_parse_drop(distance):
+    test_bench = bench()
+    model = test_bench.model
+    far = one_path(test_bench, length=8, slots=8, fill=7, seq=100)
+    test_bench.send(far.frame(100))
+    test_bench.send(far.frame(102))
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    test_bench.send(cut_after_seq(far.frame(100 + distance, l_bit=1), 2))
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    record = model.records[0]
+    assert model.cnt_parse == 1
+    assert dict(model.counters[0], good=0) == dict.fromkeys(m.COUNTER_NAMES, 0)
+    assert (record.state, record.exp_seq, record.valid, record.last_l) == (m.FILL, 100, 0b101, 0)
+    assert not model.pending
+
+
+def test_frame_ending_before_its_header_check_is_not_adopted():
+    test_bench = bench()
+    model = test_bench.model
+    far = one_path(test_bench, length=8, slots=8, fill=7)
+    test_bench.send(cut_after_seq(far.frame(900, l_bit=1), 4))
+    test_bench.drain_ingress()
+    test_bench.run(20)
+    assert model.cnt_parse == 1 and model.records[0].state == m.ACQUIRE
+
+
+def test_frame_ending_at_its_header_check_is_left_free():
+    test_bench = bench()
+    far = one_path(test_bench, length=8, slots=8, fill=7)
+    test_bench.send(far.frame(100)[:32])
+    with pytest.raises(m.Unspecified):
+        test_bench.drain_ingress()
+
+
 @pytest.mark.parametrize("copy_first, gap, counts", [
     (False, 0, (1, 1, 0, 0)), (False, 3, (1, 1, 0, 0)),
     (True, 0, (0, 1, 1, 1)), (True, 3, (1, 0, 1, 0)),

@@ -487,15 +487,21 @@ module ces_rx_parse
   end
 
   // HEADER CHECK REQUEST
+  // The request is raised at the control-word beat and withdrawn in its own cycle when
+  // the beat of that cycle ends the frame, because such a frame is a parse drop only.
+  logic hc_raised;
+
+  assign hc_valid = hc_raised & !last_beat;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hc_path <= '0;
-      hc_valid <= 1'b0;
+      hc_raised <= 1'b0;
       hc_seq <= '0;
       hc_lbit <= 1'b0;
       hc_rbit <= 1'b0;
     end else begin
-      hc_valid <= beat & hc_now;
+      hc_raised <= beat & hc_now;
       if (beat && bottom_now && !label_config) begin
         hc_path <= match_path;
       end
