@@ -72,6 +72,8 @@ What the models leave out
   class (right or wrong) of the packet that wrote it.
 * The parser, LEN, padding and the configuration timing are not modelled. A wrong length is a
   property of the packet.
+* The valid bits are kept by slot index. The RTL keeps them relative to the head and reads
+  them at a packet's distance, which the models do not follow.
 * Recovery events, the PI engine and the counters are not modelled.
 * The pipeline model does not toggle ``rx_enable`` (the message model does), and it does not
   check liveness, because Rumur's liveness pass on its eleven million states takes far more than
