@@ -64,7 +64,9 @@
       "+test=txrate",
       "+test=timebase",
       "+test=config",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=farthest",
+      "+test=truncated"
     ],
     "defines": [
       "FUNCTIONAL"
