@@ -64,7 +64,8 @@
       "+test=txrate",
       "+test=timebase",
       "+test=config",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=txbound"
     ],
     "defines": [
       "FUNCTIONAL"

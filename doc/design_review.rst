@@ -7,7 +7,7 @@ fixed in the plan unless the row says otherwise. A second review covered the arc
 changes that followed, and the protocol models and the sizing work added later findings.
 Cases 7 to 9 of the second table come from the timing closure of flow_13b, not from a review.
 Bench runs are named as in the testbench (``workload``, ``resets``, ``burst``, ``order``,
-``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``). Layout runs are recorded in
+``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``, ``txbound``). Layout runs are recorded in
 ``runs/``.
 
 First review
@@ -265,11 +265,10 @@ Later findings
      - fixed. The reset ``N`` is ``min(15, floor(8 * DEPTH_WORDS / 132))``.
      - own build at ``PATHS`` = 24, ``config``
    * - L6
-     - The framer rate bound is one byte conservative, so a test one byte below it sees no
-       overrun.
+     - The framer rate bound is conservative, so a test just below it sees no overrun.
      - low
-     - none needed. The specification gives the exact condition, and overrun tests use a
-       payload two bytes below the bound.
+     - none needed. Overrun tests hold the egress or use payloads that are collected in
+       fewer cycles than their packets take beats.
      - ``txrate``
    * - L7
      - At 12 paths the stride allows 84 template bytes, but the 6-bit length field stops at
@@ -277,6 +276,15 @@ Later findings
      - low
      - fixed. ``T`` is at most ``min(4 * STRIDE, 62)``.
      - ``config``
+   * - L8
+     - One path takes every framer byte at ``T`` = 34 and ``P`` = 17. Its first beat comes
+       11 cycles after completion and a half is freed after the packet's last beat, so 13 of
+       40 payloads are discarded, and none only from ``P`` = 29.
+     - high
+     - fixed. A payload is judged at the end of its first word, a half is freed by the read
+       of its last word, and a packet is prepared in the cycle it is picked. The
+       specification derives the latency condition beside the bound.
+     - ``txbound`` (one path at the bound for every ``T``, and up to 12 bytes above it)
 
 Release 1.1 plan
 ----------------

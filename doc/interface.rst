@@ -418,8 +418,10 @@ Packetizer
 A framer byte in cycle ``n`` (``fr_rx_valid`` = 1, ``fr_rx_path`` = ``p`` below ``PATHS``,
 ``CTRL.tx_enable`` = 1) is appended to path ``p``'s current payload of ``P`` bytes. The first
 byte of a payload takes ``T`` as held in cycle ``n`` as the payload's timestamp. Payloads
-alternate between the path's two halves. A payload that starts while both halves hold unsent
-payloads is discarded whole and counted in ``CNT_OVERRUN``. Completed payloads are queued,
+alternate between the path's two halves. A payload is judged at the byte that ends its first
+word (byte 8, or its last byte if ``P`` is below 8). If both halves then hold unsent payloads,
+it is discarded whole and counted in ``CNT_OVERRUN``. A framer byte in cycle ``n`` is judged
+against the halves as they are at edge ``n + 1``. Completed payloads are queued,
 and data packets leave in the order their payloads completed. Clearing ``tx_enable``
 discards only the partial payload. Payloads already queued are still sent, with the ``P``
 and ``T`` in force when each packet is formed.
@@ -471,13 +473,20 @@ A data packet is complete at the edge that takes its last framer byte. A respons
 complete at the edge after the later of its last command's execution and its request's last
 beat. A packet's first beat is valid no earlier than the cycle after it is complete. Its last
 beat is transferred no later than if every packet were sent in the order of completion, each
-starting 40 cycles after it is complete or after one idle cycle behind the previous packet,
-whichever is later, with the stalls of ``m_axis_tready``.
+starting in its due cycle or after one idle cycle behind the previous packet, whichever is
+later, with the stalls of ``m_axis_tready``. A response is due 32 cycles after it is
+complete. A data packet is due 7 cycles after the edge that writes its last payload word.
+Payload words are written in the order of the framer bytes that end them (every eighth byte
+of a payload that is not discarded, and its last byte). A word whose last byte is in cycle
+``n`` is written no later than two edges after the later of edge ``n + 3`` and the edge that
+writes the word before it.
 
-A half holds an unsent payload until its packet has been sent, and is free one edge after
-the packet's last beat is transferred. The egress bound of the specification
-(``P >= ceil((T + 15) / 3)``) guarantees that no payload is discarded with every path at the
-full framer rate.
+A half holds an unsent payload until the egress has read the payload's last word. With the
+beats of a packet counted from 0, let ``r`` be the beat that carries payload byte
+``8 * floor((P - 1) / 8)``. The half is free from the edge that transfers beat ``r - 3`` at
+the latest, and not before two edges after the edge that transfers beat ``r - 5``. The
+egress bound of the specification (``P >= ceil((T + 15) / 3)``) guarantees that no payload is
+discarded with every path at the full framer rate, also when one path takes every byte.
 
 Configuration
 -------------

@@ -322,10 +322,26 @@ time. Using ``ceil(x / 4) <= (x + 3) / 4``::
     P >= (T + 15) / 3
 
 so the bound is ``P >= ceil((T + 15) / 3)``, which is 17 bytes at ``T`` = 34 and 14 bytes at
-``T`` = 26. Below the bound halves are refilled before they are sent, and the lost payloads
-are counted in ``CNT_OVERRUN``. The bound is sufficient. The exact condition
-``ceil((T + 8 + P) / 4) + 1 <= P`` holds one byte lower (16 at ``T`` = 34), so a test that
-must see overruns uses a payload at least two bytes below the bound.
+``T`` = 26.
+
+The two halves add a latency condition, which is hardest with one path taking every framer
+byte. Payload ``k + 2`` then starts ``P`` cycles after payload ``k`` is complete and is judged
+at the end of its first word, so the half of payload ``k`` must be free ``P + 8`` edges after
+that completion. The half is freed by the read of the payload's last word, at the latest
+when beat ``r - 3`` is transferred, where ``r`` is the beat that carries the first byte of the
+last word (interface specification, Egress). The last word is written at most 5 edges after
+completion and the first beat is valid 7 cycles after that write, so beat ``r - 3`` is
+transferred ``r + 10`` edges after completion. The previous packet of the path has ended by
+then, because it started ``P`` cycles earlier and takes ``B = ceil((T + 8 + P) / 4)`` beats
+with ``B + 1 <= P``. The condition ``r + 10 <= P + 8`` follows from the same inequality,
+because ``r <= B - 1 <= P - 2``. It is met with no edge to spare at ``T`` = 36 and ``P`` = 17
+(``r`` = 15).
+
+Below the bound halves can be refilled before they are sent, and the lost payloads are
+counted in ``CNT_OVERRUN``. The bound is sufficient but not exact, because packets can
+follow each other without an idle cycle. A test that must see overruns holds the egress, or
+uses payloads that take fewer cycles to collect than their packets take beats
+(``ceil((T + 8 + P) / 4) > P``).
 
 Receive and playout
 -------------------
@@ -544,8 +560,11 @@ Transmit
 Framer bytes of a path fill its current payload of ``P`` bytes in one of two halves. The
 first byte of a payload takes the local timestamp of its cycle, and the timestamp is stored
 with the half. A timestamp taken at the first framer byte does not depend on how long the
-packet waits for the egress. A payload that starts while both halves hold unsent payloads is
-dropped whole and counted. Completed payloads leave in the order they completed. Each packet
+packet waits for the egress. A payload whose first word ends while both halves hold unsent
+payloads is dropped whole and counted. A half is freed by the egress's read of its last
+payload word, and a payload that starts on a half whose payload is still queued is dropped
+at once, which gives the same result because such a half cannot be freed within the first
+word. Completed payloads leave in the order they completed. Each packet
 is the path's template with the sequence number and timestamp stamped in, followed by the
 payload, and ``m_axis_tvalid`` stays high from its first to its last beat.
 

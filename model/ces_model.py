@@ -13,6 +13,10 @@ HEADER_DELAY = 2           # SEQ beat to header check
 OFFER_DELAY = 3            # beat to write offer
 DONE_DELAY = 10            # last beat to done check
 COMMAND_DELAY = 8          # command beat to register update
+RESPONSE_LATENCY = 32      # response complete to its first beat, at the latest
+WRITE_DELAY = 2            # framer byte edge to the payload write queue
+WRITE_GAP = 2              # payload writes wait at most one cycle for a read
+FIRST_BEAT_DELAY = 7       # payload write to the data packet's first beat, at the latest
 FIFO_DEPTH = 4
 READY_LIMIT = 3            # FIFO entries after an edge that clear s_axis_tready
 
@@ -217,14 +221,21 @@ class Command:
 class DataPacket:
     stream = 0
 
-    def __init__(self, path, seq, timestamp, template, payload, ready):
+    def __init__(self, path, seq, timestamp, template, payload, ready, due=None):
         self.path = path
         self.seq = seq
         self.timestamp = timestamp
         self.template = template
         self.payload = payload
         self.ready = ready
+        self.due = due
         self.sent = {}
+        self.freed = {}
+        # The beat that carries the first byte of the last payload word, whose read frees
+        # the half: at the transfer of beat r - 3 at the latest, and no earlier than two
+        # edges after the transfer of beat r - 5.
+        last_read = (len(template) + 8 + 8 * ((len(payload) - 1) // 8)) // 4
+        self.free_after = {"fast": (last_read - 4, 2), "slow": (last_read - 2, 0)}
 
     def wire(self):
         t = self.template
@@ -241,6 +252,7 @@ class ResponsePacket:
         self.header = header
         self.words = []
         self.ready = None
+        self.due = None
         self.sent = {}
 
     def wire(self):
@@ -253,18 +265,28 @@ class ResponsePacket:
 class EgressTimer:
     """Bounds the send time of egress packets, which the model leaves free."""
 
-    def __init__(self, name, latency, idle, strict):
+    def __init__(self, name, idle, strict):
         self.name = name
-        self.latency = latency
         self.idle = idle
         self.strict = strict
         self.queue = collections.deque()
         self.current = None
         self.left = 0
+        self.total = 0
         self.rest = 0
 
     def add(self, packet, beats):
         self.queue.append((packet, beats))
+
+    def start(self, packet):
+        """First cycle in which the packet's first beat can be valid (fast) or must be (slow)."""
+        if packet.ready is None:
+            return None
+        if self.name == "fast":
+            return packet.ready + 1
+        if packet.due is not None:
+            return packet.due
+        return packet.ready + RESPONSE_LATENCY
 
     def cycle(self, cycle, tready):
         if self.current is None:
@@ -273,17 +295,24 @@ class EgressTimer:
                 return
             chosen = None
             for index, (packet, beats) in enumerate(self.queue):
-                if packet.ready is not None and packet.ready + self.latency <= cycle:
+                start = self.start(packet)
+                if start is not None and start <= cycle:
                     chosen = index
                     break
                 if self.strict:
                     break
             if chosen is None:
                 return
-            self.current, self.left = self.queue[chosen]
+            self.current, self.total = self.queue[chosen]
+            self.left = self.total
             del self.queue[chosen]
         if tready:
             self.left -= 1
+            free_after = getattr(self.current, "free_after", None)
+            if free_after is not None:
+                beats, extra = free_after[self.name]
+                if self.total - self.left == beats:
+                    self.current.freed[self.name] = cycle + 1 + extra
             if self.left == 0:
                 self.current.sent[self.name] = cycle + 1
                 self.current = None
@@ -316,7 +345,7 @@ class CesModel:
         self.events = []
         self.notes = collections.Counter()
         self.max_fifo = 0
-        self.timers = (EgressTimer("fast", 1, 0, False), EgressTimer("slow", 32, 1, True))
+        self.timers = (EgressTimer("fast", 0, False), EgressTimer("slow", 1, True))
         self.commands = {}
         self.frame = None
         self._ref_reset()
@@ -382,6 +411,7 @@ class CesModel:
         self.last_response = None
         self.assembly = [{"count": 0, "bytes": [], "ts": 0, "discard": False, "queued": []}
                          for _ in range(self.paths)]
+        self.write_edge = 0
         self.accepted = False
 
     # OUTPUTS
@@ -1216,6 +1246,9 @@ class CesModel:
         assembly["bytes"] = []
         assembly["discard"] = False
 
+    def _held(self, path, timer, edge):
+        return sum(1 for packet in self.assembly[path]["queued"] if not packet.freed.get(timer, edge + 1) <= edge)
+
     def _framer_byte(self, stim, edge, timestamp):
         path = stim.rx_path
         if not stim.rx_valid or path >= self.paths or not self.cfg[path].tx_enable:
@@ -1224,19 +1257,25 @@ class CesModel:
         assembly = self.assembly[path]
         assembly["queued"] = [packet for packet in assembly["queued"] if not sent_by(packet, "slow", edge)]
         if assembly["count"] == 0:
-            held_fast = self._unsent(path, "fast", edge - 1)
-            held_slow = self._unsent(path, "slow", edge - 1)
-            if held_fast >= 2:
-                assembly["discard"] = True
-                self._count(path, "overrun", edge)
-            elif held_slow < 2:
-                assembly["discard"] = False
-            else:
-                raise Unspecified("payload start while a half may still be unsent")
+            assembly["discard"] = False
             assembly["ts"] = timestamp
             assembly["bytes"] = []
         assembly["count"] += 1
         assembly["bytes"].append(stim.rx_data)
+
+        # the byte that ends the first word judges the payload
+        if assembly["count"] == min(8, cfg.tx_len):
+            if self._held(path, "fast", edge) >= 2:
+                assembly["discard"] = True
+                self._count(path, "overrun", edge)
+            elif self._held(path, "slow", edge) >= 2:
+                raise Unspecified("payload judged while a half may still be unsent")
+
+        # payload words reach the SRAM in byte order
+        word_end = assembly["count"] % 8 == 0 or assembly["count"] == cfg.tx_len
+        if word_end and assembly["count"] >= min(8, cfg.tx_len) and not assembly["discard"]:
+            self.write_edge = max(edge + WRITE_DELAY, self.write_edge) + WRITE_GAP
+
         if assembly["count"] < cfg.tx_len:
             return
         if not assembly["discard"]:
@@ -1245,7 +1284,8 @@ class CesModel:
             if any(word is None for word in words):
                 raise Unspecified("data packet with an unwritten template")
             template = [words[i // 4] >> (8 * (i % 4)) & 0xFF for i in range(cfg.tmpl_len)]
-            packet = DataPacket(path, cfg.tx_seq, assembly["ts"], template, assembly["bytes"], edge)
+            packet = DataPacket(path, cfg.tx_seq, assembly["ts"], template, assembly["bytes"], edge,
+                                self.write_edge + FIRST_BEAT_DELAY)
             cfg.tx_seq = (cfg.tx_seq + 1) & 0xFFFF
             self.egress.append(packet)
             assembly["queued"].append(packet)

@@ -1359,6 +1359,31 @@ def case_txrate(bench):
     bench.run(20)
 
 
+def case_txbound(bench):
+    """One path at a time takes every framer byte, at the bound and above it."""
+    paths = bench.paths
+    bench.power_up()
+    largest = min(4 * bench.sizes.stride, 62)
+    runs = [(template_length, tx_bound(template_length)) for template_length in range(26, largest + 1, 2)]
+    for template_length in (26, 34, largest):
+        runs += [(template_length, tx_bound(template_length) + extra) for extra in (1, 2, 4, 8, 12)]
+    for index, (template_length, payload) in enumerate(runs):
+        path = index % paths
+        payload = min(payload, bench.sizes.max_payload)
+        template = template_bytes(path, template_length, 0xC00 + path)
+        bench.configure_all([write(path, 0x00, 0)] +
+                            bench.setup_path(path, payload=payload, template=template, tx_seq=index * 257, ctrl=2))
+        rng = random.Random(index)
+        for _ in range(24 * payload):
+            bench.framer.append((path, rng.randrange(256)))
+        bench.run(24 * payload)
+        bench.wait_egress()
+        bench.configure([read(path, 0x19)])
+        bench.wait_egress()
+    bench.read_back()
+    bench.run(20)
+
+
 def case_timebase(bench):
     bench.power_up()
     active = [0, 1, 2, 3]
@@ -2054,6 +2079,7 @@ CASES = {
     "timebase": case_timebase,
     "config": case_config,
     "murphi": case_murphi,
+    "txbound": case_txbound,
 }
 
 ECO_CASES = {

@@ -392,6 +392,63 @@ def test_overrun_when_both_halves_wait():
     assert payloads == [[0, 1, 2, 3], [4, 5, 6, 7]]
 
 
+@pytest.mark.parametrize("template_length, payload", [(26, 14), (34, 17), (36, 17), (62, 26)])
+def test_one_path_at_the_framer_rate_bound(template_length, payload):
+    test_bench = bench(paths=12)
+    template = g.template_bytes(0, template_length, 0x55)
+    test_bench.configure_all(test_bench.setup_path(0, payload=payload, template=template, ctrl=2))
+    for index in range(40 * payload):
+        test_bench.framer.append((0, index & 0xFF))
+    test_bench.run(40 * payload)
+    test_bench.wait_egress()
+    assert test_bench.model.counters[0]["overrun"] == 0
+    assert sum(1 for packet in test_bench.model.egress if packet.stream == 0) == 40
+
+
+def test_half_freed_by_the_read_of_the_last_payload_word():
+    # T = 34 and P = 17 put payload byte 16 in beat 14, whose word is read with beat 11
+    packet = m.DataPacket(0, 0, 0, [0] * 34, [0] * 17, 100, 110)
+    assert packet.free_after == {"fast": (10, 2), "slow": (12, 0)}
+    timer = m.EgressTimer("slow", 1, True)
+    timer.add(packet, 15)
+    for cycle in range(100, 130):
+        timer.cycle(cycle, 1)
+    assert packet.freed["slow"] == 110 + 12
+    assert packet.sent["slow"] == 110 + 15
+
+
+def test_payload_judged_at_the_end_of_its_first_word():
+    test_bench = bench()
+    model = test_bench.model
+    template = g.template_bytes(0, 34, 0x55)
+    test_bench.configure_all(test_bench.setup_path(0, payload=20, template=template, ctrl=2))
+    test_bench.tready_source = lambda _: 0
+    for index in range(60):
+        test_bench.framer.append((0, index))
+    test_bench.run(40)
+    # the third payload starts at byte 40 and is counted at its eighth byte
+    assert model.counters[0]["overrun"] == 0
+    test_bench.run(10)
+    assert model.counters[0]["overrun"] == 1
+    test_bench.tready_source = None
+    test_bench.wait_egress()
+
+
+def test_payload_write_bound_follows_byte_order():
+    model = m.CesModel(12)
+    model.write_edge = 0
+    model.cfg[0].tx_enable = 1
+    model.cfg[0].tx_len = 9
+    model.template[0:9] = [0] * 9
+    model.cfg[0].tmpl_len = 34
+    for edge, byte in zip(range(50, 59), range(9)):
+        model._framer_byte(m.Stim(rx_valid=1, rx_path=0, rx_data=byte), edge, 0)
+    # byte 8 ends a word at edge 57 and byte 9 the payload at edge 58, one edge later
+    packet = model.assembly[0]["queued"][0]
+    assert model.write_edge == 63
+    assert packet.due == 63 + m.FIRST_BEAT_DELAY
+
+
 def test_done_waits_for_a_write_queued_behind_reads():
     test_bench = bench()
     model = test_bench.model

@@ -34,7 +34,7 @@ module ces_pktz
   input  logic [8:0]             pay_read_addr,
   output logic [63:0]            pay_read_data,
 
-  // a half is free again once its packet has left
+  // a half is free again once its last payload word has been read
   input  logic                   pay_release,
   input  logic [4:0]             pay_release_path,
   input  logic                   pay_release_half
@@ -82,38 +82,44 @@ module ces_pktz
   logic [PATHS-1:0][COUNT_BITS-1:0] byte_count;
   logic [PATHS-1:0]                 current_half;
   logic [2*PATHS-1:0]               half_full;       // half h of path p at 2 * p + h
+  logic [2*PATHS-1:0]               half_taken;      // its payload has left the ready queue
   logic [PATHS-1:0]                 dropping;
   logic [PATHS-1:0][63:0]           assembly;
   logic [2*PATHS-1:0][31:0]         payload_time;
   logic [PATHS-1:0]                 path_start;
   logic [PATHS-1:0]                 path_last;
   logic [PATHS-1:0]                 path_word_end;
+  logic [PATHS-1:0]                 path_judge;
   logic [PATHS-1:0]                 path_full;
+  logic [PATHS-1:0]                 path_taken;
   logic [PATHS-1:0]                 path_discard;
   logic [PATHS-1:0]                 path_blocked;
   logic [PATHS-1:0]                 path_keep;
   logic [COUNT_BITS-1:0]            byte_index;
-  logic                             byte_enabled;
   logic                             byte_half;
-  logic                             byte_start;
-  logic                             byte_full;
   logic                             byte_last;
   logic                             byte_word_end;
+  logic                             byte_overrun;
   logic                             byte_blocked;
   logic                             byte_keep;
   logic                             write_room;
 
   assign byte_hit = rx_valid ? PATHS'(1) << rx_path : '0;
 
-  // A payload that starts while its half still waits to be sent is dropped whole. So is
-  // one whose word finds the write queue full, which takes more completions in a burst
-  // than the queue is sized for.
+  // A payload is judged at the byte that ends its first word, so the egress has until
+  // then to free its half. A start on a half whose payload has not yet been taken is
+  // discarded at once, because that half cannot be freed in time and its timestamp must
+  // be kept. A word that finds the write queue full also drops its payload, which takes
+  // more completions in a burst than the queue is sized for.
   for (genvar p = 0; p < PATHS; p++) begin : g_decide
     assign path_start[p] = byte_count[p] == '0;
     assign path_last[p] = 9'(byte_count[p]) + 9'd1 == cfg_tx_len[p];
     assign path_word_end[p] = (byte_count[p][2:0] == 3'd7) || path_last[p];
+    assign path_judge[p] = (byte_count[p][COUNT_BITS-1:3] == '0) & path_word_end[p];
     assign path_full[p] = current_half[p] ? half_full[2 * p + 1] : half_full[2 * p];
-    assign path_discard[p] = path_start[p] ? path_full[p] : dropping[p];
+    assign path_taken[p] = current_half[p] ? half_taken[2 * p + 1] : half_taken[2 * p];
+    assign path_discard[p] = path_judge[p] ? path_full[p] | (~path_start[p] & dropping[p]) :
+                             path_start[p] ? path_full[p] & ~path_taken[p] : dropping[p];
     assign path_blocked[p] = byte_hit[p] & rx_enable[p] & ~path_discard[p] & path_word_end[p] & ~write_room;
     assign path_keep[p] = byte_hit[p] & rx_enable[p] & ~path_discard[p] & ~(path_word_end[p] & ~write_room);
   end
@@ -128,12 +134,10 @@ module ces_pktz
     end
   end
 
-  assign byte_enabled = |(byte_hit & rx_enable);
   assign byte_half = |(byte_hit & current_half);
-  assign byte_start = |(byte_hit & path_start);
-  assign byte_full = |(byte_hit & path_full);
   assign byte_last = |(byte_hit & path_last);
   assign byte_word_end = |(byte_hit & path_word_end);
+  assign byte_overrun = |(byte_hit & rx_enable & path_judge & path_discard);
   assign byte_blocked = |path_blocked;
   assign byte_keep = |path_keep;
 
@@ -162,18 +166,25 @@ module ces_pktz
       logic        time_clk;
       logic [31:0] time_word;
       logic        fill;
+      logic        take_hit;
       logic        release_hit;
 
       assign fill = path_keep[p] & path_last[p] & (current_half[p] == 1'(h));
+      assign take_hit = pay_take & (pay_path == 5'(p)) & (pay_half == 1'(h));
       assign release_hit = pay_release & (pay_release_path == 5'(p)) & (pay_release_half == 1'(h));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           half_full[2 * p + h] <= 1'b0;
+          half_taken[2 * p + h] <= 1'b0;
         end else if (fill) begin
           half_full[2 * p + h] <= 1'b1;
+          half_taken[2 * p + h] <= 1'b0;
         end else if (release_hit) begin
           half_full[2 * p + h] <= 1'b0;
+          half_taken[2 * p + h] <= 1'b0;
+        end else if (take_hit) begin
+          half_taken[2 * p + h] <= 1'b1;
         end
       end
 
@@ -221,7 +232,7 @@ module ces_pktz
       cnt_overrun_valid <= 1'b0;
       cnt_overrun_path <= '0;
     end else begin
-      cnt_overrun_valid <= byte_enabled & ((byte_start & byte_full) | byte_blocked);
+      cnt_overrun_valid <= byte_overrun | byte_blocked;
       cnt_overrun_path <= rx_path;
     end
   end

@@ -85,7 +85,6 @@ module ces_tx_build
     logic       first;
     logic       last;
     logic [3:0] keep;
-    logic       data_end;
     logic       response_end;
   } beat_t;
 
@@ -100,9 +99,9 @@ module ces_tx_build
   logic                  pick_data;
 
   // NEXT PACKET
-  typedef enum logic [1:0] {
+  // A data packet is prepared from the ready queue's head in the cycle it is picked.
+  typedef enum logic {
     NEXT_EMPTY,
-    NEXT_LOAD,
     NEXT_READY
   } next_state_t;
 
@@ -129,7 +128,7 @@ module ces_tx_build
     load_template_length = '0;
     load_payload_length = '0;
     for (int p = 0; p < PATHS; p++) begin
-      if (next_path == 5'(p)) begin
+      if (pay_path == 5'(p)) begin
         load_template_length = load_template_length | cfg_tmpl_len[p];
         load_payload_length = load_payload_length | cfg_tx_len[p];
       end
@@ -178,14 +177,13 @@ module ces_tx_build
   logic        room;
 
   // OUTPUT QUEUE
-  logic [OUT_DEPTH-1:0][38:0] out_entry;
+  logic [OUT_DEPTH-1:0][37:0] out_entry;
   logic [2:0]                 out_count;
   logic [1:0]                 out_head;
   logic [1:0]                 out_tail;
   logic                       out_load;
   logic                       out_push;
-  logic [38:0]                formed;
-  logic                       port_data_end;
+  logic [37:0]                formed;
   logic                       port_response_end;
 
   assign in_flight = 3'(stage1.valid) + 3'(stage2.valid) + 3'(stage3.valid);
@@ -204,7 +202,6 @@ module ces_tx_build
     issue_beat.first = current_first;
     issue_beat.last = current_beats == 6'd1;
     issue_beat.keep = (current_beats == 6'd1) ? current_keep : 4'b1111;
-    issue_beat.data_end = (current_beats == 6'd1) & (current_phase != PHASE_RESPONSE);
     issue_beat.response_end = (current_beats == 6'd1) & (current_phase == PHASE_RESPONSE);
     issue_template = 1'b0;
     issue_template_addr = current_template;
@@ -364,28 +361,25 @@ module ces_tx_build
             next_beats <= 6'(resp_beats);
             response_claimed <= 1'b1;
           end else if (pick_data) begin
-            next_state <= NEXT_LOAD;
+            next_state <= NEXT_READY;
             next_response <= 1'b0;
             next_path <= pay_path;
             next_half <= pay_half;
             next_time <= pay_time;
             pay_take <= 1'b1;
+            next_beats <= 6'((load_total + 10'd11) >> 2);
+            next_header <= 4'((load_template_length - 6'd6) >> 2);
+            next_mode_b <= load_template_length[1];
+            case (load_total[1:0])
+              2'd1: next_keep <= 4'b0001;
+              2'd2: next_keep <= 4'b0011;
+              2'd3: next_keep <= 4'b0111;
+              default: next_keep <= 4'b1111;
+            endcase
+            next_units <= 6'((10'(load_payload_length) + 10'd3) >> 2);
+            next_template <= 8'(pay_path * 8'(STRIDE));
+            next_payload <= 9'(({4'd0, pay_path, 1'b0} + 10'(pay_half)) * 10'(HALF_WORDS));
           end
-        end
-        NEXT_LOAD: begin
-          next_state <= NEXT_READY;
-          next_beats <= 6'((load_total + 10'd11) >> 2);
-          next_header <= 4'((load_template_length - 6'd6) >> 2);
-          next_mode_b <= load_template_length[1];
-          case (load_total[1:0])
-            2'd1: next_keep <= 4'b0001;
-            2'd2: next_keep <= 4'b0011;
-            2'd3: next_keep <= 4'b0111;
-            default: next_keep <= 4'b1111;
-          endcase
-          next_units <= 6'((10'(load_payload_length) + 10'd3) >> 2);
-          next_template <= 8'(next_path * 8'(STRIDE));
-          next_payload <= 9'(({4'd0, next_path, 1'b0} + 10'(next_half)) * 10'(HALF_WORDS));
         end
         default: begin
           if (start) begin
@@ -551,8 +545,8 @@ module ces_tx_build
   end
 
   assign formed = (stage3.kind == BEAT_RESPONSE) ?
-                  {stage3.response_end, stage3.data_end, response_last, response_keep, formed_data} :
-                  {stage3.response_end, stage3.data_end, stage3.last, stage3.keep, formed_data};
+                  {stage3.response_end, response_last, response_keep, formed_data} :
+                  {stage3.response_end, stage3.last, stage3.keep, formed_data};
 
   // The sequence number is taken when a data packet's first beat is formed, at least
   // nine cycles after the previous packet of the path was counted.
@@ -580,14 +574,12 @@ module ces_tx_build
   // OUTPUT QUEUE AND PORT REGISTERS
   // The port's ready drives only the load of the port registers and of this queue. The
   // queue absorbs the beats that were issued before a stall became visible.
-  logic        out_data_end;
   logic        out_response_end;
-  logic [38:0] out_next;
+  logic [37:0] out_next;
 
   assign out_load = ~m_axis_tvalid | m_axis_tready;
   assign out_push = stage3.valid & ~(out_load & (out_count == '0));
   assign out_next = out_entry[out_head];
-  assign port_data_end = m_axis_tvalid & m_axis_tready & out_data_end;
   assign port_response_end = m_axis_tvalid & m_axis_tready & out_response_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -600,7 +592,6 @@ module ces_tx_build
       m_axis_tdata <= '0;
       m_axis_tkeep <= '0;
       m_axis_tlast <= 1'b0;
-      out_data_end <= 1'b0;
       out_response_end <= 1'b0;
     end else begin
       if (out_push) begin
@@ -609,11 +600,11 @@ module ces_tx_build
       end
       if (out_load) begin
         if (out_count != '0) begin
-          {out_response_end, out_data_end, m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= out_next;
+          {out_response_end, m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= out_next;
           m_axis_tvalid <= 1'b1;
           out_head <= out_head + 2'd1;
         end else if (stage3.valid) begin
-          {out_response_end, out_data_end, m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= formed;
+          {out_response_end, m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= formed;
           m_axis_tvalid <= 1'b1;
         end else begin
           m_axis_tvalid <= 1'b0;
@@ -624,32 +615,19 @@ module ces_tx_build
   end
 
   // RELEASE
-  // A half is released when the last beat of its packet leaves the port. At most two
-  // data packets end between issue and the port.
-  logic [1:0][5:0] release_entry;
-  logic [1:0]      release_count;
-
+  // A half is released with the read of its last payload word. The next payload for it
+  // is judged at the end of its first word, so its first write comes later still.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_entry <= '0;
-      release_count <= '0;
       pay_release <= 1'b0;
       pay_release_path <= '0;
       pay_release_half <= 1'b0;
       resp_sent <= 1'b0;
     end else begin
-      pay_release <= port_data_end;
-      pay_release_path <= release_entry[0][5:1];
-      pay_release_half <= release_entry[0][0];
+      pay_release <= issue & issue_unit & ~current_upper & (current_units <= 6'd2);
+      pay_release_path <= current_path;
+      pay_release_half <= current_half;
       resp_sent <= port_response_end;
-      if (port_data_end) begin
-        release_entry[0] <= release_entry[1];
-      end
-      if (issue_last && current_phase != PHASE_RESPONSE) begin
-        release_entry[release_count - 2'(port_data_end)] <= {current_path, current_half};
-      end
-      release_count <= release_count + 2'(issue_last & (current_phase != PHASE_RESPONSE)) -
-                       2'(port_data_end);
     end
   end
 
