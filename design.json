@@ -65,7 +65,8 @@
       "+test=timebase",
       "+test=config",
       "+test=murphi",
-      "+test=txbound"
+      "+test=txbound",
+      "+test=resporder"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -7,8 +7,8 @@ fixed in the plan unless the row says otherwise. A second review covered the arc
 changes that followed, and the protocol models and the sizing work added later findings.
 Cases 7 to 9 of the second table come from the timing closure of flow_13b, not from a review.
 Bench runs are named as in the testbench (``workload``, ``resets``, ``burst``, ``order``,
-``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``, ``txbound``). Layout runs are recorded in
-``runs/``.
+``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``, ``txbound``, ``resporder``).
+Layout runs are recorded in ``runs/``.
 
 First review
 ------------
@@ -285,6 +285,17 @@ Later findings
        of its last word, and a packet is prepared in the cycle it is picked. The
        specification derives the latency condition beside the bound.
      - ``txbound`` (one path at the bound for every ``T``, and up to 12 bytes above it)
+   * - L9
+     - A request without commands is complete at ``k_last + 1``, but a data packet that
+       completes up to 11 cycles later leaves before its response. With three packets
+       queued behind a stall, a response can also pass the second when it becomes ready
+       just after a packet has started.
+     - medium
+     - fixed. Both kinds are counted at fixed delays after their completion edges, and a
+       response is picked only after its place is known. The testbench checks the order of
+       the two streams.
+     - ``resporder`` (a payload swept over each kind of response, and a response swept
+       over a drain of three packets)
 
 Release 1.1 plan
 ----------------

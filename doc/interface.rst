@@ -466,13 +466,20 @@ Egress
 ``m_axis_tvalid`` stays 1 from the first to the last beat of a packet, and data are held
 while ``m_axis_tready`` is 0. There is at most one idle cycle between packets, and packets
 never interleave. Data packets leave in the order they completed. A configuration response
-goes after the data packets already queued when the response became ready, and ahead of
-later ones.
+goes after the data packets complete before it, and ahead of those complete at the same edge
+or later.
 
 A data packet is complete at the edge that takes its last framer byte. A response is
-complete at the edge after the later of its last command's execution and its request's last
-beat. A packet's first beat is valid no earlier than the cycle after it is complete. Its last
-beat is transferred no later than if every packet were sent in the order of completion, each
+complete at the edge after its eighth command's execution, or, with fewer commands, at
+``max(E, k_last) + 1``, where ``E`` is its last command's execution and ``k_last`` accepts
+the request's last beat, and at ``k_last + 1`` without commands. A command executes at
+``E = a + 8`` (Command timing), except that a template command that is not rejected
+executes at its template SRAM access, which comes later and waits for the egress's template
+reads. A data packet that completes between ``a + 9`` of such a command and the response's
+completion can therefore go on either side of the response.
+
+A packet's first beat is valid no earlier than the cycle after it is complete. Its last beat
+is transferred no later than if every packet were sent in the order of completion, each
 starting in its due cycle or after one idle cycle behind the previous packet, whichever is
 later, with the stalls of ``m_axis_tready``. A response is due 32 cycles after it is
 complete. A data packet is due 7 cycles after the edge that writes its last payload word.

@@ -1,9 +1,13 @@
 Verification
 ============
 
-The testbench replays cases that the Python reference model writes, nine runs for each path
-count and twelve for the ECO revision, and compares every egress beat, framer answer and
-frequency word with the model. The runs at 12 paths are the ones that sign-off reads. ``make
+The testbench replays cases that the Python reference model writes, eleven runs for each
+path count and twelve for the ECO revision, and compares every egress beat, framer answer and
+frequency word with the model. A case lists the data packets and configuration responses in
+the order that the interface gives them, and the bench also fails a packet of one stream that
+leaves ahead of an earlier packet of the other. Where the interface leaves that order open (a
+data packet completing while a response's template commands may still run) the model stops
+the case, so the generated cases avoid it. The runs at 12 paths are the ones that sign-off reads. ``make
 test`` also builds and runs the bench at 16 and 24 paths, the four-state check in Icarus, its
 planted fault, and the ECO revision's bench with its case check.
 
@@ -122,9 +126,8 @@ on the base RTL, so each of them sees the hold.
 Known weaknesses
 ----------------
 
-- The bench matches data packets and configuration responses separately, so the interface
-  rule that a response leaves after the data packets already queued when it became ready is
-  not checked. The RTL fixes that order a few cycles after the completion edge that the
-  interface names.
+- A response with template commands is checked against data packets only outside the time
+  that its template accesses may take, because the interface bounds that time without fixing
+  it. The ``resporder`` run places data packets before that time and after it.
 - The ``depth`` case carries the all-path sweep as well as the depth tests, so the case files
   are about 12 MB.

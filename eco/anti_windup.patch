@@ -9,7 +9,7 @@ diff -ru a/rtl/ces.sv b/rtl/ces.sv
    logic [31:0]            cfg_emax;
    logic                   fnom_we;
    logic [4:0]             fnom_path;
-@@ -441,11 +442,13 @@
+@@ -442,11 +443,13 @@
      .tsu_valid       (tsu_valid),
      .cfg_kp          (cfg_kp),
      .cfg_ki          (cfg_ki),
@@ -23,7 +23,7 @@ diff -ru a/rtl/ces.sv b/rtl/ces.sv
      .f_we            (f_we),
      .f_path          (f_path),
      .f_value         (f_value),
-@@ -613,6 +616,7 @@
+@@ -617,6 +620,7 @@
      .cfg_fnom          (cfg_fnom),
      .cfg_kp            (cfg_kp),
      .cfg_ki            (cfg_ki),
@@ -34,7 +34,7 @@ diff -ru a/rtl/ces.sv b/rtl/ces.sv
 diff -ru a/rtl/ces_cfg.sv b/rtl/ces_cfg.sv
 --- a/rtl/ces_cfg.sv
 +++ b/rtl/ces_cfg.sv
-@@ -85,6 +85,7 @@
+@@ -87,6 +87,7 @@
    output logic [PATHS-1:0][31:0] cfg_fnom,
    output logic [4:0]             cfg_kp,
    output logic [4:0]             cfg_ki,
@@ -42,7 +42,7 @@ diff -ru a/rtl/ces_cfg.sv b/rtl/ces_cfg.sv
    output logic [31:0]            cfg_emax,
  
    // nominal frequency load, valid in the cycle before the write edge
-@@ -673,9 +674,11 @@
+@@ -688,9 +689,11 @@
      if (!rst_n) begin
        cfg_kp <= 5'd8;
        cfg_ki <= 5'd16;
@@ -54,7 +54,7 @@ diff -ru a/rtl/ces_cfg.sv b/rtl/ces_cfg.sv
      end
    end
  
-@@ -742,7 +745,7 @@
+@@ -757,7 +760,7 @@
                                     {16'd0, count_value[c * PATHS + p]});
        end
      end

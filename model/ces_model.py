@@ -14,6 +14,7 @@ OFFER_DELAY = 3            # beat to write offer
 DONE_DELAY = 10            # last beat to done check
 COMMAND_DELAY = 8          # command beat to register update
 RESPONSE_LATENCY = 32      # response complete to its first beat, at the latest
+TEMPLATE_WAIT = 32         # a template command's execution after its E or the previous one
 WRITE_DELAY = 2            # framer byte edge to the payload write queue
 WRITE_GAP = 2              # payload writes wait at most one cycle for a read
 FIRST_BEAT_DELAY = 7       # payload write to the data packet's first beat, at the latest
@@ -205,7 +206,10 @@ class Frame:
         self.last_commit = 0
         self.offers_final = False
         self.commands = 0
+        self.executed = 0
         self.command_edges = []
+        self.template_edges = []
+        self.closed = False
         self.response = None
 
 
@@ -253,6 +257,7 @@ class ResponsePacket:
         self.words = []
         self.ready = None
         self.due = None
+        self.beats = 0
         self.sent = {}
 
     def wire(self):
@@ -347,6 +352,8 @@ class CesModel:
         self.max_fifo = 0
         self.timers = (EgressTimer("fast", 0, False), EgressTimer("slow", 1, True))
         self.commands = {}
+        self.responses_due = {}
+        self.order_windows = []
         self.frame = None
         self._ref_reset()
         self._core_reset()
@@ -362,7 +369,7 @@ class CesModel:
         self.alive2 = 0
 
     def _core_reset(self):
-        if self.commands or (self.frame is not None and self.frame.kind == "config"):
+        if self.commands or (self.frame is not None and self.frame.kind == "config") or self.responses_due:
             raise Unspecified("core reset during a configuration packet")
         for timer in self.timers:
             if timer.name == "slow" and timer.busy():
@@ -415,6 +422,11 @@ class CesModel:
         self.accepted = False
 
     # OUTPUTS
+
+    def egress_busy(self, timer=None):
+        """A packet may not yet have been sent, or a response is not yet complete or placed."""
+        timers = self.timers if timer is None else [t for t in self.timers if t.name == timer]
+        return bool(self.commands) or bool(self.responses_due) or any(t.busy() for t in timers)
 
     @property
     def tready(self):
@@ -526,6 +538,13 @@ class CesModel:
         # ENABLE CHANGES
         for path in range(self.paths):
             self._follow_enable(path, edge)
+
+        # RESPONSE ORDER
+        # A response complete at this edge goes ahead of a data packet complete at it.
+        for response in self.responses_due.pop(edge, []):
+            self.egress.append(response)
+            for timer in self.timers:
+                timer.add(response, response.beats)
 
         # PACKETIZER
         self._framer_byte(stim, edge, t_before)
@@ -1025,7 +1044,6 @@ class CesModel:
         header[0:6], header[6:12] = header[6:12], header[0:6]
         frame.response = ResponsePacket(header)
         self.last_response = frame.response
-        self.egress.append(frame.response)
 
     def _parse_config(self, frame, edge):
         data = frame.data
@@ -1038,12 +1056,24 @@ class CesModel:
             self.commands.setdefault(when, []).append(command)
             frame.command_edges.append(when)
             frame.commands += 1
-        if frame.ended:
-            response = frame.response
-            response.ready = max(frame.command_edges + [frame.last_edge]) + 1
-            beats = beats_of_length(len(response.header) + 8 * frame.commands)
-            for timer in self.timers:
-                timer.add(response, beats)
+        if frame.ended and not frame.commands and not frame.closed:
+            self._response_complete(frame, frame.last_edge)
+
+    def _response_complete(self, frame, edge):
+        """Place the response among the data packets, one edge after its last command or beat."""
+        frame.closed = True
+        response = frame.response
+        response.beats = beats_of_length(len(response.header) + 8 * frame.commands)
+        low = edge + 1
+        executed = None
+        for when in frame.template_edges:
+            executed = max(when, executed if executed is not None else when) + TEMPLATE_WAIT
+        high = low if executed is None else max(low, executed + 1)
+        response.ready = low
+        response.due = high + RESPONSE_LATENCY
+        self.responses_due.setdefault(low, []).append(response)
+        if high > low:
+            self.order_windows.append((low, high))
 
     def _guard_read(self, name, path, edge):
         changed = self.changed.get((name, path))
@@ -1056,7 +1086,13 @@ class CesModel:
         path = word0 >> 16 & 0xFF
         addr = word0 & 0xFFFF
         status, data, write = self._execute(opcode, path, addr, word1, edge)
-        command.frame.response.words.append(((word0 & ~0x0F000000) | status << 24, data & MASK32))
+        frame = command.frame
+        frame.response.words.append(((word0 & ~0x0F000000) | status << 24, data & MASK32))
+        if opcode in (3, 4) and status == 0:
+            frame.template_edges.append(edge)
+        frame.executed += 1
+        if frame.executed == frame.commands and (frame.ended or frame.commands == 8):
+            self._response_complete(frame, edge)
         return write
 
     def _execute(self, opcode, path, addr, value, edge):
@@ -1279,6 +1315,9 @@ class CesModel:
         if assembly["count"] < cfg.tx_len:
             return
         if not assembly["discard"]:
+            self.order_windows = [window for window in self.order_windows if window[1] > edge]
+            if any(low <= edge for low, high in self.order_windows):
+                raise Unspecified("data packet complete while a response's template commands may run")
             base = path * self.sizes.stride
             words = self.template[base:base + (cfg.tmpl_len + 3) // 4]
             if any(word is None for word in words):

@@ -449,6 +449,67 @@ def test_payload_write_bound_follows_byte_order():
     assert packet.due == 63 + m.FIRST_BEAT_DELAY
 
 
+def order_bench():
+    test_bench = bench(paths=12)
+    template = g.template_bytes(0, 26, 0x55)
+    test_bench.configure_all(test_bench.setup_path(0, payload=20, template=template, ctrl=2))
+    test_bench.wait_egress()
+    return test_bench
+
+
+@pytest.mark.parametrize("request_commands, tail, delay", [
+    ([], (), 1),                                              # k_last + 1
+    ([g.read(0, 0x05)], (), 9),                               # last command's a + 9
+    ([g.read(0, 0x05)], (0xAA, 0xBB, 0xCC, 0xDD), 9),         # a single trailing word
+])
+def test_response_complete_edge(request_commands, tail, delay):
+    test_bench = order_bench()
+    frame = g.config_frame(request_commands, tail=tail)
+    complete = test_bench.cycle + 40
+    last = g.frame_complete(test_bench, frame, complete, len(request_commands)) if not tail else None
+    if tail:
+        # the command ends one beat before the frame
+        test_bench.send(frame, complete - 1 - m.COMMAND_DELAY - (len(g.to_beats(frame)) - 1) - test_bench.cycle)
+    test_bench.run(60)
+    response = test_bench.model.last_response
+    assert response.ready == complete
+    if last is not None:
+        assert test_bench.last_accept == last
+        assert last + delay == complete
+
+
+def test_eighth_command_completes_before_the_frame_ends():
+    test_bench = order_bench()
+    frame = g.config_frame([g.read(0, 0x00)] * 8, tail=[0] * 40)
+    test_bench.send(frame)
+    test_bench.drain_ingress()
+    response = test_bench.model.last_response
+    command_edge = test_bench.last_accept - 10
+    assert response.ready == command_edge + m.COMMAND_DELAY + 1
+    assert response.ready < test_bench.last_accept + 1
+
+
+@pytest.mark.parametrize("offset, data_first", [(-1, True), (0, False), (1, False)])
+def test_data_packet_against_response_at_its_completion_edge(offset, data_first):
+    test_bench = order_bench()
+    complete = test_bench.cycle + 60
+    g.frame_complete(test_bench, g.config_frame([]), complete, 0)
+    g.schedule_payload(test_bench, 0, 20, complete + offset, g.random.Random(1))
+    test_bench.run(100)
+    test_bench.wait_egress()
+    kinds = [packet.stream for packet in test_bench.model.egress[-2:]]
+    assert kinds == ([0, 1] if data_first else [1, 0])
+
+
+def test_template_command_leaves_the_order_open():
+    test_bench = order_bench()
+    complete = test_bench.cycle + 60
+    g.frame_complete(test_bench, g.config_frame([g.command(4, 0, 1)]), complete, 1)
+    g.schedule_payload(test_bench, 0, 20, complete + 5, g.random.Random(1))
+    with pytest.raises(m.Unspecified):
+        test_bench.run(100)
+
+
 def test_done_waits_for_a_write_queued_behind_reads():
     test_bench = bench()
     model = test_bench.model

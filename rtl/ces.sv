@@ -108,6 +108,7 @@ module ces #(
   logic [3:0]             resp_keep;
   logic                   resp_last;
   logic [4:0]             resp_beats;
+  logic                   resp_order;
   logic                   resp_sent;
   logic                   tmpl_req;
   logic                   tmpl_we;
@@ -160,7 +161,7 @@ module ces #(
   logic                   pay_half;
   logic [31:0]            pay_time;
   logic                   pay_take;
-  logic                   pay_commit;
+  logic                   pay_complete;
   logic                   pay_read;
   logic [8:0]             pay_read_addr;
   logic [63:0]            pay_read_data;
@@ -491,7 +492,7 @@ module ces #(
     .pay_half          (pay_half),
     .pay_time          (pay_time),
     .pay_take          (pay_take),
-    .pay_commit        (pay_commit),
+    .pay_complete      (pay_complete),
     .pay_read          (pay_read),
     .pay_read_addr     (pay_read_addr),
     .pay_read_data     (pay_read_data),
@@ -515,7 +516,7 @@ module ces #(
     .pay_half         (pay_half),
     .pay_time         (pay_time),
     .pay_take         (pay_take),
-    .pay_commit       (pay_commit),
+    .pay_complete     (pay_complete),
     .pay_read         (pay_read),
     .pay_read_addr    (pay_read_addr),
     .pay_read_data    (pay_read_data),
@@ -533,6 +534,7 @@ module ces #(
     .resp_keep        (resp_keep),
     .resp_last        (resp_last),
     .resp_beats       (resp_beats),
+    .resp_order       (resp_order),
     .resp_sent        (resp_sent),
     .tmpl_req         (tmpl_req),
     .tmpl_we          (tmpl_we),
@@ -557,6 +559,7 @@ module ces #(
     .hdr_valid         (hdr_valid),
     .hdr_data          (hdr_data),
     .hdr_keep          (hdr_keep),
+    .ingress_last      (s_axis_tvalid & s_axis_tready & s_axis_tlast),
     .cfg_busy          (cfg_busy),
     .resp_valid        (resp_valid),
     .resp_ready        (resp_ready),
@@ -564,6 +567,7 @@ module ces #(
     .resp_keep         (resp_keep),
     .resp_last         (resp_last),
     .resp_beats        (resp_beats),
+    .resp_order        (resp_order),
     .resp_sent         (resp_sent),
     .tmpl_req          (tmpl_req),
     .tmpl_we           (tmpl_we),

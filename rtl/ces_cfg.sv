@@ -17,6 +17,7 @@ module ces_cfg
   input  logic                   hdr_valid,
   input  logic [31:0]            hdr_data,
   input  logic [3:0]             hdr_keep,
+  input  logic                   ingress_last,     // ingress transfer with tlast, unregistered
   output logic                   cfg_busy,
 
   // response stream to ces_tx_build
@@ -26,6 +27,7 @@ module ces_cfg
   output logic [3:0]             resp_keep,
   output logic                   resp_last,
   output logic [4:0]             resp_beats,
+  output logic                   resp_order,
   input  logic                   resp_sent,
 
   // template access through ces_tx_build
@@ -1116,6 +1118,65 @@ module ces_cfg
         end
         default: response_state <= RESPONSE_IDLE;
       endcase
+    end
+  end
+
+  // RESPONSE ORDER
+  // resp_order marks the cycle two after the edge at which the response is complete:
+  // the edge after the execution of its last command (a + 8, or the template access
+  // for a template command), and without commands the edge after the request's last
+  // beat. With one to seven commands that beat is at most one beat after the last
+  // command, and after an eighth command later beats do not count.
+  logic       frame_end;
+  logic       frame_end_late;
+  logic       request_open;
+  logic       request_ended;
+  logic [2:0] order_wait;
+  logic [3:0] template_pending;
+  logic       order_sent;
+  logic       order_now;
+  logic       request_first;
+
+  assign request_first = hdr_valid & (response_state == RESPONSE_IDLE);
+  // A command in the request's last beat reaches cmd_valid in the cycle that the frame end
+  // first counts, so it holds the order for its own wait.
+  assign order_now = request_ended & ~cmd_valid & (order_wait == '0) & (template_pending == '0) & ~order_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end <= 1'b0;
+      frame_end_late <= 1'b0;
+      request_open <= 1'b0;
+      request_ended <= 1'b0;
+      order_wait <= '0;
+      template_pending <= '0;
+      order_sent <= 1'b0;
+      resp_order <= 1'b0;
+    end else begin
+      frame_end <= ingress_last;
+      frame_end_late <= frame_end;
+      resp_order <= order_now;
+      template_pending <= template_pending + 4'(exec_template) - 4'(tmpl_ack);
+      if (cmd_valid) begin
+        order_wait <= 3'd7;
+      end else if (order_wait != '0) begin
+        order_wait <= order_wait - 3'd1;
+      end
+      if (response_state == RESPONSE_SENT && resp_sent) begin
+        request_open <= 1'b0;
+        request_ended <= 1'b0;
+        order_sent <= 1'b0;
+      end else begin
+        if (request_first) begin
+          request_open <= 1'b1;
+        end
+        if ((frame_end_late && (request_open || request_first)) || (cmd_valid && cmd_last)) begin
+          request_ended <= 1'b1;
+        end
+        if (order_now) begin
+          order_sent <= 1'b1;
+        end
+      end
     end
   end
 

@@ -27,7 +27,7 @@ module ces_pktz
   output logic                   pay_half,
   output logic [31:0]            pay_time,
   input  logic                   pay_take,
-  output logic                   pay_commit,
+  output logic                   pay_complete,     // two cycles after a payload's completion edge
 
   // payload reads from ces_tx_build, data two edges after the request
   input  logic                   pay_read,
@@ -424,13 +424,13 @@ module ces_pktz
       pay_path <= '0;
       pay_half <= 1'b0;
       pay_time <= '0;
-      pay_commit <= 1'b0;
+      pay_complete <= 1'b0;
     end else begin
       pay_ready <= (queue_committed != '0) & ~pay_take;
       pay_path <= queue_next[5:1];
       pay_half <= queue_next[0];
       pay_time <= queue_time;
-      pay_commit <= queue_commit;
+      pay_complete <= queue_push;
     end
   end
 

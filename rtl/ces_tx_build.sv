@@ -20,7 +20,7 @@ module ces_tx_build
   input  logic                   pay_half,
   input  logic [31:0]            pay_time,
   output logic                   pay_take,
-  input  logic                   pay_commit,
+  input  logic                   pay_complete,
   output logic                   pay_read,
   output logic [8:0]             pay_read_addr,
   input  logic [63:0]            pay_read_data,
@@ -42,6 +42,7 @@ module ces_tx_build
   input  logic [3:0]             resp_keep,
   input  logic                   resp_last,
   input  logic [4:0]             resp_beats,
+  input  logic                   resp_order,
   output logic                   resp_sent,
 
   // template access for ces_cfg
@@ -89,12 +90,15 @@ module ces_tx_build
   } beat_t;
 
   // RESPONSE ORDER
-  // A response goes out after the data payloads that were ready when it arrived, and
-  // ahead of later ones.
+  // A response goes after the data packets complete before its own completion edge and
+  // ahead of the rest. Both kinds arrive two cycles after their edges, pay_complete for
+  // a payload and resp_order for a response, so the count taken with resp_order holds
+  // exactly the earlier payloads. None of the later ones can have been taken by then.
   logic                  response_seen;
   logic                  response_claimed;
   logic [QUEUE_BITS-1:0] data_waiting;
   logic [QUEUE_BITS-1:0] data_ahead;
+  logic                  response_next;
   logic                  pick_response;
   logic                  pick_data;
 
@@ -121,8 +125,9 @@ module ces_tx_build
   logic [8:0]  load_payload_length;
   logic [9:0]  load_total;
 
-  assign pick_response = resp_valid & ~response_claimed & (data_ahead == '0);
-  assign pick_data = pay_ready & ~pay_take;
+  assign response_next = response_seen & ~response_claimed & (data_ahead == '0);
+  assign pick_response = response_next & resp_valid;
+  assign pick_data = pay_ready & ~pay_take & ~response_next;
 
   always_comb begin
     load_template_length = '0;
@@ -399,8 +404,8 @@ module ces_tx_build
       data_waiting <= '0;
       data_ahead <= '0;
     end else begin
-      data_waiting <= data_waiting + QUEUE_BITS'(pay_commit) - QUEUE_BITS'(pay_take);
-      if (resp_valid && !response_seen) begin
+      data_waiting <= data_waiting + QUEUE_BITS'(pay_complete) - QUEUE_BITS'(pay_take);
+      if (resp_order) begin
         response_seen <= 1'b1;
         data_ahead <= data_waiting - QUEUE_BITS'(pay_take);
       end else if (pay_take && data_ahead != '0) begin

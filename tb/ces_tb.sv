@@ -84,8 +84,8 @@ module ces_tb;
   // FAILURE ACCOUNTING
   // Failures print with $display, because Verilator ends the run at the
   // first $error, before the summary and the verdict line.
-  typedef enum int {SETUP, TX, RCLK, TREADY, RESET, AXI, PACKET, KINDS} kind_t;
-  string kind_name [KINDS] = '{"setup", "fr_tx", "fr_rclk_en", "s_axis_tready", "reset", "axi", "packet"};
+  typedef enum int {SETUP, TX, RCLK, TREADY, RESET, AXI, PACKET, ORDER, KINDS} kind_t;
+  string kind_name [KINDS] = '{"setup", "fr_tx", "fr_rclk_en", "s_axis_tready", "reset", "axi", "packet", "order"};
   int    failures [KINDS] = '{default: 0};
   int    current_cycle = 0;
   int    last_failure = -1;                   // latest rclk, axi or packet failure
@@ -95,7 +95,7 @@ module ces_tb;
       $display("ERROR %s: %s", kind_name[kind], message);
     end
     failures[kind]++;
-    if (kind inside {RCLK, AXI, PACKET}) begin
+    if (kind inside {RCLK, AXI, PACKET, ORDER}) begin
       last_failure = current_cycle;
     end
   endfunction
@@ -188,6 +188,11 @@ module ces_tb;
 
     if (differs[0] == -1 || differs[1] == -1) begin
       stream = differs[0] == -1 ? 0 : 1;
+      // The case lists packets of both streams in the order the interface gives them.
+      if (stream_next[1 - stream] < stream_next[stream]) begin
+        fail(ORDER, $sformatf("packet from cycle %0d is stream %0d packet %0d, but stream %0d packet %0d comes first",
+                              packet_first_cycle, stream, stream_matched[stream], 1 - stream, stream_matched[1 - stream]));
+      end
       if (stream == 0) begin
         int bytes = 0;
         for (int b = 0; b < beat_count; b++) begin
