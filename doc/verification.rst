@@ -14,9 +14,10 @@ planted fault, and the ECO revision's bench with its case check.
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic. The draw of the RTL
-before RTL freeze (``signoff run --only mutants``, default seed) caught 27 of 30 and 19 of 20.
-Every survivor of that draw was read and answered as below.
+Sign-off draws 30 mutants over all modules and 20 more in control logic. With the default
+seed (``signoff run --only mutants``) the draw of the present RTL catches 28 of 30 and 20 of
+20, and the draw before RTL freeze caught 27 of 30 and 19 of 20. Every survivor of these
+draws was read and answered as below.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +37,12 @@ Every survivor of that draw was read and answered as below.
      - Not caught. The response content is unchanged but the response leaves one cycle
        earlier. The interface leaves the response time free within the egress bounds, so a
        bench written from the specification cannot see it. It stays a listed survivor.
-   * - ``ces_tx_build``: bit 8 of the release entry stuck at 1
-     - Equivalent. Issue stops at five queued beats and a data packet has at least nine, so
-       no earlier last beat is waiting when a last beat issues and entry 1 is never read.
+   * - ``ces``: the valid and ready terms of the ingress last beat that ends a request for the
+       response order stuck at 1
+     - A test gap. The bench drove ``s_axis_tlast`` only with ``s_axis_tvalid``. The
+       ``resporder`` run now pauses a request before its last word with ``s_axis_tlast`` high,
+       so under the mutant the response is placed ahead of data packets that complete before
+       it. Caught.
    * - ``ces_cfg``: the template-read term of the read decode stuck at 0
      - Equivalent. The data word written into a template read's word-1 entry is always
        overwritten by the template data before the response completes.
@@ -53,7 +57,7 @@ reachable while a bank is held for the longest time the design allows, and a don
 both stale and a duplicate) and five mutants that are equivalent or lie in cases the
 interface leaves free.
 
-Coverage with the extended cases is 98.1% of lines and 96.1% of branches.
+Coverage is 99.0% of lines and 97.8% of branches.
 
 ECO revision
 ------------
@@ -95,8 +99,10 @@ read their cases from ``tests/cases/eco/p12``.
 The function run of the ECO revision (``signoff run signoff/ces_eco.toml --only
 design,bench,coverage,mutants``, default seed) passes. Coverage is 98.2% of lines and 96.2% of
 branches. The mutants caught are 27 of 30 over all modules and 20 of 20 in control logic. The
-three survivors are the base draw's ``e_path`` reset, the held-data term of the response
-completion and bit 8 of the release entry, answered in the table above.
+three survivors are the base draw's ``e_path`` reset and the held-data term of the response
+completion, answered in the table above, and bit 8 of a release entry that the egress no
+longer has (equivalent, because issue stopped at five queued beats and a data packet has at
+least nine). That run was made before the egress changes and has not been repeated.
 
 No mutant of that draw falls on the changed lines, so the changed logic has planted faults of
 its own in ``signoff/ces_eco.toml``. Each is patched into the copy after ``make eco-rtl``, and

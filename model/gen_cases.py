@@ -186,6 +186,7 @@ class Bench:
         self.frames = collections.deque()
         self.beats = None
         self.beat_index = 0
+        self.pauses = {}
         self.ingress_source = None
         self.requests = collections.deque()
         self.request_source = None
@@ -226,7 +227,11 @@ class Bench:
                     self.frames.popleft()
                     self.beats = to_beats(frame)
                     self.beat_index = 0
-        if self.beats is not None:
+        if self.beats is not None and self.pauses.get(self.beat_index):
+            # tlast is free while tvalid is 0, so a pause drives it high
+            self.pauses[self.beat_index] -= 1
+            stim.s_tlast = 1
+        elif self.beats is not None:
             data, keep, last = self.beats[self.beat_index]
             stim.s_tvalid = 1
             stim.s_tdata = data
@@ -259,6 +264,7 @@ class Bench:
             self.beat_index += 1
             if self.beat_index == len(self.beats):
                 self.beats = None
+                self.pauses = {}
 
     def run(self, cycles):
         for _ in range(cycles):
@@ -279,6 +285,10 @@ class Bench:
 
     def send(self, frame, gap=0):
         self.frames.append((frame, gap))
+
+    def pause_before(self, beat, cycles):
+        """Withhold a beat of the next frame that starts, for a number of cycles."""
+        self.pauses[beat] = cycles
 
     # RESETS
 
@@ -1442,6 +1452,17 @@ def case_resporder(bench):
             schedule_payload(bench, 0, 20, complete + offset, rng)
             bench.run(100)
             bench.wait_egress()
+
+    # a request paused before its trailing word, with tlast high in the pause
+    frame = config_frame([], tail=(0xAA, 0xBB, 0xCC, 0xDD))
+    beats = len(to_beats(frame))
+    for offset in range(-10, 3):
+        complete = bench.cycle + 60
+        bench.send(frame, complete - 1 - beats - 6 - bench.cycle)
+        bench.pause_before(beats - 1, 6)
+        schedule_payload(bench, 0, 20, complete + offset, rng)
+        bench.run(100)
+        bench.wait_egress()
 
     # a response complete while the egress drains three queued packets
     for offset in range(40):

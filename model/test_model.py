@@ -425,10 +425,10 @@ def test_payload_judged_at_the_end_of_its_first_word():
     test_bench.tready_source = lambda _: 0
     for index in range(60):
         test_bench.framer.append((0, index))
-    test_bench.run(40)
+    test_bench.run(44)
     # the third payload starts at byte 40 and is counted at its eighth byte
     assert model.counters[0]["overrun"] == 0
-    test_bench.run(10)
+    test_bench.run(6)
     assert model.counters[0]["overrun"] == 1
     test_bench.tready_source = None
     test_bench.wait_egress()
@@ -493,7 +493,7 @@ def test_eighth_command_completes_before_the_frame_ends():
 def test_data_packet_against_response_at_its_completion_edge(offset, data_first):
     test_bench = order_bench()
     complete = test_bench.cycle + 60
-    g.frame_complete(test_bench, g.config_frame([]), complete, 0)
+    g.frame_complete(test_bench, g.config_frame([g.read(0, 0x05)]), complete, 1)
     g.schedule_payload(test_bench, 0, 20, complete + offset, g.random.Random(1))
     test_bench.run(100)
     test_bench.wait_egress()
