@@ -331,9 +331,9 @@ that completion. The half is freed by the read of the payload's last word, at th
 when beat ``r - 3`` is transferred, where ``r`` is the beat that carries the first byte of the
 last word (interface specification, Egress). The last word is written at most 5 edges after
 completion and the first beat is valid 7 cycles after that write, so beat ``r - 3`` is
-transferred ``r + 10`` edges after completion. The previous packet of the path has ended by
-then, because it started ``P`` cycles earlier and takes ``B = ceil((T + 8 + P) / 4)`` beats
-with ``B + 1 <= P``. The condition ``r + 10 <= P + 8`` follows from the same inequality,
+transferred ``r + 10`` edges after completion. The previous packet of the path does not
+hold up that first beat, because it started ``P`` cycles earlier and takes
+``B = ceil((T + 8 + P) / 4)`` beats with ``B + 1 <= P``. The condition ``r + 10 <= P + 8`` follows from the same inequality,
 because ``r <= B - 1 <= P - 2``. It is met with no edge to spare at ``T`` = 36 and ``P`` = 17
 (``r`` = 15).
 
