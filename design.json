@@ -65,8 +65,9 @@
       "+test=timebase",
       "+test=config",
       "+test=murphi",
-      "+test=farthest",
-      "+test=truncated"
+      "+test=receive",
+      "+test=txbound",
+      "+test=resporder"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -13,6 +13,11 @@ HEADER_DELAY = 2           # SEQ beat to header check
 OFFER_DELAY = 3            # beat to write offer
 DONE_DELAY = 10            # last beat to done check
 COMMAND_DELAY = 8          # command beat to register update
+RESPONSE_LATENCY = 32      # response complete to its first beat, at the latest
+TEMPLATE_WAIT = 32         # a template command's execution after its E or the previous one
+WRITE_DELAY = 2            # framer byte edge to the payload write queue
+WRITE_GAP = 2              # payload writes wait at most one cycle for a read
+FIRST_BEAT_DELAY = 7       # payload write to the data packet's first beat, at the latest
 FIFO_DEPTH = 4
 READY_LIMIT = 3            # FIFO entries after an edge that clear s_axis_tready
 
@@ -201,7 +206,10 @@ class Frame:
         self.last_commit = 0
         self.offers_final = False
         self.commands = 0
+        self.executed = 0
         self.command_edges = []
+        self.template_edges = []
+        self.closed = False
         self.response = None
 
 
@@ -217,14 +225,21 @@ class Command:
 class DataPacket:
     stream = 0
 
-    def __init__(self, path, seq, timestamp, template, payload, ready):
+    def __init__(self, path, seq, timestamp, template, payload, ready, due=None):
         self.path = path
         self.seq = seq
         self.timestamp = timestamp
         self.template = template
         self.payload = payload
         self.ready = ready
+        self.due = due
         self.sent = {}
+        self.freed = {}
+        # The beat that carries the first byte of the last payload word, whose read frees
+        # the half: at the transfer of beat r - 3 at the latest, and no earlier than two
+        # edges after the transfer of beat r - 5.
+        last_read = (len(template) + 8 + 8 * ((len(payload) - 1) // 8)) // 4
+        self.free_after = {"fast": (last_read - 4, 2), "slow": (last_read - 2, 0)}
 
     def wire(self):
         t = self.template
@@ -241,6 +256,8 @@ class ResponsePacket:
         self.header = header
         self.words = []
         self.ready = None
+        self.due = None
+        self.beats = 0
         self.sent = {}
 
     def wire(self):
@@ -253,18 +270,28 @@ class ResponsePacket:
 class EgressTimer:
     """Bounds the send time of egress packets, which the model leaves free."""
 
-    def __init__(self, name, latency, idle, strict):
+    def __init__(self, name, idle, strict):
         self.name = name
-        self.latency = latency
         self.idle = idle
         self.strict = strict
         self.queue = collections.deque()
         self.current = None
         self.left = 0
+        self.total = 0
         self.rest = 0
 
     def add(self, packet, beats):
         self.queue.append((packet, beats))
+
+    def start(self, packet):
+        """First cycle in which the packet's first beat can be valid (fast) or must be (slow)."""
+        if packet.ready is None:
+            return None
+        if self.name == "fast":
+            return packet.ready + 1
+        if packet.due is not None:
+            return packet.due
+        return packet.ready + RESPONSE_LATENCY
 
     def cycle(self, cycle, tready):
         if self.current is None:
@@ -273,17 +300,24 @@ class EgressTimer:
                 return
             chosen = None
             for index, (packet, beats) in enumerate(self.queue):
-                if packet.ready is not None and packet.ready + self.latency <= cycle:
+                start = self.start(packet)
+                if start is not None and start <= cycle:
                     chosen = index
                     break
                 if self.strict:
                     break
             if chosen is None:
                 return
-            self.current, self.left = self.queue[chosen]
+            self.current, self.total = self.queue[chosen]
+            self.left = self.total
             del self.queue[chosen]
         if tready:
             self.left -= 1
+            free_after = getattr(self.current, "free_after", None)
+            if free_after is not None:
+                beats, extra = free_after[self.name]
+                if self.total - self.left == beats:
+                    self.current.freed[self.name] = cycle + 1 + extra
             if self.left == 0:
                 self.current.sent[self.name] = cycle + 1
                 self.current = None
@@ -316,8 +350,10 @@ class CesModel:
         self.events = []
         self.notes = collections.Counter()
         self.max_fifo = 0
-        self.timers = (EgressTimer("fast", 1, 0, False), EgressTimer("slow", 32, 1, True))
+        self.timers = (EgressTimer("fast", 0, False), EgressTimer("slow", 1, True))
         self.commands = {}
+        self.responses_due = {}
+        self.order_windows = []
         self.frame = None
         self._ref_reset()
         self._core_reset()
@@ -333,7 +369,7 @@ class CesModel:
         self.alive2 = 0
 
     def _core_reset(self):
-        if self.commands or (self.frame is not None and self.frame.kind == "config"):
+        if self.commands or (self.frame is not None and self.frame.kind == "config") or self.responses_due:
             raise Unspecified("core reset during a configuration packet")
         for timer in self.timers:
             if timer.name == "slow" and timer.busy():
@@ -382,9 +418,15 @@ class CesModel:
         self.last_response = None
         self.assembly = [{"count": 0, "bytes": [], "ts": 0, "discard": False, "queued": []}
                          for _ in range(self.paths)]
+        self.write_edge = 0
         self.accepted = False
 
     # OUTPUTS
+
+    def egress_busy(self, timer=None):
+        """A packet may not yet have been sent, or a response is not yet complete or placed."""
+        timers = self.timers if timer is None else [t for t in self.timers if t.name == timer]
+        return bool(self.commands) or bool(self.responses_due) or any(t.busy() for t in timers)
 
     @property
     def tready(self):
@@ -496,6 +538,13 @@ class CesModel:
         # ENABLE CHANGES
         for path in range(self.paths):
             self._follow_enable(path, edge)
+
+        # RESPONSE ORDER
+        # A response complete at this edge goes ahead of a data packet complete at it.
+        for response in self.responses_due.pop(edge, []):
+            self.egress.append(response)
+            for timer in self.timers:
+                timer.add(response, response.beats)
 
         # PACKETIZER
         self._framer_byte(stim, edge, t_before)
@@ -995,7 +1044,6 @@ class CesModel:
         header[0:6], header[6:12] = header[6:12], header[0:6]
         frame.response = ResponsePacket(header)
         self.last_response = frame.response
-        self.egress.append(frame.response)
 
     def _parse_config(self, frame, edge):
         data = frame.data
@@ -1008,12 +1056,24 @@ class CesModel:
             self.commands.setdefault(when, []).append(command)
             frame.command_edges.append(when)
             frame.commands += 1
-        if frame.ended:
-            response = frame.response
-            response.ready = max(frame.command_edges + [frame.last_edge]) + 1
-            beats = beats_of_length(len(response.header) + 8 * frame.commands)
-            for timer in self.timers:
-                timer.add(response, beats)
+        if frame.ended and not frame.commands and not frame.closed:
+            self._response_complete(frame, frame.last_edge)
+
+    def _response_complete(self, frame, edge):
+        """Place the response among the data packets, one edge after its last command or beat."""
+        frame.closed = True
+        response = frame.response
+        response.beats = beats_of_length(len(response.header) + 8 * frame.commands)
+        low = edge + 1
+        executed = None
+        for when in frame.template_edges:
+            executed = max(when, executed if executed is not None else when) + TEMPLATE_WAIT
+        high = low if executed is None else max(low, executed + 1)
+        response.ready = low
+        response.due = high + RESPONSE_LATENCY
+        self.responses_due.setdefault(low, []).append(response)
+        if high > low:
+            self.order_windows.append((low, high))
 
     def _guard_read(self, name, path, edge):
         changed = self.changed.get((name, path))
@@ -1026,7 +1086,13 @@ class CesModel:
         path = word0 >> 16 & 0xFF
         addr = word0 & 0xFFFF
         status, data, write = self._execute(opcode, path, addr, word1, edge)
-        command.frame.response.words.append(((word0 & ~0x0F000000) | status << 24, data & MASK32))
+        frame = command.frame
+        frame.response.words.append(((word0 & ~0x0F000000) | status << 24, data & MASK32))
+        if opcode in (3, 4) and status == 0:
+            frame.template_edges.append(edge)
+        frame.executed += 1
+        if frame.executed == frame.commands and (frame.ended or frame.commands == 8):
+            self._response_complete(frame, edge)
         return write
 
     def _execute(self, opcode, path, addr, value, edge):
@@ -1216,6 +1282,9 @@ class CesModel:
         assembly["bytes"] = []
         assembly["discard"] = False
 
+    def _held(self, path, timer, edge):
+        return sum(1 for packet in self.assembly[path]["queued"] if not packet.freed.get(timer, edge + 1) <= edge)
+
     def _framer_byte(self, stim, edge, timestamp):
         path = stim.rx_path
         if not stim.rx_valid or path >= self.paths or not self.cfg[path].tx_enable:
@@ -1224,28 +1293,38 @@ class CesModel:
         assembly = self.assembly[path]
         assembly["queued"] = [packet for packet in assembly["queued"] if not sent_by(packet, "slow", edge)]
         if assembly["count"] == 0:
-            held_fast = self._unsent(path, "fast", edge - 1)
-            held_slow = self._unsent(path, "slow", edge - 1)
-            if held_fast >= 2:
-                assembly["discard"] = True
-                self._count(path, "overrun", edge)
-            elif held_slow < 2:
-                assembly["discard"] = False
-            else:
-                raise Unspecified("payload start while a half may still be unsent")
+            assembly["discard"] = False
             assembly["ts"] = timestamp
             assembly["bytes"] = []
         assembly["count"] += 1
         assembly["bytes"].append(stim.rx_data)
+
+        # the byte that ends the first word judges the payload
+        if assembly["count"] == min(8, cfg.tx_len):
+            if self._held(path, "fast", edge) >= 2:
+                assembly["discard"] = True
+                self._count(path, "overrun", edge)
+            elif self._held(path, "slow", edge) >= 2:
+                raise Unspecified("payload judged while a half may still be unsent")
+
+        # payload words reach the SRAM in byte order
+        word_end = assembly["count"] % 8 == 0 or assembly["count"] == cfg.tx_len
+        if word_end and assembly["count"] >= min(8, cfg.tx_len) and not assembly["discard"]:
+            self.write_edge = max(edge + WRITE_DELAY, self.write_edge) + WRITE_GAP
+
         if assembly["count"] < cfg.tx_len:
             return
         if not assembly["discard"]:
+            self.order_windows = [window for window in self.order_windows if window[1] > edge]
+            if any(low <= edge for low, high in self.order_windows):
+                raise Unspecified("data packet complete while a response's template commands may run")
             base = path * self.sizes.stride
             words = self.template[base:base + (cfg.tmpl_len + 3) // 4]
             if any(word is None for word in words):
                 raise Unspecified("data packet with an unwritten template")
             template = [words[i // 4] >> (8 * (i % 4)) & 0xFF for i in range(cfg.tmpl_len)]
-            packet = DataPacket(path, cfg.tx_seq, assembly["ts"], template, assembly["bytes"], edge)
+            packet = DataPacket(path, cfg.tx_seq, assembly["ts"], template, assembly["bytes"], edge,
+                                self.write_edge + FIRST_BEAT_DELAY)
             cfg.tx_seq = (cfg.tx_seq + 1) & 0xFFFF
             self.egress.append(packet)
             assembly["queued"].append(packet)

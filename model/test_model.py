@@ -455,6 +455,124 @@ def test_overrun_when_both_halves_wait():
     assert payloads == [[0, 1, 2, 3], [4, 5, 6, 7]]
 
 
+@pytest.mark.parametrize("template_length, payload", [(26, 14), (34, 17), (36, 17), (62, 26)])
+def test_one_path_at_the_framer_rate_bound(template_length, payload):
+    test_bench = bench(paths=12)
+    template = g.template_bytes(0, template_length, 0x55)
+    test_bench.configure_all(test_bench.setup_path(0, payload=payload, template=template, ctrl=2))
+    for index in range(40 * payload):
+        test_bench.framer.append((0, index & 0xFF))
+    test_bench.run(40 * payload)
+    test_bench.wait_egress()
+    assert test_bench.model.counters[0]["overrun"] == 0
+    assert sum(1 for packet in test_bench.model.egress if packet.stream == 0) == 40
+
+
+def test_half_freed_by_the_read_of_the_last_payload_word():
+    # T = 34 and P = 17 put payload byte 16 in beat 14, whose word is read with beat 11
+    packet = m.DataPacket(0, 0, 0, [0] * 34, [0] * 17, 100, 110)
+    assert packet.free_after == {"fast": (10, 2), "slow": (12, 0)}
+    timer = m.EgressTimer("slow", 1, True)
+    timer.add(packet, 15)
+    for cycle in range(100, 130):
+        timer.cycle(cycle, 1)
+    assert packet.freed["slow"] == 110 + 12
+    assert packet.sent["slow"] == 110 + 15
+
+
+def test_payload_judged_at_the_end_of_its_first_word():
+    test_bench = bench()
+    model = test_bench.model
+    template = g.template_bytes(0, 34, 0x55)
+    test_bench.configure_all(test_bench.setup_path(0, payload=20, template=template, ctrl=2))
+    test_bench.tready_source = lambda _: 0
+    for index in range(60):
+        test_bench.framer.append((0, index))
+    test_bench.run(44)
+    # the third payload starts at byte 40 and is counted at its eighth byte
+    assert model.counters[0]["overrun"] == 0
+    test_bench.run(6)
+    assert model.counters[0]["overrun"] == 1
+    test_bench.tready_source = None
+    test_bench.wait_egress()
+
+
+def test_payload_write_bound_follows_byte_order():
+    model = m.CesModel(12)
+    model.write_edge = 0
+    model.cfg[0].tx_enable = 1
+    model.cfg[0].tx_len = 9
+    model.template[0:9] = [0] * 9
+    model.cfg[0].tmpl_len = 34
+    for edge, byte in zip(range(50, 59), range(9)):
+        model._framer_byte(m.Stim(rx_valid=1, rx_path=0, rx_data=byte), edge, 0)
+    # byte 8 ends a word at edge 57 and byte 9 the payload at edge 58, one edge later
+    packet = model.assembly[0]["queued"][0]
+    assert model.write_edge == 63
+    assert packet.due == 63 + m.FIRST_BEAT_DELAY
+
+
+def order_bench():
+    test_bench = bench(paths=12)
+    template = g.template_bytes(0, 26, 0x55)
+    test_bench.configure_all(test_bench.setup_path(0, payload=20, template=template, ctrl=2))
+    test_bench.wait_egress()
+    return test_bench
+
+
+@pytest.mark.parametrize("request_commands, tail, delay", [
+    ([], (), 1),                                              # k_last + 1
+    ([g.read(0, 0x05)], (), 9),                               # last command's a + 9
+    ([g.read(0, 0x05)], (0xAA, 0xBB, 0xCC, 0xDD), 9),         # a single trailing word
+])
+def test_response_complete_edge(request_commands, tail, delay):
+    test_bench = order_bench()
+    frame = g.config_frame(request_commands, tail=tail)
+    complete = test_bench.cycle + 40
+    last = g.frame_complete(test_bench, frame, complete, len(request_commands)) if not tail else None
+    if tail:
+        # the command ends one beat before the frame
+        test_bench.send(frame, complete - 1 - m.COMMAND_DELAY - (len(g.to_beats(frame)) - 1) - test_bench.cycle)
+    test_bench.run(60)
+    response = test_bench.model.last_response
+    assert response.ready == complete
+    if last is not None:
+        assert test_bench.last_accept == last
+        assert last + delay == complete
+
+
+def test_eighth_command_completes_before_the_frame_ends():
+    test_bench = order_bench()
+    frame = g.config_frame([g.read(0, 0x00)] * 8, tail=[0] * 40)
+    test_bench.send(frame)
+    test_bench.drain_ingress()
+    response = test_bench.model.last_response
+    command_edge = test_bench.last_accept - 10
+    assert response.ready == command_edge + m.COMMAND_DELAY + 1
+    assert response.ready < test_bench.last_accept + 1
+
+
+@pytest.mark.parametrize("offset, data_first", [(-1, True), (0, False), (1, False)])
+def test_data_packet_against_response_at_its_completion_edge(offset, data_first):
+    test_bench = order_bench()
+    complete = test_bench.cycle + 60
+    g.frame_complete(test_bench, g.config_frame([g.read(0, 0x05)]), complete, 1)
+    g.schedule_payload(test_bench, 0, 20, complete + offset, g.random.Random(1))
+    test_bench.run(100)
+    test_bench.wait_egress()
+    kinds = [packet.stream for packet in test_bench.model.egress[-2:]]
+    assert kinds == ([0, 1] if data_first else [1, 0])
+
+
+def test_template_command_leaves_the_order_open():
+    test_bench = order_bench()
+    complete = test_bench.cycle + 60
+    g.frame_complete(test_bench, g.config_frame([g.command(4, 0, 1)]), complete, 1)
+    g.schedule_payload(test_bench, 0, 20, complete + 5, g.random.Random(1))
+    with pytest.raises(m.Unspecified):
+        test_bench.run(100)
+
+
 def test_done_waits_for_a_write_queued_behind_reads():
     test_bench = bench()
     model = test_bench.model
