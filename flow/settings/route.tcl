@@ -1,3 +1,3 @@
 # ROUTE
-set route_threads 8
+set route_threads 12
 set route_end_iteration 40
