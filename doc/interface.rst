@@ -426,9 +426,11 @@ byte of a payload takes ``T`` as held in cycle ``n`` as the payload's timestamp.
 alternate between the path's two halves. A payload is judged at the byte that ends its first
 word (byte 8, or its last byte if ``P`` is below 8). If both halves then hold unsent payloads,
 it is discarded whole and counted in ``CNT_OVERRUN``. A framer byte in cycle ``n`` is judged
-against the halves as they are at edge ``n + 1``. Completed payloads are queued,
-and data packets leave in the order their payloads completed. Clearing ``tx_enable``
-discards only the partial payload. Payloads already queued are still sent.
+against the halves as they are at edge ``n + 1``. A payload is also discarded from a later
+word whose last byte finds the packetizer's write queue (``PATHS / 2 + 4`` words) full.
+Completed payloads are queued, and data packets leave in the order their payloads completed.
+Clearing ``tx_enable`` discards only the partial payload. Payloads already queued are still
+sent.
 
 Data packet
 ~~~~~~~~~~~
@@ -693,9 +695,10 @@ Counter strobes are registered. A done result is counted in cycle ``D`` and a he
 drop in cycle ``h + 1``, or, when a done-check drop of the same kind is counted in that cycle,
 in the first later cycle without one. A gap is counted in cycle ``r + 1``, where ``r`` accepts
 the request that starts it. A parse or configuration drop is counted in cycle ``a + 1``, where
-``a`` accepts the beat that decides it (the frame's last beat at the latest). A counter holds
-its new value from the edge after its strobe (``D + 1``, ``h + 2``, ``r + 2``, ``a + 2``), and
-a clear at that edge wins.
+``a`` accepts the beat that decides it (the frame's last beat at the latest), and an overrun
+in cycle ``n + 2`` for the framer byte in cycle ``n`` that discards the payload. A counter
+holds its new value from the edge after its strobe (``D + 1``, ``h + 2``, ``r + 2``,
+``a + 2``), and a clear at that edge wins.
 
 .. list-table:: Reset values
    :header-rows: 1
