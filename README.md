@@ -7,7 +7,7 @@ jitter buffers in eight 512x64 SRAMs and played out to the framer as bytes. Each
 a shared PI engine whose frequency words drive one NCO per path, and the NCOs give the framer its
 recovered-clock enables. In the other direction framer bytes are packed into a 512x64 payload SRAM,
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
-with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,660 standard cells, against a planned 62,000.
+with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,656 standard cells (flow_17a), against a planned 62,000.
 
 <img src="runs/flow_14c/block.png" width="480" alt="routed block by unit, run flow_14c">
 
@@ -41,8 +41,33 @@ that the ECO had rerouted, and a buffer at that gate input mended it. The ECO re
 the holdover conformance approval (doc/integration.rst). `make handoff` builds both revisions' hand-off folders, whose files `handoff/manifest.csv` lists
 from these two runs.
 
+## Function mends after release 1.0
+
+Four function defects were found at the ports with legal input after release 1.0 was signed
+off. Release 1.0 and the 1.1 layouts below (flow_16b, eco_layout_16c) carry all four. `main`
+mends them in the RTL, and each mend has a bench case that fails on the earlier RTL and
+passes now.
+
+| defect | effect before the mend | mend | case |
+|---|---|---|---|
+| header check at `N` = 32 in the cycle after the request that ends the head slot | the packet for the farthest slot is counted in `CNT_DUP` and its slot is played as a gap | a distance of 32 reads as not valid (`ces_playout`) | `receive` |
+| one path taking a framer byte in every cycle at the framer rate bound | 13 of 40 payloads discarded at `T` = 34, `P` = 17 | a payload is judged at the end of its first word, a half is freed by the read of its last payload word, and a data packet is prepared in the cycle it is picked (`ces_pktz`, `ces_tx_build`) | `txbound` |
+| order of responses and data packets | a response could pass queued data packets, and a data packet complete after a response could leave first | the order is taken at the completion edges of the interface specification (`ces_pktz`, `ces_cfg`, `ces_tx_build`), and the bench checks the order across its two streams | `resporder` |
+| frame whose last beat follows its SEQ beat | a parse drop that the header check also judged (counters, `STATUS` L and R) | the header check is withdrawn when its frame ends before it (`ces_rx_parse`) | `receive` |
+
+On the mended RTL, `signoff run signoff/ces.toml --only lock,design,bench,coverage,mutants`
+passes all five checks: twelve bench runs, 98.99% of lines, 97.75% of branches, mutants 28 of
+30 and 20 of 20, with the two survivors answered in doc/verification.rst. The same run of
+`signoff/ces_eco.toml` passes too (98.21% and 96.30%, mutants 27 of 30 and 19 of 20), but its
+bench is at sign-off's twelve runs and does not hold the three new cases, which `make eco-run`
+runs on the ECO revision instead. Both revisions need a new layout and a whole sign-off run.
+The base layout flow_17a (runs/flow_17a.rst) was started on d6db228, and nothing after
+release 1.0 is signed off. Release 1.0 remains the last signed-off release, with these four
+defects.
+
 ## Release 1.1 (in progress, not signed off)
 
+The figures in this section are of layouts of the RTL before the function mends above.
 Release 1.1 takes out the power and area that closure left behind, without giving back timing
 margin: sign-off power at most 75.8 mW on both revisions (10% below release 1.0), cell area
 not above release 1.0's, the integrator loop at least +1.0 ns routed. Release 1.0 remains the
@@ -84,7 +109,7 @@ against the goal of 75.8 mW), `ir` and `lvs` among them, and `slack` failed only
 pending row, since removed. The ECO revision's DRC, its record run, the hand-off refresh,
 the clean `make signoff` and the release runs remain, so 1.1 is not signed off.
 
-The RTL was frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. Release 1.1's clock gates are such a change, with the power table as their reason. The outline is fixed with it. The table gives
+The RTL was frozen at a6f3a38, and from then on an RTL change needs a reason from a report, a review or a failing test. Release 1.1's clock gates are such a change, with the power table as their reason, and so are the function mends above, with their failing cases. The outline is fixed with it. The table gives
 each target with the latest measured figure and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run (commit) | state |
@@ -105,7 +130,7 @@ each target with the latest measured figure and the run that made it (run record
 | static IR drop | 3% per rail | 0.060% on VDD and 0.081% on VSS, fed at the assumed TopMetal2 landing points | signoff release run on flow_14c | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
-| function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst. With release 1.1's clock gates: bench passes, 98.2% lines, 96.2% branches, mutants 27/30 and 20/20, same survivors | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38; --only design,bench,coverage,mutants on the 1.1 gates (runs/register_activity.rst) | met |
+| function | bench, coverage, mutants | mended RTL: bench passes at 12, 16, 24 paths (twelve runs each); 98.99% lines, 97.75% branches; mutants 28/30 and 20/20, survivors answered in doc/verification.rst. Release 1.0: 98.1% lines, 96.1% branches, mutants 27/30 and 19/20 | signoff --only lock,design,bench,coverage,mutants on a67b01c; release 1.0 on a6f3a38 | met |
 | ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | 12 runs pass; 98.2% lines, 96.2% branches; mutants 27/30 and 20/20; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | signoff/ces_eco.toml --only design,bench,coverage,mutants and --only faults on 71c5fb5 (runs/eco_function.rst) | met |
 | ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 454 base cells moved (0.479%), 2,195 nets routed again, 175 more in one repair round and two in the antenna split; setup +0.095 ns, hold +0.051 ns; integrator loop +0.182 ns (base +1.009 ns); scan chain 1 at 2,338 registers, `make eco-check-scan` passes | eco_layout_14c on flow_14c (2e6a31e), runs/eco_layout_14c.rst | met: release run passes (runs/signoff_eco_14c.rst) |
 
@@ -133,7 +158,7 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make metal-density DENSITY_GDS=FILE` | global and windowed density of Metal1 to TopMetal2 against the kit's density rules, in `build/checks/metal_density.txt` (`make metal-density-fault` gives it three bad inputs) |
 | `make model` | both Murphi protocol models, clean and with each seeded bug |
 | `make eco-rtl` | the ECO revision's RTL: `eco/anti_windup.patch` applied to a copy of `rtl/` in `build/eco/rtl` |
-| `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs (`eco-run`) |
+| `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs and the three base runs that sign-off's ECO bench has no room for (`eco-run`) |
 | `make eco-count` | cells of `ces_pi` and `ces_cfg` synthesized alone, before and after the patch |
 | `make eco-layout` | the ECO revision's layout on this checkout's routed database, built first if needed (`ECO_BASE=...` names another one): synthesis of the patched RTL in its netlist form (`eco/anti_windup_select.patch` on the patched copy), `eco/layout.py` (cones copied up to base nets of the same function, old cones swept, new nets repaired, changed nets routed again), antennas, a repair round, rebuffer chains cut (`eco/unchain.tcl`), a second repair round where a chain was cut, antenna split, final views and GDS under `build/eco/flow` |
 | `make eco-check-scan` | the scan shift through the ECO revision's chains |
