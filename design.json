@@ -66,8 +66,7 @@
       "+test=config",
       "+test=murphi",
       "+test=receive",
-      "+test=txbound",
-      "+test=resporder"
+      "+test=egress"
     ],
     "defines": [
       "FUNCTIONAL"

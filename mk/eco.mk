@@ -34,14 +34,11 @@ $(ECO_BUILD)/tb/ces_tb: $(ECO_BUILD)/rtl/patched tb/ces_tb.sv $(TB_MODELS)
 eco-tb: $(ECO_BUILD)/tb/ces_tb
 
 # The runs that sign-off makes: the base runs whose cases the ECO model leaves
-# unchanged, and the ECO revision's own cases. Sign-off's bench holds twelve
-# runs, so the base runs beyond them are made here only.
-ECO_MORE_RUNS = +test=receive +test=txbound +test=resporder
-
+# unchanged, and the ECO revision's own cases.
 eco-run: $(ECO_BUILD)/tb/ces_tb
 	mkdir -p $(ECO_BUILD)/tb/logs
 	@failed=0; \
-	for run in $(ECO_RUNS) $(ECO_MORE_RUNS); do \
+	for run in $(ECO_RUNS); do \
 	  name=$$(echo $$run | sed -E 's/.*test=([^,]*).*/\1/'); \
 	  start=$$(date +%s%N); \
 	  $(ECO_BUILD)/tb/ces_tb $$(echo $$run | tr , ' ') +period_ns=$(TB_PERIOD_NS) > $(ECO_BUILD)/tb/logs/$$name.log 2>&1; \

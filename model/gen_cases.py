@@ -1617,6 +1617,12 @@ def case_resporder(bench):
     bench.run(20)
 
 
+def case_egress(bench):
+    case_txbound(bench)
+    bench.wait_egress()
+    case_resporder(bench)
+
+
 def case_timebase(bench):
     bench.power_up()
     active = [0, 1, 2, 3]
@@ -2302,6 +2308,14 @@ def case_toggle(bench):
     bench.run(20)
 
 
+def case_lops(bench):
+    case_hold(bench)
+    bench.wait_egress()
+    case_edges(bench)
+    bench.wait_egress()
+    case_toggle(bench)
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -2313,14 +2327,11 @@ CASES = {
     "config": case_config,
     "murphi": case_murphi,
     "receive": case_receive,
-    "txbound": case_txbound,
-    "resporder": case_resporder,
+    "egress": case_egress,
 }
 
 ECO_CASES = {
-    "hold": case_hold,
-    "edges": case_edges,
-    "toggle": case_toggle,
+    "lops": case_lops,
 }
 
 

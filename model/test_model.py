@@ -790,7 +790,7 @@ def run_stimulus(stims, anti_windup):
 @pytest.mark.parametrize("name", ["hold", "edges", "toggle"])
 def test_eco_cases_hold_only_in_the_eco_revision(name):
     test_bench = g.Bench(12, name, seed=1, anti_windup=True)
-    g.ECO_CASES[name](test_bench)
+    getattr(g, "case_" + name)(test_bench)
     events = test_bench.model.events
     held = [event.edge for event in events if event.held]
     assert held and all(event.path == 0 for event in events if event.held)
@@ -807,9 +807,8 @@ def test_eco_cases_hold_only_in_the_eco_revision(name):
 def test_eco_revision_with_the_bit_clear_is_the_base_design(name, monkeypatch):
     gains = g.gains
     monkeypatch.setattr(g, "gains", lambda kp, ki, hold: gains(kp, ki, 0))
-    cases = dict(g.CASES, **g.ECO_CASES)
     test_bench = g.Bench(12, name, seed=1, anti_windup=True)
-    cases[name](test_bench)
+    getattr(g, "case_" + name)(test_bench)
     assert not any(event.held for event in test_bench.model.events)
     assert any(record.lops for record in test_bench.model.records) or test_bench.model.notes["gap"]
     assert run_stimulus(test_bench.stims, True) == run_stimulus(test_bench.stims, False)
