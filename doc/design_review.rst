@@ -7,7 +7,8 @@ fixed in the plan unless the row says otherwise. A second review covered the arc
 changes that followed, and the protocol models and the sizing work added later findings.
 Cases 7 to 9 of the second table come from the timing closure of flow_13b, not from a review.
 Bench runs are named as in the testbench (``workload``, ``resets``, ``burst``, ``order``,
-``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``, ``txbound``, ``resporder``).
+``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``, ``receive``, ``egress``, and the
+ECO revision's ``lops``).
 Layout runs are recorded in ``runs/``.
 
 First review
@@ -83,8 +84,8 @@ First review
      - medium
      - LOPS lives in the record and is derived from playout's own gaps. The PI engine sits
        beside the records, and the ECO selects the event's flag at the integrator stage.
-     - ``order`` (loss, LOPS and recovery), and the ECO revision's ``hold``, ``edges`` and
-       ``toggle`` runs (with and without the enable bit)
+     - ``order`` (loss, LOPS and recovery), and the ECO revision's ``lops`` run (with and
+       without the enable bit)
    * - R9
      - At 24 paths an 11-word template per path needs 264 words, so paths 16 to 23 overwrite
        paths 0 to 7.
@@ -284,7 +285,7 @@ Later findings
      - fixed. A payload is judged at the end of its first word, a half is freed by the read
        of its last word, and a packet is prepared in the cycle it is picked. The
        specification derives the latency condition beside the bound.
-     - ``txbound`` (one path at the bound for every ``T``, and up to 12 bytes above it)
+     - ``egress`` (one path at the bound for every ``T``, and up to 12 bytes above it)
    * - L9
      - A request without commands is complete at ``k_last + 1``, but a data packet that
        completes up to 11 cycles later leaves before its response. With three packets
@@ -294,8 +295,8 @@ Later findings
      - fixed. Both kinds are counted at fixed delays after their completion edges, and a
        response is picked only after its place is known. The testbench checks the order of
        the two streams.
-     - ``resporder`` (a payload swept over each kind of response, and a response swept
-       over a drain of three packets)
+     - ``egress`` (a payload swept over each kind of response, and a response swept over a
+       drain of three packets)
 
 Release 1.1 plan
 ----------------

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The testbench replays cases that the Python reference model writes, twelve runs for each path
+The testbench replays cases that the Python reference model writes, eleven runs for each path
 count and twelve for the ECO revision, and compares every egress beat, framer answer and
 frequency word with the model. A case lists the data packets and configuration responses in
 the order that the interface gives them, and the bench also fails a packet of one stream that
@@ -40,12 +40,20 @@ draws was read and answered as below.
    * - ``ces``: the valid and ready terms of the ingress last beat that ends a request for the
        response order stuck at 1
      - A test gap. The bench drove ``s_axis_tlast`` only with ``s_axis_tvalid``. The
-       ``resporder`` run now pauses a request before its last word with ``s_axis_tlast`` high,
+       ``egress`` run now pauses a request before its last word with ``s_axis_tlast`` high,
        so under the mutant the response is placed ahead of data packets that complete before
        it. Caught.
    * - ``ces_cfg``: the template-read term of the read decode stuck at 0
      - Equivalent. The data word written into a template read's word-1 entry is always
        overwritten by the template data before the response completes.
+   * - ``ces_tx_build``: the response ready flag is never reset
+     - Equivalent. The flag is loaded at every edge from the first pipeline stage, which the
+       core reset clears, so a value left from before a reset lasts at most until the first
+       edge after it. Each reader of the flag, the response word capture in ``ces_tx_build``
+       and the read-out of ``ces_cfg``, also needs ``resp_valid`` or the send state. The same
+       reset clears both, and they are set again three edges after a request's header at the
+       earliest. Sign-off proves this mutant equivalent on the base design, and on the ECO
+       revision its proof runs out of time.
 
 Draws with other seeds (``--seed 2`` and ``--seed 3``) were used to find more gaps. They
 first caught 20 of 30 and 26 of 30, and showed untested counters, per-path fill and loss
@@ -63,46 +71,68 @@ ECO revision
 ------------
 
 The ECO revision is tested by the same testbench on the patched copy of the RTL
-(``make eco-run``, or the bench of ``signoff/ces_eco.toml``). It has twelve runs. Eight are
-base runs whose cases the model gives unchanged with its ``anti_windup`` option, which
-``make eco-cases-check`` shows by regenerating every case. Those runs never set
-``lops_hold``, so they check cycle for cycle that the ECO revision with the bit clear is the
-base design, LOPS episodes of ``order``, ``depth`` and ``murphi`` included. The other four
-read their cases from ``tests/cases/eco/p12``.
+(``make eco-run``, or the bench of ``signoff/ces_eco.toml``). It has twelve runs. Ten are
+the base runs other than ``config``, whose cases the model gives unchanged with its
+``anti_windup`` option, which ``make eco-cases-check`` shows by regenerating every case.
+Those runs never set ``lops_hold``, so they check cycle for cycle that the ECO revision with
+the bit clear is the base design, LOPS episodes of ``order``, ``depth`` and ``murphi``
+included. The other two read their cases from ``tests/cases/eco/p12``. The ``lops`` case
+plays three parts in sequence, each after its own reset, so that the bench keeps within
+sign-off's twelve runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 12 76
 
    * - run
+     - part
      - content
    * - ``config``
+     -
      - the base case from the ECO model. Its write of 0xFFFF0305 to ``GAINS`` sets
        ``lops_hold``, which reads back as 1 here.
-   * - ``hold``
+   * - ``lops``
+     - hold
      - three paths in play with the bit set. One path loses its packets, declares LOPS,
        re-acquires after a delay step and clears LOPS five packets later, while the other two
        keep integrating. Status, frequency words and integrators are read before the loss, in
        ``ACQUIRE``, in LOPS and after it. The same outage is then repeated with the bit clear.
-   * - ``edges``
+   * - ``lops``
+     - edges
      - one-byte packets in every cycle. The loop saturates high, then a gap declares LOPS
        with five events in flight (held) and one six cycles ahead (not held). After
        re-acquisition with a clear count of 8 only the second packet is held. The entry is
        repeated with the loop saturated low and a small step six cycles ahead, and once more
        with a second path whose events alternate with the held ones.
-   * - ``toggle``
+   * - ``lops``
+     - toggle
      - a path in LOPS plays its first packets with the bit clear. ``GAINS`` is then written
        three times (set, clear, set) with packet starts accepted at ``E - 7``, ``E - 6`` and
        ``E - 5`` of each write and ``KP`` changed with the bit, and the rest of the LOPS window
        is played with events of another path in between.
 
 The function run of the ECO revision (``signoff run signoff/ces_eco.toml --only
-design,bench,coverage,mutants``, default seed) passes. Coverage is 98.2% of lines and 96.2% of
-branches. The mutants caught are 27 of 30 over all modules and 20 of 20 in control logic. The
-three survivors are the base draw's ``e_path`` reset and the held-data term of the response
-completion, answered in the table above, and bit 8 of a release entry that the egress no
-longer has (equivalent, because issue stopped at five queued beats and a data packet has at
-least nine). That run was made before the egress changes and has not been repeated.
+lock,design,bench,coverage,mutants``, default seed) passes. Its twelve runs take 4.5 s of
+simulation together, within sign-off's 40 s, and ``egress`` (1.5 s) and ``depth`` (1.1 s) are
+the longest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO revision
+   * - lines covered
+     - 99.0%
+   * - branches covered
+     - 97.8%
+   * - mutants caught, all modules
+     - 28 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+
+The three survivors are the ``e_path`` reset, the held-data term of the response completion
+and the reset of the response ready flag, all answered in the table above. The ingress
+last-beat mutant of this draw is caught by ``egress``.
 
 No mutant of that draw falls on the changed lines, so the changed logic has planted faults of
 its own in ``signoff/ces_eco.toml``. Each is patched into the copy after ``make eco-rtl``, and
@@ -114,11 +144,11 @@ its own in ``signoff/ces_eco.toml``. Each is patched into the copy after ``make 
    * - fault
      - first failing run
    * - the hold takes any path's LOPS flag
-     - ``hold``
+     - ``lops``
    * - the flag is selected with the P1 path select, one event early
-     - ``hold``
+     - ``lops``
    * - the sign bit of the integrator step is not gated
-     - ``hold``
+     - ``lops``
    * - ``lops_hold`` is set by the core reset
      - ``config``
    * - ``GAINS`` reads ``lops_hold`` as 0
@@ -126,14 +156,35 @@ its own in ``signoff/ces_eco.toml``. Each is patched into the copy after ``make 
 
 Four more edits were run on the bench and not kept as faults, because the ones above cover
 them. The hold stuck at 0, the hold without the enable, the write taking bit 15 and a step
-gated in bit 0 only each fail ``hold`` and at least one other run. The four ECO runs also fail
-on the base RTL, so each of them sees the hold.
+gated in bit 0 only each failed the hold part and at least one other part, when the parts were
+still cases of their own. Both ECO runs also fail on the base RTL, so each part sees the hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on the base RTL
+     - ``fr_rclk_en`` mismatches
+     - packet mismatches
+   * - ``lops``, hold part
+     - 2,267
+     - 7
+   * - ``lops``, edges part
+     - 2,170
+     - 6
+   * - ``lops``, toggle part
+     - 351
+     - 3
+   * - ``config``
+     - 0
+     - 1
+
+The parts are counted on prefixes of the ``lops`` case, generated up to the end of each part.
 
 Known weaknesses
 ----------------
 
 - A response with template commands is checked against data packets only outside the time
   that its template accesses may take, because the interface bounds that time without fixing
-  it. The ``resporder`` run places data packets before that time and after it.
+  it. The ``egress`` run places data packets before that time and after it.
 - The ``depth`` case carries the all-path sweep as well as the depth tests, so the case files
   are about 12 MB.
