@@ -106,7 +106,7 @@ each target with the latest measured figure and the run that made it (run record
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | signoff bench on a6f3a38 | met |
 | size | 62,000 cells planned, at most 93,000 | 62,660 standard cells at 12 paths (16,422 registers; by unit: configuration 14,115, playout 12,860, jitter buffer 8,817, packetizer 7,998, PI 6,697, NCO 4,967, other units 9,357 with the hierarchy kept); 75,014 at 16 paths | size_12 and size_16 synthesis (a6f3a38 / be54c9e), sign-off size check on flow_13b | met, see runs/size_12_16.rst |
 | function | bench, coverage, mutants | bench passes at 12, 16, 24 paths; 98.1% lines, 96.1% branches; mutants 27/30 and 19/20, survivors answered in doc/verification.rst. With release 1.1's clock gates: bench passes, 98.2% lines, 96.2% branches, mutants 27/30 and 20/20, same survivors | signoff --only lock,design,bench,coverage,mutants,size on a6f3a38; --only design,bench,coverage,mutants on the 1.1 gates (runs/register_activity.rst) | met |
-| ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | 12 runs pass; 98.2% lines, 96.2% branches; mutants 27/30 and 20/20; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | signoff/ces_eco.toml --only design,bench,coverage,mutants and --only faults on 71c5fb5 (runs/eco_function.rst) | met |
+| ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | 12 runs pass, the receive and egress cases among them; 99.0% lines, 97.8% branches; mutants 28/30 and 19/20, survivors answered in doc/verification.rst; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | signoff/ces_eco.toml --only lock,design,bench,coverage,mutants and --only faults on 1c98002 (runs/eco_bench.rst); gate count from runs/eco_function.rst | met |
 | ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 454 base cells moved (0.479%), 2,195 nets routed again, 175 more in one repair round and two in the antenna split; setup +0.095 ns, hold +0.051 ns; integrator loop +0.182 ns (base +1.009 ns); scan chain 1 at 2,338 registers, `make eco-check-scan` passes | eco_layout_14c on flow_14c (2e6a31e), runs/eco_layout_14c.rst | met: release run passes (runs/signoff_eco_14c.rst) |
 
 Every miss stands in `signoff/pending` with its figure. The block is hardened flat as one level,
