@@ -76,8 +76,8 @@ What the models leave out
   them at a packet's distance, which the models do not follow.
 * Recovery events, the PI engine and the counters are not modelled.
 * The pipeline model does not toggle ``rx_enable`` (the message model does), and it does not
-  check liveness, because Rumur's liveness pass on its eleven million states takes far more than
-  five minutes. Re-acquisition after LOPS is reached in it through gaps.
+  check liveness, because Rumur's liveness pass takes far more than five minutes.
+  Re-acquisition after LOPS is reached in it through gaps.
 * Both models hold back playout once a packet has waited four slot ends. With a sequence space
   of eight this keeps a late packet late, which the real space of 65,536 does without help.
 
@@ -95,43 +95,51 @@ Runs
    * - ``record_messages``
      - none
      - no error
-     - 9.2 M (97 s)
+     - 450 k (5 s)
+   * - ``record_messages_bad_length``
+     - wrong-length copies allowed
+     - no error
+     - 2.3 M (29 s)
    * - ``receive_pipeline``
      - none
      - no error
-     - 11.4 M (128 s)
+     - 443 k (7 s)
    * - ``receive_pipeline_done_first``
      - done checks before the header check
      - no error
-     - 11.2 M (129 s)
-   * - ``record_messages_bad_length``
-     - wrong-length packets allowed
-     - valid slot holds another packet
-     - 1.3 k
+     - 443 k (6 s)
    * - ``receive_pipeline_bad_length``
      - wrong-length packets allowed
-     - valid slot rewritten
-     - 12 k
+     - no error
+     - 1.3 M (25 s)
+   * - ``record_messages_no_twin``
+     - wrong-length copies allowed, a later twin not dropped
+     - valid slot holds another packet
+     - 1.2 k
    * - ``record_messages_early_done``
      - done before the write
      - valid slot holds another packet
-     - 15
+     - 14
    * - ``record_messages_write_order``
      - writes to one slot in any order
      - valid slot holds another packet
-     - 1.7 k
+     - 1.3 k
    * - ``record_messages_no_stale``
      - no stale flag at adoption
      - window drop at done
-     - 717
+     - 573
+   * - ``receive_pipeline_no_twin``
+     - wrong-length packets allowed, a later twin not dropped
+     - valid slot rewritten
+     - 12 k
    * - ``receive_pipeline_done_before_request``
      - done judged on the record before the request
      - valid head under a gap
-     - 75 k
+     - 45 k
    * - ``receive_pipeline_done_before_write``
      - done at ``k_last + 10`` without waiting for the write
      - valid slot holds another packet
-     - 79 k
+     - 47 k
 
 The seeded runs are part of ``make model`` and must stop on the property named. They run on
 one thread, so that the trace is the same every time. Each
@@ -149,8 +157,9 @@ Findings
   sequence number within about ten cycles of each other. The adopted rule drops the later
   packet as a duplicate at its header check while the earlier one is in flight and not
   stale, instead of letting the later one supersede it (interface specification, Header
-  check). The models do not carry this rule, so the two bad-length runs still stop on the
-  case and stay seeded runs. The ``murphi`` bench cases do not yet contain this case.
+  check). Both models carry this rule, so their bad-length runs find no error, and the
+  ``no_twin`` runs, which drop it, stop on the case. The ``murphi`` bench cases do not yet
+  contain this case.
 * The request-first rule is needed. A done judged on the record from before the request of
   the same cycle marks the head valid while the request starts it as a gap. With ``L`` = 1 the
   slot would stay valid after the head has moved, and its data would be played one ring later
