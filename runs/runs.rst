@@ -293,6 +293,16 @@ stage is global route.
      - 0 (global route)
      - 0 router violations, no antenna violation after ECO round 2
      - 5,426,798
+   * - flow_17a
+     - the mended RTL, d6db228 (flow_16b's flow, detailed routing at 12 threads)
+     - final and GDS; ``make checks`` and sign-off not yet run when recorded
+     - 62,646 without the SRAMs
+     - +0.158 (final, three corners), +0.093 (before ECO round 2), -0.039 (detailed route), -0.271 (global route)
+     - 0, 0, -0.077, -8.526
+     - +0.060, +0.039, +0.054, +0.091
+     - 0 (global route)
+     - 0 router violations, no gate input over the antenna rule after the ECO rounds
+     - 5,426,798
    * - eco_layout_16b (chains removed)
      - release 1.1's RTL with eco/anti_windup.patch / 3529cf6
      - ECO layout on flow_16b, repair round, chains removed, second repair round, final, GDS
@@ -329,4 +339,4 @@ place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst.
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst.
