@@ -38,8 +38,8 @@ made it.
 
 Both revisions are closed. The ECO revision first failed its release run on one antenna net
 that the ECO had rerouted, and a buffer at that gate input mended it. The ECO revision waits on
-the holdover conformance approval (doc/integration.rst). `make handoff` builds both revisions' hand-off folders, whose files `handoff/manifest.csv` lists
-from these two runs.
+the holdover conformance approval (doc/integration.rst). `make handoff` builds both revisions' hand-off folders. `handoff/manifest.csv` still lists
+release 1.0's files from these two runs, and release 1.0's hand-off is at its tag.
 
 ## Function mends after release 1.0
 
@@ -60,10 +60,14 @@ passes all five checks: eleven bench runs, 98.99% of lines, 97.75% of branches, 
 30 and 20 of 20, with the two survivors answered in doc/verification.rst. The same run of
 `signoff/ces_eco.toml`, whose twelve runs hold the new cases too, passes with 98.99% and
 97.75%, mutants 28 of 30 and 19 of 20, and its five planted faults are caught
-(runs/eco_bench.rst). Both revisions need a new layout and a whole sign-off run.
-The base layout flow_17a (runs/flow_17a.rst) was started on d6db228, and nothing after
-release 1.0 is signed off. Release 1.0 remains the last signed-off release, with these four
-defects.
+(runs/eco_bench.rst).
+
+Both revisions need a new layout and a whole sign-off run. The base layout flow_17a
+(runs/flow_17a.rst, d6db228) reaches GDS with setup +0.158 ns and hold +0.060 ns over the
+three corners in the flow's final stage and the integrator loop at +1.658 ns, and `make
+checks` passes on it. Its base views are committed. A whole sign-off run on it and the ECO
+revision's layout on it had not ended when this was written, so nothing after release 1.0 is
+signed off. Release 1.0 remains the last signed-off release, with these four defects.
 
 ## Release 1.1 (in progress, not signed off)
 
@@ -73,8 +77,9 @@ margin: sign-off power at most 75.8 mW on both revisions (10% below release 1.0)
 not above release 1.0's, the integrator loop at least +1.0 ns routed. Release 1.0 remains the
 release for tape-out. It builds from its tag, its figures stay in the table above and its
 sign-off reports are the evidence named in its hand-off manifest. `main` now carries the 1.1
-flow, and the committed hand-off views are still release 1.0's, so `signoff run` on `main`
-fails the `rebuilt` check until a 1.1 hand-off is refreshed.
+flow. Its committed base views are flow_17a's, and its ECO views are still release 1.0's, so
+`signoff run signoff/ces_eco.toml` on `main` fails the `rebuilt` check until the ECO
+revision's views are refreshed.
 
 | change | reason (run record) | state |
 |---|---|---|
