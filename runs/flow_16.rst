@@ -10,7 +10,7 @@ threads a stage and eight for detailed routing.
 The integrator loop after the tree
 ----------------------------------
 
-The issue's closing target keeps the integrator loop (``pi.freq_integ`` and its cones) at
+Release 1.1's closing target keeps the integrator loop (``pi.freq_integ`` and its cones) at
 +1.0 ns or more routed at sign-off's slow corner in the base, since the anti-windup ECO takes
 about 0.83 ns of it. flow_16a's reports read the loop's worst path
 (``pi.p2_bypass[0]`` to ``pi.freq_integ[8]``) at:
