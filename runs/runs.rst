@@ -303,6 +303,16 @@ stage is global route.
      - 0 (global route)
      - 0 router violations, no gate input over the antenna rule after the ECO rounds
      - 5,426,798
+   * - eco_layout_17a
+     - the mended RTL with eco/anti_windup.patch, synthesized from eco/anti_windup_select.patch / 9a40ce2
+     - ECO layout on flow_17a, repair round, no chain, antenna split, final, GDS; ``make eco-check-scan`` passes
+     - 185 cells added to the base (112 in the new cones)
+     - +0.106 (final, three corners), +0.138 (before the repair round), integrator loop +0.924 at slow
+     - 0, 0
+     - +0.060, +0.060
+     - 0 (incremental global route)
+     - 0 router violations
+     - 5,426,798
    * - eco_layout_16b (chains removed)
      - release 1.1's RTL with eco/anti_windup.patch / 3529cf6
      - ECO layout on flow_16b, repair round, chains removed, second repair round, final, GDS
@@ -339,4 +349,4 @@ place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst.
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst.
