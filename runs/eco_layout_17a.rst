@@ -2,7 +2,7 @@ ECO revision on the mended base (eco_layout_17a)
 ================================================
 
 The anti-windup ECO (``lops_hold``, GAINS bit 16) was laid out by ``make eco-layout`` at
-9a40ce2 on flow_17a's final database, the base with the four function mends
+53c0d21 on flow_17a's final database, the base with the four function mends
 (runs/flow_17a.rst). The stage, its settings and the netlist form
 (``eco/anti_windup_select.patch``) are those of eco_layout_16c, and the base database was only
 read. The run followed the base flow in the same checkout and build folder.

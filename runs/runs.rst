@@ -304,7 +304,7 @@ stage is global route.
      - 0 router violations, no gate input over the antenna rule after the ECO rounds
      - 5,426,798
    * - eco_layout_17a
-     - the mended RTL with eco/anti_windup.patch, synthesized from eco/anti_windup_select.patch / 9a40ce2
+     - the mended RTL with eco/anti_windup.patch, synthesized from eco/anti_windup_select.patch / 53c0d21
      - ECO layout on flow_17a, repair round, no chain, antenna split, final, GDS; ``make eco-check-scan`` passes
      - 185 cells added to the base (112 in the new cones)
      - +0.106 (final, three corners), +0.138 (before the repair round), integrator loop +0.924 at slow
