@@ -65,9 +65,11 @@ passes all five checks: eleven bench runs, 98.99% of lines, 97.75% of branches, 
 Both revisions need a new layout and a whole sign-off run. The base layout flow_17a
 (runs/flow_17a.rst, d6db228) reaches GDS with setup +0.158 ns and hold +0.060 ns over the
 three corners in the flow's final stage and the integrator loop at +1.658 ns, and `make
-checks` passes on it. Its base views are committed. A whole sign-off run on it and the ECO
-revision's layout on it had not ended when this was written, so nothing after release 1.0 is
-signed off. Release 1.0 remains the last signed-off release, with these four defects.
+checks` passes on it. The ECO revision on it, eco_layout_17a (runs/eco_layout_17a.rst), reads
+setup +0.106 ns and hold +0.060 ns with the loop at +0.924 ns, 263 base cells moved and `make
+eco-check-scan` passing. The hand-off views of both are committed. Whole sign-off runs on both
+had not ended when this was written, so nothing after release 1.0 is signed off. Release 1.0
+remains the last signed-off release, with these four defects.
 
 ## Release 1.1 (in progress, not signed off)
 
@@ -77,9 +79,7 @@ margin: sign-off power at most 75.8 mW on both revisions (10% below release 1.0)
 not above release 1.0's, the integrator loop at least +1.0 ns routed. Release 1.0 remains the
 release for tape-out. It builds from its tag, its figures stay in the table above and its
 sign-off reports are the evidence named in its hand-off manifest. `main` now carries the 1.1
-flow. Its committed base views are flow_17a's, and its ECO views are still release 1.0's, so
-`signoff run signoff/ces_eco.toml` on `main` fails the `rebuilt` check until the ECO
-revision's views are refreshed.
+flow. Its committed views are those of flow_17a and eco_layout_17a.
 
 | change | reason (run record) | state |
 |---|---|---|
