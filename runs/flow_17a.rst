@@ -117,9 +117,13 @@ clocks:
      - n/a
      - 0.267 to 0.438 ns (jitter-buffer bank 0 at 0.267)
 
-Not yet run on flow_17a
+Sign-off, not yet ended
 -----------------------
 
-Sign-off has not run on this layout, so its power, cell area, DRC, LVS and timing figures are
-not known yet. The ECO revision's layout on it (``make eco-layout``) had started when this was
-written.
+A whole sign-off run on this layout (``signoff run signoff/ces.toml -j 8``, with the base views
+of 9a40ce2 committed) had not ended when this was written. Of its checks 28 had passed, and
+DRC was still running its extra rules. Among those passed are ``rebuilt`` (11 of 11),
+``equiv``, ``crossings``, ``slack`` (39 of 39), ``clocks``, ``electrical``, ``gatesim``,
+``ir``, ``lvs``, ``rtl``, ``mutants`` and ``power``, whose per-instance table sums to
+55.929 mW against the goal of 75.8 mW (flow_16b: 58.638 mW). ``drc``, ``goals`` and
+``record`` had not reported.
