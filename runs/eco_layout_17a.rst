@@ -70,7 +70,8 @@ The ECO takes 0.734 ns of the base's loop margin (eco_layout_16c: 0.646 ns), and
 keeps +0.924 ns. ``make eco-check-scan`` passes, with chain 1 complete at 2,340 registers on
 ``core_clk``. The layout stage, repair, split, final stage and GDS took 55 minutes together.
 
-Not yet run
------------
+Sign-off, not yet ended
+-----------------------
 
-Sign-off had not run on this layout when this was written.
+A whole sign-off run on this layout (``signoff run signoff/ces_eco.toml -j 6``, with the ECO
+views of ef32f3e committed) had started, and had not ended when this was written.
