@@ -117,13 +117,27 @@ clocks:
      - n/a
      - 0.267 to 0.438 ns (jitter-buffer bank 0 at 0.267)
 
-Sign-off, not yet ended
------------------------
+Sign-off
+--------
 
-A whole sign-off run on this layout (``signoff run signoff/ces.toml -j 8``, with the base views
-of 9a40ce2 committed) had not ended when this was written. Of its checks 28 had passed, and
-DRC was still running its extra rules. Among those passed are ``rebuilt`` (11 of 11),
-``equiv``, ``crossings``, ``slack`` (39 of 39), ``clocks``, ``electrical``, ``gatesim``,
-``ir``, ``lvs``, ``rtl``, ``mutants`` and ``power``, whose per-instance table sums to
-55.929 mW against the goal of 75.8 mW (flow_16b: 58.638 mW). ``drc``, ``goals`` and
-``record`` had not reported.
+A whole sign-off run on this layout (``signoff run signoff/ces.toml -j 8``, with the base
+views of 9a40ce2 committed) had passed 28 checks while DRC was still running its extra rules.
+Among those passed are ``rebuilt`` (11 of 11), ``equiv``, ``crossings``, ``slack`` (39 of 39),
+``clocks``, ``electrical``, ``gatesim``, ``ir``, ``lvs``, ``rtl``, ``mutants`` and ``power``,
+whose per-instance table sums to 55.929 mW against the goal of 75.8 mW (flow_16b: 58.638 mW).
+``drc`` then passed as well
+(4,527 s), and the run ended in::
+
+    SIGNOFF FAIL ces (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+``record`` failed on four figures that differ from flow_16b's in runs/signoff.csv (power,
+bench cycles, 33,046 excepted endpoints against 33,020, wire length 9.52e6 um against
+9.73e6 um), which the base's record run on flow_17a replaces. Cell area reads 1,848,164 um2
+and setup and hold +0.1579 and +0.0605 ns.
+
+The two power figures do not compare directly. The regenerated ``workload`` case is
+3,192 cycles longer (18,756 against 15,564). The case helpers' waits changed with the model's
+egress rules, and the two cases first differ at cycle 108, in the configuration at the start.
+The 10,001 cycles from 3,702 to 13,702 of the old case equal cycles 6,910 to 16,910 of the
+new one line for line. Sign-off's power averages over the whole run, so the longer start
+changes the figure by an amount that was not measured.
