@@ -125,8 +125,7 @@ views of 9a40ce2 committed) had passed 28 checks while DRC was still running its
 Among those passed are ``rebuilt`` (11 of 11), ``equiv``, ``crossings``, ``slack`` (39 of 39),
 ``clocks``, ``electrical``, ``gatesim``, ``ir``, ``lvs``, ``rtl``, ``mutants`` and ``power``,
 whose per-instance table sums to 55.929 mW against the goal of 75.8 mW (flow_16b: 58.638 mW).
-``drc`` then passed as well
-(4,527 s), and the run ended in::
+``drc`` then passed as well (4,527 s), and the run ended in::
 
     SIGNOFF FAIL ces (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
 

@@ -67,9 +67,12 @@ Both revisions need a new layout and a whole sign-off run. The base layout flow_
 three corners in the flow's final stage and the integrator loop at +1.658 ns, and `make
 checks` passes on it. The ECO revision on it, eco_layout_17a (runs/eco_layout_17a.rst), reads
 setup +0.106 ns and hold +0.060 ns with the loop at +0.924 ns, 263 base cells moved and `make
-eco-check-scan` passing. The hand-off views of both are committed. Whole sign-off runs on both
-had not ended when this was written, so nothing after release 1.0 is signed off. Release 1.0
-remains the last signed-off release, with these four defects.
+eco-check-scan` passing. The hand-off views of both are committed. The whole base run on
+flow_17a ended in `SIGNOFF FAIL ces: 30 passed; failed: record` (DRC, LVS, rtl, equiv, every
+timing check and power 55.929 mW among the passes), failing only because runs/signoff.csv
+still held flow_16b's figures (runs/flow_17a.rst). The whole ECO run had not ended when this
+was written, so nothing after release 1.0 is signed off. Release 1.0 remains the last
+signed-off release, with these four defects.
 
 ## Release 1.1 (in progress, not signed off)
 
