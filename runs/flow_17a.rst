@@ -131,7 +131,9 @@ whose per-instance table sums to 55.929 mW against the goal of 75.8 mW (flow_16b
 
 ``record`` failed on four figures that differ from flow_16b's in runs/signoff.csv (power,
 bench cycles, 33,046 excepted endpoints against 33,020, wire length 9.52e6 um against
-9.73e6 um), which the base's record run on flow_17a replaces. Cell area reads 1,848,164 um2
+9.73e6 um). The record run that followed (``--only
+bench,size,placement,routing,power,constrained,exceptions,slack --record``, 8 passed) wrote
+flow_17a's 19 figures to runs/signoff.csv. Cell area reads 1,848,164 um2
 and setup and hold +0.1579 and +0.0605 ns.
 
 The two power figures do not compare directly. The regenerated ``workload`` case is

@@ -70,7 +70,8 @@ setup +0.106 ns and hold +0.060 ns with the loop at +0.924 ns, 263 base cells mo
 eco-check-scan` passing. The hand-off views of both are committed. The whole base run on
 flow_17a ended in `SIGNOFF FAIL ces: 30 passed; failed: record` (DRC, LVS, rtl, equiv, every
 timing check and power 55.929 mW among the passes), failing only because runs/signoff.csv
-still held flow_16b's figures (runs/flow_17a.rst). The whole ECO run had not ended when this
+still held flow_16b's figures. Its record run has since written flow_17a's figures there
+(runs/flow_17a.rst). The whole ECO run had not ended when this
 was written, so nothing after release 1.0 is signed off. Release 1.0 remains the last
 signed-off release, with these four defects.
 
