@@ -70,8 +70,22 @@ The ECO takes 0.734 ns of the base's loop margin (eco_layout_16c: 0.646 ns), and
 keeps +0.924 ns. ``make eco-check-scan`` passes, with chain 1 complete at 2,340 registers on
 ``core_clk``. The layout stage, repair, split, final stage and GDS took 55 minutes together.
 
-Sign-off, not yet ended
------------------------
+Record run
+----------
 
-A whole sign-off run on this layout (``signoff run signoff/ces_eco.toml -j 6``, with the ECO
-views of ef32f3e committed) had started, and had not ended when this was written.
+``signoff run signoff/ces_eco.toml --only bench,size,placement,routing,power,constrained,exceptions,slack
+--record -j 8`` on this layout (checkout at 47875bc) passed its eight checks and wrote the ECO
+revision's 19 figures to runs/signoff.csv::
+
+    PASS  slack        39 of 39 items passed, 165 s
+    PASS  power        4 of 4 items passed, 320 s
+    PASS  routing      6 of 6 items passed, 465 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row ces_eco:record: remove the row
+    figures: ... synth_cells=62682 ... cell_area_um2=1.854e+06 wire_length_um=9.6361e+06 power_mw=55.98
+      setup_slack_ns=0.10588 hold_slack_ns=0.060465 timed_endpoints=1.0335e+05 ...
+
+``record`` failed only on its pending row, which then went. Power reads 55.980 mW (base
+flow_17a 55.929 mW, goal 75.8 mW), cell area 1,853,960 um2, setup +0.1059 ns and hold
++0.0605 ns. The bench workload is the regenerated one of flow_17a's record (18,756 cycles), so
+the power does not compare directly with eco_layout_16c's 58.736 mW.
