@@ -7,163 +7,76 @@ TopMetal1, and TopMetal2 over the block is free for the chip. The function of th
 in the interface specification. The block is built with 12 paths (``PATHS``), and every
 figure below is for that size.
 
-The figures in these notes come from the routed base design of run flow_14c (final database,
-its slow and fast SPEF and the hand-off views written from it) unless another run is named.
-flow_14c is release 1.0's base design, signed off with its ECO revision. In the flow's final
-report it meets setup and hold at sign-off's corners, with a worst slack of +0.122 ns for
-setup and +0.050 ns for hold.
+These notes are for release 1.1, whose RTL carries four function mends and whose clock tree
+is built from smaller buffers to lower the block's power. Its base design is run flow_17a
+and its ECO revision is run eco_layout_17a, laid out on flow_17a's final database. The
+figures come from flow_17a (final database, its slow and fast SPEF and the hand-off views
+written from it) unless another run is named, and eco_layout_17a's are given wherever the
+ECO revision differs. In the flow's final report flow_17a meets setup and hold at sign-off's
+three corners with a worst slack of +0.158 ns for setup and +0.060 ns for hold, and
+eco_layout_17a with +0.106 ns and +0.060 ns. The release runs of both revisions have not
+finished, so release 1.1 is not yet signed off.
 
-Release 1.1, which lowers the block's power, is in progress and not signed off. Its clock tree
-uses smaller buffers. In its candidate run flow_16b the mean register clock arrival at the slow
-corner is 0.103 ns later than in flow_14c for ``core_clk`` and 0.754 ns later for ``ref_clk``,
-and the ports' clock-to-output and setup arcs move with it. Apart from the next section, every
-figure and view in these notes stays release 1.0's until a 1.1 run is signed off and its
-hand-off is refreshed. The chip should integrate release 1.0.
+Changes from release 1.0
+------------------------
 
-Release 1.1 candidate (flow_16b)
---------------------------------
+A chip that integrated release 1.0 (base design flow_14c) will see the changes below. Ports,
+outline, pin positions and pin order, supply straps and the reset and scan protocols are
+unchanged. Each figure is explained in its own section further on.
 
-flow_16b is not signed off, and the chip should still integrate release 1.0. Its hand-off
-views, built by ``make handoff-views``, are not committed, so the views under ``handoff/`` stay
-flow_14c's. In the flow's final report flow_16b meets setup and hold at sign-off's corners, with
-a worst slack of +0.139 ns for setup and +0.041 ns for hold. If release 1.1 is signed off on
-flow_16b, the chip will see the changes below.
-
-The register clock arrival is read as in Clock insertion delay, from the clock arrival reports
-of flow_16b's hand-off views. flow_16b has 16,366 ``core_clk`` registers (16,357 in flow_14c)
-and 65 ``ref_clk`` registers. The ``ref_clk`` arrival more than doubles at every corner.
-
-.. list-table:: Register clock arrival from the block's clock pins (ns)
+.. list-table:: Release 1.0 (flow_14c) against release 1.1 (flow_17a)
    :header-rows: 1
-   :widths: 22 14 32 32
+   :widths: 44 28 28
 
-   * - corner
-     - clock
-     - flow_16b, min, mean, max
-     - flow_14c, min, mean, max
-   * - slow_1p08V_125C
-     - ``core_clk``
-     - 2.474, 2.786, 3.081
-     - 2.468, 2.683, 2.961
-   * - typ_1p20V_25C
-     - ``core_clk``
-     - 1.577, 1.781, 1.977
-     - 1.620, 1.771, 1.971
-   * - fast_1p32V_m40C
-     - ``core_clk``
-     - 1.073, 1.207, 1.363
-     - 1.123, 1.238, 1.397
-   * - slow_1p08V_125C
-     - ``ref_clk``
-     - 1.201, 1.276, 1.376
-     - 0.511, 0.522, 0.547
-   * - typ_1p20V_25C
-     - ``ref_clk``
-     - 0.765, 0.817, 0.896
-     - 0.340, 0.349, 0.365
-   * - fast_1p32V_m40C
-     - ``ref_clk``
-     - 0.512, 0.555, 0.616
-     - 0.244, 0.252, 0.263
+   * - figure
+     - flow_14c
+     - flow_17a
+   * - clock tree buffers
+     - ``sg13g2_buf_16`` in the trunk, the tile taps and the built trees
+     - mostly ``sg13g2_buf_8``, with ``sg13g2_buf_16`` on the first three trunk levels only
+   * - ``core_clk`` register arrival in the views, mean at slow, typical, fast (ns)
+     - 2.683, 1.771, 1.238
+     - 2.794, 1.791, 1.218
+   * - ``ref_clk`` register arrival in the views, mean at slow, typical, fast (ns)
+     - 0.522, 0.349, 0.252
+     - 1.131, 0.739, 0.510
+   * - ``core_clk`` register arrival with ``sg13g2_buf_4``, mean at slow (ns)
+     - 2.869
+     - 2.994
+   * - minimum ``core_clk`` tree path in the slow view (ns)
+     - 1.643
+     - 1.732
+   * - clock pin capacitance in the slow view, ``core_clk``, ``ref_clk`` (fF)
+     - 91.1, 131.2
+     - 104.6, 188.9
+   * - setup at slow, switch-core inputs, framer inputs (ns)
+     - 1.002, -1.648
+     - 0.762, -1.184
+   * - latest clock-to-output at slow, ``m_axis_*``, ``fr_tx_data``, ``fr_rclk_en`` (ns)
+     - 3.672, 3.417, 3.462
+     - 3.960, 3.603, 3.534
+   * - margin of the framer byte in Port timing (ns)
+     - 1.965
+     - 1.390
+   * - ``core_clk`` registers, scan chains 0 to 6
+     - 16,357, 2,336 or 2,337 each
+     - 16,375, 2,339 or 2,340 each
+   * - power of the bench's workload at typical (mW)
+     - 84.21
+     - 55.93
+   * - static IR drop, ``VDD``, ``VSS`` (mV)
+     - 0.722, 0.969
+     - 0.771, 0.600
 
-The port arcs below are printed by ``scripts/liberty_arcs.py`` from flow_16b's Liberty views
-and from the committed views of flow_14c, read as in Port timing. On the committed views the
-script gives the table of Port timing to the last digit. The setup of both input groups rises
-by 0.11 to 0.29 ns, and the latest clock-to-output at the slow corner by up to 0.41 ns. The
-framer byte of the example in Port timing would reach the pin at 8.286 ns against a required
-9.857 ns, a margin of 1.571 ns (1.965 ns in flow_14c).
-
-.. list-table:: Port arcs in the Liberty views of flow_16b, with flow_14c in parentheses (ns)
-   :header-rows: 1
-   :widths: 24 18 20 19 19
-
-   * - ports
-     - arc
-     - slow
-     - typical
-     - fast
-   * - ``s_axis_*`` inputs, ``m_axis_tready``
-     - setup, hold
-     - 1.136, 1.724 (1.002, 1.705)
-     - 0.578, 1.123 (0.471, 1.159)
-     - 0.305, 0.761 (0.199, 0.818)
-   * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
-     - setup, hold
-     - -1.357, 1.796 (-1.648, 1.814)
-     - -0.922, 1.152 (-1.107, 1.239)
-     - -0.669, 0.784 (-0.793, 0.892)
-   * - ``m_axis_*`` outputs, ``s_axis_tready``
-     - clock-to-output, min to max
-     - 3.381 to 4.042 (3.155 to 3.672)
-     - 2.140 to 2.544 (2.057 to 2.350)
-     - 1.439 to 1.706 (1.422 to 1.591)
-   * - ``fr_tx_valid``, ``fr_tx_data``
-     - clock-to-output, min to max
-     - 3.528 to 3.651 (3.281 to 3.417)
-     - 2.276 to 2.350 (2.167 to 2.247)
-     - 1.567 to 1.609 (1.517 to 1.565)
-   * - ``fr_rclk_en``
-     - clock-to-output, min to max
-     - 3.366 to 3.874 (3.268 to 3.462)
-     - 2.124 to 2.447 (2.125 to 2.235)
-     - 1.430 to 1.654 (1.467 to 1.547)
-
-With every clock pin driven by ``sg13g2_buf_4``, ``make check-clocks`` on flow_16b's final
-database reads the arrivals and SRAM clock offsets below and passes. It covers the slow and
-fast corners only. flow_16b's slow Liberty view gives a minimum ``core_clk`` tree path of
-1.780 ns (1.643 ns in flow_14c).
-
-.. list-table:: ``make check-clocks`` on flow_16b, with flow_14c in parentheses (ns)
-   :header-rows: 1
-   :widths: 16 30 24 30
-
-   * - corner
-     - ``core_clk`` registers, min, mean, max
-     - ``ref_clk`` registers, min, mean, max
-     - SRAM clock pins ahead of the register mean
-   * - slow_1p08V_125C
-     - 2.659, 2.971, 3.266 (2.654, 2.869, 3.147)
-     - 1.442, 1.517, 1.617
-     - 0.773 to 1.006 (0.78 to 1.04)
-   * - fast_1p32V_m40C
-     - 1.127, 1.261, 1.417 (1.177, 1.293, 1.452)
-     - 0.578, 0.621, 0.682
-     - 0.276 to 0.421 (0.29 to 0.47)
-
-``make metal-density`` on flow_16b's GDS gives the figures below. The block still carries no
-fill, and every layer is under the kit's minimum given in Metal density. Over the die no layer
-differs from flow_15a's by more than 0.3 points.
-
-.. list-table:: Metal density of flow_16b's GDS
-   :header-rows: 1
-
-   * - layer
-     - over the die
-     - 800 um windows, min to max
-   * - Metal1
-     - 27.95%
-     - 25.54 to 32.43%
-   * - Metal2
-     - 18.37%
-     - 14.09 to 22.42%
-   * - Metal3
-     - 26.68%
-     - 19.87 to 32.38%
-   * - Metal4
-     - 15.51%
-     - 9.38 to 20.27%
-   * - Metal5
-     - 14.41%
-     - 6.14 to 29.06%
-   * - TopMetal1
-     - 10.37%
-     - 10.35 to 10.95%
-   * - TopMetal2
-     - none
-     - none
-
-The scan chains of flow_16b's final netlist hold 2,338 registers each on chains 0 to 6 and 65
-on chain 7, and ``make check-scan`` shifted 256 bits through each with no mismatch.
+Of the 5,784 buffers in flow_17a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,805
+``sg13g2_buf_8``, 608 ``sg13g2_buf_4`` and 362 ``sg13g2_buf_1`` (``scripts/clock_census.tcl``).
+The ``ref_clk`` tree is built from the smaller buffers too, so its insertion delay more than
+doubles at every corner. The ``core_clk`` registers arrive up to 0.24 ns later at the
+slow corner, the framer inputs need up to 0.46 ns more setup and the latest outputs leave up
+to 0.29 ns later. The switch-core inputs need up to 0.24 ns less setup. The bench's workload was
+regenerated for release 1.1 and runs 18,756 cycles (3,192 more at its start), so the two
+power figures do not compare exactly. The release 1.0 figures are those that release 1.0's
+integration notes gave for flow_14c, and its drop is that of flow_14c's release run.
 
 Outline and pin sides
 ---------------------
@@ -221,9 +134,10 @@ given, each bus with its most significant bit to the north.
      - ``fr_tx_req``, ``fr_tx_path[4:0]``, ``fr_tx_valid``, ``fr_tx_data[7:0]``
 
 Framer bytes thus enter beside the packetizer, playout requests and answers sit beside the
-playout path, and the NCO enables lie between them. In flow_14c they lie as follows.
+playout path, and the NCO enables lie between them. In flow_17a they lie as follows, exactly
+as in release 1.0, and the pin table of eco_layout_17a is the same file.
 
-.. list-table:: West pins in flow_14c, north to south
+.. list-table:: West pins in flow_17a, north to south
    :header-rows: 1
    :widths: 12 38 14 36
 
@@ -295,72 +209,93 @@ mean arrival, that is, later than the block's clock pins by the insertion delay 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-We read each register's rising clock arrival in flow_14c's final database, with the final
-SPEF of the corner (the nominal extraction at the typical corner), and took it midway between
-its early and late path, which removes the derates. The table gives the arrival from the
-clock pin of the block, as the Liberty views carry it (written by ``make handoff``, each corner
-in a session of its own, with the pins driven ideally).
+We read each register's rising clock arrival in the final database, with the final SPEF of
+the corner (the nominal extraction at the typical corner), and took it midway between its
+early and late path, which removes the derates. The table gives the arrival from the clock
+pin of the block, as the Liberty views carry it (written by ``make handoff-views``, each
+corner in a session of its own, with the pins driven ideally). The ECO revision has one
+``core_clk`` register more (``lops_hold``), and its arrivals differ by at most 0.016 ns.
 
-.. list-table:: Register clock arrival from the block's clock pins, flow_14c
+.. list-table:: Register clock arrival from the block's clock pins (ns)
    :header-rows: 1
-   :widths: 22 14 16 16 16 16
+   :widths: 20 12 16 26 26
 
    * - corner
      - clock
      - registers
-     - min (ns)
-     - mean (ns)
-     - max (ns)
+     - flow_17a, min, mean, max
+     - eco_layout_17a, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
-     - 16,357
-     - 2.468
-     - 2.683
-     - 2.961
+     - 16,375 (16,376)
+     - 2.469, 2.794, 3.197
+     - 2.472, 2.799, 3.204
    * - typ_1p20V_25C
      - ``core_clk``
-     - 16,357
-     - 1.620
-     - 1.771
-     - 1.971
+     - 16,375 (16,376)
+     - 1.577, 1.791, 2.064
+     - 1.578, 1.793, 2.067
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 16,357
-     - 1.123
-     - 1.238
-     - 1.397
+     - 16,375 (16,376)
+     - 1.073, 1.218, 1.410
+     - 1.073, 1.220, 1.412
    * - slow_1p08V_125C
      - ``ref_clk``
      - 65
-     - 0.511
-     - 0.522
-     - 0.547
+     - 0.979, 1.131, 1.259
+     - 0.983, 1.141, 1.275
    * - typ_1p20V_25C
      - ``ref_clk``
      - 65
-     - 0.340
-     - 0.349
-     - 0.365
+     - 0.625, 0.739, 0.800
+     - 0.628, 0.746, 0.811
    * - fast_1p32V_m40C
      - ``ref_clk``
      - 65
-     - 0.244
-     - 0.252
-     - 0.263
+     - 0.424, 0.510, 0.561
+     - 0.425, 0.514, 0.568
 
-Sign-off drives every port with ``sg13g2_buf_4``, and that buffer adds 0.186 ns to
-``core_clk`` and 0.236 ns to ``ref_clk`` at the slow corner. With it, ``make check-clocks`` on
-flow_14c's final database reads a ``core_clk`` register arrival of 2.654, 2.869 and 3.147 ns
-(min, mean, max) at the slow corner and 1.177, 1.293 and 1.452 ns at the fast corner. The
-same reading on that database with the typical Liberty files and the nominal extraction gives
-a mean of 1.875 ns at the typical corner, in an OpenROAD session outside ``make``. Sign-off
-times the port budgets against these mean arrivals. The chip must use its own driver's delay
-in place of the buffer's.
+Sign-off drives every port with ``sg13g2_buf_4``, and at the slow corner that buffer adds
+about 0.20 ns to ``core_clk`` and 0.30 ns to ``ref_clk`` in both revisions. With it, ``make
+check-clocks`` on the final databases reads the arrivals below (sign-off's extraction at its
+slow and fast corners). The sign-off run on flow_17a reads a ``core_clk`` mean of 1.900 ns
+and a ``ref_clk`` mean of 0.895 ns at the typical corner, which has not been read for the
+ECO revision. Sign-off times the port budgets against these mean arrivals. The chip must use
+its own driver's delay in place of the buffer's, and the clock pins load that driver with
+104.6 fF (``core_clk``) and 188.9 fF (``ref_clk``, 189.5 fF in the ECO revision) in the slow
+view.
+
+.. list-table:: ``make check-clocks``, register arrivals with ``sg13g2_buf_4`` (ns)
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - corner
+     - clock
+     - flow_17a, min, mean, max
+     - eco_layout_17a, min, mean, max
+   * - slow_1p08V_125C
+     - ``core_clk``
+     - 2.669, 2.994, 3.397
+     - 2.672, 2.999, 3.404
+   * - fast_1p32V_m40C
+     - ``core_clk``
+     - 1.131, 1.277, 1.468
+     - 1.132, 1.279, 1.471
+   * - slow_1p08V_125C
+     - ``ref_clk``
+     - 1.282, 1.435, 1.562
+     - 1.287, 1.444, 1.579
+   * - fast_1p32V_m40C
+     - ``ref_clk``
+     - 0.505, 0.591, 0.642
+     - 0.507, 0.595, 0.649
 
 The ``core_clk`` pin also feeds the ten SRAMs, whose clock pins are taken from the tree
-0.78 to 1.04 ns ahead of the register mean at the slow corner and 0.29 to 0.47 ns ahead at
-the fast corner (``make check-clocks``, flow_14c). The Liberty views therefore give a minimum
-clock tree path of 1.643 ns at the slow corner, below the earliest register.
+0.734 to 1.062 ns ahead of the register mean at the slow corner and 0.267 to 0.438 ns ahead
+at the fast corner (``make check-clocks``, flow_17a, within 0.002 ns in eco_layout_17a). The
+slow Liberty view therefore gives a minimum clock tree path of 1.732 ns (1.735 ns for the ECO
+revision), below the earliest register.
 
 Port timing
 ~~~~~~~~~~~
@@ -377,10 +312,11 @@ assumptions, which the sign-off modes carry:
 * ``scan_en`` and ``test_mode`` are static, and both resets are asynchronous
 
 The Liberty views give the block's side of each port against the rising edge of its clock
-at the block's pin. The table gives the worst figures of each group over rising and falling
-data, read from the views of flow_14c. Clock-to-output is interpolated at 20 fF.
+at the block's pin. The tables give the worst figures of each group over rising and falling
+data, printed by ``scripts/liberty_arcs.py`` from the committed views of each revision.
+Clock-to-output is interpolated at 20 fF. The two revisions differ by at most 0.006 ns.
 
-.. list-table:: Port arcs in the Liberty views of flow_14c (ns)
+.. list-table:: Port arcs in the Liberty views of flow_17a (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -391,33 +327,69 @@ data, read from the views of flow_14c. Clock-to-output is interpolated at 20 fF.
      - fast
    * - ``s_axis_*`` inputs, ``m_axis_tready``
      - setup, hold
-     - 1.002, 1.705
-     - 0.471, 1.159
-     - 0.199, 0.818
+     - 0.762, 1.733
+     - 0.345, 1.138
+     - 0.117, 0.791
    * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
      - setup, hold
-     - -1.648, 1.814
-     - -1.107, 1.239
-     - -0.793, 0.892
+     - -1.184, 1.846
+     - -0.814, 1.181
+     - -0.593, 0.800
    * - ``m_axis_*`` outputs, ``s_axis_tready``
      - clock-to-output, min to max
-     - 3.155 to 3.672
-     - 2.057 to 2.350
-     - 1.422 to 1.591
+     - 3.211 to 3.960
+     - 2.048 to 2.484
+     - 1.392 to 1.650
    * - ``fr_tx_valid``, ``fr_tx_data``
      - clock-to-output, min to max
-     - 3.281 to 3.417
-     - 2.167 to 2.247
-     - 1.517 to 1.565
+     - 3.424 to 3.603
+     - 2.207 to 2.324
+     - 1.512 to 1.600
    * - ``fr_rclk_en``
      - clock-to-output, min to max
-     - 3.268 to 3.462
-     - 2.125 to 2.235
-     - 1.467 to 1.547
+     - 3.305 to 3.534
+     - 2.092 to 2.233
+     - 1.414 to 1.527
 
-For example, a framer byte launched at the mean arrival (2.683 ns at the slow corner) with
-the full 5.5 ns budget reaches the pin 8.183 ns after the clock pin's edge, and the view
-requires it by 8.5 + 1.648 = 10.148 ns. The views are written from the ``func`` mode only.
+.. list-table:: Port arcs in the Liberty views of eco_layout_17a (ns)
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - ports
+     - arc
+     - slow
+     - typical
+     - fast
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - setup, hold
+     - 0.759, 1.737
+     - 0.344, 1.140
+     - 0.116, 0.793
+   * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
+     - setup, hold
+     - -1.189, 1.850
+     - -0.817, 1.183
+     - -0.596, 0.801
+   * - ``m_axis_*`` outputs, ``s_axis_tready``
+     - clock-to-output, min to max
+     - 3.214 to 3.963
+     - 2.049 to 2.486
+     - 1.393 to 1.651
+   * - ``fr_tx_valid``, ``fr_tx_data``
+     - clock-to-output, min to max
+     - 3.429 to 3.609
+     - 2.210 to 2.328
+     - 1.515 to 1.603
+   * - ``fr_rclk_en``
+     - clock-to-output, min to max
+     - 3.310 to 3.538
+     - 2.094 to 2.236
+     - 1.415 to 1.529
+
+For example, a framer byte launched at the mean arrival (2.794 ns at the slow corner) with
+the full 5.5 ns budget reaches the pin 8.294 ns after the clock pin's edge, and the view
+requires it by 8.5 + 1.184 = 9.684 ns, which leaves 1.390 ns (the same in the ECO revision).
+The views are written from the ``func`` mode only.
 
 Reset protocol
 ~~~~~~~~~~~~~~
@@ -449,7 +421,7 @@ The block is full scan with eight chains. Chain ``n`` runs from ``scan_in[n]`` t
 registers, so no chain mixes clocks. The registers are stitched after global placement in
 placement order, and no chain inverts.
 
-.. list-table:: Scan chains of flow_14c
+.. list-table:: Scan chains of flow_17a
    :header-rows: 1
    :widths: 8 14 10 34 34
 
@@ -460,48 +432,49 @@ placement order, and no chain inverts.
      - last register (at ``scan_out``)
    * - 0
      - ``core_clk``
-     - 2,336
+     - 2,339
      - ``core_reset_sync.first_stage``
-     - ``jbuf.capture[212]``
+     - ``cfg.cfg_fnom[48]``
    * - 1
      - ``core_clk``
-     - 2,337
-     - ``jbuf.g_bank[3].entry_data[156]``
-     - ``cfg.count_value[545]``
+     - 2,339
+     - ``cfg.cfg_fnom[80]``
+     - ``pi.g_integ[1].integ_entry[0]``
    * - 2
      - ``core_clk``
-     - 2,337
-     - ``cfg.read_data[20]``
-     - ``jbuf.capture[422]``
+     - 2,339
+     - ``pi.g_integ[3].integ_entry[0]``
+     - ``jbuf.g_bank[6].entry_data[248]``
    * - 3
      - ``core_clk``
-     - 2,336
-     - ``jbuf.g_bank[6].entry_data[101]``
-     - ``cfg.exec_read[5]``
+     - 2,340
+     - ``jbuf.g_bank[6].entry_data[120]``
+     - ``cfg.count_value[44]``
    * - 4
      - ``core_clk``
-     - 2,337
-     - ``cfg.decode_register[23]``
-     - ``pktz.g_write[5].entry_word[31]``
+     - 2,339
+     - ``cfg.count_value[123]``
+     - ``pktz.g_write[8].entry_word[42]``
    * - 5
      - ``core_clk``
-     - 2,337
-     - ``pktz.g_write[2].entry_word[31]``
-     - ``rx_parse.header_q[24]``
+     - 2,339
+     - ``pktz.g_write[9].entry_word[42]``
+     - ``cfg.ring_word1[59]``
    * - 6
      - ``core_clk``
-     - 2,337
-     - ``rx_parse.header_q[56]``
-     - ``jbuf.g_bank[2].entry_data[255]``
+     - 2,340
+     - ``cfg.ring_word1[58]``
+     - ``jbuf.g_bank[2].entry_data[223]``
    * - 7
      - ``ref_clk``
      - 65
-     - ``tsu.ref_reset_sync.second_stage``
-     - ``tsu.count_gray[11]``
+     - ``tsu.ref_reset_sync.first_stage``
+     - ``tsu.count[30]``
 
 The full order of each chain is the one that ``make check-scan`` traces from the final
-netlist. In the ECO revision the new ``lops_hold`` register joins one of the ``core_clk``
-chains, which then grows by one, and the ECO revision's chain file gives which.
+netlist. In eco_layout_17a the new ``lops_hold`` register (``cfg.cfg_lops_hold``) joins
+chain 1 as its 2,100th register from ``scan_in``, between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[2]``, so chain 1
+holds 2,340 registers. Every other chain, and the ends of chain 1, are those of flow_17a.
 
 Shift protocol:
 
@@ -514,35 +487,34 @@ Shift protocol:
   ``j`` shifts in appears on ``scan_out[n]`` after edge ``j + length - 1``, so a chain is
   loaded and unloaded in ``length`` edges.
 
-On flow_14c's final netlist, ``make check-scan`` traced every chain complete with the
-lengths above and shifted 256 random bits through each with no mismatch.
+On the final netlists of flow_17a and eco_layout_17a, ``make check-scan`` traced every chain
+complete with the lengths above and shifted 256 random bits through each with no mismatch.
 
 Power
 -----
 
 The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 um wide, with
-a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_14c there are 43 ``VDD``
-straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from x = 23.2 to
-3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's TopMetal2 grid is
-expected to land on them with vias. The gate netlist with supply pins connects every cell and
-SRAM to ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY!`` to ``VDD``), and the block has no other
-supply.
+a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In both revisions there are 43
+``VDD`` straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from
+x = 23.2 to 3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's
+TopMetal2 grid is expected to land on them with vias. The gate netlist with supply pins
+connects every cell and SRAM to ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY!`` to ``VDD``), and
+the block has no other supply.
 
 We assume that the chip's TopMetal2 straps cross the block from east to west, alternating
 ``VDD`` and ``VSS`` every 100 um and centred on the core's height, so that each net has a strap
 every 200 um. Each TopMetal2 strap lands with vias on every TopMetal1 strap of its own net where
 the two cross. The block's IR-drop check is fed only at these landing points, at the centre of
 each TopMetal1 strap. The points are generated from the final database by
-``scripts/power_sources.py`` and stand in the ``[power]`` table of the sign-off configuration.
+``scripts/power_sources.py`` and stand in the ``[power]`` table of the sign-off configuration,
+which the script reproduces exactly from the final databases of flow_17a and eco_layout_17a.
 
 The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um, and the
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing
-points on ``VDD`` and 352 on ``VSS``. flow_14c keeps the grid and straps of flow_14a. Fed at
-these points, the static drop in the sign-off run of flow_14a was 0.722 mV (0.060%) on ``VDD``
-and 0.969 mV (0.081%) on ``VSS``, with the power of the bench's workload at the typical corner
-(84.2 mW). The drop of flow_14c's own sign-off run will replace these figures. A sign-off run
-on flow_14c's final database that did not include the drop check read 84.21 mW for the same
-workload and corner.
+points on ``VDD`` and 352 on ``VSS``. Fed at these points, the sign-off run on flow_17a read a
+static drop of 0.771 mV (0.064%) on ``VDD`` and 0.600 mV (0.050%) on ``VSS``, with the power of
+the bench's workload at the typical corner (55.93 mW). The drop of the ECO revision has not
+been measured. Its record run reads 55.98 mW for the same workload and corner.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -568,7 +540,8 @@ revisions are delivered and the chip can take either. The ECO is a script on the
 routed database that adds one register (``lops_hold``) and about 60 gates, and it keeps the
 base's ports and pins, which ``make handoff-check`` confirms by holding each revision's pin
 table to its own database. Software may set ``lops_hold`` on either revision, since the base
-design ignores it. No routed database of the ECO revision has been handed off yet.
+design ignores it. In eco_layout_17a the ECO moved 263 of the base's 93,534 cells (0.281%)
+and left the pins where flow_17a has them.
 
 Hand-off views
 --------------
@@ -638,15 +611,15 @@ each file names the register and both arrivals. A mode whose files
 came out the same at every corner would keep one ``ces_MODE.sdc``. Each plain file is then
 read alone on the same database and corner, and every port's arrival (inputs) or required
 time (outputs) must match the mode file's within 1 ps (``scripts/check_handoff_sdc.tcl``).
-``make handoff-sdc HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder,
-and ``make handoff-sdc-fault`` shows the check failing on a switch-core budget without the
-clock arrival and on the fast corner's file read at the slow corner. Neither has been run on
-a final database of the block yet, and the committed constraints under ``handoff/`` stay the
-copies of the mode files until the next ``make handoff-refresh``. The chip times the block
-from the Liberty views.
+On flow_17a and eco_layout_17a all 141 ports agreed in both modes at every corner. The files
+differ between corners, so each mode has one file per corner. ``make handoff-sdc
+HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder, and ``make
+handoff-sdc-fault`` requires the check to fail on a switch-core budget without the clock
+arrival and on the fast corner's file read at the slow corner. The chip times the block from
+the Liberty views.
 
 The text views that rebuild exactly (constraints, pin table, LEF and Liberty) are also
-committed under ``handoff/base`` (and ``handoff/eco`` once the ECO revision is routed).
+committed under ``handoff/base`` and ``handoff/eco``.
 Sign-off compares them with the views just built (``[[rebuilt]]`` in the sign-off
 configuration), and ``make signoff`` builds the base views before it runs. The manifest
 ``handoff/manifest.csv``, written by ``scripts/handoff_manifest.py``, lists every file of each
@@ -659,11 +632,11 @@ limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOF
 ``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report, and
 ``HANDOFF_FINAL`` (``HANDOFF_ECO_FINAL``) at the final stage's folder alone.
 
-The committed Liberty views are those of flow_14c. The constraints, LEF and pin table built
-from flow_14c are identical to the committed ones of flow_14b. The manifest still describes
-the folder built from flow_14b, with the report of flow_14b's partial sign-off run, and will be
-rewritten from flow_14c with the report of its sign-off run. Until that run passes, the base
-design is not signed off, and neither revision is ready for tape-out from these views.
+The committed views are those that ``make handoff-views`` built from flow_17a (base) and
+eco_layout_17a (ECO revision). The LEF and the pin table are the same files as release 1.0's.
+The manifest still lists release 1.0's folders (flow_14c and eco_layout_14c), and it is
+rewritten with the reports of the release runs once they pass. Until then neither revision of
+release 1.1 is signed off or ready for tape-out from these views.
 
 Metal density
 -------------
