@@ -15,68 +15,8 @@ written from it) unless another run is named, and eco_layout_17a's are given whe
 ECO revision differs. In the flow's final report flow_17a meets setup and hold at sign-off's
 three corners with a worst slack of +0.158 ns for setup and +0.060 ns for hold, and
 eco_layout_17a with +0.106 ns and +0.060 ns. The release runs of both revisions have not
-finished, so release 1.1 is not yet signed off.
-
-Changes from release 1.0
-------------------------
-
-A chip that integrated release 1.0 (base design flow_14c) will see the changes below. Ports,
-outline, pin positions and pin order, supply straps and the reset and scan protocols are
-unchanged. Each figure is explained in its own section further on.
-
-.. list-table:: Release 1.0 (flow_14c) against release 1.1 (flow_17a)
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - figure
-     - flow_14c
-     - flow_17a
-   * - clock tree buffers
-     - ``sg13g2_buf_16`` in the trunk, the tile taps and the built trees
-     - mostly ``sg13g2_buf_8``, with ``sg13g2_buf_16`` on the first three trunk levels only
-   * - ``core_clk`` register arrival in the views, mean at slow, typical, fast (ns)
-     - 2.683, 1.771, 1.238
-     - 2.794, 1.791, 1.218
-   * - ``ref_clk`` register arrival in the views, mean at slow, typical, fast (ns)
-     - 0.522, 0.349, 0.252
-     - 1.131, 0.739, 0.510
-   * - ``core_clk`` register arrival with ``sg13g2_buf_4``, mean at slow (ns)
-     - 2.869
-     - 2.994
-   * - minimum ``core_clk`` tree path in the slow view (ns)
-     - 1.643
-     - 1.732
-   * - clock pin capacitance in the slow view, ``core_clk``, ``ref_clk`` (fF)
-     - 91.1, 131.2
-     - 104.6, 188.9
-   * - setup at slow, switch-core inputs, framer inputs (ns)
-     - 1.002, -1.648
-     - 0.762, -1.184
-   * - latest clock-to-output at slow, ``m_axis_*``, ``fr_tx_data``, ``fr_rclk_en`` (ns)
-     - 3.672, 3.417, 3.462
-     - 3.960, 3.603, 3.534
-   * - margin of the framer byte in Port timing (ns)
-     - 1.965
-     - 1.390
-   * - ``core_clk`` registers, scan chains 0 to 6
-     - 16,357, 2,336 or 2,337 each
-     - 16,375, 2,339 or 2,340 each
-   * - power of the bench's workload at typical (mW)
-     - 84.21
-     - 55.93
-   * - static IR drop, ``VDD``, ``VSS`` (mV)
-     - 0.722, 0.969
-     - 0.771, 0.600
-
-Of the 5,784 buffers in flow_17a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,805
-``sg13g2_buf_8``, 608 ``sg13g2_buf_4`` and 362 ``sg13g2_buf_1`` (``scripts/clock_census.tcl``).
-The ``ref_clk`` tree is built from the smaller buffers too, so its insertion delay more than
-doubles at every corner. The ``core_clk`` registers arrive up to 0.24 ns later at the
-slow corner, the framer inputs need up to 0.46 ns more setup and the latest outputs leave up
-to 0.29 ns later. The switch-core inputs need up to 0.24 ns less setup. The bench's workload was
-regenerated for release 1.1 and runs 18,756 cycles (3,192 more at its start), so the two
-power figures do not compare exactly. The release 1.0 figures are those that release 1.0's
-integration notes gave for flow_14c, and its drop is that of flow_14c's release run.
+finished, so release 1.1 is not yet signed off. A chip that integrated release 1.0 finds
+what moved in the last section, Changes from release 1.0.
 
 Outline and pin sides
 ---------------------
@@ -227,17 +167,17 @@ corner in a session of its own, with the pins driven ideally). The ECO revision 
      - eco_layout_17a, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
-     - 16,375 (16,376)
+     - 16,375
      - 2.469, 2.794, 3.197
      - 2.472, 2.799, 3.204
    * - typ_1p20V_25C
      - ``core_clk``
-     - 16,375 (16,376)
+     - 16,375
      - 1.577, 1.791, 2.064
      - 1.578, 1.793, 2.067
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 16,375 (16,376)
+     - 16,375
      - 1.073, 1.218, 1.410
      - 1.073, 1.220, 1.412
    * - slow_1p08V_125C
@@ -260,8 +200,8 @@ Sign-off drives every port with ``sg13g2_buf_4``, and at the slow corner that bu
 about 0.20 ns to ``core_clk`` and 0.30 ns to ``ref_clk`` in both revisions. With it, ``make
 check-clocks`` on the final databases reads the arrivals below (sign-off's extraction at its
 slow and fast corners). The sign-off run on flow_17a reads a ``core_clk`` mean of 1.900 ns
-and a ``ref_clk`` mean of 0.895 ns at the typical corner, which has not been read for the
-ECO revision. Sign-off times the port budgets against these mean arrivals. The chip must use
+and a ``ref_clk`` mean of 0.895 ns at the typical corner. The ECO revision's typical
+arrivals with the buffer have not been read. Sign-off times the port budgets against these mean arrivals. The chip must use
 its own driver's delay in place of the buffer's, and the clock pins load that driver with
 104.6 fF (``core_clk``) and 188.9 fF (``ref_clk``, 189.5 fF in the ECO revision) in the slow
 view.
@@ -537,11 +477,13 @@ change) gives which events are held.
 
 The ECO revision waits on the utility customer's holdover conformance approval, so both
 revisions are delivered and the chip can take either. The ECO is a script on the base's
-routed database that adds one register (``lops_hold``) and about 60 gates, and it keeps the
-base's ports and pins, which ``make handoff-check`` confirms by holding each revision's pin
-table to its own database. Software may set ``lops_hold`` on either revision, since the base
-design ignores it. In eco_layout_17a the ECO moved 263 of the base's 93,534 cells (0.281%)
-and left the pins where flow_17a has them.
+routed database that adds one register (``lops_hold``) and its logic, and it keeps the base's
+ports and pins, which ``make handoff-check`` confirms by holding each revision's pin table to
+its own database. Software may set ``lops_hold`` on either revision, since the base design
+ignores it. In eco_layout_17a the new cones hold 112 cells, and the ECO moved 263 of the
+base's 93,534 cells (0.281%). Apart from the bit, the chip sees the ECO revision in the small
+timing differences of Clock insertion delay and Port timing, in the longer scan chain 1 and
+in its power (55.98 mW against 55.93 mW, see Power).
 
 Hand-off views
 --------------
@@ -615,8 +557,9 @@ On flow_17a and eco_layout_17a all 141 ports agreed in both modes at every corne
 differ between corners, so each mode has one file per corner. ``make handoff-sdc
 HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder, and ``make
 handoff-sdc-fault`` requires the check to fail on a switch-core budget without the clock
-arrival and on the fast corner's file read at the slow corner. The chip times the block from
-the Liberty views.
+arrival and on the fast corner's file read at the slow corner. On flow_17a's files both
+failed, with 39 and 135 of 143 port lines differing. The chip times the block from the
+Liberty views.
 
 The text views that rebuild exactly (constraints, pin table, LEF and Liberty) are also
 committed under ``handoff/base`` and ``handoff/eco``.
@@ -684,3 +627,64 @@ the kit's minimum.
      - none
      - none
      - 25 to 70% (the chip's layer over the block)
+
+Changes from release 1.0
+------------------------
+
+A chip that integrated release 1.0 (base design flow_14c) will see the changes below. Ports,
+outline, pin positions and pin order, supply straps and the reset and scan protocols are
+unchanged. The sections above give how each figure of flow_17a was read.
+
+.. list-table:: Release 1.0 (flow_14c) against release 1.1 (flow_17a)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - flow_14c
+     - flow_17a
+   * - clock tree buffers
+     - ``sg13g2_buf_16`` in the trunk, the tile taps and the built trees
+     - mostly ``sg13g2_buf_8``, with ``sg13g2_buf_16`` on the first three trunk levels only
+   * - ``core_clk`` register arrival in the views, mean at slow, typical, fast (ns)
+     - 2.683, 1.771, 1.238
+     - 2.794, 1.791, 1.218
+   * - ``ref_clk`` register arrival in the views, mean at slow, typical, fast (ns)
+     - 0.522, 0.349, 0.252
+     - 1.131, 0.739, 0.510
+   * - ``core_clk`` register arrival with ``sg13g2_buf_4``, mean at slow (ns)
+     - 2.869
+     - 2.994
+   * - minimum ``core_clk`` tree path in the slow view (ns)
+     - 1.643
+     - 1.732
+   * - clock pin capacitance in the slow view, ``core_clk``, ``ref_clk`` (fF)
+     - 91.1, 131.2
+     - 104.6, 188.9
+   * - setup at slow, switch-core inputs, framer inputs (ns)
+     - 1.002, -1.648
+     - 0.762, -1.184
+   * - latest clock-to-output at slow, ``m_axis_*``, ``fr_tx_data``, ``fr_rclk_en`` (ns)
+     - 3.672, 3.417, 3.462
+     - 3.960, 3.603, 3.534
+   * - margin of the framer byte in Port timing (ns)
+     - 1.965
+     - 1.390
+   * - ``core_clk`` registers, scan chains 0 to 6
+     - 16,357, 2,336 or 2,337 each
+     - 16,375, 2,339 or 2,340 each
+   * - power of the bench's workload at typical (mW)
+     - 84.21
+     - 55.93
+   * - static IR drop, ``VDD``, ``VSS`` (mV)
+     - 0.722, 0.969
+     - 0.771, 0.600
+
+Of the 5,784 buffers in flow_17a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,805
+``sg13g2_buf_8``, 608 ``sg13g2_buf_4`` and 362 ``sg13g2_buf_1`` (``scripts/clock_census.tcl``).
+The ``ref_clk`` tree is built from the smaller buffers too, so its insertion delay more than
+doubles at every corner. The ``core_clk`` registers arrive up to 0.24 ns later at the
+slow corner, the framer inputs need up to 0.46 ns more setup and the latest outputs leave up
+to 0.29 ns later. The switch-core inputs need up to 0.24 ns less setup. The bench's workload was
+regenerated for release 1.1 and runs 18,756 cycles (3,192 more at its start), so the two
+power figures do not compare exactly. The release 1.0 figures are those that release 1.0's
+integration notes gave for flow_14c, and its drop is that of flow_14c's release run.
