@@ -588,42 +588,58 @@ Sign-off does not check metal density, and the block carries no metal fill, so t
 fill pass must bring every layer over the block within the kit's density rules (SG13G2
 layout rules, sections 5.16, 5.17, 5.18, 5.22 and 5.25). ``make metal-density
 DENSITY_GDS=...`` measures each layer of a GDS over the die and over 800 um windows stepped
-by 400 um. The figures below are flow_15a's GDS (a release 1.1 trial with release 1.0's
-placement and routing rules), since release 1.0's GDS was not measured. Every layer is under
-the kit's minimum.
+by 400 um. The figures below are those of the GDS of flow_17a and of eco_layout_17a, and
+every layer of both is under the kit's minimum.
 
-.. list-table::
+.. list-table:: Metal density over the die and over 800 um windows (min to max)
    :header-rows: 1
+   :widths: 12 14 18 14 18 24
 
    * - layer
-     - over the die
-     - 800 um windows, min to max
+     - flow_17a
+     - flow_17a windows
+     - eco_layout_17a
+     - eco_layout_17a windows
      - kit's rule
    * - Metal1
-     - 27.96%
-     - 25.07 to 32.40%
+     - 27.94%
+     - 25.42 to 32.41%
+     - 27.98%
+     - 25.59 to 32.41%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 18.47%
-     - 14.71 to 22.35%
+     - 18.60%
+     - 15.46 to 22.57%
+     - 18.62%
+     - 15.44 to 22.57%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 26.75%
-     - 20.55 to 31.79%
+     - 26.49%
+     - 19.56 to 30.78%
+     - 26.54%
+     - 19.70 to 30.85%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 15.27%
-     - 9.15 to 20.18%
+     - 15.22%
+     - 9.63 to 20.26%
+     - 15.37%
+     - 9.78 to 20.26%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 14.38%
-     - 6.66 to 27.89%
+     - 13.85%
+     - 5.96 to 24.61%
+     - 14.07%
+     - 5.99 to 25.54%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
      - 10.37%
      - 10.35 to 10.95%
+     - 10.37%
+     - 10.35 to 10.95%
      - 25 to 70%
    * - TopMetal2
+     - none
+     - none
      - none
      - none
      - 25 to 70% (the chip's layer over the block)
@@ -682,9 +698,9 @@ unchanged. The sections above give how each figure of flow_17a was read.
 Of the 5,784 buffers in flow_17a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,805
 ``sg13g2_buf_8``, 608 ``sg13g2_buf_4`` and 362 ``sg13g2_buf_1`` (``scripts/clock_census.tcl``).
 The ``ref_clk`` tree is built from the smaller buffers too, so its insertion delay more than
-doubles at every corner. The ``core_clk`` registers arrive up to 0.24 ns later at the
-slow corner, the framer inputs need up to 0.46 ns more setup and the latest outputs leave up
-to 0.29 ns later. The switch-core inputs need up to 0.24 ns less setup. The bench's workload was
+doubles at every corner. At the slow corner the ``core_clk`` registers arrive up to 0.24 ns
+later, the framer inputs need up to 0.46 ns more setup, the switch-core inputs 0.24 ns less,
+and the latest outputs leave up to 0.29 ns later. The bench's workload was
 regenerated for release 1.1 and runs 18,756 cycles (3,192 more at its start), so the two
 power figures do not compare exactly. The release 1.0 figures are those that release 1.0's
 integration notes gave for flow_14c, and its drop is that of flow_14c's release run.
