@@ -201,10 +201,10 @@ about 0.20 ns to ``core_clk`` and 0.30 ns to ``ref_clk`` in both revisions. With
 check-clocks`` on the final databases reads the arrivals below (sign-off's extraction at its
 slow and fast corners). The sign-off run on flow_17a reads a ``core_clk`` mean of 1.900 ns
 and a ``ref_clk`` mean of 0.895 ns at the typical corner. The ECO revision's typical
-arrivals with the buffer have not been read. Sign-off times the port budgets against these mean arrivals. The chip must use
-its own driver's delay in place of the buffer's, and the clock pins load that driver with
-104.6 fF (``core_clk``) and 188.9 fF (``ref_clk``, 189.5 fF in the ECO revision) in the slow
-view.
+arrivals with the buffer have not been read. Sign-off times the port budgets against these
+mean arrivals. The chip must use its own driver's delay in place of the buffer's, and the
+clock pins load that driver with 104.6 fF (``core_clk``) and 188.9 fF (``ref_clk``, 189.5 fF
+in the ECO revision) in the slow view.
 
 .. list-table:: ``make check-clocks``, register arrivals with ``sg13g2_buf_4`` (ns)
    :header-rows: 1
@@ -413,8 +413,9 @@ placement order, and no chain inverts.
 
 The full order of each chain is the one that ``make check-scan`` traces from the final
 netlist. In eco_layout_17a the new ``lops_hold`` register (``cfg.cfg_lops_hold``) joins
-chain 1 as its 2,100th register from ``scan_in``, between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[2]``, so chain 1
-holds 2,340 registers. Every other chain, and the ends of chain 1, are those of flow_17a.
+chain 1 as its 2,100th register from ``scan_in``, between ``cfg.cfg_ki[2]`` and
+``cfg.cfg_kp[2]``, so chain 1 holds 2,340 registers. Every other chain, and the ends of
+chain 1, are those of flow_17a.
 
 Shift protocol:
 
@@ -453,8 +454,8 @@ The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing
 points on ``VDD`` and 352 on ``VSS``. Fed at these points, the sign-off run on flow_17a read a
 static drop of 0.771 mV (0.064%) on ``VDD`` and 0.600 mV (0.050%) on ``VSS``, with the power of
-the bench's workload at the typical corner (55.93 mW). The drop of the ECO revision has not
-been measured. Its record run reads 55.98 mW for the same workload and corner.
+the bench's workload at the typical corner (55.93 mW). The drop of eco_layout_17a has not
+been measured, and its sign-off record run reads 55.98 mW for the same workload and corner.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -543,7 +544,7 @@ pins' included. The obstruction on TopMetal1 covers the supply pins too, so the 
 them from TopMetal2 with vias only.
 
 The project's mode files (``constraints/``) source the sign-off installation's
-clock-arrival helper, which takes the register nearest the mean clock arrival as the
+clock-arrival script, which takes the register nearest the mean clock arrival as the
 reference of every port budget, so the chip cannot read them. The hand-off constraints are
 plain SDC with the same clocks, uncertainties, case analysis, exceptions, derates, drivers
 and loads, one flat file per mode and corner. Each input delay is the budget plus that
@@ -562,9 +563,9 @@ failed, with 39 and 135 of 143 port lines differing. The chip times the block fr
 Liberty views.
 
 The text views that rebuild exactly (constraints, pin table, LEF and Liberty) are also
-committed under ``handoff/base`` and ``handoff/eco``.
-Sign-off compares them with the views just built (``[[rebuilt]]`` in the sign-off
-configuration), and ``make signoff`` builds the base views before it runs. The manifest
+committed under ``handoff/base`` and ``handoff/eco``. Sign-off compares them with the views
+just built (``[[rebuilt]]`` in the sign-off configuration), and ``make signoff`` builds the
+base views before it runs. The manifest
 ``handoff/manifest.csv``, written by ``scripts/handoff_manifest.py``, lists every file of each
 revision's folder but its logs with its size, SHA-256, the run it came from and its source,
 and ``make handoff-check`` holds the built folders to it (a copy with a wrong size fails in
