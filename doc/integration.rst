@@ -701,7 +701,7 @@ Of the 5,784 buffers in flow_17a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4
 The ``ref_clk`` tree is built from the smaller buffers too, so its insertion delay more than
 doubles at every corner. At the slow corner the ``core_clk`` registers arrive up to 0.24 ns
 later, the framer inputs need up to 0.46 ns more setup, the switch-core inputs 0.24 ns less,
-and the latest outputs leave up to 0.29 ns later. The bench's workload was
-regenerated for release 1.1 and runs 18,756 cycles (3,192 more at its start), so the two
-power figures do not compare exactly. The release 1.0 figures are those that release 1.0's
+and the latest outputs leave up to 0.29 ns later. The bench's workload was regenerated for
+release 1.1 and runs 18,756 cycles (3,192 more at its start), so the two power figures do not
+compare exactly. The release 1.0 figures are those that release 1.0's
 integration notes gave for flow_14c, and its drop is that of flow_14c's release run.
