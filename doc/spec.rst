@@ -115,14 +115,15 @@ Built size
 
 The planned size is 62,000 cells, the figure in the sign-off limits. The requirements'
 estimate of about 31,000 cells was made before the design and is not a limit. At the built
-12 paths the flow's synthesis gives 62,660 standard cells (the 10 SRAMs aside), of which
-16,422 are registers and 452 clock gates, with no buffers. Sign-off counts the same netlist
-as 62,658 cells with the two tie cells aside, so the size check of at most 1.5 times the
-planned size (93,000 cells) is met with room to spare.
+12 paths the flow's synthesis of flow_17a gives 62,646 standard cells (the 10 SRAMs aside),
+of which 16,440 are registers and 477 clock gates, with no buffers. Sign-off's size check
+counts the same netlist as 62,644 cells with the two tie cells aside, well within its limit
+of 1.5 times the planned size (93,000 cells).
 
-We counted each unit by synthesizing the same RTL with the flow's steps but with the
-hierarchy kept. Logic is then not optimized across unit boundaries, so the units add up to
-about 3% more than the flat netlist.
+We counted each unit on the frozen RTL (a6f3a38), before the function mends, by synthesizing
+it with the flow's steps but with the hierarchy kept. Logic is then not optimized across unit
+boundaries, so the units add up to about 3% more than the flat netlist of the same RTL. The
+count by unit has not been taken again on the present RTL.
 
 .. list-table:: Standard cells by unit (RTL a6f3a38)
    :header-rows: 1
@@ -180,13 +181,13 @@ about 3% more than the flat netlist.
      - 64,811
      - 16,466
      - 78,731
-   * - flat synthesis, as built
+   * - flat synthesis at a6f3a38
      - 62,660
      - 16,422
      - 75,014
 
-From 12 to 16 paths the flat count grows by 12,354 cells, so a path costs about 3,090 cells
-and 730 registers. Most of it is in the path records and playout, the configuration
+From 12 to 16 paths the flat count at a6f3a38 grows by 12,354 cells, so a path costs about
+3,090 cells and 730 registers. Most of it is in the path records and playout, the configuration
 registers and counters, and the packetizer's halves. The jitter-buffer write queues and
 capture registers (``ces_jbuf``) and the timestamp unit do not grow with the path count, and
 about 25,600 cells in all are fixed. By this cost 24 paths would give about 99,700 cells,
@@ -616,7 +617,9 @@ and each bound is paired with a hold false path on the same paths, so every endp
 counted twice. Sign-off's own audit gives the count per exception and mode, and we checked
 it and counted the case analysis with ``scripts/exception_cover.tcl`` on the sign-off views
 of flow_13b at the slow corner. Without the double count, 40 of 51,019 endpoints are under an
-exception in ``func`` and 16,463 of 51,023 in ``shift``.
+exception in ``func`` and 16,463 of 51,023 in ``shift``. On flow_17a sign-off reads 33,046
+excepted of 103,342 timed endpoints under the same eight exceptions. Its count per exception
+was not taken again.
 
 .. list-table:: Endpoints under each exception, flow_13b
    :header-rows: 1
@@ -906,7 +909,7 @@ is larger. The outline was fixed at RTL freeze from the frozen RTL's measured ar
 
    * - item
      - value
-   * - cell area after the scan swap
+   * - cell area after the scan swap, frozen RTL (a6f3a38)
      - 1,469,902 um2 (62,660 standard cells, 16,422 registers)
    * - macro area
      - 1,400,410 um2
