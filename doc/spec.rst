@@ -618,7 +618,7 @@ counted twice. Sign-off's own audit gives the count per exception and mode, and 
 it and counted the case analysis with ``scripts/exception_cover.tcl`` on the sign-off views
 of flow_13b at the slow corner. Without the double count, 40 of 51,019 endpoints are under an
 exception in ``func`` and 16,463 of 51,023 in ``shift``. On flow_17a sign-off reads 33,046
-excepted of 103,342 timed endpoints under the same eight exceptions. Its count per exception
+excepted of 103,342 timed endpoints, with eight exceptions. Its count per exception
 was not taken again.
 
 .. list-table:: Endpoints under each exception, flow_13b
@@ -670,8 +670,8 @@ SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins are taken from the tree about 0.9 ns earlier than the register leaves at
-the slow corner. The figures below use the slow-corner Liberty of the 512x64 macro and are
-estimates until the clock-tree run measures them.
+the slow corner. The figures below are estimates from the slow-corner Liberty of the 512x64
+macro. The offsets measured on flow_17a are given under Clock tree.
 
 * DIN hold. Data launched at a core edge must stay until the earlier SRAM edge plus its
   hold of 1.05 ns (0.85 ns on the address). With 0.45 ns clock-to-output and wire on the
@@ -705,7 +705,9 @@ extra wire. The framer output registers (``fr_tx_valid``, ``fr_tx_data``, ``fr_r
 and input registers must therefore sit near the mean of the tree, within the sign-off limit
 for port registers. An early branch for them, as first planned, would break that limit and
 is not built. The AXI ports have 4.85 ns and need no special care. The figures are estimates
-from the slow-corner Liberty until the clock-tree run measures them.
+from the slow-corner Liberty. On flow_17a sign-off measures every port register within
+0.216 ns of the mean at slow (0 of 141 over its 0.5 ns), and the worst framer output reads
++1.990 ns of setup slack at slow (``fr_tx_data[1]``).
 
 In ``shift`` every data port, the scan ports included, has 10 ns of the 40 ns period on the
 tester side for input and for output, against the clock of the chain or register behind it.
@@ -822,10 +824,21 @@ targets are therefore set from the limit, not from the sharpest edge the kit all
 * after routing, the ECO stage regroups every leaf over 0.18 ns at slow (about 120 ps at
   typical) behind a buffer at its loads' centre.
 
-The tile trees are ``sg13g2_buf_4`` under ``sg13g2_buf_8`` roots. The tree builder takes the
-largest buffer of its list at every level, so the list holds only ``sg13g2_buf_4``. Its dummy
-loads, which even the load of its leaves, are not used: the branch balance below evens the
-branches after the tree is built.
+The tree builder is given ``sg13g2_buf_4`` as its only tree buffer and ``sg13g2_buf_8`` as
+its root buffer. With a longer list it took the largest buffer at every level
+(runs/clock_power_15a.rst). It still places ``sg13g2_buf_8`` at many inner and leaf positions
+below the root, so the tile trees and the gated subtrees are mostly ``sg13g2_buf_8``. On
+flow_17a 4,662 of the builder's 5,270 buffers are ``sg13g2_buf_8`` and 608 are
+``sg13g2_buf_4``, the same counts as in the tree stage's database written before the branch
+balance and repair. Its dummy
+loads, which even the load of its leaves, are not used, because the branch balance below
+evens the branches after the tree is built.
+
+The builder leaves a few nets with more than 8 sinks. The tree stage splits their sinks by
+position into groups of 8, each behind its own ``sg13g2_buf_8`` (``cts_split_buffer``), and
+after routing the ECO stage regroups a leaf over its slew trigger behind further
+``sg13g2_buf_8`` cells. These split and leaf buffers are few, and nearly all the
+``sg13g2_buf_8`` behind the gates are the builder's own.
 
 Each tile has two taps at its centre, driven from the last trunk level:
 
@@ -838,19 +851,20 @@ Clock gates follow the RTL's enables, not the floorplan, and a jitter-buffer ent
 clocked 82 registers spread over 2.5 mm (flow_13b). Its subtree needed 41 buffers and set the
 insertion delay that the tree builder then added to every other branch as chains of 10 to 16
 buffers. A gate is therefore cloned for each tile that holds its registers and placed at the
-centre of them, so no gated subtree leaves its tile. The 452 gates of the netlist become 1,040
-gated nets.
+centre of them, so no gated subtree leaves its tile. On flow_17a the 477 gates of the netlist
+become 1,048 gated nets (571 clones).
 
-Of those 452 gates, 306 are placed by the RTL and 146 are inferred by synthesis from enable
+Of those 477 gates, 314 are placed by the RTL and 163 are inferred by synthesis from enable
 groups of at least four registers (``clock_gate_min_flops``). A smaller group keeps its hold
-multiplexer. A minimum of eight, the leaf size, would drop the 50 inferred gates of 4 to 7
-registers and ungate their 271 registers. Built to global route (gating_8), that gave 100
-fewer gated nets, 411 fewer clock buffers, 60 fewer delay cells and 1.1% less standard-cell
-area, with the same insertion delay and skew, and no better setup. From flow_14a's sign-off
-power per cell and the register's clock energy we estimate 0.2 to 0.5 mW more with eight,
-because the ungated registers and the larger free trees draw a little more than the small
-gates save. Sign-off's power check has not been run with eight. We keep four, and the run record "Clock-gate group size" gives the
-figures.
+multiplexer. On flow_14a's netlist (452 gates, 146 of them inferred) a minimum of eight, the
+leaf size, would have dropped the 50 inferred gates of 4 to 7 registers and ungated their 271
+registers. Built to global route (gating_8), that gave 100 fewer gated nets, 411 fewer clock
+buffers, 60 fewer delay cells and 1.1% less standard-cell area, with the same insertion delay
+and skew, and no better setup. From flow_14a's sign-off power per cell and the register's
+clock energy we estimate 0.2 to 0.5 mW more with eight, because the ungated registers and
+the larger free trees draw a little more than the small gates save. Sign-off's power check
+has not been run with eight. We keep four, and the run record "Clock-gate group size" gives
+the figures.
 
 Gated registers sit behind a gate and a shallow subtree, free ones behind a deeper tile tree.
 The two kinds are balanced against the 90th percentile of all register arrivals, taken once
@@ -866,30 +880,94 @@ repair and routing move it little, and the trim holds through routing and the EC
 At the tree stage on release 1.0's placement, this tree draws 20.9 mW of vectorless power
 ahead of the gates at the typical corner against 37.0 mW with ``sg13g2_buf_16`` throughout,
 with the register insertion at slow 2.907 to 3.388 ns (mean 3.171 ns) against 2.866 to
-3.269 ns, and 99% of clock pins under 77 ps at typical (runs/clock_power_15a.rst). The routed
-figures below are release 1.0's until a run with this tree is signed off.
+3.269 ns, and 99% of clock pins under 77 ps at typical (runs/clock_power_15a.rst).
 
-.. list-table:: Clock tree of flow_14a, routed, at sign-off's RC corners (make check-clocks)
+The table below counts the ``core_clk`` network of flow_17a's final database by kind, from
+the clock census (``scripts/clock_census.tcl``) and the cells' instance names. The census
+also reads, at placement parasitics, 17.97 mW of vectorless power at typical in the free
+tree (12.66 mW of it in the 926 buffers below the tile taps), and 99% of the clock pins under
+70.7 ps at typical and 105.7 ps at slow.
+
+.. list-table:: ``core_clk`` network of flow_17a, final database (clock census)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - cells
+     - count
+     - types
+   * - trunk, five levels
+     - 31
+     - 7 ``sg13g2_buf_16``, 24 ``sg13g2_buf_8``
+   * - repeaters on one trunk net
+     - 2
+     - ``sg13g2_buf_16``
+   * - tile taps
+     - 64
+     - ``sg13g2_buf_8``
+   * - tile trees, the builder's
+     - 914
+     - 580 ``sg13g2_buf_8``, 334 ``sg13g2_buf_4``
+   * - split buffers ahead of the gates
+     - 10
+     - ``sg13g2_buf_8``
+   * - SRAM clock taps
+     - 10
+     - ``sg13g2_buf_8``
+   * - branch balance buffers
+     - 362
+     - ``sg13g2_buf_1``
+   * - branch balance delay cells
+     - 619
+     - 413 ``sg13g2_dlygate4sd1_1``, 153 ``sg13g2_dlygate4sd2_1``, 53 ``sg13g2_dlygate4sd3_1``
+   * - clock gates
+     - 1,048
+     - ``sg13g2_slgcp_1``
+   * - gated subtrees, the builder's
+     - 4,356
+     - 4,082 ``sg13g2_buf_8``, 274 ``sg13g2_buf_4``
+   * - split buffers behind the gates
+     - 32
+     - ``sg13g2_buf_8``
+   * - leaf buffers of the ECO stage
+     - 3
+     - ``sg13g2_buf_8``
+   * - registers
+     - 16,375
+     - 13,827 behind a gate, 2,548 free
+
+The census counts the balance buffers with the clock buffers, which gives 5,784 buffers in
+all (1,393 free and 4,391 behind a gate) besides the 619 delay cells. The ECO stage's other
+21 leaf buffers are on ``ref_clk``.
+
+.. list-table:: Clock tree of flow_17a, final database, sign-off's RC corners (make check-clocks)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - register insertion, mean
-     - 2.880 ns
-     - 1.299 ns
+     - 2.994 ns
+     - 1.277 ns
    * - register insertion, earliest to latest
-     - 2.664 to 3.158 ns
-     - 1.185 to 1.459 ns
+     - 2.669 to 3.397 ns
+     - 1.131 to 1.468 ns
+   * - register skew
+     - 0.729 ns
+     - 0.337 ns
    * - SRAM offset from the register mean
-     - 0.781 to 1.040 ns
-     - 0.292 ns or more
-   * - clock gates after cloning
-     - 1,040
-     -
+     - 0.734 to 1.062 ns
+     - 0.267 to 0.438 ns
+   * - ``ref_clk`` insertion, mean (skew)
+     - 1.435 ns (0.280 ns)
+     - 0.591 ns (0.137 ns)
 
-flow_13b's tree had a register mean of 4.37 ns at the slow corner after routing, with 3.98 to
-5.16 ns between the earliest and the latest register, read with the flow's nominal extraction.
+Every SRAM offset is inside the check's windows, and the closest to a bound is jitter-buffer
+bank 0 at 0.267 ns at the fast corner. Sign-off's clocks check on flow_17a gives the same
+register means, a worst clock-pin slew of 107.7 ps at typical against its 150 ps, and port
+registers within 0.216 ns of the mean at slow. Release 1.0's tree (flow_14a) read a mean of
+2.880 ns and a spread of 2.664 to 3.158 ns at slow, and flow_13b's tree, before gate
+cloning and the branch balance, 4.37 ns with 3.98 to 5.16 ns, read with the flow's nominal
+extraction.
 
 Floorplan
 ---------
