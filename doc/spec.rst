@@ -43,7 +43,7 @@ Data flow
      - all three strips
    * - ``ces_playout``
      - per-path records, on-demand reads, byte answers, recovery events
-     - west end of the channels
+     - records in the southern channel, current words in the west zone
    * - ``ces_pi``
      - one event per cycle, state array, saturating integrator
      - west end of the channels
@@ -1017,8 +1017,9 @@ outline (``core_outline``), so a later change of the cell area no longer moves i
 * The west zone, about 400 um wide and full height, holds every framer-facing register, the
   NCO bank, the playout byte path and the packetizer byte assembly. Framer ports are
   registered within about 100 um of their pins.
-* The PI engine and its state array sit at the west end of the channels beside the path
-  records and their LOPS flags. The template SRAM sits at the east end of the northern
+* The PI engine and its state array sit at the west end of the channels, beside the west
+  zone. Placement puts the path records and their LOPS flags further east, in the southern
+  channel and the gaps of the southern strip (see ECO revision layout). The template SRAM sits at the east end of the northern
   channel beside the egress builder, and the ingress parser at the east end of the southern
   channel.
 * Framer pins are on the west edge. Egress pins sit in the northern channel mouth and
@@ -1141,11 +1142,11 @@ step ahead of them. A zero step gives the old value and raises neither limit fla
 two forms are equal, and sign-off's rtl check compares the final netlist with the patched
 RTL. The adder then keeps its base cells, and the loop gains a 2:1 select at the P3
 register's input. With the first form the whole adder was new logic (564 cells on flow_16b),
-and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst).
+and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst). On flow_17a the second
+form adds 112 cone cells, and the loop keeps +0.924 ns at slow (eco_layout_17a).
 
-The base design keeps the
-LOPS flags beside the PI engine, and leaves whitespace, a clock leaf with spare fanout and a
-scan stitch point near it. The ECO is a script on the routed base database, proved equal to
+The base design leaves whitespace, a clock leaf with spare fanout and a scan stitch point
+near the PI engine. The ECO is a script on the routed base database, proved equal to
 the patched RTL and signed off with its own configuration and the same limits.
 
 ECO revision build
@@ -1183,8 +1184,10 @@ first if needed), or on the one that ``ECO_BASE=...`` names:
   buffer placed beside the source, so the base net gains one short branch.
 * New cells start at the mean position of what they connect to. A source more than 600 um
   from every changed register that it feeds does not pull them, so the logic stays beside
-  the PI engine and only the source's own signal crosses the block. On flow_14b the LOPS
-  flags lie about 2.3 mm east of the integrator registers, on the far side of an SRAM strip.
+  the PI engine and only the source's own signal crosses the block. On flow_17a the twelve
+  LOPS flags lie in the southern channel at x = 1,202 to 2,487 um, on average 1.86 mm east
+  and 0.53 mm south of ``pi.freq_integ`` (x = 83 to 497 um, northern channel), on the far
+  side of the middle SRAM strip. eco_layout_17a does not move them.
   The cell that drives a changed register's data pin is placed beside that register, and
   the cells behind it are placed again around it.
 * ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI
