@@ -110,9 +110,10 @@ First review
      - medium
      - A planned offset of about 0.9 ns at the slow corner, checked at both corners, with
        delay cells where it falls short.
-     - runs/cts_12a.rst and runs/flow_12f.rst: offsets of 0.51 to 1.67 ns (slow) and 0.15 to
-       0.48 ns (fast) against the register mean, hold met on every SRAM pin after delay cells
-       (+0.075 ns worst after the tree); ``make check-clocks`` still fails on four SRAMs
+     - ``make check-clocks`` on flow_17a's final database passes, with offsets of 0.734 to
+       1.062 ns (slow) and 0.267 to 0.438 ns (fast) against the register mean, and
+       sign-off's hold check passes at every corner on flow_17a and eco_layout_17a
+       (runs/flow_17a.rst, runs/eco_layout_17a.rst)
 
 Second review
 -------------
@@ -167,10 +168,11 @@ Second review
        * ``fr_tx_valid``, ``fr_tx_data``: +1.709 / +0.827, +2.058 / +0.539, +2.249 / +0.379
        * ``fr_rclk_en``: +1.394 / +0.792, +1.837 / +0.517, +2.093 / +0.365
 
-       The 41 framer port registers are 0.39 to 0.64 ns after the mean arrival at the slow
-       corner, and 23 of them exceed the 0.5 ns of the port-register skew check, which stays
-       open. Figures from ``scripts/framer_ports.tcl`` on the run's views, equal to the run's
-       own slack list.
+       The 41 framer port registers were 0.39 to 0.64 ns after the mean arrival at the slow
+       corner, and 23 of them exceeded the 0.5 ns of the port-register skew check (figures
+       from ``scripts/framer_ports.tcl`` on the run's views). On flow_17a sign-off's clocks
+       check passes with 0 of 141 port registers over 0.5 ns (worst 0.216 ns at slow), and
+       the worst framer output reads +1.990 ns of setup slack at slow (``fr_tx_data[1]``).
    * - 6
      - Paths aligned in one bank block that SRAM for many cycles, and ingress stalls.
      - fixed
@@ -200,22 +202,22 @@ Second review
        corner: 1,005 endpoints, worst -1.121 ns from ``cfg.cfg_rx_enable[9]`` to
        ``playout.valid_q[218]``, most of them the done check into ``playout.valid_q`` (354)
        and the statistics counters (343).
-     - open, high severity
-     - Not fixed yet. The worst paths are 18 to 31 stages with one heavily loaded driver (a
-       ``sg13g2_buf_1`` into 216 fF on the worst), and the tree takes up to 1.31 ns from
+     - met in the current layouts, high severity
+     - The worst paths were 18 to 31 stages with one heavily loaded driver (a
+       ``sg13g2_buf_1`` into 216 fF on the worst), and the tree took up to 1.31 ns from
        the register-to-register ones. The ECO's repair read the wires 0.5 ns better than
-       sign-off's maximum RC. Driver sizing and the launch branches come first, and an RTL
-       change needs this report as its reason.
-     - runs/setup_bins_13b.rst, slack check of sign-off (pending row ``ces:slack``)
+       sign-off's maximum RC. The run records give the changes that closed the misses.
+     - runs/setup_bins_13b.rst; sign-off's slack check passes on flow_17a (setup +0.158 ns
+       at slow) and on eco_layout_17a's record run (+0.106 ns)
    * - 9
      - Clock-gate enables are checked at the gate's clock pin, on a branch about 2 ns ahead
        of the launching leaves, and 34 of them miss setup (worst -0.750 ns, from
        ``playout.req_path[3]`` to a playout gate).
-     - open, medium severity
-     - Not fixed yet. The gates' branch must come closer to the leaves' insertion, in the
-       tree stage or the ECO.
-     - runs/setup_bins_13b.rst (playout-request and configuration bins), slack check of
-       sign-off
+     - met in the current layouts, medium severity
+     - The gates' branch had to come closer to the leaves' insertion. The run records give
+       the changes that closed the misses.
+     - runs/setup_bins_13b.rst (playout-request and configuration bins); sign-off's slack
+       check passes on flow_17a and on eco_layout_17a's record run
 
 Later findings
 --------------
@@ -322,22 +324,23 @@ run has not been made says so.
        must keep +1.0 ns routed at sign-off's slow corner, and every run record reports the
        loop's slack. The tree, global-route and ECO stages of the base repair the loop with
        1.0 ns more setup uncertainty at its capture pins (``flow/settings/loop.tcl``), since
-       the committed flow without it read +0.139 ns at global route.
-     - the integrator row of each run record (runs/clock_power_15a.rst, runs/flow_16.rst:
-       flow_16a +0.139 ns, flow_16b +1.007 ns at global route and +1.580 ns in its final
-       stage at slow); the ECO revision on flow_16b missed the clock by 0.367 and
-       0.464 ns while it rebuilt the adder (runs/eco_layout_16b.rst), and in its netlist
-       form reads +0.934 ns in the flow's final stage (runs/eco_layout_16c.rst), so it
-       takes 0.646 ns of the base's margin
+       the committed flow without it read +0.139 ns at global route (flow_16a).
+     - the integrator row of each run record: flow_17a +1.095 ns after the tree, +0.965 ns at
+       global route and +1.658 ns in its final stage at slow (runs/flow_17a.rst);
+       eco_layout_17a in the netlist form +0.924 ns in its final stage, so the ECO takes
+       0.734 ns of the base's margin (runs/eco_layout_17a.rst). The form that rebuilt the
+       adder missed by 0.464 ns on flow_16b (runs/eco_layout_16b.rst)
    * - P2
      - Hold judged at the fast corner alone passes where sign-off misses at the typical
        corner (flow_13b: -0.073 ns typical, -0.004 ns slow).
      - high
      - Every flow stage loads the typical Liberty and, after routing, the nominal
        extraction, so hold is repaired and reported at slow, typical and fast.
-     - flow_16b (runs/flow_16.rst: hold over the three corners +0.055 ns routed before the
-       ECO, +0.041 ns in the final stage); sign-off's slack check at all three corners on
-       every signed-off run
+     - flow_17a (runs/flow_17a.rst): hold over the three corners +0.054 ns routed before the
+       ECO and +0.060 ns in the final stage; eco_layout_17a +0.060 ns in its final stage;
+       sign-off's slack check passes at all three corners on flow_17a's whole run and its
+       release run and on eco_layout_17a's record run, with ``func`` hold of +0.188, +0.110
+       and +0.060 ns at slow, typical and fast in each
    * - P3
      - A tree built with weaker buffers leaves more routed leaves over the ECO's leaf-slew
        trigger, whose regrouping then adds buffers and scan hold cells (flow_13b: 514 leaves,
@@ -345,9 +348,10 @@ run has not been made says so.
      - medium
      - The trigger moves with the tree (0.18 ns at slow, about 120 ps at typical), and the
        ECO log's count of leaves over it and ``make check-clocks`` are read after each round.
-     - runs/clock_power_15a.rst; flow_16b (runs/flow_16.rst): 14, 0 and 0 leaves over the
-       trigger in its three ECO rounds, ``make check-clocks`` passes on the routed database
-       and on the final one (not run between the rounds)
+     - flow_17a (runs/flow_17a.rst): 15, 0 and 0 leaves over the trigger in its three ECO
+       rounds (24 groups buffered in the first, 21 of them on ``ref_clk``), 1, 3 and 0 scan
+       hold cells, and ``make check-clocks`` passes on the final database (not run between
+       the rounds); eco_layout_17a's repair round found no leaf over the trigger
    * - P4
      - A calibration of the estimate against extraction that only a routed run can measure
        makes a clean rebuild differ from the run it came from.
@@ -355,18 +359,23 @@ run has not been made says so.
      - The ratio is committed as a generated file (``flow/settings/wire_scale.tcl``, by
        ``make wire-scale``) with the run it came from, and the final stage measures it again
        and fails beyond 10%.
-     - flow_16b (runs/flow_16.rst): detailed route -0.090 ns before the ECO with the scale,
-       against -1.133 ns without it (flow_15a); its final stage's drift check passes
-       (extraction 1.008 times the scaled estimate on signal nets, 1.038 on clock nets); a
-       build from an empty folder reproduced every base database through the final stage
-       bit for bit, and its GDS differs only in the date fields of its library and structure
-       records
+     - flow_17a (runs/flow_17a.rst): detailed route -0.039 ns before the ECO with the scale,
+       against -1.133 ns without it (flow_15a), and its final stage's drift check passes
+       (extraction 0.985 times the scaled estimate on signal nets, 1.022 on clock nets).
+       flow_17a was built by ``make flow`` from an empty build folder at d6db228 and
+       eco_layout_17a by ``make eco-layout`` at 53c0d21. No second build of either has been
+       compared with it for release 1.1
    * - P5
      - Records and hand-off views written before the final databases, or a release run
        before the record run, leave the release compared with stale figures.
      - medium
      - The closing order is fixed: final databases, hand-off refresh, record runs of both
        configurations, commit, then a clean ``make signoff`` and the release runs.
-     - the base's record run has written flow_16b's figures to runs/signoff.csv; the ECO
-       revision's final database, its record run, the hand-off refresh, the clean
-       ``make signoff`` and the release runs are not done (release 1.1 is not closed)
+     - flow_17a and eco_layout_17a are the final databases. The hand-off views of both are
+       committed (sign-off's ``rebuilt`` passes 11 of 11 on flow_17a), and the record runs
+       of both have written their figures to runs/signoff.csv (runs/flow_17a.rst,
+       runs/eco_layout_17a.rst). The hand-off manifest refresh is not finished, and the
+       clean ``make signoff`` has not been run for release 1.1, so the release runs
+       started ahead of both. The base's release run on flow_17a has ended in PASS with
+       ``record`` among its 31 passed checks. The ECO revision's release run has not
+       finished, and release 1.1 is not closed
