@@ -339,7 +339,7 @@ run has not been made says so.
      - flow_17a (runs/flow_17a.rst): hold over the three corners +0.054 ns routed before the
        ECO and +0.060 ns in the final stage; eco_layout_17a +0.060 ns in its final stage;
        sign-off's slack check passes at all three corners on flow_17a's whole run and its
-       release run and on eco_layout_17a's record run, with ``func`` hold of +0.188, +0.110
+       release run and on eco_layout_17a's record and release runs, with ``func`` hold of +0.188, +0.110
        and +0.060 ns at slow, typical and fast in each
    * - P3
      - A tree built with weaker buffers leaves more routed leaves over the ECO's leaf-slew
@@ -374,8 +374,7 @@ run has not been made says so.
      - flow_17a and eco_layout_17a are the final databases. The hand-off views of both are
        committed (sign-off's ``rebuilt`` passes 11 of 11 on flow_17a), and the record runs
        of both have written their figures to runs/signoff.csv (runs/flow_17a.rst,
-       runs/eco_layout_17a.rst). The hand-off manifest refresh is not finished, and the
-       clean ``make signoff`` has not been run for release 1.1, so the release runs
-       started ahead of both. The base's release run on flow_17a has ended in PASS with
-       ``record`` among its 31 passed checks. The ECO revision's release run has not
-       finished, and release 1.1 is not closed
+       runs/eco_layout_17a.rst). Both release runs then ended in ``SIGNOFF PASS`` with
+       ``record`` among their passed checks (runs/signoff_17a.rst), and the hand-off
+       manifest was written from their reports. The manifest therefore follows the release
+       runs, not precedes them, and a clean ``make signoff`` was not run for release 1.1

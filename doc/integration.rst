@@ -14,8 +14,8 @@ figures come from flow_17a (final database, its slow and fast SPEF and the hand-
 written from it) unless another run is named, and eco_layout_17a's are given wherever the
 ECO revision differs. In the flow's final report flow_17a meets setup and hold at sign-off's
 three corners with a worst slack of +0.158 ns for setup and +0.060 ns for hold, and
-eco_layout_17a with +0.106 ns and +0.060 ns. The release runs of both revisions have not
-finished, so release 1.1 is not yet signed off. A chip that integrated release 1.0 finds
+eco_layout_17a with +0.106 ns and +0.060 ns. Both revisions are signed off: their release runs
+end in ``SIGNOFF PASS`` (runs/signoff_17a.rst). A chip that integrated release 1.0 finds
 what moved in the last section, Changes from release 1.0.
 
 Outline and pin sides
@@ -199,9 +199,9 @@ corner in a session of its own, with the pins driven ideally). The ECO revision 
 Sign-off drives every port with ``sg13g2_buf_4``, and at the slow corner that buffer adds
 about 0.20 ns to ``core_clk`` and 0.30 ns to ``ref_clk`` in both revisions. With it, ``make
 check-clocks`` on the final databases reads the arrivals below (sign-off's extraction at its
-slow and fast corners). The sign-off run on flow_17a reads a ``core_clk`` mean of 1.900 ns
-and a ``ref_clk`` mean of 0.895 ns at the typical corner. The ECO revision's typical
-arrivals with the buffer have not been read. Sign-off times the port budgets against these
+slow and fast corners). The release run on flow_17a reads a ``core_clk`` mean of 1.900 ns
+and a ``ref_clk`` mean of 0.895 ns at the typical corner, and the one on eco_layout_17a
+1.902 ns and 0.902 ns. Sign-off times the port budgets against these
 mean arrivals. The chip must use its own driver's delay in place of the buffer's, and the
 clock pins load that driver with 104.6 fF (``core_clk``) and 188.9 fF (``ref_clk``, 189.5 fF
 in the ECO revision) in the slow view.
@@ -454,8 +454,8 @@ The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing
 points on ``VDD`` and 352 on ``VSS``. Fed at these points, the sign-off run on flow_17a read a
 static drop of 0.771 mV (0.064%) on ``VDD`` and 0.600 mV (0.050%) on ``VSS``, with the power of
-the bench's workload at the typical corner (55.93 mW). The drop of eco_layout_17a has not
-been measured, and its sign-off record run reads 55.98 mW for the same workload and corner.
+the bench's workload at the typical corner (55.93 mW). The release run on eco_layout_17a
+read 0.735 mV (0.061%) on ``VDD`` and 0.585 mV (0.049%) on ``VSS`` at 55.98 mW.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -578,9 +578,8 @@ limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOF
 
 The committed views are those that ``make handoff-views`` built from flow_17a (base) and
 eco_layout_17a (ECO revision). The LEF and the pin table are the same files as release 1.0's.
-The manifest still lists release 1.0's folders (flow_14c and eco_layout_14c), and it is
-rewritten with the reports of the release runs once they pass. Until then neither revision of
-release 1.1 is signed off or ready for tape-out from these views.
+The manifest lists the folders of flow_17a and eco_layout_17a with the reports of their
+release runs.
 
 Metal density
 -------------

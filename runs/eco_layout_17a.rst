@@ -89,3 +89,6 @@ revision's 19 figures to runs/signoff.csv::
 flow_17a 55.929 mW, goal 75.8 mW), cell area 1,853,960 um2, setup +0.1059 ns and hold
 +0.0605 ns. The bench workload is the regenerated one of flow_17a's record (18,756 cycles), so
 the power does not compare directly with eco_layout_16c's 58.736 mW.
+
+The release run on 0d3b5a5 (runs/signoff_17a.rst) then ended in ``SIGNOFF PASS ces_eco: 33
+passed; not applicable: levels``, with ``frozen`` and ``faults`` among the passed checks.

@@ -142,3 +142,18 @@ egress rules, and the two cases first differ at cycle 108, in the configuration 
 The 10,001 cycles from 3,702 to 13,702 of the old case equal cycles 6,910 to 16,910 of the
 new one line for line. Sign-off's power averages over the whole run, so the longer start
 changes the figure by an amount that was not measured.
+
+The release run on 0d3b5a5 (runs/signoff_17a.rst) then ended in ``SIGNOFF PASS ces: 31
+passed``.
+
+Integrator loop at placement
+----------------------------
+
+The flow reports the loop from the tree stage on. For the specification's 1.5 ns placed
+target, a session read the placement stage's database as ``flow/place.tcl`` does (the
+platform's wire estimate, no wire scale, the flow's SDC), estimated placement parasitics and
+sourced ``flow/report_loop.tcl``. Its worst loop path reads +1.651 ns at slow, with ideal clocks::
+
+    Startpoint: pi.p2_bypass[0]$_DFF_PN0_
+    Endpoint: pi.freq_integ[1]$_DFF_PN0_
+                                         1.651   slack (MET)
