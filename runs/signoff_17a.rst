@@ -31,7 +31,14 @@ A release run of this size leaves out the kit's extra DRC rules::
 
 Both DRC runs read 590 rules and found 0 violations. flow_17a's whole run (runs/flow_17a.rst)
 had run 862 rules, the extra ones among them, on the same GDS in 4,527 s and found none. A whole
-run of the ECO revision, which runs them on eco_layout_17a's GDS, is recorded below.
+run of the ECO revision, ``signoff run signoff/ces_eco.toml -j 8 --out build/signoff/ces_eco``
+on the same checkout after both release runs, ran them on eco_layout_17a's GDS, 92 minutes::
+
+    PASS  drc          3 of 3 items passed, 4817 s
+    SIGNOFF PASS ces_eco: 33 passed; not applicable: levels
+
+Its DRC read 862 rules and found 0 violations, and its other 32 checks passed as in the
+release run.
 
 Figures
 -------
