@@ -40,6 +40,24 @@ on the same checkout after both release runs, ran them on eco_layout_17a's GDS, 
 Its DRC read 862 rules and found 0 violations, and its other 32 checks passed as in the
 release run.
 
+Both release runs were made again at 23db3da, the commit that brought the release table to
+the README, side by side with ``-j 7`` each (``--out build/signoff/ces_release_2`` and
+``ces_eco_release_2``)::
+
+    SIGNOFF PASS ces: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ces_eco: 33 passed; not applicable: levels
+
+Their figures equal those below (setup +0.1579 and +0.1059 ns, hold +0.0605 ns, power 55.929
+and 55.980 mW).
+
+A whole base run at 23db3da (``signoff run signoff/ces.toml -j 8 --out
+build/signoff/ces_whole_2``, 97 minutes), which runs the extra rules too, ended in::
+
+    PASS  drc          3 of 3 items passed, 5403 s
+    SIGNOFF PASS ces: 31 passed; not applicable: frozen, levels, faults
+
+Its DRC read 862 rules and found 0 violations.
+
 Figures
 -------
 

@@ -34,10 +34,11 @@ Release 1.1 is the commit that brought this table to `main`. Its sign-off runs w
 `handoff/manifest.csv` lists release 1.1's files with the sign-off reports of the runs above.
 Release 1.0's hand-off is at its commit.
 
-Both release runs were made at 0d3b5a5, and the release commit differs from it only in
-documents, run records and the hand-off views' manifest. A release run of over 10,000 cells
-leaves out the kit's extra DRC rules. They passed on flow_17a's GDS in its whole run (862
-rules in 4,527 s, runs/flow_17a.rst), and on eco_layout_17a's GDS in a whole run of the ECO revision at 0d3b5a5, which ended in
+Both release runs were made at 0d3b5a5 and again at 23db3da, with the same verdicts and
+figures. The commits after 0d3b5a5 change only documents, run records and the hand-off
+views' manifest. A release run of over 10,000 cells
+leaves out the kit's extra DRC rules. They passed on flow_17a's GDS in a whole base run at
+23db3da, which ended in `SIGNOFF PASS ces: 31 passed` (862 rules in 5,403 s), and on eco_layout_17a's GDS in a whole run of the ECO revision at 0d3b5a5, which ended in
 `SIGNOFF PASS ces_eco: 33 passed` (862 rules in 4,817 s, runs/signoff_17a.rst).
 
 A `make signoff` from an empty build folder was not run for release 1.1. Each layout was built
@@ -117,7 +118,7 @@ release 1.1 and the run that made it (run records in `runs/`).
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.734 to 1.062 ns slow, 0.267 to 0.438 ns fast; `make check-clocks` passes (register mean 2.994 ns, skew 0.729 ns at slow) | `make checks` on flow_17a | met |
 | clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.216 ns of the mean at slow, 0.155 ns at typical and 0.118 ns at fast (0 of 141 over); clock-pin slew 107.7 ps at typical, at most 150 ps | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.45 ns at an SRAM address pin at slow (at most 0.595 ns) | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole runs on flow_17a and eco_layout_17a (runs/flow_17a.rst, runs/signoff_17a.rst) | flow_17a, release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | flow_17a, release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
 | modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +2.550 ns at slow, hold +0.0605 ns at fast); sdc, constrained and exceptions pass | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
 | scan | eight chains, none mixing clocks | 7 x 2,339-2,340 on `core_clk`, 65 on `ref_clk`; `make check-scan` shifts through each with no mismatch; the ECO revision's chain 1 holds 2,340 with the new flop, `make eco-check-scan` passes | flow_17a, eco_layout_17a | met |
