@@ -137,7 +137,7 @@ flow_17a's 19 figures to runs/signoff.csv. Cell area reads 1,848,164 um2
 and setup and hold +0.1579 and +0.0605 ns.
 
 The two power figures do not compare directly. The regenerated ``workload`` case is
-3,192 cycles longer (18,756 against 15,564). The case helpers' waits changed with the model's
+3,192 cycles longer (18,756 against 15,564). The waits of the generator's case functions changed with the model's
 egress rules, and the two cases first differ at cycle 108, in the configuration at the start.
 The 10,001 cycles from 3,702 to 13,702 of the old case equal cycles 6,910 to 16,910 of the
 new one line for line. Sign-off's power averages over the whole run, so the longer start
