@@ -7,7 +7,7 @@ fixed in the plan unless the row says otherwise. A second review covered the arc
 changes that followed, and the protocol models and the sizing work added later findings.
 Cases 7 to 9 of the second table come from the timing closure of flow_13b, not from a review.
 Bench runs are named as in the testbench (``workload``, ``resets``, ``burst``, ``order``,
-``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``, ``receive``, ``egress``, and the
+``depth``, ``txrate``, ``timebase``, ``config``, ``murphi``, ``receive``, ``egress``, ``txheld``, and the
 ECO revision's ``lops``).
 Layout runs are recorded in ``runs/``.
 
@@ -137,8 +137,10 @@ Second review
    * - 2
      - Transmit timestamps include the time a packet waits for the egress.
      - fixed
-     - The timestamp is taken at the first framer byte of a payload and kept with its half.
-     - ``txrate`` (timestamps against first-byte cycles with ``m_axis_tready`` stalls)
+     - The timestamp is taken at the first framer byte of a payload, held by its path until
+       the payload's first word is judged and then kept with its half.
+     - ``txrate`` (timestamps against first-byte cycles with ``m_axis_tready`` stalls),
+       ``txheld`` (payloads that start while both halves wait behind a held egress)
    * - 3
      - The far end restarts its timestamps, the phase error is huge, and the recovered clock
        runs to its limit.

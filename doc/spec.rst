@@ -561,15 +561,18 @@ Transmit
 --------
 
 Framer bytes of a path fill its current payload of ``P`` bytes in one of two halves. The
-first byte of a payload takes the local timestamp of its cycle, and the timestamp is stored
-with the half. A timestamp taken at the first framer byte does not depend on how long the
-packet waits for the egress. A payload whose first word ends while both halves hold unsent
-payloads is dropped whole and counted. A half is freed by the egress's read of its last
-payload word, and a payload that starts on a half whose payload is still queued is dropped
-at once, which gives the same result because such a half cannot be freed within the first
-word. Completed payloads leave in the order they completed. Each packet
-is the path's template with the sequence number and timestamp stamped in, followed by the
-payload, and ``m_axis_tvalid`` stays high from its first to its last beat.
+first byte of a payload takes the local timestamp of its cycle, which the path holds in a
+start register of its own. A timestamp taken at the first framer byte does not depend on how
+long the packet waits for the egress. Every payload is judged at the byte that ends its first
+word, against its half as it is at the next edge: if both halves then hold unsent payloads,
+it is dropped whole and counted. A half is freed by the egress's read of its last payload
+word, so a payload that starts while both halves wait is kept when the egress frees the
+older half before the payload's first word ends. Until the judgement the payload's bytes and
+timestamp stay with the path, not the half, and a kept payload's first word takes the
+timestamp from the start register to the half. Completed payloads leave in the order they
+completed. Each packet is the path's template with the sequence number and timestamp
+stamped in, followed by the payload, and ``m_axis_tvalid`` stays high from its first to its
+last beat.
 
 Clocks and crossings
 --------------------

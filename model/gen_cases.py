@@ -1617,10 +1617,138 @@ def case_resporder(bench):
     bench.run(20)
 
 
+# The bench has at most twelve runs and the ECO revision uses all of them, so the
+# held-egress part runs within egress.
 def case_egress(bench):
     case_txbound(bench)
     bench.wait_egress()
     case_resporder(bench)
+    bench.wait_egress()
+    case_txheld(bench)
+
+
+def judge_decided(bench, path):
+    """Whether a byte of the path in this cycle would be judged against halves whose
+    state the egress's time bounds leave open: the payload would be kept if the egress
+    sent as late as it may, and discarded if it sent as early as it may."""
+    model = bench.model
+    count = model.assembly[path]["count"]
+    if count + 1 != min(8, model.cfg[path].tx_len):
+        return True
+    edge = model.edge + 1
+    return model._held(path, "slow", edge) < 2 or model._held(path, "fast", edge) >= 2
+
+
+def spaced_framer(paths, gaps, seed):
+    """Framer bytes of several paths, each path's bytes a random number of cycles apart
+    (from the range gaps), one byte per cycle on the bus. A byte that would end a first
+    word while the egress's bounds leave its judgement open waits a cycle."""
+    rng = random.Random(seed)
+    due = {path: rng.randrange(gaps[1] + 1) for path in paths}
+
+    def source(bench):
+        cycle = bench.cycle
+        for path in sorted(paths, key=lambda path: (due[path], path)):
+            if due[path] > cycle:
+                break
+            if not judge_decided(bench, path):
+                continue
+            due[path] = cycle + rng.randint(*gaps)
+            return path, rng.randrange(256)
+        return None
+    return source
+
+
+def case_txheld(bench):
+    """A held egress and payloads whose bytes come tens of cycles apart. A payload that
+    starts while both of its path's halves wait behind the held egress is judged at the
+    end of its first word, so it is kept when the egress frees its half before then."""
+    paths = bench.paths
+    sizes = bench.sizes
+    bench.power_up()
+    rng = random.Random(41)
+    a, b, x = 0, 1, 2
+    largest = min(4 * sizes.stride, 62)
+    commands = bench.setup_path(a, payload=sizes.max_payload, template=template_bytes(a, largest, 0xE00),
+                                tx_seq=0x1000, ctrl=2)
+    commands += bench.setup_path(b, payload=20, template=template_bytes(b, 26, 0xE01), tx_seq=0x2000, ctrl=2)
+    bench.configure_all(commands)
+    bench.wait_egress()
+
+    def set_x(template_length, payload):
+        bench.configure_all([write(x, 0x00, 0)] +
+                            bench.setup_path(x, payload=payload, template=template_bytes(x, template_length, 0xE02),
+                                             ctrl=2))
+        bench.wait_egress()
+
+    def held_round(payload, spacing, release):
+        """A's payload, then B's and two of X's behind A's held packet, twenty idle cycles,
+        X's first byte in cycle n0 and the rest every spacing cycles. The egress is let go
+        release cycles after n0."""
+        bench.tready_source = None
+        bench.framer.extend((a, rng.randrange(256)) for _ in range(sizes.max_payload))
+        bench.run(sizes.max_payload)
+        bench.run_until(lambda: bench.model.egress[-1].due is not None
+                        and bench.model.edge > bench.model.egress[-1].due + 3)
+        bench.tready_source = lambda bench: 0
+        bench.framer.extend((b, rng.randrange(256)) for _ in range(20))
+        bench.framer.extend((x, rng.randrange(256)) for _ in range(2 * payload))
+        bench.framer.extend([None] * 20)
+        n0 = bench.cycle + len(bench.framer)
+        bench.framer.append((x, rng.randrange(256)))
+        for _ in range(payload - 1):
+            bench.framer.extend([None] * (spacing - 1))
+            bench.framer.append((x, rng.randrange(256)))
+        bench.tready_source = lambda bench: int(bench.cycle > n0 + release)
+        bench.run(len(bench.framer))
+        bench.tready_source = None
+        bench.wait_egress()
+        bench.configure([read(x, 0x19), read(b, 0x19), read(a, 0x19), write(x, 0x19, 0)])
+        bench.wait_egress()
+
+    # the input of the defect: the older half is free long before the eighth byte
+    set_x(26, 20)
+    held_round(20, 40, 0)
+    # templates, payloads and byte spacings around it, with a first word of one byte
+    # and one of fewer than eight
+    for template_length, payload, spacing in ((26, 14, 20), (30, 33, 50), (34, 20, 30), (34, 14, 45),
+                                              (26, 1, 30), (28, 6, 25)):
+        set_x(template_length, payload)
+        held_round(payload, spacing, 0)
+    # the egress held past the eighth byte, so the payload finds both halves full and is
+    # discarded whole, and the next one is kept
+    set_x(26, 20)
+    held_round(20, 40, 20 * 40)
+    held_round(20, 40, 0)
+
+    # random traffic: short payloads, bytes 0 to 50 cycles apart and egress stalls
+    active = list(range(min(paths, 8)))
+    commands = [write(path, 0x00, 0) for path in active]
+    for path in active:
+        template_length = rng.randrange(26, 35, 2)
+        commands += bench.setup_path(path, payload=rng.randint(14, 33),
+                                     template=template_bytes(path, template_length, 0xE10 + path),
+                                     tx_seq=path << 8, ctrl=2)
+    bench.configure_all(commands)
+    bench.wait_egress()
+    stall = {"until": 0, "held": False}
+    stall_rng = random.Random(42)
+
+    def stalls(bench):
+        if bench.cycle >= stall["until"]:
+            stall["held"] = not stall["held"]
+            stall["until"] = bench.cycle + (stall_rng.randint(100, 600) if stall["held"]
+                                            else stall_rng.randint(20, 300))
+        return int(not stall["held"])
+
+    bench.tready_source = stalls
+    bench.framer_source = spaced_framer(active, (0, 50), seed=43)
+    bench.run(12000)
+    bench.framer_source = None
+    bench.tready_source = None
+    bench.wait_egress()
+    bench.read_back()
+    bench.run(20)
 
 
 def case_timebase(bench):

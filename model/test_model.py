@@ -497,6 +497,40 @@ def test_payload_judged_at_the_end_of_its_first_word():
     test_bench.wait_egress()
 
 
+def test_payload_kept_when_its_half_is_freed_within_the_first_word():
+    # X's third payload starts while both of X's halves wait behind a held egress, and
+    # its bytes come 40 cycles apart, so the egress frees the older half before byte 8
+    test_bench = bench(paths=12)
+    model = test_bench.model
+    a, b, x = 0, 1, 2
+    commands = test_bench.setup_path(a, payload=168, template=g.template_bytes(a, 62, 0x55), ctrl=2)
+    commands += test_bench.setup_path(b, payload=20, template=g.template_bytes(b, 26, 0x56), ctrl=2)
+    commands += test_bench.setup_path(x, payload=20, template=g.template_bytes(x, 26, 0x57), ctrl=2)
+    test_bench.configure_all(commands)
+    test_bench.wait_egress()
+    test_bench.framer.extend((a, index & 0xFF) for index in range(168))
+    test_bench.run(168)
+    test_bench.run_until(lambda: model.egress[-1].due is not None and model.edge > model.egress[-1].due + 3)
+    test_bench.tready_source = lambda _: 0
+    test_bench.framer.extend((b, index) for index in range(20))
+    test_bench.framer.extend((x, index) for index in range(40))
+    test_bench.framer.extend([None] * 20)
+    test_bench.run(80)
+    assert model._held(x, "fast", model.edge + 1) == 2
+    n0 = test_bench.cycle
+    first_time = model.T
+    test_bench.tready_source = lambda bench: int(bench.cycle > n0)
+    for index in range(20):
+        test_bench.framer.extend([None] * (39 if index else 0) + [(x, 100 + index)])
+    test_bench.run(19 * 40 + 1)
+    test_bench.tready_source = None
+    test_bench.wait_egress()
+    assert model.counters[x]["overrun"] == 0
+    payloads = [packet for packet in model.egress if packet.stream == 0 and packet.path == x]
+    assert [packet.payload for packet in payloads][-1] == list(range(100, 120))
+    assert payloads[-1].timestamp == first_time
+
+
 def test_payload_write_bound_follows_byte_order():
     model = m.CesModel(12)
     model.write_edge = 0

@@ -75,6 +75,18 @@ module ces_pktz
     end
   end
 
+  // WORD STAGE REGISTERS, which the byte stage's timestamps also use
+  logic                  word_valid;
+  logic [PATHS-1:0]      word_hit;
+  logic [4:0]            word_path;
+  logic                  word_half;
+  logic [WORD_BITS-1:0]  word_index;
+  logic [2:0]            word_lanes;
+  logic                  word_last;
+  logic [63:0]           word_raw;
+  logic [63:0]           word_data;
+  logic [8:0]            word_addr;
+
   // BYTE STAGE
   // Every path works out from its own state what a byte would do to it, so the
   // enables of its registers wait only for the path decode.
@@ -82,16 +94,15 @@ module ces_pktz
   logic [PATHS-1:0][COUNT_BITS-1:0] byte_count;
   logic [PATHS-1:0]                 current_half;
   logic [2*PATHS-1:0]               half_full;       // half h of path p at 2 * p + h
-  logic [2*PATHS-1:0]               half_taken;      // its payload has left the ready queue
   logic [PATHS-1:0]                 dropping;
   logic [PATHS-1:0][63:0]           assembly;
+  logic [PATHS-1:0][31:0]           start_time;      // the current payload's first byte
   logic [2*PATHS-1:0][31:0]         payload_time;
   logic [PATHS-1:0]                 path_start;
   logic [PATHS-1:0]                 path_last;
   logic [PATHS-1:0]                 path_word_end;
   logic [PATHS-1:0]                 path_judge;
   logic [PATHS-1:0]                 path_full;
-  logic [PATHS-1:0]                 path_taken;
   logic [PATHS-1:0]                 path_discard;
   logic [PATHS-1:0]                 path_blocked;
   logic [PATHS-1:0]                 path_keep;
@@ -106,20 +117,21 @@ module ces_pktz
 
   assign byte_hit = rx_valid ? PATHS'(1) << rx_path : '0;
 
-  // A payload is judged at the byte that ends its first word, so the egress has until
-  // then to free its half. A start on a half whose payload has not yet been taken is
-  // discarded at once, because that half cannot be freed in time and its timestamp must
-  // be kept. A word that finds the write queue full also drops its payload, which takes
-  // more completions in a burst than the queue is sized for.
+  // A payload is judged at the byte that ends its first word, against its half as it
+  // is then, so the egress has until then to free the half. Until the judgement the
+  // bytes collect in the path's assembly register and the first byte's timestamp in
+  // the path's start register, neither of which belongs to a half. A word that finds
+  // the write queue full also drops its payload, which takes more completions in a
+  // burst than the queue is sized for.
   for (genvar p = 0; p < PATHS; p++) begin : g_decide
     assign path_start[p] = byte_count[p] == '0;
     assign path_last[p] = 9'(byte_count[p]) + 9'd1 == cfg_tx_len[p];
     assign path_word_end[p] = (byte_count[p][2:0] == 3'd7) || path_last[p];
     assign path_judge[p] = (byte_count[p][COUNT_BITS-1:3] == '0) & path_word_end[p];
     assign path_full[p] = current_half[p] ? half_full[2 * p + 1] : half_full[2 * p];
-    assign path_taken[p] = current_half[p] ? half_taken[2 * p + 1] : half_taken[2 * p];
-    assign path_discard[p] = path_judge[p] ? path_full[p] | (~path_start[p] & dropping[p]) :
-                             path_start[p] ? path_full[p] & ~path_taken[p] : dropping[p];
+    // A payload's dropping flag is clear until its judgement, so only the judgement
+    // decides from the halves, and later bytes follow the flag.
+    assign path_discard[p] = path_judge[p] ? path_full[p] : dropping[p];
     assign path_blocked[p] = byte_hit[p] & rx_enable[p] & ~path_discard[p] & path_word_end[p] & ~write_room;
     assign path_keep[p] = byte_hit[p] & rx_enable[p] & ~path_discard[p] & ~(path_word_end[p] & ~write_room);
   end
@@ -166,32 +178,29 @@ module ces_pktz
       logic        time_clk;
       logic [31:0] time_word;
       logic        fill;
-      logic        take_hit;
       logic        release_hit;
 
       assign fill = path_keep[p] & path_last[p] & (current_half[p] == 1'(h));
-      assign take_hit = pay_take & (pay_path == 5'(p)) & (pay_half == 1'(h));
       assign release_hit = pay_release & (pay_release_path == 5'(p)) & (pay_release_half == 1'(h));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           half_full[2 * p + h] <= 1'b0;
-          half_taken[2 * p + h] <= 1'b0;
         end else if (fill) begin
           half_full[2 * p + h] <= 1'b1;
-          half_taken[2 * p + h] <= 1'b0;
         end else if (release_hit) begin
           half_full[2 * p + h] <= 1'b0;
-          half_taken[2 * p + h] <= 1'b0;
-        end else if (take_hit) begin
-          half_taken[2 * p + h] <= 1'b1;
         end
       end
 
       // TIMESTAMP
+      // The half takes the start register's timestamp with the payload's first word, in
+      // the word stage. The half is free then, so its last payload has been taken and
+      // its timestamp is no longer read, and the path's next start cannot have written
+      // the start register before this edge.
       ces_clock_gate time_gate (
         .clk       (clk),
-        .enable    (path_keep[p] & path_start[p] & (current_half[p] == 1'(h))),
+        .enable    (word_valid & word_hit[p] & (word_index == '0) & (word_half == 1'(h))),
         .scan_en   (scan_en),
         .gated_clk (time_clk)
       );
@@ -200,12 +209,34 @@ module ces_pktz
         if (!rst_n) begin
           time_word <= '0;
         end else begin
-          time_word <= rx_time;
+          time_word <= start_time[p];
         end
       end
 
       assign payload_time[2 * p + h] = time_word;
     end
+
+    // START TIMESTAMP
+    // Every first byte of the path writes it, whether or not its payload is kept later.
+    logic        start_clk;
+    logic [31:0] start_word;
+
+    ces_clock_gate start_gate (
+      .clk       (clk),
+      .enable    (byte_hit[p] & rx_enable[p] & path_start[p]),
+      .scan_en   (scan_en),
+      .gated_clk (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_word <= '0;
+      end else begin
+        start_word <= rx_time;
+      end
+    end
+
+    assign start_time[p] = start_word;
 
     // BYTE ASSEMBLY
     // Bytes shift in from the top, so a word of k bytes sits in the upper k lanes.
@@ -238,17 +269,6 @@ module ces_pktz
   end
 
   // WORD STAGE
-  logic                  word_valid;
-  logic [PATHS-1:0]      word_hit;
-  logic [4:0]            word_path;
-  logic                  word_half;
-  logic [WORD_BITS-1:0]  word_index;
-  logic [2:0]            word_lanes;
-  logic                  word_last;
-  logic [63:0]           word_raw;
-  logic [63:0]           word_data;
-  logic [8:0]            word_addr;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
