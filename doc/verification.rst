@@ -11,6 +11,22 @@ case, so the generated cases avoid it. The runs at 12 paths are the ones that si
 ``make test`` also builds and runs the bench at 16 and 24 paths, the four-state check in
 Icarus, its planted fault, and the ECO revision's bench with its case check.
 
+The ``egress`` run has three parts, each after its own reset: one path at a time at the framer
+rate bound and above it, responses and data packets completing near one edge, and a held
+egress with payloads whose bytes come tens of cycles apart. The last part is kept inside
+``egress`` because the bench may have twelve runs and the ECO revision uses all of them. In it
+the egress is held behind a 168-byte payload (80 at 24 paths) while another path's payload
+and two of a third path's queue behind it, and the third path's next payload starts with its
+bytes 20 to 50 cycles apart (``T`` 26 to 34, ``P`` 1 to 33). The egress frees the older half
+before the payload's first word ends, so the payload is kept with its first byte's
+timestamp; once the egress is held past the eighth byte, so that the payload is discarded
+and counted. Then eight paths with short payloads, bytes 0 to 50 cycles apart and egress
+stalls of 100 to 600 cycles run for 12,000 cycles. A byte that would end a first word while
+the egress's time bounds leave the judgement open waits a cycle, so the model decides every
+judgement. On the RTL of release 1.1, which dropped such a payload at its first byte, the
+``egress`` run fails with 1,089 of 1,283 data packets matched, and a case of the random part
+alone fails with 106 of 172.
+
 Mutants
 -------
 
@@ -112,9 +128,9 @@ sign-off's twelve runs.
        is played with events of another path in between.
 
 The function run of the ECO revision (``signoff run signoff/ces_eco.toml --only
-lock,design,bench,coverage,mutants``, default seed) passes. Its twelve runs take 4.5 s of
-simulation together, within sign-off's 40 s, and ``egress`` (1.5 s) and ``depth`` (1.1 s) are
-the longest.
+lock,design,bench,coverage,mutants,faults``, default seed, at 97f8511) passes. Its twelve runs
+take 7.6 s of simulation together, with a layout run on the machine, within sign-off's 40 s,
+and ``egress`` (3.5 s) and ``depth`` (1.7 s) are the longest.
 
 .. list-table::
    :header-rows: 1
