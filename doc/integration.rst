@@ -7,16 +7,25 @@ TopMetal1, and TopMetal2 over the block is free for the chip. The function of th
 in the interface specification. The block is built with 12 paths (``PATHS``), and every
 figure below is for that size.
 
-These notes are for release 1.1, whose RTL carries four function mends and whose clock tree
-is built from smaller buffers to lower the block's power. Its base design is run flow_17a
-and its ECO revision is run eco_layout_17a, laid out on flow_17a's final database. The
-figures come from flow_17a (final database, its slow and fast SPEF and the hand-off views
-written from it) unless another run is named, and eco_layout_17a's are given wherever the
-ECO revision differs. In the flow's final report flow_17a meets setup and hold at sign-off's
-three corners with a worst slack of +0.158 ns for setup and +0.060 ns for hold, and
-eco_layout_17a with +0.106 ns and +0.060 ns. Both revisions are signed off: their release runs
-end in ``SIGNOFF PASS`` (runs/signoff_17a.rst). A chip that integrated release 1.0 finds
-what moved in the last section, Changes from release 1.0.
+These notes are for release 1.2, whose RTL mends one packetizer defect. The packetizer now
+holds each path's first-byte timestamp in a start register of its own (12 x 32 flops behind
+their own clock gates) and judges every payload at the end of its first word against the
+halves as they are then, so the per-half taken flags are gone. Its base design is run
+flow_18a (``make flow`` at 97f8511) and its ECO revision is run eco_layout_18a (``make
+eco-layout`` on flow_18a's final database), both with the flow and settings of release 1.1.
+The figures come from flow_18a (final database, its slow and fast SPEF and the hand-off views
+written from it) unless another run is named. In the flow's final report flow_18a meets setup
+and hold at sign-off's three corners with a worst slack of +0.209 ns for setup and +0.055 ns
+for hold. The final stage of eco_layout_18a had not finished when these figures were read, so
+its final database, GDS and hand-off views were not read, and the only ECO figures below are
+those of its layout stage's log.
+
+The release run on flow_18a passed 31 checks and ended in ``SIGNOFF PASS`` (frozen, levels
+and faults do not apply), and its figures are quoted below. The project's own clock check
+fails on flow_18a (see Clock insertion delay), so release 1.2 is not signed off until that
+check passes. No sign-off run of eco_layout_18a had been read when these notes were written.
+A chip that integrated release 1.1 finds what moved in the last section, Changes from
+release 1.1.
 
 Outline and pin sides
 ---------------------
@@ -74,10 +83,11 @@ given, each bus with its most significant bit to the north.
      - ``fr_tx_req``, ``fr_tx_path[4:0]``, ``fr_tx_valid``, ``fr_tx_data[7:0]``
 
 Framer bytes thus enter beside the packetizer, playout requests and answers sit beside the
-playout path, and the NCO enables lie between them. In flow_17a they lie as follows, exactly
-as in release 1.0, and the pin table of eco_layout_17a is the same file.
+playout path, and the NCO enables lie between them. In flow_18a they lie as follows, exactly
+as in releases 1.0 and 1.1 (``make check-pin-order`` on the final database writes the same
+table). The pin table of eco_layout_18a has not been read.
 
-.. list-table:: West pins in flow_17a, north to south
+.. list-table:: West pins in flow_18a, north to south
    :header-rows: 1
    :widths: 12 38 14 36
 
@@ -154,88 +164,81 @@ the corner (the nominal extraction at the typical corner), and took it midway be
 early and late path, which removes the derates. The table gives the arrival from the clock
 pin of the block, as the Liberty views carry it (written by ``make handoff-views``, each
 corner in a session of its own, with the pins driven ideally). The ECO revision has one
-``core_clk`` register more (``lops_hold``), and its arrivals differ by at most 0.016 ns.
+``core_clk`` register more (``lops_hold``), but its views had not been built, so its arrivals
+are not given.
 
 .. list-table:: Register clock arrival from the block's clock pins (ns)
    :header-rows: 1
-   :widths: 20 12 16 26 26
+   :widths: 24 16 20 40
 
    * - corner
      - clock
      - registers
-     - flow_17a, min, mean, max
-     - eco_layout_17a, min, mean, max
+     - flow_18a, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
-     - 16,375
-     - 2.469, 2.794, 3.197
-     - 2.472, 2.799, 3.204
+     - 16,735
+     - 2.525, 2.845, 3.173
    * - typ_1p20V_25C
      - ``core_clk``
-     - 16,375
-     - 1.577, 1.791, 2.064
-     - 1.578, 1.793, 2.067
+     - 16,735
+     - 1.604, 1.817, 2.055
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 16,375
-     - 1.073, 1.218, 1.410
-     - 1.073, 1.220, 1.412
+     - 16,735
+     - 1.086, 1.231, 1.423
    * - slow_1p08V_125C
      - ``ref_clk``
      - 65
-     - 0.979, 1.131, 1.259
-     - 0.983, 1.141, 1.275
+     - 1.224, 1.556, 1.772
    * - typ_1p20V_25C
      - ``ref_clk``
      - 65
-     - 0.625, 0.739, 0.800
-     - 0.628, 0.746, 0.811
+     - 0.762, 0.978, 1.124
    * - fast_1p32V_m40C
      - ``ref_clk``
      - 65
-     - 0.424, 0.510, 0.561
-     - 0.425, 0.514, 0.568
+     - 0.502, 0.649, 0.756
 
 Sign-off drives every port with ``sg13g2_buf_4``, and at the slow corner that buffer adds
-about 0.20 ns to ``core_clk`` and 0.30 ns to ``ref_clk`` in both revisions. With it, ``make
+about 0.19 ns to ``core_clk`` and 0.27 ns to ``ref_clk`` on flow_18a. With it, ``make
 check-clocks`` on the final databases reads the arrivals below (sign-off's extraction at its
-slow and fast corners). The release run on flow_17a reads a ``core_clk`` mean of 1.900 ns
-and a ``ref_clk`` mean of 0.895 ns at the typical corner, and the one on eco_layout_17a
-1.902 ns and 0.902 ns. Sign-off times the port budgets against these
-mean arrivals. The chip must use its own driver's delay in place of the buffer's, and the
-clock pins load that driver with 104.6 fF (``core_clk``) and 188.9 fF (``ref_clk``, 189.5 fF
-in the ECO revision) in the slow view.
+slow and fast corners). The release run on flow_18a reads the same means at slow and fast, a
+``core_clk`` mean of 1.921 ns and a ``ref_clk`` mean of 1.122 ns at the typical corner.
+Sign-off times the port budgets against these mean arrivals. The chip must use its own driver's delay in place of the buffer's, and the
+clock pins load that driver with 94.7 fF (``core_clk``) and 159.1 fF (``ref_clk``) in the
+slow view of flow_18a.
 
 .. list-table:: ``make check-clocks``, register arrivals with ``sg13g2_buf_4`` (ns)
    :header-rows: 1
-   :widths: 16 16 34 34
+   :widths: 24 16 60
 
    * - corner
      - clock
-     - flow_17a, min, mean, max
-     - eco_layout_17a, min, mean, max
+     - flow_18a, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
-     - 2.669, 2.994, 3.397
-     - 2.672, 2.999, 3.404
+     - 2.711, 3.032, 3.360
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 1.131, 1.277, 1.468
-     - 1.132, 1.279, 1.471
+     - 1.141, 1.286, 1.479
    * - slow_1p08V_125C
      - ``ref_clk``
-     - 1.282, 1.435, 1.562
-     - 1.287, 1.444, 1.579
+     - 1.494, 1.825, 2.042
    * - fast_1p32V_m40C
      - ``ref_clk``
-     - 0.505, 0.591, 0.642
-     - 0.507, 0.595, 0.649
+     - 0.576, 0.724, 0.830
 
 The ``core_clk`` pin also feeds the ten SRAMs, whose clock pins are taken from the tree
-0.734 to 1.062 ns ahead of the register mean at the slow corner and 0.267 to 0.438 ns ahead
-at the fast corner (``make check-clocks``, flow_17a, within 0.002 ns in eco_layout_17a). The
-slow Liberty view therefore gives a minimum clock tree path of 1.732 ns (1.735 ns for the ECO
-revision), below the earliest register.
+0.720 to 1.036 ns ahead of the register mean at the slow corner and 0.248 to 0.436 ns ahead
+at the fast corner (``make check-clocks``, flow_18a). The slow Liberty view therefore gives a
+minimum clock tree path of 1.809 ns, below the earliest register.
+
+``make check-clocks`` fails on flow_18a. At the fast corner jitter-buffer banks 0 and 3 lead
+the register mean by 0.248 and 0.251 ns, below the check's bound of 0.26 ns, which is an
+estimate of the DIN hold need from the SRAM model. The release run on flow_18a still meets
+hold at the fast corner (worst +0.055 ns, on a timestamp-unit register), and its own clocks
+check passes. The project check is unmet on flow_18a and is not waived. It has not been run on eco_layout_18a.
 
 Port timing
 ~~~~~~~~~~~
@@ -253,10 +256,11 @@ assumptions, which the sign-off modes carry:
 
 The Liberty views give the block's side of each port against the rising edge of its clock
 at the block's pin. The tables give the worst figures of each group over rising and falling
-data, printed by ``scripts/liberty_arcs.py`` from the committed views of each revision.
-Clock-to-output is interpolated at 20 fF. The two revisions differ by at most 0.006 ns.
+data, printed by ``scripts/liberty_arcs.py`` from the views that ``make handoff-views`` built
+from flow_18a. Clock-to-output is interpolated at 20 fF. The views of eco_layout_18a had not
+been built, so its arcs are not given.
 
-.. list-table:: Port arcs in the Liberty views of flow_17a (ns)
+.. list-table:: Port arcs in the Liberty views of flow_18a (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -267,68 +271,33 @@ Clock-to-output is interpolated at 20 fF. The two revisions differ by at most 0.
      - fast
    * - ``s_axis_*`` inputs, ``m_axis_tready``
      - setup, hold
-     - 0.762, 1.733
-     - 0.345, 1.138
-     - 0.117, 0.791
+     - 0.342, 1.755
+     - 0.091, 1.145
+     - -0.022, 0.787
    * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
      - setup, hold
-     - -1.184, 1.846
-     - -0.814, 1.181
-     - -0.593, 0.800
+     - -1.269, 1.832
+     - -0.872, 1.170
+     - -0.611, 0.789
    * - ``m_axis_*`` outputs, ``s_axis_tready``
      - clock-to-output, min to max
-     - 3.211 to 3.960
-     - 2.048 to 2.484
-     - 1.392 to 1.650
+     - 3.256 to 3.796
+     - 2.067 to 2.381
+     - 1.399 to 1.587
    * - ``fr_tx_valid``, ``fr_tx_data``
      - clock-to-output, min to max
-     - 3.424 to 3.603
-     - 2.207 to 2.324
-     - 1.512 to 1.600
+     - 3.503 to 3.748
+     - 2.262 to 2.412
+     - 1.549 to 1.653
    * - ``fr_rclk_en``
      - clock-to-output, min to max
-     - 3.305 to 3.534
-     - 2.092 to 2.233
-     - 1.414 to 1.527
+     - 3.500 to 3.747
+     - 2.251 to 2.364
+     - 1.519 to 1.582
 
-.. list-table:: Port arcs in the Liberty views of eco_layout_17a (ns)
-   :header-rows: 1
-   :widths: 28 24 16 16 16
-
-   * - ports
-     - arc
-     - slow
-     - typical
-     - fast
-   * - ``s_axis_*`` inputs, ``m_axis_tready``
-     - setup, hold
-     - 0.759, 1.737
-     - 0.344, 1.140
-     - 0.116, 0.793
-   * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
-     - setup, hold
-     - -1.189, 1.850
-     - -0.817, 1.183
-     - -0.596, 0.801
-   * - ``m_axis_*`` outputs, ``s_axis_tready``
-     - clock-to-output, min to max
-     - 3.214 to 3.963
-     - 2.049 to 2.486
-     - 1.393 to 1.651
-   * - ``fr_tx_valid``, ``fr_tx_data``
-     - clock-to-output, min to max
-     - 3.429 to 3.609
-     - 2.210 to 2.328
-     - 1.515 to 1.603
-   * - ``fr_rclk_en``
-     - clock-to-output, min to max
-     - 3.310 to 3.538
-     - 2.094 to 2.236
-     - 1.415 to 1.529
-
-For example, a framer byte launched at the mean arrival (2.794 ns at the slow corner) with
-the full 5.5 ns budget reaches the pin 8.294 ns after the clock pin's edge, and the view
-requires it by 8.5 + 1.184 = 9.684 ns, which leaves 1.390 ns (the same in the ECO revision).
+For example, a framer byte launched at the mean arrival (2.845 ns at the slow corner) with
+the full 5.5 ns budget reaches the pin 8.345 ns after the clock pin's edge, and the view
+requires it by 8.5 + 1.269 = 9.769 ns, which leaves 1.424 ns on flow_18a.
 The views are written from the ``func`` mode only.
 
 Reset protocol
@@ -361,7 +330,7 @@ The block is full scan with eight chains. Chain ``n`` runs from ``scan_in[n]`` t
 registers, so no chain mixes clocks. The registers are stitched after global placement in
 placement order, and no chain inverts.
 
-.. list-table:: Scan chains of flow_17a
+.. list-table:: Scan chains of flow_18a
    :header-rows: 1
    :widths: 8 14 10 34 34
 
@@ -372,50 +341,52 @@ placement order, and no chain inverts.
      - last register (at ``scan_out``)
    * - 0
      - ``core_clk``
-     - 2,339
-     - ``core_reset_sync.first_stage``
-     - ``cfg.cfg_fnom[48]``
+     - 2,390
+     - ``jbuf.g_bank[0].entry_data[215]``
+     - ``cfg.cfg_tmpl_len[18]``
    * - 1
      - ``core_clk``
-     - 2,339
-     - ``cfg.cfg_fnom[80]``
-     - ``pi.g_integ[1].integ_entry[0]``
+     - 2,391
+     - ``cfg.cfg_tmpl_len[66]``
+     - ``pi.g_integ[3].integ_entry[12]``
    * - 2
      - ``core_clk``
-     - 2,339
-     - ``pi.g_integ[3].integ_entry[0]``
-     - ``jbuf.g_bank[6].entry_data[248]``
+     - 2,391
+     - ``pi.g_integ[2].integ_entry[12]``
+     - ``pktz.g_path[10].start_word[13]``
    * - 3
      - ``core_clk``
-     - 2,340
-     - ``jbuf.g_bank[6].entry_data[120]``
-     - ``cfg.count_value[44]``
+     - 2,390
+     - ``pktz.g_path[2].g_half[0].time_word[13]``
+     - ``cfg.count_value[1063]``
    * - 4
      - ``core_clk``
-     - 2,339
-     - ``cfg.count_value[123]``
-     - ``pktz.g_write[8].entry_word[42]``
+     - 2,391
+     - ``cfg.count_value[1150]``
+     - ``cfg.resp_data[6]``
    * - 5
      - ``core_clk``
-     - 2,339
-     - ``pktz.g_write[9].entry_word[42]``
-     - ``cfg.ring_word1[59]``
+     - 2,391
+     - ``cfg.resp_data[5]``
+     - ``rx_parse.left_q[4]``
    * - 6
      - ``core_clk``
-     - 2,340
-     - ``cfg.ring_word1[58]``
-     - ``jbuf.g_bank[2].entry_data[223]``
+     - 2,391
+     - ``rx_parse.left_q[1]``
+     - ``jbuf.g_bank[2].entry_data[42]``
    * - 7
      - ``ref_clk``
      - 65
      - ``tsu.ref_reset_sync.first_stage``
-     - ``tsu.count[30]``
+     - ``tsu.count_gray[30]``
 
 The full order of each chain is the one that ``make check-scan`` traces from the final
-netlist. In eco_layout_17a the new ``lops_hold`` register (``cfg.cfg_lops_hold``) joins
-chain 1 as its 2,100th register from ``scan_in``, between ``cfg.cfg_ki[2]`` and
-``cfg.cfg_kp[2]``, so chain 1 holds 2,340 registers. Every other chain, and the ends of
-chain 1, are those of flow_17a.
+netlist, and the lengths and ends above are those of the flow's scan report and of that
+trace on flow_18a. In eco_layout_18a the ECO layout stage's log puts the new ``lops_hold``
+register (``cfg.cfg_lops_hold``) in chain 1 between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[1]``,
+which are the 1,828th and 1,829th registers from ``scan_in`` in flow_18a, so chain 1 would
+hold 2,392 registers. That chain has not been traced, because the ECO revision's final netlist
+was not built in time.
 
 Shift protocol:
 
@@ -428,14 +399,15 @@ Shift protocol:
   ``j`` shifts in appears on ``scan_out[n]`` after edge ``j + length - 1``, so a chain is
   loaded and unloaded in ``length`` edges.
 
-On the final netlists of flow_17a and eco_layout_17a, ``make check-scan`` traced every chain
-complete with the lengths above and shifted 256 random bits through each with no mismatch.
+On the final netlist of flow_18a, ``make check-scan`` traced every chain complete with the
+lengths above and shifted 256 random bits through each with no mismatch. ``make
+eco-check-scan`` has not been run on eco_layout_18a.
 
 Power
 -----
 
 The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 um wide, with
-a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In both revisions there are 43
+a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_18a there are 43
 ``VDD`` straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from
 x = 23.2 to 3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's
 TopMetal2 grid is expected to land on them with vias. The gate netlist with supply pins
@@ -448,14 +420,14 @@ every 200 um. Each TopMetal2 strap lands with vias on every TopMetal1 strap of i
 the two cross. The block's IR-drop check is fed only at these landing points, at the centre of
 each TopMetal1 strap. The points are generated from the final database by
 ``scripts/power_sources.py`` and stand in the ``[power]`` table of the sign-off configuration,
-which the script reproduces exactly from the final databases of flow_17a and eco_layout_17a.
+which the script reproduces exactly from the final database of flow_18a.
 
 The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um, and the
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing
-points on ``VDD`` and 352 on ``VSS``. Fed at these points, the sign-off run on flow_17a read a
-static drop of 0.771 mV (0.064%) on ``VDD`` and 0.600 mV (0.050%) on ``VSS``, with the power of
-the bench's workload at the typical corner (55.93 mW). The release run on eco_layout_17a
-read 0.735 mV (0.061%) on ``VDD`` and 0.585 mV (0.049%) on ``VSS`` at 55.98 mW.
+points on ``VDD`` and 352 on ``VSS``. Fed at these points, the release run on flow_18a read a
+static drop of 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS``, with the power of
+the bench's workload at the typical corner (55.84 mW). No drop or power figure of
+eco_layout_18a has been read.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -481,10 +453,11 @@ revisions are delivered and the chip can take either. The ECO is a script on the
 routed database that adds one register (``lops_hold``) and its logic, and it keeps the base's
 ports and pins, which ``make handoff-check`` confirms by holding each revision's pin table to
 its own database. Software may set ``lops_hold`` on either revision, since the base design
-ignores it. In eco_layout_17a the new cones hold 112 cells, and the ECO moved 263 of the
-base's 93,534 cells (0.281%). Apart from the bit, the chip sees the ECO revision in the small
-timing differences of Clock insertion delay and Port timing, in the longer scan chain 1 and
-in its power (55.98 mW against 55.93 mW, see Power).
+ignores it. In eco_layout_18a the new cones hold 134 cells, and the ECO moved 327 of the
+base's 93,305 cells (0.350%), both from the ECO layout stage's log. Apart from the bit, the
+chip sees the ECO revision in the small timing differences of Clock insertion delay and Port
+timing, in the longer scan chain 1 and in its power, which has not been measured on
+eco_layout_18a.
 
 Hand-off views
 --------------
@@ -554,7 +527,8 @@ each file names the register and both arrivals. A mode whose files
 came out the same at every corner would keep one ``ces_MODE.sdc``. Each plain file is then
 read alone on the same database and corner, and every port's arrival (inputs) or required
 time (outputs) must match the mode file's within 1 ps (``scripts/check_handoff_sdc.tcl``).
-On flow_17a and eco_layout_17a all 141 ports agreed in both modes at every corner. The files
+In the hand-off build of flow_18a all 141 ports agreed in both modes at every corner, and
+the ECO revision's files had not been built. The files
 differ between corners, so each mode has one file per corner. ``make handoff-sdc
 HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder, and ``make
 handoff-sdc-fault`` requires the check to fail on a switch-core budget without the clock
@@ -576,10 +550,10 @@ limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOF
 ``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report, and
 ``HANDOFF_FINAL`` (``HANDOFF_ECO_FINAL``) at the final stage's folder alone.
 
-The committed views are those that ``make handoff-views`` built from flow_17a (base) and
-eco_layout_17a (ECO revision). The LEF and the pin table are the same files as release 1.0's.
-The manifest lists the folders of flow_17a and eco_layout_17a with the reports of their
-release runs.
+The base views committed under ``handoff/base`` and the base rows of the manifest are those of
+flow_18a, with the report of its release run. The ECO revision's views and rows are still
+those of eco_layout_17a with its release run's report, since eco_layout_18a's views had not
+been built. flow_18a's LEF and pin table are the same files as release 1.1's.
 
 Metal density
 -------------
@@ -588,119 +562,115 @@ Sign-off does not check metal density, and the block carries no metal fill, so t
 fill pass must bring every layer over the block within the kit's density rules (SG13G2
 layout rules, sections 5.16, 5.17, 5.18, 5.22 and 5.25). ``make metal-density
 DENSITY_GDS=...`` measures each layer of a GDS over the die and over 800 um windows stepped
-by 400 um. The figures below are those of the GDS of flow_17a and of eco_layout_17a, and
-every layer of both is under the kit's minimum.
+by 400 um. The figures below are those of the GDS of flow_18a, and every layer is under the
+kit's minimum.
 
 .. list-table:: Metal density over the die and over 800 um windows (min to max)
    :header-rows: 1
-   :widths: 12 14 18 14 18 24
+   :widths: 16 18 26 40
 
    * - layer
-     - flow_17a
-     - flow_17a windows
-     - eco_layout_17a
-     - eco_layout_17a windows
+     - flow_18a
+     - flow_18a windows
      - kit's rule
    * - Metal1
-     - 27.94%
-     - 25.42 to 32.41%
-     - 27.98%
-     - 25.59 to 32.41%
+     - 28.05%
+     - 25.50 to 32.63%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 18.60%
-     - 15.46 to 22.57%
-     - 18.62%
-     - 15.44 to 22.57%
+     - 18.42%
+     - 14.53 to 22.55%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 26.49%
-     - 19.56 to 30.78%
-     - 26.54%
-     - 19.70 to 30.85%
+     - 26.86%
+     - 20.08 to 32.54%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 15.22%
-     - 9.63 to 20.26%
-     - 15.37%
-     - 9.78 to 20.26%
+     - 15.42%
+     - 10.46 to 20.40%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 13.85%
-     - 5.96 to 24.61%
-     - 14.07%
-     - 5.99 to 25.54%
+     - 14.67%
+     - 6.44 to 28.74%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
-     - 10.37%
-     - 10.35 to 10.95%
      - 10.37%
      - 10.35 to 10.95%
      - 25 to 70%
    * - TopMetal2
      - none
      - none
-     - none
-     - none
      - 25 to 70% (the chip's layer over the block)
 
-Changes from release 1.0
+The GDS of eco_layout_18a was not written in time and has not been measured.
+
+Changes from release 1.1
 ------------------------
 
-A chip that integrated release 1.0 (base design flow_14c) will see the changes below. Ports,
-outline, pin positions and pin order, supply straps and the reset and scan protocols are
-unchanged. The sections above give how each figure of flow_17a was read.
+A chip that integrated release 1.1 (base design flow_17a) will see the changes below. Ports,
+outline, pin positions and pin order, LEF, supply straps and the reset and scan protocols are
+unchanged. The sections above give how each figure of flow_18a was read, and the flow_17a
+figures are those that release 1.1's notes gave.
 
-.. list-table:: Release 1.0 (flow_14c) against release 1.1 (flow_17a)
+.. list-table:: Release 1.1 (flow_17a) against release 1.2 (flow_18a)
    :header-rows: 1
    :widths: 44 28 28
 
    * - figure
-     - flow_14c
      - flow_17a
-   * - clock tree buffers
-     - ``sg13g2_buf_16`` in the trunk, the tile taps and the built trees
-     - mostly ``sg13g2_buf_8``, with ``sg13g2_buf_16`` on the first three trunk levels only
+     - flow_18a
+   * - standard cells without the SRAMs, registers, clock gates (synthesis)
+     - 62,646, 16,440, 477
+     - 62,345, 16,800, 489
    * - ``core_clk`` register arrival in the views, mean at slow, typical, fast (ns)
-     - 2.683, 1.771, 1.238
      - 2.794, 1.791, 1.218
+     - 2.845, 1.817, 1.231
    * - ``ref_clk`` register arrival in the views, mean at slow, typical, fast (ns)
-     - 0.522, 0.349, 0.252
      - 1.131, 0.739, 0.510
+     - 1.556, 0.978, 0.649
    * - ``core_clk`` register arrival with ``sg13g2_buf_4``, mean at slow (ns)
-     - 2.869
      - 2.994
+     - 3.032
+   * - SRAM clock offset from the register mean at fast, ``make check-clocks`` (ns)
+     - 0.267 to 0.438 (pass)
+     - 0.248 to 0.436 (fail)
    * - minimum ``core_clk`` tree path in the slow view (ns)
-     - 1.643
      - 1.732
+     - 1.809
    * - clock pin capacitance in the slow view, ``core_clk``, ``ref_clk`` (fF)
-     - 91.1, 131.2
      - 104.6, 188.9
+     - 94.7, 159.1
    * - setup at slow, switch-core inputs, framer inputs (ns)
-     - 1.002, -1.648
      - 0.762, -1.184
+     - 0.342, -1.269
    * - latest clock-to-output at slow, ``m_axis_*``, ``fr_tx_data``, ``fr_rclk_en`` (ns)
-     - 3.672, 3.417, 3.462
      - 3.960, 3.603, 3.534
+     - 3.796, 3.748, 3.747
    * - margin of the framer byte in Port timing (ns)
-     - 1.965
      - 1.390
+     - 1.424
    * - ``core_clk`` registers, scan chains 0 to 6
-     - 16,357, 2,336 or 2,337 each
      - 16,375, 2,339 or 2,340 each
+     - 16,735, 2,390 or 2,391 each
    * - power of the bench's workload at typical (mW)
-     - 84.21
      - 55.93
+     - 55.84
    * - static IR drop, ``VDD``, ``VSS`` (mV)
-     - 0.722, 0.969
      - 0.771, 0.600
+     - 0.633, 0.536
 
-Of the 5,784 buffers in flow_17a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,805
-``sg13g2_buf_8``, 608 ``sg13g2_buf_4`` and 362 ``sg13g2_buf_1`` (``scripts/clock_census.tcl``).
-The ``ref_clk`` tree is built from the smaller buffers too, so its insertion delay more than
-doubles at every corner. At the slow corner the ``core_clk`` registers arrive up to 0.24 ns
-later, the framer inputs need up to 0.46 ns more setup, the switch-core inputs 0.24 ns less,
-and the latest outputs leave up to 0.29 ns later. The bench's workload was regenerated for
-release 1.1 and runs 18,756 cycles (3,192 more at its start), so the two power figures do not
-compare exactly. The release 1.0 figures are those that release 1.0's
-integration notes gave for flow_14c, and its drop is that of flow_14c's release run.
+The packetizer's start registers add 384 flops and remove the 24 taken flags, so the block
+has 360 more ``core_clk`` registers, and their 12 clock gates bring the netlist's gates to
+489. Of the 5,829 buffers in flow_18a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,858
+``sg13g2_buf_8``, 510 ``sg13g2_buf_4`` and 452 ``sg13g2_buf_1`` (``scripts/clock_census.tcl``,
+flow_17a: 5,784 buffers, of which 4,805 ``sg13g2_buf_8`` and 608 ``sg13g2_buf_4``). The
+``ref_clk`` tree of flow_18a is built from 22 ``sg13g2_buf_4`` below its root where flow_17a's
+had 16 ``sg13g2_buf_8`` and 4 ``sg13g2_buf_4`` (the clock networks of both final databases,
+counted by cell), and its insertion delay in the views rises by about 0.43 ns at slow.
+
+At the slow corner the switch-core inputs need 0.42 ns less setup and the framer inputs
+0.085 ns less, the latest ``m_axis_*`` output leaves 0.16 ns earlier, and the latest framer
+outputs up to 0.21 ns later. Two SRAM clock offsets now fall below the project's clock check
+at the fast corner (Clock insertion delay). Both power figures come from the same
+18,756-cycle workload and compare directly. The release 1.2 figures of sign-off (power and
+drop) are those of the release run on flow_18a.

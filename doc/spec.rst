@@ -115,9 +115,9 @@ Built size
 
 The planned size is 62,000 cells, the figure in the sign-off limits. The requirements'
 estimate of about 31,000 cells was made before the design and is not a limit. At the built
-12 paths the flow's synthesis of flow_17a gives 62,646 standard cells (the 10 SRAMs aside),
-of which 16,440 are registers and 477 clock gates, with no buffers. Sign-off's size check
-counts the same netlist as 62,644 cells with the two tie cells aside, well within its limit
+12 paths the flow's synthesis of flow_18a gives 62,345 standard cells (the 10 SRAMs aside),
+of which 16,800 are registers and 489 clock gates, with no buffers. Sign-off's size check
+counts the same netlist as 62,343 cells with the two tie cells aside, well within its limit
 of 1.5 times the planned size (93,000 cells).
 
 We counted each unit on the frozen RTL (a6f3a38), before the function mends, by synthesizing
@@ -620,8 +620,8 @@ and each bound is paired with a hold false path on the same paths, so every endp
 counted twice. Sign-off's own audit gives the count per exception and mode, and we checked
 it and counted the case analysis with ``scripts/exception_cover.tcl`` on the sign-off views
 of flow_13b at the slow corner. Without the double count, 40 of 51,019 endpoints are under an
-exception in ``func`` and 16,463 of 51,023 in ``shift``. On flow_17a sign-off reads 33,046
-excepted of 103,342 timed endpoints, with eight exceptions. Its count per exception
+exception in ``func`` and 16,463 of 51,023 in ``shift``. On flow_18a sign-off reads 33,756
+excepted of 105,479 timed endpoints, with eight exceptions. Its count per exception
 was not taken again.
 
 .. list-table:: Endpoints under each exception, flow_13b
@@ -674,7 +674,7 @@ SRAM clock offset
 
 The SRAM clock pins are taken from the tree about 0.9 ns earlier than the register leaves at
 the slow corner. The figures below are estimates from the slow-corner Liberty of the 512x64
-macro. The offsets measured on flow_17a are given under Clock tree.
+macro. The offsets measured on flow_18a are given under Clock tree.
 
 * DIN hold. Data launched at a core edge must stay until the earlier SRAM edge plus its
   hold of 1.05 ns (0.85 ns on the address). With 0.45 ns clock-to-output and wire on the
@@ -708,9 +708,9 @@ extra wire. The framer output registers (``fr_tx_valid``, ``fr_tx_data``, ``fr_r
 and input registers must therefore sit near the mean of the tree, within the sign-off limit
 for port registers. An early branch for them, as first planned, would break that limit and
 is not built. The AXI ports have 4.85 ns and need no special care. The figures are estimates
-from the slow-corner Liberty. On flow_17a sign-off measures every port register within
-0.216 ns of the mean at slow (0 of 141 over its 0.5 ns), and the worst framer output reads
-+1.990 ns of setup slack at slow (``fr_tx_data[1]``).
+from the slow-corner Liberty. On flow_18a sign-off measures every port register within
+0.246 ns of the mean at slow (0 of 141 over its 0.5 ns), and the worst framer output reads
++1.893 ns of setup slack at slow (``fr_tx_data[0]``).
 
 In ``shift`` every data port, the scan ports included, has 10 ns of the 40 ns period on the
 tester side for input and for output, against the clock of the chain or register behind it.
@@ -831,7 +831,7 @@ The tree builder is given ``sg13g2_buf_4`` as its only tree buffer and ``sg13g2_
 its root buffer. With a longer list it took the largest buffer at every level
 (runs/clock_power_15a.rst). It still places ``sg13g2_buf_8`` at many inner and leaf positions
 below the root, so the tile trees and the gated subtrees are mostly ``sg13g2_buf_8``. On
-flow_17a 4,662 of the builder's 5,270 buffers are ``sg13g2_buf_8`` and 608 are
+flow_18a 4,738 of the builder's 5,248 buffers are ``sg13g2_buf_8`` and 510 are
 ``sg13g2_buf_4``, the same counts as in the tree stage's database written before the branch
 balance and repair. Its dummy
 loads, which even the load of its leaves, are not used, because the branch balance below
@@ -854,10 +854,10 @@ Clock gates follow the RTL's enables, not the floorplan, and a jitter-buffer ent
 clocked 82 registers spread over 2.5 mm (flow_13b). Its subtree needed 41 buffers and set the
 insertion delay that the tree builder then added to every other branch as chains of 10 to 16
 buffers. A gate is therefore cloned for each tile that holds its registers and placed at the
-centre of them, so no gated subtree leaves its tile. On flow_17a the 477 gates of the netlist
-become 1,048 gated nets (571 clones).
+centre of them, so no gated subtree leaves its tile. On flow_18a the 489 gates of the netlist
+become 1,040 gated nets (551 clones).
 
-Of those 477 gates, 314 are placed by the RTL and 163 are inferred by synthesis from enable
+Of those 489 gates, 326 are placed by the RTL and 163 are inferred by synthesis from enable
 groups of at least four registers (``clock_gate_min_flops``). A smaller group keeps its hold
 multiplexer. On flow_14a's netlist (452 gates, 146 of them inferred) a minimum of eight, the
 leaf size, would have dropped the 50 inferred gates of 4 to 7 registers and ungated their 271
@@ -885,13 +885,13 @@ ahead of the gates at the typical corner against 37.0 mW with ``sg13g2_buf_16`` 
 with the register insertion at slow 2.907 to 3.388 ns (mean 3.171 ns) against 2.866 to
 3.269 ns, and 99% of clock pins under 77 ps at typical (runs/clock_power_15a.rst).
 
-The table below counts the ``core_clk`` network of flow_17a's final database by kind, from
+The table below counts the ``core_clk`` network of flow_18a's final database by kind, from
 the clock census (``scripts/clock_census.tcl``) and the cells' instance names. The census
-also reads, at placement parasitics, 17.97 mW of vectorless power at typical in the free
-tree (12.66 mW of it in the 926 buffers below the tile taps), and 99% of the clock pins under
-70.7 ps at typical and 105.7 ps at slow.
+also reads, at placement parasitics, 17.69 mW of vectorless power at typical in the free
+tree (12.69 mW of it in the 895 buffers below the tile taps), and 99% of the clock pins under
+66.9 ps at typical and 100.3 ps at slow.
 
-.. list-table:: ``core_clk`` network of flow_17a, final database (clock census)
+.. list-table:: ``core_clk`` network of flow_18a, final database (clock census)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -908,69 +908,67 @@ tree (12.66 mW of it in the 926 buffers below the tile taps), and 99% of the clo
      - 64
      - ``sg13g2_buf_8``
    * - tile trees, the builder's
-     - 914
-     - 580 ``sg13g2_buf_8``, 334 ``sg13g2_buf_4``
+     - 887
+     - 607 ``sg13g2_buf_8``, 280 ``sg13g2_buf_4``
    * - split buffers ahead of the gates
-     - 10
+     - 6
      - ``sg13g2_buf_8``
    * - SRAM clock taps
      - 10
      - ``sg13g2_buf_8``
    * - branch balance buffers
-     - 362
+     - 452
      - ``sg13g2_buf_1``
    * - branch balance delay cells
-     - 619
-     - 413 ``sg13g2_dlygate4sd1_1``, 153 ``sg13g2_dlygate4sd2_1``, 53 ``sg13g2_dlygate4sd3_1``
+     - 491
+     - 290 ``sg13g2_dlygate4sd1_1``, 144 ``sg13g2_dlygate4sd2_1``, 57 ``sg13g2_dlygate4sd3_1``
    * - clock gates
-     - 1,048
+     - 1,040
      - ``sg13g2_slgcp_1``
    * - gated subtrees, the builder's
-     - 4,356
-     - 4,082 ``sg13g2_buf_8``, 274 ``sg13g2_buf_4``
+     - 4,361
+     - 4,131 ``sg13g2_buf_8``, 230 ``sg13g2_buf_4``
    * - split buffers behind the gates
-     - 32
-     - ``sg13g2_buf_8``
-   * - leaf buffers of the ECO stage
-     - 3
+     - 16
      - ``sg13g2_buf_8``
    * - registers
-     - 16,375
-     - 13,827 behind a gate, 2,548 free
+     - 16,735
+     - 14,211 behind a gate, 2,524 free
 
-The census counts the balance buffers with the clock buffers, which gives 5,784 buffers in
-all (1,393 free and 4,391 behind a gate) besides the 619 delay cells. The ECO stage's other
-21 leaf buffers are on ``ref_clk``.
+The census counts the balance buffers with the clock buffers, which gives 5,829 buffers in
+all (1,452 free and 4,377 behind a gate) besides the 491 delay cells. The ECO stage added no
+leaf buffer on ``core_clk`` in flow_18a, and its 23 leaf buffers are on ``ref_clk``.
 
-.. list-table:: Clock tree of flow_17a, final database, sign-off's RC corners (make check-clocks)
+.. list-table:: Clock tree of flow_18a, final database, sign-off's RC corners (make check-clocks)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - register insertion, mean
-     - 2.994 ns
-     - 1.277 ns
+     - 3.032 ns
+     - 1.286 ns
    * - register insertion, earliest to latest
-     - 2.669 to 3.397 ns
-     - 1.131 to 1.468 ns
+     - 2.711 to 3.360 ns
+     - 1.141 to 1.479 ns
    * - register skew
-     - 0.729 ns
+     - 0.649 ns
      - 0.337 ns
    * - SRAM offset from the register mean
-     - 0.734 to 1.062 ns
-     - 0.267 to 0.438 ns
+     - 0.720 to 1.036 ns
+     - 0.248 to 0.436 ns
    * - ``ref_clk`` insertion, mean (skew)
-     - 1.435 ns (0.280 ns)
-     - 0.591 ns (0.137 ns)
+     - 1.825 ns (0.548 ns)
+     - 0.724 ns (0.254 ns)
 
-Every SRAM offset is inside the check's windows, and the closest to a bound is jitter-buffer
-bank 0 at 0.267 ns at the fast corner. Sign-off's clocks check on flow_17a gives the same
-register means, a worst clock-pin slew of 107.7 ps at typical against its 150 ps, and port
-registers within 0.216 ns of the mean at slow. Release 1.0's tree (flow_14a) read a mean of
-2.880 ns and a spread of 2.664 to 3.158 ns at slow, and flow_13b's tree, before gate
-cloning and the branch balance, 4.37 ns with 3.98 to 5.16 ns, read with the flow's nominal
-extraction.
+Every SRAM offset is inside the check's window at the slow corner, but at the fast corner
+jitter-buffer banks 0 and 3 lead the register mean by only 0.248 and 0.251 ns, under the
+0.26 ns bound, so ``make check-clocks`` fails on flow_18a. Sign-off's release run on the same
+database meets hold at the fast corner with +0.055 ns worst, and its clocks check gives the
+same register means, a worst clock-pin slew of 106.4 ps at typical against its 150 ps, and
+port registers within 0.246 ns of the mean at slow. Release 1.0's tree (flow_14a) read a mean of 2.880 ns and a spread of 2.664 to 3.158 ns
+at slow, and flow_13b's tree, before gate cloning and the branch balance, 4.37 ns with 3.98 to
+5.16 ns, read with the flow's nominal extraction.
 
 Floorplan
 ---------
@@ -1145,8 +1143,10 @@ step ahead of them. A zero step gives the old value and raises neither limit fla
 two forms are equal, and sign-off's rtl check compares the final netlist with the patched
 RTL. The adder then keeps its base cells, and the loop gains a 2:1 select at the P3
 register's input. With the first form the whole adder was new logic (564 cells on flow_16b),
-and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst). On flow_17a the second
-form adds 112 cone cells, and the loop keeps +0.924 ns at slow (eco_layout_17a).
+and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst). On flow_18a the second
+form adds 134 cone cells (eco_layout_18a). The loop reads +1.465 ns after repair with
+global-route parasitics in that run's layout stage, and its final stage had not finished, so
+the loop's final slack was not read.
 
 The base design leaves whitespace, a clock leaf with spare fanout and a scan stitch point
 near the PI engine. The ECO is a script on the routed base database, proved equal to
@@ -1187,10 +1187,11 @@ first if needed), or on the one that ``ECO_BASE=...`` names:
   buffer placed beside the source, so the base net gains one short branch.
 * New cells start at the mean position of what they connect to. A source more than 600 um
   from every changed register that it feeds does not pull them, so the logic stays beside
-  the PI engine and only the source's own signal crosses the block. On flow_17a the twelve
-  LOPS flags lie in the southern channel at x = 1,202 to 2,487 um, on average 1.86 mm east
-  and 0.53 mm south of ``pi.freq_integ`` (x = 83 to 497 um, northern channel), on the far
-  side of the middle SRAM strip. eco_layout_17a does not move them.
+  the PI engine and only the source's own signal crosses the block. On flow_18a the twelve
+  LOPS flags lie in the southern channel at x = 1,362 to 2,420 um, on average 1.61 mm east
+  and 0.61 mm south of ``pi.freq_integ`` (x = 153 to 592 um, northern channel), on the far
+  side of the middle SRAM strip. Whether eco_layout_18a moves them was not read, because
+  its final database was not built in time.
   The cell that drives a changed register's data pin is placed beside that register, and
   the cells behind it are placed again around it.
 * ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI

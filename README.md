@@ -7,10 +7,10 @@ jitter buffers in eight 512x64 SRAMs and played out to the framer as bytes. Each
 a shared PI engine whose frequency words drive one NCO per path, and the NCOs give the framer its
 recovered-clock enables. In the other direction framer bytes are packed into a 512x64 payload SRAM,
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
-with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,646 standard cells with 16,440
-registers (sign-off's size check on flow_17a), against a planned 62,000.
+with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,345 standard cells with 16,800
+registers (sign-off's size check on flow_18a), against a planned 62,000.
 
-<img src="runs/flow_17a/block.png" width="480" alt="routed block by unit, run flow_17a">
+<img src="runs/flow_18a/block.png" width="480" alt="routed block by unit, run flow_18a">
 
 The block is built by `make flow` from synthesis to GDS and hardened flat as one level. Its ECO
 revision, the LOPS hold of the PI integrator, is a scripted layout change of the routed base
@@ -23,28 +23,49 @@ worst at any corner, and the integrator loop is the flow's final report at the s
 
 | release | revision | layout | sign-off | setup / hold | integrator loop | power | cell area | open |
 |---|---|---|---|---|---|---|---|---|
-| 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | nothing |
-| 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | nothing |
-| 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects below |
-| 1.0 | ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_eco_14c.rst) | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | 1,989,495 um2 | the four function defects below |
+| 1.2 | base | flow_18a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18a.rst) | +0.2086 / +0.0547 ns | +1.694 ns | 55.84 mW | 1,865,800 um2 | the project's clock check (below) |
+| 1.2 | ECO (LOPS hold) | eco_layout_18a on flow_18a | not yet run (the layout was still routing at this commit) | | | | | the layout, its sign-off and the clock check |
+| 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | the packetizer defect of release 1.2 |
+| 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | the packetizer defect of release 1.2 |
+| 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects of release 1.1 and the packetizer defect |
+| 1.0 | ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_eco_14c.rst) | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | 1,989,495 um2 | the four function defects of release 1.1 and the packetizer defect |
 
-Release 1.1 is the commit that brought this table to `main`. Its sign-off runs were made at
-0d3b5a5, and it replaces release 1.0 (7538437), which still builds from its own commit. The ECO revision waits on the holdover conformance approval
-(doc/integration.rst). `make handoff` builds each revision's hand-off folder, and
-`handoff/manifest.csv` lists release 1.1's files with the sign-off reports of the runs above.
-Release 1.0's hand-off is at its commit.
+Release 1.2 is not signed off. Its base passes sign-off, but the project's own clock check
+(`make check-clocks`) fails on flow_18a: jitter-buffer banks 0 and 3 lead the register mean
+by 0.248 and 0.251 ns at the fast corner, under the check's 0.26 ns bound, which is the
+specification's estimate of what DIN hold needs. Their DIN hold at fast reads +0.139 and
++0.225 ns in a timing session on the final database (runs/flow_18a.rst). The miss stands in
+`signoff/pending`. A mend clocks those two banks earlier and needs a new layout of both
+revisions. Release 1.1 (23db3da) stays the last signed-off release, with the packetizer
+defect below. Its hand-off is at its commit. The ECO revision waits on the holdover conformance
+approval (doc/integration.rst). `make handoff` builds each revision's hand-off folder, and
+`handoff/manifest.csv` lists flow_18a's base files with its release run's report, and still
+release 1.1's ECO files.
 
-Both release runs were made at 0d3b5a5 and again at 23db3da, with the same verdicts and
-figures. The commits after 0d3b5a5 change only documents, run records and the hand-off
-views' manifest. A release run of over 10,000 cells
-leaves out the kit's extra DRC rules. They passed on flow_17a's GDS in a whole base run at
-23db3da, which ended in `SIGNOFF PASS ces: 31 passed` (862 rules in 5,403 s), and on eco_layout_17a's GDS in a whole run of the ECO revision at 0d3b5a5, which ended in
-`SIGNOFF PASS ces_eco: 33 passed` (862 rules in 4,817 s, runs/signoff_17a.rst).
+A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them on
+flow_18a's GDS (`signoff run signoff/ces.toml --only drc`) had not ended at this commit. No
+`make signoff` from an empty build folder was run. flow_18a was built from an empty folder by
+`make flow` at 97f8511.
 
-A `make signoff` from an empty build folder was not run for release 1.1. Each layout was built
-from an empty folder by `make flow` (flow_17a, d6db228) and `make eco-layout` (eco_layout_17a,
-53c0d21), and `make flow` and `make eco-layout` in a checkout of 0d3b5a5 with that build
-folder rebuilt nothing: every stage's stamp still held, its 263 input files unchanged in content.
+## Release 1.2
+
+Release 1.2 mends one function defect of release 1.1 in the packetizer. Both revisions were laid
+out again from the mended RTL, the base by `make flow` (flow_18a) and the ECO revision by
+`make eco-layout` on it (eco_layout_18a), with the flow, settings and ECO scripts of release 1.1
+unchanged. No earlier ECO or metal-change script was set aside.
+
+| defect | effect in release 1.1 | mend | case |
+|---|---|---|---|
+| a payload that starts while the older half's payload is still in the ready queue | it was dropped at its first byte and counted in `CNT_OVERRUN`, although the egress could free the half before the payload's first word ended, as it does when a path's bytes come tens of cycles apart behind a held egress | the path holds its first byte's timestamp in a start register, and every payload is judged at the end of its first word against the halves as they are then; the half takes the timestamp with the first word (`ces_pktz`) | `egress`, held-egress part |
+
+The `egress` case has a third part, kept inside that run because the bench may have twelve runs
+and the ECO revision uses all of them (doc/verification.rst). On release 1.1's RTL the run
+fails with 1,089 of 1,283 data packets matched. The other cases, `workload` among them,
+regenerate unchanged, so release 1.2's power is read on release 1.1's workload.
+
+flow_18a's setup at slow is 51 ps better than flow_17a's and its hold 6 ps lower, still
+above the 50 ps uncertainty; power is 0.09 mW lower and cell area 0.95% higher (runs/flow_18a.rst,
+runs/signoff_18a.rst). The placed integrator loop reads +1.555 ns against the 1.5 ns target.
 
 ## Release 1.1
 
@@ -104,6 +125,10 @@ base. All three are met in the table above.
   straight from the ports. It meets timing in flow_17a and eco_layout_17a.
 
 ## Targets
+
+The table gives release 1.1's figures (flow_17a and eco_layout_17a). Release 1.2's base figures
+are in the release table above, runs/flow_18a.rst and runs/signoff_18a.rst, and its ECO
+revision had not been measured at this commit.
 
 The RTL was frozen at a6f3a38. Since then an RTL change needs a reason from a report, a review
 or a failing test: release 1.1's clock gates have the power table as theirs, and the function
