@@ -17,6 +17,11 @@ antenna, grid, coverage, crossings, equiv, parasitics, electrical (19 of 19), co
 
     note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
+A DRC run with the kit's extra rules on the same GDS, ``signoff run signoff/ces.toml --only drc
+--out build/signoff/drc_base`` (not a release run), ended in::
+
+    PASS  drc          3 of 3 items passed, 5292 s
+
 Figures
 -------
 
@@ -55,8 +60,6 @@ Not run
 
 - The release run of the ECO revision on eco_layout_18a: the ECO layout was still in its
   detailed route when this record was written.
-- The kit's extra DRC rules on flow_18a's GDS (``signoff run signoff/ces.toml --only drc``)
-  had not ended.
 - No ``make signoff`` from an empty build folder.
 - The project's ``make check-clocks`` fails on flow_18a (runs/flow_18a.rst), so release 1.2 is
   not signed off although this run passes.

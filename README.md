@@ -43,7 +43,10 @@ approval (doc/integration.rst). `make handoff` builds each revision's hand-off f
 release 1.1's ECO files.
 
 A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them on
-flow_18a's GDS (`signoff run signoff/ces.toml --only drc`) had not ended at this commit. No
+flow_18a's GDS (`signoff run signoff/ces.toml --only drc`) passed in 5,292 s (runs/signoff_18a.rst).
+eco_layout_18a's layout stage routed with 0 violations, and its antenna, repair and final stages
+were still running when this session's work was committed, so the ECO revision of release 1.2
+has no final database, record run, hand-off views or release run yet. No
 `make signoff` from an empty build folder was run. flow_18a was built from an empty folder by
 `make flow` at 97f8511.
 
