@@ -24,7 +24,7 @@ FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_
 FLOW_STAMP = python3 flow/stamp.py --env PDK_ROOT --env FLOW_HOME
 STAMP_OPENROAD = --value 'FLOW_OPENROAD=$(FLOW_OPENROAD)'
 
-.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco antenna final gds flow flow-clean FORCE
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco antenna retap final gds flow flow-clean FORCE
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha256: FORCE
@@ -150,6 +150,27 @@ $(FLOW_BUILD)/antenna/ces.odb: $(FLOW_BUILD)/antenna/inputs.sha256
 
 antenna: $(FLOW_BUILD)/antenna/ces.odb
 
+# SRAM CLOCK TAPS
+# A tap whose routed offset falls under the window moves one level towards the
+# root (flow/sram_retap.tcl), timed on an extraction of the antenna stage's
+# database in a session of its own; with no tap to move the database passes
+# unchanged.
+$(FLOW_BUILD)/retap/inputs.sha256: $(FLOW_BUILD)/antenna/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/antenna/ces.odb flow/sram_retap.tcl flow/extract.tcl flow/rc_corners.tcl \
+	  $(SETTINGS)/extract.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl \
+	  $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/retap.tcl
+
+$(FLOW_BUILD)/retap/ces.odb: $(FLOW_BUILD)/retap/inputs.sha256
+	STAGE_INPUT=$(FLOW_BUILD)/antenna/ces.odb SPEF_PREFIX=$(FLOW_BUILD)/retap/input $(FLOW_OPENROAD) flow/extract.tcl \
+	  > $(FLOW_LOGS)/retap_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/retap_extract.log; false)
+	RETAP_INPUT=$(FLOW_BUILD)/antenna/ces.odb RETAP_SPEF=$(FLOW_BUILD)/retap/input RETAP_OUT=$(FLOW_BUILD)/retap \
+	  $(FLOW_OPENROAD) flow/sram_retap.tcl > $(FLOW_LOGS)/retap.log 2>&1 || (tail -20 $(FLOW_LOGS)/retap.log; false)
+	cat $(FLOW_BUILD)/retap/retap.rpt
+	grep '^retap:' $(FLOW_LOGS)/retap.log
+
+retap: $(FLOW_BUILD)/retap/ces.odb
+
 # WIRE SCALE
 # Extracted over estimated wire capacitance of a routed database. Arguments:
 # database, its SPEF prefix, output folder, then --check with the settings in
@@ -178,12 +199,12 @@ wire-scale:
 	  --global-route build/wire_scale/global_route.tsv --run "$(WIRE_SCALE_RUN)" --write $(SETTINGS)/wire_scale.tcl)
 
 # FINAL VIEWS AND REPORTS
-$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/antenna/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/antenna/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/retap/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/retap/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256
-	FINAL_INPUT=$(FLOW_BUILD)/antenna/ces.odb $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
+	FINAL_INPUT=$(FLOW_BUILD)/retap/ces.odb $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
 	$(call wire_ratio,$(FLOW_BUILD)/final/ces.odb,$(FLOW_BUILD)/final/ces,$(FLOW_BUILD)/final/wire_scale,--check $(SETTINGS)/wire_scale.tcl)
 
