@@ -323,6 +323,16 @@ stage is global route.
      - 0 (global route)
      - 0 router violations, sign-off DRC 0 (590 rules)
      - 5,426,798
+   * - flow_18b
+     - the packetizer mend, 97f8511 (flow_18a's flow with the retap stage, f1d30ed)
+     - flow_18a's database to the antenna stage, retap stage (banks 0 and 3 moved), final and GDS; ``make checks`` and ``make check-clocks`` on the final database pass
+     - 62,355 without the SRAMs
+     - +0.137 (final, three corners)
+     - 0
+     - +0.055
+     - 0 (flow_18a's global route)
+     - 0 router violations, no antenna violation after the retap stage
+     - 5,426,798
    * - eco_layout_16b (chains removed)
      - release 1.1's RTL with eco/anti_windup.patch / 3529cf6
      - ECO layout on flow_16b, repair round, chains removed, second repair round, final, GDS
@@ -359,4 +369,4 @@ place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst.
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a).

@@ -10,14 +10,14 @@ ces,core_area_um2,5.4268e+06
 ces,die_area_um2,5.53356e+06
 ces,excepted_endpoints,33756
 ces,exceptions,8
-ces,hold_slack_ns,0.054708
+ces,hold_slack_ns,0.054723
 ces,max_delays_ns,8.5
 ces,period_ns,8.5
-ces,power_mw,55.8375
-ces,setup_slack_ns,0.208568
+ces,power_mw,55.834
+ces,setup_slack_ns,0.137004
 ces,synth_cells,62345
 ces,timed_endpoints,105479
-ces,wire_length_um,9.84599e+06
+ces,wire_length_um,9.84602e+06
 ces_eco,bench_cycles,18756
 ces_eco,bench_egress_pct,100
 ces_eco,bench_event_pct,100

@@ -43,8 +43,8 @@ set_false_path -hold -from $resets
 # The tree is built, so the clocks are propagated. Each port delay below
 # counts from the clock's arrival at the register nearest its mean arrival,
 # the late arrival for -max and the early one for -min (ns):
-#   core_clk    1.2218   1.3504  cfg.entry[457]$_DFF_PN0_/CLK
-#   ref_clk     0.6840   0.7560  tsu.ref_reset_sync.second_stage$_DFF_PN0_/CLK
+#   core_clk    1.2218   1.3504  cfg.count_value[958]$_DFF_PN0_/CLK
+#   ref_clk     0.6865   0.7587  tsu.ref_reset_sync.second_stage$_DFF_PN0_/CLK
 set_propagated_clock [all_clocks]
 
 # TESTER BUDGETS
@@ -60,7 +60,7 @@ set_input_delay -clock core_clk -max 11.3504 $core_inputs
 set_input_delay -clock core_clk -min 1.2218 $core_inputs
 set_output_delay -clock core_clk -max 8.6496 $core_outputs
 set_output_delay -clock core_clk -min -1.2218 $core_outputs
-set_input_delay -clock ref_clk -max 10.7560 [get_ports {scan_in[7]}]
-set_input_delay -clock ref_clk -min 0.6840 [get_ports {scan_in[7]}]
-set_output_delay -clock ref_clk -max 9.2440 [get_ports {scan_out[7]}]
-set_output_delay -clock ref_clk -min -0.6840 [get_ports {scan_out[7]}]
+set_input_delay -clock ref_clk -max 10.7587 [get_ports {scan_in[7]}]
+set_input_delay -clock ref_clk -min 0.6865 [get_ports {scan_in[7]}]
+set_output_delay -clock ref_clk -max 9.2413 [get_ports {scan_out[7]}]
+set_output_delay -clock ref_clk -min -0.6865 [get_ports {scan_out[7]}]
