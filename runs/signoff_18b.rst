@@ -1,0 +1,52 @@
+Release runs on flow_18b and eco_layout_18b
+===========================================
+
+Base
+----
+
+``signoff run signoff/ces.toml --release -j 6 --out build/signoff/ces_release`` read flow_18b's
+final database, GDS and synthesis netlist (runs/flow_18b.rst) from a checkout at 881c1d1.
+flow_18b's record figures were in runs/signoff.csv and its hand-off views were committed.
+``signoff/pending`` held one project row, the clock check of the ECO revision, which had not
+been run yet. The run took 38 minutes beside the ECO layout and ended in::
+
+    PASS  drc          3 of 3 items passed, 1470 s
+    PASS  gatesim      22 of 22 items passed, 1496 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ces: 31 passed; not applicable: frozen, levels, faults
+
+Every check passed: lock, rebuilt (11 of 11), design, size, bench, structure, placement,
+antenna, grid, coverage, crossings, equiv, macros, electrical (19 of 19), parasitics, slack
+(39 of 39), corners, exceptions, clocks (16 of 16), sdc, constrained, routing, power, lvs, drc,
+gatesim, ir, mutants, rtl, goals and record. The DRC note is the same as on flow_18a::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+``make handoff-refresh HANDOFF_REVISIONS=base HANDOFF_RUN=flow_18b
+HANDOFF_SIGNOFF=build/signoff/ces_release/report.json`` then rewrote the base rows of
+``handoff/manifest.csv`` (21 files, ``handoff_manifest: PASS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 base, flow_18a
+     - release 1.2 base, flow_18b
+   * - setup at slow, func
+     - +0.2086 ns
+     - +0.1370 ns
+   * - hold, worst corner
+     - +0.0547 ns
+     - +0.0547 ns
+   * - power at typical on the bench workload
+     - 55.84 mW
+     - 55.83 mW
+   * - cell area
+     - 1,865,800 um2
+     - 1,865,800 um2
+   * - wire length
+     - 9,846,000 um
+     - 9,846,000 um
+   * - ``make check-clocks``
+     - fails (0.248 ns at fast)
+     - passes (0.288 ns at fast)

@@ -23,8 +23,8 @@ worst at any corner, and the integrator loop is the flow's final report at the s
 
 | release | revision | layout | sign-off | setup / hold | integrator loop | power | cell area | open |
 |---|---|---|---|---|---|---|---|---|
-| 1.2 | base | flow_18a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18a.rst) | +0.2086 / +0.0547 ns | +1.694 ns | 55.84 mW | 1,865,800 um2 | the project's clock check (below) |
-| 1.2 | ECO (LOPS hold) | eco_layout_18a on flow_18a | not yet run (the layout was still routing at this commit) | | | | | the layout, its sign-off and the clock check |
+| 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | |
+| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | not yet run (the layout was still routing at this commit) | | | | | the layout, its sign-off and the clock check |
 | 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | the packetizer defect of release 1.2 |
 | 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | the packetizer defect of release 1.2 |
 | 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects of release 1.1 and the packetizer defect |
