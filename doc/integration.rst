@@ -11,21 +11,24 @@ These notes are for release 1.2, whose RTL mends one packetizer defect. The pack
 holds each path's first-byte timestamp in a start register of its own (12 x 32 flops behind
 their own clock gates) and judges every payload at the end of its first word against the
 halves as they are then, so the per-half taken flags are gone. Its base design is run
-flow_18a (``make flow`` at 97f8511) and its ECO revision is run eco_layout_18a (``make
-eco-layout`` on flow_18a's final database), both with the flow and settings of release 1.1.
-The figures come from flow_18a (final database, its slow and fast SPEF and the hand-off views
-written from it) unless another run is named. In the flow's final report flow_18a meets setup
-and hold at sign-off's three corners with a worst slack of +0.209 ns for setup and +0.055 ns
-for hold. The final stage of eco_layout_18a had not finished when these figures were read, so
-its final database, GDS and hand-off views were not read, and the only ECO figures below are
-those of its layout stage's log.
+flow_18b. That run is flow_18a (``make flow`` at 97f8511) up to the antenna stage, followed by
+the retap stage (f1d30ed), which clocks two jitter-buffer banks earlier, and by the final stage
+and the GDS again. Its ECO revision is run eco_layout_18b (``make eco-layout`` on flow_18b's
+final database). The flow and settings are those of release 1.1 with the retap stage added.
+The figures come from flow_18b (final database, its slow and fast SPEF and the hand-off views
+written from it) unless another run is named. A figure that only the stages up to the antenna
+stage set is named for flow_18a and flow_18b where it was also read on flow_18b. In the flow's
+final report flow_18b meets setup and hold at sign-off's three corners with a worst slack of
++0.137 ns for setup (flow_18a: +0.209 ns) and +0.055 ns for hold.
 
-The release run on flow_18a passed 31 checks and ended in ``SIGNOFF PASS`` (frozen, levels
-and faults do not apply), and its figures are quoted below. The project's own clock check
-fails on flow_18a (see Clock insertion delay), so release 1.2 is not signed off until that
-check passes. No sign-off run of eco_layout_18a had been read when these notes were written.
-A chip that integrated release 1.1 finds what moved in the last section, Changes from
-release 1.1.
+The release run on flow_18b passed 31 checks and ended in ``SIGNOFF PASS`` (frozen, levels and
+faults do not apply), and its figures are quoted below. The project's own clock check passes on
+flow_18b, where it failed on flow_18a (see Clock insertion delay). The layout of eco_layout_18b
+had not finished when these figures were read (its layout stage had routed with 0 violations
+and its antenna stage was running), so its final database, GDS and hand-off views were not
+read, and the only ECO figures below are those of its layout stage's log. No sign-off run of
+eco_layout_18b had been read either. A chip that integrated release 1.1 finds what moved in the
+last section, Changes from release 1.1.
 
 Outline and pin sides
 ---------------------
@@ -83,11 +86,11 @@ given, each bus with its most significant bit to the north.
      - ``fr_tx_req``, ``fr_tx_path[4:0]``, ``fr_tx_valid``, ``fr_tx_data[7:0]``
 
 Framer bytes thus enter beside the packetizer, playout requests and answers sit beside the
-playout path, and the NCO enables lie between them. In flow_18a they lie as follows, exactly
-as in releases 1.0 and 1.1 (``make check-pin-order`` on the final database writes the same
-table). The pin table of eco_layout_18a has not been read.
+playout path, and the NCO enables lie between them. In flow_18a and flow_18b they lie as
+follows, exactly as in releases 1.0 and 1.1 (``make check-pin-order`` on each final database
+writes the same table). The pin table of eco_layout_18b has not been read.
 
-.. list-table:: West pins in flow_18a, north to south
+.. list-table:: West pins in flow_18a and flow_18b, north to south
    :header-rows: 1
    :widths: 12 38 14 36
 
@@ -174,11 +177,11 @@ are not given.
    * - corner
      - clock
      - registers
-     - flow_18a, min, mean, max
+     - flow_18b, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
      - 16,735
-     - 2.525, 2.845, 3.173
+     - 2.525, 2.844, 3.158
    * - typ_1p20V_25C
      - ``core_clk``
      - 16,735
@@ -186,28 +189,28 @@ are not given.
    * - fast_1p32V_m40C
      - ``core_clk``
      - 16,735
-     - 1.086, 1.231, 1.423
+     - 1.086, 1.231, 1.424
    * - slow_1p08V_125C
      - ``ref_clk``
      - 65
-     - 1.224, 1.556, 1.772
+     - 1.227, 1.558, 1.775
    * - typ_1p20V_25C
      - ``ref_clk``
      - 65
-     - 0.762, 0.978, 1.124
+     - 0.765, 0.980, 1.127
    * - fast_1p32V_m40C
      - ``ref_clk``
      - 65
-     - 0.502, 0.649, 0.756
+     - 0.504, 0.651, 0.758
 
 Sign-off drives every port with ``sg13g2_buf_4``, and at the slow corner that buffer adds
-about 0.19 ns to ``core_clk`` and 0.27 ns to ``ref_clk`` on flow_18a. With it, ``make
+about 0.19 ns to ``core_clk`` and 0.27 ns to ``ref_clk`` on flow_18b. With it, ``make
 check-clocks`` on the final databases reads the arrivals below (sign-off's extraction at its
-slow and fast corners). The release run on flow_18a reads the same means at slow and fast, a
-``core_clk`` mean of 1.921 ns and a ``ref_clk`` mean of 1.122 ns at the typical corner.
-Sign-off times the port budgets against these mean arrivals. The chip must use its own driver's delay in place of the buffer's, and the
-clock pins load that driver with 94.7 fF (``core_clk``) and 159.1 fF (``ref_clk``) in the
-slow view of flow_18a.
+slow and fast corners). The release run on flow_18b reads the same means at slow and fast,
+a ``core_clk`` mean of 1.921 ns and a ``ref_clk`` mean of 1.126 ns at the typical corner.
+Sign-off times the port budgets against these mean arrivals. The chip must use its own
+driver's delay in place of the buffer's, and the clock pins load that driver with 94.7 fF
+(``core_clk``) and 162.9 fF (``ref_clk``) in the slow view of flow_18b.
 
 .. list-table:: ``make check-clocks``, register arrivals with ``sg13g2_buf_4`` (ns)
    :header-rows: 1
@@ -215,30 +218,34 @@ slow view of flow_18a.
 
    * - corner
      - clock
-     - flow_18a, min, mean, max
+     - flow_18b, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
-     - 2.711, 3.032, 3.360
+     - 2.711, 3.031, 3.345
    * - fast_1p32V_m40C
      - ``core_clk``
      - 1.141, 1.286, 1.479
    * - slow_1p08V_125C
      - ``ref_clk``
-     - 1.494, 1.825, 2.042
+     - 1.501, 1.832, 2.049
    * - fast_1p32V_m40C
      - ``ref_clk``
-     - 0.576, 0.724, 0.830
+     - 0.579, 0.727, 0.833
 
 The ``core_clk`` pin also feeds the ten SRAMs, whose clock pins are taken from the tree
-0.720 to 1.036 ns ahead of the register mean at the slow corner and 0.248 to 0.436 ns ahead
-at the fast corner (``make check-clocks``, flow_18a). The slow Liberty view therefore gives a
+0.833 to 1.035 ns ahead of the register mean at the slow corner and 0.288 to 0.436 ns ahead
+at the fast corner (``make check-clocks``, flow_18b). The slow Liberty view therefore gives a
 minimum clock tree path of 1.809 ns, below the earliest register.
 
-``make check-clocks`` fails on flow_18a. At the fast corner jitter-buffer banks 0 and 3 lead
-the register mean by 0.248 and 0.251 ns, below the check's bound of 0.26 ns, which is an
-estimate of the DIN hold need from the SRAM model. The release run on flow_18a still meets
-hold at the fast corner (worst +0.055 ns, on a timestamp-unit register), and its own clocks
-check passes. The project check is unmet on flow_18a and is not waived. It has not been run on eco_layout_18a.
+The SRAM taps are trimmed at the tree stage on placement estimates. Once routed, in flow_18a,
+jitter-buffer banks 0 and 3 led the register mean by only 0.248 and 0.251 ns at the fast
+corner, below the check's bound of 0.26 ns, which is an estimate of the DIN hold need from the
+SRAM model, and ``make check-clocks`` failed. The flow's retap stage now measures every tap
+again on the routed database and moves a late tap one level towards the root. In flow_18b it
+moved the taps of banks 0 and 3, and ``make check-clocks`` passes with bank 3's 0.288 ns as the
+least offset at the fast corner (bank 0 0.296 ns). The release run on flow_18b meets hold at
+the fast corner (worst +0.055 ns, on a timestamp-unit register), and its own clocks check
+passes. The project check has not been run on eco_layout_18b.
 
 Port timing
 ~~~~~~~~~~~
@@ -257,10 +264,10 @@ assumptions, which the sign-off modes carry:
 The Liberty views give the block's side of each port against the rising edge of its clock
 at the block's pin. The tables give the worst figures of each group over rising and falling
 data, printed by ``scripts/liberty_arcs.py`` from the views that ``make handoff-views`` built
-from flow_18a. Clock-to-output is interpolated at 20 fF. The views of eco_layout_18a had not
-been built, so its arcs are not given.
+from flow_18b (committed under ``handoff/base``). Clock-to-output is interpolated at 20 fF.
+The views of eco_layout_18b had not been built, so its arcs are not given.
 
-.. list-table:: Port arcs in the Liberty views of flow_18a (ns)
+.. list-table:: Port arcs in the Liberty views of flow_18b (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -276,9 +283,9 @@ been built, so its arcs are not given.
      - -0.022, 0.787
    * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
      - setup, hold
-     - -1.269, 1.832
-     - -0.872, 1.170
-     - -0.611, 0.789
+     - -1.288, 1.832
+     - -0.875, 1.170
+     - -0.611, 0.790
    * - ``m_axis_*`` outputs, ``s_axis_tready``
      - clock-to-output, min to max
      - 3.256 to 3.796
@@ -286,18 +293,18 @@ been built, so its arcs are not given.
      - 1.399 to 1.587
    * - ``fr_tx_valid``, ``fr_tx_data``
      - clock-to-output, min to max
-     - 3.503 to 3.748
-     - 2.262 to 2.412
-     - 1.549 to 1.653
+     - 3.522 to 3.727
+     - 2.272 to 2.400
+     - 1.552 to 1.646
    * - ``fr_rclk_en``
      - clock-to-output, min to max
-     - 3.500 to 3.747
+     - 3.518 to 3.747
      - 2.251 to 2.364
      - 1.519 to 1.582
 
-For example, a framer byte launched at the mean arrival (2.845 ns at the slow corner) with
-the full 5.5 ns budget reaches the pin 8.345 ns after the clock pin's edge, and the view
-requires it by 8.5 + 1.269 = 9.769 ns, which leaves 1.424 ns on flow_18a.
+For example, a framer byte launched at the mean arrival (2.844 ns at the slow corner) with
+the full 5.5 ns budget reaches the pin 8.344 ns after the clock pin's edge, and the view
+requires it by 8.5 + 1.288 = 9.788 ns, which leaves 1.444 ns on flow_18b.
 The views are written from the ``func`` mode only.
 
 Reset protocol
@@ -330,7 +337,7 @@ The block is full scan with eight chains. Chain ``n`` runs from ``scan_in[n]`` t
 registers, so no chain mixes clocks. The registers are stitched after global placement in
 placement order, and no chain inverts.
 
-.. list-table:: Scan chains of flow_18a
+.. list-table:: Scan chains of flow_18a and flow_18b
    :header-rows: 1
    :widths: 8 14 10 34 34
 
@@ -381,12 +388,13 @@ placement order, and no chain inverts.
      - ``tsu.count_gray[30]``
 
 The full order of each chain is the one that ``make check-scan`` traces from the final
-netlist, and the lengths and ends above are those of the flow's scan report and of that
-trace on flow_18a. In eco_layout_18a the ECO layout stage's log puts the new ``lops_hold``
-register (``cfg.cfg_lops_hold``) in chain 1 between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[1]``,
-which are the 1,828th and 1,829th registers from ``scan_in`` in flow_18a, so chain 1 would
-hold 2,392 registers. That chain has not been traced, because the ECO revision's final netlist
-was not built in time.
+netlist, and the lengths and ends above are those of the flow's scan report (placement
+stage, which flow_18b keeps) and of that trace on flow_18a and on flow_18b. In eco_layout_18b
+the ECO layout stage's log puts the new ``lops_hold`` register (``cfg.cfg_lops_hold``) in
+chain 1 between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[1]``, as in eco_layout_18a. These are the
+1,828th and 1,829th registers from ``scan_in`` in flow_18b, so chain 1 of the ECO revision
+holds 2,392 registers. That chain has not been traced, because ``make eco-check-scan`` was
+not run on eco_layout_18b.
 
 Shift protocol:
 
@@ -399,20 +407,20 @@ Shift protocol:
   ``j`` shifts in appears on ``scan_out[n]`` after edge ``j + length - 1``, so a chain is
   loaded and unloaded in ``length`` edges.
 
-On the final netlist of flow_18a, ``make check-scan`` traced every chain complete with the
-lengths above and shifted 256 random bits through each with no mismatch. ``make
-eco-check-scan`` has not been run on eco_layout_18a.
+On the final netlists of flow_18a and flow_18b, ``make check-scan`` traced every chain
+complete with the lengths above and shifted 256 random bits through each with no mismatch.
+``make eco-check-scan`` has not been run on eco_layout_18b.
 
 Power
 -----
 
-The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 um wide, with
-a ``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_18a there are 43
-``VDD`` straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from
-x = 23.2 to 3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's
-TopMetal2 grid is expected to land on them with vias. The gate netlist with supply pins
-connects every cell and SRAM to ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY!`` to ``VDD``), and
-the block has no other supply.
+The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 um wide, with a
+``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_18a and flow_18b there are 43
+``VDD`` straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from x =
+23.2 to 3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's TopMetal2
+grid is expected to land on them with vias. The gate netlist with supply pins connects every
+cell and SRAM to ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY!`` to ``VDD``), and the block has
+no other supply.
 
 We assume that the chip's TopMetal2 straps cross the block from east to west, alternating
 ``VDD`` and ``VSS`` every 100 um and centred on the core's height, so that each net has a strap
@@ -420,14 +428,15 @@ every 200 um. Each TopMetal2 strap lands with vias on every TopMetal1 strap of i
 the two cross. The block's IR-drop check is fed only at these landing points, at the centre of
 each TopMetal1 strap. The points are generated from the final database by
 ``scripts/power_sources.py`` and stand in the ``[power]`` table of the sign-off configuration,
-which the script reproduces exactly from the final database of flow_18a.
+which the script reproduces exactly from the final database of flow_18b, as it did from
+flow_18a's.
 
 The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um, and the
-``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing
-points on ``VDD`` and 352 on ``VSS``. Fed at these points, the release run on flow_18a read a
-static drop of 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS``, with the power of
-the bench's workload at the typical corner (55.84 mW). No drop or power figure of
-eco_layout_18a has been read.
+``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing points
+on ``VDD`` and 352 on ``VSS``. Fed at these points, the release run on flow_18b read a static
+drop of 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS``, the same as on flow_18a,
+with the power of the bench's workload at the typical corner (55.83 mW). No drop or power
+figure of eco_layout_18b has been read.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -453,11 +462,11 @@ revisions are delivered and the chip can take either. The ECO is a script on the
 routed database that adds one register (``lops_hold``) and its logic, and it keeps the base's
 ports and pins, which ``make handoff-check`` confirms by holding each revision's pin table to
 its own database. Software may set ``lops_hold`` on either revision, since the base design
-ignores it. In eco_layout_18a the new cones hold 134 cells, and the ECO moved 327 of the
-base's 93,305 cells (0.350%), both from the ECO layout stage's log. Apart from the bit, the
-chip sees the ECO revision in the small timing differences of Clock insertion delay and Port
-timing, in the longer scan chain 1 and in its power, which has not been measured on
-eco_layout_18a.
+ignores it. In eco_layout_18b the new cones hold 134 cells, and the ECO moved 327 of the
+base's 93,305 cells (0.350%), both from the ECO layout stage's log, the same figures as on
+flow_18a (eco_layout_18a). Apart from the bit, the chip sees the ECO revision in the small
+timing differences of Clock insertion delay and Port timing, in the longer scan chain 1 and
+in its power, which has not been measured on eco_layout_18b.
 
 Hand-off views
 --------------
@@ -516,25 +525,23 @@ take the slow corner's delays. The views are written with the ports driven ideal
 pins' included. The obstruction on TopMetal1 covers the supply pins too, so the chip joins
 them from TopMetal2 with vias only.
 
-The project's mode files (``constraints/``) source the sign-off installation's
-clock-arrival script, which takes the register nearest the mean clock arrival as the
-reference of every port budget, so the chip cannot read them. The hand-off constraints are
-plain SDC with the same clocks, uncertainties, case analysis, exceptions, derates, drivers
-and loads, one flat file per mode and corner. Each input delay is the budget plus that
-register's clock arrival in the final database with the corner's SPEF, and each output delay
-the budget less it. The late arrival is taken for ``-max`` and the early one for ``-min``, and
-each file names the register and both arrivals. A mode whose files
-came out the same at every corner would keep one ``ces_MODE.sdc``. Each plain file is then
-read alone on the same database and corner, and every port's arrival (inputs) or required
-time (outputs) must match the mode file's within 1 ps (``scripts/check_handoff_sdc.tcl``).
-In the hand-off build of flow_18a all 141 ports agreed in both modes at every corner, and
-the ECO revision's files had not been built. The files
-differ between corners, so each mode has one file per corner. ``make handoff-sdc
+The project's mode files (``constraints/``) source the sign-off installation's clock-arrival
+script, which takes the register nearest the mean clock arrival as the reference of every port
+budget, so the chip cannot read them. The hand-off constraints are plain SDC with the same
+clocks, uncertainties, case analysis, exceptions, derates, drivers and loads, one flat file per
+mode and corner. Each input delay is the budget plus that register's clock arrival in the final
+database with the corner's SPEF, and each output delay the budget less it. The late arrival is
+taken for ``-max`` and the early one for ``-min``, and each file names the register and both
+arrivals. A mode whose files came out the same at every corner would keep one ``ces_MODE.sdc``.
+Each plain file is then read alone on the same database and corner, and every port's arrival
+(inputs) or required time (outputs) must match the mode file's within 1 ps
+(``scripts/check_handoff_sdc.tcl``). In the hand-off build of flow_18b all 141 ports agreed in
+both modes at every corner, as in flow_18a's, and the ECO revision's files had not been built.
+The files differ between corners, so each mode has one file per corner. ``make handoff-sdc
 HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder, and ``make
 handoff-sdc-fault`` requires the check to fail on a switch-core budget without the clock
-arrival and on the fast corner's file read at the slow corner. On flow_17a's files both
-failed, with 39 and 135 of 143 port lines differing. The chip times the block from the
-Liberty views.
+arrival and on the fast corner's file read at the slow corner. On flow_17a's files both failed,
+with 39 and 135 of 143 port lines differing. The chip times the block from the Liberty views.
 
 The text views that rebuild exactly (constraints, pin table, LEF and Liberty) are also
 committed under ``handoff/base`` and ``handoff/eco``. Sign-off compares them with the views
@@ -550,10 +557,12 @@ limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOF
 ``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report, and
 ``HANDOFF_FINAL`` (``HANDOFF_ECO_FINAL``) at the final stage's folder alone.
 
-The base views committed under ``handoff/base`` and the base rows of the manifest are those of
-flow_18a, with the report of its release run. The ECO revision's views and rows are still
-those of eco_layout_17a with its release run's report, since eco_layout_18a's views had not
-been built. flow_18a's LEF and pin table are the same files as release 1.1's.
+The base views committed under ``handoff/base`` are those of flow_18b. Its constraints and
+Liberty views differ from flow_18a's in the clock arrivals, and its LEF and pin table are the
+same files as flow_18a's and release 1.1's. The base rows of the manifest list flow_18b's
+files with the report of its release run (``make handoff-refresh HANDOFF_REVISIONS=base``). The
+ECO revision's views and rows are still those of eco_layout_17a with its release run's report,
+since eco_layout_18b's views had not been built.
 
 Metal density
 -------------
@@ -562,16 +571,16 @@ Sign-off does not check metal density, and the block carries no metal fill, so t
 fill pass must bring every layer over the block within the kit's density rules (SG13G2
 layout rules, sections 5.16, 5.17, 5.18, 5.22 and 5.25). ``make metal-density
 DENSITY_GDS=...`` measures each layer of a GDS over the die and over 800 um windows stepped
-by 400 um. The figures below are those of the GDS of flow_18a, and every layer is under the
-kit's minimum.
+by 400 um. The figures below are those of the GDS of flow_18b, which reads the same as
+flow_18a's to the hundredth of a percent, and every layer is under the kit's minimum.
 
 .. list-table:: Metal density over the die and over 800 um windows (min to max)
    :header-rows: 1
    :widths: 16 18 26 40
 
    * - layer
-     - flow_18a
-     - flow_18a windows
+     - flow_18b
+     - flow_18b windows
      - kit's rule
    * - Metal1
      - 28.05%
@@ -602,75 +611,79 @@ kit's minimum.
      - none
      - 25 to 70% (the chip's layer over the block)
 
-The GDS of eco_layout_18a was not written in time and has not been measured.
+The GDS of eco_layout_18b did not exist yet when these figures were read, so it has not been
+measured.
 
 Changes from release 1.1
 ------------------------
 
 A chip that integrated release 1.1 (base design flow_17a) will see the changes below. Ports,
 outline, pin positions and pin order, LEF, supply straps and the reset and scan protocols are
-unchanged. The sections above give how each figure of flow_18a was read, and the flow_17a
+unchanged. The sections above give how each figure of flow_18b was read, and the flow_17a
 figures are those that release 1.1's notes gave.
 
-.. list-table:: Release 1.1 (flow_17a) against release 1.2 (flow_18a)
+.. list-table:: Release 1.1 (flow_17a) against release 1.2 (flow_18b)
    :header-rows: 1
    :widths: 44 28 28
 
    * - figure
      - flow_17a
-     - flow_18a
+     - flow_18b
    * - standard cells without the SRAMs, registers, clock gates (synthesis)
      - 62,646, 16,440, 477
      - 62,345, 16,800, 489
    * - ``core_clk`` register arrival in the views, mean at slow, typical, fast (ns)
      - 2.794, 1.791, 1.218
-     - 2.845, 1.817, 1.231
+     - 2.844, 1.817, 1.231
    * - ``ref_clk`` register arrival in the views, mean at slow, typical, fast (ns)
      - 1.131, 0.739, 0.510
-     - 1.556, 0.978, 0.649
+     - 1.558, 0.980, 0.651
    * - ``core_clk`` register arrival with ``sg13g2_buf_4``, mean at slow (ns)
      - 2.994
-     - 3.032
+     - 3.031
    * - SRAM clock offset from the register mean at fast, ``make check-clocks`` (ns)
      - 0.267 to 0.438 (pass)
-     - 0.248 to 0.436 (fail)
+     - 0.288 to 0.436 (pass)
    * - minimum ``core_clk`` tree path in the slow view (ns)
      - 1.732
      - 1.809
    * - clock pin capacitance in the slow view, ``core_clk``, ``ref_clk`` (fF)
      - 104.6, 188.9
-     - 94.7, 159.1
+     - 94.7, 162.9
    * - setup at slow, switch-core inputs, framer inputs (ns)
      - 0.762, -1.184
-     - 0.342, -1.269
+     - 0.342, -1.288
    * - latest clock-to-output at slow, ``m_axis_*``, ``fr_tx_data``, ``fr_rclk_en`` (ns)
      - 3.960, 3.603, 3.534
-     - 3.796, 3.748, 3.747
+     - 3.796, 3.727, 3.747
    * - margin of the framer byte in Port timing (ns)
      - 1.390
-     - 1.424
+     - 1.444
    * - ``core_clk`` registers, scan chains 0 to 6
      - 16,375, 2,339 or 2,340 each
      - 16,735, 2,390 or 2,391 each
    * - power of the bench's workload at typical (mW)
      - 55.93
-     - 55.84
+     - 55.83
    * - static IR drop, ``VDD``, ``VSS`` (mV)
      - 0.771, 0.600
      - 0.633, 0.536
 
 The packetizer's start registers add 384 flops and remove the 24 taken flags, so the block
 has 360 more ``core_clk`` registers, and their 12 clock gates bring the netlist's gates to
-489. Of the 5,829 buffers in flow_18a's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,858
-``sg13g2_buf_8``, 510 ``sg13g2_buf_4`` and 452 ``sg13g2_buf_1`` (``scripts/clock_census.tcl``,
+489. Of the 5,829 buffers in flow_18b's ``core_clk`` tree, 9 are ``sg13g2_buf_16``, 4,858
+``sg13g2_buf_8``, 510 ``sg13g2_buf_4`` and 452 ``sg13g2_buf_1``, the same counts as in
+flow_18a's, since the retap stage only moves two tap buffers (``scripts/clock_census.tcl``,
 flow_17a: 5,784 buffers, of which 4,805 ``sg13g2_buf_8`` and 608 ``sg13g2_buf_4``). The
-``ref_clk`` tree of flow_18a is built from 22 ``sg13g2_buf_4`` below its root where flow_17a's
-had 16 ``sg13g2_buf_8`` and 4 ``sg13g2_buf_4`` (the clock networks of both final databases,
-counted by cell), and its insertion delay in the views rises by about 0.43 ns at slow.
+``ref_clk`` tree of flow_18a and flow_18b is built from 22 ``sg13g2_buf_4`` below its root
+where flow_17a's had 16 ``sg13g2_buf_8`` and 4 ``sg13g2_buf_4`` (the clock networks of the
+final databases, counted by cell), and its insertion delay in the views rises by about
+0.43 ns at slow.
 
 At the slow corner the switch-core inputs need 0.42 ns less setup and the framer inputs
-0.085 ns less, the latest ``m_axis_*`` output leaves 0.16 ns earlier, and the latest framer
-outputs up to 0.21 ns later. Two SRAM clock offsets now fall below the project's clock check
-at the fast corner (Clock insertion delay). Both power figures come from the same
-18,756-cycle workload and compare directly. The release 1.2 figures of sign-off (power and
-drop) are those of the release run on flow_18a.
+0.104 ns less, the latest ``m_axis_*`` output leaves 0.16 ns earlier, and the latest framer
+outputs up to 0.21 ns later. The least SRAM clock offset at the fast corner is 0.288 ns
+against flow_17a's 0.267 ns, after the retap stage moved the taps of banks 0 and 3 (Clock
+insertion delay). Both power figures come from the same 18,756-cycle workload and compare
+directly. The release 1.2 figures of sign-off (power and drop) are those of the release run
+on flow_18b.

@@ -620,9 +620,9 @@ and each bound is paired with a hold false path on the same paths, so every endp
 counted twice. Sign-off's own audit gives the count per exception and mode, and we checked
 it and counted the case analysis with ``scripts/exception_cover.tcl`` on the sign-off views
 of flow_13b at the slow corner. Without the double count, 40 of 51,019 endpoints are under an
-exception in ``func`` and 16,463 of 51,023 in ``shift``. On flow_18a sign-off reads 33,756
-excepted of 105,479 timed endpoints, with eight exceptions. Its count per exception
-was not taken again.
+exception in ``func`` and 16,463 of 51,023 in ``shift``. On flow_18a and flow_18b sign-off
+reads 33,756 excepted of 105,479 timed endpoints, with eight exceptions. Its count per
+exception was not taken again.
 
 .. list-table:: Endpoints under each exception, flow_13b
    :header-rows: 1
@@ -674,7 +674,7 @@ SRAM clock offset
 
 The SRAM clock pins are taken from the tree about 0.9 ns earlier than the register leaves at
 the slow corner. The figures below are estimates from the slow-corner Liberty of the 512x64
-macro. The offsets measured on flow_18a are given under Clock tree.
+macro. The offsets measured on flow_18b are given under Clock tree.
 
 * DIN hold. Data launched at a core edge must stay until the earlier SRAM edge plus its
   hold of 1.05 ns (0.85 ns on the address). With 0.45 ns clock-to-output and wire on the
@@ -708,9 +708,10 @@ extra wire. The framer output registers (``fr_tx_valid``, ``fr_tx_data``, ``fr_r
 and input registers must therefore sit near the mean of the tree, within the sign-off limit
 for port registers. An early branch for them, as first planned, would break that limit and
 is not built. The AXI ports have 4.85 ns and need no special care. The figures are estimates
-from the slow-corner Liberty. On flow_18a sign-off measures every port register within
-0.246 ns of the mean at slow (0 of 141 over its 0.5 ns), and the worst framer output reads
-+1.893 ns of setup slack at slow (``fr_tx_data[0]``).
+from the slow-corner Liberty. On flow_18b sign-off's release run measures every port
+register within 0.245 ns of the mean at slow (0 of 141 over its 0.5 ns), and the worst framer
+output reads +1.894 ns of setup slack at slow (``fr_rclk_en[11]``, against +1.893 ns at
+``fr_tx_data[0]`` on flow_18a).
 
 In ``shift`` every data port, the scan ports included, has 10 ns of the 40 ns period on the
 tester side for input and for output, against the clock of the chain or register behind it.
@@ -831,7 +832,7 @@ The tree builder is given ``sg13g2_buf_4`` as its only tree buffer and ``sg13g2_
 its root buffer. With a longer list it took the largest buffer at every level
 (runs/clock_power_15a.rst). It still places ``sg13g2_buf_8`` at many inner and leaf positions
 below the root, so the tile trees and the gated subtrees are mostly ``sg13g2_buf_8``. On
-flow_18a 4,738 of the builder's 5,248 buffers are ``sg13g2_buf_8`` and 510 are
+flow_18a and flow_18b 4,738 of the builder's 5,248 buffers are ``sg13g2_buf_8`` and 510 are
 ``sg13g2_buf_4``, the same counts as in the tree stage's database written before the branch
 balance and repair. Its dummy
 loads, which even the load of its leaves, are not used, because the branch balance below
@@ -854,8 +855,8 @@ Clock gates follow the RTL's enables, not the floorplan, and a jitter-buffer ent
 clocked 82 registers spread over 2.5 mm (flow_13b). Its subtree needed 41 buffers and set the
 insertion delay that the tree builder then added to every other branch as chains of 10 to 16
 buffers. A gate is therefore cloned for each tile that holds its registers and placed at the
-centre of them, so no gated subtree leaves its tile. On flow_18a the 489 gates of the netlist
-become 1,040 gated nets (551 clones).
+centre of them, so no gated subtree leaves its tile. On flow_18a and flow_18b the 489 gates of
+the netlist become 1,040 gated nets (551 clones).
 
 Of those 489 gates, 326 are placed by the RTL and 163 are inferred by synthesis from enable
 groups of at least four registers (``clock_gate_min_flops``). A smaller group keeps its hold
@@ -877,21 +878,33 @@ delay cells, and is measured again. No branch gets more than two cells.
 
 The SRAM clock pins are tapped from the clock path of the nearest register, at the trunk or
 tile net whose slow-corner arrival lies closest to the register mean less the 0.9 ns offset,
-and trimmed once at the tree stage. The register mean is set by the whole tile structure, so
-repair and routing move it little, and the trim holds through routing and the ECO.
+and trimmed at the tree stage into 0.78 to 1.02 ns on placement estimates. The register mean
+is set by the whole tile structure, so repair and routing move it little, but a tap's own
+wires can. On flow_18a the west half of the routed trunk was slower than the east half, and
+banks 0 and 3 fell to 0.720 and 0.734 ns at slow and 0.248 and 0.251 ns at fast.
+
+The retap stage, between the antenna and final stages, therefore measures every SRAM offset
+again on the routed database with an extraction of its own. A tap under 0.78 ns at slow or
+under 0.30 ns at fast (the check's bound plus 0.04 ns for the change of wires) moves ahead of
+the buffer that drove it and is placed beside that buffer, so it takes its input one level
+nearer the root. A move that would take the slow offset over 1.02 ns is refused, and the stage
+then fails. On flow_18b the stage moved the taps of banks 0 and 3 ahead of
+``clock_tile_1_gates`` and ``clock_tile_3_gates`` and kept the other eight.
 
 At the tree stage on release 1.0's placement, this tree draws 20.9 mW of vectorless power
 ahead of the gates at the typical corner against 37.0 mW with ``sg13g2_buf_16`` throughout,
 with the register insertion at slow 2.907 to 3.388 ns (mean 3.171 ns) against 2.866 to
 3.269 ns, and 99% of clock pins under 77 ps at typical (runs/clock_power_15a.rst).
 
-The table below counts the ``core_clk`` network of flow_18a's final database by kind, from
-the clock census (``scripts/clock_census.tcl``) and the cells' instance names. The census
+The table below counts the ``core_clk`` network of flow_18b's final database by kind, from
+the clock census (``scripts/clock_census.tcl``) and the cells' instance names. Every count is
+the same as on flow_18a's final database, since the retap stage only rewires and moves two
+SRAM taps. The census
 also reads, at placement parasitics, 17.69 mW of vectorless power at typical in the free
 tree (12.69 mW of it in the 895 buffers below the tile taps), and 99% of the clock pins under
 66.9 ps at typical and 100.3 ps at slow.
 
-.. list-table:: ``core_clk`` network of flow_18a, final database (clock census)
+.. list-table:: ``core_clk`` network of flow_18b, final database (clock census)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -936,38 +949,41 @@ tree (12.69 mW of it in the 895 buffers below the tile taps), and 99% of the clo
      - 14,211 behind a gate, 2,524 free
 
 The census counts the balance buffers with the clock buffers, which gives 5,829 buffers in
-all (1,452 free and 4,377 behind a gate) besides the 491 delay cells. The ECO stage added no
-leaf buffer on ``core_clk`` in flow_18a, and its 23 leaf buffers are on ``ref_clk``.
+all (1,452 free and 4,377 behind a gate) besides the 491 delay cells. The flow's ECO stage,
+which flow_18b keeps from flow_18a, added no leaf buffer on ``core_clk``, and its 23 leaf
+buffers are on ``ref_clk``.
 
-.. list-table:: Clock tree of flow_18a, final database, sign-off's RC corners (make check-clocks)
+.. list-table:: Clock tree of flow_18b, final database, sign-off's RC corners (make check-clocks)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - register insertion, mean
-     - 3.032 ns
+     - 3.031 ns
      - 1.286 ns
    * - register insertion, earliest to latest
-     - 2.711 to 3.360 ns
+     - 2.711 to 3.345 ns
      - 1.141 to 1.479 ns
    * - register skew
-     - 0.649 ns
+     - 0.634 ns
      - 0.337 ns
    * - SRAM offset from the register mean
-     - 0.720 to 1.036 ns
-     - 0.248 to 0.436 ns
+     - 0.833 to 1.035 ns
+     - 0.288 to 0.436 ns
    * - ``ref_clk`` insertion, mean (skew)
-     - 1.825 ns (0.548 ns)
-     - 0.724 ns (0.254 ns)
+     - 1.832 ns (0.548 ns)
+     - 0.727 ns (0.254 ns)
 
-Every SRAM offset is inside the check's window at the slow corner, but at the fast corner
-jitter-buffer banks 0 and 3 lead the register mean by only 0.248 and 0.251 ns, under the
-0.26 ns bound, so ``make check-clocks`` fails on flow_18a. Sign-off's release run on the same
-database meets hold at the fast corner with +0.055 ns worst, and its clocks check gives the
-same register means, a worst clock-pin slew of 106.4 ps at typical against its 150 ps, and
-port registers within 0.246 ns of the mean at slow. Release 1.0's tree (flow_14a) read a mean of 2.880 ns and a spread of 2.664 to 3.158 ns
-at slow, and flow_13b's tree, before gate cloning and the branch balance, 4.37 ns with 3.98 to
+Every SRAM offset is inside the check's window at both corners, so ``make check-clocks``
+passes on flow_18b. The least offsets are bank 3's 0.833 ns at slow and 0.288 ns at fast,
+0.028 ns above the fast bound, with bank 0 at 0.296 ns. On flow_18a, before the retap stage,
+banks 0 and 3 led by 0.248 and 0.251 ns at fast and the check failed, with the register
+insertion at 3.032 ns mean and 2.711 to 3.360 ns at slow. Sign-off's release run on flow_18b
+meets hold at the fast corner with +0.055 ns worst, and its clocks check gives the same
+register means, a worst clock-pin slew of 106.4 ps at typical against its 150 ps, and port
+registers within 0.245 ns of the mean at slow. Release 1.0's tree (flow_14a) read a mean of
+2.880 ns and a spread of 2.664 to 3.158 ns at slow, and flow_13b's tree, before gate cloning and the branch balance, 4.37 ns with 3.98 to
 5.16 ns, read with the flow's nominal extraction.
 
 Floorplan
@@ -1143,10 +1159,10 @@ step ahead of them. A zero step gives the old value and raises neither limit fla
 two forms are equal, and sign-off's rtl check compares the final netlist with the patched
 RTL. The adder then keeps its base cells, and the loop gains a 2:1 select at the P3
 register's input. With the first form the whole adder was new logic (564 cells on flow_16b),
-and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst). On flow_18a the second
-form adds 134 cone cells (eco_layout_18a). The loop reads +1.465 ns after repair with
-global-route parasitics in that run's layout stage, and its final stage had not finished, so
-the loop's final slack was not read.
+and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst). On flow_18b the second
+form adds 134 cone cells (eco_layout_18b), as it did on flow_18a (eco_layout_18a). The loop
+reads +1.465 ns after repair with global-route parasitics in the layout stage of both runs.
+Its final stage had not finished, so the loop's final slack was not read.
 
 The base design leaves whitespace, a clock leaf with spare fanout and a scan stitch point
 near the PI engine. The ECO is a script on the routed base database, proved equal to
@@ -1190,8 +1206,7 @@ first if needed), or on the one that ``ECO_BASE=...`` names:
   the PI engine and only the source's own signal crosses the block. On flow_18a the twelve
   LOPS flags lie in the southern channel at x = 1,362 to 2,420 um, on average 1.61 mm east
   and 0.61 mm south of ``pi.freq_integ`` (x = 153 to 592 um, northern channel), on the far
-  side of the middle SRAM strip. Whether eco_layout_18a moves them was not read, because
-  its final database was not built in time.
+  side of the middle SRAM strip. Whether eco_layout_18b moves them was not read.
   The cell that drives a changed register's data pin is placed beside that register, and
   the cells behind it are placed again around it.
 * ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI
