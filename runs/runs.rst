@@ -333,6 +333,16 @@ stage is global route.
      - 0 (flow_18a's global route)
      - 0 router violations, no antenna violation after the retap stage
      - 5,426,798
+   * - eco_layout_18b
+     - the packetizer mend with eco/anti_windup.patch, synthesized from eco/anti_windup_select.patch / 881c1d1
+     - ECO layout on flow_18b, repair round, two chains cut, second repair round, antenna split, final, GDS; ``make check-clocks`` and ``make eco-check-scan`` pass
+     - 229 cells added to the base (134 in the new cones)
+     - +0.207 (final, three corners), +0.116 (before the repair round), integrator loop +1.011 at slow
+     - 0, 0
+     - +0.067, +0.067
+     - 0 (incremental global route)
+     - 0 router violations
+     - 5,426,798
    * - eco_layout_16b (chains removed)
      - release 1.1's RTL with eco/anti_windup.patch / 3529cf6
      - ECO layout on flow_16b, repair round, chains removed, second repair round, final, GDS
@@ -369,4 +379,4 @@ place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a).
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a), eco_layout_18b.rst, signoff_18b.rst (release runs of both revisions).
