@@ -23,11 +23,10 @@ final report flow_18b meets setup and hold at sign-off's three corners with a wo
 
 The release run on flow_18b passed 31 checks and ended in ``SIGNOFF PASS`` (frozen, levels and
 faults do not apply), and its figures are quoted below. The project's own clock check passes on
-flow_18b, where it failed on flow_18a (see Clock insertion delay). The layout of eco_layout_18b
-had not finished when these figures were read (its layout stage had routed with 0 violations
-and its antenna stage was running), so its final database, GDS and hand-off views were not
-read, and the only ECO figures below are those of its layout stage's log. No sign-off run of
-eco_layout_18b had been read either. A chip that integrated release 1.1 finds what moved in the
+flow_18b, where it failed on flow_18a (see Clock insertion delay). Of eco_layout_18b, the
+figures below are those of its layout stage's log, its final database (clock check, scan
+trace, pin table) and its record run. Its Liberty arcs, drop and metal density were not read.
+Its release run had not ended when these notes were written. A chip that integrated release 1.1 finds what moved in the
 last section, Changes from release 1.1.
 
 Outline and pin sides
@@ -88,7 +87,7 @@ given, each bus with its most significant bit to the north.
 Framer bytes thus enter beside the packetizer, playout requests and answers sit beside the
 playout path, and the NCO enables lie between them. In flow_18a and flow_18b they lie as
 follows, exactly as in releases 1.0 and 1.1 (``make check-pin-order`` on each final database
-writes the same table). The pin table of eco_layout_18b has not been read.
+writes the same table). eco_layout_18b's pin table, written by ``make handoff-views``, is the same file.
 
 .. list-table:: West pins in flow_18a and flow_18b, north to south
    :header-rows: 1
@@ -245,7 +244,7 @@ again on the routed database and moves a late tap one level towards the root. In
 moved the taps of banks 0 and 3, and ``make check-clocks`` passes with bank 3's 0.288 ns as the
 least offset at the fast corner (bank 0 0.296 ns). The release run on flow_18b meets hold at
 the fast corner (worst +0.055 ns, on a timestamp-unit register), and its own clocks check
-passes. The project check has not been run on eco_layout_18b.
+passes. On eco_layout_18b the project check passes too, with the same least offset (0.288 ns at fast).
 
 Port timing
 ~~~~~~~~~~~
@@ -265,7 +264,7 @@ The Liberty views give the block's side of each port against the rising edge of 
 at the block's pin. The tables give the worst figures of each group over rising and falling
 data, printed by ``scripts/liberty_arcs.py`` from the views that ``make handoff-views`` built
 from flow_18b (committed under ``handoff/base``). Clock-to-output is interpolated at 20 fF.
-The views of eco_layout_18b had not been built, so its arcs are not given.
+The views of eco_layout_18b are committed under ``handoff/eco``, but their arcs were not read.
 
 .. list-table:: Port arcs in the Liberty views of flow_18b (ns)
    :header-rows: 1
@@ -393,8 +392,8 @@ stage, which flow_18b keeps) and of that trace on flow_18a and on flow_18b. In e
 the ECO layout stage's log puts the new ``lops_hold`` register (``cfg.cfg_lops_hold``) in
 chain 1 between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[1]``, as in eco_layout_18a. These are the
 1,828th and 1,829th registers from ``scan_in`` in flow_18b, so chain 1 of the ECO revision
-holds 2,392 registers. That chain has not been traced, because ``make eco-check-scan`` was
-not run on eco_layout_18b.
+holds 2,392 registers, which ``make eco-check-scan`` confirms on eco_layout_18b's final
+netlist.
 
 Shift protocol:
 
@@ -409,7 +408,7 @@ Shift protocol:
 
 On the final netlists of flow_18a and flow_18b, ``make check-scan`` traced every chain
 complete with the lengths above and shifted 256 random bits through each with no mismatch.
-``make eco-check-scan`` has not been run on eco_layout_18b.
+On eco_layout_18b, ``make eco-check-scan`` traced every chain complete (chain 1 with 2,392 registers) and ended in ``SCAN PASS``.
 
 Power
 -----
@@ -435,8 +434,8 @@ The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing points
 on ``VDD`` and 352 on ``VSS``. Fed at these points, the release run on flow_18b read a static
 drop of 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS``, the same as on flow_18a,
-with the power of the bench's workload at the typical corner (55.83 mW). No drop or power
-figure of eco_layout_18b has been read.
+with the power of the bench's workload at the typical corner (55.83 mW). The drop of
+eco_layout_18b was not read, and its record run gives 55.89 mW.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -466,7 +465,7 @@ ignores it. In eco_layout_18b the new cones hold 134 cells, and the ECO moved 32
 base's 93,305 cells (0.350%), both from the ECO layout stage's log, the same figures as on
 flow_18a (eco_layout_18a). Apart from the bit, the chip sees the ECO revision in the small
 timing differences of Clock insertion delay and Port timing, in the longer scan chain 1 and
-in its power, which has not been measured on eco_layout_18b.
+in its power (55.89 mW against the base's 55.83 mW, record runs of eco_layout_18b and flow_18b).
 
 Hand-off views
 --------------
@@ -561,8 +560,7 @@ The base views committed under ``handoff/base`` are those of flow_18b. Its const
 Liberty views differ from flow_18a's in the clock arrivals, and its LEF and pin table are the
 same files as flow_18a's and release 1.1's. The base rows of the manifest list flow_18b's
 files with the report of its release run (``make handoff-refresh HANDOFF_REVISIONS=base``). The
-ECO revision's views and rows are still those of eco_layout_17a with its release run's report,
-since eco_layout_18b's views had not been built.
+ECO revision's views are eco_layout_18b's. Its manifest rows are still those of eco_layout_17a with its release run's report.
 
 Metal density
 -------------
@@ -611,8 +609,7 @@ flow_18a's to the hundredth of a percent, and every layer is under the kit's min
      - none
      - 25 to 70% (the chip's layer over the block)
 
-The GDS of eco_layout_18b did not exist yet when these figures were read, so it has not been
-measured.
+The density of eco_layout_18b's GDS was not measured.
 
 Changes from release 1.1
 ------------------------

@@ -8,9 +8,9 @@ a shared PI engine whose frequency words drive one NCO per path, and the NCOs gi
 recovered-clock enables. In the other direction framer bytes are packed into a 512x64 payload SRAM,
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
 with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,345 standard cells with 16,800
-registers (sign-off's size check on flow_18a), against a planned 62,000.
+registers (sign-off's size check on flow_18b), against a planned 62,000.
 
-<img src="runs/flow_18a/block.png" width="480" alt="routed block by unit, run flow_18a">
+<img src="runs/flow_18b/block.png" width="480" alt="routed block by unit, run flow_18b">
 
 The block is built by `make flow` from synthesis to GDS and hardened flat as one level. Its ECO
 revision, the LOPS hold of the PI integrator, is a scripted layout change of the routed base
@@ -24,38 +24,42 @@ worst at any corner, and the integrator loop is the flow's final report at the s
 | release | revision | layout | sign-off | setup / hold | integrator loop | power | cell area | open |
 |---|---|---|---|---|---|---|---|---|
 | 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | |
-| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | not yet run (the layout was still routing at this commit) | | | | | the layout, its sign-off and the clock check |
+| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | release run not ended at this commit; record run passes (runs/eco_layout_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | its release run |
 | 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | the packetizer defect of release 1.2 |
 | 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | the packetizer defect of release 1.2 |
 | 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects of release 1.1 and the packetizer defect |
 | 1.0 | ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_eco_14c.rst) | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | 1,989,495 um2 | the four function defects of release 1.1 and the packetizer defect |
 
-Release 1.2 is not signed off. Its base passes sign-off, but the project's own clock check
-(`make check-clocks`) fails on flow_18a: jitter-buffer banks 0 and 3 lead the register mean
-by 0.248 and 0.251 ns at the fast corner, under the check's 0.26 ns bound, which is the
-specification's estimate of what DIN hold needs. Their DIN hold at fast reads +0.139 and
-+0.225 ns in a timing session on the final database (runs/flow_18a.rst). The miss stands in
-`signoff/pending`. A mend clocks those two banks earlier and needs a new layout of both
-revisions. Release 1.1 (23db3da) stays the last signed-off release, with the packetizer
-defect below. Its hand-off is at its commit. The ECO revision waits on the holdover conformance
+Release 1.2's base passes its release run on flow_18b, and the project's checks (`make checks`,
+`make check-clocks` on the final database) pass on it. The ECO revision's release run on
+eco_layout_18b had not ended when this commit was made. `make check-clocks`
+and `make eco-check-scan` pass on eco_layout_18b. flow_18a, the first base layout of
+release 1.2, passed its release run, but `make check-clocks` failed on it (runs/flow_18a.rst).
+flow_18b mends that with a new flow stage on the routed database (runs/flow_18b.rst), and the
+ECO revision was laid out again on it. The ECO revision waits on the holdover conformance
 approval (doc/integration.rst). `make handoff` builds each revision's hand-off folder, and
-`handoff/manifest.csv` lists flow_18a's base files with its release run's report, and still
-release 1.1's ECO files.
+`handoff/manifest.csv` lists flow_18b's base files with its release run's report, and still release 1.1's ECO rows.
 
-A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them on
-flow_18a's GDS (`signoff run signoff/ces.toml --only drc`) passed in 5,292 s (runs/signoff_18a.rst).
-eco_layout_18a's layout stage routed with 0 violations, and its antenna, repair and final stages
-were still running when this session's work was committed, so the ECO revision of release 1.2
-has no final database, record run, hand-off views or release run yet. No
-`make signoff` from an empty build folder was run. flow_18a was built from an empty folder by
-`make flow` at 97f8511.
+A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them
+(`signoff run signoff/ces.toml --only drc`) passed on flow_18a's GDS in 5,292 s
+(runs/signoff_18a.rst) and on flow_18b's GDS in 4,519 s (runs/signoff_18b.rst). It was not run
+on eco_layout_18b's GDS, because it takes about 80 minutes and the ECO layout finished too late
+in the session. No `make signoff` from an empty build folder was run. flow_18a was built from an
+empty folder by `make flow` at 97f8511, and flow_18b reran its retap, final and GDS stages in
+that build folder at f1d30ed. The ECO layout of flow_18a (eco_layout_18a) ran to its GDS and
+was then set aside with its base, so it was not signed off (runs/flow_18b.rst).
 
 ## Release 1.2
 
 Release 1.2 mends one function defect of release 1.1 in the packetizer. Both revisions were laid
-out again from the mended RTL, the base by `make flow` (flow_18a) and the ECO revision by
-`make eco-layout` on it (eco_layout_18a), with the flow, settings and ECO scripts of release 1.1
-unchanged. No earlier ECO or metal-change script was set aside.
+out again from the mended RTL, the base by `make flow` (flow_18a, then flow_18b) and the ECO
+revision by `make eco-layout` on flow_18b (eco_layout_18b). The settings and ECO scripts are
+those of release 1.1. The flow gains one stage, `retap`, between the antenna and final stages.
+It measures each SRAM clock tap on the routed database and moves a tap that routing left late
+one level towards the root (`flow/sram_retap.tcl`). On flow_18a's routed database it moved
+jitter-buffer banks 0 and 3, whose fast-corner offsets were 0.248 and 0.251 ns against the
+0.26 ns bound of `make check-clocks`, to 0.296 and 0.288 ns. No earlier ECO or metal-change
+script was set aside.
 
 | defect | effect in release 1.1 | mend | case |
 |---|---|---|---|
@@ -66,9 +70,12 @@ and the ECO revision uses all of them (doc/verification.rst). On release 1.1's R
 fails with 1,089 of 1,283 data packets matched. The other cases, `workload` among them,
 regenerate unchanged, so release 1.2's power is read on release 1.1's workload.
 
-flow_18a's setup at slow is 51 ps better than flow_17a's and its hold 6 ps lower, still
-above the 50 ps uncertainty; power is 0.09 mW lower and cell area 0.95% higher (runs/flow_18a.rst,
-runs/signoff_18a.rst). The placed integrator loop reads +1.555 ns against the 1.5 ns target.
+flow_18b's setup at slow reads +0.137 ns against flow_17a's +0.158 ns. Moving bank 0's tap
+took a long wire off `clock_tile_1_gates`, so the registers it clocks are clocked earlier, and
+the endpoint `dn_dist[0]` lost 0.075 ns. Hold is 6 ps lower, still above the 50 ps uncertainty.
+Power is 0.10 mW lower and cell area 0.95% higher (runs/flow_18b.rst, runs/signoff_18b.rst). The
+placed integrator loop reads +1.555 ns against the 1.5 ns target (flow_18a's placement, which
+flow_18b keeps).
 
 ## Release 1.1
 
@@ -129,9 +136,9 @@ base. All three are met in the table above.
 
 ## Targets
 
-The table gives release 1.1's figures (flow_17a and eco_layout_17a). Release 1.2's base figures
-are in the release table above, runs/flow_18a.rst and runs/signoff_18a.rst, and its ECO
-revision had not been measured at this commit.
+The table gives release 1.1's figures (flow_17a and eco_layout_17a). Release 1.2's figures
+are in the release table above, runs/flow_18b.rst, runs/eco_layout_18b.rst and
+runs/signoff_18b.rst. The table was not rewritten for release 1.2 in this session.
 
 The RTL was frozen at a6f3a38. Since then an RTL change needs a reason from a report, a review
 or a failing test: release 1.1's clock gates have the power table as theirs, and the function
