@@ -26,7 +26,7 @@ faults do not apply), and its figures are quoted below. The project's own clock 
 flow_18b, where it failed on flow_18a (see Clock insertion delay). Of eco_layout_18b, the
 figures below are those of its layout stage's log, its final database (clock check, scan
 trace, pin table) and its record run. Its Liberty arcs, drop and metal density were not read.
-Its release run had not ended when these notes were written. A chip that integrated release 1.1 finds what moved in the
+Its release run ended in ``SIGNOFF PASS ces_eco: 33 passed``. A chip that integrated release 1.1 finds what moved in the
 last section, Changes from release 1.1.
 
 Outline and pin sides
@@ -560,7 +560,7 @@ The base views committed under ``handoff/base`` are those of flow_18b. Its const
 Liberty views differ from flow_18a's in the clock arrivals, and its LEF and pin table are the
 same files as flow_18a's and release 1.1's. The base rows of the manifest list flow_18b's
 files with the report of its release run (``make handoff-refresh HANDOFF_REVISIONS=base``). The
-ECO revision's views are eco_layout_18b's. Its manifest rows are still those of eco_layout_17a with its release run's report.
+ECO revision's views are eco_layout_18b's. Its manifest rows list its files with the report of its release run.
 
 Metal density
 -------------

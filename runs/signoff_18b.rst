@@ -50,3 +50,51 @@ HANDOFF_SIGNOFF=build/signoff/ces_release/report.json`` then rewrote the base ro
    * - ``make check-clocks``
      - fails (0.248 ns at fast)
      - passes (0.288 ns at fast)
+
+ECO revision
+------------
+
+``signoff run signoff/ces_eco.toml --release -j 6 --out build/signoff/ces_eco_release`` read
+eco_layout_18b's final database and GDS (runs/eco_layout_18b.rst) from a checkout at 1439469,
+with its record figures in runs/signoff.csv, its hand-off views committed and
+``signoff/pending`` empty. It took about 35 minutes and ended in::
+
+    PASS  drc          3 of 3 items passed, 1329 s
+    PASS  gatesim      24 of 24 items passed, 1388 s
+    PASS  ir           2 of 2 items passed, 1461 s
+    PASS  mutants      2 of 2 items passed, 1524 s
+    PASS  faults       5 of 5 items passed, 80 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ces_eco: 33 passed; not applicable: levels
+
+``make -o handoff-views-eco handoff-refresh HANDOFF_REVISIONS=eco HANDOFF_ECO_RUN=eco_layout_18b
+HANDOFF_ECO_SIGNOFF=build/signoff/ces_eco_release/report.json`` then rewrote the ECO rows of
+``handoff/manifest.csv`` from the views built just before the run (21 files,
+``handoff_manifest: PASS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 ECO, eco_layout_17a
+     - release 1.2 ECO, eco_layout_18b
+   * - setup at slow, func
+     - +0.1059 ns
+     - +0.2069 ns
+   * - hold, worst corner
+     - +0.0605 ns
+     - +0.0666 ns
+   * - power at typical on the bench workload
+     - 55.98 mW
+     - 55.89 mW
+   * - cell area
+     - 1,853,958 um2
+     - 1,872,400 um2
+
+Not run
+-------
+
+- The kit's extra DRC rules on eco_layout_18b's GDS (``--only drc``, about 80 minutes): the ECO
+  layout ended too late in the session. They passed on flow_18b's GDS in 4,519 s
+  (``signoff run signoff/ces.toml --only drc --out build/signoff/drc_base_18b``).
+- No ``make signoff`` from an empty build folder.

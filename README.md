@@ -24,21 +24,21 @@ worst at any corner, and the integrator loop is the flow's final report at the s
 | release | revision | layout | sign-off | setup / hold | integrator loop | power | cell area | open |
 |---|---|---|---|---|---|---|---|---|
 | 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | |
-| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | release run not ended at this commit; record run passes (runs/eco_layout_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | its release run |
+| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | |
 | 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | the packetizer defect of release 1.2 |
 | 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | the packetizer defect of release 1.2 |
 | 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects of release 1.1 and the packetizer defect |
 | 1.0 | ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_eco_14c.rst) | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | 1,989,495 um2 | the four function defects of release 1.1 and the packetizer defect |
 
-Release 1.2's base passes its release run on flow_18b, and the project's checks (`make checks`,
-`make check-clocks` on the final database) pass on it. The ECO revision's release run on
-eco_layout_18b had not ended when this commit was made. `make check-clocks`
-and `make eco-check-scan` pass on eco_layout_18b. flow_18a, the first base layout of
+Release 1.2 is signed off. Its base passes its release run on flow_18b and its ECO revision on
+eco_layout_18b (`SIGNOFF PASS ces: 31 passed` and `SIGNOFF PASS ces_eco: 33 passed`). The
+project's checks pass on both final databases (`make checks`, `make check-clocks`,
+`make eco-check-scan`), and `signoff/pending` is empty. flow_18a, the first base layout of
 release 1.2, passed its release run, but `make check-clocks` failed on it (runs/flow_18a.rst).
 flow_18b mends that with a new flow stage on the routed database (runs/flow_18b.rst), and the
 ECO revision was laid out again on it. The ECO revision waits on the holdover conformance
 approval (doc/integration.rst). `make handoff` builds each revision's hand-off folder, and
-`handoff/manifest.csv` lists flow_18b's base files with its release run's report, and still release 1.1's ECO rows.
+`handoff/manifest.csv` lists the files of both revisions with the reports of their release runs.
 
 A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them
 (`signoff run signoff/ces.toml --only drc`) passed on flow_18a's GDS in 5,292 s
