@@ -10,7 +10,7 @@ ROOT = os.path.abspath("build/stamp_check")
 TREE = os.path.join(ROOT, "tree")
 TOOLS = os.path.join(ROOT, "tools")
 RUNS = "build/stand_in.log"
-STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "final", "gds"]
+STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "final", "gds"]
 
 # STAND-IN TOOLS
 # Each stand-in writes the files that its recipe reads afterwards. The database
@@ -26,8 +26,13 @@ OUTPUTS = {
     "route": ["ces.odb", "antenna.rpt"],
     "eco": ["ces.odb", "antenna.rpt"],
     "antenna_split": ["ces.odb"],
+    "sram_retap": ["ces.odb", "retap.rpt"],
     "final": ["ces.odb", "ces.def", "summary.rpt"],
 }
+
+
+# The stamp folder of a stage whose script is named otherwise.
+STAMP_FOLDER = {"antenna_split": "antenna", "sram_retap": "retap"}
 
 
 def input_digest(stage):
@@ -81,9 +86,11 @@ def stand_in(tool, arguments):
             outputs = [f"{os.environ['ECO_OUT']}/{name}" for name in OUTPUTS[stage]]
         elif stage == "antenna_split":
             outputs = [f"{os.environ['SPLIT_OUT']}/{name}" for name in OUTPUTS[stage]]
+        elif stage == "sram_retap":
+            outputs = [f"{os.environ['RETAP_OUT']}/{name}" for name in OUTPUTS[stage]]
         elif stage != "gds":
             outputs = [f"build/flow/{stage}/{name}" for name in OUTPUTS[stage]]
-        content = input_digest("antenna" if stage == "antenna_split" else stage)
+        content = input_digest(STAMP_FOLDER.get(stage, stage))
     for path in outputs:
         os.makedirs(os.path.dirname(path), exist_ok=True)
         with open(path, "w") as stream:
@@ -94,6 +101,8 @@ def stand_in(tool, arguments):
         print("eco: stand-in")
     if stage == "antenna_split":
         print("antenna: stand-in")
+    if stage == "sram_retap":
+        print("retap: stand-in")
 
 
 if len(sys.argv) > 2 and sys.argv[1] == "--stand-in":
@@ -149,7 +158,7 @@ def in_tree(path):
 
 def stamps():
     return {stage: os.stat(in_tree(f"build/flow/{stage}/inputs.sha256")).st_mtime_ns
-            for stage in (name.replace("antenna_split", "antenna") for name in STAGES) if stage != "extract"}
+            for stage in (STAMP_FOLDER.get(name, name) for name in STAGES) if stage != "extract"}
 
 
 def replace(path, old, new):
@@ -228,7 +237,7 @@ expect("second ECO round stopped", result, ran, ["extract", "eco", "extract", "e
 
 # THREAD COUNT
 result, ran = make("flow", "FLOW_OPENROAD=openroad -threads 2 -no_init -exit")
-expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "final"])
+expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "final"])
 
 if failures:
     sys.exit(f"stamp-check: FAIL ({', '.join(failures)})")
