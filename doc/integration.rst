@@ -25,9 +25,10 @@ The release run on flow_18b passed 31 checks and ended in ``SIGNOFF PASS`` (froz
 faults do not apply), and its figures are quoted below. The project's own clock check passes on
 flow_18b, where it failed on flow_18a (see Clock insertion delay). Of eco_layout_18b, the
 figures below are those of its layout stage's log, its final database (clock check, scan
-trace, pin table) and its record run. Its Liberty arcs, drop and metal density were not read.
-Its release run ended in ``SIGNOFF PASS ces_eco: 33 passed``. A chip that integrated release 1.1 finds what moved in the
-last section, Changes from release 1.1.
+trace, pin table), its record run, its hand-off views (clock arrivals, Liberty arcs, plain
+SDC), its power and drop run at the landing points (see Power) and its GDS (metal density).
+Its release run ended in ``SIGNOFF PASS ces_eco: 33 passed``. A chip that integrated release
+1.1 finds what moved in the last section, Changes from release 1.1.
 
 Outline and pin sides
 ---------------------
@@ -166,41 +167,48 @@ the corner (the nominal extraction at the typical corner), and took it midway be
 early and late path, which removes the derates. The table gives the arrival from the clock
 pin of the block, as the Liberty views carry it (written by ``make handoff-views``, each
 corner in a session of its own, with the pins driven ideally). The ECO revision has one
-``core_clk`` register more (``lops_hold``), but its views had not been built, so its arrivals
-are not given.
+``core_clk`` register more (``lops_hold``). Its arrivals come from the views of
+eco_layout_18b, built by ``make handoff-views HANDOFF_REVISIONS=eco``.
 
 .. list-table:: Register clock arrival from the block's clock pins (ns)
    :header-rows: 1
-   :widths: 24 16 20 40
+   :widths: 20 14 18 24 24
 
    * - corner
      - clock
-     - registers
+     - registers, base / ECO
      - flow_18b, min, mean, max
+     - eco_layout_18b, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
-     - 16,735
+     - 16,735 / 16,736
      - 2.525, 2.844, 3.158
+     - 2.522, 2.842, 3.160
    * - typ_1p20V_25C
      - ``core_clk``
-     - 16,735
+     - 16,735 / 16,736
      - 1.604, 1.817, 2.055
+     - 1.602, 1.816, 2.056
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 16,735
+     - 16,735 / 16,736
      - 1.086, 1.231, 1.424
+     - 1.084, 1.230, 1.424
    * - slow_1p08V_125C
      - ``ref_clk``
-     - 65
+     - 65 / 65
      - 1.227, 1.558, 1.775
+     - 1.228, 1.570, 1.772
    * - typ_1p20V_25C
      - ``ref_clk``
-     - 65
+     - 65 / 65
      - 0.765, 0.980, 1.127
+     - 0.765, 0.988, 1.125
    * - fast_1p32V_m40C
      - ``ref_clk``
-     - 65
+     - 65 / 65
      - 0.504, 0.651, 0.758
+     - 0.504, 0.656, 0.756
 
 Sign-off drives every port with ``sg13g2_buf_4``, and at the slow corner that buffer adds
 about 0.19 ns to ``core_clk`` and 0.27 ns to ``ref_clk`` on flow_18b. With it, ``make
@@ -209,7 +217,8 @@ slow and fast corners). The release run on flow_18b reads the same means at slow
 a ``core_clk`` mean of 1.921 ns and a ``ref_clk`` mean of 1.126 ns at the typical corner.
 Sign-off times the port budgets against these mean arrivals. The chip must use its own
 driver's delay in place of the buffer's, and the clock pins load that driver with 94.7 fF
-(``core_clk``) and 162.9 fF (``ref_clk``) in the slow view of flow_18b.
+(``core_clk``) and 162.9 fF (``ref_clk``) in the slow view of flow_18b, and with 94.7 fF and
+163.1 fF in that of eco_layout_18b.
 
 .. list-table:: ``make check-clocks``, register arrivals with ``sg13g2_buf_4`` (ns)
    :header-rows: 1
@@ -263,8 +272,9 @@ assumptions, which the sign-off modes carry:
 The Liberty views give the block's side of each port against the rising edge of its clock
 at the block's pin. The tables give the worst figures of each group over rising and falling
 data, printed by ``scripts/liberty_arcs.py`` from the views that ``make handoff-views`` built
-from flow_18b (committed under ``handoff/base``). Clock-to-output is interpolated at 20 fF.
-The views of eco_layout_18b are committed under ``handoff/eco``, but their arcs were not read.
+from flow_18b (committed under ``handoff/base``), and the second table the same figures from
+the views of eco_layout_18b (committed under ``handoff/eco``). Clock-to-output is interpolated
+at 20 fF.
 
 .. list-table:: Port arcs in the Liberty views of flow_18b (ns)
    :header-rows: 1
@@ -301,9 +311,48 @@ The views of eco_layout_18b are committed under ``handoff/eco``, but their arcs 
      - 2.251 to 2.364
      - 1.519 to 1.582
 
+.. list-table:: Port arcs in the Liberty views of eco_layout_18b (ns)
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - ports
+     - arc
+     - slow
+     - typical
+     - fast
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - setup, hold
+     - 0.345, 1.753
+     - 0.093, 1.144
+     - -0.020, 0.786
+   * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
+     - setup, hold
+     - -1.288, 1.829
+     - -0.879, 1.168
+     - -0.612, 0.787
+   * - ``m_axis_*`` outputs, ``s_axis_tready``
+     - clock-to-output, min to max
+     - 3.253 to 3.794
+     - 2.066 to 2.379
+     - 1.398 to 1.585
+   * - ``fr_tx_valid``, ``fr_tx_data``
+     - clock-to-output, min to max
+     - 3.522 to 3.727
+     - 2.272 to 2.400
+     - 1.552 to 1.646
+   * - ``fr_rclk_en``
+     - clock-to-output, min to max
+     - 3.518 to 3.755
+     - 2.254 to 2.367
+     - 1.520 to 1.583
+
+The ECO revision's arcs differ from flow_18b's by at most 8 ps, on the latest ``fr_rclk_en``
+output at the slow corner.
+
 For example, a framer byte launched at the mean arrival (2.844 ns at the slow corner) with
 the full 5.5 ns budget reaches the pin 8.344 ns after the clock pin's edge, and the view
-requires it by 8.5 + 1.288 = 9.788 ns, which leaves 1.444 ns on flow_18b.
+requires it by 8.5 + 1.288 = 9.788 ns, which leaves 1.444 ns on flow_18b. On
+eco_layout_18b the mean arrival is 2.842 ns and the setup the same, which leaves 1.446 ns.
 The views are written from the ``func`` mode only.
 
 Reset protocol
@@ -434,8 +483,13 @@ The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing points
 on ``VDD`` and 352 on ``VSS``. Fed at these points, the release run on flow_18b read a static
 drop of 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS``, the same as on flow_18a,
-with the power of the bench's workload at the typical corner (55.83 mW). The drop of
-eco_layout_18b was not read, and its record run gives 55.89 mW.
+with the power of the bench's workload at the typical corner (55.83 mW).
+
+The ECO revision keeps the grid, and its sign-off configuration carries the same landing
+points (``scripts/power_sources.py`` gives the same points from eco_layout_18b's database). Fed
+at them, the power and drop checks on eco_layout_18b (run eco_ir_18b, runs/signoff_18b.rst)
+read 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS`` at 55.89 mW, the base's
+figures to the microvolt.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -535,7 +589,9 @@ arrivals. A mode whose files came out the same at every corner would keep one ``
 Each plain file is then read alone on the same database and corner, and every port's arrival
 (inputs) or required time (outputs) must match the mode file's within 1 ps
 (``scripts/check_handoff_sdc.tcl``). In the hand-off build of flow_18b all 141 ports agreed in
-both modes at every corner, as in flow_18a's, and the ECO revision's files had not been built.
+both modes at every corner, as in flow_18a's. ``make handoff-sdc`` on eco_layout_18b's final
+folder found the same agreement for all 141 ports, and its files equal those committed under
+``handoff/eco`` but for the database path in their first line.
 The files differ between corners, so each mode has one file per corner. ``make handoff-sdc
 HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder, and ``make
 handoff-sdc-fault`` requires the check to fail on a switch-core budget without the clock
@@ -570,46 +626,62 @@ fill pass must bring every layer over the block within the kit's density rules (
 layout rules, sections 5.16, 5.17, 5.18, 5.22 and 5.25). ``make metal-density
 DENSITY_GDS=...`` measures each layer of a GDS over the die and over 800 um windows stepped
 by 400 um. The figures below are those of the GDS of flow_18b, which reads the same as
-flow_18a's to the hundredth of a percent, and every layer is under the kit's minimum.
+flow_18a's to the hundredth of a percent, and of the GDS of eco_layout_18b (``make
+metal-density`` on its final GDS). Every layer of both is under the kit's minimum. The ECO
+revision adds at most 0.26 points over the die (Metal4) and 0.34 points in a window (Metal5).
 
 .. list-table:: Metal density over the die and over 800 um windows (min to max)
    :header-rows: 1
-   :widths: 16 18 26 40
+   :widths: 13 12 18 14 18 25
 
    * - layer
      - flow_18b
      - flow_18b windows
+     - eco_layout_18b
+     - eco_layout_18b windows
      - kit's rule
    * - Metal1
      - 28.05%
      - 25.50 to 32.63%
+     - 28.08%
+     - 25.55 to 32.63%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
      - 18.42%
      - 14.53 to 22.55%
+     - 18.43%
+     - 14.50 to 22.55%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
      - 26.86%
      - 20.08 to 32.54%
+     - 26.90%
+     - 20.14 to 32.69%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
      - 15.42%
      - 10.46 to 20.40%
+     - 15.68%
+     - 10.51 to 20.40%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
      - 14.67%
      - 6.44 to 28.74%
+     - 14.90%
+     - 6.58 to 29.08%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
+     - 10.37%
+     - 10.35 to 10.95%
      - 10.37%
      - 10.35 to 10.95%
      - 25 to 70%
    * - TopMetal2
      - none
      - none
+     - none
+     - none
      - 25 to 70% (the chip's layer over the block)
-
-The density of eco_layout_18b's GDS was not measured.
 
 Changes from release 1.1
 ------------------------

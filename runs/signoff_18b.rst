@@ -91,6 +91,27 @@ HANDOFF_ECO_SIGNOFF=build/signoff/ces_eco_release/report.json`` then rewrote the
      - 1,853,958 um2
      - 1,872,400 um2
 
+ECO supply points
+-----------------
+
+The ECO revision's configuration had no ``[power]`` table, so the release run at 1439469 fed
+the drop check over the whole length of the TopMetal1 straps (43 on ``VDD``, 44 on ``VSS``)
+and read 0.616 mV on ``VDD`` and 0.486 mV on ``VSS``. The base is fed only at the assumed
+landing points of the chip's TopMetal2 straps (doc/integration.rst, Power), so the two
+revisions' drops did not compare. ``scripts/power_sources.py`` on eco_layout_18b's final
+database gives the base's points exactly (the ECO keeps the grid), and the table now stands in
+``signoff/ces_eco.toml`` as well. ``signoff run signoff/ces_eco.toml --only power,ir -j 4 --out
+build/signoff/eco_ir_18b`` then read::
+
+    PASS  power        4 of 4 items passed, 236 s
+    PASS  ir           2 of 2 items passed, 558 s
+            note: static, with ideal supplies: VDD at the 344 points of power.sources; VSS at the 352 points of power.sources
+      0.05275 % (at most 3), 0.633 mV at input50352 (3301.41, 468.887)
+      0.044667 % (at most 3), 0.536 mV at _44318_ (365.053, 1493.41)
+
+These are the base's figures. Power stays at 55.89 mW, since the run's mode was already
+``func``.
+
 Not run
 -------
 

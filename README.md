@@ -136,37 +136,39 @@ base. All three are met in the table above.
 
 ## Targets
 
-The table gives release 1.1's figures (flow_17a and eco_layout_17a). Release 1.2's figures
-are in the release table above, runs/flow_18b.rst, runs/eco_layout_18b.rst and
-runs/signoff_18b.rst. The table was not rewritten for release 1.2 in this session.
+The table gives release 1.2's figures. They come from the release runs on flow_18b and
+eco_layout_18b (runs/signoff_18b.rst), the project's checks on both final databases and the
+layout records (runs/flow_18a.rst, runs/flow_18b.rst, runs/eco_layout_18b.rst). flow_18b keeps
+flow_18a's database up to the antenna stage, so a figure of those stages names flow_18a. A
+figure that release 1.2 did not measure names the run it comes from.
 
 The RTL was frozen at a6f3a38. Since then an RTL change needs a reason from a report, a review
 or a failing test: release 1.1's clock gates have the power table as theirs, and the function
 mends their failing cases. The outline is fixed. The table gives each target with the figure of
-release 1.1 and the run that made it (run records in `runs/`).
+release 1.2 and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off +0.1579 ns, every endpoint met (typical +1.530 ns, fast +1.961 ns); ECO revision +0.1059 ns | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +1.651 ns placed (flow_17a, the placement stage's estimate); +1.095 ns after the tree, +1.658 ns routed at slow; the ECO revision keeps +0.924 ns | flow_17a, eco_layout_17a | met |
-| hold at slow and fast corners | 50 ps uncertainty | sign-off +0.0605 ns at fast, +0.110 ns at typical, +0.188 ns at slow, every corner met; the same in the ECO revision | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.734 to 1.062 ns slow, 0.267 to 0.438 ns fast; `make check-clocks` passes (register mean 2.994 ns, skew 0.729 ns at slow) | `make checks` on flow_17a | met |
-| clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.216 ns of the mean at slow, 0.155 ns at typical and 0.118 ns at fast (0 of 141 over); clock-pin slew 107.7 ps at typical, at most 150 ps | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.45 ns at an SRAM address pin at slow (at most 0.595 ns) | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed and ECO routes 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | flow_17a, release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +2.550 ns at slow, hold +0.0605 ns at fast); sdc, constrained and exceptions pass | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| scan | eight chains, none mixing clocks | 7 x 2,339-2,340 on `core_clk`, 65 on `ref_clk`; `make check-scan` shifts through each with no mismatch; the ECO revision's chain 1 holds 2,340 with the new flop, `make eco-check-scan` passes | flow_17a, eco_layout_17a | met |
-| outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, unchanged since flow_13b; 56.29% in the final database (window 52 to 57%) | `make checks` on flow_17a | frozen |
-| edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py` and `make check-pin-order` pass, 41 framer pins north to south | flow_17a | met |
-| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 27.94%, Metal2 18.60%, Metal3 26.49%, Metal4 15.22%, Metal5 13.85%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip (eco_layout_17a within 0.3 points, doc/integration.rst) | `make metal-density` on flow_17a's GDS | reported, no fill in the block |
-| static IR drop | 3% per rail | 0.064% (0.771 mV) on VDD and 0.050% (0.600 mV) on VSS, fed at the assumed TopMetal2 landing points; ECO revision 0.061% and 0.049% | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% | release runs on flow_17a and eco_layout_17a, bench check (runs/signoff_17a.rst) | met |
-| size | 62,000 cells planned, at most 93,000 | 62,646 standard cells at 12 paths (16,440 registers) | release runs on flow_17a and eco_layout_17a, size check (runs/signoff_17a.rst) | met, see runs/size_12_16.rst for the size at 16 paths before the mends |
-| power | at most 75.8 mW at typical on the bench workload (release 1.1 goal) | 55.93 mW (clock group 22.68 mW); ECO revision 55.98 mW; release 1.0 84.21 and 84.33 mW on its own workload (see Function mends) | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| function | bench, coverage, mutants | bench passes (eleven runs and the throughput items), 98.99% lines, 97.75% branches, mutants 28 of 30 and 20 of 20 with the survivors answered in doc/verification.rst; `make test` runs the bench at 12, 16 and 24 paths | release runs on flow_17a and eco_layout_17a (runs/signoff_17a.rst) | met |
-| ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | twelve runs pass, the receive, egress and lops cases among them; 98.99% lines, 97.75% branches; mutants 28 of 30 and 19 of 20, survivors answered in doc/verification.rst; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | release run on eco_layout_17a (runs/signoff_17a.rst); gate count from runs/eco_function.rst | met |
-| ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 263 base cells moved (0.281%), 1,142 nets routed again and 31 more in one repair round; +0.1059 / +0.0605 ns; integrator loop +0.924 ns; scan chain 1 at 2,340 registers | eco_layout_17a (runs/eco_layout_17a.rst), release run on eco_layout_17a (runs/signoff_17a.rst) | met |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off +0.1370 ns, every endpoint met (typical +1.562 ns, fast +1.966 ns); ECO revision +0.2069 ns (typical +1.566 ns, fast +1.968 ns) | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +1.555 ns placed (flow_18a, the placement stage's estimate); +1.144 ns after the tree (flow_18a), +1.694 ns routed at slow (flow_18b); the ECO revision keeps +1.011 ns | flow_18a, flow_18b, eco_layout_18b | met |
+| hold at slow and fast corners | 50 ps uncertainty | sign-off +0.0547 ns at fast, +0.112 ns at typical, +0.193 ns at slow, every corner met; ECO revision +0.0666 ns at fast, +0.116 ns at typical, +0.199 ns at slow | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.833 to 1.035 ns slow, 0.288 to 0.436 ns fast; `make check-clocks` passes (register mean 3.031 ns, skew 0.634 ns at slow); ECO revision 0.835 to 1.036 ns slow, 0.288 to 0.436 ns fast, `make check-clocks` passes (3.029 ns, 0.638 ns) | `make checks` on flow_18b, `make check-clocks` on eco_layout_18b | met |
+| clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.245 ns of the mean at slow, 0.172 ns at typical and 0.147 ns at fast (0 of 141 over); clock-pin slew 106.4 ps at typical, at most 150 ps; ECO revision 0.245, 0.173 and 0.147 ns, 106.9 ps | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.451 ns at an SRAM address pin at slow (at most 0.595 ns), in the ECO revision 0.449 ns at an SRAM data pin | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the ECO layout end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole run on flow_18b's GDS; with the extra rules on eco_layout_18b's GDS XXX-DRC-ECO | flow_18a, flow_18b, eco_layout_18b, release runs on flow_18b and eco_layout_18b and DRC runs with the extra rules (runs/signoff_18b.rst) | met |
+| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist in both revisions | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.058 ns at slow, hold +0.0547 ns at fast; ECO revision +3.051 ns and +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| scan | eight chains, none mixing clocks | 7 x 2,390-2,391 on `core_clk`, 65 on `ref_clk`; `make check-scan` shifts through each with no mismatch; the ECO revision's chain 1 holds 2,392 with the new flop, `make eco-check-scan` passes | `make checks` on flow_18b (chains stitched in flow_18a's placement), eco_layout_18b | met |
+| outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, unchanged since flow_13b; 56.65% in the placement database (window 52 to 57%) | `make checks` on flow_18b (flow_18a's placement) | frozen |
+| edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py` and `make check-pin-order` pass, 41 framer pins north to south; the ECO revision changes no port, pin, pin order or outline (frozen check) | flow_18b (flow_18a's placement), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
+| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 28.05%, Metal2 18.42%, Metal3 26.86%, Metal4 15.42%, Metal5 14.67%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip (eco_layout_18b within 0.3 points, doc/integration.rst) | `make metal-density` on the GDS of flow_18b and of eco_layout_18b | reported, no fill in the block |
+| static IR drop | 3% per rail | 0.053% (0.633 mV) on VDD and 0.045% (0.536 mV) on VSS, fed at the assumed TopMetal2 landing points; the ECO revision reads the same at the same points | release run on flow_18b, power and drop run eco_ir_18b on eco_layout_18b (runs/signoff_18b.rst) | met |
+| throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% in both revisions | release runs on flow_18b and eco_layout_18b, bench check (runs/signoff_18b.rst) | met |
+| size | 62,000 cells planned, at most 93,000 | 62,345 standard cells at 12 paths (16,800 registers); ECO revision 62,326 (16,801 registers) | release runs on flow_18b and eco_layout_18b, size check (runs/signoff_18b.rst) | met; the size at 16 paths was not measured on release 1.2, runs/size_12_16.rst gives it for the frozen RTL before the mends |
+| power | at most 75.8 mW at typical on the bench workload (release 1.1 goal) | 55.83 mW (clock group 22.57 mW); ECO revision 55.89 mW (clock group 22.58 mW); release 1.1 55.93 and 55.98 mW on the same workload, release 1.0 84.21 and 84.33 mW on its own (see Function mends) | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| function | bench, coverage, mutants | bench passes (eleven runs and the throughput items), 98.99% lines, 97.75% branches, mutants 28 of 30 and 20 of 20 with the survivors answered in doc/verification.rst; the benches at 16 and 24 paths of `make test` have no record on release 1.2's RTL | release run on flow_18b (runs/signoff_18b.rst) | met |
+| ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | twelve runs pass, the receive, egress and lops cases among them; 98.99% lines, 97.75% branches; mutants 28 of 30 and 19 of 20, survivors answered in doc/verification.rst; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | release run on eco_layout_18b (runs/signoff_18b.rst); gate count from runs/eco_function.rst on the frozen RTL, not counted again | met |
+| ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 134 new cone cells, 327 base cells moved (0.350%), 1,364 nets routed again, 69 more in the repair round and 2 in a second round after two rebuffer chains were cut; +0.2069 / +0.0666 ns; integrator loop +1.011 ns; scan chain 1 at 2,392 registers | eco_layout_18b (runs/eco_layout_18b.rst), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
 
 Every miss stands in `signoff/pending` with its figure. The block is hardened flat as one level,
 so the timing of `signoff run` is already flat and no separate flat run is needed.
