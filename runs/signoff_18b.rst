@@ -112,6 +112,23 @@ build/signoff/eco_ir_18b`` then read::
 These are the base's figures. Power stays at 55.89 mW, since the run's mode was already
 ``func``.
 
+Since the configuration changed, the ECO revision's release run was repeated from a checkout
+at 11e6032 (``signoff run signoff/ces_eco.toml --release -j 6 --out
+build/signoff/ces_eco_release_11e6032``), beside a whole DRC run on the same GDS and a base
+flow from an empty folder. It took 30 minutes and ended in::
+
+    PASS  ir           2 of 2 items passed, 1512 s
+            note: static, with ideal supplies: VDD at the 344 points of power.sources; VSS at the 352 points of power.sources
+    PASS  faults       5 of 5 items passed, 79 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ces_eco: 33 passed; not applicable: levels
+
+Every figure of the summary line equals the first run's, and the drop on ``VDD`` reads 0.633 mV
+against 0.616 mV over the whole straps. ``make -o handoff-views-eco
+handoff-refresh HANDOFF_REVISIONS=eco HANDOFF_ECO_RUN=eco_layout_18b
+HANDOFF_ECO_SIGNOFF=build/signoff/ces_eco_release_11e6032/report.json`` then rewrote the ECO
+rows of ``handoff/manifest.csv``. Only the row of the sign-off report changed.
+
 Not run
 -------
 

@@ -24,7 +24,7 @@ worst at any corner, and the integrator loop is the flow's final report at the s
 | release | revision | layout | sign-off | setup / hold | integrator loop | power | cell area | open |
 |---|---|---|---|---|---|---|---|---|
 | 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | |
-| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | |
+| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | `SIGNOFF PASS ces_eco: 33 passed` with `--release` at 11e6032 (runs/signoff_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | |
 | 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | the packetizer defect of release 1.2 |
 | 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | the packetizer defect of release 1.2 |
 | 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects of release 1.1 and the packetizer defect |
@@ -166,7 +166,7 @@ release 1.2 and the run that made it (run records in `runs/`).
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% in both revisions | release runs on flow_18b and eco_layout_18b, bench check (runs/signoff_18b.rst) | met |
 | size | 62,000 cells planned, at most 93,000 | 62,345 standard cells at 12 paths (16,800 registers); ECO revision 62,326 (16,801 registers) | release runs on flow_18b and eco_layout_18b, size check (runs/signoff_18b.rst) | met; the size at 16 paths was not measured on release 1.2, runs/size_12_16.rst gives it for the frozen RTL before the mends |
 | power | at most 75.8 mW at typical on the bench workload (release 1.1 goal) | 55.83 mW (clock group 22.57 mW); ECO revision 55.89 mW (clock group 22.58 mW); release 1.1 55.93 and 55.98 mW on the same workload, release 1.0 84.21 and 84.33 mW on its own (see Function mends) | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| function | bench, coverage, mutants | bench passes (eleven runs and the throughput items), 98.99% lines, 97.75% branches, mutants 28 of 30 and 20 of 20 with the survivors answered in doc/verification.rst; the benches at 16 and 24 paths of `make test` have no record on release 1.2's RTL | release run on flow_18b (runs/signoff_18b.rst) | met |
+| function | bench, coverage, mutants | bench passes (eleven runs and the throughput items), 98.99% lines, 97.75% branches, mutants 28 of 30 and 20 of 20 with the survivors answered in doc/verification.rst; `make test` runs the bench at 16 and 24 paths, and all eleven runs pass at each in a run of `.ci/run` at a833a0e (RTL and cases as at 97f8511) | release run on flow_18b (runs/signoff_18b.rst), `.ci/run` at a833a0e | met |
 | ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | twelve runs pass, the receive, egress and lops cases among them; 98.99% lines, 97.75% branches; mutants 28 of 30 and 19 of 20, survivors answered in doc/verification.rst; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | release run on eco_layout_18b (runs/signoff_18b.rst); gate count from runs/eco_function.rst on the frozen RTL, not counted again | met |
 | ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 134 new cone cells, 327 base cells moved (0.350%), 1,364 nets routed again, 69 more in the repair round and 2 in a second round after two rebuffer chains were cut; +0.2069 / +0.0666 ns; integrator loop +1.011 ns; scan chain 1 at 2,392 registers | eco_layout_18b (runs/eco_layout_18b.rst), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
 
