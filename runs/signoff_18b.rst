@@ -129,10 +129,29 @@ handoff-refresh HANDOFF_REVISIONS=eco HANDOFF_ECO_RUN=eco_layout_18b
 HANDOFF_ECO_SIGNOFF=build/signoff/ces_eco_release_11e6032/report.json`` then rewrote the ECO
 rows of ``handoff/manifest.csv``. Only the row of the sign-off report changed.
 
+Extra DRC rules
+---------------
+
+A release run of over 10,000 cells leaves out the kit's extra DRC rules, so each GDS had a DRC
+run of its own with all 862 rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - command
+     - result
+   * - flow_18b
+     - ``signoff run signoff/ces.toml --only drc --out build/signoff/drc_base_18b``
+     - PASS, 0 violations, 4,519 s
+   * - eco_layout_18b
+     - ``signoff run signoff/ces_eco.toml --only drc --out build/signoff/drc_eco_18b`` (at a833a0e)
+     - PASS, 0 violations, 4,200 s
+
+Both report 0 shapes of the database missing from the GDS and 0 cells that differ. The SRAMs
+are black boxes there, and density was not checked (the block carries no fill).
+
 Not run
 -------
 
-- The kit's extra DRC rules on eco_layout_18b's GDS (``--only drc``, about 80 minutes): the ECO
-  layout ended too late in the session. They passed on flow_18b's GDS in 4,519 s
-  (``signoff run signoff/ces.toml --only drc --out build/signoff/drc_base_18b``).
 - No ``make signoff`` from an empty build folder.

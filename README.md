@@ -41,12 +41,13 @@ approval (doc/integration.rst). `make handoff` builds each revision's hand-off f
 `handoff/manifest.csv` lists the files of both revisions with the reports of their release runs.
 
 A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them
-(`signoff run signoff/ces.toml --only drc`) passed on flow_18a's GDS in 5,292 s
-(runs/signoff_18a.rst) and on flow_18b's GDS in 4,519 s (runs/signoff_18b.rst). It was not run
-on eco_layout_18b's GDS, because it takes about 80 minutes and the ECO layout finished too late
-in the session. No `make signoff` from an empty build folder was run. flow_18a was built from an
-empty folder by `make flow` at 97f8511, and flow_18b reran its retap, final and GDS stages in
-that build folder at f1d30ed. The ECO layout of flow_18a (eco_layout_18a) ran to its GDS and
+(`signoff run signoff/NAME.toml --only drc`) passed on flow_18a's GDS in 5,292 s
+(runs/signoff_18a.rst), on flow_18b's GDS in 4,519 s and on eco_layout_18b's GDS in 4,200 s
+(runs/signoff_18b.rst), each with 0 violations of 862 rules.
+
+No `make signoff` from an empty build folder was run. flow_18a was built from an empty folder
+by `make flow` at 97f8511, and flow_18b reran its retap, final and GDS stages in that build
+folder at f1d30ed. The ECO layout of flow_18a (eco_layout_18a) ran to its GDS and
 was then set aside with its base, so it was not signed off (runs/flow_18b.rst).
 
 ## Release 1.2
@@ -155,7 +156,7 @@ release 1.2 and the run that made it (run records in `runs/`).
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.833 to 1.035 ns slow, 0.288 to 0.436 ns fast; `make check-clocks` passes (register mean 3.031 ns, skew 0.634 ns at slow); ECO revision 0.835 to 1.036 ns slow, 0.288 to 0.436 ns fast, `make check-clocks` passes (3.029 ns, 0.638 ns) | `make checks` on flow_18b, `make check-clocks` on eco_layout_18b | met |
 | clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.245 ns of the mean at slow, 0.172 ns at typical and 0.147 ns at fast (0 of 141 over); clock-pin slew 106.4 ps at typical, at most 150 ps; ECO revision 0.245, 0.173 and 0.147 ns, 106.9 ps | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.451 ns at an SRAM address pin at slow (at most 0.595 ns), in the ECO revision 0.449 ns at an SRAM data pin | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the ECO layout end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole run on flow_18b's GDS; with the extra rules on eco_layout_18b's GDS XXX-DRC-ECO | flow_18a, flow_18b, eco_layout_18b, release runs on flow_18b and eco_layout_18b and DRC runs with the extra rules (runs/signoff_18b.rst) | met |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the ECO layout end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole runs on the GDS of flow_18b and of eco_layout_18b | flow_18a, flow_18b, eco_layout_18b, release runs on flow_18b and eco_layout_18b and DRC runs with the extra rules (runs/signoff_18b.rst) | met |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist in both revisions | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
 | modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.058 ns at slow, hold +0.0547 ns at fast; ECO revision +3.051 ns and +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
 | scan | eight chains, none mixing clocks | 7 x 2,390-2,391 on `core_clk`, 65 on `ref_clk`; `make check-scan` shifts through each with no mismatch; the ECO revision's chain 1 holds 2,392 with the new flop, `make eco-check-scan` passes | `make checks` on flow_18b (chains stitched in flow_18a's placement), eco_layout_18b | met |
