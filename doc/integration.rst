@@ -487,9 +487,9 @@ with the power of the bench's workload at the typical corner (55.83 mW).
 
 The ECO revision keeps the grid, and its sign-off configuration carries the same landing
 points (``scripts/power_sources.py`` gives the same points from eco_layout_18b's database). Fed
-at them, the power and drop checks on eco_layout_18b (run eco_ir_18b, runs/signoff_18b.rst)
-read 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS`` at 55.89 mW, the base's
-figures to the microvolt.
+at them, the ECO revision's release run at 11e6032 (runs/signoff_18b.rst) read 0.633 mV
+(0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS`` at 55.89 mW, the base's figures to the
+microvolt.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.

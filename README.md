@@ -163,7 +163,7 @@ release 1.2 and the run that made it (run records in `runs/`).
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, unchanged since flow_13b; 56.65% in the placement database (window 52 to 57%) | `make checks` on flow_18b (flow_18a's placement) | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py` and `make check-pin-order` pass, 41 framer pins north to south; the ECO revision changes no port, pin, pin order or outline (frozen check) | flow_18b (flow_18a's placement), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
 | metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 28.05%, Metal2 18.42%, Metal3 26.86%, Metal4 15.42%, Metal5 14.67%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip (eco_layout_18b within 0.3 points, doc/integration.rst) | `make metal-density` on the GDS of flow_18b and of eco_layout_18b | reported, no fill in the block |
-| static IR drop | 3% per rail | 0.053% (0.633 mV) on VDD and 0.045% (0.536 mV) on VSS, fed at the assumed TopMetal2 landing points; the ECO revision reads the same at the same points | release run on flow_18b, power and drop run eco_ir_18b on eco_layout_18b (runs/signoff_18b.rst) | met |
+| static IR drop | 3% per rail | 0.053% (0.633 mV) on VDD and 0.045% (0.536 mV) on VSS, fed at the assumed TopMetal2 landing points; the ECO revision reads the same at the same points | release runs on flow_18b and, at 11e6032, on eco_layout_18b (runs/signoff_18b.rst) | met |
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% in both revisions | release runs on flow_18b and eco_layout_18b, bench check (runs/signoff_18b.rst) | met |
 | size | 62,000 cells planned, at most 93,000 | 62,345 standard cells at 12 paths (16,800 registers); ECO revision 62,326 (16,801 registers) | release runs on flow_18b and eco_layout_18b, size check (runs/signoff_18b.rst) | met; the size at 16 paths was not measured on release 1.2, runs/size_12_16.rst gives it for the frozen RTL before the mends |
 | power | at most 75.8 mW at typical on the bench workload (release 1.1 goal) | 55.83 mW (clock group 22.57 mW); ECO revision 55.89 mW (clock group 22.58 mW); release 1.1 55.93 and 55.98 mW on the same workload, release 1.0 84.21 and 84.33 mW on its own (see Function mends) | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
