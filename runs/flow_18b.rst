@@ -125,6 +125,42 @@ Bank 0 is 0.036 ns above the check's bound and bank 3 0.028 ns above it, against
 that the stage keeps. The long wire that now follows the tap buffer cost 0.020 and 0.028 ns of
 the predicted offset.
 
+Rebuild from an empty folder
+----------------------------
+
+flow_18b was made in flow_18a's build folder, so ``make flow`` was run again at a833a0e in a
+fresh clone with an empty build folder under /var/cache. The flow's inputs are those of
+f1d30ed, and the thread counts are the flow's own (4, and 12 for detailed routing). It took
+195 minutes, beside the project's CI and a whole DRC run: placement 39, the tree 10, global
+route 7, detailed route 71, the three ECO rounds 44, the retap stage 17, final and GDS 5.
+
+Every database matches flow_18b's, byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage output
+     - md5, flow_18b and the rebuild
+   * - ``synth/ces.v``
+     - e6c8537e8d6b...
+   * - ``place/ces.odb``
+     - 5a6e0de7b22d...
+   * - ``grt/ces.odb``
+     - f66b388801bf...
+   * - ``route/ces.odb``
+     - fa4a60ab10ef...
+   * - ``eco/ces.odb`` (= ``antenna/ces.odb``)
+     - 4090274030ae...
+   * - ``retap/ces.odb`` (= ``final/ces.odb``)
+     - 6a051ee803fb...
+   * - ``final/ces.def``, ``final/ces.v``, ``final/summary.rpt``
+     - 53b9f2580c04..., 7f5a71ad9b8f..., f5eb21cb7148...
+
+Every stage's input stamp is the same as well. The three SPEF files differ only in their
+``*DATE`` line. The GDS differs only in the modification and access times of its library and
+277 structures: with those fields set to zero, both files give md5 a66f31a964a0.... The ECO
+layout was not rebuilt from an empty folder.
+
 Record run
 ----------
 

@@ -325,7 +325,7 @@ stage is global route.
      - 5,426,798
    * - flow_18b
      - the packetizer mend, 97f8511 (flow_18a's flow with the retap stage, f1d30ed)
-     - flow_18a's database to the antenna stage, retap stage (banks 0 and 3 moved), final and GDS; ``make checks`` and ``make check-clocks`` on the final database pass
+     - flow_18a's database to the antenna stage, retap stage (banks 0 and 3 moved), final and GDS; ``make checks`` and ``make check-clocks`` on the final database pass; ``make flow`` from an empty folder at a833a0e gives the same databases byte for byte
      - 62,355 without the SRAMs
      - +0.137 (final, three corners)
      - 0
@@ -379,4 +379,4 @@ place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a), eco_layout_18b.rst, signoff_18b.rst (release runs of both revisions).
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a and the rebuild of flow_18b from an empty folder), eco_layout_18b.rst, signoff_18b.rst (release runs of both revisions).

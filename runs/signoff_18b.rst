@@ -154,4 +154,5 @@ are black boxes there, and density was not checked (the block carries no fill).
 Not run
 -------
 
-- No ``make signoff`` from an empty build folder.
+- No ``make signoff`` from an empty build folder. ``make flow`` from an empty folder at a833a0e
+  rebuilt flow_18b byte for byte (runs/flow_18b.rst), but the ECO layout was not rebuilt so.

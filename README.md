@@ -47,7 +47,9 @@ A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC r
 
 No `make signoff` from an empty build folder was run. flow_18a was built from an empty folder
 by `make flow` at 97f8511, and flow_18b reran its retap, final and GDS stages in that build
-folder at f1d30ed. The ECO layout of flow_18a (eco_layout_18a) ran to its GDS and
+folder at f1d30ed. `make flow` at a833a0e from an empty build folder then rebuilt flow_18b in
+195 minutes, with every database, the DEF and the netlist byte for byte the same, and the SPEF
+and GDS the same but for their dates (runs/flow_18b.rst). The ECO layout was not rebuilt so. The ECO layout of flow_18a (eco_layout_18a) ran to its GDS and
 was then set aside with its base, so it was not signed off (runs/flow_18b.rst).
 
 ## Release 1.2
