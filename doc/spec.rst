@@ -1161,8 +1161,8 @@ RTL. The adder then keeps its base cells, and the loop gains a 2:1 select at the
 register's input. With the first form the whole adder was new logic (564 cells on flow_16b),
 and its layout missed setup by 0.464 ns (runs/eco_layout_16b.rst). On flow_18b the second
 form adds 134 cone cells (eco_layout_18b), as it did on flow_18a (eco_layout_18a). The loop
-reads +1.465 ns after repair with global-route parasitics in the layout stage of both runs.
-Its final stage had not finished, so the loop's final slack was not read.
+reads +1.465 ns after repair with global-route parasitics in the layout stage of both runs,
+and +1.011 ns at slow in the final stage of eco_layout_18b.
 
 The base design leaves whitespace, a clock leaf with spare fanout and a scan stitch point
 near the PI engine. The ECO is a script on the routed base database, proved equal to
@@ -1206,7 +1206,8 @@ first if needed), or on the one that ``ECO_BASE=...`` names:
   the PI engine and only the source's own signal crosses the block. On flow_18a the twelve
   LOPS flags lie in the southern channel at x = 1,362 to 2,420 um, on average 1.61 mm east
   and 0.61 mm south of ``pi.freq_integ`` (x = 153 to 592 um, northern channel), on the far
-  side of the middle SRAM strip. Whether eco_layout_18b moves them was not read.
+  side of the middle SRAM strip. eco_layout_18b leaves them, and the other 108 LOPS
+  registers, where flow_18b has them (cell locations read from both final databases).
   The cell that drives a changed register's data pin is placed beside that register, and
   the cells behind it are placed again around it.
 * ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI
