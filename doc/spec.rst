@@ -1206,8 +1206,9 @@ first if needed), or on the one that ``ECO_BASE=...`` names:
   the PI engine and only the source's own signal crosses the block. On flow_18a the twelve
   LOPS flags lie in the southern channel at x = 1,362 to 2,420 um, on average 1.61 mm east
   and 0.61 mm south of ``pi.freq_integ`` (x = 153 to 592 um, northern channel), on the far
-  side of the middle SRAM strip. eco_layout_18b leaves them, and the other 108 LOPS
-  registers, where flow_18b has them (cell locations read from both final databases).
+  side of the middle SRAM strip. eco_layout_18b leaves them, the other 96 LOPS registers
+  and the 12 LOPS clock gates where flow_18b has them (cell locations read from both final
+  databases).
   The cell that drives a changed register's data pin is placed beside that register, and
   the cells behind it are placed again around it.
 * ``lops_hold`` joins a leaf of its own gated clock (the ``GAINS`` gate) nearest the PI
