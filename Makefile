@@ -10,6 +10,7 @@ include mk/checks.mk
 include mk/pictures.mk
 include mk/eco.mk
 include mk/handoff.mk
+include mk/antenna.mk
 
 .PHONY: test wire-check wire-scale-check stamp-check model-test ci ci-signoff ci-early signoff signoff-record clean
 
@@ -36,7 +37,8 @@ wire-scale-check:
 stamp-check:
 	python3 flow/test_stamps.py
 
-test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check wire-scale-check stamp-check eco-test
+test: model-test cases-check tb-run tb-smoke tb-p16 tb-p24 xcheck xcheck-fault wire-check wire-scale-check stamp-check eco-test \
+  antenna-strict-fault
 
 # CONTINUOUS INTEGRATION
 ci-signoff: eco-rtl
@@ -50,12 +52,15 @@ ci: test ci-signoff place place-check check-utilization check-pin-order check-ut
 
 # SIGN-OFF
 # Both revisions from a clean checkout to GDS (the ECO on this checkout's
-# routed base), the project's own checks on the final views, the hand-off
+# routed base), the project's own checks on the final views, the antennas of
+# both GDS files (sign-off reads an SRAM pin from its LEF alone), the hand-off
 # views that sign-off compares with the committed ones, then every sign-off
 # check of each.
 signoff: test flow eco-layout
 	$(MAKE) checks CLOCKS_DB=build/flow/final/ces.odb
 	$(MAKE) eco-check-scan
+	$(MAKE) antenna-strict
+	$(MAKE) antenna-strict ANTENNA_GDS=$(ECO_FLOW)/final/ces.gds ANTENNA_OUT=$(ECO_BUILD)/checks/antenna_strict
 	$(MAKE) handoff-views HANDOFF_REVISIONS="base eco"
 	signoff run signoff/ces.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces
 	signoff run signoff/ces_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ces_eco

@@ -2,7 +2,7 @@ set flow_build build/flow
 if {[info exists ::env(FLOW_BUILD)]} {
   set flow_build $::env(FLOW_BUILD)
 }
-set stage_input $flow_build/retap/ces.odb
+set stage_input $flow_build/diodes/ces.odb
 if {[info exists ::env(FINAL_INPUT)]} {
   set stage_input $::env(FINAL_INPUT)
 }

@@ -24,7 +24,7 @@ FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_
 FLOW_STAMP = python3 flow/stamp.py --env PDK_ROOT --env FLOW_HOME
 STAMP_OPENROAD = --value 'FLOW_OPENROAD=$(FLOW_OPENROAD)'
 
-.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco antenna retap final gds flow flow-clean FORCE
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco antenna retap diodes final gds flow flow-clean FORCE
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha256: FORCE
@@ -171,6 +171,21 @@ $(FLOW_BUILD)/retap/ces.odb: $(FLOW_BUILD)/retap/inputs.sha256
 
 retap: $(FLOW_BUILD)/retap/ces.odb
 
+# SRAM PIN DIODES
+# Every SRAM input, and every gate that an SRAM drives, gets a diode beside it
+# (flow/sram_diodes.tcl); pins that have one pass unchanged.
+$(FLOW_BUILD)/diodes/inputs.sha256: $(FLOW_BUILD)/retap/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/retap/ces.odb flow/sram_diodes.tcl flow/load.tcl flow/wire_scale.tcl \
+	  $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/diodes.tcl
+
+$(FLOW_BUILD)/diodes/ces.odb: $(FLOW_BUILD)/diodes/inputs.sha256
+	DIODE_INPUT=$(FLOW_BUILD)/retap/ces.odb DIODE_OUT=$(FLOW_BUILD)/diodes $(FLOW_OPENROAD) flow/sram_diodes.tcl \
+	  > $(FLOW_LOGS)/diodes.log 2>&1 || (tail -20 $(FLOW_LOGS)/diodes.log; false)
+	grep "^diodes:" $(FLOW_LOGS)/diodes.log
+
+diodes: $(FLOW_BUILD)/diodes/ces.odb
+
 # WIRE SCALE
 # Extracted over estimated wire capacitance of a routed database. Arguments:
 # database, its SPEF prefix, output folder, then --check with the settings in
@@ -199,12 +214,12 @@ wire-scale:
 	  --global-route build/wire_scale/global_route.tsv --run "$(WIRE_SCALE_RUN)" --write $(SETTINGS)/wire_scale.tcl)
 
 # FINAL VIEWS AND REPORTS
-$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/retap/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/retap/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/diodes/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/diodes/ces.odb flow/final.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(FLOW_BUILD)/final/ces.odb: $(FLOW_BUILD)/final/inputs.sha256
-	FINAL_INPUT=$(FLOW_BUILD)/retap/ces.odb $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
+	FINAL_INPUT=$(FLOW_BUILD)/diodes/ces.odb $(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; false)
 	cat $(FLOW_BUILD)/final/summary.rpt
 	$(call wire_ratio,$(FLOW_BUILD)/final/ces.odb,$(FLOW_BUILD)/final/ces,$(FLOW_BUILD)/final/wire_scale,--check $(SETTINGS)/wire_scale.tcl)
 

@@ -10,7 +10,7 @@ ROOT = os.path.abspath("build/stamp_check")
 TREE = os.path.join(ROOT, "tree")
 TOOLS = os.path.join(ROOT, "tools")
 RUNS = "build/stand_in.log"
-STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "final", "gds"]
+STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final", "gds"]
 
 # STAND-IN TOOLS
 # Each stand-in writes the files that its recipe reads afterwards. The database
@@ -27,12 +27,13 @@ OUTPUTS = {
     "eco": ["ces.odb", "antenna.rpt"],
     "antenna_split": ["ces.odb"],
     "sram_retap": ["ces.odb", "retap.rpt"],
+    "sram_diodes": ["ces.odb"],
     "final": ["ces.odb", "ces.def", "summary.rpt"],
 }
 
 
 # The stamp folder of a stage whose script is named otherwise.
-STAMP_FOLDER = {"antenna_split": "antenna", "sram_retap": "retap"}
+STAMP_FOLDER = {"antenna_split": "antenna", "sram_retap": "retap", "sram_diodes": "diodes"}
 
 
 def input_digest(stage):
@@ -88,6 +89,8 @@ def stand_in(tool, arguments):
             outputs = [f"{os.environ['SPLIT_OUT']}/{name}" for name in OUTPUTS[stage]]
         elif stage == "sram_retap":
             outputs = [f"{os.environ['RETAP_OUT']}/{name}" for name in OUTPUTS[stage]]
+        elif stage == "sram_diodes":
+            outputs = [f"{os.environ['DIODE_OUT']}/{name}" for name in OUTPUTS[stage]]
         elif stage != "gds":
             outputs = [f"build/flow/{stage}/{name}" for name in OUTPUTS[stage]]
         content = input_digest(STAMP_FOLDER.get(stage, stage))
@@ -103,6 +106,8 @@ def stand_in(tool, arguments):
         print("antenna: stand-in")
     if stage == "sram_retap":
         print("retap: stand-in")
+    if stage == "sram_diodes":
+        print("diodes: stand-in")
 
 
 if len(sys.argv) > 2 and sys.argv[1] == "--stand-in":
@@ -237,7 +242,7 @@ expect("second ECO round stopped", result, ran, ["extract", "eco", "extract", "e
 
 # THREAD COUNT
 result, ran = make("flow", "FLOW_OPENROAD=openroad -threads 2 -no_init -exit")
-expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "final"])
+expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final"])
 
 if failures:
     sys.exit(f"stamp-check: FAIL ({', '.join(failures)})")

@@ -231,13 +231,26 @@ $(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
 	  > $(ECO_LOGS)/split.log 2>&1 || (tail -20 $(ECO_LOGS)/split.log; false)
 	grep "^antenna:" $(ECO_LOGS)/split.log
 
-$(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/split/ces.odb FORCE
+# SRAM PIN DIODES
+# The base's diodes come with its database, so only pins of nets that the ECO
+# made or moved can need one.
+$(ECO_FLOW)/diodes/inputs.sha256: $(ECO_FLOW)/split/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/split/ces.odb flow/final.tcl flow/rc_corners.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/split/ces.odb flow/sram_diodes.tcl flow/load.tcl flow/wire_scale.tcl \
+	  $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/diodes.tcl
+
+$(ECO_FLOW)/diodes/ces.odb: $(ECO_FLOW)/diodes/inputs.sha256
+	DIODE_INPUT=$(ECO_FLOW)/split/ces.odb DIODE_OUT=$(ECO_FLOW)/diodes $(FLOW_OPENROAD) flow/sram_diodes.tcl \
+	  > $(ECO_LOGS)/diodes.log 2>&1 || (tail -20 $(ECO_LOGS)/diodes.log; false)
+	grep "^diodes:" $(ECO_LOGS)/diodes.log
+
+$(ECO_FLOW)/final/inputs.sha256: $(ECO_FLOW)/diodes/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/diodes/ces.odb flow/final.tcl flow/rc_corners.tcl \
 	  $(SETTINGS)/extract.tcl flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/final.tcl
 
 $(ECO_FLOW)/final/ces.odb: $(ECO_FLOW)/final/inputs.sha256
-	FINAL_INPUT=$(ECO_FLOW)/split/ces.odb FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \
+	FINAL_INPUT=$(ECO_FLOW)/diodes/ces.odb FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/final.log; false)
 	cat $(ECO_FLOW)/final/summary.rpt
 	$(call wire_ratio,$(ECO_FLOW)/final/ces.odb,$(ECO_FLOW)/final/ces,$(ECO_FLOW)/final/wire_scale,--check $(SETTINGS)/wire_scale.tcl)
