@@ -10,6 +10,7 @@ source flow/settings/cts.tcl
 source flow/settings/grt.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
+source flow/settings/diodes.tcl
 set out $::env(ECO_OUT)
 file mkdir $out
 set ::clock_tree_built 1
@@ -224,8 +225,10 @@ puts "eco: [llength $wide_leaves] clock leaves over [expr {$eco_clock_slew * 100
 # Long routed nets into SRAM data, mask and address pins reached 0.706 ns of
 # slew at the slow corner (flow_14b) against the macro's 0.595 ns, below the
 # flow's own 0.8 ns repair limit. A pin over the ECO's limit gets a buffer
-# just outside the pin halo, as each DOUT pin got at the tree stage.
+# just outside the pin halo, as each DOUT pin got at the tree stage. The
+# pin's own diode (flow/sram_diodes.tcl) moves with it onto the new net.
 set sram_input_drivers 0
+set diode_reach [expr {round($diode_macro_reach * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -240,9 +243,19 @@ foreach inst [$block getInsts] {
       continue
     }
     set box [$iterm getBBox]
+    set loads [list $pin]
+    foreach other [[$iterm getNet] getITerms] {
+      set diode [$other getInst]
+      if {[[$diode getMaster] getType] eq "CORE_ANTENNACELL"} {
+        set diode_box [$other getBBox]
+        if {abs([$diode_box xCenter] - [$box xCenter]) + abs([$diode_box yCenter] - [$box yCenter]) <= $diode_reach} {
+          lappend loads [sta::find_pin "[$diode getName]/[[$other getMTerm] getName]"]
+        }
+      }
+    }
     set y [expr {[$box yCenter] + $side * int($sram_dout_distance * $dbu)}]
     set name "sram_input_[incr sram_input_drivers]"
-    insert_buffer -buffer_cell $sram_dout_buffer -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+    insert_buffer -buffer_cell $sram_dout_buffer -load_pins $loads -buffer_name $name -net_name ${name}_net \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }

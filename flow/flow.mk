@@ -24,7 +24,7 @@ FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_
 FLOW_STAMP = python3 flow/stamp.py --env PDK_ROOT --env FLOW_HOME
 STAMP_OPENROAD = --value 'FLOW_OPENROAD=$(FLOW_OPENROAD)'
 
-.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco antenna retap diodes final gds flow flow-clean FORCE
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route route-diodes eco antenna retap diodes final gds flow flow-clean FORCE
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha256: FORCE
@@ -106,11 +106,27 @@ $(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/route/inputs.sha256
 
 route: $(FLOW_BUILD)/route/ces.odb
 
+# SRAM PIN DIODES AFTER ROUTING
+# Every SRAM input, and every gate that an SRAM drives, gets a diode beside it
+# (flow/sram_diodes.tcl) ahead of the ECO rounds, which then repair the
+# fanout and slew that the diodes add.
+$(FLOW_BUILD)/route_diodes/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
+	@mkdir -p $(@D)
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/sram_diodes.tcl flow/load.tcl flow/wire_scale.tcl \
+	  $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/diodes.tcl
+
+$(FLOW_BUILD)/route_diodes/ces.odb: $(FLOW_BUILD)/route_diodes/inputs.sha256
+	DIODE_INPUT=$(FLOW_BUILD)/route/ces.odb DIODE_OUT=$(FLOW_BUILD)/route_diodes $(FLOW_OPENROAD) flow/sram_diodes.tcl \
+	  > $(FLOW_LOGS)/route_diodes.log 2>&1 || (tail -20 $(FLOW_LOGS)/route_diodes.log; false)
+	grep "^diodes:" $(FLOW_LOGS)/route_diodes.log
+
+route-diodes: $(FLOW_BUILD)/route_diodes/ces.odb
+
 # ECO REPAIR ON THE ROUTED DATABASE
-$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
+$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route_diodes/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route_diodes/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
 	  flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
-	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
+	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/diodes.tcl
 
 # Three rounds, each with its own extraction: round 1 on the routed database in
 # build/flow/eco/round_1, round 2 on round 1's database in build/flow/eco/round_2,
@@ -124,7 +140,7 @@ ECO_ROUND = mkdir -p $(2) && \
 	grep "^eco:" $(FLOW_LOGS)/eco_$(3).log && tail -3 $(2)/antenna.rpt
 
 $(FLOW_BUILD)/eco/round_1/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
-	$(call ECO_ROUND,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1,1)
+	$(call ECO_ROUND,$(FLOW_BUILD)/route_diodes/ces.odb,$(FLOW_BUILD)/eco/round_1,1)
 
 $(FLOW_BUILD)/eco/round_2/ces.odb: $(FLOW_BUILD)/eco/round_1/ces.odb
 	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_1/ces.odb,$(FLOW_BUILD)/eco/round_2,2)
@@ -171,9 +187,9 @@ $(FLOW_BUILD)/retap/ces.odb: $(FLOW_BUILD)/retap/inputs.sha256
 
 retap: $(FLOW_BUILD)/retap/ces.odb
 
-# SRAM PIN DIODES
-# Every SRAM input, and every gate that an SRAM drives, gets a diode beside it
-# (flow/sram_diodes.tcl); pins that have one pass unchanged.
+# SRAM PIN DIODES AFTER THE RETAP
+# The same pass again, for SRAM inputs and driven gates that the ECO rounds
+# and the retap moved onto new nets; pins that have a diode pass unchanged.
 $(FLOW_BUILD)/diodes/inputs.sha256: $(FLOW_BUILD)/retap/ces.odb FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/retap/ces.odb flow/sram_diodes.tcl flow/load.tcl flow/wire_scale.tcl \
@@ -201,8 +217,9 @@ define wire_ratio
 	  $(4) | tee $(3)/table.txt; exit $${PIPESTATUS[0]}
 endef
 
-# The flow's scale comes from a routed run: its detailed route, the first ECO
-# round's extraction of it, and its global route read again.
+# The flow's scale comes from a routed run: its detailed route with the SRAM
+# pin diodes, the first ECO round's extraction of it, and its global route
+# read again.
 WIRE_SCALE_RUN ?= $(error WIRE_SCALE_RUN names the run measured)
 .PHONY: wire-scale
 wire-scale:
@@ -210,7 +227,7 @@ wire-scale:
 	mkdir -p build/wire_scale
 	DB=$(FLOW_BUILD)/grt/ces.odb MODE=global_route OUT=build/wire_scale/global_route.tsv $(FLOW_OPENROAD) \
 	  scripts/wire_caps.tcl > build/wire_scale/global_route.log 2>&1 || (tail -20 build/wire_scale/global_route.log; false)
-	$(call wire_ratio,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1/routed,build/wire_scale,\
+	$(call wire_ratio,$(FLOW_BUILD)/route_diodes/ces.odb,$(FLOW_BUILD)/eco/round_1/routed,build/wire_scale,\
 	  --global-route build/wire_scale/global_route.tsv --run "$(WIRE_SCALE_RUN)" --write $(SETTINGS)/wire_scale.tcl)
 
 # FINAL VIEWS AND REPORTS

@@ -286,6 +286,18 @@ filler_placement $fill_cells
 global_connect
 set_thread_count $diode_route_threads
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# The router also reroutes neighbours of the touched nets, and two of them
+# broke the antenna rule on the first run (net48013, net34047), so the route
+# stage's repair rounds follow.
+set round 0
+while {[check_antennas -report_file $out/antenna_$round.rpt] && $round < $antenna_rounds} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  incr round
+}
 set violations [check_antennas -report_file $out/antenna.rpt]
 set errors 0
 set channel [open $out/drc.rpt]
@@ -295,7 +307,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "diodes: $violations nets with antenna violations, $errors router violations"
+puts "diodes: $round rounds of antenna repair, $violations nets with antenna violations, $errors router violations"
 if {$violations || $errors} {
   exit 1
 }

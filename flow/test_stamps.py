@@ -10,7 +10,7 @@ ROOT = os.path.abspath("build/stamp_check")
 TREE = os.path.join(ROOT, "tree")
 TOOLS = os.path.join(ROOT, "tools")
 RUNS = "build/stand_in.log"
-STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final", "gds"]
+STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "sram_diodes", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final", "gds"]
 
 # STAND-IN TOOLS
 # Each stand-in writes the files that its recipe reads afterwards. The database
@@ -93,7 +93,8 @@ def stand_in(tool, arguments):
             outputs = [f"{os.environ['DIODE_OUT']}/{name}" for name in OUTPUTS[stage]]
         elif stage != "gds":
             outputs = [f"build/flow/{stage}/{name}" for name in OUTPUTS[stage]]
-        content = input_digest(STAMP_FOLDER.get(stage, stage))
+        folder = os.path.basename(os.environ["DIODE_OUT"]) if stage == "sram_diodes" else STAMP_FOLDER.get(stage, stage)
+        content = input_digest(folder)
     for path in outputs:
         os.makedirs(os.path.dirname(path), exist_ok=True)
         with open(path, "w") as stream:
@@ -162,8 +163,8 @@ def in_tree(path):
 
 
 def stamps():
-    return {stage: os.stat(in_tree(f"build/flow/{stage}/inputs.sha256")).st_mtime_ns
-            for stage in (STAMP_FOLDER.get(name, name) for name in STAGES) if stage != "extract"}
+    folders = {STAMP_FOLDER.get(name, name) for name in STAGES if name != "extract"} | {"route_diodes"}
+    return {stage: os.stat(in_tree(f"build/flow/{stage}/inputs.sha256")).st_mtime_ns for stage in folders}
 
 
 def replace(path, old, new):
@@ -242,7 +243,7 @@ expect("second ECO round stopped", result, ran, ["extract", "eco", "extract", "e
 
 # THREAD COUNT
 result, ran = make("flow", "FLOW_OPENROAD=openroad -threads 2 -no_init -exit")
-expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final"])
+expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "sram_diodes", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final"])
 
 if failures:
     sys.exit(f"stamp-check: FAIL ({', '.join(failures)})")

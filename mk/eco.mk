@@ -175,7 +175,7 @@ $(ECO_FLOW)/repair/inputs.sha256: $(ECO_FLOW)/eco/ces.odb FORCE
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' --value 'LOOP_SETUP_MARGIN=0' \
 	  $(ECO_FLOW)/eco/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
-	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
+	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/diodes.tcl
 
 $(ECO_FLOW)/repair/ces.odb: $(ECO_FLOW)/repair/inputs.sha256
 	STAGE_INPUT=$(ECO_FLOW)/eco/ces.odb SPEF_PREFIX=$(ECO_FLOW)/repair/routed $(FLOW_OPENROAD) flow/extract.tcl \
@@ -206,7 +206,7 @@ $(ECO_FLOW)/repair_2/inputs.sha256: $(ECO_FLOW)/unchain/ces.odb FORCE
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --value 'ECO_REPAIR_ROUND=$(ECO_REPAIR_ROUND)' --value 'LOOP_SETUP_MARGIN=0' \
 	  $(ECO_FLOW)/unchain/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl \
 	  $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
-	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl
+	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/diodes.tcl
 
 $(ECO_FLOW)/repair_2/ces.odb: $(ECO_FLOW)/repair_2/inputs.sha256
 	@if grep -q '^eco: 0 chains of ' $(ECO_LOGS)/unchain.log; then \
