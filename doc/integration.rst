@@ -30,6 +30,13 @@ SDC), its power and drop run at the landing points (see Power) and its GDS (meta
 Its release run ended in ``SIGNOFF PASS ces_eco: 33 passed``. A chip that integrated release
 1.1 finds what moved in the last section, Changes from release 1.1.
 
+Note that flow_18b's GDS breaks the kit's antenna rule at five gates inside jitter-buffer banks
+1, 3 and 7, up to a ratio of 253.4 on Metal4 against 200, counting the metal inside the SRAMs
+(``make antenna-strict``, runs/flow_19a.rst). Sign-off does not see these. eco_layout_18b was
+not checked and is expected to hold the same five. The next layouts of both revisions carry a
+diode beside every SRAM input and every gate that an SRAM drives, and will replace these
+views. Their ports, pins and outline do not change.
+
 Outline and pin sides
 ---------------------
 

@@ -1,7 +1,7 @@
 # SRAM PIN DIODES ON THE ROUTED DATABASE
-# check_antennas reads an SRAM pin's metal and gate from the LEF alone, and the
-# GDS showed Metal4 ratios of up to 255 against 200 on jbuf address pins
-# (flow_18b), with the macro's own wire taking up to 41% of the limit. Every
+# check_antennas reads an SRAM pin's metal and gate from the LEF alone, and
+# make antenna-strict found Metal4 ratios of up to 253 against 200 at gates
+# inside the jbuf banks (flow_18b), whose own wire takes up to 41% of the limit. Every
 # SRAM input therefore gets a diode in the nearest free sites, which lie in
 # the pin-edge keep-out, and so does every gate that an SRAM output drives,
 # since that net reaches the driver only through the pin's layer. Pins that

@@ -343,6 +343,16 @@ stage is global route.
      - 0 (incremental global route)
      - 0 router violations
      - 5,426,798
+   * - flow_19a (trial)
+     - the packetizer mend, 97f8511 (flow_18b's flow with the diode stage after the retap, 195b88d)
+     - ``make flow`` from an empty folder: flow_18b's databases to the retap stage, 3,316 SRAM pin diodes on 2,893 nets rerouted, one antenna round, final and GDS; flow_18b's GDS fails ``make antenna-strict`` (five gates, up to 253.4)
+     - 62,355 without the SRAMs, plus 3,316 diodes
+     - +0.131 (final, three corners), integrator loop +1.694 at slow
+     - 0
+     - +0.058
+     - 0 (flow_18a's global route)
+     - 0 router violations, no antenna violation; 62 drivers over the fanout limit and 23 SRAM inputs over their slew limit
+     - 5,426,798
    * - eco_layout_16b (chains removed)
      - release 1.1's RTL with eco/anti_windup.patch / 3529cf6
      - ECO layout on flow_16b, repair round, chains removed, second repair round, final, GDS
@@ -379,4 +389,4 @@ place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a and the rebuild of flow_18b from an empty folder), eco_layout_18b.rst, signoff_18b.rst (release runs of both revisions).
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a and the rebuild of flow_18b from an empty folder), eco_layout_18b.rst, signoff_18b.rst (release runs of both revisions), flow_19a.rst.

@@ -23,18 +23,24 @@ worst at any corner, and the integrator loop is the flow's final report at the s
 
 | release | revision | layout | sign-off | setup / hold | integrator loop | power | cell area | open |
 |---|---|---|---|---|---|---|---|---|
-| 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | |
-| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | `SIGNOFF PASS ces_eco: 33 passed` with `--release` at 11e6032 (runs/signoff_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | |
+| 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | five SRAM input gates over the antenna limit (`make antenna-strict`, runs/flow_19a.rst) |
+| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | `SIGNOFF PASS ces_eco: 33 passed` with `--release` at 11e6032 (runs/signoff_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | the same five gates expected, not checked |
 | 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | the packetizer defect of release 1.2 |
 | 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | the packetizer defect of release 1.2 |
 | 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects of release 1.1 and the packetizer defect |
 | 1.0 | ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_eco_14c.rst) | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | 1,989,495 um2 | the four function defects of release 1.1 and the packetizer defect |
 
-Release 1.2 is signed off. Its base passes its release run on flow_18b and its ECO revision on
-eco_layout_18b (`SIGNOFF PASS ces: 31 passed` and `SIGNOFF PASS ces_eco: 33 passed`). The
-project's checks pass on both final databases (`make checks`, `make check-clocks`,
-`make eco-check-scan`), and `signoff/pending` is empty. flow_18a, the first base layout of
-release 1.2, passed its release run, but `make check-clocks` failed on it (runs/flow_18a.rst).
+Both revisions of release 1.2 pass their release runs, on flow_18b and on eco_layout_18b
+(`SIGNOFF PASS ces: 31 passed` and `SIGNOFF PASS ces_eco: 33 passed`), but flow_18b's GDS
+breaks the kit's antenna rule at five SRAM input gates, up to a ratio of 253.4 on Metal4
+against 200. Sign-off reads an SRAM pin from its LEF alone and does not see them, and
+`make antenna-strict` finds them (runs/flow_19a.rst). The miss stands in `signoff/pending`.
+The flow now puts a diode beside every SRAM input and every gate that an SRAM drives
+(`flow/sram_diodes.tcl`). Its first trial, flow_19a, added the diodes after the retap alone
+and broke the fanout and slew limits, so they now go in right after routing as well, ahead of
+the ECO rounds. Neither revision has been laid out with that flow yet. The project's
+other checks pass on release 1.2's final databases (`make checks`, `make check-clocks`,
+`make eco-check-scan`). flow_18a, the first base layout of release 1.2, passed its release run, but `make check-clocks` failed on it (runs/flow_18a.rst).
 flow_18b mends that with a new flow stage on the routed database (runs/flow_18b.rst), and the
 ECO revision was laid out again on it. The ECO revision waits on the holdover conformance
 approval (doc/integration.rst). `make handoff` builds each revision's hand-off folder, and
@@ -158,6 +164,7 @@ release 1.2 and the run that made it (run records in `runs/`).
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.833 to 1.035 ns slow, 0.288 to 0.436 ns fast; `make check-clocks` passes (register mean 3.031 ns, skew 0.634 ns at slow); ECO revision 0.835 to 1.036 ns slow, 0.288 to 0.436 ns fast, `make check-clocks` passes (3.029 ns, 0.638 ns) | `make checks` on flow_18b, `make check-clocks` on eco_layout_18b | met |
 | clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.245 ns of the mean at slow, 0.172 ns at typical and 0.147 ns at fast (0 of 141 over); clock-pin slew 106.4 ps at typical, at most 150 ps; ECO revision 0.245, 0.173 and 0.147 ns, 106.9 ps | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.451 ns at an SRAM address pin at slow (at most 0.595 ns), in the ECO revision 0.449 ns at an SRAM data pin | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| antennas in the GDS, SRAM pins included | the kit's antenna rule (limit 200) with the metal inside the SRAMs, by `make antenna-strict` | flow_18b's GDS: five SRAM input gates over 220, the highest 253.4 on Metal4, and 66 items between 200 and 220 that stand; eco_layout_18b not checked | `make antenna-strict` on flow_18b's GDS streamed again (runs/flow_19a.rst) | missed, in `signoff/pending` |
 | routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the ECO layout end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole runs on the GDS of flow_18b and of eco_layout_18b | flow_18a, flow_18b, eco_layout_18b, release runs on flow_18b and eco_layout_18b and DRC runs with the extra rules (runs/signoff_18b.rst) | met |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist in both revisions | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
 | modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.058 ns at slow, hold +0.0547 ns at fast; ECO revision +3.051 ns and +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
@@ -183,15 +190,24 @@ SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts' utilities under `$FLOW_
 merge), and the `signoff` command, which is the project's sign-off. Rumur is needed for
 `make model` only, and the Makefile installs it.
 
+Sign-off's antenna check runs check_antennas, which sees an SRAM pin only as its LEF states
+it, and the kit's antenna deck counts a diode or driver that only a higher metal joins.
+`make antenna-strict` stands in for both on the GDS: it runs a run-time copy of the kit's deck
+in which a layer's ratio counts as zero only where that layer already joins a diode or driver,
+and fails on any ratio over 220 (every item between 200 and 220 is listed).
+`make antenna-strict-fault` shows it failing a long wire without a diode and one whose diode
+joins only through Metal3. A run on the whole block takes about half an hour.
+
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | model unit tests, case regeneration check, the bench at 12, 16 and 24 paths, the four-state reset check and its planted fault, the self-test of the flow's routed-wire check, and `make eco-test` |
+| `make test` | model unit tests, case regeneration check, the bench at 12, 16 and 24 paths, the four-state reset check and its planted fault, the self-test of the flow's routed-wire check, `make eco-test` and `make antenna-strict-fault` |
 | `make ci` | the test command of CI (`.ci/run`): `make test`, `signoff run --only lock,design,bench,coverage,mutants` (`--only lock,design,bench` for the ECO revision), the flow through placement with its checks, and `signoff run --early` on the placed database |
-| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco antenna retap final gds`, each stage saving a database under `build/flow`; the ECO stage's three rounds each repair on a SPEF extracted in a session of its own, and a stopped run resumes at the round that did not finish; `antenna` gives a gate input that diodes did not mend a buffer of its own (`flow/antenna_split.tcl`); `retap` moves an SRAM clock tap whose routed offset falls under the window one level towards the root (`flow/sram_retap.tcl`) |
+| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route route-diodes eco antenna retap diodes final gds`, each stage saving a database under `build/flow`; `route-diodes` and `diodes` put a diode beside every SRAM input and every gate that an SRAM drives (`flow/sram_diodes.tcl`), the second only where the stages between left a pin without one; the ECO stage's three rounds each repair on a SPEF extracted in a session of its own, and a stopped run resumes at the round that did not finish; `antenna` gives a gate input that diodes did not mend a buffer of its own (`flow/antenna_split.tcl`); `retap` moves an SRAM clock tap whose routed offset falls under the window one level towards the root (`flow/sram_retap.tcl`) |
+| `make antenna-strict` | the strict antenna check of a GDS (`ANTENNA_GDS`, default the base's), report in `build/checks/antenna_strict/antenna.txt` |
 | `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
-| `make signoff` | `make test`, the whole flow and the ECO revision's layout on its routed database, the own checks on the final views and the ECO revision's scan shift, the hand-off views of both revisions, then `signoff run` on `signoff/ces.toml` and `signoff/ces_eco.toml` |
+| `make signoff` | `make test`, the whole flow and the ECO revision's layout on its routed database, the own checks on the final views and the ECO revision's scan shift, the strict antenna check of both GDS files, the hand-off views of both revisions, then `signoff run` on `signoff/ces.toml` and `signoff/ces_eco.toml` |
 | `make handoff` | each revision's hand-off in `build/handoff/REVISION`: database, GDS, netlists, SPEF, plain SDC by mode and corner, LEF, Liberty at three corners, framer pin table and sign-off report; `make handoff-refresh HANDOFF_RUN=NAME` also commits the text views under `handoff/` and writes `handoff/manifest.csv` (doc/integration.rst, Hand-off views) |
 | `make handoff-sdc HANDOFF_FINAL=FOLDER` | the plain SDC alone, written from a final folder's database and SPEF and checked port by port against the mode files, in `build/handoff/sdc` (`make handoff-sdc-fault` plants two faults) |
 | `make metal-density DENSITY_GDS=FILE` | global and windowed density of Metal1 to TopMetal2 against the kit's density rules, in `build/checks/metal_density.txt` (`make metal-density-fault` gives it three bad inputs) |
@@ -199,7 +215,7 @@ merge), and the `signoff` command, which is the project's sign-off. Rumur is nee
 | `make eco-rtl` | the ECO revision's RTL: `eco/anti_windup.patch` applied to a copy of `rtl/` in `build/eco/rtl` |
 | `make eco-test` | the ECO revision's cases regenerated and compared (`eco-cases-check`), then its twelve bench runs (`eco-run`) |
 | `make eco-count` | cells of `ces_pi` and `ces_cfg` synthesized alone, before and after the patch |
-| `make eco-layout` | the ECO revision's layout on this checkout's routed database, built first if needed (`ECO_BASE=...` names another one): synthesis of the patched RTL in its netlist form (`eco/anti_windup_select.patch` on the patched copy), `eco/layout.py` (cones copied up to base nets of the same function, old cones swept, new nets repaired, changed nets routed again), antennas, a repair round, rebuffer chains cut (`eco/unchain.tcl`), a second repair round where a chain was cut, antenna split, final views and GDS under `build/eco/flow` |
+| `make eco-layout` | the ECO revision's layout on this checkout's routed database, built first if needed (`ECO_BASE=...` names another one): synthesis of the patched RTL in its netlist form (`eco/anti_windup_select.patch` on the patched copy), `eco/layout.py` (cones copied up to base nets of the same function, old cones swept, new nets repaired, changed nets routed again), antennas, a repair round, rebuffer chains cut (`eco/unchain.tcl`), a second repair round where a chain was cut, antenna split, SRAM pin diodes where a pin has none, final views and GDS under `build/eco/flow` |
 | `make eco-check-scan` | the scan shift through the ECO revision's chains |
 
 `build/` holds all generated output and is not committed. The flow's settings are split by stage
