@@ -70,20 +70,45 @@ Result
    * - integrator loop at slow
      - +1.694 ns
      - +1.694 ns
-   * - drivers over the fanout limit of 8
+   * - drivers over the fanout limit of 8, in the flow's final report
      - 0
-     - 62 (most at 16)
-   * - SRAM inputs over the 0.60 ns slew limit
+     - 62 (most at 16; sign-off does not count diodes as fanout)
+   * - SRAM inputs over the 0.595 ns slew limit at slow
      - 0
-     - 23 (up to 0.82 ns, ``jbuf.g_bank[4]`` ``A_DIN[21]``)
+     - 23 (up to 0.815 ns in sign-off, ``jbuf.g_bank[4]`` ``A_DIN[21]``)
 
 Timing held, but each diode is one more load on nets that placement had already split at
-eight loads, such as the data and mask nets of the jitter-buffer banks. The final report
-lists 62 drivers at up to 16 loads and 23 SRAM inputs over their slew limit. The diode pass
+eight loads. The final report lists 62 drivers at up to 16 loads and 23 SRAM inputs over their slew limit. The diode pass
 has no repair of its own, so the flow now places the diodes right after the detailed route
 (stage ``route_diodes``) and lets the three ECO rounds repair what they add. An SRAM input
 that a round gives a driver takes its diode onto the new net, and the pass after the retap
 adds a diode only where a pin has none left within reach.
 
-Not run on flow_19a: the strict antenna check of its GDS (still running at this record,
-see below), the whole sign-off run, the project's checks and the hand-off views.
+With the diodes the strict check passes on flow_19a's GDS (30 minutes at 2 threads). The
+highest ratio left is 201.21, on Metal4, against 253.38 before, and no item is over 220::
+
+    Ant.b_Metal3       4 items
+    Ant.b_Metal4       7 items
+      (1597.290, 1219.720)-(1597.420, 1220.460) ratio 201.21 stands
+      (1242.435, 981.080)-(1242.565, 981.920) ratio 200.00 stands
+      ...
+    antenna-strict: PASS, 0 items over 220, 32 items between 200 and 220
+
+The gates between 200.00 and 201.21 also stand in flow_18b's report at the same
+places and ratios, so the diodes did not make them.
+
+``signoff run signoff/ces.toml --only electrical,antenna,routing,slack,placement -j 4`` on
+flow_19a's final database agreed on the slew and not on the fanout::
+
+    PASS  placement    3 of 3 items passed, 24 s
+    PASS  antenna      1 of 1 items passed, 93 s
+    FAIL  electrical   15 of 19 items passed, 486 s
+            fail slew/func/slow_1p08V_125C: 23 pins over; worst jbuf.g_bank[4].sram.macro/A_DIN[21] 0.8153 ns (at most 0.5952), ...
+            fail slew/func/typ_1p20V_25C: 2 pins over; worst jbuf.g_bank[4].sram.macro/A_DIN[21] 0.4905 ns (at most 0.476), ...
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  slack        39 of 39 items passed, 489 s
+    PASS  routing      6 of 6 items passed, 553 s
+    figures: ... cell_area_um2=1.8839e+06 wire_length_um=9.8655e+06 period_ns=8.5 setup_slack_ns=0.13134 hold_slack_ns=0.057574
+
+The shift mode fails at the same pins. The other sign-off checks, the project's checks and
+the hand-off views were not run on flow_19a.

@@ -36,9 +36,11 @@ breaks the kit's antenna rule at five SRAM input gates, up to a ratio of 253.4 o
 against 200. Sign-off reads an SRAM pin from its LEF alone and does not see them, and
 `make antenna-strict` finds them (runs/flow_19a.rst). The miss stands in `signoff/pending`.
 The flow now puts a diode beside every SRAM input and every gate that an SRAM drives
-(`flow/sram_diodes.tcl`). Its first trial, flow_19a, added the diodes after the retap alone
-and broke the fanout and slew limits, so they now go in right after routing as well, ahead of
-the ECO rounds. Neither revision has been laid out with that flow yet. The project's
+(`flow/sram_diodes.tcl`). Its first trial, flow_19a, added the diodes after the retap alone.
+Its GDS passes `make antenna-strict` (highest ratio 201.21), but 23 SRAM inputs broke their
+slew limit (sign-off's electrical check), so the diodes now go in right after routing as
+well, ahead of the ECO rounds that repair slew. Neither revision has been laid out with that
+flow yet. The project's
 other checks pass on release 1.2's final databases (`make checks`, `make check-clocks`,
 `make eco-check-scan`). flow_18a, the first base layout of release 1.2, passed its release run, but `make check-clocks` failed on it (runs/flow_18a.rst).
 flow_18b mends that with a new flow stage on the routed database (runs/flow_18b.rst), and the
@@ -164,7 +166,7 @@ release 1.2 and the run that made it (run records in `runs/`).
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.833 to 1.035 ns slow, 0.288 to 0.436 ns fast; `make check-clocks` passes (register mean 3.031 ns, skew 0.634 ns at slow); ECO revision 0.835 to 1.036 ns slow, 0.288 to 0.436 ns fast, `make check-clocks` passes (3.029 ns, 0.638 ns) | `make checks` on flow_18b, `make check-clocks` on eco_layout_18b | met |
 | clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.245 ns of the mean at slow, 0.172 ns at typical and 0.147 ns at fast (0 of 141 over); clock-pin slew 106.4 ps at typical, at most 150 ps; ECO revision 0.245, 0.173 and 0.147 ns, 106.9 ps | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.451 ns at an SRAM address pin at slow (at most 0.595 ns), in the ECO revision 0.449 ns at an SRAM data pin | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| antennas in the GDS, SRAM pins included | the kit's antenna rule (limit 200) with the metal inside the SRAMs, by `make antenna-strict` | flow_18b's GDS: five SRAM input gates over 220, the highest 253.4 on Metal4, and 66 items between 200 and 220 that stand; eco_layout_18b not checked | `make antenna-strict` on flow_18b's GDS streamed again (runs/flow_19a.rst) | missed, in `signoff/pending` |
+| antennas in the GDS, SRAM pins included | the kit's antenna rule (limit 200) with the metal inside the SRAMs, by `make antenna-strict` | flow_18b's GDS: five SRAM input gates over 220, the highest 253.4 on Metal4, and 66 items between 200 and 220 that stand; eco_layout_18b not checked; the trial flow_19a passes (highest 201.21) but breaks SRAM input slew | `make antenna-strict` on flow_18b's GDS streamed again and on flow_19a's (runs/flow_19a.rst) | missed, in `signoff/pending` |
 | routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the ECO layout end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole runs on the GDS of flow_18b and of eco_layout_18b | flow_18a, flow_18b, eco_layout_18b, release runs on flow_18b and eco_layout_18b and DRC runs with the extra rules (runs/signoff_18b.rst) | met |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist in both revisions | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
 | modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.058 ns at slow, hold +0.0547 ns at fast; ECO revision +3.051 ns and +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
