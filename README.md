@@ -198,7 +198,9 @@ it, and the kit's antenna deck counts a diode or driver that only a higher metal
 in which a layer's ratio counts as zero only where that layer already joins a diode or driver,
 and fails on any ratio over 220 (every item between 200 and 220 is listed).
 `make antenna-strict-fault` shows it failing a long wire without a diode and one whose diode
-joins only through Metal3. A run on the whole block takes about half an hour.
+joins only through Metal3. A run on the whole block takes about half an hour. KLayout can
+exit 0 without writing its report, so the check also fails on an error in KLayout's log; that
+guard has not been seen to fail on a bad input.
 
 ## Use
 
