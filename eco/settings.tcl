@@ -2,7 +2,7 @@
 set eco_max_fanout 8            ;# the kit's fanout limit, clock leaves too
 set eco_clock_ports {core_clk ref_clk}
 set eco_move_limit 2.0          ;# percent of the placed standard cells
-set eco_route_threads 4
+set eco_route_threads 12         ;# detailed routing threads, as in the base route
 set eco_pattern_bits 1024       ;# random patterns per signal when cones are compared
 set eco_pattern_biases {0 2 3 -3}
 set eco_match_min_bits 64       ;# of each value, for a signal to be matched with a base net

@@ -24,7 +24,7 @@ FLOW_SDC = constraints/ces.sdc constraints/ces_func_budgets.sdc constraints/ces_
 FLOW_STAMP = python3 flow/stamp.py --env PDK_ROOT --env FLOW_HOME
 STAMP_OPENROAD = --value 'FLOW_OPENROAD=$(FLOW_OPENROAD)'
 
-.PHONY: synth floorplan pdn place place-check place-congestion cts grt route route-diodes eco antenna retap diodes final gds flow flow-clean FORCE
+.PHONY: synth floorplan pdn place place-check place-congestion cts grt route eco antenna retap diodes final gds flow flow-clean FORCE
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha256: FORCE
@@ -86,7 +86,7 @@ cts: $(FLOW_BUILD)/cts/ces.odb
 $(FLOW_BUILD)/grt/inputs.sha256: $(FLOW_BUILD)/cts/ces.odb FORCE
 	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) --env GRT_ALLOW_OVERFLOW $(FLOW_BUILD)/cts/ces.odb flow/grt.tcl \
 	  flow/report_loop.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl \
-	  $(SETTINGS)/grt.tcl
+	  $(SETTINGS)/grt.tcl flow/sram_diode_place.tcl $(SETTINGS)/diodes.tcl
 
 $(FLOW_BUILD)/grt/ces.odb: $(FLOW_BUILD)/grt/inputs.sha256
 	$(FLOW_OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/grt.log; false)
@@ -106,25 +106,9 @@ $(FLOW_BUILD)/route/ces.odb: $(FLOW_BUILD)/route/inputs.sha256
 
 route: $(FLOW_BUILD)/route/ces.odb
 
-# SRAM PIN DIODES AFTER ROUTING
-# Every SRAM input, and every gate that an SRAM drives, gets a diode beside it
-# (flow/sram_diodes.tcl) ahead of the ECO rounds, which then repair the
-# fanout and slew that the diodes add.
-$(FLOW_BUILD)/route_diodes/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
-	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/sram_diodes.tcl flow/load.tcl flow/wire_scale.tcl \
-	  $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/diodes.tcl
-
-$(FLOW_BUILD)/route_diodes/ces.odb: $(FLOW_BUILD)/route_diodes/inputs.sha256
-	DIODE_INPUT=$(FLOW_BUILD)/route/ces.odb DIODE_OUT=$(FLOW_BUILD)/route_diodes $(FLOW_OPENROAD) flow/sram_diodes.tcl \
-	  > $(FLOW_LOGS)/route_diodes.log 2>&1 || (tail -20 $(FLOW_LOGS)/route_diodes.log; false)
-	grep "^diodes:" $(FLOW_LOGS)/route_diodes.log
-
-route-diodes: $(FLOW_BUILD)/route_diodes/ces.odb
-
 # ECO REPAIR ON THE ROUTED DATABASE
-$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route_diodes/ces.odb FORCE
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route_diodes/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
+$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/ces.odb FORCE
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/route/ces.odb flow/eco.tcl flow/loop.tcl $(SETTINGS)/loop.tcl flow/extract.tcl flow/rc_corners.tcl $(SETTINGS)/extract.tcl flow/wire_check.tcl \
 	  flow/load.tcl flow/wire_scale.tcl $(SETTINGS)/wire_scale.tcl $(FLOW_SDC) $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl \
 	  $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/diodes.tcl
 
@@ -140,7 +124,7 @@ ECO_ROUND = mkdir -p $(2) && \
 	grep "^eco:" $(FLOW_LOGS)/eco_$(3).log && tail -3 $(2)/antenna.rpt
 
 $(FLOW_BUILD)/eco/round_1/ces.odb: $(FLOW_BUILD)/eco/inputs.sha256
-	$(call ECO_ROUND,$(FLOW_BUILD)/route_diodes/ces.odb,$(FLOW_BUILD)/eco/round_1,1)
+	$(call ECO_ROUND,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1,1)
 
 $(FLOW_BUILD)/eco/round_2/ces.odb: $(FLOW_BUILD)/eco/round_1/ces.odb
 	$(call ECO_ROUND,$(FLOW_BUILD)/eco/round_1/ces.odb,$(FLOW_BUILD)/eco/round_2,2)
@@ -192,7 +176,7 @@ retap: $(FLOW_BUILD)/retap/ces.odb
 # and the retap moved onto new nets; pins that have a diode pass unchanged.
 $(FLOW_BUILD)/diodes/inputs.sha256: $(FLOW_BUILD)/retap/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/retap/ces.odb flow/sram_diodes.tcl flow/load.tcl flow/wire_scale.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(FLOW_BUILD)/retap/ces.odb flow/sram_diodes.tcl flow/sram_diode_place.tcl flow/load.tcl flow/wire_scale.tcl \
 	  $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/diodes.tcl
 
 $(FLOW_BUILD)/diodes/ces.odb: $(FLOW_BUILD)/diodes/inputs.sha256
@@ -227,7 +211,7 @@ wire-scale:
 	mkdir -p build/wire_scale
 	DB=$(FLOW_BUILD)/grt/ces.odb MODE=global_route OUT=build/wire_scale/global_route.tsv $(FLOW_OPENROAD) \
 	  scripts/wire_caps.tcl > build/wire_scale/global_route.log 2>&1 || (tail -20 build/wire_scale/global_route.log; false)
-	$(call wire_ratio,$(FLOW_BUILD)/route_diodes/ces.odb,$(FLOW_BUILD)/eco/round_1/routed,build/wire_scale,\
+	$(call wire_ratio,$(FLOW_BUILD)/route/ces.odb,$(FLOW_BUILD)/eco/round_1/routed,build/wire_scale,\
 	  --global-route build/wire_scale/global_route.tsv --run "$(WIRE_SCALE_RUN)" --write $(SETTINGS)/wire_scale.tcl)
 
 # FINAL VIEWS AND REPORTS

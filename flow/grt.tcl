@@ -3,6 +3,8 @@ source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/grt.tcl
+source flow/settings/diodes.tcl
+source flow/sram_diode_place.tcl
 set out build/flow/grt
 file mkdir $out
 file delete $out/congestion.rpt $out/congestion_repair.rpt
@@ -18,6 +20,18 @@ foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_max_transition $repair_max_slew [current_design]
+
+# SRAM PIN DIODES
+# check_antennas reads an SRAM pin from its LEF alone, without the wire inside
+# the SRAM, so every SRAM input and every gate that an SRAM drives gets a
+# diode beside it before the nets are routed (flow/sram_diode_place.tcl). The global route, the
+# repair below and the detailed route then see them.
+set diode_targets [sram_diode_targets $block]
+if {[llength $diode_targets]} {
+  place_sram_diodes $block $diode_targets $out
+  global_connect
+  detailed_placement
+}
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow. A

@@ -10,7 +10,7 @@ ROOT = os.path.abspath("build/stamp_check")
 TREE = os.path.join(ROOT, "tree")
 TOOLS = os.path.join(ROOT, "tools")
 RUNS = "build/stand_in.log"
-STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "sram_diodes", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final", "gds"]
+STAGES = ["synth", "floorplan", "pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final", "gds"]
 
 # STAND-IN TOOLS
 # Each stand-in writes the files that its recipe reads afterwards. The database
@@ -163,7 +163,7 @@ def in_tree(path):
 
 
 def stamps():
-    folders = {STAMP_FOLDER.get(name, name) for name in STAGES if name != "extract"} | {"route_diodes"}
+    folders = {STAMP_FOLDER.get(name, name) for name in STAGES if name != "extract"}
     return {stage: os.stat(in_tree(f"build/flow/{stage}/inputs.sha256")).st_mtime_ns for stage in folders}
 
 
@@ -243,7 +243,7 @@ expect("second ECO round stopped", result, ran, ["extract", "eco", "extract", "e
 
 # THREAD COUNT
 result, ran = make("flow", "FLOW_OPENROAD=openroad -threads 2 -no_init -exit")
-expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "sram_diodes", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final"])
+expect("two openroad threads", result, ran, ["pdn", "place", "cts", "grt", "route", "extract", "eco", "extract", "eco", "extract", "eco", "antenna_split", "extract", "sram_retap", "sram_diodes", "final"])
 
 if failures:
     sys.exit(f"stamp-check: FAIL ({', '.join(failures)})")

@@ -236,7 +236,7 @@ $(ECO_FLOW)/split/ces.odb: $(ECO_FLOW)/split/inputs.sha256
 # made or moved can need one.
 $(ECO_FLOW)/diodes/inputs.sha256: $(ECO_FLOW)/split/ces.odb FORCE
 	@mkdir -p $(@D)
-	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/split/ces.odb flow/sram_diodes.tcl flow/load.tcl flow/wire_scale.tcl \
+	@$(FLOW_STAMP) $@ $(STAMP_OPENROAD) $(ECO_FLOW)/split/ces.odb flow/sram_diodes.tcl flow/sram_diode_place.tcl flow/load.tcl flow/wire_scale.tcl \
 	  $(SETTINGS)/wire_scale.tcl $(SETTINGS)/kit.tcl $(SETTINGS)/place.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/diodes.tcl
 
 $(ECO_FLOW)/diodes/ces.odb: $(ECO_FLOW)/diodes/inputs.sha256
