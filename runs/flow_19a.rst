@@ -6,8 +6,8 @@ wrote flow_18b's databases again (the retap database has md5
 6a051ee803fb402a09f46742817cc112, as in runs/flow_18b.rst). That commit adds the ``diodes``
 stage (``flow/sram_diodes.tcl``, settings in ``flow/settings/diodes.tcl``) between the retap
 and final stages, and the strict antenna check of the GDS (``make antenna-strict``). The run
-showed that the diodes need the ECO rounds behind them, so the flow now places them after
-routing as well (7ee937e). flow_19a is therefore a trial and is not signed off.
+showed that the diodes need the repair of the later stages behind them, so the flow now
+places them in the global-route stage, ahead of the first global route (1f833f8, flow_20a). flow_19a is therefore a trial and is not signed off.
 
 .. image:: flow_19a/block.png
    :width: 100%
@@ -79,10 +79,11 @@ Result
 
 Timing held, but each diode is one more load on nets that placement had already split at
 eight loads. The final report lists 62 drivers at up to 16 loads and 23 SRAM inputs over their slew limit. The diode pass
-has no repair of its own, so the flow now places the diodes right after the detailed route
-(stage ``route_diodes``) and lets the three ECO rounds repair what they add. An SRAM input
-that a round gives a driver takes its diode onto the new net, and the pass after the retap
-adds a diode only where a pin has none left within reach.
+has no repair of its own. The flow therefore first placed the diodes right after the detailed
+route as well (7ee937e), and now places them ahead of the first global route (1f833f8), so
+that the global route's repair, the detailed route and the three ECO rounds see them. An SRAM
+input that an ECO round gives a driver takes its diode onto the new net, and the pass after
+the retap adds a diode only where a pin has none left within reach.
 
 With the diodes the strict check passes on flow_19a's GDS (30 minutes at 2 threads). The
 highest ratio left is 201.21, on Metal4, against 253.38 before, and no item is over 220::

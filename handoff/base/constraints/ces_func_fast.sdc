@@ -42,25 +42,25 @@ set_false_path -hold -from $resets
 # The tree is built, so the clocks are propagated. Each port delay below
 # counts from the clock's arrival at the register nearest its mean arrival,
 # the late arrival for -max and the early one for -min (ns):
-#   core_clk    1.2218   1.3504  cfg.count_value[958]$_DFF_PN0_/CLK
-#   ref_clk     0.6865   0.7587  tsu.ref_reset_sync.second_stage$_DFF_PN0_/CLK
+#   core_clk    1.3266   1.4663  playout.valid_q[178]$_DFF_PN0_/CLK
+#   ref_clk     0.6862   0.7585  tsu.count_gray[7]$_DFF_PN0_/CLK
 set_propagated_clock [all_clocks]
 
 # SWITCH CORE
 set switch_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready}]
 set switch_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid}]
-set_input_delay -clock core_clk -max 4.7504 $switch_inputs
-set_input_delay -clock core_clk -min 1.2218 $switch_inputs
-set_output_delay -clock core_clk -max 2.0496 $switch_outputs
-set_output_delay -clock core_clk -min -1.2218 $switch_outputs
+set_input_delay -clock core_clk -max 4.8663 $switch_inputs
+set_input_delay -clock core_clk -min 1.3266 $switch_inputs
+set_output_delay -clock core_clk -max 1.9337 $switch_outputs
+set_output_delay -clock core_clk -min -1.3266 $switch_outputs
 
 # FRAMER
 set framer_inputs [get_ports {fr_rx_valid fr_rx_path* fr_rx_data* fr_tx_req fr_tx_path*}]
 set framer_outputs [get_ports {fr_tx_valid fr_tx_data* fr_rclk_en*}]
-set_input_delay -clock core_clk -max 6.8504 $framer_inputs
-set_input_delay -clock core_clk -min 1.2218 $framer_inputs
-set_output_delay -clock core_clk -max 4.1496 $framer_outputs
-set_output_delay -clock core_clk -min -1.2218 $framer_outputs
+set_input_delay -clock core_clk -max 6.9663 $framer_inputs
+set_input_delay -clock core_clk -min 1.3266 $framer_inputs
+set_output_delay -clock core_clk -max 4.0337 $framer_outputs
+set_output_delay -clock core_clk -min -1.3266 $framer_outputs
 
 # SCAN PORTS
 # Scan data is only live in shift. In functional timing the ports get the
@@ -68,11 +68,11 @@ set_output_delay -clock core_clk -min -1.2218 $framer_outputs
 # under hold repair in the flow. Chain 7 is the ref_clk chain.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 4.7504 $core_scan
-set_input_delay -clock core_clk -min 1.2218 $core_scan
-set_output_delay -clock core_clk -max 2.0496 $core_scan_out
-set_output_delay -clock core_clk -min -1.2218 $core_scan_out
-set_input_delay -clock ref_clk -max 4.1587 [get_ports {scan_in[7]}]
-set_input_delay -clock ref_clk -min 0.6865 [get_ports {scan_in[7]}]
-set_output_delay -clock ref_clk -max 2.6413 [get_ports {scan_out[7]}]
-set_output_delay -clock ref_clk -min -0.6865 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 4.8663 $core_scan
+set_input_delay -clock core_clk -min 1.3266 $core_scan
+set_output_delay -clock core_clk -max 1.9337 $core_scan_out
+set_output_delay -clock core_clk -min -1.3266 $core_scan_out
+set_input_delay -clock ref_clk -max 4.1585 [get_ports {scan_in[7]}]
+set_input_delay -clock ref_clk -min 0.6862 [get_ports {scan_in[7]}]
+set_output_delay -clock ref_clk -max 2.6415 [get_ports {scan_out[7]}]
+set_output_delay -clock ref_clk -min -0.6862 [get_ports {scan_out[7]}]

@@ -42,25 +42,25 @@ set_false_path -hold -from $resets
 # The tree is built, so the clocks are propagated. Each port delay below
 # counts from the clock's arrival at the register nearest its mean arrival,
 # the late arrival for -max and the early one for -min (ns):
-#   core_clk    1.8249   2.0170  cfg.tag3[2]$_DFF_PN0_/CLK
-#   ref_clk     1.0637   1.1757  tsu.count[2]$_DFF_PN0_/CLK
+#   core_clk    1.9652   2.1721  playout.offset_q[34]$_DFF_PN0_/CLK
+#   ref_clk     1.0650   1.1771  tsu.count_gray[21]$_DFF_PN0_/CLK
 set_propagated_clock [all_clocks]
 
 # SWITCH CORE
 set switch_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready}]
 set switch_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid}]
-set_input_delay -clock core_clk -max 5.4170 $switch_inputs
-set_input_delay -clock core_clk -min 1.8249 $switch_inputs
-set_output_delay -clock core_clk -max 1.3830 $switch_outputs
-set_output_delay -clock core_clk -min -1.8249 $switch_outputs
+set_input_delay -clock core_clk -max 5.5721 $switch_inputs
+set_input_delay -clock core_clk -min 1.9652 $switch_inputs
+set_output_delay -clock core_clk -max 1.2279 $switch_outputs
+set_output_delay -clock core_clk -min -1.9652 $switch_outputs
 
 # FRAMER
 set framer_inputs [get_ports {fr_rx_valid fr_rx_path* fr_rx_data* fr_tx_req fr_tx_path*}]
 set framer_outputs [get_ports {fr_tx_valid fr_tx_data* fr_rclk_en*}]
-set_input_delay -clock core_clk -max 7.5170 $framer_inputs
-set_input_delay -clock core_clk -min 1.8249 $framer_inputs
-set_output_delay -clock core_clk -max 3.4830 $framer_outputs
-set_output_delay -clock core_clk -min -1.8249 $framer_outputs
+set_input_delay -clock core_clk -max 7.6721 $framer_inputs
+set_input_delay -clock core_clk -min 1.9652 $framer_inputs
+set_output_delay -clock core_clk -max 3.3279 $framer_outputs
+set_output_delay -clock core_clk -min -1.9652 $framer_outputs
 
 # SCAN PORTS
 # Scan data is only live in shift. In functional timing the ports get the
@@ -68,11 +68,11 @@ set_output_delay -clock core_clk -min -1.8249 $framer_outputs
 # under hold repair in the flow. Chain 7 is the ref_clk chain.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 5.4170 $core_scan
-set_input_delay -clock core_clk -min 1.8249 $core_scan
-set_output_delay -clock core_clk -max 1.3830 $core_scan_out
-set_output_delay -clock core_clk -min -1.8249 $core_scan_out
-set_input_delay -clock ref_clk -max 4.5757 [get_ports {scan_in[7]}]
-set_input_delay -clock ref_clk -min 1.0637 [get_ports {scan_in[7]}]
-set_output_delay -clock ref_clk -max 2.2243 [get_ports {scan_out[7]}]
-set_output_delay -clock ref_clk -min -1.0637 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 5.5721 $core_scan
+set_input_delay -clock core_clk -min 1.9652 $core_scan
+set_output_delay -clock core_clk -max 1.2279 $core_scan_out
+set_output_delay -clock core_clk -min -1.9652 $core_scan_out
+set_input_delay -clock ref_clk -max 4.5771 [get_ports {scan_in[7]}]
+set_input_delay -clock ref_clk -min 1.0650 [get_ports {scan_in[7]}]
+set_output_delay -clock ref_clk -max 2.2229 [get_ports {scan_out[7]}]
+set_output_delay -clock ref_clk -min -1.0650 [get_ports {scan_out[7]}]

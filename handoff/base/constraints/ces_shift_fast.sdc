@@ -43,8 +43,8 @@ set_false_path -hold -from $resets
 # The tree is built, so the clocks are propagated. Each port delay below
 # counts from the clock's arrival at the register nearest its mean arrival,
 # the late arrival for -max and the early one for -min (ns):
-#   core_clk    1.2218   1.3504  cfg.count_value[958]$_DFF_PN0_/CLK
-#   ref_clk     0.6865   0.7587  tsu.ref_reset_sync.second_stage$_DFF_PN0_/CLK
+#   core_clk    1.3266   1.4663  playout.valid_q[178]$_DFF_PN0_/CLK
+#   ref_clk     0.6862   0.7585  tsu.count_gray[7]$_DFF_PN0_/CLK
 set_propagated_clock [all_clocks]
 
 # TESTER BUDGETS
@@ -56,11 +56,11 @@ set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid
   fr_tx_valid fr_tx_data* fr_rclk_en*}]
-set_input_delay -clock core_clk -max 11.3504 $core_inputs
-set_input_delay -clock core_clk -min 1.2218 $core_inputs
-set_output_delay -clock core_clk -max 8.6496 $core_outputs
-set_output_delay -clock core_clk -min -1.2218 $core_outputs
-set_input_delay -clock ref_clk -max 10.7587 [get_ports {scan_in[7]}]
-set_input_delay -clock ref_clk -min 0.6865 [get_ports {scan_in[7]}]
-set_output_delay -clock ref_clk -max 9.2413 [get_ports {scan_out[7]}]
-set_output_delay -clock ref_clk -min -0.6865 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 11.4663 $core_inputs
+set_input_delay -clock core_clk -min 1.3266 $core_inputs
+set_output_delay -clock core_clk -max 8.5337 $core_outputs
+set_output_delay -clock core_clk -min -1.3266 $core_outputs
+set_input_delay -clock ref_clk -max 10.7585 [get_ports {scan_in[7]}]
+set_input_delay -clock ref_clk -min 0.6862 [get_ports {scan_in[7]}]
+set_output_delay -clock ref_clk -max 9.2415 [get_ports {scan_out[7]}]
+set_output_delay -clock ref_clk -min -0.6862 [get_ports {scan_out[7]}]

@@ -43,8 +43,8 @@ set_false_path -hold -from $resets
 # The tree is built, so the clocks are propagated. Each port delay below
 # counts from the clock's arrival at the register nearest its mean arrival,
 # the late arrival for -max and the early one for -min (ns):
-#   core_clk    2.8792   3.1823  jbuf.capture[390]$_DFF_PN0_/CLK
-#   ref_clk     1.7512   1.9355  tsu.count[4]$_DFF_PN0_/CLK
+#   core_clk    3.0798   3.4040  cfg.cfg_rx_label[60]$_DFF_PN0_/CLK
+#   ref_clk     1.7278   1.9097  tsu.count[14]$_DFF_PN0_/CLK
 set_propagated_clock [all_clocks]
 
 # TESTER BUDGETS
@@ -56,11 +56,11 @@ set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid
   fr_tx_valid fr_tx_data* fr_rclk_en*}]
-set_input_delay -clock core_clk -max 13.1823 $core_inputs
-set_input_delay -clock core_clk -min 2.8792 $core_inputs
-set_output_delay -clock core_clk -max 6.8177 $core_outputs
-set_output_delay -clock core_clk -min -2.8792 $core_outputs
-set_input_delay -clock ref_clk -max 11.9355 [get_ports {scan_in[7]}]
-set_input_delay -clock ref_clk -min 1.7512 [get_ports {scan_in[7]}]
-set_output_delay -clock ref_clk -max 8.0645 [get_ports {scan_out[7]}]
-set_output_delay -clock ref_clk -min -1.7512 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 13.4040 $core_inputs
+set_input_delay -clock core_clk -min 3.0798 $core_inputs
+set_output_delay -clock core_clk -max 6.5960 $core_outputs
+set_output_delay -clock core_clk -min -3.0798 $core_outputs
+set_input_delay -clock ref_clk -max 11.9097 [get_ports {scan_in[7]}]
+set_input_delay -clock ref_clk -min 1.7278 [get_ports {scan_in[7]}]
+set_output_delay -clock ref_clk -max 8.0903 [get_ports {scan_out[7]}]
+set_output_delay -clock ref_clk -min -1.7278 [get_ports {scan_out[7]}]

@@ -43,8 +43,8 @@ set_false_path -hold -from $resets
 # The tree is built, so the clocks are propagated. Each port delay below
 # counts from the clock's arrival at the register nearest its mean arrival,
 # the late arrival for -max and the early one for -min (ns):
-#   core_clk    1.8249   2.0170  cfg.tag3[2]$_DFF_PN0_/CLK
-#   ref_clk     1.0637   1.1757  tsu.count[2]$_DFF_PN0_/CLK
+#   core_clk    1.9652   2.1721  playout.offset_q[34]$_DFF_PN0_/CLK
+#   ref_clk     1.0650   1.1771  tsu.count_gray[21]$_DFF_PN0_/CLK
 set_propagated_clock [all_clocks]
 
 # TESTER BUDGETS
@@ -56,11 +56,11 @@ set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid
   fr_tx_valid fr_tx_data* fr_rclk_en*}]
-set_input_delay -clock core_clk -max 12.0170 $core_inputs
-set_input_delay -clock core_clk -min 1.8249 $core_inputs
-set_output_delay -clock core_clk -max 7.9830 $core_outputs
-set_output_delay -clock core_clk -min -1.8249 $core_outputs
-set_input_delay -clock ref_clk -max 11.1757 [get_ports {scan_in[7]}]
-set_input_delay -clock ref_clk -min 1.0637 [get_ports {scan_in[7]}]
-set_output_delay -clock ref_clk -max 8.8243 [get_ports {scan_out[7]}]
-set_output_delay -clock ref_clk -min -1.0637 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 12.1721 $core_inputs
+set_input_delay -clock core_clk -min 1.9652 $core_inputs
+set_output_delay -clock core_clk -max 7.8279 $core_outputs
+set_output_delay -clock core_clk -min -1.9652 $core_outputs
+set_input_delay -clock ref_clk -max 11.1771 [get_ports {scan_in[7]}]
+set_input_delay -clock ref_clk -min 1.0650 [get_ports {scan_in[7]}]
+set_output_delay -clock ref_clk -max 8.8229 [get_ports {scan_out[7]}]
+set_output_delay -clock ref_clk -min -1.0650 [get_ports {scan_out[7]}]
