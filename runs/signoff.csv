@@ -24,16 +24,16 @@ ces_eco,bench_event_pct,100
 ces_eco,bench_framer_rx_pct,100
 ces_eco,bench_framer_tx_pct,100
 ces_eco,bench_ingress_pct,100
-ces_eco,cell_area_um2,1.87244e+06
+ces_eco,cell_area_um2,1.89213e+06
 ces_eco,core_area_um2,5.4268e+06
 ces_eco,die_area_um2,5.53356e+06
-ces_eco,excepted_endpoints,33758
+ces_eco,excepted_endpoints,33752
 ces_eco,exceptions,8
-ces_eco,hold_slack_ns,0.066612
+ces_eco,hold_slack_ns,0.052099
 ces_eco,max_delays_ns,8.5
 ces_eco,period_ns,8.5
-ces_eco,power_mw,55.8942
-ces_eco,setup_slack_ns,0.206876
+ces_eco,power_mw,55.9056
+ces_eco,setup_slack_ns,0.201955
 ces_eco,synth_cells,62326
-ces_eco,timed_endpoints,105485
-ces_eco,wire_length_um,9.99627e+06
+ces_eco,timed_endpoints,105482
+ces_eco,wire_length_um,1.00195e+07
