@@ -7,35 +7,55 @@ TopMetal1, and TopMetal2 over the block is free for the chip. The function of th
 in the interface specification. The block is built with 12 paths (``PATHS``), and every
 figure below is for that size.
 
-These notes are for release 1.2, whose RTL mends one packetizer defect. The packetizer now
-holds each path's first-byte timestamp in a start register of its own (12 x 32 flops behind
-their own clock gates) and judges every payload at the end of its first word against the
-halves as they are then, so the per-half taken flags are gone. Its base design is run
-flow_18b. That run is flow_18a (``make flow`` at 97f8511) up to the antenna stage, followed by
-the retap stage (f1d30ed), which clocks two jitter-buffer banks earlier, and by the final stage
-and the GDS again. Its ECO revision is run eco_layout_18b (``make eco-layout`` on flow_18b's
-final database). The flow and settings are those of release 1.1 with the retap stage added.
-The figures come from flow_18b (final database, its slow and fast SPEF and the hand-off views
-written from it) unless another run is named. A figure that only the stages up to the antenna
-stage set is named for flow_18a and flow_18b where it was also read on flow_18b. In the flow's
-final report flow_18b meets setup and hold at sign-off's three corners with a worst slack of
-+0.137 ns for setup (flow_18a: +0.209 ns) and +0.055 ns for hold.
+These notes are for release 1.3. Its RTL, constraints, outline, pins and ports are those of
+release 1.2, whose RTL mended one packetizer defect. The packetizer holds each path's
+first-byte timestamp in a start register of its own (12 x 32 flops behind their own clock
+gates) and judges every payload at the end of its first word against the halves as they are
+then, so the per-half taken flags are gone. Release 1.3 changes only the base design's layout.
+The flow places an ``sg13g2_antennanp`` diode beside every SRAM input and every gate that an
+SRAM output drives. The diodes go in at the global-route stage, ahead of the first global
+route, so that the routes, their repair and the ECO rounds see them, and a second pass after
+the retap stage gives a diode to every such pin that the ECO rounds moved onto a new net.
 
-The release run on flow_18b passed 31 checks and ended in ``SIGNOFF PASS`` (frozen, levels and
-faults do not apply), and its figures are quoted below. The project's own clock check passes on
-flow_18b, where it failed on flow_18a (see Clock insertion delay). Of eco_layout_18b, the
-figures below are those of its layout stage's log, its final database (clock check, scan
-trace, pin table), its record run, its hand-off views (clock arrivals, Liberty arcs, plain
-SDC), its power and drop run at the landing points (see Power) and its GDS (metal density).
-Its release run ended in ``SIGNOFF PASS ces_eco: 33 passed``. A chip that integrated release
-1.1 finds what moved in the last section, Changes from release 1.1.
+The base design of release 1.3 is run flow_20a, ``make gds`` at 1f833f8, and it is signed off.
+The stages from synthesis to the clock tree kept their input stamps, so their databases are
+release 1.2's (flow_18b), and the global-route stage and every stage after it ran again, the
+retap stage included. flow_20a holds 3,474 SRAM pin diodes (3,318 placed at global route and
+156 after the retap). The base figures come from flow_20a (final database, its slow and fast
+SPEF and the hand-off views written from it) unless another run is named. In the flow's final
+report flow_20a meets setup and hold at sign-off's three corners with a worst slack of
++0.013 ns for setup (the scan enable's 8.5 ns max delay to a clock gate, flow_18b: +0.137 ns)
+and +0.062 ns for hold (flow_18b: +0.055 ns). The release run on flow_20a passed 31 checks and
+ended in ``SIGNOFF PASS ces: 31 passed`` (frozen, levels and faults do not apply), with a worst
+setup slack of +0.062 ns and a worst hold slack of +0.063 ns, and its figures are quoted below.
+The project's own clock check passes on flow_20a (see Clock insertion delay).
 
-Note that flow_18b's GDS breaks the kit's antenna rule at five gates inside jitter-buffer banks
-1, 3 and 7, up to a ratio of 253.4 on Metal4 against 200, counting the metal inside the SRAMs
-(``make antenna-strict``, runs/flow_19a.rst). Sign-off does not see these. eco_layout_18b was
-not checked and is expected to hold the same five. The next layouts of both revisions carry a
-diode beside every SRAM input and every gate that an SRAM drives, and will replace these
-views. Their ports, pins and outline do not change.
+The ECO revision's signed-off layout and hand-off remain release 1.2's, run eco_layout_18b
+(``make eco-layout`` on flow_18b's final database). A chip that takes the ECO revision takes
+release 1.2's ECO views. Of eco_layout_18b, the figures below are those of its layout stage's
+log, its final database (clock check, scan trace, pin table), its record run, its hand-off
+views (clock arrivals, Liberty arcs, plain SDC), its power and drop run at the landing points
+(see Power) and its GDS (metal density). Its release run ended in ``SIGNOFF PASS ces_eco: 33
+passed``.
+
+Release 1.2's GDS (flow_18b) broke the kit's antenna rule at five gates inside jitter-buffer
+banks 1, 3 and 7, up to a ratio of 253.4 on Metal4 against 200, counting the metal inside the
+SRAMs. Sign-off does not see these. eco_layout_18b's GDS was not run through ``make
+antenna-strict`` and is expected to hold the same five. With the diodes, ``make
+antenna-strict`` passes on flow_20a's GDS with a highest ratio of 201.59, 0 items over 220 and
+40 items between 200 and 220, which the check lets stand. They are eight gates counted on each
+layer from Metal3 up, six at the core's west edge near y = 900 um and two at (2095.6, 368) um,
+and none lies at an SRAM.
+
+The ECO layout on flow_20a, run eco_layout_20a (``make eco-layout`` at 1f833f8 on flow_20a's
+final database), is not released. Its GDS passes ``make antenna-strict`` with the same figures
+as flow_20a's, but its release run ended in ``SIGNOFF FAIL ces_eco (not signed off): 32 passed;
+failed: parasitics``, because at each of the three corners the extraction left one loaded net,
+``sram_dout_508_net51177``, with no or partial parasitics. Its figures are in the run notes
+"ECO revision on flow_20a (eco_layout_20a)" and "Release runs on flow_20a and eco_layout_20a".
+
+A chip that integrated release 1.2 finds what moved in Changes from release 1.2, and one that
+integrated release 1.1 in Changes from release 1.1.
 
 Outline and pin sides
 ---------------------
@@ -93,11 +113,11 @@ given, each bus with its most significant bit to the north.
      - ``fr_tx_req``, ``fr_tx_path[4:0]``, ``fr_tx_valid``, ``fr_tx_data[7:0]``
 
 Framer bytes thus enter beside the packetizer, playout requests and answers sit beside the
-playout path, and the NCO enables lie between them. In flow_18a and flow_18b they lie as
-follows, exactly as in releases 1.0 and 1.1 (``make check-pin-order`` on each final database
-writes the same table). eco_layout_18b's pin table, written by ``make handoff-views``, is the same file.
+playout path, and the NCO enables lie between them. In flow_20a they lie as follows, exactly
+as in releases 1.0 to 1.2. The pin table that ``make handoff-views`` wrote from its final
+database is the same file as flow_18b's, and so is eco_layout_18b's.
 
-.. list-table:: West pins in flow_18a and flow_18b, north to south
+.. list-table:: West pins in flow_20a and eco_layout_18b, north to south
    :header-rows: 1
    :widths: 12 38 14 36
 
@@ -184,48 +204,54 @@ eco_layout_18b, built by ``make handoff-views HANDOFF_REVISIONS=eco``.
    * - corner
      - clock
      - registers, base / ECO
-     - flow_18b, min, mean, max
+     - flow_20a, min, mean, max
      - eco_layout_18b, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
      - 16,735 / 16,736
-     - 2.525, 2.844, 3.158
+     - 2.640, 2.958, 3.234
      - 2.522, 2.842, 3.160
    * - typ_1p20V_25C
      - ``core_clk``
      - 16,735 / 16,736
-     - 1.604, 1.817, 2.055
+     - 1.709, 1.918, 2.130
      - 1.602, 1.816, 2.056
    * - fast_1p32V_m40C
      - ``core_clk``
      - 16,735 / 16,736
-     - 1.086, 1.231, 1.424
+     - 1.177, 1.318, 1.497
      - 1.084, 1.230, 1.424
    * - slow_1p08V_125C
      - ``ref_clk``
      - 65 / 65
-     - 1.227, 1.558, 1.775
+     - 1.263, 1.553, 1.715
      - 1.228, 1.570, 1.772
    * - typ_1p20V_25C
      - ``ref_clk``
      - 65 / 65
-     - 0.765, 0.980, 1.127
+     - 0.788, 0.973, 1.084
      - 0.765, 0.988, 1.125
    * - fast_1p32V_m40C
      - ``ref_clk``
      - 65 / 65
-     - 0.504, 0.651, 0.758
+     - 0.521, 0.644, 0.728
      - 0.504, 0.656, 0.756
 
 Sign-off drives every port with ``sg13g2_buf_4``, and at the slow corner that buffer adds
-about 0.19 ns to ``core_clk`` and 0.27 ns to ``ref_clk`` on flow_18b. With it, ``make
-check-clocks`` on the final databases reads the arrivals below (sign-off's extraction at its
-slow and fast corners). The release run on flow_18b reads the same means at slow and fast,
-a ``core_clk`` mean of 1.921 ns and a ``ref_clk`` mean of 1.126 ns at the typical corner.
+about 0.28 ns to ``core_clk`` and 0.28 ns to ``ref_clk`` on flow_20a. With it, ``make
+check-clocks`` on the final database reads the arrivals below (sign-off's extraction at its
+slow and fast corners). The release run on flow_20a reads the same means at slow and fast,
+a ``core_clk`` mean of 2.069 ns and a ``ref_clk`` mean of 1.121 ns at the typical corner.
 Sign-off times the port budgets against these mean arrivals. The chip must use its own
-driver's delay in place of the buffer's, and the clock pins load that driver with 94.7 fF
-(``core_clk``) and 162.9 fF (``ref_clk``) in the slow view of flow_18b, and with 94.7 fF and
+driver's delay in place of the buffer's, and the clock pins load that driver with 170.0 fF
+(``core_clk``) and 165.3 fF (``ref_clk``) in the slow view of flow_20a, and with 94.7 fF and
 163.1 fF in that of eco_layout_18b.
+
+The ``core_clk`` pin's load has risen from release 1.2's 94.7 fF (flow_18b), and the buffer's
+delay with it (about 0.19 ns on flow_18b). The pin drives one ``sg13g2_buf_16``
+(``wire51288``) about 420 um away in both layouts. flow_18b routed that wire on Metal4 and
+Metal5, and flow_20a, whose routes were all made again around the diodes, routes it on Metal4,
+Metal3 and Metal2. Its capacitance in the slow SPEF rose from 78.5 fF to 153.8 fF.
 
 .. list-table:: ``make check-clocks``, register arrivals with ``sg13g2_buf_4`` (ns)
    :header-rows: 1
@@ -233,34 +259,37 @@ driver's delay in place of the buffer's, and the clock pins load that driver wit
 
    * - corner
      - clock
-     - flow_18b, min, mean, max
+     - flow_20a, min, mean, max
    * - slow_1p08V_125C
      - ``core_clk``
-     - 2.711, 3.031, 3.345
+     - 2.924, 3.242, 3.518
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 1.141, 1.286, 1.479
+     - 1.255, 1.396, 1.576
    * - slow_1p08V_125C
      - ``ref_clk``
-     - 1.501, 1.832, 2.049
+     - 1.542, 1.831, 1.994
    * - fast_1p32V_m40C
      - ``ref_clk``
-     - 0.579, 0.727, 0.833
+     - 0.598, 0.720, 0.805
 
 The ``core_clk`` pin also feeds the ten SRAMs, whose clock pins are taken from the tree
-0.833 to 1.035 ns ahead of the register mean at the slow corner and 0.288 to 0.436 ns ahead
-at the fast corner (``make check-clocks``, flow_18b). The slow Liberty view therefore gives a
-minimum clock tree path of 1.809 ns, below the earliest register.
+0.876 to 1.013 ns ahead of the register mean at the slow corner and 0.317 to 0.436 ns ahead
+at the fast corner (``make check-clocks``, flow_20a). The slow Liberty view therefore gives a
+minimum clock tree path of 1.945 ns, below the earliest register.
 
 The SRAM taps are trimmed at the tree stage on placement estimates. Once routed, in flow_18a,
 jitter-buffer banks 0 and 3 led the register mean by only 0.248 and 0.251 ns at the fast
 corner, below the check's bound of 0.26 ns, which is an estimate of the DIN hold need from the
 SRAM model, and ``make check-clocks`` failed. The flow's retap stage now measures every tap
-again on the routed database and moves a late tap one level towards the root. In flow_18b it
-moved the taps of banks 0 and 3, and ``make check-clocks`` passes with bank 3's 0.288 ns as the
-least offset at the fast corner (bank 0 0.296 ns). The release run on flow_18b meets hold at
-the fast corner (worst +0.055 ns, on a timestamp-unit register), and its own clocks check
-passes. On eco_layout_18b the project check passes too, with the same least offset (0.288 ns at fast).
+again on the routed database and moves a tap that leads by less than 0.78 ns at slow or 0.30 ns
+at fast one level towards the root. In flow_18b it moved the taps of banks 0 and 3. flow_20a
+was routed again, and its retap stage found the same two banks at 0.272 and 0.266 ns and moved
+both taps. ``make check-clocks`` passes on flow_20a with bank 0's 0.317 ns as the least offset
+at the fast corner (bank 3 0.320 ns). The release run on flow_20a meets hold at the fast corner
+(worst +0.063 ns, from ``scan_in[1]`` to the scan input of ``cfg.cfg_tmpl_len[66]``), and its
+own clocks check passes. On eco_layout_18b the project check passes too, with the same least
+offset as on flow_18b (0.288 ns at fast).
 
 Port timing
 ~~~~~~~~~~~
@@ -279,11 +308,11 @@ assumptions, which the sign-off modes carry:
 The Liberty views give the block's side of each port against the rising edge of its clock
 at the block's pin. The tables give the worst figures of each group over rising and falling
 data, printed by ``scripts/liberty_arcs.py`` from the views that ``make handoff-views`` built
-from flow_18b (committed under ``handoff/base``), and the second table the same figures from
+from flow_20a (committed under ``handoff/base``), and the second table the same figures from
 the views of eco_layout_18b (committed under ``handoff/eco``). Clock-to-output is interpolated
 at 20 fF.
 
-.. list-table:: Port arcs in the Liberty views of flow_18b (ns)
+.. list-table:: Port arcs in the Liberty views of flow_20a (ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -294,29 +323,29 @@ at 20 fF.
      - fast
    * - ``s_axis_*`` inputs, ``m_axis_tready``
      - setup, hold
-     - 0.342, 1.755
-     - 0.091, 1.145
-     - -0.022, 0.787
+     - 0.282, 1.889
+     - 0.018, 1.258
+     - -0.090, 0.887
    * - ``fr_rx_*``, ``fr_tx_req``, ``fr_tx_path``
      - setup, hold
-     - -1.288, 1.832
-     - -0.875, 1.170
-     - -0.611, 0.790
+     - -1.473, 2.090
+     - -0.987, 1.410
+     - -0.707, 0.996
    * - ``m_axis_*`` outputs, ``s_axis_tready``
      - clock-to-output, min to max
-     - 3.256 to 3.796
-     - 2.067 to 2.381
-     - 1.399 to 1.587
+     - 3.385 to 3.950
+     - 2.178 to 2.507
+     - 1.489 to 1.686
    * - ``fr_tx_valid``, ``fr_tx_data``
      - clock-to-output, min to max
-     - 3.522 to 3.727
-     - 2.272 to 2.400
-     - 1.552 to 1.646
+     - 3.578 to 3.820
+     - 2.336 to 2.483
+     - 1.619 to 1.719
    * - ``fr_rclk_en``
      - clock-to-output, min to max
-     - 3.518 to 3.747
-     - 2.251 to 2.364
-     - 1.519 to 1.582
+     - 3.570 to 3.884
+     - 2.330 to 2.482
+     - 1.612 to 1.683
 
 .. list-table:: Port arcs in the Liberty views of eco_layout_18b (ns)
    :header-rows: 1
@@ -356,10 +385,11 @@ at 20 fF.
 The ECO revision's arcs differ from flow_18b's by at most 8 ps, on the latest ``fr_rclk_en``
 output at the slow corner.
 
-For example, a framer byte launched at the mean arrival (2.844 ns at the slow corner) with
-the full 5.5 ns budget reaches the pin 8.344 ns after the clock pin's edge, and the view
-requires it by 8.5 + 1.288 = 9.788 ns, which leaves 1.444 ns on flow_18b. On
-eco_layout_18b the mean arrival is 2.842 ns and the setup the same, which leaves 1.446 ns.
+For example, a framer byte launched at the mean arrival (2.958 ns at the slow corner) with
+the full 5.5 ns budget reaches the pin 8.458 ns after the clock pin's edge, and the view
+requires it by 8.5 + 1.473 = 9.973 ns, which leaves 1.515 ns on flow_20a (flow_18b: 1.444 ns).
+On eco_layout_18b the mean arrival is 2.842 ns and the setup -1.288 ns, as on flow_18b, which
+leaves 1.446 ns.
 The views are written from the ``func`` mode only.
 
 Reset protocol
@@ -392,7 +422,7 @@ The block is full scan with eight chains. Chain ``n`` runs from ``scan_in[n]`` t
 registers, so no chain mixes clocks. The registers are stitched after global placement in
 placement order, and no chain inverts.
 
-.. list-table:: Scan chains of flow_18a and flow_18b
+.. list-table:: Scan chains of flow_18b and flow_20a
    :header-rows: 1
    :widths: 8 14 10 34 34
 
@@ -444,10 +474,10 @@ placement order, and no chain inverts.
 
 The full order of each chain is the one that ``make check-scan`` traces from the final
 netlist, and the lengths and ends above are those of the flow's scan report (placement
-stage, which flow_18b keeps) and of that trace on flow_18a and on flow_18b. In eco_layout_18b
-the ECO layout stage's log puts the new ``lops_hold`` register (``cfg.cfg_lops_hold``) in
-chain 1 between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[1]``, as in eco_layout_18a. These are the
-1,828th and 1,829th registers from ``scan_in`` in flow_18b, so chain 1 of the ECO revision
+stage, which flow_20a keeps from flow_18b) and of that trace on flow_18b and on flow_20a. In
+eco_layout_18b the ECO layout stage's log puts the new ``lops_hold`` register
+(``cfg.cfg_lops_hold``) in chain 1 between ``cfg.cfg_ki[2]`` and ``cfg.cfg_kp[1]``. These are
+the 1,828th and 1,829th registers from ``scan_in`` in flow_18b, so chain 1 of the ECO revision
 holds 2,392 registers, which ``make eco-check-scan`` confirms on eco_layout_18b's final
 netlist.
 
@@ -462,20 +492,21 @@ Shift protocol:
   ``j`` shifts in appears on ``scan_out[n]`` after edge ``j + length - 1``, so a chain is
   loaded and unloaded in ``length`` edges.
 
-On the final netlists of flow_18a and flow_18b, ``make check-scan`` traced every chain
-complete with the lengths above and shifted 256 random bits through each with no mismatch.
-On eco_layout_18b, ``make eco-check-scan`` traced every chain complete (chain 1 with 2,392 registers) and ended in ``SCAN PASS``.
+On the final netlists of flow_18b and flow_20a, ``make check-scan`` traced every chain
+complete with the lengths above and shifted 256 random bits through each with no mismatch. On
+eco_layout_18b, ``make eco-check-scan`` traced every chain complete (chain 1 with 2,392
+registers) and ended in ``SCAN PASS``.
 
 Power
 -----
 
 The supply pins are the block's TopMetal1 straps. They run north to south, 4.0 um wide, with a
-``VDD`` and ``VSS`` pair every 75.6 um across the core. In flow_18a and flow_18b there are 43
-``VDD`` straps, centred from x = 61.0 to 3,236.2 um, and 44 ``VSS`` straps, centred from x =
-23.2 to 3,274.0 um, each running from about y = 11 um to y = 1,660 um. The chip's TopMetal2
-grid is expected to land on them with vias. The gate netlist with supply pins connects every
-cell and SRAM to ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY!`` to ``VDD``), and the block has
-no other supply.
+``VDD`` and ``VSS`` pair every 75.6 um across the core. flow_20a keeps flow_18b's floorplan and
+supply grid, and both have 43 ``VDD`` straps, centred from x = 61.0 to 3,236.2 um, and 44
+``VSS`` straps, centred from x = 23.2 to 3,274.0 um, each running from about y = 11 um to y =
+1,660 um. The chip's TopMetal2 grid is expected to land on them with vias. The gate netlist
+with supply pins connects every cell and SRAM to ``VDD`` and ``VSS`` (the SRAMs' ``VDDARRAY!``
+to ``VDD``), and the block has no other supply.
 
 We assume that the chip's TopMetal2 straps cross the block from east to west, alternating
 ``VDD`` and ``VSS`` every 100 um and centred on the core's height, so that each net has a strap
@@ -483,20 +514,19 @@ every 200 um. Each TopMetal2 strap lands with vias on every TopMetal1 strap of i
 the two cross. The block's IR-drop check is fed only at these landing points, at the centre of
 each TopMetal1 strap. The points are generated from the final database by
 ``scripts/power_sources.py`` and stand in the ``[power]`` table of the sign-off configuration,
-which the script reproduces exactly from the final database of flow_18b, as it did from
-flow_18a's.
+which the script reproduces exactly from the final database of flow_20a, as it did from
+flow_18b's.
 
 The ``VDD`` rows lie at y = 85.38 um and every 200 um above it up to 1,485.38 um, and the
 ``VSS`` rows at y = 185.38 um and every 200 um up to 1,585.38 um. That gives 344 landing points
-on ``VDD`` and 352 on ``VSS``. Fed at these points, the release run on flow_18b read a static
-drop of 0.633 mV (0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS``, the same as on flow_18a,
-with the power of the bench's workload at the typical corner (55.83 mW).
+on ``VDD`` and 352 on ``VSS``. Fed at these points, the release run on flow_20a read a static
+drop of 0.633 mV (0.053%) on ``VDD`` and 0.538 mV (0.045%) on ``VSS`` (flow_18b: 0.633 and
+0.536 mV), with the power of the bench's workload at the typical corner (55.84 mW).
 
 The ECO revision keeps the grid, and its sign-off configuration carries the same landing
 points (``scripts/power_sources.py`` gives the same points from eco_layout_18b's database). Fed
-at them, the ECO revision's release run at 11e6032 (runs/signoff_18b.rst) read 0.633 mV
-(0.053%) on ``VDD`` and 0.536 mV (0.045%) on ``VSS`` at 55.89 mW, the base's figures to the
-microvolt.
+at them, the release run on eco_layout_18b read 0.633 mV (0.053%) on ``VDD`` and 0.536 mV
+(0.045%) on ``VSS`` at 55.89 mW, flow_18b's figures to the microvolt.
 
 A chip whose TopMetal2 grid is sparser than this, or that lands on only some of the straps,
 must repeat the block's drop analysis with its own points.
@@ -522,11 +552,12 @@ revisions are delivered and the chip can take either. The ECO is a script on the
 routed database that adds one register (``lops_hold``) and its logic, and it keeps the base's
 ports and pins, which ``make handoff-check`` confirms by holding each revision's pin table to
 its own database. Software may set ``lops_hold`` on either revision, since the base design
-ignores it. In eco_layout_18b the new cones hold 134 cells, and the ECO moved 327 of the
-base's 93,305 cells (0.350%), both from the ECO layout stage's log, the same figures as on
-flow_18a (eco_layout_18a). Apart from the bit, the chip sees the ECO revision in the small
-timing differences of Clock insertion delay and Port timing, in the longer scan chain 1 and
-in its power (55.89 mW against the base's 55.83 mW, record runs of eco_layout_18b and flow_18b).
+ignores it. In eco_layout_18b the new cones hold 134 cells, and the ECO moved 327 of
+flow_18b's 93,305 cells (0.350%), both from the ECO layout stage's log. Apart from the bit, the
+chip sees the ECO revision in the small timing differences from flow_18b of Clock insertion
+delay and Port timing, in the longer scan chain 1 and in its power (55.89 mW against flow_18b's
+55.83 mW, record runs of eco_layout_18b and flow_18b). It keeps release 1.2's layout, so it
+also differs from flow_20a as Changes from release 1.2 gives.
 
 Hand-off views
 --------------
@@ -595,15 +626,15 @@ taken for ``-max`` and the early one for ``-min``, and each file names the regis
 arrivals. A mode whose files came out the same at every corner would keep one ``ces_MODE.sdc``.
 Each plain file is then read alone on the same database and corner, and every port's arrival
 (inputs) or required time (outputs) must match the mode file's within 1 ps
-(``scripts/check_handoff_sdc.tcl``). In the hand-off build of flow_18b all 141 ports agreed in
-both modes at every corner, as in flow_18a's. ``make handoff-sdc`` on eco_layout_18b's final
+(``scripts/check_handoff_sdc.tcl``). In the hand-off build of flow_20a all 141 ports agreed in
+both modes at every corner, as in flow_18b's. ``make handoff-sdc`` on eco_layout_18b's final
 folder found the same agreement for all 141 ports, and its files equal those committed under
-``handoff/eco`` but for the database path in their first line.
-The files differ between corners, so each mode has one file per corner. ``make handoff-sdc
-HANDOFF_FINAL=FOLDER`` writes and checks the files for any final folder, and ``make
-handoff-sdc-fault`` requires the check to fail on a switch-core budget without the clock
-arrival and on the fast corner's file read at the slow corner. On flow_17a's files both failed,
-with 39 and 135 of 143 port lines differing. The chip times the block from the Liberty views.
+``handoff/eco`` but for the database path in their first line. The files differ between
+corners, so each mode has one file per corner. ``make handoff-sdc HANDOFF_FINAL=FOLDER`` writes
+and checks the files for any final folder, and ``make handoff-sdc-fault`` requires the check to
+fail on a switch-core budget without the clock arrival and on the fast corner's file read at
+the slow corner. On flow_17a's files both failed, with 39 and 135 of 143 port lines differing.
+The chip times the block from the Liberty views.
 
 The text views that rebuild exactly (constraints, pin table, LEF and Liberty) are also
 committed under ``handoff/base`` and ``handoff/eco``. Sign-off compares them with the views
@@ -619,11 +650,13 @@ limits it to the base design. ``HANDOFF_FLOW`` and ``HANDOFF_SIGNOFF`` (``HANDOF
 ``HANDOFF_ECO_SIGNOFF``) point it at another flow folder and sign-off report, and
 ``HANDOFF_FINAL`` (``HANDOFF_ECO_FINAL``) at the final stage's folder alone.
 
-The base views committed under ``handoff/base`` are those of flow_18b. Its constraints and
-Liberty views differ from flow_18a's in the clock arrivals, and its LEF and pin table are the
-same files as flow_18a's and release 1.1's. The base rows of the manifest list flow_18b's
-files with the report of its release run (``make handoff-refresh HANDOFF_REVISIONS=base``). The
-ECO revision's views are eco_layout_18b's. Its manifest rows list its files with the report of its release run.
+The views committed under ``handoff/base`` are those of flow_20a, and those under
+``handoff/eco`` are eco_layout_18b's, as in release 1.2. The base constraints differ from
+flow_18b's only in each file's reference register and its arrivals, and so in every port
+delay. The base Liberty views differ in the clock arrivals and the arcs that follow them (Port
+timing). The base LEF and pin table are the same files as flow_18b's and release 1.1's. The
+manifest lists flow_20a's base files and eco_layout_18b's ECO files, each with the report of
+its revision's release run.
 
 Metal density
 -------------
@@ -632,9 +665,9 @@ Sign-off does not check metal density, and the block carries no metal fill, so t
 fill pass must bring every layer over the block within the kit's density rules (SG13G2
 layout rules, sections 5.16, 5.17, 5.18, 5.22 and 5.25). ``make metal-density
 DENSITY_GDS=...`` measures each layer of a GDS over the die and over 800 um windows stepped
-by 400 um. The figures below are those of the GDS of flow_18b, which reads the same as
-flow_18a's to the hundredth of a percent, and of the GDS of eco_layout_18b (``make
-metal-density`` on its final GDS). Every layer of both is under the kit's minimum. The ECO
+by 400 um. The figures below are those of the final GDS of flow_20a and of eco_layout_18b
+(``make metal-density`` on each). Every layer of both is under the kit's minimum. Over the die,
+flow_20a reads within 0.06 points of flow_18b on every layer. Against flow_18b, the ECO
 revision adds at most 0.26 points over the die (Metal4) and 0.34 points in a window (Metal5).
 
 .. list-table:: Metal density over the die and over 800 um windows (min to max)
@@ -642,38 +675,38 @@ revision adds at most 0.26 points over the die (Metal4) and 0.34 points in a win
    :widths: 13 12 18 14 18 25
 
    * - layer
-     - flow_18b
-     - flow_18b windows
+     - flow_20a
+     - flow_20a windows
      - eco_layout_18b
      - eco_layout_18b windows
      - kit's rule
    * - Metal1
-     - 28.05%
-     - 25.50 to 32.63%
+     - 28.11%
+     - 25.55 to 32.72%
      - 28.08%
      - 25.55 to 32.63%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 18.42%
-     - 14.53 to 22.55%
+     - 18.45%
+     - 14.39 to 22.60%
      - 18.43%
      - 14.50 to 22.55%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 26.86%
-     - 20.08 to 32.54%
+     - 26.90%
+     - 19.91 to 32.74%
      - 26.90%
      - 20.14 to 32.69%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 15.42%
-     - 10.46 to 20.40%
+     - 15.41%
+     - 10.39 to 20.32%
      - 15.68%
      - 10.51 to 20.40%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 14.67%
-     - 6.44 to 28.74%
+     - 14.66%
+     - 6.62 to 28.57%
      - 14.90%
      - 6.58 to 29.08%
      - 35 to 60%, windows 25 to 75%
@@ -690,13 +723,94 @@ revision adds at most 0.26 points over the die (Metal4) and 0.34 points in a win
      - none
      - 25 to 70% (the chip's layer over the block)
 
+Changes from release 1.2
+------------------------
+
+A chip that integrated release 1.2 (base design flow_18b, ECO revision eco_layout_18b) will
+see the changes below in the base design. The ECO revision does not change, since its hand-off
+remains eco_layout_18b's. Ports, outline, pin positions and pin order, supply straps, scan
+chains and the reset and scan protocols are unchanged. The base LEF and pin table are the same
+files as release 1.2's. The flow_18b figures are those that release 1.2's notes gave, and the
+sign-off figures of both columns come from the release runs.
+
+.. list-table:: Release 1.2 (flow_18b) against release 1.3 (flow_20a)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - flow_18b
+     - flow_20a
+   * - SRAM pin diodes
+     - 0
+     - 3,474
+   * - placed cells, cell area (um2)
+     - 93,305, 1,865,800
+     - 96,845, 1,885,064
+   * - worst setup and hold slack at sign-off (ns)
+     - +0.137, +0.055
+     - +0.062, +0.063
+   * - ``make antenna-strict`` on the base GDS, highest ratio, items over 220
+     - 253.38, 40
+     - 201.59, 0
+   * - ``core_clk`` register arrival in the views, mean at slow, typical, fast (ns)
+     - 2.844, 1.817, 1.231
+     - 2.958, 1.918, 1.318
+   * - ``ref_clk`` register arrival in the views, mean at slow, typical, fast (ns)
+     - 1.558, 0.980, 0.651
+     - 1.553, 0.973, 0.644
+   * - ``core_clk`` register arrival with ``sg13g2_buf_4``, mean at slow, typical, fast (ns)
+     - 3.031, 1.921, 1.286
+     - 3.242, 2.069, 1.396
+   * - SRAM clock offset from the register mean at fast, ``make check-clocks`` (ns)
+     - 0.288 to 0.436 (pass)
+     - 0.317 to 0.436 (pass)
+   * - minimum ``core_clk`` tree path in the slow view (ns)
+     - 1.809
+     - 1.945
+   * - clock pin capacitance in the slow view, ``core_clk``, ``ref_clk`` (fF)
+     - 94.7, 162.9
+     - 170.0, 165.3
+   * - setup at slow, switch-core inputs, framer inputs (ns)
+     - 0.342, -1.288
+     - 0.282, -1.473
+   * - hold at slow, switch-core inputs, framer inputs (ns)
+     - 1.755, 1.832
+     - 1.889, 2.090
+   * - latest clock-to-output at slow, ``m_axis_*``, ``fr_tx_data``, ``fr_rclk_en`` (ns)
+     - 3.796, 3.727, 3.747
+     - 3.950, 3.820, 3.884
+   * - margin of the framer byte in Port timing (ns)
+     - 1.444
+     - 1.515
+   * - power of the bench's workload at typical (mW)
+     - 55.83
+     - 55.84
+   * - static IR drop, ``VDD``, ``VSS`` (mV)
+     - 0.633, 0.536
+     - 0.633, 0.538
+
+The base netlist carries the diodes as ``sg13g2_antennanp`` cells on the SRAM nets. The route
+and its repair were made again around them, so flow_20a has 3,540 more placed cells than
+flow_18b and other nets, the ``core_clk`` pin's among them, were routed anew. Sign-off counts
+the diodes as capacitance, and on flow_20a its electrical check passes with a worst slew at
+slow of 0.449 ns on a jitter-buffer SRAM data input against a limit of 0.595 ns.
+
+The ``core_clk`` mean arrival in the views is 0.114 ns later at slow, and the Liberty arcs move
+with it. At the slow corner the switch-core inputs need 0.060 ns less setup and 0.134 ns more
+hold, the framer inputs 0.185 ns less setup and 0.258 ns more hold, and the latest outputs
+leave 0.09 to 0.15 ns later. The hand-off SDC files name a new reference register with its
+arrivals, and every port delay moves by the change in arrival. The ``ref_clk`` arrivals move by
+less than 10 ps. The chip's driver of ``core_clk`` sees 170.0 fF where it saw 94.7 fF, because
+the pin's wire is now routed on lower layers (Clock insertion delay). Metal density over the
+die moves by at most 0.06 points.
+
 Changes from release 1.1
 ------------------------
 
 A chip that integrated release 1.1 (base design flow_17a) will see the changes below. Ports,
 outline, pin positions and pin order, LEF, supply straps and the reset and scan protocols are
-unchanged. The sections above give how each figure of flow_18b was read, and the flow_17a
-figures are those that release 1.1's notes gave.
+unchanged. The flow_18b figures are those that release 1.2's notes gave, and the flow_17a
+figures those of release 1.1's notes.
 
 .. list-table:: Release 1.1 (flow_17a) against release 1.2 (flow_18b)
    :header-rows: 1

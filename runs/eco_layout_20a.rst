@@ -78,3 +78,13 @@ Project checks
 
 ``make eco-check-scan`` traces the scan chains of the final netlist, through the chain that the
 new register lengthens, and shifts through each with no mismatch (``SCAN PASS``).
+
+Sign-off
+--------
+
+``signoff run signoff/ces_eco.toml --only bench,size,placement,routing,power,constrained,exceptions,slack
+--record -j 4 --out build/signoff/ces_eco_record_20a`` passed its eight checks and wrote the
+figures of runs/signoff.csv (setup +0.20195 ns, hold +0.052099 ns). ``make antenna-strict`` on
+the final GDS passed (highest ratio 201.59, 0 items over 220). The release run then failed on
+its parasitics check, at one SRAM output net (runs/signoff_20a.rst), so eco_layout_20a is not
+released.

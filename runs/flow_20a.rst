@@ -132,3 +132,21 @@ database::
     slow   SRAM offsets 0.876 to 1.013 ns (window 0.65 to 1.15)
     fast   SRAM offsets 0.317 to 0.436 ns (window 0.26 to 1.15)
     check_clocks: PASS
+
+Rebuild from an empty folder
+----------------------------
+
+``make flow`` was run again at 44fcd15 (the flow's inputs are those of 1f833f8) in a fresh
+checkout with an empty build folder, at the flow's own thread counts. It took 5 h 30 min on a
+host about twice as slow as the one that made flow_20a: placement 70 minutes, the tree 13,
+global route 12, detailed route 90, the three ECO rounds 91, antenna and retap 34, the diode
+pass 12, final and GDS 6. The synthesis netlist and the placement database equal flow_18b's
+(md5 e6c8537e8d6b... and 5a6e0de7b22d...), the logs of the global-route stage read as above,
+and the final database and netlist equal flow_20a's, whose SHA-256 the hand-off manifest
+lists::
+
+    2dc2208fb5bd...  final/ces.odb   (flow_20a and the rebuild)
+    ae011f4f011c...  final/ces.v     (flow_20a and the rebuild)
+
+The ECO layout was not rebuilt in the same session: at this host's speed it would have ended
+after the session.

@@ -353,6 +353,26 @@ stage is global route.
      - 0 (flow_18a's global route)
      - 0 router violations, no antenna violation; 62 drivers over the fanout limit and 23 SRAM inputs over their slew limit
      - 5,426,798
+   * - flow_20a
+     - the packetizer mend, 97f8511 (SRAM pin diodes placed ahead of the global route, 1f833f8)
+     - flow_18b's databases to the clock tree; global route with 3,318 SRAM pin diodes, detailed route, ECO rounds, antenna, retap, 156 more diodes, final and GDS; ``make antenna-strict`` passes (highest 201.59); ``make checks`` and ``make check-clocks`` on the final database pass; rebuilt from an empty folder at 44fcd15 with the same final database; release 1.3's base
+     - 62,345 (sign-off), plus 3,474 diodes
+     - +0.013 (final, three corners), -0.068 (global route), +0.0619 (sign-off), integrator loop +1.752 at slow
+     - 0
+     - +0.062
+     - 0
+     - 0 router violations, no antenna violation; sign-off DRC 0 (590 rules)
+     - 5,426,798
+   * - eco_layout_20a
+     - the packetizer mend with eco/anti_windup.patch, synthesized from eco/anti_windup_select.patch / 1f833f8
+     - ECO layout on flow_20a, repair round, two chains cut, second repair round, antenna split, 41 more SRAM pin diodes, final, GDS; ``make antenna-strict``, ``make check-clocks`` and ``make eco-check-scan`` pass; the release run fails on the parasitics of one SRAM output net, so it is not released
+     - 229 cells added to the base (134 in the new cones)
+     - +0.202 (final, three corners), integrator loop +1.028 at slow
+     - 0
+     - +0.052
+     - 0 (incremental global route)
+     - 0 router violations
+     - 5,426,798
    * - eco_layout_16b (chains removed)
      - release 1.1's RTL with eco/anti_windup.patch / 3529cf6
      - ECO layout on flow_16b, repair round, chains removed, second repair round, final, GDS
@@ -389,4 +409,4 @@ place_12c.rst (place_12c, place_12d), cts_12a.rst, place_12e.rst, flow_12f.rst,
 flow_13b.rst (flow_13a, flow_13b), flow_13c.rst, signoff_12f.rst, signoff_13b.rst, setup_bins_13b.rst (failing setup endpoints of the flow_13b sign-off by class),
 flow_14a.rst (flow_14a, flow_14b), signoff_14a.rst, flow_14c.rst, signoff_14c.rst, clock_gating_size.rst (gating_8), eco_layout_14b.rst, eco_layout_14c.rst, signoff_eco_14c.rst,
 power_budget_14c.rst (flow_14c rebuilt), clock_power_15a.rst (tree trials, flow_15a), wire_scale_14c.rst, register_activity.rst,
-flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a and the rebuild of flow_18b from an empty folder), eco_layout_18b.rst, signoff_18b.rst (release runs of both revisions), flow_19a.rst.
+flow_15b.rst, flow_16.rst (flow_16a, flow_16b), signoff_16b.rst, eco_layout_16b.rst, eco_layout_16c.rst, eco_bench.rst, flow_17a.rst, eco_layout_17a.rst, signoff_17a.rst (release runs of both revisions), flow_18a.rst, signoff_18a.rst, flow_18b.rst (with the ECO layout of flow_18a and the rebuild of flow_18b from an empty folder), eco_layout_18b.rst, signoff_18b.rst (release runs of both revisions), flow_19a.rst, flow_20a.rst, eco_layout_20a.rst, signoff_20a.rst (release runs of both revisions).

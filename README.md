@@ -8,9 +8,9 @@ a shared PI engine whose frequency words drive one NCO per path, and the NCOs gi
 recovered-clock enables. In the other direction framer bytes are packed into a 512x64 payload SRAM,
 given a header from a 256x32 template SRAM, stamped and sent to the switch core. The block is built
 with 12 paths (`PATHS`, accepted 12 to 24) and synthesizes to 62,345 standard cells with 16,800
-registers (sign-off's size check on flow_18b), against a planned 62,000.
+registers (sign-off's size check on flow_20a), against a planned 62,000.
 
-<img src="runs/flow_18b/block.png" width="480" alt="routed block by unit, run flow_18b">
+<img src="runs/flow_20a/block.png" width="480" alt="routed block by unit, run flow_20a">
 
 The block is built by `make flow` from synthesis to GDS and hardened flat as one level. Its ECO
 revision, the LOPS hold of the PI integrator, is a scripted layout change of the routed base
@@ -23,42 +23,77 @@ worst at any corner, and the integrator loop is the flow's final report at the s
 
 | release | revision | layout | sign-off | setup / hold | integrator loop | power | cell area | open |
 |---|---|---|---|---|---|---|---|---|
-| 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | five SRAM input gates over the antenna limit (`make antenna-strict`, runs/flow_19a.rst) |
-| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | `SIGNOFF PASS ces_eco: 33 passed` with `--release` at 11e6032 (runs/signoff_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | the same five gates expected, not checked |
+| 1.3 | base | flow_20a (SRAM pin diodes ahead of the global route) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_20a.rst) | +0.0619 / +0.0626 ns | +1.752 ns | 55.84 mW | 1,885,100 um2 | none |
+| 1.3 | ECO (LOPS hold) | eco_layout_20a on flow_20a, not released | `SIGNOFF FAIL ces_eco: 32 passed; failed: parasitics` with `--release` (runs/signoff_20a.rst) | +0.2020 / +0.0521 ns | +1.028 ns | 55.91 mW | 1,892,100 um2 | one SRAM output net without full parasitics (`signoff/pending`); the ECO revision's release stays 1.2 |
+| 1.2 | base | flow_18b (flow_18a with the retap stage) | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_18b.rst) | +0.1370 / +0.0547 ns | +1.694 ns | 55.83 mW | 1,865,800 um2 | five SRAM input gates over the antenna limit (`make antenna-strict`, runs/flow_19a.rst), mended in release 1.3 |
+| 1.2 | ECO (LOPS hold) | eco_layout_18b on flow_18b | `SIGNOFF PASS ces_eco: 33 passed` with `--release` at 11e6032 (runs/signoff_18b.rst) | +0.2069 / +0.0666 ns | +1.011 ns | 55.89 mW | 1,872,400 um2 | the same five gates expected, not checked (`signoff/pending`) |
 | 1.1 | base | flow_17a | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_17a.rst) | +0.1579 / +0.0605 ns | +1.658 ns | 55.93 mW | 1,848,164 um2 | the packetizer defect of release 1.2 |
 | 1.1 | ECO (LOPS hold) | eco_layout_17a on flow_17a | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_17a.rst) | +0.1059 / +0.0605 ns | +0.924 ns | 55.98 mW | 1,853,958 um2 | the packetizer defect of release 1.2 |
 | 1.0 | base | flow_14c | `SIGNOFF PASS ces: 31 passed` with `--release` (runs/signoff_14c.rst) | +0.1223 / +0.0499 ns | +1.009 ns | 84.21 mW | 1,981,546 um2 | the four function defects of release 1.1 and the packetizer defect |
 | 1.0 | ECO (LOPS hold) | eco_layout_14c on flow_14c | `SIGNOFF PASS ces_eco: 33 passed` with `--release` (runs/signoff_eco_14c.rst) | +0.0954 / +0.0514 ns | +0.182 ns | 84.33 mW | 1,989,495 um2 | the four function defects of release 1.1 and the packetizer defect |
 
-Both revisions of release 1.2 pass their release runs, on flow_18b and on eco_layout_18b
-(`SIGNOFF PASS ces: 31 passed` and `SIGNOFF PASS ces_eco: 33 passed`), but flow_18b's GDS
-breaks the kit's antenna rule at five SRAM input gates, up to a ratio of 253.4 on Metal4
-against 200. Sign-off reads an SRAM pin from its LEF alone and does not see them, and
-`make antenna-strict` finds them (runs/flow_19a.rst). The miss stands in `signoff/pending`.
-The flow now puts a diode beside every SRAM input and every gate that an SRAM drives
-(`flow/sram_diodes.tcl`). Its first trial, flow_19a, added the diodes after the retap alone.
-Its GDS passes `make antenna-strict` (highest ratio 201.21), but 23 SRAM inputs broke their
-slew limit (sign-off's electrical check), so the diodes now go in right after routing as
-well, ahead of the ECO rounds that repair slew. Neither revision has been laid out with that
-flow yet. The project's
-other checks pass on release 1.2's final databases (`make checks`, `make check-clocks`,
-`make eco-check-scan`). flow_18a, the first base layout of release 1.2, passed its release run, but `make check-clocks` failed on it (runs/flow_18a.rst).
-flow_18b mends that with a new flow stage on the routed database (runs/flow_18b.rst), and the
-ECO revision was laid out again on it. The ECO revision waits on the holdover conformance
-approval (doc/integration.rst). `make handoff` builds each revision's hand-off folder, and
-`handoff/manifest.csv` lists the files of both revisions with the reports of their release runs.
+Release 1.3 holds the base design alone. flow_20a passes its release run and `make
+antenna-strict`, and the project's other checks pass on its final database (`make checks`,
+`make check-clocks`). Release 1.3 changes the layout only (see Release 1.3). The ECO revision's
+release 1.3 layout, eco_layout_20a, passes `make antenna-strict`, `make check-clocks` and
+`make eco-check-scan`, but its release run failed on the parasitics of one SRAM output net, so
+it is not released. The ECO revision's last signed-off layout is therefore release 1.2's
+eco_layout_18b (`make eco-layout` on flow_18b, signed off at 11e6032), whose GDS was never run
+through `make antenna-strict` and is expected to hold flow_18b's five SRAM input gates over the
+antenna limit. Both misses stand in `signoff/pending`. Release 1.2's base GDS breaks the kit's
+antenna rule at those five gates, which sign-off does not see (runs/flow_19a.rst), and should
+not be used. The ECO revision also waits on the holdover conformance approval
+(doc/integration.rst). `make handoff` builds each revision's hand-off folder. The committed
+views and `handoff/manifest.csv` give flow_20a's files for the base and eco_layout_18b's for the
+ECO revision, each with the report of its release run.
 
 A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them
 (`signoff run signoff/NAME.toml --only drc`) passed on flow_18a's GDS in 5,292 s
 (runs/signoff_18a.rst), on flow_18b's GDS in 4,519 s and on eco_layout_18b's GDS in 4,200 s
-(runs/signoff_18b.rst), each with 0 violations of 862 rules.
+(runs/signoff_18b.rst), each with 0 violations of 862 rules. It was not run on release 1.3's
+GDS files.
 
-No `make signoff` from an empty build folder was run. flow_18a was built from an empty folder
-by `make flow` at 97f8511, and flow_18b reran its retap, final and GDS stages in that build
-folder at f1d30ed. `make flow` at a833a0e from an empty build folder then rebuilt flow_18b in
-195 minutes, with every database, the DEF and the netlist byte for byte the same, and the SPEF
-and GDS the same but for their dates (runs/flow_18b.rst). The ECO layout was not rebuilt so. The ECO layout of flow_18a (eco_layout_18a) ran to its GDS and
-was then set aside with its base, so it was not signed off (runs/flow_18b.rst).
+No `make signoff` from an empty build folder was run. flow_20a is `make gds` at 1f833f8 from
+the global-route stage on, in the build folder of flow_19a, and eco_layout_20a ran on it in
+the same folder. `make flow` at 44fcd15 from an empty build folder then rebuilt flow_20a in
+5 h 30 min, with the final database and netlist byte for byte the same (runs/flow_20a.rst).
+eco_layout_18b, the ECO revision's signed-off layout, was not rebuilt from an empty folder.
+
+## Release 1.3
+
+Release 1.3 keeps release 1.2's RTL, constraints, outline, pins and ECO scripts, and lays out
+both revisions again. Only the base is released. Release 1.2's GDS broke the kit's antenna rule at five SRAM input gates
+in jitter-buffer banks 1, 3 and 7, up to a ratio of 253.4 on Metal4 against 200, once the wire
+inside the SRAM is counted. check_antennas reads an SRAM pin from its LEF alone, so neither the
+flow nor sign-off saw them (runs/flow_19a.rst).
+
+The flow now places an `sg13g2_antennanp` beside every SRAM input and every gate that an SRAM
+output drives, in the global-route stage ahead of its first global route
+(`flow/sram_diode_place.tcl`). The global route's repair, the detailed route and the three ECO
+rounds then see the diodes and repair the slew they add. A pass after the retap
+(`flow/sram_diodes.tcl`) adds a diode where a later stage moved a pin onto a new net, and the
+ECO layout runs the same pass. flow_20a holds 3,474 of these diodes and eco_layout_20a 41
+more. A first trial that added them after the retap alone (flow_19a) broke 23 SRAM input slews.
+
+| figure | release 1.2 (flow_18b, eco_layout_18b) | release 1.3 base (flow_20a), ECO trial (eco_layout_20a) |
+|---|---|---|
+| `make antenna-strict`, highest ratio and items over 220 | 253.4, 40 (five gates) on the base; ECO not checked | 201.59, 0 on the base; 201.59, 0 on the ECO trial |
+| release run | both `SIGNOFF PASS` | base `SIGNOFF PASS ces: 31 passed`; ECO `SIGNOFF FAIL ces_eco: 32 passed; failed: parasitics` |
+| setup at slow, sign-off | +0.1370 ns; ECO +0.2069 ns | +0.0619 ns (`jbuf.wr_index[2]` to bank 7's `entry_data[58]`); ECO +0.2020 ns |
+| hold at fast, sign-off | +0.0547 ns; ECO +0.0666 ns | +0.0626 ns; ECO +0.0521 ns |
+| power at typical on the bench workload | 55.83 mW; ECO 55.89 mW | 55.84 mW; ECO 55.91 mW |
+| cell area | 1,865,800 um2; ECO 1,872,400 um2 | 1,885,100 um2; ECO 1,892,100 um2 |
+| SRAM clock offsets on the final database, fast | 0.288 to 0.436 ns | 0.317 to 0.436 ns; ECO 0.316 to 0.438 ns |
+
+The setup slack at slow is 75 ps lower. Its worst path is a jitter-buffer write into bank 7's
+entry registers, and the path was not compared with flow_18b's in detail. Every endpoint still
+meets the 8.5 ns clock with its 250 ps uncertainty.
+
+The ECO trial eco_layout_20a failed its release run on one net. At each corner sign-off's
+extraction left `sram_dout_508_net51177`, which joins bank 7's `A_DOUT[2]` to its buffer and
+carries three SRAM pin diodes, with no or partial parasitics, while the same run's routing check
+and LVS found no open. The cause was not found, so the ECO revision is not
+re-released and its hand-off stays eco_layout_18b's (runs/signoff_20a.rst).
 
 ## Release 1.2
 
@@ -147,40 +182,42 @@ base. All three are met in the table above.
 
 ## Targets
 
-The table gives release 1.2's figures. They come from the release runs on flow_18b and
-eco_layout_18b (runs/signoff_18b.rst), the project's checks on both final databases and the
-layout records (runs/flow_18a.rst, runs/flow_18b.rst, runs/eco_layout_18b.rst). flow_18b keeps
-flow_18a's database up to the antenna stage, so a figure of those stages names flow_18a. A
-figure that release 1.2 did not measure names the run it comes from.
+The table gives release 1.3's base figures and the ECO revision's signed-off figures, which
+are still release 1.2's. The base figures come from the release run on the rebuild of flow_20a
+(runs/signoff_20a.rst), the project's checks on its final database and its layout record
+(runs/flow_20a.rst). flow_20a keeps flow_18b's databases up to the clock tree and flow_18b keeps
+flow_18a's placement, so a figure of those stages names flow_18a. The ECO revision's figures
+come from the release run on eco_layout_18b (runs/signoff_18b.rst) and its layout record
+(runs/eco_layout_18b.rst).
 
 The RTL was frozen at a6f3a38. Since then an RTL change needs a reason from a report, a review
 or a failing test: release 1.1's clock gates have the power table as theirs, and the function
-mends their failing cases. The outline is fixed. The table gives each target with the figure of
-release 1.2 and the run that made it (run records in `runs/`).
+mends their failing cases. The outline is fixed. The table gives each target with its figure
+and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off +0.1370 ns, every endpoint met (typical +1.562 ns, fast +1.966 ns); ECO revision +0.2069 ns (typical +1.566 ns, fast +1.968 ns) | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| integrator loop margin for the ECO | 1.5 ns placed slack | +1.555 ns placed (flow_18a, the placement stage's estimate); +1.144 ns after the tree (flow_18a), +1.694 ns routed at slow (flow_18b); the ECO revision keeps +1.011 ns | flow_18a, flow_18b, eco_layout_18b | met |
-| hold at slow and fast corners | 50 ps uncertainty | sign-off +0.0547 ns at fast, +0.112 ns at typical, +0.193 ns at slow, every corner met; ECO revision +0.0666 ns at fast, +0.116 ns at typical, +0.199 ns at slow | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.833 to 1.035 ns slow, 0.288 to 0.436 ns fast; `make check-clocks` passes (register mean 3.031 ns, skew 0.634 ns at slow); ECO revision 0.835 to 1.036 ns slow, 0.288 to 0.436 ns fast, `make check-clocks` passes (3.029 ns, 0.638 ns) | `make checks` on flow_18b, `make check-clocks` on eco_layout_18b | met |
-| clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.245 ns of the mean at slow, 0.172 ns at typical and 0.147 ns at fast (0 of 141 over); clock-pin slew 106.4 ps at typical, at most 150 ps; ECO revision 0.245, 0.173 and 0.147 ns, 106.9 ps | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.451 ns at an SRAM address pin at slow (at most 0.595 ns), in the ECO revision 0.449 ns at an SRAM data pin | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| antennas in the GDS, SRAM pins included | the kit's antenna rule (limit 200) with the metal inside the SRAMs, by `make antenna-strict` | flow_18b's GDS: five SRAM input gates over 220, the highest 253.4 on Metal4, and 66 items between 200 and 220 that stand; eco_layout_18b not checked; the trial flow_19a passes (highest 201.21) but breaks SRAM input slew | `make antenna-strict` on flow_18b's GDS streamed again and on flow_19a's (runs/flow_19a.rst) | missed, in `signoff/pending` |
-| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the ECO layout end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in both release runs, and 0 with its 862 rules including the extra ones in the whole runs on the GDS of flow_18b and of eco_layout_18b | flow_18a, flow_18b, eco_layout_18b, release runs on flow_18b and eco_layout_18b and DRC runs with the extra rules (runs/signoff_18b.rst) | met |
-| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist in both revisions | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.058 ns at slow, hold +0.0547 ns at fast; ECO revision +3.051 ns and +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
-| scan | eight chains, none mixing clocks | 7 x 2,390-2,391 on `core_clk`, 65 on `ref_clk`; `make check-scan` shifts through each with no mismatch; the ECO revision's chain 1 holds 2,392 with the new flop, `make eco-check-scan` passes | `make checks` on flow_18b (chains stitched in flow_18a's placement), eco_layout_18b | met |
-| outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, unchanged since flow_13b; 56.65% in the placement database (window 52 to 57%) | `make checks` on flow_18b (flow_18a's placement) | frozen |
-| edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py` and `make check-pin-order` pass, 41 framer pins north to south; the ECO revision changes no port, pin, pin order or outline (frozen check) | flow_18b (flow_18a's placement), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
-| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 28.05%, Metal2 18.42%, Metal3 26.86%, Metal4 15.42%, Metal5 14.67%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip (eco_layout_18b within 0.3 points, doc/integration.rst) | `make metal-density` on the GDS of flow_18b and of eco_layout_18b | reported, no fill in the block |
-| static IR drop | 3% per rail | 0.053% (0.633 mV) on VDD and 0.045% (0.536 mV) on VSS, fed at the assumed TopMetal2 landing points; the ECO revision reads the same at the same points | release runs on flow_18b and, at 11e6032, on eco_layout_18b (runs/signoff_18b.rst) | met |
-| throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% in both revisions | release runs on flow_18b and eco_layout_18b, bench check (runs/signoff_18b.rst) | met |
-| size | 62,000 cells planned, at most 93,000 | 62,345 standard cells at 12 paths (16,800 registers); ECO revision 62,326 (16,801 registers) | release runs on flow_18b and eco_layout_18b, size check (runs/signoff_18b.rst) | met; the size at 16 paths was not measured on release 1.2, runs/size_12_16.rst gives it for the frozen RTL before the mends |
-| power | at most 75.8 mW at typical on the bench workload (release 1.1 goal) | 55.83 mW (clock group 22.57 mW); ECO revision 55.89 mW (clock group 22.58 mW); release 1.1 55.93 and 55.98 mW on the same workload, release 1.0 84.21 and 84.33 mW on its own (see Function mends) | release runs on flow_18b and eco_layout_18b (runs/signoff_18b.rst) | met |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off +0.0619 ns, every endpoint met; ECO revision +0.2069 ns (typical +1.566 ns, fast +1.968 ns) | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| integrator loop margin for the ECO | 1.5 ns placed slack | +1.555 ns placed (flow_18a, the placement stage's estimate); +1.144 ns after the tree (flow_18a), +1.752 ns routed at slow (flow_20a); the ECO revision keeps +1.011 ns (eco_layout_18b) | flow_18a, flow_20a, eco_layout_18b | met |
+| hold at slow and fast corners | 50 ps uncertainty | sign-off +0.0626 ns at the worst corner, every corner met; ECO revision +0.0666 ns at fast, +0.116 ns at typical, +0.199 ns at slow | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.876 to 1.013 ns slow, 0.317 to 0.436 ns fast; `make check-clocks` passes (register mean 3.242 ns, skew 0.594 ns at slow); ECO revision 0.835 to 1.036 ns slow, 0.288 to 0.436 ns fast, `make check-clocks` passes (3.029 ns, 0.638 ns) | `make checks` on flow_20a, `make check-clocks` on eco_layout_18b | met |
+| clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.201 ns of the mean at slow, 0.150 ns at typical and 0.131 ns at fast (0 of 141 over); ECO revision 0.245, 0.173 and 0.147 ns, clock-pin slew 106.9 ps at typical | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.449 ns at a jitter-buffer SRAM data pin at slow (at most 0.595 ns), in the ECO revision 0.449 ns at an SRAM data pin | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| antennas in the GDS, SRAM pins included | the kit's antenna rule (limit 200) with the metal inside the SRAMs, by `make antenna-strict` | flow_20a's GDS: 0 items over 220, highest ratio 201.59, 40 items between 200 and 220 that stand (eight gates, none at an SRAM); the ECO revision's signed-off GDS (eco_layout_18b) not checked, expected to hold flow_18b's five SRAM input gates over 220 (up to 253.4); the ECO trial eco_layout_20a passes (201.59) but is not signed off | `make antenna-strict` on flow_20a's GDS (runs/flow_20a.rst), on flow_18b's (runs/flow_19a.rst) and on eco_layout_20a's (runs/signoff_20a.rst) | met on the base; missed on the ECO revision, in `signoff/pending` |
+| routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the diode pass end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in the release run; the extra rules (862 in all) not run on flow_20a's GDS; ECO revision as in release 1.2 (DRC 0 with 862 rules on eco_layout_18b's GDS) | flow_20a, release run on flow_20a (runs/signoff_20a.rst), eco_layout_18b (runs/signoff_18b.rst) | met, extra DRC rules not run on flow_20a |
+| reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist in both revisions | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.046 ns at slow; ECO revision +3.051 ns and hold +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| scan | eight chains, none mixing clocks | 7 x 2,390-2,391 on `core_clk`, 65 on `ref_clk`; `make check-scan` shifts through each with no mismatch; the ECO revision's chain 1 holds 2,392 with the new flop, `make eco-check-scan` passes | `make checks` on flow_20a (chains stitched in flow_18a's placement), eco_layout_18b | met |
+| outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, unchanged since flow_13b; 56.65% in the placement database (window 52 to 57%) | `make checks` on flow_20a (flow_18a's placement) | frozen |
+| edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py` and `make check-pin-order` pass, 41 framer pins north to south; the ECO revision changes no port, pin, pin order or outline (frozen check) | flow_20a (flow_18a's placement), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
+| metal density | not a sign-off check; the block carries no metal fill, so the chip's fill pass must bring each layer within the kit's density rules (Metal1 to Metal5 35 to 60% globally, 25 to 75% in 800 um windows; TopMetal1 and TopMetal2 25 to 70%) | over the die: Metal1 28.11%, Metal2 18.45%, Metal3 26.90%, Metal4 15.41%, Metal5 14.66%, TopMetal1 10.37%, TopMetal2 none; every layer under the kit's minimum, to be filled by the chip (eco_layout_18b within 0.3 points of flow_18b, doc/integration.rst) | `make metal-density` on the GDS of flow_20a and of eco_layout_18b | reported, no fill in the block |
+| static IR drop | 3% per rail | 0.053% (0.633 mV) on VDD and 0.045% (0.538 mV) on VSS, fed at the assumed TopMetal2 landing points; the ECO revision 0.633 and 0.536 mV at the same points | release runs on flow_20a (runs/signoff_20a.rst) and, at 11e6032, on eco_layout_18b (runs/signoff_18b.rst) | met |
+| throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% in both revisions | release runs on flow_20a and eco_layout_18b, bench check | met |
+| size | 62,000 cells planned, at most 93,000 | 62,345 standard cells at 12 paths (16,800 registers); ECO revision 62,326 (16,801 registers) | release runs on flow_20a and eco_layout_18b, size check | met; the size at 16 paths was not measured on release 1.2 or 1.3, runs/size_12_16.rst gives it for the frozen RTL before the mends |
+| power | at most 75.8 mW at typical on the bench workload (release 1.1 goal) | 55.84 mW (clock group 22.57 mW); ECO revision 55.89 mW (clock group 22.58 mW); release 1.1 55.93 and 55.98 mW on the same workload, release 1.0 84.21 and 84.33 mW on its own (see Function mends) | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
 | function | bench, coverage, mutants | bench passes (eleven runs and the throughput items), 98.99% lines, 97.75% branches, mutants 28 of 30 and 20 of 20 with the survivors answered in doc/verification.rst; `make test` runs the bench at 16 and 24 paths, and all eleven runs pass at each in a run of `.ci/run` at a833a0e (RTL and cases as at 97f8511) | release run on flow_18b (runs/signoff_18b.rst), `.ci/run` at a833a0e | met |
 | ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | twelve runs pass, the receive, egress and lops cases among them; 98.99% lines, 97.75% branches; mutants 28 of 30 and 19 of 20, survivors answered in doc/verification.rst; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | release run on eco_layout_18b (runs/signoff_18b.rst); gate count from runs/eco_function.rst on the frozen RTL, not counted again | met |
-| ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | 134 new cone cells, 327 base cells moved (0.350%), 1,364 nets routed again, 69 more in the repair round and 2 in a second round after two rebuffer chains were cut; +0.2069 / +0.0666 ns; integrator loop +1.011 ns; scan chain 1 at 2,392 registers | eco_layout_18b (runs/eco_layout_18b.rst), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
+| ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | on flow_18b (release 1.2): 134 new cone cells, 327 base cells moved (0.350%), 1,364 nets routed again, 69 more in the repair round and 2 in a second round after two rebuffer chains were cut; +0.2069 / +0.0666 ns; integrator loop +1.011 ns; scan chain 1 at 2,392 registers; on flow_20a (eco_layout_20a): 315 base cells moved (0.325%), +0.2020 / +0.0521 ns, release run failed on one net's parasitics | eco_layout_18b (runs/eco_layout_18b.rst, runs/signoff_18b.rst), eco_layout_20a (runs/eco_layout_20a.rst, runs/signoff_20a.rst) | met on release 1.2's base; the release 1.3 layout is not signed off, in `signoff/pending` |
 
 Every miss stands in `signoff/pending` with its figure. The block is hardened flat as one level,
 so the timing of `signoff run` is already flat and no separate flat run is needed.
@@ -208,7 +245,7 @@ guard has not been seen to fail on a bad input.
 |---|---|
 | `make test` | model unit tests, case regeneration check, the bench at 12, 16 and 24 paths, the four-state reset check and its planted fault, the self-test of the flow's routed-wire check, `make eco-test` and `make antenna-strict-fault` |
 | `make ci` | the test command of CI (`.ci/run`): `make test`, `signoff run --only lock,design,bench,coverage,mutants` (`--only lock,design,bench` for the ECO revision), the flow through placement with its checks, and `signoff run --early` on the placed database |
-| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route route-diodes eco antenna retap diodes final gds`, each stage saving a database under `build/flow`; `route-diodes` and `diodes` put a diode beside every SRAM input and every gate that an SRAM drives (`flow/sram_diodes.tcl`), the second only where the stages between left a pin without one; the ECO stage's three rounds each repair on a SPEF extracted in a session of its own, and a stopped run resumes at the round that did not finish; `antenna` gives a gate input that diodes did not mend a buffer of its own (`flow/antenna_split.tcl`); `retap` moves an SRAM clock tap whose routed offset falls under the window one level towards the root (`flow/sram_retap.tcl`) |
+| `make flow` | synthesis to GDS: `synth floorplan pdn place cts grt route eco antenna retap diodes final gds`, each stage saving a database under `build/flow`; `grt` puts a diode beside every SRAM input and every gate that an SRAM drives before its first global route (`flow/sram_diode_place.tcl`), and `diodes` adds one where the stages between moved such a pin onto a new net (`flow/sram_diodes.tcl`); the ECO stage's three rounds each repair on a SPEF extracted in a session of its own, and a stopped run resumes at the round that did not finish; `antenna` gives a gate input that diodes did not mend a buffer of its own (`flow/antenna_split.tcl`); `retap` moves an SRAM clock tap whose routed offset falls under the window one level towards the root (`flow/sram_retap.tcl`) |
 | `make antenna-strict` | the strict antenna check of a GDS (`ANTENNA_GDS`, default the base's), report in `build/checks/antenna_strict/antenna.txt` |
 | `make checks` | the project's own checks: scan shift through every chain, utilization, SRAM clock offsets and skew, framer pin order (`make checks-fault` plants a fault for each) |
 | `make signoff` | `make test`, the whole flow and the ECO revision's layout on its routed database, the own checks on the final views and the ECO revision's scan shift, the strict antenna check of both GDS files, the hand-off views of both revisions, then `signoff run` on `signoff/ces.toml` and `signoff/ces_eco.toml` |
