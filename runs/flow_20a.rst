@@ -148,5 +148,8 @@ lists::
     2dc2208fb5bd...  final/ces.odb   (flow_20a and the rebuild)
     ae011f4f011c...  final/ces.v     (flow_20a and the rebuild)
 
-The ECO layout was not rebuilt in the same session: at this host's speed it would have ended
-after the session.
+On the rebuild, ``make antenna-strict ANTENNA_THREADS=2`` took 40 minutes and gave the same
+report (``antenna-strict: PASS, 0 items over 220, 40 items between 200 and 220``, highest
+ratio 201.59), and ``make checks CLOCKS_DB=build/flow/final/ces.odb`` passed with the arrivals
+and SRAM offsets above. The ECO layout on the rebuild was started and stopped after six
+minutes, since at this host's speed it would not have ended in the session.

@@ -17,6 +17,29 @@ views, and ended in::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS ces: 31 passed; not applicable: frozen, levels, faults
 
+The same command ran again at d303a6a on the rebuild of flow_20a from an empty folder
+(runs/flow_20a.rst), whose final database and netlist equal flow_20a's, after ``make
+handoff-views HANDOFF_REVISIONS=base`` had written views equal to the committed ones.
+``signoff/pending`` held the two ECO rows. A first start failed at once on the rebuilt check,
+since the new build folder held no hand-off views yet, and was stopped. The second run took 45
+minutes at ``-j 8`` and ended in::
+
+    PASS  lvs          11 of 11 items passed, 1866 s
+    PASS  rtl          6 of 6 items passed, 2154 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=62345 ... cell_area_um2=1.8851e+06 wire_length_um=9.8588e+06 power_mw=55.836
+      period_ns=8.5 setup_slack_ns=0.061871 hold_slack_ns=0.062563 timed_endpoints=1.0548e+05
+    SIGNOFF PASS ces: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal the first run's (setup +0.0619 ns at slow, +1.557 ns at typical and +1.963
+ns at fast; hold +0.0626 ns at fast, +0.134 ns at typical and +0.202 ns at slow; shift setup
++3.046 ns; power 55.84 mW with 22.57 mW in the clock group; drop 0.633 mV on VDD).
+``make -o handoff-views-base handoff-refresh HANDOFF_REVISIONS=base HANDOFF_RUN=flow_20a
+HANDOFF_SIGNOFF=build/signoff/ces_release/report.json`` then rewrote the base rows of
+``handoff/manifest.csv`` (``handoff_manifest: PASS``). Only the rows of the GDS, the two SPEF
+files and the report changed; the database, the netlists and the views are the same files.
+The GDS and SPEF files were not compared with flow_20a's apart from their hashes.
+
 Every check passed: lock, rebuilt (11 of 11), design, size, bench, structure, placement,
 antenna, grid, crossings, coverage, equiv, electrical (19 of 19), parasitics, corners, slack
 (39 of 39), macros, exceptions, clocks (16 of 16), constrained, sdc, routing, power, lvs, drc,

@@ -50,13 +50,15 @@ ECO revision, each with the report of its release run.
 A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them
 (`signoff run signoff/NAME.toml --only drc`) passed on flow_18a's GDS in 5,292 s
 (runs/signoff_18a.rst), on flow_18b's GDS in 4,519 s and on eco_layout_18b's GDS in 4,200 s
-(runs/signoff_18b.rst), each with 0 violations of 862 rules. It was not run on release 1.3's
-GDS files.
+(runs/signoff_18b.rst), each with 0 violations of 862 rules. It has not been run on flow_20a's
+GDS: a run on its rebuild was stopped, since it could not end within the session
+(runs/signoff_20a.rst).
 
 No `make signoff` from an empty build folder was run. flow_20a is `make gds` at 1f833f8 from
 the global-route stage on, in the build folder of flow_19a, and eco_layout_20a ran on it in
 the same folder. `make flow` at 44fcd15 from an empty build folder then rebuilt flow_20a in
-5 h 30 min, with the final database and netlist byte for byte the same (runs/flow_20a.rst).
+5 h 30 min, with the final database and netlist byte for byte the same (runs/flow_20a.rst),
+and release 1.3's base release run was made on that rebuild (runs/signoff_20a.rst).
 eco_layout_18b, the ECO revision's signed-off layout, was not rebuilt from an empty folder.
 
 ## Release 1.3
@@ -197,16 +199,16 @@ and the run that made it (run records in `runs/`).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off +0.0619 ns, every endpoint met; ECO revision +0.2069 ns (typical +1.566 ns, fast +1.968 ns) | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| core clock, setup at slow corner | 8.5 ns, 250 ps uncertainty, 5% derates | sign-off +0.0619 ns, every endpoint met (typical +1.557 ns, fast +1.963 ns); ECO revision +0.2069 ns (typical +1.566 ns, fast +1.968 ns) | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
 | integrator loop margin for the ECO | 1.5 ns placed slack | +1.555 ns placed (flow_18a, the placement stage's estimate); +1.144 ns after the tree (flow_18a), +1.752 ns routed at slow (flow_20a); the ECO revision keeps +1.011 ns (eco_layout_18b) | flow_18a, flow_20a, eco_layout_18b | met |
-| hold at slow and fast corners | 50 ps uncertainty | sign-off +0.0626 ns at the worst corner, every corner met; ECO revision +0.0666 ns at fast, +0.116 ns at typical, +0.199 ns at slow | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| hold at slow and fast corners | 50 ps uncertainty | sign-off +0.0626 ns at fast, +0.134 ns at typical, +0.202 ns at slow, every corner met; ECO revision +0.0666 ns at fast, +0.116 ns at typical, +0.199 ns at slow | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
 | SRAM clock offset | about 0.9 ns early at slow, DIN hold covered at fast | routed, at sign-off's corners: 0.876 to 1.013 ns slow, 0.317 to 0.436 ns fast; `make check-clocks` passes (register mean 3.242 ns, skew 0.594 ns at slow); ECO revision 0.835 to 1.036 ns slow, 0.288 to 0.436 ns fast, `make check-clocks` passes (3.029 ns, 0.638 ns) | `make checks` on flow_20a, `make check-clocks` on eco_layout_18b | met |
-| clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.201 ns of the mean at slow, 0.150 ns at typical and 0.131 ns at fast (0 of 141 over); ECO revision 0.245, 0.173 and 0.147 ns, clock-pin slew 106.9 ps at typical | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| clock skew at port registers | within 0.5 ns of the register mean at every corner | `core_clk` port registers within 0.201 ns of the mean at slow, 0.150 ns at typical and 0.131 ns at fast (0 of 141 over); clock-pin slew 106.8 ps at typical, at most 150 ps; ECO revision 0.245, 0.173 and 0.147 ns, clock-pin slew 106.9 ps at typical | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | every electrical item passes in both modes at every corner; worst slew 0.449 ns at a jitter-buffer SRAM data pin at slow (at most 0.595 ns), in the ECO revision 0.449 ns at an SRAM data pin | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
 | antennas in the GDS, SRAM pins included | the kit's antenna rule (limit 200) with the metal inside the SRAMs, by `make antenna-strict` | flow_20a's GDS: 0 items over 220, highest ratio 201.59, 40 items between 200 and 220 that stand (eight gates, none at an SRAM); the ECO revision's signed-off GDS (eco_layout_18b) not checked, expected to hold flow_18b's five SRAM input gates over 220 (up to 253.4); the ECO trial eco_layout_20a passes (201.59) but is not signed off | `make antenna-strict` on flow_20a's GDS (runs/flow_20a.rst), on flow_18b's (runs/flow_19a.rst) and on eco_layout_20a's (runs/signoff_20a.rst) | met on the base; missed on the ECO revision, in `signoff/pending` |
 | routing | no overflow, clean detailed route, antennas | global route 0 overflow; detailed route, the flow's ECO rounds, the retap stage and the diode pass end with 0 violations; sign-off routing (0 opens, shorts and rule violations) and antenna pass; DRC 0 with the kit's 590 rules in the release run; the extra rules (862 in all) not run on flow_20a's GDS; ECO revision as in release 1.2 (DRC 0 with 862 rules on eco_layout_18b's GDS) | flow_20a, release run on flow_20a (runs/signoff_20a.rst), eco_layout_18b (runs/signoff_18b.rst) | met, extra DRC rules not run on flow_20a |
 | reference clock and Gray crossing | 19.44 MHz asynchronous, bounded by one core period | crossings pass on the final netlist in both revisions | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
-| modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.046 ns at slow; ECO revision +3.051 ns and hold +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
+| modes | func and scan shift at 25 MHz | both modes timed at every corner in sign-off (shift: setup +3.046 ns at slow, hold +0.0626 ns at fast; ECO revision +3.051 ns and hold +0.0666 ns); sdc, constrained and exceptions pass | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
 | scan | eight chains, none mixing clocks | 7 x 2,390-2,391 on `core_clk`, 65 on `ref_clk`; `make check-scan` shifts through each with no mismatch; the ECO revision's chain 1 holds 2,392 with the new flop, `make eco-check-scan` passes | `make checks` on flow_20a (chains stitched in flow_18a's placement), eco_layout_18b | met |
 | outline | about 2:1, 53% starting utilization | core 3,292.80 x 1,648.08 um, unchanged since flow_13b; 56.65% in the placement database (window 52 to 57%) | `make checks` on flow_20a (flow_18a's placement) | frozen |
 | edges and layers | framer west, switch east, clocks, resets and scan south; signals Metal1-5, grid Metal5 and TopMetal1 | `scripts/check_floorplan.py` and `make check-pin-order` pass, 41 framer pins north to south; the ECO revision changes no port, pin, pin order or outline (frozen check) | flow_20a (flow_18a's placement), release run on eco_layout_18b (runs/signoff_18b.rst) | met |
@@ -215,7 +217,7 @@ and the run that made it (run records in `runs/`).
 | throughput | one word, byte and event per cycle | ingress, egress, framer rx, framer tx and event all 100% in both revisions | release runs on flow_20a and eco_layout_18b, bench check | met |
 | size | 62,000 cells planned, at most 93,000 | 62,345 standard cells at 12 paths (16,800 registers); ECO revision 62,326 (16,801 registers) | release runs on flow_20a and eco_layout_18b, size check | met; the size at 16 paths was not measured on release 1.2 or 1.3, runs/size_12_16.rst gives it for the frozen RTL before the mends |
 | power | at most 75.8 mW at typical on the bench workload (release 1.1 goal) | 55.84 mW (clock group 22.57 mW); ECO revision 55.89 mW (clock group 22.58 mW); release 1.1 55.93 and 55.98 mW on the same workload, release 1.0 84.21 and 84.33 mW on its own (see Function mends) | release runs on flow_20a (runs/signoff_20a.rst) and eco_layout_18b (runs/signoff_18b.rst) | met |
-| function | bench, coverage, mutants | bench passes (eleven runs and the throughput items), 98.99% lines, 97.75% branches, mutants 28 of 30 and 20 of 20 with the survivors answered in doc/verification.rst; `make test` runs the bench at 16 and 24 paths, and all eleven runs pass at each in a run of `.ci/run` at a833a0e (RTL and cases as at 97f8511) | release run on flow_18b (runs/signoff_18b.rst), `.ci/run` at a833a0e | met |
+| function | bench, coverage, mutants | bench passes (eleven runs and the throughput items), 98.99% lines, 97.75% branches, mutants 28 of 30 and 20 of 20 with the survivors answered in doc/verification.rst; `make test` runs the bench at 16 and 24 paths, and all eleven runs pass at each in a run of `.ci/run` at a833a0e (RTL and cases as at 97f8511) | release run on flow_20a (runs/signoff_20a.rst), `.ci/run` at a833a0e | met |
 | ECO revision (LOPS hold), function | bench, coverage, mutants; about 60 gates and one flop | twelve runs pass, the receive, egress and lops cases among them; 98.99% lines, 97.75% branches; mutants 28 of 30 and 19 of 20, survivors answered in doc/verification.rst; 5 of 5 planted faults in the hold caught; +60 generic gates and one flop | release run on eco_layout_18b (runs/signoff_18b.rst); gate count from runs/eco_function.rst on the frozen RTL, not counted again | met |
 | ECO revision (LOPS hold), layout | scripted ECO on the signed-off base, at most 2% of cells moved, new flop on a spare leaf and in a scan chain | on flow_18b (release 1.2): 134 new cone cells, 327 base cells moved (0.350%), 1,364 nets routed again, 69 more in the repair round and 2 in a second round after two rebuffer chains were cut; +0.2069 / +0.0666 ns; integrator loop +1.011 ns; scan chain 1 at 2,392 registers; on flow_20a (eco_layout_20a): 315 base cells moved (0.325%), +0.2020 / +0.0521 ns, release run failed on one net's parasitics | eco_layout_18b (runs/eco_layout_18b.rst, runs/signoff_18b.rst), eco_layout_20a (runs/eco_layout_20a.rst, runs/signoff_20a.rst) | met on release 1.2's base; the release 1.3 layout is not signed off, in `signoff/pending` |
 
