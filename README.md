@@ -45,7 +45,8 @@ antenna rule at those five gates, which sign-off does not see (runs/flow_19a.rst
 not be used. The ECO revision also waits on the holdover conformance approval
 (doc/integration.rst). `make handoff` builds each revision's hand-off folder. The committed
 views and `handoff/manifest.csv` give flow_20a's files for the base and eco_layout_18b's for the
-ECO revision, each with the report of its release run.
+ECO revision, each with the report of its release run. The ECO revision's hand-off is that of
+release 1.2's checkout (11e6032), since `make eco-layout` at this checkout gives eco_layout_20a.
 
 A release run of over 10,000 cells leaves out the kit's extra DRC rules. A DRC run with them
 (`signoff run signoff/NAME.toml --only drc`) passed on flow_18a's GDS in 5,292 s
